@@ -1,0 +1,26 @@
+{
+  "top": "ijiraq_idwt",
+  "files": ["rtl/common/*.v", "rtl/engine/*.v", "rtl/top/*.v"],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943},
+    {"port": "egress_clk", "period_ns": 1.684, "target_ns": 1.684}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "egress_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "ijiraq_idwt_tb",
+    "files": ["tb/ijiraq_idwt_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=k4_edge +case=tests/cases/k4_edge"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/idwt_model.py",
+  "macros": ["fakeram7_256x256", "fakeram7_64x28", "fakeram_256x64", "idwt_engine"],
+  "platform": "asap7",
+  "flow": {"config": "flow/ijiraq_idwt/config.mk", "sdc": ["flow/sdc/ijiraq_idwt.sdc"]},
+  "goal": {"figure": "bench_pixels_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,55 @@
+kind = "block"
+kit = "asap7"
+cells = 36000
+
+[timing]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "egress_clk"
+modes = ["func"]
+period_ns = 1.684
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.port]]
+name = "s*_axis_*"
+modes = ["func"]
+input_ns = [0.0, 0.613]
+output_ns = [0.0, 0.613]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+against = "mean"
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["func"]
+input_ns = [0.0, 0.760]
+output_ns = [0.0, 0.760]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+against = "mean"
+
+[limits]
+ir_drop_pct = 2.5
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw = { fakeram7_256x256 = 4.0, fakeram7_64x28 = 0.3 }
+
+[[goal]]
+figure = "bench_pixels_per_kcycle"
+min = 802
