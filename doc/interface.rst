@@ -88,12 +88,12 @@ Ports
      - 1
      - in
      - static
-     - Scan enable; 0 in functional mode
+     - Scan enable, 0 in functional mode
    * - test_mode
      - 1
      - in
      - static
-     - Test mode: bypasses the reset synchronizers; 0 in functional mode
+     - Test mode, 0 in functional mode. Bypasses the reset synchronizers
    * - scan_in
      - 20
      - in
@@ -190,14 +190,14 @@ A configuration packet is a header beat with TUSER = 1 followed by 32 data beats
      - Frame height of the codestream in lines, 1 to 4095
    * - 29:26
      - first_window
-     - First window of the output image to reconstruct; windows before it are skipped and their stripes are not sent
+     - First window of the output image to reconstruct. Windows before it are skipped, and their stripes are not sent
    * - 63:30
      - reserved
      - Must be 0
 
 The output image is the codestream's image reduced by 2^D in each direction, so its width (W >> D) must itself be a multiple of 256.
 
-Data beat i of a configuration packet holds step-table entries 2i ([27:0]) and 2i+1 ([59:32]); bits 31:28 and 63:60 are reserved. A step is an unsigned number with 16 fractional bits: the quantizer step of the band multiplied by the band's synthesis gain (the 9/7 scaling factor K of each synthesis step that the band passes through, see the specification). The entry of component c, level k and band b is
+Data beat i of a configuration packet holds step-table entries 2i ([27:0]) and 2i+1 ([59:32]). Bits 31:28 and 63:60 are reserved. A step is an unsigned number with 16 fractional bits: the quantizer step of the band multiplied by the band's synthesis gain (the 9/7 scaling factor K of each synthesis step that the band passes through, see the specification). The entry of component c, level k and band b is
 
 * c x 20 + 3 x (k - 1) + (b - 1) for HL, LH and HH,
 * c x 20 + 18 for the LL band of level NL.
@@ -226,3 +226,230 @@ Egress beats
      - Right pixel, component 2
 
 Each component is an unsigned 12-bit sample after the inverse ICT, the DC level shift of 2048, rounding and the clamp to 0..4095. TUSER gives the line and the column of the left pixel in the output image. Within the stripe of one engine (64 columns of one window) the beats come in the order given in the specification (Output order). Beats of different stripes interleave in any order. TLAST is high on the one beat that completes a window, which is the last of the four stripes' last beats.
+
+Arrival contract
+----------------
+
+The staging holds only a few quad rows of each band of the window, so the upstream must deliver stripes close to the order in which the engines read them. The rules in this section are the contract. Under them the ingress may hold a packet for a while, but it never deadlocks.
+
+Every delivery of a stripe has a sort key of five fields, compared in this order.
+
+.. list-table:: Sort key
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - Job
+     - Position, in the frame's job sequence, of the job that reads the stripe in the delivery's window. The sequence runs through the windows from first_window on, and within each window through the jobs in the order of the specification (Level selection), which is the same for all four engines. A stripe of effective level j = k - D and quad row q = 8 x block_row + stripe is read by job q of level j.
+   * - Engine
+     - The lowest engine whose range at level j meets the stripe's block column
+   * - Quad column
+     - The first quad column g of that engine's range that lies in the block column
+   * - Component
+     - 0, 1 or 2
+   * - Band
+     - LL 0, HL 1, LH 2, HH 3, as in the header
+
+The upstream must keep these rules:
+
+1. A stripe is sent once for each window whose range at its level it meets, with that window in the header. The range of window w at level j runs from the lowest a(j) to the highest b(j) of its four engines (specification, Column ranges), and a stripe meets it when any of its 32 columns lies in it. Stripes of windows before first_window, stripes of discarded levels and stripes whose rows all lie outside the band are not sent.
+2. Each port sends its own stripes of a frame in increasing order of the sort key. Which port carries which stripe is free, and the four ports may interleave in any way.
+3. Each frame has exactly one configuration packet, on any port. On that port it follows every stripe of earlier frames and comes before every stripe of its own frame.
+4. A frame's configuration packet is presented only after the last beat of the previous frame's configuration packet has been transferred.
+5. Every stripe carries the frame number of its frame's configuration packet, and successive frames carry different frame numbers.
+6. After a core reset every port starts with a header beat.
+
+The ingress holds a packet at its header in these cases:
+
+* A stripe whose frame is not the current frame waits until the current frame's last staging read has issued and its own frame's configuration has been applied. Until the first configuration packet after a reset has been taken, there is no current frame and every stripe waits.
+* A stripe whose ring row is still in use waits until the row is free (specification, Staging).
+* A configuration packet waits until the current frame's last staging read has issued, and while a lower port's configuration packet is being taken.
+
+A held packet waits with TREADY low. Whether the header beat itself is transferred before the hold starts is not specified. TREADY can also fall within a packet while the port's quad buffers wait for their staging writes. If you verify the ingress, accept a hold of any length within these rules, and do not rely on the beat at which TREADY falls.
+
+Delivery multiplicities
+-----------------------
+
+Because a window reads four support columns on each side, a code-block is delivered for every window whose range it meets, and the upstream sends more than the codestream holds. The table gives the multiplicity for a 4K six-level frame (W = 4096, H = 2160, D = 0, 16 windows).
+
+.. list-table:: Deliveries of a 4K six-level frame
+   :header-rows: 1
+
+   * - Level
+     - Band width
+     - Block columns
+     - Windows meeting a block column, summed
+     - Multiplicity
+   * - 1
+     - 2048
+     - 64
+     - 94
+     - 1.47
+   * - 2
+     - 1024
+     - 32
+     - 62
+     - 1.94
+   * - 3
+     - 512
+     - 16
+     - 46
+     - 2.88
+   * - 4
+     - 256
+     - 8
+     - 30
+     - 3.75
+   * - 5
+     - 128
+     - 4
+     - 22
+     - 5.50
+   * - 6
+     - 64
+     - 2
+     - 18
+     - 9.00
+
+An interior window meets six block columns of a level-1 band, four at level 2 and three at level 3. At level 6 each block column is met by 9 of the 16 windows. Over the frame's 26,292 code-blocks there are 44,352 deliveries, 1.69 times the codestream. Counted in stripes the figure is 346,392 for 207,468, or 1.67. It is lower because the coarse levels, which have the highest multiplicity, have partly empty last block rows that carry fewer stripes.
+
+Delivery rates
+--------------
+
+A 4K six-level frame is 346,392 stripe packets and one configuration packet, each 33 beats, which is 11,430,969 beats. The sustained rates below spread them over the frame time. The per-port figures assume that the upstream splits the stripes evenly over the four ports.
+
+.. list-table:: Ingress rates for a 4K six-level frame
+   :header-rows: 1
+
+   * - Case
+     - Frame time (core cycles)
+     - Beats per cycle, all ports
+     - Beats per cycle, per port
+     - Mbeat/s per port
+   * - Sustained at the need of 0.801 pixels per cycle
+     - 11,041,667
+     - 1.04
+     - 0.26
+     - 274
+   * - Sustained at the engines' rate of 1.016 pixels per cycle
+     - 8,709,120
+     - 1.31
+     - 0.33
+     - 348
+   * - Peak, heaviest single job (level 6 with LL, two block columns)
+     -
+     - 1.77
+     - 0.44
+     - 469
+   * - Port limit
+     -
+     - 4
+     - 1
+     - 1,060
+
+The peak is the rate that one job consumes when the upstream is not ahead of it. A job of level j reads one stripe row of every region for each block column that the window meets, in 32 (4G(j) + 2) cycles (specification, Throughput).
+
+.. list-table:: Stripes consumed by one job, most over the windows of a 4K frame
+   :header-rows: 1
+
+   * - Level
+     - Stripes a job
+     - Cycles a job
+     - Beats per cycle, all ports
+   * - 1
+     - 54
+     - 1,344
+     - 1.33
+   * - 2
+     - 36
+     - 832
+     - 1.43
+   * - 3
+     - 27
+     - 576
+     - 1.55
+   * - 4
+     - 18
+     - 448
+     - 1.33
+   * - 5
+     - 18
+     - 448
+     - 1.33
+   * - 6
+     - 24
+     - 448
+     - 1.77
+
+The rings let the upstream run RQ(j) - 1 quad rows ahead of the engines (eight at level 1, nine at level 2, seven elsewhere), so it needs to reach a job's rate only while it is catching up. Each port takes at most one beat per cycle, and the staging takes at most one quad, four data beats, per cycle from all ports together.
+
+Where requests meet
+-------------------
+
+The table lists every place where two requests can meet on one address or resource, with the outcome. Where the order is free, a testbench must accept any order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Resource
+     - Outcome
+   * - A read and a write to the same bank in one cycle
+     - Staging bank
+     - The read wins. The write waits in its port's register and is granted in a later cycle. In the ECO revision, a write that has waited three cycles blocks further reads of that bank until it is written.
+   * - Writes from several ports in one cycle
+     - Staging write
+     - One write per cycle, round-robin among the waiting ports whose bank is not being read in that cycle. Two writes never target the same word, because a ring row is reused only once it is free, so the order between ports does not show at the outputs.
+   * - Reads for several engines in one cycle
+     - Staging read
+     - One read per cycle, round-robin among the engines that have a credit and whose next quad is present. An engine whose next quad is missing waits, and the others go on.
+   * - The read of a quad and the write of that quad
+     - Staging word
+     - The read always returns the new quad. The scheduler reads a quad only once its stripe's presence bit is set, which happens after the stripe's last quad is written.
+   * - A word for an engine whose input buffer is full
+     - Engine input buffer
+     - Never issued. Each engine returns one credit for each entry it frees and starts with four, and the scheduler never issues without one.
+   * - Configuration packets on several ports
+     - Configuration and step table
+     - Lowest port first, one at a time.
+   * - A stripe of the next frame while the current frame is still read
+     - Ingress admission
+     - Held at its header until the current frame's last staging read has issued and the next frame's configuration has been applied.
+   * - A stripe whose ring row is still in use
+     - Ingress admission
+     - Held at its header until every engine has finished the job that read the row's previous quad row, or the old window at that level.
+   * - Step table write and read
+     - Step table
+     - They never meet. The table is written only between a frame's last staging read and the next frame's first.
+   * - Pixel pairs of the four engines
+     - Merge and egress FIFO
+     - Round-robin among the engines that offer a pair. Within a stripe the order is fixed (specification, Output order), and between stripes it is free.
+   * - m_axis_tready low for a long time
+     - Egress FIFO
+     - The FIFO fills, then the merge, the engines' output queues and the engines stop. The scheduler stops when the credits run out, and the ingress holds further stripes at their headers. Nothing is lost.
+
+Resets at the ports
+-------------------
+
+Each reset port can be asserted alone, at any time and in mid-traffic. The specification (Resets) gives the internal effect, and the table gives what is seen at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Effect
+     - Core reset alone (core_rst_n)
+     - Egress reset alone (egress_rst_n)
+   * - Ingress ports
+     - s{p}_axis_tready is low while the core logic is in reset. Any packet in progress is lost, whatever part of it was transferred.
+     - Not affected.
+   * - Egress port
+     - m_axis_tvalid is low while the FIFO reset is asserted. Beats in the FIFO are lost, and the window in flight ends without TLAST.
+     - m_axis_tvalid is low while the FIFO reset is asserted. Beats in the FIFO are lost, and the window in flight ends without TLAST. m_axis_tready is ignored meanwhile.
+   * - State afterwards
+     - No current frame and no configuration. Staging, engines and merge are empty.
+     - Frame, configuration and staging are kept. The merge drops pairs until each engine has passed the last pair of the window that it was working on.
+   * - First transfer after the reset ends
+     - No transfer takes place on or before the second rising edge of core_clk after core_rst_n rises. A packet presented from the next cycle on must begin with a header. A configuration header is taken and starts a new frame, whatever its frame number. A stripe header is held until then. On the egress port the first beat belongs to the new frame's first window.
+     - m_axis_tvalid stays low until the FIFO reset has been released on the egress side, which takes two egress_clk edges after both reset ports are high. The first beat offered afterwards belongs to the next window, and TLAST marks that window's last beat as usual. m_axis_tready may be high or low in the first cycle.
+
+After a core reset the upstream must send the lost frame's stripes again from its first window, behind a new configuration packet. A reset of either domain takes m_axis_tvalid low even where a beat was offered and not yet taken. This is the one exception to the AXI4-Stream rule that TVALID stays high until the transfer.

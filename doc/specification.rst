@@ -1,7 +1,68 @@
 Ijiraq-IDWT specification
 =========================
 
-Ijiraq-IDWT reconstructs 12-bit XYZ pixels from the dequantization-ready code-block coefficients of a DCI 2K or 4K JPEG 2000 codestream coded with the irreversible 9/7 wavelet and up to six decomposition levels. Four ingress ports fill a staging memory, a scheduler reads the staged coefficients in the order that the engines consume them, and four identical engines each reconstruct a 64-column stripe of a 256-column window. The engines' pixels are merged onto one egress port in the egress clock domain. Port and packet formats are in the interface document.
+Ijiraq-IDWT reconstructs 12-bit XYZ pixels from the dequantization-ready code-block coefficients of a DCI 2K or 4K JPEG 2000 codestream coded with the irreversible 9/7 wavelet and up to six decomposition levels. Four ingress ports fill a staging memory, a scheduler reads the staged coefficients in the order that the engines consume them, and four identical engines each reconstruct a 64-column stripe of a 256-column window. The engines' pixels are merged onto one egress port in the egress clock domain. You will find the port and packet formats, the arrival contract and the behaviour at the ports in the interface document.
+
+Block diagram
+-------------
+
+Data flows from west to east through the units below. All of them run on core_clk except the read side of the egress FIFO and the egress port, which run on egress_clk.
+
+.. list-table:: Units in data-flow order
+   :header-rows: 1
+
+   * - Unit
+     - Placed in
+     - Function
+   * - Ingress
+     - Top, west strip
+     - Four AXI4-Stream ports. Each port decodes packet headers, assembles four data beats into one quad in a double buffer, drops the quads outside the window's range and requests one staging write for each quad it keeps. Configuration packets set the frame geometry and write the step table.
+   * - Staging
+     - Top, bank field
+     - 24 banks that hold the ring regions, and the presence bits of every region, ring row and block column.
+   * - Scheduler and arbiter
+     - Top, read root
+     - One stream for each engine, in the order in which that engine consumes its quads. At most one read and one write to another bank are granted in a cycle.
+   * - Read path
+     - Top and engine
+     - Four register stages from the bank to the engine's input register.
+   * - Engines
+     - Four partitions
+     - Input buffer of four words, dequantizer, three lifting lanes with their line memories, inverse ICT with rounding and clamp, output queue.
+   * - Merge
+     - Top, east strip
+     - Takes pixel pairs from the four engines round-robin.
+   * - Egress FIFO
+     - Top, east strip
+     - Carries beats from core_clk to egress_clk, with Gray-coded pointers and two-stage synchronizers.
+   * - Egress
+     - Top, east strip
+     - Output register of the egress port, two pixels a beat.
+
+The scheduler matches each read to the engine's capture by position, so the latency from the bank's clock edge to the engine's input register is fixed at four cycles.
+
+.. list-table:: Read path
+   :header-rows: 1
+
+   * - Stage
+     - Register
+     - Placed in
+   * - 1
+     - 8:1 mux of the column pair's banks
+     - Pair channel, at the crossing channel
+   * - 2
+     - 3:1 mux of the three column pairs
+     - Read root
+   * - 3
+     - One register for each pair of engines
+     - Trunk
+   * - 4
+     - Engine input register
+     - Engine, west edge
+
+The bus is physically broadcast to all four engines, and stg_tag names the one engine that captures the word. The step of the word's band is read from the step table in step with the staging read and travels with the word. Read and write grants leave the arbiter at the read root and reach the banks through pipelines of equal depth, so a bank conflict is decided once. The pair channels only decode the grants.
+
+All levels share the lanes by interleaving, as in "Efficient VLSI Architecture for 2-D Inverse Discrete Wavelet Transforms" (Yu and Chen), section 2.2, and vertical filtering comes before horizontal filtering as in that section. The lanes use 9/7 lifting in place of that paper's filters, and the level order follows readiness (see Level selection) instead of a fixed schedule.
 
 Notation
 --------
@@ -20,7 +81,7 @@ Notation
    * - We = W >> D
      - Width of the output image, a multiple of 256
    * - h(j)
-     - Height of LL at effective level j: ceil(H / 2^(j+D)); h(0) is the output image height, ceil(H / 2^D)
+     - Height of LL at effective level j: ceil(H / 2^(j+D)). h(0) is the output image height, ceil(H / 2^D)
    * - hL(j), hH(j)
      - Heights of the vertically low (LL, HL) and high (LH, HH) bands of level j: hL(j) = h(j), hH(j) = h(j-1) - h(j)
    * - Wb(j)
@@ -43,7 +104,7 @@ Fixed-point formats
    * - Step
      - 28-bit unsigned, 16 fractional bits
    * - Lane value
-     - 24-bit two's complement, 6 fractional bits; every result saturates to this range
+     - 24-bit two's complement, 6 fractional bits. Every result saturates to this range
    * - Lifting constants
      - 16-bit two's complement, 14 fractional bits: ALPHA = -25987, BETA = -868, GAMMA = 14466, DELTA = 7266
    * - Line memory field
@@ -59,7 +120,7 @@ Dequantizer: value = sat24(rsh(coefficient x step, 10)).
 
 Lifting update with constant C: x' = sat24(x - rsh(C x (a + b), 14)), where a + b is formed exactly (25 bits).
 
-Storage: a lane value v is stored as sat16(rsh(v, S)) and read back as the stored field shifted left by S. S is the storage shift of the memory, level and column type, given in the table Storage shifts. The shifts are chosen with the bit-true model (model/) so that the worst-case inputs neither saturate a field nor lose more accuracy than the error bound allows.
+Storage: a lane value v is stored as sat16(rsh(v, S)) and read back as the stored field shifted left by S. S is the storage shift of the memory, level and column type, given in the table Storage shifts. The shifts are chosen with the bit-true model (model/) so that the worst-case inputs neither saturate a field nor lose more accuracy than the error bound allows. The precision document derives the widths and shifts and gives the error against a double-precision 9/7 synthesis.
 
 .. list-table:: Storage shifts
    :header-rows: 1
@@ -95,7 +156,7 @@ Each line "x - C x (a + b)" is the lifting update above. The outputs are y[2(n-2
 
 After pair n the stream keeps four values: Hi[n], e1[n], o1[n-1] and e2[n-1]. In the vertical direction these four values are the lifting state of one column, which is stored in the state memory between quad rows.
 
-Vertical synthesis of level j runs down each column with NLo = hL(j) and NHi = hH(j). A column of the L type takes Lo from LL and Hi from LH; a column of the H type takes Lo from HL and Hi from HH. Its outputs are lines 0 to h(j-1) - 1 of the column.
+Vertical synthesis of level j runs down each column with NLo = hL(j) and NHi = hH(j). A column of the L type takes Lo from LL and Hi from LH. A column of the H type takes Lo from HL and Hi from HH. Its outputs are lines 0 to h(j-1) - 1 of the column.
 
 Horizontal synthesis of level j runs along each output line of the vertical pass over the engine's band-column range [a, b) of level j (see Column ranges), as a signal of its own with Lo[n] = L-column value at column a + n, Hi[n] = H-column value at column a + n, and NLo = NHi = b - a. It gives LL(j-1) columns 2a to 2b - 1. Where the range is cut by the neighbouring stripe rather than by the frame edge, the symmetric extension at the cut makes the outermost columns differ from the full-frame result. The support columns keep those columns out of the columns that are used.
 
@@ -151,7 +212,9 @@ Staging
 
 The staging memory is 24 banks of 256 words of 256 bits (fakeram7_256x256). A word holds one quad, four rows by four columns, in the order row 0 columns 0..3 in bits 63:0 (column 0 in bits 15:0), then rows 1, 2 and 3.
 
-For each component, effective level and band there is a ring region of RQ(j) quad rows by QC(j) quad columns. QC(j) is the window's quad-column count at level j, the union of its engines' ranges: 34, 18, 10, 6, 4 and 3 for j = 1 to 6. RQ(j) is 9 for j = 1, 10 for j = 2 and 8 otherwise. Regions are laid out from word 0 in the order j = 1..L, component 0..2, band HL, LH, HH, and LL for j = L last at its level. The word with global address A lies in bank A mod 24 at row floor(A / 24).
+For each component, effective level and band there is a ring region of RQ(j) quad rows by QC(j) quad columns. QC(j) is the window's quad-column count at level j, the union of its engines' ranges: 34, 18, 10, 6, 4 and 3 for j = 1 to 6. RQ(j) is 9 for j = 1, 10 for j = 2 and 8 otherwise. Regions are laid out from word 0 in the order j = 1..L, component 0..2, band HL, LH, HH. The three LL regions of level L (components 0, 1, 2) follow the last region of level L. A region is always QC(j) quad columns wide, also in edge windows where fewer columns are used. The word with global address A lies in bank A mod 24 at row floor(A / 24).
+
+A slot is 64 words, which is one 32 x 32 code-block, and the 24 banks hold 96 slots (6,144 words). Eight quad rows are one block row, so RQ(j) = 8 is the least depth with which a job can read its quad row while the upstream fills the rest of the block row. The spare slots deepen the level-1 rings by one quad row and the level-2 rings by two, so the upstream can run further ahead at the two busiest levels.
 
 .. list-table:: Ring regions for L = 6
    :header-rows: 1
@@ -161,49 +224,78 @@ For each component, effective level and band there is a ring region of RQ(j) qua
      - RQ
      - Regions
      - Words
+     - Slots
+     - Words with RQ = 8
+     - Slots with RQ = 8
    * - 1
      - 34
      - 9
      - 9
      - 2754
+     - 43.03
+     - 2448
+     - 38.25
    * - 2
      - 18
      - 10
      - 9
      - 1620
+     - 25.31
+     - 1296
+     - 20.25
    * - 3
      - 10
      - 8
      - 9
      - 720
+     - 11.25
+     - 720
+     - 11.25
    * - 4
      - 6
      - 8
      - 9
      - 432
+     - 6.75
+     - 432
+     - 6.75
    * - 5
      - 4
      - 8
      - 9
      - 288
+     - 4.50
+     - 288
+     - 4.50
    * - 6
      - 3
      - 8
      - 12
      - 288
+     - 4.50
+     - 288
+     - 4.50
+   * - Total
+     -
+     -
+     - 57
+     - 6102
+     - 95.34
+     - 5472
+     - 85.50
 
-The total is 6,102 of the 6,144 words. For L < 6 the coarsest level also carries LL and the total is smaller.
+Words are QC x RQ x Regions, and a level has nine regions (three components by HL, LH and HH) plus three LL regions at j = L. The total is 6,102 of the 6,144 words, or 95.3 of the 96 slots. Rings of one block row at every level would need 85.5 slots. For L < 6 the coarsest level also carries LL and the total is smaller.
 
 Within a region, quad row q of window w lies in ring row q mod RQ(j), and absolute quad column x at column offset x - x0(j, w), where x0(j, w) is the window's first quad column at level j.
 
-Presence is tracked for each region, ring row and block column (the eight quad columns of one code-block). A stripe is admitted at its header when its ring row is free, that is, when every engine has finished the job that read the row's previous quad row; at a window change the ring row is free once every engine has finished the old window at that level. The ingress writes the quads of the stripe that fall in the window's range and drops the rest; once the last of them is written, the stripe's presence bit is set. A ring row's presence bits are cleared when every engine has finished the job that reads it.
+Presence is tracked for each region, ring row and block column (the eight quad columns of one code-block). A stripe is admitted at its header when its ring row is free, that is, when every engine has finished the job that read the row's previous quad row. At a window change the ring row is free once every engine has finished the old window at that level. The ingress writes the quads of the stripe that fall in the window's range and drops the rest. Once the last of them is written, the stripe's presence bit is set. A ring row's presence bits are cleared when every engine has finished the job that reads it.
 
-The scheduler issues at most one read per cycle, round-robin among the engines that have a credit and whose next quad is present. The arbiter grants that read and at most one waiting write to a different bank in the same cycle; a read wins a bank over a write. The read data reaches the engine's input register four cycles after the bank's clock edge, and the step of the word's band is read from the step table in step with it.
+The scheduler issues at most one read per cycle, round-robin among the engines that have a credit and whose next quad is present. The arbiter grants that read and at most one waiting write to a different bank in the same cycle. A read wins a bank over a write. The read data reaches the engine's input register four cycles after the bank's clock edge, and the step of the word's band is read from the step table in step with it.
 
 Engine partition
 ----------------
 
-The engine idwt_engine is hardened once and placed four times (u_engine0 to u_engine3). It has no parameters; its position is the engine_id port, tied at the top.
+The engine idwt_engine is hardened once and placed four times (u_engine0 to u_engine3). It has no parameters. Its position is the engine_id port, tied at the top.
 
 .. list-table::
    :header-rows: 1
@@ -297,9 +389,165 @@ The engine idwt_engine is hardened once and placed four times (u_engine0 to u_en
      - out
      - Scan chain outputs
 
-The engine captures a word when stg_valid is high and stg_tag[1:0] equals engine_id. It holds at most four words in its input buffer; the top starts with four credits for each engine and never sends a word without one. The cfg ports are sampled when the first word of a frame (stg_tag[2]) is captured, and hold for the whole frame in the engine.
+The engine captures a word when stg_valid is high and stg_tag[1:0] equals engine_id. It holds at most four words in its input buffer. The top starts with four credits for each engine and never sends a word without one. The cfg ports are sampled when the first word of a frame (stg_tag[2]) is captured, and hold for the whole frame in the engine.
 
-The engine has three lanes, one for each component, which run the same job in lockstep, so that the inverse ICT receives the three components of a pixel together. A lane holds a vertical and a horizontal lifting unit, each with one constant multiplier in a two-stage pipeline that is shared between two independent streams (the L and H columns in the vertical unit, pairs of lines in the horizontal unit), so each unit completes one pair step every four cycles. Each lane has two line memories (fakeram_256x64): the state memory holds the four state values of every column of every level (words of four 16-bit fields: Hi[n], e1[n], o1[n-1], e2[n-1] in bits 15:0 up to 63:48), and the LL row memory holds two quad rows of LL(j) for every level j < L (words of four lines of one column, line 0 in bits 15:0).
+The engine has three lanes, one for each component, which run the same job in lockstep, so that the inverse ICT receives the three components of a pixel together. A lane holds a vertical and a horizontal lifting unit, each with one constant multiplier in a two-stage pipeline that is shared between two independent streams (the L and H columns in the vertical unit, pairs of lines in the horizontal unit), so each unit completes one pair step every four cycles. Each lane has two line memories (fakeram_256x64). The state memory holds the four state values of every column of every level (words of four 16-bit fields: Hi[n], e1[n], o1[n-1], e2[n-1] in bits 15:0 up to 63:48). The LL row memory holds two quad rows of LL(j) for every level j < L (words of four lines of one column, line 0 in bits 15:0).
+
+Memories
+--------
+
+The design has 49 SRAM macros from the ASAP7 kit, each behind a wrapper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Use
+     - Words used
+   * - Staging bank
+     - fakeram7_256x256
+     - 24
+     - Quads of the ring regions, four slots of 64 words a bank
+     - 6,102 of 6,144 over all banks (rows 0 to 254)
+   * - Step table
+     - fakeram7_64x28
+     - 1
+     - Step of each component, level and band
+     - 57 of 64
+   * - State memory
+     - fakeram_256x64
+     - 12 (three an engine)
+     - Lifting state of every column of every level, one lane
+     - 232 of 256
+   * - LL row memory
+     - fakeram_256x64
+     - 12 (three an engine)
+     - Two quad rows of LL(j) for j < L, one lane
+     - 208 of 256
+
+A state memory needs one word for each L column and one for each H column, so a lane uses 2 x (sum of b(j) - a(j) over j = 1..L) words. In the interior that is 2 x (40 + 24 + 16 + 12 + 12 + 12) = 232. An LL row memory needs two words (two quad rows) for each kept column of LL(j), j = 1..L-1, which is 2 x (40 + 24 + 16 + 12 + 12) = 208. Ranges cut at a frame edge only need fewer words. Each line memory is read once and written once per quad column, on alternate cycles of its single port.
+
+Throughput
+----------
+
+Each lifting unit of a lane completes one pair step every four cycles. In a job of level j, each of the 4G(j) band columns needs eight vertical pair steps (four pairs of the L column and four of the H column) and eight horizontal pair steps (one for each of the job's eight lines). The job then closes with two horizontal pair steps for each line. The horizontal unit therefore sets the pace at 8 (4G(j) + 2) pair steps, or 32 (4G(j) + 2) cycles a job, while the vertical unit needs 128 G(j) cycles. An interior level-1 job has 320 vertical and 336 horizontal pair steps and takes 1,344 cycles for eight lines of 64 pixels.
+
+.. list-table:: Work of one engine over an interior window of a 4K six-level frame (H = 2160)
+   :header-rows: 1
+
+   * - j
+     - G(j)
+     - P(j)
+     - Cycles a job
+     - Cycles
+     - Share
+     - Ratio to level j-1
+   * - 1
+     - 10
+     - 271
+     - 1,344
+     - 364,224
+     - 66.9%
+     -
+   * - 2
+     - 6
+     - 136
+     - 832
+     - 113,152
+     - 20.8%
+     - 0.311
+   * - 3
+     - 4
+     - 68
+     - 576
+     - 39,168
+     - 7.2%
+     - 0.346
+   * - 4
+     - 3
+     - 35
+     - 448
+     - 15,680
+     - 2.9%
+     - 0.400
+   * - 5
+     - 3
+     - 18
+     - 448
+     - 8,064
+     - 1.5%
+     - 0.514
+   * - 6
+     - 3
+     - 9
+     - 448
+     - 4,032
+     - 0.7%
+     - 0.500
+   * - Total
+     -
+     - 537
+     -
+     - 544,320
+     - 100%
+     -
+
+Because of the support columns and the closing pair steps, a level takes 0.31 to 0.51 of the next finer level's time, not a quarter. For that reason the level order follows readiness and not a fixed schedule.
+
+An engine delivers 64 x 2160 = 138,240 pixels in 544,320 cycles, which is 0.254 pixels per cycle, and the four engines together deliver 1.016. The table below sets this against the need and the egress limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rate
+     - Derivation
+     - Pixels per core cycle
+   * - Need
+     - 4K stereo at 48 fps per eye: 4096 x 2160 x 96 = 849.3 Mpixel/s at 1.06 GHz
+     - 0.801
+   * - Engines
+     - Four engines at 138,240 pixels per 544,320 cycles
+     - 1.016
+   * - Egress limit
+     - 594 MHz x 2 pixels a beat = 1,188 Mpixel/s at 1.06 GHz
+     - 1.121
+
+The engines' rate is 27% above the need and 9% below the egress limit, so the egress port keeps up with the engines while m_axis_tready is high. The figure leaves out the pipeline fill at each job change. A fill of one band column (32 cycles) on every job would lower it to 0.985. The staging bus carries at most 35,937 reads per engine in such a window, nine quads per quad column and three more per quad column of level L for LL, which occupies 26% of its cycles.
+
+The testbench's workload run measures the rate on a 4K interior window with six levels, over an interval that spans at least two level-1 block-row boundaries after the first block row. It prints the result as ``FIGURE pixels_per_kcycle N``, the pixels sent per 1,000 core_clk cycles, which must be at least 802.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - core_clk
+     - core_clk
+     - 943 ps (1.06 GHz)
+     - Ingress, staging, scheduler, read path, engines, merge, FIFO write side
+   * - egress_clk
+     - egress_clk
+     - 1,684 ps (594 MHz), asynchronous to core_clk
+     - FIFO read side, egress port
+   * - Shift
+     - core_clk and egress_clk
+     - 10 ns (100 MHz)
+     - Both domains, with the chains kept per domain
+
+The sign-off modes are func (scan_en = 0, test_mode = 0) and shift (scan_en = 1, test_mode = 1). The only crossings between the clocks are the egress FIFO's Gray pointers and its reset, each through two-stage synchronizers (idwt_sync2, idwt_reset_sync).
+
+Clock gates are ICG cells behind the idwt_clock_gate wrapper. They gate each lane, each line memory pair (the state and LL row memories of one component) and each staging register group. The test enable of every gate is driven by scan_en, so every gated register shifts in shift mode.
+
+The core clock enters at the middle of the west edge. A balanced trunk carries it to the pair channels, the read root and the four engines' clock pins, which sit at the middle of each engine's west edge. The top's registers that talk to an engine are balanced to the engine's insertion delay as its abstract gives it. The SRAM clock pins are taken off the macro tree and hung on the register tree about 25 ps ahead of the registers that drive them. This is needed because the memories' hold time (50 ps, 55 ps with the derate) plus the 8 ps hold uncertainty exceeds a local register's fast-corner clock-to-output of about 43 ps. egress_clk enters at the east edge.
+
+Port budgets count from the mean clock arrival at the block's registers, and the port registers are kept within 5% of the period of that mean (47 ps on core_clk, 84 ps on egress_clk), so tree latency does not consume the budgets. The ingress input delay of 613 ps leaves 943 - 613 - 28 = 302 ps for the wire and the setup of the first register, so the ingress registers sit within a few rows of their pins and TREADY comes straight from a register. The egress delays of 760 ps leave 896 ps.
 
 Resets
 ------
@@ -311,3 +559,159 @@ The egress FIFO has a reset of its own. It is asserted on both sides while eithe
 A core reset alone returns the ingress, the configuration, the staging presence, the scheduler, the engines and the merge to their reset state. The frame in flight is lost, and its current window ends without TLAST. The next configuration packet starts a new frame, whatever its frame number, and the upstream must send that frame's stripes again from its first window.
 
 An egress reset alone leaves the core running. While the FIFO reset is asserted, and afterwards until each engine has passed the last pair of the window that it is working on, the merge takes the engines' pairs and drops them, so the window in flight ends without TLAST. Output resumes with the first pair of the next window. The frame state, the configuration and the staging are not affected.
+
+Scan
+----
+
+The design is full scan. Every register is a scan flop except the flops of the reset synchronizers, which have an asynchronous reset that no ASAP7 scan flop offers. They are bypassed in test_mode, so the tester drives the resets directly. SRAMs are not scanned.
+
+Each engine has four core_clk chains of its own. The top has three chains of its core_clk registers, which include the spare flops at the read root, and one chain of its egress_clk registers. The interface document numbers the chains.
+
+No chain mixes the two clocks, so no lock-up latches are needed, and the chains of one domain are balanced in length. A chain never ends on the first stage of a synchronizer. The engine's scan pins are on its north and south edges. At the top, scan_in, scan_en and test_mode are on the north edge and scan_out on the south edge.
+
+Floorplan
+---------
+
+Top level
+~~~~~~~~~
+
+The die is a 4:3 landscape rectangle of 520 x 390 um. Data flows from west to east through five strips, each the full height of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - Width (um)
+     - Contents
+   * - Ingress
+     - 24
+     - Ingress registers and the ingress pins on the west edge
+   * - Bank field
+     - 280
+     - 24 staging banks in three column pairs, the pair channels and the crossing channel with the read root
+   * - Trunk
+     - 20
+     - Two stage 3 registers and the credit returns
+   * - Engine column
+     - 180
+     - u_engine0 to u_engine3, stacked north to south
+   * - Egress
+     - 16
+     - Merge, egress FIFO, egress registers and the egress pins on the east edge
+   * - Total
+     - 520
+     -
+
+The height is set by the bank field and the engine column. Four rows of banks (84 um each) and the 30 um crossing channel make 366 um, which leaves 12 um at the north and south edges. Four engines of 93 um and three plain channels of 4 um make 384 um, which leaves 3 um at each edge. The plain channels may widen to 12 um at most. The width then follows from the strips, and 520 / 390 is 4:3.
+
+Each column pair is two columns of four banks facing a 24 um channel. The left column is mirrored (MY) and the right column is R0, so the M4 pins of both columns face the channel. A pair is 33.25 + 24 + 33.25 = 90.5 um wide, and the three pairs with two gaps of 4.25 um fill the 280 um of the field. The crossing channel runs east to west between the second and third bank rows. Stage 1 of the read mux, the grant decoders and the write repeater registers sit in each pair channel where it meets the crossing channel. The read root sits at the middle of the crossing channel and holds stage 2, the scheduler, the arbiter, presence tracking, the step table and the spare cells for the ECO.
+
+.. list-table:: Longest wire of each read path stage
+   :header-rows: 1
+
+   * - Stage
+     - From
+     - To
+     - Length (um)
+   * - 1
+     - Pin of the farthest bank in its column
+     - Stage 1 register in the pair channel
+     - 185
+   * - 2
+     - Stage 1 register of an outer pair
+     - Read root
+     - 95
+   * - 3
+     - Read root
+     - Stage 3 register on the trunk
+     - 200
+   * - 4
+     - Stage 3 register
+     - Input register of the farther engine of its pair
+     - 110
+
+Stage 1 also carries the bank's clock-to-output of 218 ps (240 ps with the 10% derate of a macro with only a typical view), which makes it the tightest stage by this estimate.
+
+The west edge holds 274 pins (four ports of 68 and the core clock and reset), and the east edge 101 (the egress port with its clock and reset). Top-level signals cross the engines on M6 and M7.
+
+Engine
+~~~~~~
+
+The engine is 180 x 93 um. The six line memories (16.72 x 42 um each) form three facing pairs along the south edge, one pair per component. In each pair the left memory is mirrored (MY) and the right one is R0, so their pins face a channel of about 10 um between them, and the three pairs take about 130 um of the width. The input buffer and dequantizer sit at the west edge, the lanes above the memories, and the inverse ICT and output buffer at the east edge.
+
+The height of 93 um follows from the die height. The width follows from the cell area at the 48% utilization target, which is counted as standard-cell area over the core area less the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Core area
+     - 180 x 93 = 16,740 um2
+   * - Line memories
+     - 6 x 16.72 x 42 = 4,213 um2
+   * - Free area
+     - 12,527 um2
+   * - Cell area at 48%
+     - 6,013 um2 (0.116 um2 a cell at the planned 52,000 cells)
+
+The trial synthesis of three lanes sets the cell area, and the width is corrected from it as (cell area / 0.48 + 4,213 um2) / 93 um.
+
+.. list-table:: Engine pins
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - West
+     - M4
+     - 319: core_clk (at the middle of the edge), core_rst_n, engine_id, the staging bus, stg_credit and the cfg ports
+   * - East
+     - M4
+     - 99: pix_valid, pix_data, pix_tag and pix_ready
+   * - North and south
+     - M5
+     - scan_in, scan_out, scan_en and test_mode
+
+The 319 west pins give an average pitch of 0.29 um, six M4 tracks.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Power
+   * - idwt_engine
+     - M1 to M5
+     - M1 and M2 rails, M5 straps, which are the engine's supply pins and also strap the memories' M4 supply pins
+   * - ijiraq_idwt
+     - M1 to M7
+     - M8 and M9 mesh
+
+Power grid
+----------
+
+The top's M8 and M9 mesh reaches the engines' M5 pins and the banks through via stacks. The top is fed at points that stand for a flip-chip bump array, with each rail's bumps 50 um apart. Each bump is a 16 um pad, given as source points on the M9 straps under it, because a single point per bump reads about twice the drop.
+
+The static IR-drop limit of 3% of the supply on each rail is shared between the levels, because their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Path
+   * - ijiraq_idwt
+     - 2.5%
+     - Bumps, M8 and M9 mesh, via stacks to the engines and banks
+   * - idwt_engine
+     - 0.5%
+     - M5 straps down to the rails and the memories' supply pins
+   * - Total
+     - 3.0%
+     -
+
+The top takes the larger share because the drop through the bumps and the mesh over the engine column (about 1.6 W/mm2, an estimate until the workload power is known) dominates. If the first IR run needs it, the bumps are placed more densely over the engine column. For IR analysis the memories are taken at 4 mW for each fakeram7_256x256, 1.5 mW for each fakeram_256x64 and 0.3 mW for the fakeram7_64x28, which is 96.3 mW at the top and 9 mW in each engine.

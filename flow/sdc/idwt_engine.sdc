@@ -1,0 +1,127 @@
+# idwt_engine constraints
+#
+# Times are in ps and loads in fF, as the ASAP7 libraries give them.
+# IDWT_MODE, or signoff's SIGNOFF_MODE, selects the mode: func, shift, or
+# flow. The flow mode has the functional clock but leaves scan_en and
+# test_mode free, so that placement and repair also see the shift paths.
+# IDWT_ABSTRACT = 1 leaves out the port drivers, because the engine's timing
+# views must not count a driver into their arcs.
+
+source /opt/signoff/sdc.tcl
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {[info exists ::env(IDWT_MODE)]} {
+  set mode $::env(IDWT_MODE)
+}
+if {$mode ni {func shift flow}} {
+  error "idwt_engine.sdc: unknown mode $mode"
+}
+set abstract [expr {[info exists ::env(IDWT_ABSTRACT)] && $::env(IDWT_ABSTRACT)}]
+
+# Clock
+set period 943.0
+if {$mode eq "shift"} {
+  set period 10000.0
+}
+create_clock -name core_clk -period $period [get_ports core_clk]
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The line memories have a typical view only, so they get 10% in place of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# Test controls
+if {$mode eq "func"} {
+  # Functional mode holds scan and the reset bypass off.
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+  # Shift mode holds every scan multiplexer on its chain input.
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# Port drivers and loads
+if {!$abstract} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# Port budgets
+#
+# The budgets follow the top's floorplan: the engines (180 x 93 um) are
+# stacked east of a 20 um trunk column, and the merge sits in the 16 um
+# egress strip east of them. A top-level path is taken as a register's
+# clock-to-output of about 60 ps at SS, repeated wire at about 0.6 ps/um and
+# a capturing setup of about 25 ps. Each budget is a fraction of the period,
+# so the shift mode scales with it. Delays count from the mean clock arrival
+# at the engine's registers.
+set outside [at_mean_arrival core_clk]
+
+# Staging bus
+#
+# stg_* come from a stage 3 register on the trunk, which drives the west
+# pins of two engines up to about 110 um away: about 60 + 66 + 25 ps with
+# the fanout to both engines. The top gets 45% (424 ps), more than twice
+# that, and the engine keeps 491 ps for the tag compare and the enable of
+# its input buffer.
+set staging [get_ports {stg_valid stg_data[*] stg_step[*] stg_tag[*]}]
+set_input_delay {*}$outside -max [expr {0.45 * $period}] $staging
+set_input_delay {*}$outside -min 0 $staging
+
+# Credit return
+#
+# stg_credit goes to a credit register on the trunk, at most 110 um from the
+# west pin (about 90 ps). The top gets 45%.
+set credit [get_ports stg_credit]
+set_output_delay {*}$outside -max [expr {0.45 * $period}] $credit
+set_output_delay {*}$outside -min 0 $credit
+
+# Configuration and reset
+#
+# cfg_* come from the configuration registers at the read root, in the
+# middle of the bank field, up to about 350 um from an engine's west edge
+# (about 300 ps). core_rst_n is already synchronous and comes from the
+# top's reset synchronizer near the core_clk pin, at a similar distance.
+# The top gets 50% (472 ps), and the engine keeps 443 ps for the reset
+# tree to its own registers. engine_id is tied at the top.
+set control [get_ports {cfg_levels[*] cfg_discard[*] cfg_width[*] cfg_height[*] cfg_first_window[*] engine_id[*] core_rst_n}]
+set_input_delay {*}$outside -max [expr {0.50 * $period}] $control
+set_input_delay {*}$outside -min 0 $control
+
+# Pixel output
+#
+# pix_* go from the engine's output buffer to the merge in the egress
+# strip. The farthest engine is about 200 um from the merge (about 120 ps
+# of wire), and the merge's 4:1 select and FIFO write take about 80 ps more.
+# pix_ready comes back from a merge register over the same distance. The
+# top gets 50% both ways.
+set pixels [get_ports {pix_valid pix_data[*] pix_tag[*]}]
+set_output_delay {*}$outside -max [expr {0.50 * $period}] $pixels
+set_output_delay {*}$outside -min 0 $pixels
+set ready [get_ports pix_ready]
+set_input_delay {*}$outside -max [expr {0.50 * $period}] $ready
+set_input_delay {*}$outside -min 0 $ready
+
+# Test ports
+#
+# The chains enter and leave through the north and south edges and are
+# stitched at the top through the 4 um channels between engines. scan_en
+# and test_mode are static in both sign-off modes and carry case analysis
+# there. The top gets 40% in every mode.
+set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$outside -max [expr {0.40 * $period}] $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
+set test_outputs [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max [expr {0.40 * $period}] $test_outputs
+set_output_delay {*}$outside -min 0 $test_outputs

@@ -1,0 +1,1063 @@
+// Ijiraq-IDWT top-level testbench
+
+`timescale 1ns/1ps
+
+module ijiraq_idwt_tb;
+
+  localparam int PORT_DEPTH = 131072;
+  localparam int EXPECT_DEPTH = 131072;
+  localparam int MAX_STRIPES = 256;
+  localparam int MAX_WINDOWS = 128;
+  localparam int ERROR_LIMIT = 8;
+  localparam int DRAIN_CYCLES = 4000;
+  localparam int PROGRESS_CYCLES = 20000;
+  localparam real EGRESS_HALF_NS = 0.842;
+  localparam real EGRESS_PHASE_NS = 0.613;
+
+  // Clocks, resets and test pins
+  logic core_clk;
+  logic core_rst_n;
+  logic egress_clk;
+  logic egress_rst_n;
+  logic scan_en;
+  logic test_mode;
+  logic [19:0] scan_in;
+  wire [19:0] scan_out;
+
+  // Ingress ports
+  logic [63:0] s_tdata [0:3];
+  logic [3:0] s_tlast;
+  logic [3:0] s_tuser;
+  logic [3:0] drive_valid;
+  logic ingress_block;
+  wire [3:0] s_tvalid;
+  wire [3:0] s_tready;
+
+  // Egress port
+  wire [71:0] m_axis_tdata;
+  wire m_axis_tvalid;
+  wire m_axis_tlast;
+  wire [23:0] m_axis_tuser;
+  wire m_axis_tready;
+  logic ready_pattern;
+  logic egress_hold;
+  logic egress_force;
+
+  // The upstream drops TVALID the moment it asserts a core reset, because
+  // TREADY comes from a register and may still be high at the first edge.
+  assign s_tvalid = drive_valid & {4{~ingress_block}};
+  assign m_axis_tready = egress_hold ? 1'b0 : (egress_force | ready_pattern);
+
+  ijiraq_idwt dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .egress_clk     (egress_clk),
+    .egress_rst_n   (egress_rst_n),
+    .s0_axis_tdata  (s_tdata[0]),
+    .s0_axis_tvalid (s_tvalid[0]),
+    .s0_axis_tready (s_tready[0]),
+    .s0_axis_tlast  (s_tlast[0]),
+    .s0_axis_tuser  (s_tuser[0]),
+    .s1_axis_tdata  (s_tdata[1]),
+    .s1_axis_tvalid (s_tvalid[1]),
+    .s1_axis_tready (s_tready[1]),
+    .s1_axis_tlast  (s_tlast[1]),
+    .s1_axis_tuser  (s_tuser[1]),
+    .s2_axis_tdata  (s_tdata[2]),
+    .s2_axis_tvalid (s_tvalid[2]),
+    .s2_axis_tready (s_tready[2]),
+    .s2_axis_tlast  (s_tlast[2]),
+    .s2_axis_tuser  (s_tuser[2]),
+    .s3_axis_tdata  (s_tdata[3]),
+    .s3_axis_tvalid (s_tvalid[3]),
+    .s3_axis_tready (s_tready[3]),
+    .s3_axis_tlast  (s_tlast[3]),
+    .s3_axis_tuser  (s_tuser[3]),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tuser   (m_axis_tuser),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // Run settings
+  string test_name;
+  string case_dir;
+  string stall_name;
+  int seed;
+  int gap_pct;
+  int ready_pct;
+  int stall_mode;
+  int max_cycles;
+  int stall_limit;
+  int reset_after;
+  bit workload;
+  real core_period_ns;
+  real core_high_ns;
+  real core_low_ns;
+
+  // Case contents
+  logic [67:0] port0_beats [0:PORT_DEPTH-1];
+  logic [67:0] port1_beats [0:PORT_DEPTH-1];
+  logic [67:0] port2_beats [0:PORT_DEPTH-1];
+  logic [67:0] port3_beats [0:PORT_DEPTH-1];
+  int port_count [0:3];
+  int port_total;
+  logic [99:0] expect_beats [0:EXPECT_DEPTH-1];
+  int expect_count;
+
+  // Stripes and windows of the expected output
+  int stripe_total;
+  int stripe_first [0:MAX_STRIPES-1];
+  int stripe_length [0:MAX_STRIPES-1];
+  int stripe_window [0:MAX_STRIPES-1];
+  int stripe_engine [0:MAX_STRIPES-1];
+  int stripe_frame [0:MAX_STRIPES-1];
+  int stripe_slot [0:MAX_STRIPES-1];
+  int stripe_next [0:MAX_STRIPES-1];
+  bit stripe_has_last [0:MAX_STRIPES-1];
+  int window_total;
+  int window_frame [0:MAX_WINDOWS-1];
+  int window_number [0:MAX_WINDOWS-1];
+  int window_stripes [0:MAX_WINDOWS-1];
+  int window_ends [0:MAX_WINDOWS-1];
+  int key_first [0:63];
+  int line191_expected;
+
+  // Scoreboard state
+  int stripe_pointer [0:MAX_STRIPES-1];
+  bit stripe_done [0:MAX_STRIPES-1];
+  bit stripe_cut [0:MAX_STRIPES-1];
+  int window_closed [0:MAX_WINDOWS-1];
+  bit window_cut [0:MAX_WINDOWS-1];
+  int key_head [0:63];
+  int key_cut [0:63];
+  int stripes_finished;
+  int stripes_cut;
+  int engine_beats [0:3];
+  int epoch;
+  int epoch_beats;
+  bit reset_trigger;
+
+  // Ingress driver state
+  int sent_index [0:3];
+  int gap_left [0:3];
+  bit [3:0] accepted;
+  bit all_sent;
+  longint sent_total;
+  logic [31:0] ingress_random;
+
+  // Egress monitor state
+  logic [31:0] egress_random;
+  int phase_left;
+  bit held_valid;
+  logic [71:0] held_data;
+  logic [23:0] held_user;
+  logic held_last;
+  bit egress_reset_q1;
+  bit egress_reset_q2;
+  bit both_reset_q1;
+  bit both_reset_q2;
+  bit egress_started;
+  longint beats_received;
+  longint egress_cycle;
+
+  // Core monitor state
+  bit core_reset_q1;
+  bit core_reset_q2;
+  bit core_started;
+  bit core_activity;
+  bit egress_activity;
+  bit draining;
+  int idle_cycles;
+  longint core_cycle;
+
+  // Workload interval
+  longint measure_start_cycle;
+  longint measure_start_beats;
+  longint measure_end_cycle;
+  longint measure_end_beats;
+  int line191_seen;
+
+  // Verdict
+  int error_count;
+  string first_error;
+  bit finished;
+
+  function automatic logic [31:0] next_random(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  function automatic logic [67:0] port_beat(input int port, input int index);
+    case (port)
+      0: port_beat = port0_beats[index];
+      1: port_beat = port1_beats[index];
+      2: port_beat = port2_beats[index];
+      default: port_beat = port3_beats[index];
+    endcase
+  endfunction
+
+  function automatic string pixels_text(input logic [71:0] data);
+    return $sformatf("left %0d %0d %0d, right %0d %0d %0d", data[11:0], data[23:12], data[35:24],
+                     data[47:36], data[59:48], data[71:60]);
+  endfunction
+
+  function automatic string position_text(input int index);
+    logic [99:0] beat;
+    beat = expect_beats[index];
+    return $sformatf("line %0d column %0d", beat[95:84], beat[83:72]);
+  endfunction
+
+  function automatic string stripe_text(input int stripe);
+    return $sformatf("window %0d engine %0d (frame %0d of the case)", stripe_window[stripe],
+                     stripe_engine[stripe], stripe_frame[stripe]);
+  endfunction
+
+  function automatic string ports_text();
+    string text;
+    text = "";
+    for (int port = 0; port < 4; port++) begin
+      text = {text, $sformatf(" port %0d %0d/%0d", port, sent_index[port], port_count[port])};
+    end
+    return text;
+  endfunction
+
+  function automatic string pending_text();
+    for (int stripe = 0; stripe < stripe_total; stripe++) begin
+      if (!stripe_done[stripe] && !stripe_cut[stripe]) begin
+        return $sformatf("%s has %0d of %0d beats, next %s", stripe_text(stripe), stripe_pointer[stripe],
+                         stripe_length[stripe], position_text(stripe_first[stripe] + stripe_pointer[stripe]));
+      end
+    end
+    return "no stripe pending";
+  endfunction
+
+  // Verdict and errors
+  task automatic finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    $display("summary: %0d core_clk cycles, %0d beats sent, %0d beats received, %0d errors", core_cycle,
+             sent_total, beats_received, error_count);
+    $display("FIGURE cycles %0d", core_cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL: %s (%0d errors in all)", first_error, error_count);
+    end
+    $finish;
+  endtask
+
+  task automatic report_error(input string reason);
+    if (finished) begin
+      return;
+    end
+    error_count = error_count + 1;
+    if (error_count == 1) begin
+      first_error = reason;
+    end
+    $display("ERROR at core cycle %0d: %s", core_cycle, reason);
+    if (error_count >= ERROR_LIMIT) begin
+      finish_run();
+    end
+  endtask
+
+  task automatic abort_run(input string reason);
+    report_error(reason);
+    finish_run();
+  endtask
+
+  // Settings
+  task automatic read_settings();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "plain";
+    end
+    if (!$value$plusargs("case=%s", case_dir)) begin
+      case_dir = "";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 0.943;
+    end
+    if (!$value$plusargs("gap_pct=%d", gap_pct)) begin
+      gap_pct = 0;
+    end
+    if (!$value$plusargs("ready_pct=%d", ready_pct)) begin
+      ready_pct = 100;
+    end
+    if (!$value$plusargs("stall=%s", stall_name)) begin
+      stall_name = (test_name == "backpressure") ? "long" : ((ready_pct < 100) ? "random" : "none");
+    end
+    if (!$value$plusargs("max_cycles=%d", max_cycles)) begin
+      max_cycles = 1000000;
+    end
+    if (!$value$plusargs("stall_cycles=%d", stall_limit)) begin
+      stall_limit = 20000;
+    end
+    if (!$value$plusargs("reset_after=%d", reset_after)) begin
+      reset_after = 64;
+    end
+    stall_mode = (stall_name == "long") ? 2 : ((stall_name == "random") ? 1 : 0);
+    workload = (test_name == "workload");
+
+    // Split the period into whole picoseconds
+    core_high_ns = $floor(core_period_ns * 1000.0 / 2.0) / 1000.0;
+    core_low_ns = core_period_ns - core_high_ns;
+
+    ingress_random = 32'h9e3779b9 ^ (seed * 32'h85ebca6b);
+    egress_random = 32'h7f4a7c15 ^ (seed * 32'hc2b2ae35);
+    if (ingress_random == 32'd0) begin
+      ingress_random = 32'd1;
+    end
+    if (egress_random == 32'd0) begin
+      egress_random = 32'd1;
+    end
+    $display("test %s, case %s, seed %0d, core_clk %0.3f ns, egress_clk %0.3f ns, ingress gaps %0d%%, egress stall %s (ready %0d%%)",
+             test_name, case_dir, seed, core_period_ns, 2.0 * EGRESS_HALF_NS, gap_pct, stall_name, ready_pct);
+  endtask
+
+  // Clocks
+  task automatic run_core_clock();
+    forever begin
+      #(core_low_ns) core_clk = 1'b1;
+      #(core_high_ns) core_clk = 1'b0;
+    end
+  endtask
+
+  task automatic run_egress_clock();
+    #(EGRESS_PHASE_NS);
+    forever begin
+      egress_clk = 1'b1;
+      #(EGRESS_HALF_NS) egress_clk = 1'b0;
+      #(EGRESS_HALF_NS);
+    end
+  endtask
+
+  // Case files
+  task automatic load_port(input int port, output bit ok);
+    string path;
+    logic [67:0] beat;
+    int count;
+    int position;
+    path = $sformatf("%s/port%0d.hex", case_dir, port);
+    ok = 1'b0;
+    case (port)
+      0: $readmemh(path, port0_beats);
+      1: $readmemh(path, port1_beats);
+      2: $readmemh(path, port2_beats);
+      default: $readmemh(path, port3_beats);
+    endcase
+
+    // Find the end marker and check the packet framing
+    count = 0;
+    position = 0;
+    beat = port_beat(port, 0);
+    while (count < PORT_DEPTH && beat[67:64] != 4'hf) begin
+      if (beat[67:66] != 2'b00) begin
+        abort_run($sformatf("%s line %0d: unknown flag digit %h", path, count + 1, beat[67:64]));
+        return;
+      end
+      if (beat[64] != (position == 32)) begin
+        abort_run($sformatf("%s: beat %0d has TLAST %0d at position %0d of its packet", path, count, beat[64], position));
+        return;
+      end
+      position = (position == 32) ? 0 : position + 1;
+      count = count + 1;
+      if (count < PORT_DEPTH) begin
+        beat = port_beat(port, count);
+      end
+    end
+    if (count >= PORT_DEPTH) begin
+      abort_run($sformatf("%s: missing, unreadable or longer than %0d beats (no end marker)", path, PORT_DEPTH - 1));
+      return;
+    end
+    if (position != 0) begin
+      abort_run($sformatf("%s: the last packet is cut short", path));
+      return;
+    end
+    port_count[port] = count;
+    ok = 1'b1;
+  endtask
+
+  task automatic load_expect(output bit ok);
+    string path;
+    logic [99:0] beat;
+    int line;
+    int column;
+    int key;
+    int previous_key;
+    int frame;
+    int slot;
+    path = {case_dir, "/expect.hex"};
+    ok = 1'b0;
+    $readmemh(path, expect_beats);
+    expect_count = 0;
+    while (expect_count < EXPECT_DEPTH && expect_beats[expect_count][99:96] != 4'hf) begin
+      expect_count = expect_count + 1;
+    end
+    if (expect_count >= EXPECT_DEPTH) begin
+      abort_run($sformatf("%s: missing, unreadable or longer than %0d beats (no end marker)", path, EXPECT_DEPTH - 1));
+      return;
+    end
+    if (expect_count == 0) begin
+      abort_run($sformatf("%s: no expected beats", path));
+      return;
+    end
+
+    // Group the beats into stripes and windows
+    stripe_total = 0;
+    window_total = 0;
+    frame = 0;
+    previous_key = -1;
+    line191_expected = 0;
+    for (int index = 0; index < expect_count; index++) begin
+      beat = expect_beats[index];
+      line = beat[95:84];
+      column = beat[83:72];
+      key = column / 64;
+      if (beat[99:97] != 3'b000 || column % 2 != 0) begin
+        abort_run($sformatf("%s line %0d: malformed beat", path, index + 1));
+        return;
+      end
+      if (key != previous_key) begin
+        if (stripe_total == MAX_STRIPES) begin
+          abort_run($sformatf("%s: more than %0d stripes", path, MAX_STRIPES));
+          return;
+        end
+        if (key < previous_key) begin
+          frame = frame + 1;
+        end
+        if (window_total == 0 || window_frame[window_total - 1] != frame || window_number[window_total - 1] != key / 4) begin
+          if (window_total == MAX_WINDOWS) begin
+            abort_run($sformatf("%s: more than %0d windows", path, MAX_WINDOWS));
+            return;
+          end
+          window_frame[window_total] = frame;
+          window_number[window_total] = key / 4;
+          window_stripes[window_total] = 0;
+          window_ends[window_total] = 0;
+          window_total = window_total + 1;
+        end
+        slot = window_total - 1;
+        stripe_first[stripe_total] = index;
+        stripe_length[stripe_total] = 0;
+        stripe_window[stripe_total] = key / 4;
+        stripe_engine[stripe_total] = key % 4;
+        stripe_frame[stripe_total] = frame;
+        stripe_slot[stripe_total] = slot;
+        stripe_next[stripe_total] = -1;
+        stripe_has_last[stripe_total] = 1'b0;
+        window_stripes[slot] = window_stripes[slot] + 1;
+        stripe_total = stripe_total + 1;
+        previous_key = key;
+      end
+      else if (stripe_has_last[stripe_total - 1]) begin
+        abort_run($sformatf("%s line %0d: beat after the stripe's last pair", path, index + 1));
+        return;
+      end
+      stripe_length[stripe_total - 1] = stripe_length[stripe_total - 1] + 1;
+      if (beat[96]) begin
+        stripe_has_last[stripe_total - 1] = 1'b1;
+        window_ends[stripe_slot[stripe_total - 1]] = window_ends[stripe_slot[stripe_total - 1]] + 1;
+      end
+      if (frame == 0 && line == 191) begin
+        line191_expected = line191_expected + 1;
+      end
+    end
+
+    // Chain the stripes of each window and engine
+    for (int index = 0; index < 64; index++) begin
+      key_first[index] = -1;
+    end
+    for (int stripe = stripe_total - 1; stripe >= 0; stripe--) begin
+      key = stripe_window[stripe] * 4 + stripe_engine[stripe];
+      stripe_next[stripe] = key_first[key];
+      key_first[key] = stripe;
+    end
+    ok = 1'b1;
+  endtask
+
+  task automatic load_case();
+    bit ok;
+    int closing;
+    if (case_dir == "") begin
+      abort_run("no +case=DIRECTORY given");
+      return;
+    end
+
+    // Clear the memories so that a missing file cannot pass as data
+    for (int index = 0; index < PORT_DEPTH; index++) begin
+      port0_beats[index] = '0;
+      port1_beats[index] = '0;
+      port2_beats[index] = '0;
+      port3_beats[index] = '0;
+    end
+    for (int index = 0; index < EXPECT_DEPTH; index++) begin
+      expect_beats[index] = '0;
+    end
+
+    port_total = 0;
+    for (int port = 0; port < 4; port++) begin
+      load_port(port, ok);
+      if (!ok) begin
+        return;
+      end
+      port_total = port_total + port_count[port];
+    end
+    load_expect(ok);
+    if (!ok) begin
+      return;
+    end
+    closing = 0;
+    for (int slot = 0; slot < window_total; slot++) begin
+      if (window_stripes[slot] == 4 && window_ends[slot] == 4) begin
+        closing = closing + 1;
+      end
+    end
+    $display("case loaded: ports %0d %0d %0d %0d beats, %0d expected beats in %0d stripes and %0d windows, %0d of them complete",
+             port_count[0], port_count[1], port_count[2], port_count[3], expect_count, stripe_total, window_total, closing);
+  endtask
+
+  // Scoreboard
+  task automatic restart_scoreboard();
+    for (int stripe = 0; stripe < stripe_total; stripe++) begin
+      stripe_pointer[stripe] = 0;
+      stripe_done[stripe] = 1'b0;
+      stripe_cut[stripe] = 1'b0;
+    end
+    for (int slot = 0; slot < window_total; slot++) begin
+      window_closed[slot] = 0;
+      window_cut[slot] = 1'b0;
+    end
+    for (int key = 0; key < 64; key++) begin
+      key_head[key] = key_first[key];
+      key_cut[key] = -1;
+    end
+    for (int engine = 0; engine < 4; engine++) begin
+      engine_beats[engine] = 0;
+    end
+    stripes_finished = 0;
+    stripes_cut = 0;
+    epoch_beats = 0;
+  endtask
+
+  function automatic int find_in_stripe(input int stripe, input int line, input int column);
+    logic [99:0] beat;
+    for (int offset = 0; offset < stripe_length[stripe]; offset++) begin
+      beat = expect_beats[stripe_first[stripe] + offset];
+      if (beat[95:84] == line && beat[83:72] == column) begin
+        return offset;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic check_beat(input logic [71:0] data, input logic [23:0] user, input logic last);
+    int line;
+    int column;
+    int key;
+    int stripe;
+    int offset;
+    int index;
+    int slot;
+    logic [99:0] expected;
+    logic expect_last;
+    line = user[23:12];
+    column = user[11:0];
+    key = column / 64;
+    beats_received = beats_received + 1;
+    epoch_beats = epoch_beats + 1;
+    egress_activity = 1'b1;
+
+    // Find the stripe and the beat's place in it
+    stripe = key_head[key];
+    offset = -1;
+    if (stripe >= 0) begin
+      expected = expect_beats[stripe_first[stripe] + stripe_pointer[stripe]];
+      if (expected[95:84] == line && expected[83:72] == column) begin
+        offset = stripe_pointer[stripe];
+      end
+      else begin
+        offset = find_in_stripe(stripe, line, column);
+      end
+    end
+    if (offset < 0) begin
+      if (key_cut[key] >= 0 && find_in_stripe(key_cut[key], line, column) >= 0) begin
+        report_error($sformatf("beat at line %0d column %0d of %s came out after the egress reset cut that window",
+                               line, column, stripe_text(key_cut[key])));
+      end
+      else if (stripe >= 0) begin
+        report_error($sformatf("unexpected beat at line %0d column %0d (tlast %0d): %s expects %s next", line, column,
+                               last, stripe_text(stripe), position_text(stripe_first[stripe] + stripe_pointer[stripe])));
+      end
+      else begin
+        report_error($sformatf("unexpected beat at line %0d column %0d (tlast %0d): no stripe of window %0d engine %0d is pending",
+                               line, column, last, key / 4, key % 4));
+      end
+      return;
+    end
+    if (offset < stripe_pointer[stripe]) begin
+      report_error($sformatf("duplicate beat at line %0d column %0d of %s", line, column, stripe_text(stripe)));
+      return;
+    end
+    if (offset > stripe_pointer[stripe]) begin
+      report_error($sformatf("%s: expected %s, got line %0d column %0d, which is %0d beats later in the stripe's order",
+                             stripe_text(stripe), position_text(stripe_first[stripe] + stripe_pointer[stripe]), line,
+                             column, offset - stripe_pointer[stripe]));
+    end
+    index = stripe_first[stripe] + offset;
+    expected = expect_beats[index];
+    slot = stripe_slot[stripe];
+
+    // Compare the pixels
+    if (data !== expected[71:0]) begin
+      report_error($sformatf("data mismatch at line %0d column %0d, beat %0d of %s: expected %h (%s), got %h (%s)", line,
+                             column, offset, stripe_text(stripe), expected[71:0], pixels_text(expected[71:0]), data,
+                             pixels_text(data)));
+    end
+
+    // Expect TLAST only where the fourth stripe of a window ends
+    expect_last = 1'b0;
+    if (expected[96]) begin
+      window_closed[slot] = window_closed[slot] + 1;
+      if (window_closed[slot] == 4 && window_stripes[slot] == 4 && window_ends[slot] == 4 && !window_cut[slot]) begin
+        expect_last = 1'b1;
+      end
+    end
+    if (last !== expect_last) begin
+      if (expect_last) begin
+        report_error($sformatf("TLAST low on line %0d column %0d, the beat that completes window %0d", line, column,
+                               stripe_window[stripe]));
+      end
+      else begin
+        report_error($sformatf("TLAST high on line %0d column %0d, which does not complete window %0d", line, column,
+                               stripe_window[stripe]));
+      end
+    end
+
+    // Advance the stripe
+    stripe_pointer[stripe] = offset + 1;
+    engine_beats[stripe_engine[stripe]] = engine_beats[stripe_engine[stripe]] + 1;
+    if (stripe_pointer[stripe] == stripe_length[stripe]) begin
+      stripe_done[stripe] = 1'b1;
+      stripes_finished = stripes_finished + 1;
+      key_head[key] = stripe_next[stripe];
+      if (expect_last) begin
+        $display("window %0d of frame %0d complete with TLAST at core cycle %0d, %0d beats checked", stripe_window[stripe],
+                 stripe_frame[stripe], core_cycle, beats_received);
+      end
+    end
+    if (epoch == 0 && !reset_trigger && engine_beats[0] >= reset_after && engine_beats[1] >= reset_after &&
+        engine_beats[2] >= reset_after && engine_beats[3] >= reset_after) begin
+      reset_trigger = 1'b1;
+    end
+
+    // Measure from the first beat of line 64 to the last beat of line 191
+    if (workload && epoch == 0 && stripe_frame[stripe] == 0) begin
+      if (line == 64 && measure_start_cycle < 0) begin
+        measure_start_cycle = core_cycle;
+        measure_start_beats = beats_received - 1;
+        $display("workload: interval starts at core cycle %0d", core_cycle);
+      end
+      if (line == 191) begin
+        line191_seen = line191_seen + 1;
+        if (line191_seen == line191_expected && measure_start_cycle >= 0) begin
+          measure_end_cycle = core_cycle;
+          measure_end_beats = beats_received;
+          $display("workload: interval ends at core cycle %0d", core_cycle);
+        end
+      end
+    end
+  endtask
+
+  // Cut the stripe that each engine has in flight
+  task automatic cut_in_flight();
+    int key;
+    for (int engine = 0; engine < 4; engine++) begin
+      for (int stripe = 0; stripe < stripe_total; stripe++) begin
+        if (stripe_engine[stripe] == engine && !stripe_done[stripe] && !stripe_cut[stripe]) begin
+          key = stripe_window[stripe] * 4 + engine;
+          stripe_cut[stripe] = 1'b1;
+          stripes_cut = stripes_cut + 1;
+          window_cut[stripe_slot[stripe]] = 1'b1;
+          key_cut[key] = stripe;
+          key_head[key] = stripe_next[stripe];
+          $display("egress reset: %s cut after %0d of %0d beats", stripe_text(stripe), stripe_pointer[stripe],
+                   stripe_length[stripe]);
+          break;
+        end
+      end
+    end
+  endtask
+
+  // Ingress handshakes and core-side checks
+  always @(posedge core_clk) begin
+    core_cycle = core_cycle + 1;
+
+    // Check TREADY from the second edge of a core reset to the second edge after it
+    if (!core_reset_q1 || !core_reset_q2) begin
+      for (int port = 0; port < 4; port++) begin
+        if (s_tready[port] !== 1'b0) begin
+          report_error($sformatf("s%0d_axis_tready is %b while the core logic is in reset", port, s_tready[port]));
+        end
+      end
+    end
+    else if (core_started && $isunknown(s_tready)) begin
+      report_error($sformatf("s*_axis_tready unknown after reset (%b)", s_tready));
+    end
+    core_reset_q2 = core_reset_q1;
+    core_reset_q1 = core_rst_n;
+
+    // Record transfers
+    for (int port = 0; port < 4; port++) begin
+      if (s_tvalid[port] && s_tready[port] === 1'b1) begin
+        accepted[port] = 1'b1;
+        sent_total = sent_total + 1;
+        core_activity = 1'b1;
+      end
+    end
+
+    // Watch for a hang
+    if (core_activity || egress_activity) begin
+      idle_cycles = 0;
+    end
+    else if (!draining && core_rst_n && egress_rst_n && m_axis_tready === 1'b1) begin
+      idle_cycles = idle_cycles + 1;
+    end
+    core_activity = 1'b0;
+    egress_activity = 1'b0;
+    if (idle_cycles >= stall_limit && !finished) begin
+      abort_run($sformatf("no transfer on any port for %0d core_clk cycles; sent%s; checked %0d of %0d beats; %s",
+                          stall_limit, ports_text(), epoch_beats, expect_count, pending_text()));
+    end
+    if (core_cycle >= max_cycles && !finished) begin
+      abort_run($sformatf("watchdog: %0d core_clk cycles; sent%s; %s", max_cycles, ports_text(), pending_text()));
+    end
+    if (core_cycle % PROGRESS_CYCLES == 0) begin
+      $display("progress: core cycle %0d, sent%s, checked %0d of %0d beats", core_cycle, ports_text(), epoch_beats,
+               expect_count);
+    end
+  end
+
+  // Ingress drivers
+  always @(negedge core_clk) begin
+    logic [67:0] beat;
+    logic [31:0] draw;
+    for (int port = 0; port < 4; port++) begin
+      if (ingress_block) begin
+        sent_index[port] = 0;
+        gap_left[port] = 0;
+        accepted[port] = 1'b0;
+      end
+      else if (accepted[port]) begin
+        accepted[port] = 1'b0;
+        sent_index[port] = sent_index[port] + 1;
+        if (gap_pct > 0) begin
+          ingress_random = next_random(ingress_random);
+          draw = ingress_random;
+          if (draw % 100 < gap_pct) begin
+            gap_left[port] = 1 + (draw >> 16) % 12;
+          end
+        end
+      end
+      if (gap_left[port] > 0) begin
+        drive_valid[port] = 1'b0;
+        gap_left[port] = gap_left[port] - 1;
+      end
+      else if (sent_index[port] < port_count[port]) begin
+        beat = port_beat(port, sent_index[port]);
+        s_tdata[port] = beat[63:0];
+        s_tlast[port] = beat[64];
+        s_tuser[port] = beat[65];
+        drive_valid[port] = 1'b1;
+      end
+      else begin
+        drive_valid[port] = 1'b0;
+      end
+    end
+    all_sent = !ingress_block && sent_index[0] == port_count[0] && sent_index[1] == port_count[1] &&
+               sent_index[2] == port_count[2] && sent_index[3] == port_count[3];
+  end
+
+  // Egress monitor
+  always @(posedge egress_clk) begin
+    bit in_reset;
+    bit fifo_in_reset;
+    egress_cycle = egress_cycle + 1;
+    in_reset = !egress_reset_q1 || !egress_reset_q2;
+    fifo_in_reset = !both_reset_q1 || !both_reset_q2 || !core_rst_n || !egress_rst_n;
+
+    if (in_reset) begin
+      if (m_axis_tvalid !== 1'b0) begin
+        report_error($sformatf("m_axis_tvalid is %b while the egress logic is in reset", m_axis_tvalid));
+      end
+    end
+    else if (egress_started) begin
+      if ($isunknown(m_axis_tvalid)) begin
+        report_error("m_axis_tvalid unknown after reset");
+      end
+      else if (m_axis_tvalid && $isunknown({m_axis_tdata, m_axis_tuser, m_axis_tlast})) begin
+        report_error($sformatf("unknown bits on a valid egress beat: tuser %h tlast %b tdata %h", m_axis_tuser,
+                               m_axis_tlast, m_axis_tdata));
+      end
+
+      // Hold TVALID and the payload while stalled
+      if (held_valid && !fifo_in_reset) begin
+        if (m_axis_tvalid !== 1'b1) begin
+          report_error($sformatf("m_axis_tvalid dropped without a transfer at line %0d column %0d", held_user[23:12],
+                                 held_user[11:0]));
+        end
+        else if (m_axis_tdata !== held_data || m_axis_tuser !== held_user || m_axis_tlast !== held_last) begin
+          report_error($sformatf("egress beat changed while stalled: line %0d column %0d became line %0d column %0d",
+                                 held_user[23:12], held_user[11:0], m_axis_tuser[23:12], m_axis_tuser[11:0]));
+        end
+      end
+
+      if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
+        check_beat(m_axis_tdata, m_axis_tuser, m_axis_tlast);
+      end
+    end
+    held_valid = (m_axis_tvalid === 1'b1) && !m_axis_tready && !in_reset;
+    held_data = m_axis_tdata;
+    held_user = m_axis_tuser;
+    held_last = m_axis_tlast;
+    egress_reset_q2 = egress_reset_q1;
+    egress_reset_q1 = egress_rst_n;
+    both_reset_q2 = both_reset_q1;
+    both_reset_q1 = core_rst_n && egress_rst_n;
+  end
+
+  // Egress backpressure
+  always @(negedge egress_clk) begin
+    if (stall_mode == 1) begin
+      egress_random = next_random(egress_random);
+      ready_pattern = (egress_random % 100) < ready_pct;
+    end
+    else if (stall_mode == 2) begin
+      if (phase_left == 0) begin
+        egress_random = next_random(egress_random);
+        ready_pattern = !ready_pattern;
+        if (ready_pattern) begin
+          phase_left = 400 + egress_random % 1200;
+        end
+        else begin
+          phase_left = 2000 + egress_random % 3000;
+          $display("backpressure: m_axis_tready low for %0d egress_clk cycles from core cycle %0d", phase_left,
+                   core_cycle);
+        end
+      end
+      phase_left = phase_left - 1;
+    end
+    else begin
+      ready_pattern = 1'b1;
+    end
+  end
+
+  // Mid-traffic core reset
+  task automatic core_reset_sequence();
+    wait (reset_trigger || (all_sent && stripes_finished == stripe_total));
+    if (!reset_trigger) begin
+      report_error($sformatf("the case ended before every engine delivered %0d beats, so no core reset was applied", reset_after));
+      return;
+    end
+    @(posedge core_clk);
+    #(core_period_ns * 0.35);
+    $display("core reset: core_rst_n low at core cycle %0d, %0d beats sent, %0d of %0d beats checked", core_cycle,
+             sent_total, epoch_beats, expect_count);
+    core_rst_n = 1'b0;
+    ingress_block = 1'b1;
+    repeat (16) @(posedge core_clk);
+
+    // Release on a falling edge with the configuration header already offered
+    @(negedge core_clk);
+    $display("core reset: %0d beats of the cut frame were checked; expecting the whole frame again", epoch_beats);
+    epoch = epoch + 1;
+    restart_scoreboard();
+    core_rst_n = 1'b1;
+    ingress_block = 1'b0;
+    $display("core reset: core_rst_n high at core cycle %0d, resending the case", core_cycle);
+  endtask
+
+  // Mid-traffic egress reset
+  task automatic egress_reset_sequence();
+    wait (reset_trigger || (all_sent && stripes_finished == stripe_total));
+    if (!reset_trigger) begin
+      report_error($sformatf("the case ended before every engine delivered %0d beats, so no egress reset was applied", reset_after));
+      return;
+    end
+    @(posedge egress_clk);
+    #(0.5);
+    $display("egress reset: egress_rst_n low at core cycle %0d, %0d of %0d beats checked", core_cycle, epoch_beats,
+             expect_count);
+    egress_hold = 1'b1;
+    egress_rst_n = 1'b0;
+    cut_in_flight();
+    repeat (12) @(posedge egress_clk);
+
+    // Release with m_axis_tready high in the first cycle
+    @(negedge egress_clk);
+    egress_rst_n = 1'b1;
+    egress_hold = 1'b0;
+    egress_force = 1'b1;
+    $display("egress reset: egress_rst_n high at core cycle %0d", core_cycle);
+    repeat (8) @(posedge egress_clk);
+    @(negedge egress_clk);
+    egress_force = 1'b0;
+  endtask
+
+  // Final checks
+  task automatic final_checks();
+    int reported;
+    longint cycles;
+    longint pixels;
+    for (int port = 0; port < 4; port++) begin
+      if (sent_index[port] != port_count[port]) begin
+        report_error($sformatf("port %0d took only %0d of %0d beats", port, sent_index[port], port_count[port]));
+      end
+    end
+    reported = 0;
+    for (int stripe = 0; stripe < stripe_total; stripe++) begin
+      if (!stripe_done[stripe] && !stripe_cut[stripe] && reported < 4) begin
+        report_error($sformatf("missing beats: %s delivered %0d of %0d beats, next %s", stripe_text(stripe),
+                               stripe_pointer[stripe], stripe_length[stripe],
+                               position_text(stripe_first[stripe] + stripe_pointer[stripe])));
+        reported = reported + 1;
+      end
+    end
+    if (workload) begin
+      if (measure_start_cycle < 0 || measure_end_cycle < 0) begin
+        report_error("the workload case does not reach the last beat of line 191");
+      end
+      else begin
+        cycles = measure_end_cycle - measure_start_cycle;
+        pixels = 2 * (measure_end_beats - measure_start_beats);
+        $display("workload: %0d pixels in %0d core_clk cycles, from the first beat of line 64 to the last beat of line 191",
+                 pixels, cycles);
+        $display("FIGURE pixels_per_kcycle %0d", (pixels * 1000) / cycles);
+      end
+    end
+  endtask
+
+  // Run
+  initial begin
+    core_clk = 1'b0;
+    egress_clk = 1'b0;
+    core_rst_n = 1'b0;
+    egress_rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 20'd0;
+    ingress_block = 1'b1;
+    drive_valid = 4'b0000;
+    s_tlast = 4'b0000;
+    s_tuser = 4'b0000;
+    for (int port = 0; port < 4; port++) begin
+      s_tdata[port] = 64'd0;
+      sent_index[port] = 0;
+      gap_left[port] = 0;
+      port_count[port] = 0;
+    end
+    accepted = 4'b0000;
+    all_sent = 1'b0;
+    sent_total = 0;
+    egress_hold = 1'b1;
+    egress_force = 1'b0;
+    ready_pattern = 1'b1;
+    phase_left = 1000;
+    held_valid = 1'b0;
+    held_data = 72'd0;
+    held_user = 24'd0;
+    held_last = 1'b0;
+    egress_reset_q1 = 1'b1;
+    egress_reset_q2 = 1'b1;
+    both_reset_q1 = 1'b1;
+    both_reset_q2 = 1'b1;
+    core_reset_q1 = 1'b1;
+    core_reset_q2 = 1'b1;
+    egress_started = 1'b0;
+    core_started = 1'b0;
+    core_activity = 1'b0;
+    egress_activity = 1'b0;
+    draining = 1'b0;
+    idle_cycles = 0;
+    core_cycle = 0;
+    egress_cycle = 0;
+    beats_received = 0;
+    stripe_total = 0;
+    window_total = 0;
+    expect_count = 0;
+    epoch = 0;
+    epoch_beats = 0;
+    reset_trigger = 1'b0;
+    stripes_finished = 0;
+    stripes_cut = 0;
+    measure_start_cycle = -1;
+    measure_start_beats = 0;
+    measure_end_cycle = -1;
+    measure_end_beats = 0;
+    line191_seen = 0;
+    error_count = 0;
+    first_error = "";
+    finished = 1'b0;
+
+    read_settings();
+    load_case();
+    if (finished) begin
+      $finish;
+    end
+    restart_scoreboard();
+
+    // Start both clocks and hold both resets
+    fork
+      run_core_clock();
+      run_egress_clock();
+    join_none
+    repeat (10) @(posedge core_clk);
+
+    // Release the egress reset, then the core reset with the first beats offered
+    @(negedge egress_clk);
+    egress_rst_n = 1'b1;
+    egress_hold = 1'b0;
+    egress_force = 1'b1;
+    egress_started = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    ingress_block = 1'b0;
+    core_started = 1'b1;
+    $display("resets released at core cycle %0d", core_cycle);
+    repeat (4) @(posedge egress_clk);
+    @(negedge egress_clk);
+    egress_force = 1'b0;
+
+    if (test_name == "core_reset") begin
+      core_reset_sequence();
+    end
+    else if (test_name == "egress_reset") begin
+      egress_reset_sequence();
+    end
+
+    wait (all_sent && stripes_finished + stripes_cut == stripe_total);
+    $display("all %0d beats sent and all expected beats checked at core cycle %0d; draining for %0d cycles", port_total,
+             core_cycle, DRAIN_CYCLES);
+    draining = 1'b1;
+    @(negedge egress_clk);
+    egress_force = 1'b1;
+    repeat (DRAIN_CYCLES) @(posedge core_clk);
+    final_checks();
+    finish_run();
+  end
+
+endmodule
