@@ -1,25 +1,65 @@
 {
   "top": "idwt_engine",
-  "files": ["rtl/common/*.v", "rtl/engine/*.v"],
+  "files": [
+    "rtl/common/*.v",
+    "rtl/engine/*.v"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943}
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "ijiraq_idwt_tb",
-    "files": ["rtl/top/*.v", "tb/ijiraq_idwt_tb.sv"],
+    "files": [
+      "rtl/top/*.v",
+      "tb/ijiraq_idwt_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_engine0",
-    "plusargs": ["+test=k4_edge +case=tests/cases/k4_edge"]
+    "plusargs": [
+      "+test=k4_edge +case=tests/cases/k4_edge",
+      "+test=k2_edge +case=tests/cases/k2_edge +seed=2 +gap_pct=10 +ready_pct=80",
+      "+test=k4_discard1 +case=tests/cases/k4_discard1 +seed=3 +ready_pct=90",
+      "+test=k4_discard2 +case=tests/cases/k4_discard2 +seed=4 +gap_pct=15",
+      "+test=config_change +case=tests/cases/config_change +seed=5 +gap_pct=10 +ready_pct=85",
+      "+test=backpressure +case=tests/cases/k4_edge +seed=6 +stall=long",
+      "+test=out_of_order +case=tests/cases/out_of_order +seed=7 +gap_pct=25 +ready_pct=85",
+      "+test=core_reset +case=tests/cases/small_frame +seed=8 +ready_pct=90",
+      "+test=egress_reset +case=tests/cases/small_frame +seed=9",
+      "+test=workload +case=tests/cases/k4_workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/idwt_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/idwt_engine/config.mk", "sdc": ["flow/sdc/idwt_engine.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/idwt_engine/config.mk",
+    "sdc": [
+      "flow/sdc/idwt_engine.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

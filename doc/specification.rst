@@ -120,27 +120,48 @@ Dequantizer: value = sat24(rsh(coefficient x step, 10)).
 
 Lifting update with constant C: x' = sat24(x - rsh(C x (a + b), 14)), where a + b is formed exactly (25 bits).
 
-Storage: a lane value v is stored as sat16(rsh(v, S)) and read back as the stored field shifted left by S. S is the storage shift of the memory, level and column type, given in the table Storage shifts. The shifts are chosen with the bit-true model (model/) so that the worst-case inputs neither saturate a field nor lose more accuracy than the error bound allows. The precision document derives the widths and shifts and gives the error against a double-precision 9/7 synthesis.
+Storage: a lane value v is stored as sat16(rsh(v, S)) and read back as the stored field shifted left by S. S depends on the memory, the effective level, the column type and the field, as the tables below give it. Because the K gains of every later synthesis step are folded into the step table, the lane values of level j are about K^(2(j-1)) times the true values (7.9 times at j = 6), so the coarser levels need larger shifts. Each shift is the smallest for which the worst 12-bit image uses at most 87.5% of the field. The precision document derives them and gives the error against a double-precision 9/7 synthesis.
 
-.. list-table:: Storage shifts
+.. list-table:: State memory shifts, fields Hi[n], e1[n], o1[n-1], e2[n-1]
    :header-rows: 1
 
-   * - Memory
-     - Column type
-     - Levels
-     - S
-   * - state
-     - L (from LL, LH)
-     - all
-     - 4
-   * - state
-     - H (from HL, HH)
-     - all
+   * - Column type
+     - j = 1
+     - j = 2
+     - j = 3
+     - j = 4
+     - j = 5
+     - j = 6
+   * - L
+     - 5 4 6 4
+     - 5 5 6 4
+     - 6 5 7 5
+     - 6 6 7 6
+     - 7 7 8 6
+     - 7 7 9 7
+   * - H
+     - 5 5 6 4
+     - 5 5 7 5
+     - 6 6 7 5
+     - 6 6 8 6
+     - 7 7 8 6
+     - 8 7 9 7
+
+.. list-table:: LL row memory shifts, by the level j that writes LL(j-1)
+   :header-rows: 1
+
+   * - j = 2
+     - j = 3
+     - j = 4
+     - j = 5
+     - j = 6
+   * - 4
+     - 5
+     - 5
      - 6
-   * - LL rows
-     - -
-     - all
-     - 3
+     - 6
+
+The four lines of an LL word share one shift, and level j-1 reads the word back with the shift of the level that wrote it.
 
 9/7 synthesis by lifting
 ------------------------

@@ -111,7 +111,7 @@ def step_table(levels, discard, base_step=BASE_STEP):
                 entry = int(round(step * gain * 65536.0))
                 if not 0 < entry < 1 << 28:
                     raise ValueError("step entry out of range")
-                entries[model.step_entry(component, k, band, levels)] = entry
+                entries[model.step_entry(component, k, band)] = entry
                 quantizer[(component, k, band)] = entry / 65536.0 / gain
     return entries, quantizer
 

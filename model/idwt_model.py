@@ -15,9 +15,13 @@ CB_G = 5638
 CR_G = 11700
 CB_B = 29032
 
-# storage shifts by effective level j = 1..6
-STATE_SHIFT = {"L": (6, 6, 7, 7, 8, 9), "H": (6, 7, 7, 8, 8, 9)}
-# LL rows of LL(j-1), written by level j and read by level j-1, by j = 2..6
+# state field shifts (Hi, e1, o1, e2) by column type and effective level j = 1..6
+STATE_SHIFT = {
+    "L": ((5, 4, 6, 4), (5, 5, 6, 4), (6, 5, 7, 5), (6, 6, 7, 6), (7, 7, 8, 6), (7, 7, 9, 7)),
+    "H": ((5, 5, 6, 4), (5, 5, 7, 5), (6, 6, 7, 5), (6, 6, 8, 6), (7, 7, 8, 6), (8, 7, 9, 7)),
+}
+
+# LL rows of LL(j-1), written by level j and read back by level j-1, by j = 2..6
 LL_SHIFT = {2: 4, 3: 5, 4: 5, 5: 6, 6: 6}
 
 BAND_LL = 0
@@ -49,7 +53,7 @@ def ceil_div(a, b):
     return -(-a // b)
 
 
-def step_entry(component, level, band, levels):
+def step_entry(component, level, band):
     if band == BAND_LL:
         return component * 20 + 18
     return component * 20 + 3 * (level - 1) + (band - 1)
@@ -61,7 +65,7 @@ class Geometry:
     def __init__(self, levels, discard, width, height, first_window=0):
         if not 1 <= levels <= 6 or not 0 <= discard <= 2 or discard >= levels:
             raise ValueError("illegal level count or discard")
-        if width % 256 or (width >> discard) % 256 or not 1 <= height <= 4095:
+        if not 256 <= width <= 4096 or width % 256 or (width >> discard) % 256 or not 1 <= height <= 4095:
             raise ValueError("illegal frame size")
         self.levels = levels
         self.discard = discard
@@ -220,7 +224,7 @@ def engine_words(geometry, window, engine, bands, steps, jobs, first_of_frame=Fa
         k = j + geometry.discard
         for _, component, band, x in job_quads(geometry, window, engine, job):
             array = bands[(component, k, band)]
-            step = steps[step_entry(component, k, band, geometry.levels)]
+            step = steps[step_entry(component, k, band)]
             words.append(Word(first_of_frame and not words, step, quad_data(array, q, x)))
     return words
 
@@ -269,6 +273,7 @@ class Stream:
         e2_old = self.e2
 
         # stage 1
+        # A column of one sample has no high band, so the missing operands read as zero and the sample passes through.
         e1_new = zero
         if n < nlo:
             if nhi == 0:
@@ -315,9 +320,9 @@ class Stream:
 
 def field_shifts(column, j):
     shift = STATE_SHIFT[column][j - 1]
-    if isinstance(shift, tuple):
-        return shift
-    return (shift,) * 4
+    if isinstance(shift, int):
+        return (shift,) * 4
+    return shift
 
 
 def store(value, shift):
@@ -397,6 +402,8 @@ class Engine:
                                              ("H", inputs[(component, BAND_HL)], inputs[(component, BAND_HH)])):
                 stream = Stream(low_count, high_count, (width,))
                 shifts = field_shifts(column, j)
+
+                # reload the state that the level's previous job stored
                 if q > 0:
                     stream.load([load(field, shift) for field, shift in zip(self.state[(component, j, column)], shifts)])
                 out = np.zeros((8, width), dtype=np.int64)
@@ -444,9 +451,8 @@ class Engine:
         pairs = []
         column0 = geometry.stripe_start(self.window, self.engine)
         for pair in range(STRIPE_COLUMNS // 2):
-            for row, line in enumerate(lines):
-                if not 0 <= line < geometry.h(0):
-                    continue
+            for line in geometry.output_lines(q):
+                row = line - (8 * q - 4)
                 samples = [pixels[c][row, 2 * pair] for c in range(3)] + [pixels[c][row, 2 * pair + 1] for c in range(3)]
                 pairs.append(Pair(line, column0 + 2 * pair, False, samples))
         if q == geometry.jobs(1) - 1 and pairs:
@@ -475,4 +481,16 @@ def run_window(geometry, window, bands, steps, level1_jobs=None, trace=None):
     for engine in range(4):
         words = engine_words(geometry, window, engine, bands, steps, jobs)
         result[engine] = run_engine(geometry, window, engine, words, jobs, trace)
+    return result
+
+
+def run_frame(geometry, bands, steps, trace=None):
+    """Pixel pairs of every stripe of a frame, from its first window: {(window, engine): [Pair]}."""
+    jobs = job_sequence(geometry)
+    result = {}
+    for window in range(geometry.first_window, geometry.windows):
+        for engine in range(4):
+            first = window == geometry.first_window
+            words = engine_words(geometry, window, engine, bands, steps, jobs, first_of_frame=first)
+            result[(window, engine)] = run_engine(geometry, window, engine, words, jobs, trace)
     return result

@@ -3,17 +3,18 @@
 const
   PORTS: 2;
   ENGINES: 2;
-  FRAMES: 2;
+  FRAMES: 3;
   WINDOWS: 2;
   ROWS: 3;
   RING: 2;
   COLUMNS: 2;
   CREDITS: 2;
 
-  -- Set either rule to false to get the protocol as first written and its
-  -- counterexample back.
+  -- Set one of these rules to false to get the protocol as first written
+  -- and its counterexample back.
   PRESENCE_WAITS_FOR_RELEASE: true;
-  CONFIGURATION_IN_FRAME_ORDER: true;
+  FIRST_CONFIGURATION_ON_PORT_ZERO: true;
+  CONFIGURATION_FOR_NEXT_FRAME_ONLY: true;
 
   JOBS: FRAMES * WINDOWS * ROWS;
   STRIPES: JOBS * COLUMNS;
@@ -184,11 +185,11 @@ end;
 
 function ConfigurationTakeable(port: Port): boolean;
 begin
-  if !CONFIGURATION_IN_FRAME_ORDER then
-    return true;
-  end;
   if !configured then
-    return port = 0;
+    return !FIRST_CONFIGURATION_ON_PORT_ZERO | port = 0;
+  end;
+  if !CONFIGURATION_FOR_NEXT_FRAME_ONLY then
+    return true;
   end;
   return PendingConfiguration(port) = currentFrame + 1 & LastReadIssued(currentFrame);
 end;
@@ -204,18 +205,21 @@ begin
        & (forall port: Port do PortDone(port) end);
 end;
 
--- Upstream layouts
-ruleset firstLayout: Layout; secondLayout: Layout; firstConfiguration: Port; secondConfiguration: Port do
+-- Upstream layouts, one per frame
+ruleset firstLayout: Layout; secondLayout: Layout; thirdLayout: Layout;
+        firstConfiguration: Port; secondConfiguration: Port; thirdConfiguration: Port do
   startstate "reset"
   begin
     layout[0] := firstLayout;
     layout[1] := secondLayout;
-    if CONFIGURATION_IN_FRAME_ORDER then
+    layout[2] := thirdLayout;
+    if FIRST_CONFIGURATION_ON_PORT_ZERO then
       configurationPort[0] := 0;
     else
       configurationPort[0] := firstConfiguration;
     end;
     configurationPort[1] := secondConfiguration;
+    configurationPort[2] := thirdConfiguration;
     for frame: Frame do
       configurationSent[frame] := false;
     end;
@@ -398,5 +402,5 @@ invariant "presence only for a written stripe"
     end
   end;
 
-liveness "both frames end"
+liveness "every frame ends"
   AllDone();

@@ -64,29 +64,50 @@ def field_limit(shift):
     return 32767.0 * 2.0 ** shift / 64.0
 
 
+def smallest_shift(value, headroom):
+    shift = 0
+    while value > field_limit(shift) * (1.0 - headroom):
+        shift += 1
+    return shift
+
+
 def main():
     parser = argparse.ArgumentParser(description="worst-case magnitudes of stored values")
-    parser.add_argument("--margin", type=float, default=0.125)
+    parser.add_argument("--headroom", type=float, default=0.125)
+    parser.add_argument("--all", action="store_true", help="list every value, D and lane intermediate")
     args = parser.parse_args()
-    print("computing 1-D functionals over %d samples" % LENGTH, file=sys.stderr)
+    print("computing 1-D functionals over %d samples" % LENGTH, flush=True)
     rows = bounds()
-    print("%-7s %-10s %2s %2s %-5s %10s" % ("memory", "column", "j", "D", "field", "bound"))
-    for memory, column, j, discard, field, value in rows:
-        print("%-7s %-10s %2d %2d %-5s %10.1f" % (memory, column, j, discard, field, value))
-    print()
-    print("smallest shift with %.1f%% headroom" % (100 * args.margin))
-    for memory, column in (("state", "L"), ("state", "H"), ("llrows", "-")):
+    if args.all:
+        print("%-7s %-10s %2s %2s %-5s %10s" % ("memory", "column", "j", "D", "field", "bound"))
+        for memory, column, j, discard, field, value in rows:
+            print("%-7s %-10s %2d %2d %-5s %10.1f" % (memory, column, j, discard, field, value))
+        print()
+
+    # derive the shifts and hold the model's table to them
+    import idwt_model as model
+    mismatches = 0
+    print("worst case over legal images, units, and the smallest shift with %.1f%% headroom" % (100 * args.headroom))
+    for column in ("L", "H"):
         for j in range(1, 7):
-            values = [v for m, c, jj, d, f, v in rows if m == memory and c == column and jj == j]
-            if not values:
-                continue
-            worst = max(values)
-            shift = 0
-            while worst > field_limit(shift) * (1.0 - args.margin):
-                shift += 1
-            print("%-7s %-2s j=%d worst %9.1f  shift %d (limit %.0f)" % (memory, column, j, worst, shift, field_limit(shift)))
+            cells = []
+            for index, field in enumerate(("Hi", "e1", "o1", "e2")):
+                worst = max(v for m, c, jj, d, f, v in rows if m == "state" and c == column and jj == j and f == field)
+                shift = smallest_shift(worst, args.headroom)
+                if shift != model.field_shifts(column, j)[index]:
+                    mismatches += 1
+                cells.append("%s %6.0f S=%d" % (field, worst, shift))
+            print("state %s j=%d  %s" % (column, j, "  ".join(cells)))
+    for j in range(2, 7):
+        worst = max(v for m, c, jj, d, f, v in rows if m == "llrows" and jj == j)
+        shift = smallest_shift(worst, args.headroom)
+        if shift != model.LL_SHIFT[j]:
+            mismatches += 1
+        print("LL rows written by j=%d  %6.0f S=%d" % (j, worst, shift))
     lane = max(v for m, c, jj, d, f, v in rows)
-    print("largest lane value %.1f against %.0f" % (lane, 2.0 ** 23 / 64.0))
+    print("largest lane value %.0f against the lane limit %.0f" % (lane, 2.0 ** (model.LANE_BITS - 1) / 64.0))
+    print("model shift table %s" % ("matches" if mismatches == 0 else "differs in %d places" % mismatches))
+    sys.exit(1 if mismatches else 0)
 
 
 if __name__ == "__main__":

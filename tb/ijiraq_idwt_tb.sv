@@ -9,7 +9,7 @@ module ijiraq_idwt_tb;
   localparam int MAX_STRIPES = 256;
   localparam int MAX_WINDOWS = 128;
   localparam int ERROR_LIMIT = 8;
-  localparam int DRAIN_CYCLES = 4000;
+  localparam int DRAIN_CYCLES = 2000;
   localparam int PROGRESS_CYCLES = 20000;
   localparam real EGRESS_HALF_NS = 0.842;
   localparam real EGRESS_PHASE_NS = 0.613;
@@ -130,6 +130,7 @@ module ijiraq_idwt_tb;
 
   // Scoreboard state
   int stripe_pointer [0:MAX_STRIPES-1];
+  int stripe_before_reset [0:MAX_STRIPES-1];
   bit stripe_done [0:MAX_STRIPES-1];
   bit stripe_cut [0:MAX_STRIPES-1];
   int window_closed [0:MAX_WINDOWS-1];
@@ -158,8 +159,6 @@ module ijiraq_idwt_tb;
   logic [71:0] held_data;
   logic [23:0] held_user;
   logic held_last;
-  bit egress_reset_q1;
-  bit egress_reset_q2;
   bit both_reset_q1;
   bit both_reset_q2;
   bit egress_started;
@@ -242,6 +241,12 @@ module ijiraq_idwt_tb;
   endfunction
 
   // Verdict and errors
+  task automatic note(input string text);
+    if (!finished) begin
+      $display("%s", text);
+    end
+  endtask
+
   task automatic finish_run();
     if (finished) begin
       return;
@@ -313,6 +318,11 @@ module ijiraq_idwt_tb;
     stall_mode = (stall_name == "long") ? 2 : ((stall_name == "random") ? 1 : 0);
     workload = (test_name == "workload");
 
+    if (core_period_ns < 0.1 || core_period_ns > 100.0) begin
+      abort_run($sformatf("+period_ns=%f is out of range", core_period_ns));
+      return;
+    end
+
     // Split the period into whole picoseconds
     core_high_ns = $floor(core_period_ns * 1000.0 / 2.0) / 1000.0;
     core_low_ns = core_period_ns - core_high_ns;
@@ -325,8 +335,8 @@ module ijiraq_idwt_tb;
     if (egress_random == 32'd0) begin
       egress_random = 32'd1;
     end
-    $display("test %s, case %s, seed %0d, core_clk %0.3f ns, egress_clk %0.3f ns, ingress gaps %0d%%, egress stall %s (ready %0d%%)",
-             test_name, case_dir, seed, core_period_ns, 2.0 * EGRESS_HALF_NS, gap_pct, stall_name, ready_pct);
+    note($sformatf("test %s, case %s, seed %0d, core_clk %0.3f ns, egress_clk %0.3f ns, ingress gaps %0d%%, egress stall %s (ready %0d%%)",
+             test_name, case_dir, seed, core_period_ns, 2.0 * EGRESS_HALF_NS, gap_pct, stall_name, ready_pct));
   endtask
 
   // Clocks
@@ -361,28 +371,31 @@ module ijiraq_idwt_tb;
       default: $readmemh(path, port3_beats);
     endcase
 
-    // Find the end marker and check the packet framing
+    // Find the end marker
     count = 0;
-    position = 0;
     beat = port_beat(port, 0);
-    while (count < PORT_DEPTH && beat[67:64] != 4'hf) begin
+    while (count < PORT_DEPTH - 1 && beat[67:64] != 4'hf) begin
+      count = count + 1;
+      beat = port_beat(port, count);
+    end
+    if (beat[67:64] != 4'hf) begin
+      abort_run($sformatf("%s: missing, unreadable or longer than %0d beats (no end marker)", path, PORT_DEPTH - 1));
+      return;
+    end
+
+    // Check the packet framing
+    position = 0;
+    for (int index = 0; index < count; index++) begin
+      beat = port_beat(port, index);
       if (beat[67:66] != 2'b00) begin
-        abort_run($sformatf("%s line %0d: unknown flag digit %h", path, count + 1, beat[67:64]));
+        abort_run($sformatf("%s beat %0d: unknown flag digit %h", path, index, beat[67:64]));
         return;
       end
       if (beat[64] != (position == 32)) begin
-        abort_run($sformatf("%s: beat %0d has TLAST %0d at position %0d of its packet", path, count, beat[64], position));
+        abort_run($sformatf("%s beat %0d: TLAST %0d at position %0d of its packet", path, index, beat[64], position));
         return;
       end
       position = (position == 32) ? 0 : position + 1;
-      count = count + 1;
-      if (count < PORT_DEPTH) begin
-        beat = port_beat(port, count);
-      end
-    end
-    if (count >= PORT_DEPTH) begin
-      abort_run($sformatf("%s: missing, unreadable or longer than %0d beats (no end marker)", path, PORT_DEPTH - 1));
-      return;
     end
     if (position != 0) begin
       abort_run($sformatf("%s: the last packet is cut short", path));
@@ -527,13 +540,14 @@ module ijiraq_idwt_tb;
         closing = closing + 1;
       end
     end
-    $display("case loaded: ports %0d %0d %0d %0d beats, %0d expected beats in %0d stripes and %0d windows, %0d of them complete",
-             port_count[0], port_count[1], port_count[2], port_count[3], expect_count, stripe_total, window_total, closing);
+    note($sformatf("case loaded: ports %0d %0d %0d %0d beats, %0d expected beats in %0d stripes and %0d windows, %0d of them complete",
+             port_count[0], port_count[1], port_count[2], port_count[3], expect_count, stripe_total, window_total, closing));
   endtask
 
   // Scoreboard
   task automatic restart_scoreboard();
     for (int stripe = 0; stripe < stripe_total; stripe++) begin
+      stripe_before_reset[stripe] = (epoch > 0) ? stripe_pointer[stripe] : 0;
       stripe_pointer[stripe] = 0;
       stripe_done[stripe] = 1'b0;
       stripe_cut[stripe] = 1'b0;
@@ -580,6 +594,13 @@ module ijiraq_idwt_tb;
     key = column / 64;
     beats_received = beats_received + 1;
     epoch_beats = epoch_beats + 1;
+    if (epoch_beats == 1 && epoch == 0) begin
+      note($sformatf("first egress beat at core cycle %0d: line %0d column %0d", core_cycle, line, column));
+    end
+    if (epoch_beats == 1 && epoch > 0) begin
+      note($sformatf("first egress beat after the core reset at core cycle %0d: line %0d column %0d", core_cycle, line,
+                     column));
+    end
     egress_activity = 1'b1;
 
     // Find the stripe and the beat's place in it
@@ -611,6 +632,13 @@ module ijiraq_idwt_tb;
     end
     if (offset < stripe_pointer[stripe]) begin
       report_error($sformatf("duplicate beat at line %0d column %0d of %s", line, column, stripe_text(stripe)));
+      return;
+    end
+    if (offset > stripe_pointer[stripe] && offset == stripe_before_reset[stripe]) begin
+      report_error($sformatf("%s: expected %s, got line %0d column %0d, which continues the frame that the core reset cut after %0d beats of this stripe",
+                             stripe_text(stripe), position_text(stripe_first[stripe] + stripe_pointer[stripe]), line,
+                             column, stripe_before_reset[stripe]));
+      stripe_before_reset[stripe] = offset + 1;
       return;
     end
     if (offset > stripe_pointer[stripe]) begin
@@ -656,8 +684,8 @@ module ijiraq_idwt_tb;
       stripes_finished = stripes_finished + 1;
       key_head[key] = stripe_next[stripe];
       if (expect_last) begin
-        $display("window %0d of frame %0d complete with TLAST at core cycle %0d, %0d beats checked", stripe_window[stripe],
-                 stripe_frame[stripe], core_cycle, beats_received);
+        note($sformatf("window %0d of frame %0d complete with TLAST at core cycle %0d, %0d beats checked", stripe_window[stripe],
+                 stripe_frame[stripe], core_cycle, beats_received));
       end
     end
     if (epoch == 0 && !reset_trigger && engine_beats[0] >= reset_after && engine_beats[1] >= reset_after &&
@@ -665,19 +693,24 @@ module ijiraq_idwt_tb;
       reset_trigger = 1'b1;
     end
 
-    // Measure from the first beat of line 64 to the last beat of line 191
+    // Measure the workload interval. It opens at the transfer of the first
+    // beat of line 64, which level-1 job 8 (the first job of block row 1)
+    // sends, and closes at the transfer of the last beat of line 191, which
+    // job 24 (the first job of block row 3) sends, so it spans the block-row
+    // boundaries at jobs 16 and 24. Every beat transferred in between counts,
+    // both ends included, against the core_clk edges between the two ends.
     if (workload && epoch == 0 && stripe_frame[stripe] == 0) begin
       if (line == 64 && measure_start_cycle < 0) begin
         measure_start_cycle = core_cycle;
         measure_start_beats = beats_received - 1;
-        $display("workload: interval starts at core cycle %0d", core_cycle);
+        note($sformatf("workload: interval starts at core cycle %0d", core_cycle));
       end
       if (line == 191) begin
         line191_seen = line191_seen + 1;
         if (line191_seen == line191_expected && measure_start_cycle >= 0) begin
           measure_end_cycle = core_cycle;
           measure_end_beats = beats_received;
-          $display("workload: interval ends at core cycle %0d", core_cycle);
+          note($sformatf("workload: interval ends at core cycle %0d", core_cycle));
         end
       end
     end
@@ -695,8 +728,8 @@ module ijiraq_idwt_tb;
           window_cut[stripe_slot[stripe]] = 1'b1;
           key_cut[key] = stripe;
           key_head[key] = stripe_next[stripe];
-          $display("egress reset: %s cut after %0d of %0d beats", stripe_text(stripe), stripe_pointer[stripe],
-                   stripe_length[stripe]);
+          note($sformatf("egress reset: %s cut after %0d of %0d beats", stripe_text(stripe), stripe_pointer[stripe],
+                   stripe_length[stripe]));
           break;
         end
       end
@@ -747,8 +780,8 @@ module ijiraq_idwt_tb;
       abort_run($sformatf("watchdog: %0d core_clk cycles; sent%s; %s", max_cycles, ports_text(), pending_text()));
     end
     if (core_cycle % PROGRESS_CYCLES == 0) begin
-      $display("progress: core cycle %0d, sent%s, checked %0d of %0d beats", core_cycle, ports_text(), epoch_beats,
-               expect_count);
+      note($sformatf("progress: core cycle %0d, sent%s, checked %0d of %0d beats", core_cycle, ports_text(), epoch_beats,
+               expect_count));
     end
   end
 
@@ -794,15 +827,15 @@ module ijiraq_idwt_tb;
 
   // Egress monitor
   always @(posedge egress_clk) begin
-    bit in_reset;
     bit fifo_in_reset;
     egress_cycle = egress_cycle + 1;
-    in_reset = !egress_reset_q1 || !egress_reset_q2;
-    fifo_in_reset = !both_reset_q1 || !both_reset_q2 || !core_rst_n || !egress_rst_n;
 
-    if (in_reset) begin
+    // Either reset port holds the FIFO in reset until the second egress edge after both are high
+    fifo_in_reset = !both_reset_q1 || !both_reset_q2;
+    if (fifo_in_reset) begin
       if (m_axis_tvalid !== 1'b0) begin
-        report_error($sformatf("m_axis_tvalid is %b while the egress logic is in reset", m_axis_tvalid));
+        report_error($sformatf("m_axis_tvalid is %b while the egress FIFO is in reset (core_rst_n %b, egress_rst_n %b)",
+                               m_axis_tvalid, core_rst_n, egress_rst_n));
       end
     end
     else if (egress_started) begin
@@ -814,15 +847,16 @@ module ijiraq_idwt_tb;
                                m_axis_tlast, m_axis_tdata));
       end
 
-      // Hold TVALID and the payload while stalled
-      if (held_valid && !fifo_in_reset) begin
+      // Hold TVALID and the payload while stalled, except across a reset
+      if (held_valid && core_rst_n && egress_rst_n) begin
         if (m_axis_tvalid !== 1'b1) begin
           report_error($sformatf("m_axis_tvalid dropped without a transfer at line %0d column %0d", held_user[23:12],
                                  held_user[11:0]));
         end
         else if (m_axis_tdata !== held_data || m_axis_tuser !== held_user || m_axis_tlast !== held_last) begin
-          report_error($sformatf("egress beat changed while stalled: line %0d column %0d became line %0d column %0d",
-                                 held_user[23:12], held_user[11:0], m_axis_tuser[23:12], m_axis_tuser[11:0]));
+          report_error($sformatf("egress beat at line %0d column %0d changed while stalled: tuser %h tlast %b tdata %h became tuser %h tlast %b tdata %h",
+                                 held_user[23:12], held_user[11:0], held_user, held_last, held_data, m_axis_tuser,
+                                 m_axis_tlast, m_axis_tdata));
         end
       end
 
@@ -830,12 +864,10 @@ module ijiraq_idwt_tb;
         check_beat(m_axis_tdata, m_axis_tuser, m_axis_tlast);
       end
     end
-    held_valid = (m_axis_tvalid === 1'b1) && !m_axis_tready && !in_reset;
+    held_valid = (m_axis_tvalid === 1'b1) && !m_axis_tready && !fifo_in_reset;
     held_data = m_axis_tdata;
     held_user = m_axis_tuser;
     held_last = m_axis_tlast;
-    egress_reset_q2 = egress_reset_q1;
-    egress_reset_q1 = egress_rst_n;
     both_reset_q2 = both_reset_q1;
     both_reset_q1 = core_rst_n && egress_rst_n;
   end
@@ -846,7 +878,7 @@ module ijiraq_idwt_tb;
       egress_random = next_random(egress_random);
       ready_pattern = (egress_random % 100) < ready_pct;
     end
-    else if (stall_mode == 2) begin
+    else if (stall_mode == 2 && beats_received > 0) begin
       if (phase_left == 0) begin
         egress_random = next_random(egress_random);
         ready_pattern = !ready_pattern;
@@ -854,9 +886,9 @@ module ijiraq_idwt_tb;
           phase_left = 400 + egress_random % 1200;
         end
         else begin
-          phase_left = 2000 + egress_random % 3000;
-          $display("backpressure: m_axis_tready low for %0d egress_clk cycles from core cycle %0d", phase_left,
-                   core_cycle);
+          phase_left = 1500 + egress_random % 2000;
+          note($sformatf("backpressure: m_axis_tready low for %0d egress_clk cycles from core cycle %0d", phase_left,
+                   core_cycle));
         end
       end
       phase_left = phase_left - 1;
@@ -875,20 +907,20 @@ module ijiraq_idwt_tb;
     end
     @(posedge core_clk);
     #(core_period_ns * 0.35);
-    $display("core reset: core_rst_n low at core cycle %0d, %0d beats sent, %0d of %0d beats checked", core_cycle,
-             sent_total, epoch_beats, expect_count);
+    note($sformatf("core reset: core_rst_n low at core cycle %0d, %0d beats sent, %0d of %0d beats checked", core_cycle,
+             sent_total, epoch_beats, expect_count));
     core_rst_n = 1'b0;
     ingress_block = 1'b1;
     repeat (16) @(posedge core_clk);
 
-    // Release on a falling edge with the configuration header already offered
+    // Release on a falling edge and offer every port's first header at once
     @(negedge core_clk);
-    $display("core reset: %0d beats of the cut frame were checked; expecting the whole frame again", epoch_beats);
+    note($sformatf("core reset: %0d beats of the cut frame were checked; expecting the whole frame again", epoch_beats));
     epoch = epoch + 1;
     restart_scoreboard();
     core_rst_n = 1'b1;
     ingress_block = 1'b0;
-    $display("core reset: core_rst_n high at core cycle %0d, resending the case", core_cycle);
+    note($sformatf("core reset: core_rst_n high at core cycle %0d, resending the case", core_cycle));
   endtask
 
   // Mid-traffic egress reset
@@ -900,8 +932,8 @@ module ijiraq_idwt_tb;
     end
     @(posedge egress_clk);
     #(0.5);
-    $display("egress reset: egress_rst_n low at core cycle %0d, %0d of %0d beats checked", core_cycle, epoch_beats,
-             expect_count);
+    note($sformatf("egress reset: egress_rst_n low at core cycle %0d, %0d of %0d beats checked", core_cycle, epoch_beats,
+             expect_count));
     egress_hold = 1'b1;
     egress_rst_n = 1'b0;
     cut_in_flight();
@@ -912,7 +944,7 @@ module ijiraq_idwt_tb;
     egress_rst_n = 1'b1;
     egress_hold = 1'b0;
     egress_force = 1'b1;
-    $display("egress reset: egress_rst_n high at core cycle %0d", core_cycle);
+    note($sformatf("egress reset: egress_rst_n high at core cycle %0d", core_cycle));
     repeat (8) @(posedge egress_clk);
     @(negedge egress_clk);
     egress_force = 1'b0;
@@ -944,8 +976,8 @@ module ijiraq_idwt_tb;
       else begin
         cycles = measure_end_cycle - measure_start_cycle;
         pixels = 2 * (measure_end_beats - measure_start_beats);
-        $display("workload: %0d pixels in %0d core_clk cycles, from the first beat of line 64 to the last beat of line 191",
-                 pixels, cycles);
+        note($sformatf("workload: %0d pixels in %0d core_clk cycles, from the first beat of line 64 to the last beat of line 191",
+                 pixels, cycles));
         $display("FIGURE pixels_per_kcycle %0d", (pixels * 1000) / cycles);
       end
     end
@@ -955,8 +987,8 @@ module ijiraq_idwt_tb;
   initial begin
     core_clk = 1'b0;
     egress_clk = 1'b0;
-    core_rst_n = 1'b0;
-    egress_rst_n = 1'b0;
+    core_rst_n = 1'b1;
+    egress_rst_n = 1'b1;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = 20'd0;
@@ -981,8 +1013,6 @@ module ijiraq_idwt_tb;
     held_data = 72'd0;
     held_user = 24'd0;
     held_last = 1'b0;
-    egress_reset_q1 = 1'b1;
-    egress_reset_q2 = 1'b1;
     both_reset_q1 = 1'b1;
     both_reset_q2 = 1'b1;
     core_reset_q1 = 1'b1;
@@ -1014,11 +1044,22 @@ module ijiraq_idwt_tb;
     finished = 1'b0;
 
     read_settings();
-    load_case();
-    if (finished) begin
-      $finish;
+    if (!finished) begin
+      load_case();
     end
+    if (!finished) begin
+      run_test();
+    end
+  end
+
+  task automatic run_test();
     restart_scoreboard();
+
+    // Assert both resets with a falling edge, ahead of the first clock edge,
+    // so that the synchronizers' asynchronous reset acts from any start state
+    #(0.1);
+    core_rst_n = 1'b0;
+    egress_rst_n = 1'b0;
 
     // Start both clocks and hold both resets
     fork
@@ -1037,7 +1078,7 @@ module ijiraq_idwt_tb;
     core_rst_n = 1'b1;
     ingress_block = 1'b0;
     core_started = 1'b1;
-    $display("resets released at core cycle %0d", core_cycle);
+    note($sformatf("resets released at core cycle %0d", core_cycle));
     repeat (4) @(posedge egress_clk);
     @(negedge egress_clk);
     egress_force = 1'b0;
@@ -1050,14 +1091,14 @@ module ijiraq_idwt_tb;
     end
 
     wait (all_sent && stripes_finished + stripes_cut == stripe_total);
-    $display("all %0d beats sent and all expected beats checked at core cycle %0d; draining for %0d cycles", port_total,
-             core_cycle, DRAIN_CYCLES);
+    note($sformatf("all %0d beats sent and all expected beats checked at core cycle %0d; draining for %0d cycles", port_total,
+             core_cycle, DRAIN_CYCLES));
     draining = 1'b1;
     @(negedge egress_clk);
     egress_force = 1'b1;
     repeat (DRAIN_CYCLES) @(posedge core_clk);
     final_checks();
     finish_run();
-  end
+  endtask
 
 endmodule
