@@ -187,7 +187,7 @@ A configuration packet is a header beat with TUSER = 1 followed by 32 data beats
      - Frame width of the codestream in units of 256 columns, 1 to 16
    * - 25:14
      - height
-     - Frame height of the codestream in lines, 1 to 4095
+     - Frame height of the codestream in lines, 1 to 2160
    * - 29:26
      - first_window
      - First window of the output image to reconstruct. Windows before it are skipped, and their stripes are not sent
