@@ -31,7 +31,7 @@ module idwt_engine (
   wire [255:0] head_data;
   wire [27:0] head_step;
   wire head_first;
-  wire captured_first;
+  wire first_captured;
   wire pop;
 
   idwt_input_buffer u_input (
@@ -48,7 +48,7 @@ module idwt_engine (
     .head_data(head_data),
     .head_step(head_step),
     .head_first(head_first),
-    .captured_first(captured_first),
+    .first_captured(first_captured),
     .stg_credit(stg_credit)
   );
 
@@ -66,7 +66,7 @@ module idwt_engine (
       width <= 5'd1;
       height <= 12'd1;
       first_window <= 4'd0;
-    end else if (captured_first) begin
+    end else if (first_captured) begin
       levels <= cfg_levels;
       discard <= cfg_discard;
       width <= cfg_width;
@@ -133,7 +133,6 @@ module idwt_engine (
 
   // Lane control
   wire queue_full;
-  wire run;
   wire lane_enable;
   wire memory_enable;
   wire read_issue;
@@ -193,7 +192,6 @@ module idwt_engine (
     .set_pair_first(set_pair_first),
     .set_pair_end(set_pair_end),
     .set_column_base(set_column_base),
-    .run(run),
     .lane_enable(lane_enable),
     .copy(copy),
     .memory_enable(memory_enable),

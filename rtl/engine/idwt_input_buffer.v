@@ -13,11 +13,12 @@ module idwt_input_buffer (
   output [255:0] head_data,
   output [27:0] head_step,
   output head_first,
-  output captured_first,
+  output first_captured,
   output stg_credit
 );
 
   // Input register, the last stage of the staging read path
+  wire in_match = stg_valid && (stg_tag[1:0] == engine_id);
   reg in_valid;
   reg [255:0] in_data;
   reg [27:0] in_step;
@@ -27,7 +28,7 @@ module idwt_input_buffer (
     if (!rst_n) begin
       in_valid <= 1'b0;
     end else begin
-      in_valid <= stg_valid && (stg_tag[1:0] == engine_id);
+      in_valid <= in_match;
     end
   end
 
@@ -88,7 +89,7 @@ module idwt_input_buffer (
   assign head_data = head[255:0];
   assign head_step = head[283:256];
   assign head_first = head[284];
-  assign captured_first = in_valid && in_first;
+  assign first_captured = in_match && stg_tag[2];
   assign stg_credit = credit_r;
 
 endmodule

@@ -22,7 +22,6 @@ module idwt_lane_control (
   input [5:0] set_pair_end,
   input [11:0] set_column_base,
 
-  output run,
   output lane_enable,
   output copy,
   output memory_enable,
@@ -141,6 +140,7 @@ module idwt_lane_control (
   // Copy points, valid in the cycle at phase 23
   reg copy_within;
   reg copy_next;
+  wire run;
 
   // Stall while the output queue is full or the next quad column is missing
   assign run = !queue_full && !(copy_within && !set_ready);

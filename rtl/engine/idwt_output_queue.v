@@ -13,11 +13,14 @@ module idwt_output_queue (
   input pix_ready
 );
 
-  localparam DEPTH = 8;
+  // Sixteen pairs let the four engines' level-1 bursts wait for the shared
+  // egress through the coarse jobs that follow; eight fall short of the
+  // sustained rate.
+  localparam DEPTH = 16;
 
   // Entry 0 is the head and drives the port, so pairs move forward on a pop
   reg [97*DEPTH-1:0] entries;
-  reg [3:0] count;
+  reg [4:0] count;
   reg head_valid;
   wire pop = head_valid && pix_ready;
   wire [DEPTH-1:0] entry_clk;
@@ -49,15 +52,15 @@ module idwt_output_queue (
   endgenerate
 
   // Count the pairs held
-  wire [3:0] next_count = count + {3'd0, write} - {3'd0, pop};
+  wire [4:0] next_count = count + {4'd0, write} - {4'd0, pop};
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      count <= 4'd0;
+      count <= 5'd0;
       head_valid <= 1'b0;
     end else begin
       count <= next_count;
-      head_valid <= next_count != 4'd0;
+      head_valid <= next_count != 5'd0;
     end
   end
 
