@@ -63,7 +63,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/ijiraq_idwt/config.mk",
+    "config": "flow/orfs/ijiraq_idwt.mk",
     "sdc": [
       "flow/sdc/ijiraq_idwt.sdc"
     ]

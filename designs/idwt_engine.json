@@ -49,7 +49,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/idwt_engine/config.mk",
+    "config": "flow/orfs/idwt_engine.mk",
     "sdc": [
       "flow/sdc/idwt_engine.sdc"
     ]

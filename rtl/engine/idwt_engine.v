@@ -26,6 +26,14 @@ module idwt_engine (
   // Scan chains are stitched after synthesis
   assign scan_out = 4'd0;
 
+  // Register the reset at the port, since it fans out to every lane and
+  // would otherwise have to cross the partition in the same cycle
+  reg reset_n;
+
+  always @(posedge core_clk) begin
+    reset_n <= core_rst_n;
+  end
+
   // Input buffer
   wire head_valid;
   wire [255:0] head_data;
@@ -36,7 +44,7 @@ module idwt_engine (
 
   idwt_input_buffer u_input (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .engine_id(engine_id),
     .stg_valid(stg_valid),
@@ -60,7 +68,7 @@ module idwt_engine (
   reg [3:0] first_window;
 
   always @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!reset_n) begin
       levels <= 3'd1;
       discard <= 2'd0;
       width <= 5'd1;
@@ -99,7 +107,7 @@ module idwt_engine (
 
   idwt_loader u_loader (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(reset_n),
     .engine_id(engine_id),
     .cfg_levels(levels),
     .cfg_discard(discard),
@@ -174,7 +182,7 @@ module idwt_engine (
 
   idwt_lane_control u_control (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(reset_n),
     .queue_full(queue_full),
     .set_ready(set_ready),
     .set_level(set_level),
@@ -242,7 +250,7 @@ module idwt_engine (
     for (component = 0; component < 3; component = component + 1) begin : g_lane
       idwt_lane u_lane (
         .clk(core_clk),
-        .rst_n(core_rst_n),
+        .rst_n(reset_n),
         .scan_en(scan_en),
         .lane_enable(lane_enable),
         .memory_enable(memory_enable),
@@ -299,7 +307,7 @@ module idwt_engine (
 
   idwt_ict u_ict (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .enable(lane_enable),
     .issue(ict_issue),
@@ -315,7 +323,7 @@ module idwt_engine (
 
   idwt_output_queue u_queue (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .write(pair_valid && lane_enable),
     .write_data(pair_data),
