@@ -10,11 +10,12 @@ const
   COLUMNS: 2;
   CREDITS: 2;
 
-  -- Set one of these rules to false to get the protocol as first written
-  -- and its counterexample back.
+  -- The scheduler keeps the first rule, the ingress the second and the
+  -- upstream the third. Without the first or the third a counterexample
+  -- comes back. The second only acts when the upstream breaks the third.
   PRESENCE_WAITS_FOR_RELEASE: true;
-  FIRST_CONFIGURATION_ON_PORT_ZERO: true;
   CONFIGURATION_FOR_NEXT_FRAME_ONLY: true;
+  PREVIOUS_CONFIGURATION_FIRST: true;
 
   JOBS: FRAMES * WINDOWS * ROWS;
   STRIPES: JOBS * COLUMNS;
@@ -58,6 +59,9 @@ var
   issued: array [Engine] of Position;
   fill: array [Engine] of Fill;
   buffer: array [Engine] of array [Slot] of Stripe;
+
+  -- end of the run
+  resting: boolean;
 
 -- Stripe numbering
 function JobOf(stripe: Stripe): JobCount;
@@ -128,6 +132,19 @@ begin
   return next = STRIPES | pending <= FrameOf(next);
 end;
 
+-- A port presents a frame's configuration only after the previous frame's
+-- configuration has been transferred.
+function ConfigurationPresented(port: Port): boolean;
+var
+  pending: JobCount;
+begin
+  if !HeadIsConfiguration(port) then
+    return false;
+  end;
+  pending := PendingConfiguration(port);
+  return pending = 0 | !PREVIOUS_CONFIGURATION_FIRST | configurationSent[pending - 1];
+end;
+
 function PortDone(port: Port): boolean;
 begin
   return phase[port] = Header & PendingConfiguration(port) = FRAMES & NextStripe(port) = STRIPES;
@@ -136,7 +153,7 @@ end;
 -- Release frontier
 function Finished(engine: Engine): JobCount;
 begin
-  return (issued[engine] - fill[engine]) / COLUMNS;
+  return issued[engine] / COLUMNS;
 end;
 
 function Frontier(): JobCount;
@@ -152,9 +169,10 @@ begin
   return lowest;
 end;
 
--- A ring row is free once every engine has finished the job that read its
--- previous quad row. In the first RING rows of a window the previous quad row
--- belongs to the old window, so every engine must have finished that window.
+-- A ring row is free once every engine has issued its last read of the
+-- row's previous quad row. In the first RING quad rows of a window the
+-- previous quad row belongs to the old window, so every engine must have
+-- finished that window.
 function ReleaseBound(stripe: Stripe): JobCount;
 begin
   if RowOf(stripe) >= RING then
@@ -183,20 +201,22 @@ begin
   return forall engine: Engine do issued[engine] >= (frame + 1) * STRIPES_PER_FRAME end;
 end;
 
+-- After a reset any frame number starts a frame. Later a configuration
+-- waits for the current frame's last read.
 function ConfigurationTakeable(port: Port): boolean;
 begin
   if !configured then
-    return !FIRST_CONFIGURATION_ON_PORT_ZERO | port = 0;
-  end;
-  if !CONFIGURATION_FOR_NEXT_FRAME_ONLY then
     return true;
   end;
-  return PendingConfiguration(port) = currentFrame + 1 & LastReadIssued(currentFrame);
+  if !LastReadIssued(currentFrame) then
+    return false;
+  end;
+  return !CONFIGURATION_FOR_NEXT_FRAME_ONLY | PendingConfiguration(port) = currentFrame + 1;
 end;
 
 function ConfigurationOffered(port: Port): boolean;
 begin
-  return phase[port] = Header & HeadIsConfiguration(port) & ConfigurationTakeable(port);
+  return phase[port] = Header & ConfigurationPresented(port) & ConfigurationTakeable(port);
 end;
 
 function AllDone(): boolean;
@@ -213,13 +233,11 @@ ruleset firstLayout: Layout; secondLayout: Layout; thirdLayout: Layout;
     layout[0] := firstLayout;
     layout[1] := secondLayout;
     layout[2] := thirdLayout;
-    if FIRST_CONFIGURATION_ON_PORT_ZERO then
-      configurationPort[0] := 0;
-    else
-      configurationPort[0] := firstConfiguration;
-    end;
+    configurationPort[0] := firstConfiguration;
     configurationPort[1] := secondConfiguration;
     configurationPort[2] := thirdConfiguration;
+
+    -- clear the ports, the ingress, the ring and the engines
     for frame: Frame do
       configurationSent[frame] := false;
     end;
@@ -243,6 +261,7 @@ ruleset firstLayout: Layout; secondLayout: Layout; thirdLayout: Layout;
       fill[engine] := 0;
       undefine buffer[engine];
     end;
+    resting := false;
   end;
 end;
 
@@ -250,7 +269,7 @@ end;
 ruleset port: Port do
   rule "take configuration header"
     phase[port] = Header
-    & HeadIsConfiguration(port)
+    & ConfigurationPresented(port)
     & !configurationBusy
     & ConfigurationTakeable(port)
     & (forall lower: Port do lower >= port | !ConfigurationOffered(lower) end)
@@ -262,7 +281,6 @@ ruleset port: Port do
 
   rule "apply configuration"
     phase[port] = Configuring
-    & (!configured | LastReadIssued(currentFrame))
   ==>
   var
     frame: Frame;
@@ -345,7 +363,9 @@ ruleset engine: Engine do
     stripe: Stripe;
     row: RingRow;
     column: Column;
+    before: JobCount;
   begin
+    before := Frontier();
     stripe := issued[engine];
     row := RingRowOf(stripe);
     column := ColumnOf(stripe);
@@ -355,19 +375,22 @@ ruleset engine: Engine do
     readBy[row][column][engine] := true;
     fill[engine] := fill[engine] + 1;
     issued[engine] := stripe + 1;
+
+    -- clear the presence of a ring row whose last read every engine has issued
+    if Frontier() > before then
+      for cleared: Column do
+        presence[(before % ROWS) % RING][cleared] := false;
+      end;
+    end;
   end;
 
   rule "engine takes word"
     fill[engine] > 0
   ==>
-  var
-    before: JobCount;
-    after: JobCount;
   begin
     if buffer[engine][0] != issued[engine] - fill[engine] then
       error "engine received another stripe's data";
     end;
-    before := Frontier();
 
     -- shift the input buffer
     for slot: Slot do
@@ -377,15 +400,17 @@ ruleset engine: Engine do
     end;
     fill[engine] := fill[engine] - 1;
     undefine buffer[engine][fill[engine]];
-
-    -- clear the presence of a ring row that every engine has finished
-    after := Frontier();
-    if after > before then
-      for column: Column do
-        presence[(before % ROWS) % RING][column] := false;
-      end;
-    end;
   end;
+end;
+
+-- End of the run
+-- Let the final state step, so that deadlock detection flags only the states
+-- that stop short of the end.
+rule "rest after the end"
+  AllDone()
+==>
+begin
+  resting := !resting;
 end;
 
 -- Properties
@@ -401,6 +426,3 @@ invariant "presence only for a written stripe"
       presence[row][column] -> !isundefined(ring[row][column])
     end
   end;
-
-liveness "every frame ends"
-  AllDone();

@@ -4,23 +4,37 @@ const
   PORTS: 2;
   ENGINES: 2;
   BANKS: 2;
-  JOBS: 3;
+  JOBS: 4;
   RING: 2;
-  QUADS_PER_ROW: 3;
-  CREDITS: 4;
-  GRANT_STAGES: 1;
+  QUADS_PER_ROW: 2;
+  GRANT_STAGES: 2;
   READ_STAGES: 3;
 
+  -- Two credits cover fewer reads than one ring, as in the design. With four,
+  -- round-robin issue would keep the engines too close to show a lagging one.
+  CREDITS: 2;
+
+  -- Set to false to get the presence check as first written and its
+  -- counterexample back.
+  PRESENCE_WAITS_FOR_RELEASE: true;
+
+  -- Write order. With false the arbiter grants the next waiting write,
+  -- round-robin, whose bank is not being read. With true it holds one write
+  -- candidate, chosen round-robin a cycle ahead, until that write is granted.
+  HELD_WRITE_CANDIDATE: false;
+
   -- Later revision: a write that has waited AGE_LIMIT cycles blocks further
-  -- reads of its bank until it is written.
+  -- reads of its bank until it is written. With a held candidate, only the
+  -- candidate's age counts.
   WRITE_AGE_RULE: false;
   AGE_LIMIT: 3;
 
   QUADS: JOBS * QUADS_PER_ROW;
   WORDS: RING * QUADS_PER_ROW;
   OLD: QUADS;
-  BANK_LAYOUTS: 32;
-  AGE_BOUND: AGE_LIMIT + PORTS - 1;
+  BANK_LAYOUTS: 8; -- BANKS to the power WORDS - 1
+  ANY_WAIT_BOUND: AGE_LIMIT + PORTS - 1;
+  HELD_WAIT_BOUND: PORTS * (AGE_LIMIT + 1) - 1;
 
 type
   Port: 0..PORTS-1;
@@ -33,7 +47,7 @@ type
   QuadCount: 0..QUADS;
   Content: 0..QUADS;
   Word: 0..WORDS-1;
-  Age: 0..AGE_BOUND + 1;
+  Age: 0..HELD_WAIT_BOUND + 1;
   GrantStage: 1..GRANT_STAGES;
   ReadStage: 1..READ_STAGES;
 
@@ -67,6 +81,8 @@ var
   -- arbiter and scheduler
   readTurn: Engine;
   writeTurn: Port;
+  candidate: Port;
+  candidateAge: Age;
   issued: array [Engine] of QuadCount;
 
   -- grant pipelines to the banks
@@ -88,6 +104,9 @@ var
   -- write accounting
   quadsTaken: array [Port] of QuadCount;
   quadsWritten: array [Port] of QuadCount;
+
+  -- end of the run
+  resting: boolean;
 
 -- Quad numbering
 function JobOf(quad: Quad): Job;
@@ -117,19 +136,16 @@ var
 begin
   lowest := JOBS;
   for engine: Engine do
-    if consumed[engine] / QUADS_PER_ROW < lowest then
-      lowest := consumed[engine] / QUADS_PER_ROW;
+    if issued[engine] / QUADS_PER_ROW < lowest then
+      lowest := issued[engine] / QUADS_PER_ROW;
     end;
   end;
   return lowest;
 end;
 
-function RingFree(job: Job): boolean;
+function RingFree(job: Job; frontier: JobCount): boolean;
 begin
-  if job >= RING then
-    return Frontier() >= job - RING + 1;
-  end;
-  return true;
+  return job < RING | frontier >= job - RING + 1;
 end;
 
 -- Issue conditions
@@ -140,13 +156,20 @@ end;
 
 function Blocked(bank: Bank): boolean;
 begin
-  return WRITE_AGE_RULE
-       & (exists port: Port do
-            !isundefined(waiting[port]) & BankOf(WordOf(waiting[port])) = bank & age[port] >= AGE_LIMIT
-          end);
+  if !WRITE_AGE_RULE then
+    return false;
+  end;
+  if HELD_WRITE_CANDIDATE then
+    return !isundefined(candidate)
+         & candidateAge >= AGE_LIMIT
+         & BankOf(WordOf(waiting[candidate])) = bank;
+  end;
+  return exists port: Port do
+    !isundefined(waiting[port]) & BankOf(WordOf(waiting[port])) = bank & age[port] >= AGE_LIMIT
+  end;
 end;
 
-function ReadCandidate(engine: Engine): boolean;
+function ReadCandidate(engine: Engine; frontier: JobCount): boolean;
 var
   quad: Quad;
 begin
@@ -155,7 +178,7 @@ begin
   end;
   quad := issued[engine];
   return presence[JobOf(quad) % RING]
-       & RingFree(JobOf(quad))
+       & (!PRESENCE_WAITS_FOR_RELEASE | RingFree(JobOf(quad), frontier))
        & !Blocked(BankOf(WordOf(quad)));
 end;
 
@@ -195,6 +218,8 @@ begin
       rest := rest / BANKS;
     end;
   end;
+
+  -- clear the ports, the pipelines and the banks
   for port: Port do
     nextJob[port] := port;
     admitted[port] := false;
@@ -207,6 +232,8 @@ begin
   end;
   readTurn := 0;
   writeTurn := 0;
+  undefine candidate;
+  undefine candidateAge;
   for engine: Engine do
     issued[engine] := 0;
     captured[engine] := 0;
@@ -226,11 +253,14 @@ begin
   for row: RingRow do
     presence[row] := false;
   end;
+  resting := false;
 end;
 end;
 
 -- One core_clk cycle. The parameters are the upstream (a quad completes in a
 -- port's assembly buffer) and the engines (a word leaves the input buffer).
+-- Every register is updated from its value at the start of the cycle, and the
+-- engine input register captures on the fourth edge after the bank edge.
 ruleset arrive0: boolean; arrive1: boolean; take0: boolean; take1: boolean do
   rule "cycle"
     (arrive0 -> CanArrive(0)) & (arrive1 -> CanArrive(1))
@@ -245,7 +275,7 @@ ruleset arrive0: boolean; arrive1: boolean; take0: boolean; take1: boolean do
     readBank: Bank;
     writer: Port;
     writeIssued: boolean;
-    candidate: Port;
+    choice: Port;
     bankRead: ReadGrant;
     bankWrite: WriteGrant;
     before: JobCount;
@@ -259,33 +289,47 @@ ruleset arrive0: boolean; arrive1: boolean; take0: boolean; take1: boolean do
     take[0] := take0;
     take[1] := take1;
 
+    before := Frontier();
+
     -- pick the read round-robin among engines with credit and a present quad
     readIssued := false;
     for offset: Engine do
-      if !readIssued & ReadCandidate((readTurn + offset) % ENGINES) then
+      if !readIssued & ReadCandidate((readTurn + offset) % ENGINES, before) then
         readIssued := true;
         reader := (readTurn + offset) % ENGINES;
         readBank := BankOf(WordOf(issued[reader]));
       end;
     end;
 
-    -- pick one waiting write to another bank, an aged write first
+    -- grant the held candidate unless the read takes its bank
     writeIssued := false;
-    if WRITE_AGE_RULE then
-      for port: Port do
-        if !writeIssued & !isundefined(waiting[port]) & age[port] >= AGE_LIMIT
-           & (!readIssued | BankOf(WordOf(waiting[port])) != readBank) then
+    if HELD_WRITE_CANDIDATE then
+      if !isundefined(candidate) then
+        if !readIssued | BankOf(WordOf(waiting[candidate])) != readBank then
           writeIssued := true;
-          writer := port;
+          writer := candidate;
         end;
       end;
     end;
-    for offset: Port do
-      candidate := (writeTurn + offset) % PORTS;
-      if !writeIssued & !isundefined(waiting[candidate])
-         & (!readIssued | BankOf(WordOf(waiting[candidate])) != readBank) then
-        writeIssued := true;
-        writer := candidate;
+
+    -- pick one waiting write to another bank, an aged write first
+    if !HELD_WRITE_CANDIDATE then
+      if WRITE_AGE_RULE then
+        for port: Port do
+          if !writeIssued & !isundefined(waiting[port]) & age[port] >= AGE_LIMIT
+             & (!readIssued | BankOf(WordOf(waiting[port])) != readBank) then
+            writeIssued := true;
+            writer := port;
+          end;
+        end;
+      end;
+      for offset: Port do
+        choice := (writeTurn + offset) % PORTS;
+        if !writeIssued & !isundefined(waiting[choice])
+           & (!readIssued | BankOf(WordOf(waiting[choice])) != readBank) then
+          writeIssued := true;
+          writer := choice;
+        end;
       end;
     end;
 
@@ -349,14 +393,35 @@ ruleset arrive0: boolean; arrive1: boolean; take0: boolean; take1: boolean do
       writeGrant[1].quad := waiting[writer];
       undefine waiting[writer];
       undefine age[writer];
-      writeTurn := (writer + 1) % PORTS;
+      if !HELD_WRITE_CANDIDATE then
+        writeTurn := (writer + 1) % PORTS;
+      end;
     end;
 
     -- age the writes that were refused
     if WRITE_AGE_RULE then
       for port: Port do
-        if !isundefined(waiting[port]) & age[port] <= AGE_BOUND then
+        if !isundefined(waiting[port]) & age[port] <= HELD_WAIT_BOUND then
           age[port] := age[port] + 1;
+        end;
+      end;
+      if HELD_WRITE_CANDIDATE & !writeIssued & !isundefined(candidate) then
+        candidateAge := candidateAge + 1;
+      end;
+    end;
+
+    -- choose the next candidate among the writes that were waiting
+    if HELD_WRITE_CANDIDATE & (isundefined(candidate) | writeIssued) then
+      undefine candidate;
+      undefine candidateAge;
+      for offset: Port do
+        choice := (writeTurn + offset) % PORTS;
+        if isundefined(candidate) & !isundefined(waiting[choice]) then
+          candidate := choice;
+          writeTurn := (choice + 1) % PORTS;
+          if WRITE_AGE_RULE then
+            candidateAge := 0;
+          end;
         end;
       end;
     end;
@@ -390,20 +455,21 @@ ruleset arrive0: boolean; arrive1: boolean; take0: boolean; take1: boolean do
       end;
     end;
 
-    -- admit stripe headers whose ring row is free
+    -- admit stripe headers whose ring row was free at the start of the cycle
     for port: Port do
-      if nextJob[port] < JOBS & !admitted[port] & RingFree(nextJob[port]) then
+      if nextJob[port] < JOBS & !admitted[port] & RingFree(nextJob[port], before) then
         admitted[port] := true;
       end;
     end;
 
-    -- free input buffer entries and clear the rows that every engine finished
-    before := Frontier();
+    -- free input buffer entries
     for engine: Engine do
       if take[engine] then
         consumed[engine] := consumed[engine] + 1;
       end;
     end;
+
+    -- clear the rows whose last read every engine has issued
     after := Frontier();
     for job: Job do
       if job >= before & job < after then
@@ -411,6 +477,16 @@ ruleset arrive0: boolean; arrive1: boolean; take0: boolean; take1: boolean do
       end;
     end;
   end;
+end;
+
+-- End of the run
+-- Let the final state step, so that deadlock detection flags only the states
+-- that stop short of the end.
+rule "rest after the end"
+  AllDone()
+==>
+begin
+  resting := !resting;
 end;
 
 -- Property helpers
@@ -433,6 +509,14 @@ begin
     end;
   end;
   return count;
+end;
+
+function WaitBound(): Age;
+begin
+  if HELD_WRITE_CANDIDATE then
+    return HELD_WAIT_BOUND;
+  end;
+  return ANY_WAIT_BOUND;
 end;
 
 function RowWritten(row: RingRow): boolean;
@@ -462,11 +546,11 @@ invariant "presence only after every quad of the stripe is written"
     presence[row] -> RowWritten(row)
   end;
 
+invariant "write candidate is a waiting write"
+  !isundefined(candidate) -> !isundefined(waiting[candidate]);
+
 invariant "no write waits past its bound"
   WRITE_AGE_RULE ->
     forall port: Port do
-      isundefined(waiting[port]) | age[port] <= AGE_BOUND
+      isundefined(waiting[port]) | age[port] <= WaitBound()
     end;
-
-liveness "every read and write completes"
-  AllDone();

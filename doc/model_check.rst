@@ -1,0 +1,315 @@
+Staging protocol model checks
+=============================
+
+The staging protocol is checked in two small Murphi models before its RTL is trusted. The message model (model/staging_messages.m) follows stripes, configuration packets, presence, reads and ring reuse as atomic events in every order that the ports and engines allow. The pipeline model (model/staging_pipeline.m) follows the read root cycle by cycle: the scheduler issue, the arbiter, the presence table, the port write registers, the grant pipelines, the banks and the fixed-latency read pipeline to the engines. Both are checked exhaustively with Rumur. Several rules that the specification leaves open, or states in a form that fails, were decided on the way, and they are listed under Decided rules.
+
+Running the checks
+------------------
+
+You need the Debian package rumur and gcc. Run the checks from the top of the repository::
+
+    model/run_models.sh
+
+The script generates each verifier with two threads, compiles it with ``gcc -O2 -mcx16 -lpthread`` and runs it, with all files in build/model/. It prints a line for each step and one result line for each configuration, and it exits with 1 when a configuration fails or runs longer than 300 s. It checks five configurations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Model
+     - Constants changed
+   * - messages
+     - staging_messages.m
+     - none
+   * - pipeline
+     - staging_pipeline.m
+     - none (write order of the interface document)
+   * - pipeline_write_age
+     - staging_pipeline.m
+     - WRITE_AGE_RULE (ECO revision)
+   * - pipeline_held_candidate
+     - staging_pipeline.m
+     - HELD_WRITE_CANDIDATE (write order of the RTL arbiter)
+   * - pipeline_held_candidate_write_age
+     - staging_pipeline.m
+     - HELD_WRITE_CANDIDATE and WRITE_AGE_RULE
+
+With ``--counterexamples`` the script also runs the models without each rule that a counterexample showed to be needed, and each of those runs must stop on its recorded counterexample. The traces are written to build/model/NAME.trace, and tests/model_check/ describes each counterexample as a sequence of port and staging events for the testbench.
+
+Deadlock freedom is checked with Rumur's deadlock detection, which flags a reachable state in which no rule changes the state. Every rule that changes the state either advances a counter (stripes delivered, reads issued, words taken, quads written) or moves a word forward in a pipeline, so the only cycles in the state graph, apart from the final rest rule, are self-loops. A state with a rule that changes it therefore makes progress, and the check is equivalent to every run reaching the end. The final state has a rule of its own (rest after the end) so that it is not flagged. A liveness property was tried first, and Rumur's proof of it took about twice as long as the state search itself.
+
+Message model
+-------------
+
+The message model has one level, whose stripes arrive on the ports, are admitted at their headers, written, marked present, read by every engine in job order and released. Each port delivers its own packets in first-use order, and the ports and engines interleave freely. The upstream layout is chosen at reset for each frame: either block column c on port c, or every block column on one port, and the frame's configuration packet on either port. The upstream keeps the arrival contract of the interface document, including item 4 (a frame's configuration packet is presented only after the previous frame's has been transferred). The model's events are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Event
+   * - take configuration header
+     - The ingress takes a configuration header, one at a time and lowest port first, after a reset or once the current frame's last read has issued and the packet is for the frame after it
+   * - apply configuration
+     - The step table and geometry of the frame are written, and the frame becomes current
+   * - admit stripe header
+     - A stripe of the current frame is admitted when its ring row is free
+   * - write stripe quads
+     - The stripe's quads are written into its ring row
+   * - set presence
+     - The stripe's presence bit is set
+   * - issue read
+     - The scheduler issues an engine's next read when the engine has a credit and the quad is present, and the read returns the ring row's contents
+   * - engine takes word
+     - The engine takes the oldest word of its input buffer and compares it with the stripe that it expects by position
+
+A message that a state does not expect stops the run: a word of another stripe at an engine, a write into a ring row whose previous stripe still has a reader, a read of an empty ring row, a step from another frame's table, a configuration out of frame order and a header of a frame that has already ended.
+
+.. list-table:: Message model sizes
+   :header-rows: 1
+
+   * - Constant
+     - Value
+     - Meaning
+   * - PORTS
+     - 2
+     - Ingress ports
+   * - ENGINES
+     - 2
+     - Engines, each reading every block column
+   * - FRAMES
+     - 3
+     - Frames, the smallest number at which a later frame's configuration can overtake the next one
+   * - WINDOWS
+     - 2
+     - Windows a frame
+   * - ROWS
+     - 3
+     - Quad rows a window, one job each
+   * - RING
+     - 2
+     - Ring rows, so the third quad row reuses the first ring row
+   * - COLUMNS
+     - 2
+     - Block columns, one stripe each in a quad row
+   * - CREDITS
+     - 2
+     - Input buffer entries an engine
+
+.. list-table:: Message model properties
+   :header-rows: 1
+
+   * - Property
+     - Check
+   * - Ownership
+     - A stripe is written into a ring row only after every engine has read the row's previous stripe, and only while the row's presence bit is clear
+   * - Data
+     - Every word that an engine takes is the stripe of its position (frame, window, quad row, block column), and its step comes from that frame's table
+   * - Order
+     - A ring row is filled in quad-row order, every engine takes its words in job order, and configurations are applied in frame order
+   * - Deadlock
+     - Every reachable state before the end of the third frame has a rule that makes progress
+
+The message model leaves out more than one level and the level selection (the release frontier is kept per level in the design), the LL band and the LL rows, engines that read only part of a quad row, the quads that the ingress drops outside the window, the quads within a stripe (written in one event), cycle timing, resets, the egress, frame numbers modulo 16 (the model's frames do not wrap) and more than one configuration packet for a frame.
+
+Pipeline model
+--------------
+
+The pipeline model has one window of four jobs over a ring of two rows, with port 0 delivering jobs 0 and 2 and port 1 jobs 1 and 3. Each job is one stripe of two quads, and both engines read every quad in order. One Murphi rule is one core_clk cycle, in which every register is updated from its value at the start of the cycle. The upstream (a quad completes in a port's assembly buffer) and the engines (a word leaves the input buffer) are chosen freely in each cycle.
+
+In each cycle the scheduler issues at most one read, round-robin among the engines that have a credit and whose next quad passes the presence check, in the same cycle as the check. The arbiter grants that read and at most one waiting write to another bank, and a read wins a bank over a write. Reads and writes reach the banks through two register stages, as in the RTL (the grant registers at the read root and the decode registers in the pair channel). A bank read returns the word through three registers to the engine input register, which captures on the fourth edge after the bank edge and takes the word as the next one of its stream, by position. A stripe's presence bit is set at the bank edge of its last quad, and a ring row is released, and its presence bit cleared, when every engine has issued its last read of the row. Each port has an assembly buffer and a write register, so it holds at most two quads.
+
+The write order has two forms. With the order of the interface document, the arbiter grants the next waiting write, round-robin over the ports, whose bank is not being read. With HELD_WRITE_CANDIDATE, as in the RTL arbiter, it chooses one candidate round-robin a cycle ahead and holds it until it is granted, so a write can wait behind the candidate although its own bank is free.
+
+The ECO configuration adds the write-age rule. A write that has waited three cycles blocks further reads of its bank at the scheduler's presence hold, so a read that has issued always gets its bank. With the interface's order every port's write has an age and an aged write goes ahead of the others. With the held candidate only the candidate has an age, a single two-bit counter.
+
+.. list-table:: Pipeline model sizes
+   :header-rows: 1
+
+   * - Constant
+     - Value
+     - Meaning
+   * - PORTS, ENGINES, BANKS
+     - 2, 2, 2
+     - Ports, engines and banks
+   * - JOBS, RING, QUADS_PER_ROW
+     - 4, 2, 2
+     - Jobs, ring rows and quads a stripe, so both ring rows are reused once
+   * - CREDITS
+     - 2
+     - Credits an engine, fewer than the reads of one ring as in the design
+   * - GRANT_STAGES, READ_STAGES
+     - 2, 3
+     - Registers from the arbiter to the banks, and from a bank to the engine input register
+   * - AGE_LIMIT
+     - 3
+     - Cycles after which a waiting write blocks reads of its bank (ECO)
+   * - Bank layouts
+     - 8
+     - Every spread of the four words over the two banks, word 0 in bank 0
+
+With four credits, as in the design, round-robin issue keeps the two engines within one ring of each other in this small model, and the stale presence counterexample below cannot occur. Two credits keep the relation of the design, where one engine's credits cover far fewer reads than a ring holds.
+
+.. list-table:: Pipeline model properties
+   :header-rows: 1
+
+   * - Property
+     - Check
+   * - Data
+     - Every word that an engine captures is the quad of its position, never the old contents of the word or another job's quad
+   * - No write lost
+     - Every quad that a port takes is in its assembly buffer, its write register, the grant pipeline or the bank
+   * - Presence after the write
+     - A presence bit is set only while every quad of its stripe is in the bank
+   * - One bank, one access
+     - A bank never gets a read and a write at the same edge, so an issued read is never displaced by a write
+   * - Bounded write wait (ECO)
+     - No write waits more than AGE_LIMIT + PORTS - 1 = 4 cycles with the interface's order, or PORTS x (AGE_LIMIT + 1) - 1 = 7 cycles with the held candidate
+   * - Deadlock
+     - Every reachable state before the end has a cycle that makes progress
+
+The pipeline model leaves out windows, frames and the configuration change, and with them the step table. It also leaves out the beat-by-beat assembly of a quad (a quad may complete in any cycle, which includes the real rate of one every four cycles), the latency of the credit return, the cycle by which the RTL frees a port's write register after its grant, levels and more than two ports, engines and banks.
+
+Results
+-------
+
+The last run of ``model/run_models.sh --counterexamples`` gave these figures (two threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Result
+     - States
+     - Rules fired
+     - Time
+   * - messages
+     - pass
+     - 3,249,072
+     - 10,972,152
+     - 147 s
+   * - pipeline
+     - pass
+     - 911,783
+     - 2,780,899
+     - 18 s
+   * - pipeline_write_age
+     - pass
+     - 947,395
+     - 2,886,298
+     - 21 s
+   * - pipeline_held_candidate
+     - pass
+     - 1,062,816
+     - 3,279,292
+     - 24 s
+   * - pipeline_held_candidate_write_age
+     - pass
+     - 1,096,028
+     - 3,389,860
+     - 25 s
+   * - messages_stale_presence
+     - counterexample, 24 steps
+     - 157,861
+     - 482,599
+     - 4 s
+   * - messages_first_configuration
+     - counterexample, 2 steps
+     - 462
+     - 246
+     - 0 s
+   * - pipeline_stale_presence
+     - counterexample, 39 cycles
+     - 843,472
+     - 2,580,426
+     - 18 s
+
+The whole run took 4 min 58 s on a shared machine. The message model's time varies with the load (118 s to 147 s in the last runs), and the counts at which a counterexample stops vary a little from run to run, because the two threads share the search.
+
+These further runs were made once, each with a changed copy of a model and one thread, and are not part of the script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Result
+     - States
+   * - Message model without the ingress's frame check
+     - pass, the same state graph as with it
+     - 3,249,072
+   * - One grant stage
+     - pass
+     - 478,142
+   * - Four credits
+     - pass
+     - 1,442,102
+   * - Four credits, without the presence rule
+     - pass, the stale read cannot occur at this size
+     - 1,442,102
+   * - Message model, first configuration taken only from port 0, sent on either port
+     - deadlock
+     - 220
+   * - Interface's write order, wait bounded at 3 and at 4 cycles
+     - fails at 3, passes at 4
+     - 946,724 at 4
+   * - Same with the write-age rule, bounded at 2 and at 3 cycles
+     - fails at 2, passes at 3
+     - 947,395 at 3
+   * - Held candidate, wait bounded at 4 and at 5 cycles
+     - fails at 4, passes at 5
+     - 1,095,176 at 5
+   * - Same with the write-age rule, bounded at 3 and at 4 cycles
+     - fails at 3, passes at 4
+     - 1,096,028 at 4
+   * - Ring row released when the credit of the job's last word returns
+     - pass
+     - 126,284
+   * - Presence set when the last write is granted (presence property removed)
+     - pass
+     - 914,519
+   * - Presence set when the last quad enters the write register (presence property removed)
+     - stale capture
+     - 3,764
+
+In the model the longest write wait is 4 cycles with the interface's order and 3 with the write-age rule, and 5 and 4 cycles with the held candidate. The figures without the rule come from the model's small number of reads. In the design a write has no bound without the rule, while with it the bound is 6 cycles for four ports with the interface's order and 15 with the held candidate. Setting presence at the grant of the last write is as safe as at its bank edge, because the grant pipelines have equal depth, but setting it at the write request lets a read win the bank and return the old word. A changed copy of the message model whose ingress takes the first configuration after a reset only from port 0, while the upstream may send it on port 1, stops on a deadlock, which confirms that the deadlock check works.
+
+Decided rules
+-------------
+
+The specification must take over the rules below. The first three came from counterexamples, and the others fill gaps that the models needed closed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Reason
+     - Counterexample
+   * - A read passes the presence check only when its presence bit is set and every engine has issued its last read of the ring row's previous quad row, which is the condition that admits the stripe.
+     - A ring row's presence bits are shared by the engines and stay set until the last engine releases the row, so an engine that runs RQ(j) quad rows ahead of another finds the bit of the previous quad row and reads its data. The rule costs no throughput, because a new stripe can be present only after that release.
+     - stale_presence_messages.txt, stale_presence_pipeline.txt
+   * - Item 4 of the arrival contract (a frame's configuration is presented only after the previous frame's has been transferred) is needed, and no check in the ingress can replace it after a reset.
+     - After a reset any frame number starts a frame, so a later frame's configuration on a lower port, one that carries nothing of the first frame, is taken first.
+     - first_configuration_port.txt
+   * - The ingress takes a configuration packet only when its frame number is the current frame's plus one (modulo 16), as the RTL does.
+     - Under item 4 the check never acts, but it keeps the frames in order between frames when an upstream breaks item 4.
+     - configuration_frame_order.txt (earlier revision of the model)
+   * - A stripe's presence bit is set only after its last quad has been written at the bank, as specified. It may be set when the last write is granted, but never when it is requested.
+     - A read of the stripe wins the bank over its waiting last write and returns the old word.
+     - presence_on_write_request.txt (deliberate change)
+   * - The top counts an engine as finished with a job once the scheduler has issued that engine's last read of the job. A ring row is released, and its presence bits cleared, on the edge at which this holds for every engine, and a header can be admitted from the next cycle.
+     - The top cannot see the end of an engine's job. A write granted after the last read reaches the bank after it, because the grant pipelines have equal depth. Counting by returned credits is also safe but releases rows later.
+     - none
+   * - A frame change is a window change for the release of ring rows, and the scheduler starts a frame's streams only after its configuration has been applied.
+     - The specification states the hold for configurations and stripes but not the release of the old frame's rows or the start of the new frame's reads.
+     - none
+   * - The write-age rule acts on the scheduler's issue, not at the banks. An aged write goes ahead of the other waiting writes, and the age counts every cycle that the write waits, whatever refused it. With the held candidate of the RTL, the age is that of the candidate only.
+     - The specification does not say which write goes first or what counts as waiting. With the held candidate the rule needs the two flops that the requirements allow, while an age for each port needs eight.
+     - none
+
+Open problems
+-------------
+
+* The RTL arbiter holds one write candidate, while the interface document grants the next waiting write whose bank is free. Both forms pass, but they differ in which write goes first and in the write-age bound (6 or 15 cycles for four ports). The interface document should state the held candidate if the RTL keeps it.
+* The step table is not modelled. The ingress must not write the step table for frame N+1 before the last read of frame N has read its step.
+* The models have two ports, two engines and one level. The full design has four of each, six levels with a release frontier for each level, rings of 8 to 10 quad rows and four credits. The findings above do not depend on those sizes, but the larger configurations were not checked.
+* The models check the protocol, not the RTL. The counterexamples in tests/model_check/ still have to be replayed by the testbench.
