@@ -399,7 +399,7 @@ The table lists every place where two requests can meet on one address or resour
      - The read wins. The write waits in its port's register and is granted in a later cycle. In the ECO revision, a write that has waited three cycles blocks further reads of that bank until it is written.
    * - Writes from several ports in one cycle
      - Staging write
-     - One write per cycle, round-robin among the waiting ports whose bank is not being read in that cycle. Two writes never target the same word, because a ring row is reused only once it is free, so the order between ports does not show at the outputs.
+     - One write per cycle. The arbiter chooses one candidate round-robin among the waiting ports, a cycle ahead, and holds it until it is granted, which happens in the first cycle in which its bank is not being read. The other ports wait. Two writes never target the same word, because a ring row is reused only once it is free, so the order between ports does not show at the outputs.
    * - Reads for several engines in one cycle
      - Staging read
      - One read per cycle, round-robin among the engines that have a credit and whose next quad is present. An engine whose next quad is missing waits, and the others go on.
