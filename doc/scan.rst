@@ -121,14 +121,14 @@ Stitching can never end a chain on a synchronizer's first stage, because those f
 Cost
 ----
 
-SDFHx1 takes 0.3645 um2 against 0.2916 um2 for DFFHQNx1. The swap adds 1,386 um2 to each engine (10% of its standard-cell area) and 929 um2 to the top, which the engine floorplan already allows for when it sizes the core. At the slow corner (SS, LVT) the setup time at D rises from 16.0 to 27.3 ps and the mean clock-to-QN from 57.9 to 59.8 ps, so a register-to-register path loses about 13 ps. These figures were taken on unplaced netlists with ideal clocks.
+SDFHx1 takes 0.3645 um2 against 0.2916 um2 for DFFHQNx1. The swap adds 1,386 um2 to each engine and 929 um2 to the top, 10.4% and 9.6% of the synthesized standard-cell area, which the engine floorplan already allows for when it sizes the core. At the slow corner (SS, LVT) the setup time at D rises by about 12 ps (16.5 to 28.2 ps on the engine's worst path) and the mean clock-to-QN by 1.8 ps (53.6 to 55.4 ps), so a register-to-register path loses about 13 ps. On the engine's netlist before placement, with ideal clocks, the worst setup slack fell from 128.3 to 115.0 ps.
 
 Shift check
 -----------
 
 scripts/scan_shift_check.py simulates a shift through every chain of a stitched netlist. It builds the cell models from the ASAP7 Liberty functions with Yosys, takes the clock gate model from tests/scan/scan_icg.v and the memory models from sim/, and runs the testbench tests/scan/scan_shift_tb.v in Verilator (or Icarus with ``--simulator icarus``). The testbench holds scan_en and test_mode at 1 and both resets released, clocks both domains at 10 ns, and shifts a different pseudo-random pattern into each chain for its length plus 256 cycles. It then checks that each chain returns its pattern exactly its listed length later, inverted when that length is odd. A chain that fails is reported with the delay and polarity that its output does show, or with none when no delay fits.
 
-Run it on each level's flat netlist, written by ``write_verilog`` after stitching or at the end of the flow. The top needs the engine's netlist and chain list as well, because its chains 0 to 15 run through the engines:
+Run it on each level's flat netlist, written by ``write_verilog`` after stitching or at the end of the flow. At the top, each engine stands as a shift register of its four chains' lengths, with an inversion at every stage, built from the engine's chain list. The engine's own netlist is checked separately, so the top run checks the top's chains and the connections of chains 0 to 15 through it:
 
 .. code-block:: sh
 
@@ -136,19 +136,20 @@ Run it on each level's flat netlist, written by ``write_verilog`` after stitchin
      --netlist build/flow/idwt_engine/NETLIST.v --chains build/flow/idwt_engine/scan_chains.txt
    python3 scripts/scan_shift_check.py --top ijiraq_idwt \
      --netlist build/flow/ijiraq_idwt/NETLIST.v --chains build/flow/ijiraq_idwt/scan_chains.txt \
-     --engine-netlist build/flow/idwt_engine/NETLIST.v --engine-chains build/flow/idwt_engine/scan_chains.txt
+     --engine-chains build/flow/idwt_engine/scan_chains.txt
 
-The check prints one line for each chain and ends with ``SCAN PASS`` or ``SCAN FAIL``, and its exit status is nonzero on a failure. Its work files are in build/scan_check/LEVEL unless ``--out`` names another folder. On the current engine it takes about 6 minutes, most of it in Verilator's build.
+The check prints one line for each chain and ends with ``SCAN PASS`` or ``SCAN FAIL``, and its exit status is nonzero on a failure. Its work files are in build/scan_check/LEVEL unless ``--out`` names another folder. Each level takes 3 to 6 minutes in Verilator, most of it in the build. Icarus took 13 minutes on the top, and it also fails a chain whose output is still unknown after the flush.
 
 .. list-table:: Results on the current RTL (plain global placement)
    :header-rows: 1
 
    * - Netlist
-     - Chains
      - Result
    * - idwt_engine
-     - 4 (4,753 to 4,754 flops)
-     - SCAN PASS
+     - SCAN PASS, 4 chains
+   * - ijiraq_idwt
+     - SCAN PASS, 20 chains, in Verilator and in Icarus
    * - idwt_engine with the SI of one flop of chain 1 tied low
-     - 4
      - SCAN FAIL: chain 1, no length fits its output
+   * - ijiraq_idwt with scan_out[17] and scan_out[18] swapped
+     - SCAN FAIL: chains 17 and 18, no length fits their outputs
