@@ -313,3 +313,90 @@ Open problems
 * The step table is not modelled. The ingress must not write the step table for frame N+1 before the last read of frame N has read its step.
 * The models have two ports, two engines and one level. The full design has four of each, six levels with a release frontier for each level, rings of 8 to 10 quad rows and four credits. The findings above do not depend on those sizes, but the larger configurations were not checked.
 * The models check the protocol, not the RTL. The counterexamples in tests/model_check/ still have to be replayed by the testbench.
+
+Testbench replay
+----------------
+
+The top-level testbench replays the counterexamples at the ports in two runs of design.json, stale_presence and frame_order. Both use a hold that the testbench applies to one ingress port: the port presents nothing from the reset until its release condition is met, and then sends its beats as usual.
+
+.. list-table:: Hold settings of the testbench
+   :header-rows: 1
+
+   * - Plusarg
+     - Meaning
+   * - +hold_port=P
+     - Port P is held from the reset
+   * - +release_port=Q +release_beats=N
+     - Release once port Q has transferred N beats
+   * - +release_quiet=C
+     - Release once the egress has had no beat for C core_clk cycles after its first beat
+   * - +release_min_beats=N
+     - The run fails if fewer than N egress beats have been checked at the release
+
+.. list-table:: Replays
+   :header-rows: 1
+
+   * - Counterexample
+     - Run
+     - Replay
+   * - stale_presence_messages.txt, stale_presence_pipeline.txt
+     - stale_presence
+     - Engine 0 falls nine level-1 quad rows behind engines 1 to 3, which then look up a ring row whose presence bits belong to the previous quad row
+   * - first_configuration_port.txt
+     - frame_order
+     - Port 0, which carries a later frame, is held until port 1 has transferred the first frame's configuration packet
+   * - configuration_frame_order.txt
+     - frame_order
+     - The configuration of frame N+2 waits on port 0 beside that of frame N+1 on port 2
+   * - presence_on_write_request.txt
+     - none
+     - Cannot be steered from the ports, see below
+
+Stale presence
+~~~~~~~~~~~~~~
+
+The case is window 1 of a 512-column, six-level frame of height 76. In that window engine 0 alone reads block column 3 of the level-1 bands, and port 3 carries only those stripes. The run holds port 3 until the egress has been idle for 1,000 cycles. By then engines 1 to 3 have sent lines 0 to 67, which are level-1 jobs 0 to 8 (6,528 beats, the run's minimum), and their streams wait at the first read of job 9. Quad row 9 lies in ring row 0, whose presence bits are still set by quad row 0 because engine 0 has not read it. The ingress holds the headers of quad row 9 meanwhile. After the release, engine 0 catches up, ring row 0 is released, quad row 9 is written, and every beat is checked against the bit-true model.
+
+The hold stands in for the missing credit returns of the traces, because at the ports an engine can only be made to lag by withholding stripes that it alone reads. The replay is possible at level 1 only. Job q of level j needs 2q - 1 finished jobs of level j - 1, so a lag of RQ(j) quad rows at level j needs a lag of about 2^(j-1) RQ(j) level-1 quad rows, and the level-1 ring stops the faster engines nine rows ahead of the slowest.
+
+With the presence rule removed from a copy of the scheduler (the row comparison with the release limit), the run fails at line 69 with wrong pixels.
+
+Configuration order
+~~~~~~~~~~~~~~~~~~~
+
+The case has four frames, numbered 14, 15, 0 and 1, so the frame number also wraps.
+
+.. list-table:: Layout of frame_order
+   :header-rows: 1
+
+   * - Frame
+     - Geometry
+     - Configuration packet
+     - Stripes
+   * - 14
+     - NL 2, 256 x 12
+     - Port 1
+     - Ports 1 and 3
+   * - 15
+     - NL 3, D 1, 512 x 16
+     - Port 2
+     - Ports 2 and 3
+   * - 0
+     - NL 1, 256 x 8
+     - Port 0
+     - Ports 0 and 3
+   * - 1
+     - NL 2, 4096 x 8, window 15 only
+     - Port 0
+     - All ports
+
+Port 0 is held until port 1 has transferred 33 beats. This keeps item 4 of the arrival contract for the first frame after the reset, as the first_configuration_port trace requires: without the hold, frame 0's configuration is the first one taken and the run stops. The broken form of that trace, in which port 0 presents its configuration before frame 14's has been transferred, is excluded by the contract, and the ingress cannot tell it apart from a valid order, so it has no outcome to check.
+
+Once released, port 0 presents frame 0's configuration while frame 14 runs and frame 15's configuration waits on port 2. This breaks item 4 on purpose, as the configuration_frame_order trace does, and the ingress must take port 2 first because frame 0 is not frame 14 plus one. With the frame comparison removed from a copy of the configuration unit, the run stops after frame 14.
+
+Frame 1 is not part of a trace. It is the last window of a 4K frame, the only window whose number wraps, and it runs after the frames above so that the configuration order stays checked. On the current RTL the run passes frames 14, 15 and 0 and then stops in window 15, because the staging progress counts the window after 15 as window 0 and releases the rings of a level while engines still read them. A copy of the staging progress with five-bit window numbers passes the whole run.
+
+Presence set on the write request
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This trace comes from a deliberate change of the pipeline model, not from a gap in the rules. It needs a read to the bank of a stripe's last quad in the cycles between that write's request and its grant, while an engine waits for the stripe. Which bank is read in a given cycle is set by the read root, so the ports cannot steer it. A probe on the arbiter in a separate build found that condition in none of the stale_presence, frame_order, out_of_order and k4_edge runs, nor in three stale_presence runs with 20% ingress gaps. No run of the list is therefore claimed to replay it, and the pipeline configurations of the model, which follow the RTL's grant timing, remain its check.

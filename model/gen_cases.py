@@ -22,7 +22,8 @@ EXPECT_END = "f" * 25
 
 
 class Frame:
-    def __init__(self, number, levels, discard, width, height, first_window, level1_jobs=None, windows=None, seed=1):
+    def __init__(self, number, levels, discard, width, height, first_window, level1_jobs=None, windows=None, seed=1,
+                 configuration_port=None, stripe_ports=None, held=None):
         self.number = number
         self.geometry = model.Geometry(levels, discard, width, height, first_window)
         self.level1_jobs = level1_jobs
@@ -30,6 +31,9 @@ class Frame:
             windows = range(first_window, self.geometry.windows)
         self.windows = list(windows)
         self.seed = seed
+        self.configuration_port = configuration_port
+        self.stripe_ports = stripe_ports
+        self.held = held
 
 
 CASES = {
@@ -41,6 +45,16 @@ CASES = {
     "config_change": [Frame(5, 6, 0, 256, 40, 0, seed=3), Frame(6, 5, 1, 512, 36, 0, seed=4)],
     "out_of_order": [Frame(1, 6, 0, 4096, 2160, 0, level1_jobs=6, windows=[0])],
     "small_frame": [Frame(1, 6, 0, 512, 48, 0, seed=5)],
+    # Port 3 carries only the level-1 stripes of block column 3, which engine 0
+    # alone reads in window 1, so that the bench can hold engine 0 back.
+    "stale_presence": [Frame(3, 6, 0, 512, 76, 1, seed=9, configuration_port=0, stripe_ports=[0, 1, 2],
+                             held=(3, 1, 3))],
+    # The configuration of frame 0 (frame 14 plus two) waits on port 0 beside
+    # that of frame 15 on port 2. Frame 1 is window 15, the last of a 4K frame.
+    "frame_order": [Frame(14, 2, 0, 256, 12, 0, seed=10, configuration_port=1, stripe_ports=[1, 3]),
+                    Frame(15, 3, 1, 512, 16, 0, seed=11, configuration_port=2, stripe_ports=[2, 3]),
+                    Frame(0, 1, 0, 256, 8, 0, seed=12, configuration_port=0, stripe_ports=[0, 3]),
+                    Frame(1, 2, 0, 4096, 8, 15, seed=13, configuration_port=0, stripe_ports=[0, 1, 2, 3])],
 }
 
 _analysis_cache = {}
@@ -180,10 +194,23 @@ def write_lines(path, lines, end):
         handle.write(end + "\n")
 
 
-def deal(name, frame, stripe_count, rng):
+def deal(name, frame, order, rng):
     if name == "out_of_order":
-        return [rng.randrange(PORTS) for _ in range(stripe_count)]
-    return [i % PORTS for i in range(stripe_count)]
+        return [rng.randrange(PORTS) for _ in range(len(order))]
+    if frame.stripe_ports is None:
+        return [i % PORTS for i in range(len(order))]
+
+    # Send the held block column to its own port and deal the rest in turn
+    ports = []
+    count = 0
+    for key in order:
+        level, block_column = key[2], key[6]
+        if frame.held is not None and (level, block_column) == frame.held[1:]:
+            ports.append(frame.held[0])
+        else:
+            ports.append(frame.stripe_ports[count % len(frame.stripe_ports)])
+            count += 1
+    return ports
 
 
 def build_case(name, directory, engine_directory=None):
@@ -206,11 +233,13 @@ def build_case(name, directory, engine_directory=None):
         log("  frame %d: %d stripes, %d jobs per window, windows %s"
             % (frame.number, len(order), len(frame_jobs(frame)), frame.windows))
         configuration = configuration_packet(frame, steps)
-        if index == 0:
+        if frame.configuration_port is not None:
+            ports[frame.configuration_port].extend(configuration)
+        elif index == 0:
             ports[0].extend(configuration)
         else:
             ports[2].extend(configuration)
-        for key, port in zip(order, deal(name, frame, len(order), rng)):
+        for key, port in zip(order, deal(name, frame, order, rng)):
             ports[port].extend(stripe_packet(frame, bands, key))
 
         # run the engines

@@ -13,6 +13,7 @@ module ijiraq_idwt_tb;
   localparam int PROGRESS_CYCLES = 20000;
   localparam real EGRESS_HALF_NS = 0.842;
   localparam real EGRESS_PHASE_NS = 0.613;
+  localparam int WORKLOAD_GOAL = 802;
 
   // Clocks, resets and test pins
   logic core_clk;
@@ -95,6 +96,11 @@ module ijiraq_idwt_tb;
   int max_cycles;
   int stall_limit;
   int reset_after;
+  int hold_port;
+  int release_port;
+  int release_beats;
+  int release_quiet;
+  int release_min_beats;
   bit workload;
   real core_period_ns;
   real core_high_ns;
@@ -149,6 +155,7 @@ module ijiraq_idwt_tb;
   int gap_left [0:3];
   bit [3:0] accepted;
   bit all_sent;
+  bit hold_active;
   longint sent_total;
   logic [31:0] ingress_random;
 
@@ -174,6 +181,7 @@ module ijiraq_idwt_tb;
   bit draining;
   int idle_cycles;
   longint core_cycle;
+  longint last_beat_cycle;
 
   // Workload interval
   longint measure_start_cycle;
@@ -315,11 +323,30 @@ module ijiraq_idwt_tb;
     if (!$value$plusargs("reset_after=%d", reset_after)) begin
       reset_after = 64;
     end
+    if (!$value$plusargs("hold_port=%d", hold_port)) begin
+      hold_port = -1;
+    end
+    if (!$value$plusargs("release_port=%d", release_port)) begin
+      release_port = -1;
+    end
+    if (!$value$plusargs("release_beats=%d", release_beats)) begin
+      release_beats = 0;
+    end
+    if (!$value$plusargs("release_quiet=%d", release_quiet)) begin
+      release_quiet = 0;
+    end
+    if (!$value$plusargs("release_min_beats=%d", release_min_beats)) begin
+      release_min_beats = 0;
+    end
     stall_mode = (stall_name == "long") ? 2 : ((stall_name == "random") ? 1 : 0);
     workload = (test_name == "workload");
 
     if (core_period_ns < 0.1 || core_period_ns > 100.0) begin
       abort_run($sformatf("+period_ns=%f is out of range", core_period_ns));
+      return;
+    end
+    if (hold_port > 3 || release_port > 3 || (hold_port >= 0 && release_port < 0 && release_quiet <= 0)) begin
+      abort_run("+hold_port needs a port 0 to 3 and either +release_port with +release_beats or +release_quiet");
       return;
     end
 
@@ -337,6 +364,14 @@ module ijiraq_idwt_tb;
     end
     note($sformatf("test %s, case %s, seed %0d, core_clk %0.3f ns, egress_clk %0.3f ns, ingress gaps %0d%%, egress stall %s (ready %0d%%)",
              test_name, case_dir, seed, core_period_ns, 2.0 * EGRESS_HALF_NS, gap_pct, stall_name, ready_pct));
+    if (hold_port >= 0 && release_port >= 0) begin
+      note($sformatf("hold: port %0d sends nothing until port %0d has transferred %0d beats", hold_port, release_port,
+               release_beats));
+    end
+    else if (hold_port >= 0) begin
+      note($sformatf("hold: port %0d sends nothing until the egress has been idle for %0d core_clk cycles after its first beat",
+               hold_port, release_quiet));
+    end
   endtask
 
   // Clocks
@@ -450,7 +485,8 @@ module ijiraq_idwt_tb;
           abort_run($sformatf("%s: more than %0d stripes", path, MAX_STRIPES));
           return;
         end
-        if (key < previous_key) begin
+        // Start a new frame where the stripe order turns back or skips a window
+        if (key < previous_key || (previous_key >= 0 && key / 4 > previous_key / 4 + 1)) begin
           frame = frame + 1;
         end
         if (window_total == 0 || window_frame[window_total - 1] != frame || window_number[window_total - 1] != key / 4) begin
@@ -602,6 +638,7 @@ module ijiraq_idwt_tb;
                      column));
     end
     egress_activity = 1'b1;
+    last_beat_cycle = core_cycle;
 
     // Find the stripe and the beat's place in it
     stripe = key_head[key];
@@ -716,6 +753,31 @@ module ijiraq_idwt_tb;
     end
   endtask
 
+  // Release the held port once its condition holds
+  task automatic check_release();
+    bit due;
+    string reason;
+    due = 1'b0;
+    if (release_port >= 0 && sent_index[release_port] >= release_beats) begin
+      due = 1'b1;
+      reason = $sformatf("port %0d has transferred %0d beats", release_port, sent_index[release_port]);
+    end
+    if (release_port < 0 && beats_received > 0 && core_cycle - last_beat_cycle >= release_quiet) begin
+      due = 1'b1;
+      reason = $sformatf("no egress beat for %0d core_clk cycles", core_cycle - last_beat_cycle);
+    end
+    if (!due) begin
+      return;
+    end
+    hold_active = 1'b0;
+    note($sformatf("hold: port %0d released at core cycle %0d, %s; beats checked by engine: %0d %0d %0d %0d", hold_port,
+             core_cycle, reason, engine_beats[0], engine_beats[1], engine_beats[2], engine_beats[3]));
+    if (epoch_beats < release_min_beats) begin
+      report_error($sformatf("port %0d was released after only %0d checked beats, short of the %0d that the test needs",
+                             hold_port, epoch_beats, release_min_beats));
+    end
+  endtask
+
   // Cut the stripe that each engine has in flight
   task automatic cut_in_flight();
     int key;
@@ -763,6 +825,11 @@ module ijiraq_idwt_tb;
       end
     end
 
+    // Release a held port
+    if (hold_active) begin
+      check_release();
+    end
+
     // Watch for a hang
     if (core_activity || egress_activity) begin
       idle_cycles = 0;
@@ -806,7 +873,10 @@ module ijiraq_idwt_tb;
           end
         end
       end
-      if (gap_left[port] > 0) begin
+      if (hold_active && port == hold_port) begin
+        drive_valid[port] = 1'b0;
+      end
+      else if (gap_left[port] > 0) begin
         drive_valid[port] = 1'b0;
         gap_left[port] = gap_left[port] - 1;
       end
@@ -960,6 +1030,9 @@ module ijiraq_idwt_tb;
         report_error($sformatf("port %0d took only %0d of %0d beats", port, sent_index[port], port_count[port]));
       end
     end
+    if (hold_active) begin
+      report_error($sformatf("port %0d was never released", hold_port));
+    end
     reported = 0;
     for (int stripe = 0; stripe < stripe_total; stripe++) begin
       if (!stripe_done[stripe] && !stripe_cut[stripe] && reported < 4) begin
@@ -979,6 +1052,10 @@ module ijiraq_idwt_tb;
         note($sformatf("workload: %0d pixels in %0d core_clk cycles, from the first beat of line 64 to the last beat of line 191",
                  pixels, cycles));
         $display("FIGURE pixels_per_kcycle %0d", (pixels * 1000) / cycles);
+        if ((pixels * 1000) / cycles < WORKLOAD_GOAL) begin
+          report_error($sformatf("the workload gives %0d pixels per 1000 core_clk cycles, short of the %0d that the engines must reach",
+                                 (pixels * 1000) / cycles, WORKLOAD_GOAL));
+        end
       end
     end
   endtask
@@ -1004,6 +1081,7 @@ module ijiraq_idwt_tb;
     end
     accepted = 4'b0000;
     all_sent = 1'b0;
+    hold_active = 1'b0;
     sent_total = 0;
     egress_hold = 1'b1;
     egress_force = 1'b0;
@@ -1024,6 +1102,7 @@ module ijiraq_idwt_tb;
     draining = 1'b0;
     idle_cycles = 0;
     core_cycle = 0;
+    last_beat_cycle = 0;
     egress_cycle = 0;
     beats_received = 0;
     stripe_total = 0;
@@ -1054,6 +1133,7 @@ module ijiraq_idwt_tb;
 
   task automatic run_test();
     restart_scoreboard();
+    hold_active = (hold_port >= 0);
 
     // Assert both resets with a falling edge, ahead of the first clock edge,
     // so that the synchronizers' asynchronous reset acts from any start state
