@@ -1,14 +1,15 @@
 # Ijiraq-IDWT build
 
 SHELL := /bin/bash
-THREADS ?= 4
 SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 4
 
-.PHONY: all cases model bench ci ci-function ci-early ci-flow signoff clean
+.PHONY: all cases model bench function early-engine early-top floorplan-check ci signoff-engine signoff-top clean
 
 all: ci
 
--include flow/flow.mk
+include flow/flow.mk
+-include flow/backend.mk
 
 # Regenerate the test cases from the bit-true model
 cases:
@@ -20,22 +21,32 @@ model:
 
 # Run the testbench through sign-off
 bench:
-	$(SIGNOFF) run signoff/ijiraq_idwt.toml --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run signoff/ijiraq_idwt.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
 
-# Check the function: lock, design, bench and mutants
-ci-function:
-	$(SIGNOFF) run signoff/ijiraq_idwt.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+# Check the function: lock, design description, testbench and mutants
+function:
+	$(SIGNOFF) run signoff/ijiraq_idwt.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
-# Place the engine and hold it to the floorplan targets
-ci-flow: engine-place top-synth
-	$(FLOW_CHECK) build/flow/idwt_engine
+# Hold the placed engine to the floorplan and scan targets
+floorplan-check: $(ENGINE_BUILD)/3_place.odb
+	CHECK_LEVELS=idwt_engine CHECK_DIR=$(FLOW_BUILD) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# Check constraints and taps before routing at both levels
-ci-early: ci-flow
-	$(SIGNOFF) run signoff/idwt_engine.toml --early $(ENGINE_PLACED_ODB) --out build/signoff/early_engine
-	$(SIGNOFF) run signoff/ijiraq_idwt.toml --early $(TOP_SYNTH_NETLIST) --out build/signoff/early_top
+# Check constraints and taps before routing
+early-engine: $(ENGINE_BUILD)/3_place.odb
+	$(SIGNOFF) run signoff/idwt_engine.toml --early $(ENGINE_BUILD)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early_engine
 
-ci: ci-function ci-early
+early-top: $(TOP_BUILD)/1_synth.v
+	$(SIGNOFF) run signoff/ijiraq_idwt.toml --early $(TOP_BUILD)/1_synth.v -j $(SIGNOFF_CORES) --out build/signoff/early_top
+
+# CI: the function checks beside the engine's flow through placement
+ci:
+	$(MAKE) -j 2 function ci-flow
+
+ci-flow: floorplan-check early-engine early-top
+
+# Reset X check at both levels
+xcheck:
+	bash scripts/reset_xcheck.sh
 
 clean:
 	rm -rf build/*

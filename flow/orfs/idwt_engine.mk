@@ -14,10 +14,13 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # Synthesis
-# The stock adder map and ABC's generic pass leave the lifting multipliers
-# far short of 943 ps, so both are off and ABC maps the whole netlist.
+# The stock adder map (FAx1, HAxp5) gives slow arithmetic in ASAP7, so it is
+# off, and only the liberty-aware ABC pass maps the logic, for 943 ps.
 export ABC_CLOCK_PERIOD_IN_PS = 943
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+
+# Every module keeps its hierarchy, so that equal registers of different
+# lanes or channels are not merged and cells keep their module's name.
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0

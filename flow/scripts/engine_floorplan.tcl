@@ -2,7 +2,7 @@
 
 source $::env(IDWT_ROOT)/flow/scripts/libraries.tcl
 source $::env(IDWT_ROOT)/flow/scripts/floorplan_util.tcl
-source $platform/liberty_suppressions.tcl
+source $::env(IDWT_ROOT)/flow/scripts/plan.tcl
 
 read_verilog $build/idwt_engine/1_synth.v
 link_design idwt_engine
@@ -10,40 +10,31 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Measure the logic
-# Scan replaces each DFFHQNxN by SDFHxN later, so its extra area is counted
-# now and the core does not have to grow after scan insertion.
-set logic_area 0.0
-set scan_area 0.0
-set memory_area 0.0
-set flops 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    set memory_area [expr {$memory_area + $area}]
-    continue
-  }
-  set logic_area [expr {$logic_area + $area}]
-  if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(.*)$} [$master getName] -> drive vt]} {
-    set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
-    set scan_area [expr {$scan_area + double([$twin getWidth] - [$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    incr flops
-  }
-}
-puts [format "floorplan: logic %.1f um2, scan allowance %.1f um2 on %d flops, memories %.1f um2" $logic_area $scan_area $flops $memory_area]
+lassign [measure_logic] logic_area scan_area memory_area flops
 
 # Size the engine
-# The height is fixed by the top's engine column (four engines and three
-# 4 um channels in a 390 um die). The width gives 48% of the free area.
-set row 0.27
-set site 0.054
-set utilization 0.48
-set die_height [expr {345 * $row}]
-set margin [expr {8 * $row}]
+# Four engines stack north to south in the top's 4:3 die, whose width is the
+# sum of its strips, one of them the engine. The engine's height is a quarter
+# of the stack that fits the die, and its width gives 48% of the free area,
+# so the two are found together. Both are multiples of the grid step.
+set core_area [expr {($logic_area + $scan_area) / $utilization + $memory_area}]
+set die_height [expr {43 * $grid}]
+for {set step 0} {$step < 20} {incr step} {
+  set core_height [expr {$die_height - 2 * $margin}]
+  set core_width [expr {ceil($core_area / $core_height / $grid) * $grid}]
+  set die_width [expr {$core_width + 2 * $margin}]
+  lassign [top_die $die_width] top_width top_height
+  set stack [expr {$top_height - 2 * $margin - 2.0 - 3 * $engine_channel}]
+  set next [expr {floor($stack / 4 / $grid) * $grid}]
+  if {abs($next - $die_height) < 0.01} {
+    break
+  }
+  set die_height $next
+}
 set core_height [expr {$die_height - 2 * $margin}]
-set core_width [expr {(($logic_area + $scan_area) / $utilization + $memory_area) / $core_height}]
-set core_width [expr {ceil($core_width / (4 * $site)) * 4 * $site}]
+set core_width [expr {ceil($core_area / $core_height / $grid) * $grid}]
 set die_width [expr {$core_width + 2 * $margin}]
+puts [format "floorplan: top die %.2f x %.2f um" $top_width $top_height]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 
 initialize_floorplan -site asap7sc7p5t \
@@ -51,12 +42,20 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
+# Routing layers
+# M1 carries only cell pins, and signals and clocks stay at or below M5.
+set_routing_layers -signal M2-M5 -clock M4-M5
+
 # Line memories
 # Each component's two memories face each other across a pin channel, the
 # left one mirrored so that both pin edges open into it. The three pairs
 # stand along the south edge with equal gaps, component 0 to the west.
 set memories [memory_pairs fakeram_256x64]
-set memory_width 16.72
+set memory_master [[$block findInst [lindex $memories 0 0]] getMaster]
+set memory_width [expr {[$memory_master getWidth] / double($dbu)}]
+set memory_height [expr {[$memory_master getHeight] / double($dbu)}]
+# A pair's 278 signal pins escape north through its channel on M3 and M5,
+# about 24 usable tracks per um, so the channel is 14 um wide.
 set pin_channel 14.0
 set pair_width [expr {2 * $memory_width + $pin_channel}]
 set gap [expr {($core_width - 3 * $pair_width) / 4}]
@@ -67,22 +66,24 @@ foreach component {0 1 2} {
   lassign [lindex $memories $component] state rows
   place_macro -macro_name $state -location [list $left $margin] -orientation MY
   place_macro -macro_name $rows -location [list $right $margin] -orientation R0
-  lappend pair_x [list $left [expr {$right + $memory_width}]]
+  set left [expr {[[[$block findInst $state] getBBox] xMin] / double($dbu)}]
+  set right [expr {[[[$block findInst $rows] getBBox] xMax] / double($dbu)}]
+  lappend pair_x [list $left $right]
 }
 puts "floorplan: memory pairs at $pair_x"
 
 # Halos and keep-outs
-# Rows stop 2 um from each memory. The pin channels keep at most half their
-# area for cells, so that the 280 memory pins can escape north on M3 and M5.
-set halo 2.0
+# Rows stop 2 um from each memory. The pin channels are soft keep-outs: the
+# global placer leaves them to the memories' pins, which escape north on M3
+# and M5, and only the legalizer may put a cell there.
 foreach pair $pair_x {
   lassign $pair left right
   set channel_left [expr {$left + $memory_width + $halo}]
   set channel_right [expr {$right - $memory_width - $halo}]
   set keepout [odb::dbBlockage_create $block \
     [micron $channel_left] [micron $margin] \
-    [micron $channel_right] [micron [expr {$margin + 42.0 + $halo}]]]
-  $keepout setMaxDensity 50
+    [micron $channel_right] [micron [expr {$margin + $memory_height + $halo}]]]
+  $keepout setSoft
 }
 
 # Pins
@@ -122,7 +123,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08 -extend_to_boundary
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeram_256x64 -halo "$halo $halo $halo $halo"
@@ -130,8 +131,10 @@ add_pdn_connect -grid memories -layers {M4 M5}
 pdngen
 
 # Ties
-repair_tie_fanout -separation 0 TIELOx1_ASAP7_75t_L/L
-repair_tie_fanout -separation 0 TIEHIx1_ASAP7_75t_L/H
+foreach {cell pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
+  repair_tie_fanout -separation 0 $library/$cell/$pin
+}
 
 report_design_area
 write_db $build/idwt_engine/2_floorplan.odb

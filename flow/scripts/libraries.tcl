@@ -8,6 +8,8 @@ if {[info exists ::env(IDWT_CORNER)]} {
   set corner $::env(IDWT_CORNER)
 }
 
+source $platform/liberty_suppressions.tcl
+
 # Standard cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -38,7 +40,3 @@ if {$level eq "ijiraq_idwt"} {
   read_liberty $build/idwt_engine/abstract/idwt_engine_$corner.lib
 }
 
-# Cells the flow must not use
-# DFFHQx4 has no scan twin, the x1p and xp cells crowd pin access, and scan
-# flops and clock gates come only from scan insertion and the RTL's wrapper.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

@@ -1,14 +1,14 @@
 # idwt_engine constraints
-#
-# Times are in ps and loads in fF, as the ASAP7 libraries give them.
-# IDWT_MODE, or signoff's SIGNOFF_MODE, selects the mode: func, shift, or
-# flow. The flow mode has the functional clock but leaves scan_en and
-# test_mode free, so that placement and repair also see the shift paths.
-# IDWT_ABSTRACT = 1 leaves out the port drivers, because the engine's timing
-# views must not count a driver into their arcs.
 
+# Times are in ps and loads in fF, as the ASAP7 libraries give them.
 source /opt/signoff/sdc.tcl
 
+# Select the mode
+# IDWT_MODE, or signoff's SIGNOFF_MODE, is func, shift or flow. The flow mode
+# has the functional clock but leaves scan_en free, so that placement and
+# repair also see the shift paths. IDWT_ABSTRACT = 1 leaves out
+# the port drivers, because the engine's timing views must not count a
+# driver into their arcs.
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -49,6 +49,15 @@ if {$mode eq "func"} {
   # Shift mode holds every scan multiplexer on its chain input.
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
+} elseif {!$abstract} {
+  # The flow mode leaves scan_en free, so that the chains' shift paths are
+  # placed and repaired at the core period, and holds the reset bypass off
+  # as in functional mode. scan_en is static in every mode that is signed
+  # off, so its own fanout only has to settle within a shift period. The
+  # views keep the arcs of both ports, because the top times both modes
+  # with them.
+  set_case_analysis 0 [get_ports test_mode]
+  set_max_delay 10000 -from [get_ports scan_en]
 }
 
 # Port drivers and loads
@@ -59,9 +68,9 @@ set_load 10 [all_outputs]
 
 # Port budgets
 #
-# The budgets follow the top's floorplan: the engines (180 x 93 um) are
-# stacked east of a 20 um trunk column, and the merge sits in the 16 um
-# egress strip east of them. A top-level path is taken as a register's
+# The budgets follow the top's floorplan: the engines are stacked east of a
+# 20 um trunk column in a die of about 660 x 500 um, and the merge sits in
+# the egress strip east of them. A top-level path is taken as a register's
 # clock-to-output of about 60 ps at SS, repeated wire at about 0.6 ps/um and
 # a capturing setup of about 25 ps. Each budget is a fraction of the period,
 # so the shift mode scales with it. Delays count from the mean clock arrival
@@ -71,7 +80,7 @@ set outside [at_mean_arrival core_clk]
 # Staging bus
 #
 # stg_* come from a stage 3 register on the trunk, which drives the west
-# pins of two engines up to about 110 um away: about 60 + 66 + 25 ps with
+# pins of two engines up to about 140 um away: about 60 + 85 + 25 ps with
 # the fanout to both engines. The top gets 45% (424 ps), more than twice
 # that, and the engine keeps 491 ps for the tag compare and the enable of
 # its input buffer.
@@ -81,31 +90,41 @@ set_input_delay {*}$outside -min 0 $staging
 
 # Credit return
 #
-# stg_credit goes to a credit register on the trunk, at most 110 um from the
-# west pin (about 90 ps). The top gets 45%.
+# stg_credit goes to a credit register on the trunk, at most 140 um from the
+# west pin (about 110 ps). The top gets 45%.
 set credit [get_ports stg_credit]
 set_output_delay {*}$outside -max [expr {0.45 * $period}] $credit
 set_output_delay {*}$outside -min 0 $credit
 
-# Configuration and reset
+# Configuration
 #
 # cfg_* come from the configuration registers at the read root, in the
-# middle of the bank field, up to about 350 um from an engine's west edge
-# (about 300 ps). core_rst_n is already synchronous and comes from the
-# top's reset synchronizer near the core_clk pin, at a similar distance.
-# The top gets 50% (472 ps), and the engine keeps 443 ps for the reset
-# tree to its own registers. engine_id is tied at the top.
-set control [get_ports {cfg_levels[*] cfg_discard[*] cfg_width[*] cfg_height[*] cfg_first_window[*] engine_id[*] core_rst_n}]
+# middle of the bank field, up to about 400 um from an engine's west edge
+# (about 60 + 240 + 25 ps). The top gets 50% (472 ps). engine_id is tied at
+# the top.
+set control [get_ports {cfg_levels[*] cfg_discard[*] cfg_width[*] cfg_height[*] cfg_first_window[*] engine_id[*]}]
 set_input_delay {*}$outside -max [expr {0.50 * $period}] $control
 set_input_delay {*}$outside -min 0 $control
+
+# Reset
+#
+# core_rst_n is already synchronous. The top's reset synchronizer drives the
+# whole die through a buffered tree, which the placer centres on its loads:
+# about 60 ps of clock-to-output, 80 ps of tree and up to 300 um of wire to
+# an engine's west pin (180 ps). The top gets 40% (377 ps), and the engine
+# keeps 538 ps for its own reset tree, which reaches clock-gate enables
+# across the whole engine.
+set reset [get_ports core_rst_n]
+set_input_delay {*}$outside -max [expr {0.40 * $period}] $reset
+set_input_delay {*}$outside -min 0 $reset
 
 # Pixel output
 #
 # pix_* go from the engine's output buffer to the merge in the egress
-# strip. The farthest engine is about 200 um from the merge (about 120 ps
-# of wire), and the merge's 4:1 select and FIFO write take about 80 ps more.
-# pix_ready comes back from a merge register over the same distance. The
-# top gets 50% both ways.
+# strip. The farthest engine pin is about 250 um from the merge (about
+# 150 ps of wire), and the merge's 4:1 select and FIFO write take about
+# 80 ps more. pix_ready comes back from a merge register over the same
+# distance. The top gets 50% both ways.
 set pixels [get_ports {pix_valid pix_data[*] pix_tag[*]}]
 set_output_delay {*}$outside -max [expr {0.50 * $period}] $pixels
 set_output_delay {*}$outside -min 0 $pixels

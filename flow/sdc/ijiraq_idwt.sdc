@@ -1,12 +1,12 @@
 # ijiraq_idwt constraints
-#
-# Times are in ps and loads in fF, as the ASAP7 libraries give them.
-# IDWT_MODE, or signoff's SIGNOFF_MODE, selects the mode: func, shift, or
-# flow. The flow mode has the functional clocks but leaves scan_en and
-# test_mode free, so that placement and repair also see the shift paths.
 
+# Times are in ps and loads in fF, as the ASAP7 libraries give them.
 source /opt/signoff/sdc.tcl
 
+# Select the mode
+# IDWT_MODE, or signoff's SIGNOFF_MODE, is func, shift or flow. The flow mode
+# has the functional clocks but leaves scan_en free, so that placement and
+# repair also see the shift paths.
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -51,6 +51,13 @@ if {$mode eq "func"} {
   # Shift mode holds every scan multiplexer on its chain input.
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
+} else {
+  # The flow mode leaves scan_en free, so that the chains' shift paths are
+  # placed and repaired at the core period, and holds the reset bypass off
+  # as in functional mode. scan_en is static in every mode that is signed
+  # off, so its own fanout only has to settle within a shift period.
+  set_case_analysis 0 [get_ports test_mode]
+  set_max_delay 10000 -from [get_ports scan_en]
 }
 
 # Port drivers and loads
@@ -104,10 +111,13 @@ set_output_delay {*}$egress_outside -min 0 $egress_test_outputs
 # Asynchronous resets
 #
 # core_rst_n and egress_rst_n are asserted asynchronously and released
-# through two-stage synchronizers, so they have no input delay. Each is
-# bounded to one period of the domain that it resets, which also covers the
-# test-mode bypass and the egress FIFO's own reset. Hold is not checked on
-# them because no clock launches them.
+# through two-stage synchronizers. Each is bounded to one period of the
+# domain that it resets, which also covers the test-mode bypass and the
+# egress FIFO's own reset, and the bound replaces the cycle check of the
+# zero input delay that each port is given only so that no input is left
+# without one. Hold is not checked on them because no clock launches them.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock egress_clk 0 [get_ports egress_rst_n]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency $egress_period -from [get_ports egress_rst_n]

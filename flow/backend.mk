@@ -1,0 +1,46 @@
+# Implementation flow after placement
+#
+# Included by the top Makefile after flow/flow.mk, whose variables and
+# openroad_stage it uses. Each stage starts from the database that the
+# previous one saved under $(ENGINE_BUILD).
+
+BACKEND_SCRIPTS := $(IDWT_ROOT)/flow/scripts
+ENGINE_SDC := $(IDWT_ROOT)/flow/sdc/idwt_engine.sdc
+ENGINE_FINAL_VIEWS := $(ENGINE_BUILD)/views
+
+.PHONY: engine-cts engine-grt engine-route engine-final engine-views
+
+# Engine clock tree and repair against it
+engine-cts: $(ENGINE_BUILD)/4_cts.odb
+
+$(ENGINE_BUILD)/4_cts.odb: $(ENGINE_BUILD)/3_place.odb $(BACKEND_SCRIPTS)/cts.tcl $(ENGINE_SDC) $(BACKEND_SCRIPTS)/libraries.tcl
+	$(call openroad_stage,idwt_engine,cts.tcl,4_cts)
+
+# Engine global route and repair on its parasitics
+engine-grt: $(ENGINE_BUILD)/5_1_grt.odb
+
+$(ENGINE_BUILD)/5_1_grt.odb: $(ENGINE_BUILD)/4_cts.odb $(BACKEND_SCRIPTS)/route.tcl $(ENGINE_SDC)
+	$(call openroad_stage,idwt_engine,route.tcl,5_1_grt,IDWT_ROUTE_STEP=global)
+
+# Engine detailed route
+engine-route: $(ENGINE_BUILD)/5_route.odb
+
+$(ENGINE_BUILD)/5_route.odb: $(ENGINE_BUILD)/5_1_grt.odb
+	$(call openroad_stage,idwt_engine,route.tcl,5_2_route,IDWT_ROUTE_STEP=detail)
+
+# Engine fill, checks, GDS, DEF, netlist and parasitics
+engine-final: $(ENGINE_BUILD)/final.gds
+
+$(ENGINE_BUILD)/final.gds: $(ENGINE_BUILD)/5_route.odb $(BACKEND_SCRIPTS)/finish.tcl
+	$(call openroad_stage,idwt_engine,finish.tcl,6_final)
+	klayout -zz -rd def=$(ENGINE_BUILD)/final.def \
+	  -rd lefs=$(subst $(space),$(comma),$(strip $(PLATFORM_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef)) \
+	  -rd image=$(ENGINE_BUILD)/final.png -r $(IDWT_ROOT)/flow/scripts/layout_image.py
+
+# Engine LEF and Liberty from the routed block, one corner per session
+engine-views: $(ENGINE_FINAL_VIEWS)/idwt_engine_SS.lib
+
+$(ENGINE_FINAL_VIEWS)/idwt_engine_SS.lib: $(ENGINE_BUILD)/final.gds $(BACKEND_SCRIPTS)/views.tcl $(ENGINE_SDC)
+	$(call openroad_stage,idwt_engine,views.tcl,7_views_FF,IDWT_CORNER=FF)
+	$(call openroad_stage,idwt_engine,views.tcl,7_views_TT,IDWT_CORNER=TT)
+	$(call openroad_stage,idwt_engine,views.tcl,7_views_SS,IDWT_CORNER=SS)

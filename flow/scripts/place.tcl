@@ -1,0 +1,115 @@
+# Placement of one level
+
+source $::env(IDWT_ROOT)/flow/scripts/libraries.tcl
+
+read_db $build/$level/2_floorplan.odb
+read_sdc $::env(IDWT_ROOT)/flow/sdc/$level.sdc
+set block [ord::get_db_block]
+set reports $build/$level/reports
+file mkdir $reports
+
+# Wire models
+# The platform's clock wire is 51 ohm/um, while the tree will run on M5
+# (19 ohm/um), so clock nets are estimated on M5.
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+if {$level eq "idwt_engine"} {
+  set top_layer M5
+  set density 0.60
+} else {
+  set top_layer M7
+  set density 0.55
+}
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+# Cells that repair must not use
+# DFFHQx4 has no scan twin, the x1p and xp cells crowd pin access, and scan
+# flops and clock gates come only from scan insertion and the RTL's wrapper.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Place globally
+puts "place: global placement, timing driven, at density $density"
+global_placement -timing_driven -density $density
+
+# Repair slew, load and setup on the placed wires
+estimate_parasitics -placement
+puts "place: repairing design rules"
+repair_design -slew_margin 20 -cap_margin 20
+puts "place: repairing setup"
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 20
+
+# Legalize
+puts "place: detailed placement"
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $build/$level/3_place.odb
+write_def $build/$level/3_place.def
+
+# Report cells and utilization
+# Utilization is standard cells, taps aside, over the core less the macros.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set macro_area 0.0
+set cell_area 0.0
+set cells 0
+set flops 0
+set buffers 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[string match TAPCELL* $name] || [$master getType] eq "CORE_WELLTAP" || [$master isFiller]} {
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + $area}]
+  if {[$master isSequential]} {
+    incr flops
+  }
+  if {[regexp {^(BUF|INV|HB)} $name]} {
+    incr buffers
+  }
+  if {[string match *_ASAP7_75t_SL $name]} {
+    incr slvt
+  }
+}
+set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+
+# Report timing
+set wns [sta::worst_slack_cmd max]
+set tns [sta::total_negative_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+set summary [open $reports/3_place_summary.txt w]
+foreach channel [list stdout $summary] {
+  puts $channel "level $level at placement"
+  puts $channel [format "cells %d (flops %d, buffers and inverters %d, SLVT %.1f%%)" $cells $flops $buffers [expr {100.0 * $slvt / $cells}]]
+  puts $channel [format "cell area %.1f um2, free area %.1f um2, utilization %.1f%%" $cell_area [expr {$core_area - $macro_area}] $utilization]
+  puts $channel [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (SS, ideal clocks)" [expr {$wns * 1e12}] [expr {$tns * 1e12}] [expr {$hold * 1e12}]]
+}
+close $summary
+report_checks -path_delay max -group_path_count 5 -format end > $reports/3_place_endpoints.txt
+report_checks -path_delay max -fields {fanout cap slew} -digits 1 > $reports/3_place_worst_path.txt
+report_tns > $reports/3_place_tns.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_drv.txt
+check_setup -verbose > $reports/3_place_check_setup.txt
+report_design_area
+
+# Estimate congestion
+# Global routing here only measures overflow and is not saved. The first pass
+# has no rip-up, so its overflow shows where demand exceeds the tracks; the
+# second shows what rip-up leaves.
+puts "place: congestion estimate without rip-up"
+global_route -allow_congestion -congestion_iterations 0 -verbose \
+  -congestion_report_file $reports/3_place_congestion.rpt
+puts "place: congestion estimate with 30 rip-up passes"
+global_route -allow_congestion -congestion_iterations 30 -verbose

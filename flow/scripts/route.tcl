@@ -1,0 +1,140 @@
+# idwt_engine routing
+#
+# IDWT_ROUTE_STEP selects the session: global (from 4_cts.odb to
+# 5_1_grt.odb) or detail (from 5_1_grt.odb to 5_route.odb).
+
+source $::env(IDWT_ROOT)/flow/scripts/libraries.tcl
+
+# Add the fast corner
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO OA SIMPLE} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_211120.lib.gz
+  }
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+define_scene slow -liberty [lmap library [get_libs {*_SS_* fakeram*}] {get_name $library}]
+define_scene fast -liberty [lmap library [get_libs {*_FF_* fakeram*}] {get_name $library}]
+
+set step $::env(IDWT_ROUTE_STEP)
+set stage_dir $build/idwt_engine
+set reports $stage_dir/reports
+file mkdir $reports
+if {$step eq "global"} {
+  read_db $stage_dir/4_cts.odb
+} else {
+  read_db $stage_dir/5_1_grt.odb
+}
+set block [ord::get_db_block]
+
+# Constraints against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(IDWT_ROOT)/flow/sdc/idwt_engine.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M5 -clock M4-M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Slack figures of one scene in ps
+proc scene_slack {scene} {
+  set handle [sta::find_scene $scene]
+  return [list \
+    [expr {[sta::worst_slack_scene $handle max] * 1e12}] \
+    [expr {[sta::total_negative_slack_scene_cmd $handle max] * 1e12}] \
+    [expr {[sta::worst_slack_scene $handle min] * 1e12}] \
+    [expr {[sta::total_negative_slack_scene_cmd $handle min] * 1e12}]]
+}
+proc report_slack {label} {
+  foreach scene {slow fast} {
+    puts [format "route: %s at %s, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
+      $label $scene {*}[scene_slack $scene]]
+  }
+}
+
+# Route globally, then repair on the routed estimate
+# Every global route runs without allowing congestion, so an overflow stops
+# the stage with the database saved for inspection.
+proc route_or_stop {args} {
+  global stage_dir
+  if {[catch {global_route {*}$args} message]} {
+    write_db $stage_dir/5_1_grt_failed.odb
+    error "route: global routing left overflow: $message"
+  }
+}
+
+if {$step eq "global"} {
+  set_global_routing_layer_adjustment M2-M5 0.25
+  pin_access
+  puts "route: global routing"
+  route_or_stop -congestion_iterations 50 -verbose \
+    -congestion_report_file $reports/5_1_grt_congestion.rpt
+  estimate_parasitics -global_routing
+  report_slack "after global routing"
+
+  puts "route: repairing design rules"
+  repair_design -slew_margin 10 -cap_margin 10
+  global_route -start_incremental
+  detailed_placement
+  route_or_stop -end_incremental
+  estimate_parasitics -global_routing
+
+  set cells_before [llength [$block getInsts]]
+  puts "route: repairing setup"
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 20
+  set cells_setup [llength [$block getInsts]]
+  puts "route: repairing hold"
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+  set hold_buffers [expr {[llength [$block getInsts]] - $cells_setup}]
+  puts "route: [expr {$cells_setup - $cells_before}] cells from setup repair, $hold_buffers hold buffers"
+  global_route -start_incremental
+  detailed_placement
+  route_or_stop -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt
+  estimate_parasitics -global_routing
+  check_placement -verbose
+  report_slack "after repair"
+
+  # ASAP7's technology LEF has no antenna rules and the kit has no diode,
+  # so the check is run for the record and nothing can be repaired.
+  check_antennas -report_file $reports/5_1_grt_antennas.txt
+  write_db $stage_dir/5_1_grt.odb
+
+  report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 1 > $reports/5_1_grt_setup.txt
+  report_checks -path_delay max -scenes slow -group_path_count 20 -format end >> $reports/5_1_grt_setup.txt
+  report_checks -path_delay min -scenes fast -fields {fanout cap slew} -digits 1 > $reports/5_1_grt_hold.txt
+  report_checks -path_delay min -scenes fast -group_path_count 20 -format end >> $reports/5_1_grt_hold.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_grt_drv.txt
+  set summary [open $reports/5_1_grt_summary.txt w]
+  puts $summary "idwt_engine after global routing and repair"
+  foreach scene {slow fast} {
+    puts $summary [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $scene {*}[scene_slack $scene]]
+  }
+  puts $summary "cells [llength [$block getInsts]], hold buffers $hold_buffers"
+  close $summary
+
+  # Hold the gate to detailed routing
+  # Detailed routing of this block takes most of an hour, so it starts only
+  # from a global route within 5% of the period at the slow corner and with
+  # hold met at the fast corner.
+  lassign [scene_slack slow] setup_wns
+  lassign [scene_slack fast] - - hold_wns
+  if {$setup_wns < -47.0 || $hold_wns < 0.0} {
+    error [format "route: not ready for detailed routing (setup WNS %.1f ps, hold WNS %.1f ps)" $setup_wns $hold_wns]
+  }
+  exit
+}
+
+# Route in detail
+if {![grt::have_routes]} {
+  error "route: 5_1_grt.odb holds no global routes"
+}
+set_propagated_clock [all_clocks]
+puts "route: detailed routing"
+detailed_route -bottom_routing_layer M2 -top_routing_layer M5 \
+  -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+
+# The technology LEF has no antenna rules, as above.
+check_antennas -report_file $reports/5_route_antennas.txt
+if {![design_is_routed]} {
+  error "route: unrouted nets remain"
+}
+write_db $stage_dir/5_route.odb

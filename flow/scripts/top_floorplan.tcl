@@ -1,0 +1,210 @@
+# ijiraq_idwt floorplan
+
+source $::env(IDWT_ROOT)/flow/scripts/libraries.tcl
+source $::env(IDWT_ROOT)/flow/scripts/floorplan_util.tcl
+source $::env(IDWT_ROOT)/flow/scripts/plan.tcl
+
+read_verilog $build/ijiraq_idwt/1_synth.v
+link_design ijiraq_idwt
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Measure the logic and the blocks
+lassign [measure_logic] logic_area scan_area macro_area flops
+set engines [numbered_instances idwt_engine]
+set banks [numbered_instances fakeram7_256x256]
+set step_table [numbered_instances fakeram7_64x28]
+if {[llength $engines] != 4 || [llength $banks] != 24 || [llength $step_table] != 1} {
+  error "expected 4 engines, 24 banks and a step table"
+}
+set engine_master [[$block findInst [lindex $engines 0]] getMaster]
+set engine_width [expr {[$engine_master getWidth] / double($dbu)}]
+set engine_height [expr {[$engine_master getHeight] / double($dbu)}]
+set bank_master [[$block findInst [lindex $banks 0]] getMaster]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+
+# Size the die
+# From west to east: the ingress strip, the bank field of three column
+# pairs, the trunk, the engine column and the egress strip. Their widths set
+# the die's, and the die is a 4:3 landscape rectangle, which the engine
+# floorplan has already sized the engines to fill.
+if {abs($bank_width - [$bank_master getWidth] / double($dbu)) > 0.001} {
+  error "bank width differs from the plan"
+}
+# The crossing channel holds the read root at half density between the pair
+# channels, and is never less than the plan's 30 um.
+set root_modules {u_scheduler u_presence u_progress u_read_root u_config u_arbiter}
+set root_area [module_area $root_modules]
+set root_width [expr {$field_width - 3 * ($pin_channel - 2 * $halo)}]
+set crossing [expr {max($crossing, ceil(($root_area / 0.5 / $root_width + 2 * $halo) / $grid) * $grid)}]
+set field_height [expr {4 * $bank_height + $crossing}]
+puts [format "floorplan: read root %.0f um2, crossing channel %.2f um" $root_area $crossing]
+set pair_width [expr {2 * $bank_width + $pin_channel}]
+set stack_height [expr {4 * $engine_height + 3 * $engine_channel}]
+lassign [top_die $engine_width] die_width die_height
+if {$stack_height + 2 * $margin > $die_height || $field_height + 2 * $margin > $die_height} {
+  error "engine stack or bank field taller than the die"
+}
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+puts [format "floorplan: field %.1f x %.1f um, engine stack %.1f um tall" $field_width $field_height $stack_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Routing layers
+# M1 carries only cell pins, and signals and clocks stay at or below M7.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Staging banks
+# Pair p holds banks 8p to 8p+7: banks 0 to 3 of a pair in its left column,
+# mirrored so that their pins face the pin channel, and banks 4 to 7 in its
+# right column. Rows 0 and 1 stand north of the crossing channel, rows 2
+# and 3 south of it, where stage 1 of the read mux meets the pair channel.
+set field_x [expr {$margin + $ingress_strip}]
+set field_y [expr {$margin + ($core_height - $field_height) / 2}]
+set row_y [list \
+  [expr {$field_y + 3 * $bank_height + $crossing}] \
+  [expr {$field_y + 2 * $bank_height + $crossing}] \
+  [expr {$field_y + $bank_height}] \
+  $field_y]
+foreach name $banks {
+  lassign [regexp -all -inline {[0-9]+} $name] pair bank
+  set column [expr {$bank / 4}]
+  set row [expr {$bank % 4}]
+  set x [expr {$field_x + $pair * ($pair_width + $pair_gap) + $column * ($bank_width + $pin_channel)}]
+  set orientation [expr {$column == 0 ? "MY" : "R0"}]
+  place_macro -macro_name $name -location [list $x [lindex $row_y $row]] -orientation $orientation
+}
+
+# Step table
+# It sits at the read root, where the middle pair channel meets the crossing
+# channel, just east of that pair channel so that the channel stays open, with
+# its pins to the west.
+set step_master [[$block findInst $step_table] getMaster]
+set step_height [expr {[$step_master getHeight] / double($dbu)}]
+set step_x [expr {$field_x + $pair_width + $pair_gap + $bank_width + $pin_channel + $halo}]
+set step_y [expr {$field_y + 2 * $bank_height + ($crossing - $step_height) / 2}]
+place_macro -macro_name $step_table -location [list $step_x $step_y] -orientation R0
+
+# Engines
+# Engine 0 is the northernmost. The engines take the east side of the core
+# less the egress strip, stacked with plain channels between them, on the
+# 2.16 um grid so that each copy's rows and tracks line up with the top's.
+set engine_x [snap [expr {$margin + $core_width - $egress_strip - $engine_width}] $grid]
+set stack_y [snap [expr {$margin + ($core_height - $stack_height) / 2}] $grid]
+set channels {}
+foreach name $engines {
+  set index [lindex [regexp -all -inline {[0-9]+} $name] end]
+  set y [expr {$stack_y + (3 - $index) * ($engine_height + $engine_channel)}]
+  place_macro -macro_name $name -location [list $engine_x $y] -orientation R0 -exact
+  if {$index > 0} {
+    lappend channels [list [expr {$y + $engine_height}] [expr {$y + $engine_height + $engine_channel}]]
+  }
+}
+set trunk_width [expr {$engine_x - $field_x - $field_width}]
+puts [format "floorplan: engines at x %.2f, trunk %.2f um wide" $engine_x $trunk_width]
+
+# Halos and keep-outs
+# Rows stop 2 um from every macro. The channels between engines stay free of
+# cells, so that top-level wires and the scan stitching have them.
+foreach channel $channels {
+  lassign $channel bottom top
+  odb::dbBlockage_create $block \
+    [micron [expr {$engine_x - $halo}]] [micron $bottom] \
+    [micron [expr {$engine_x + $engine_width + $halo}]] [micron $top]
+}
+
+# Module regions
+# Each strip and channel of the plan holds its own logic: the ingress ports
+# along the west edge, stage 1 and the bank registers in each pair channel,
+# the read root in the crossing channel between the pair channels, stage 3
+# in the trunk and the merge, FIFO and egress port along the east edge.
+set core_top [expr {$margin + $core_height}]
+set field_end [expr {$field_x + $field_width}]
+module_region ingress [list [list $margin $margin [expr {$field_x - $halo}] $core_top]] {u_ingress* u_write_select}
+set root_boxes {}
+set root_left $field_x
+set cross_bottom [expr {$field_y + 2 * $bank_height + $halo}]
+set cross_top [expr {$field_y + 2 * $bank_height + $crossing - $halo}]
+foreach pair {0 1 2} {
+  set channel_left [expr {$field_x + $pair * ($pair_width + $pair_gap) + $bank_width + $halo}]
+  set channel_right [expr {$channel_left + $pin_channel - 2 * $halo}]
+  module_region pair$pair [list [list $channel_left $field_y $channel_right [expr {$field_y + $field_height}]]] u_pair$pair
+  lappend root_boxes [list $root_left $cross_bottom $channel_left $cross_top]
+  set root_left $channel_right
+}
+lappend root_boxes [list $root_left $cross_bottom $field_end $cross_top]
+module_region root $root_boxes $root_modules
+module_region trunk [list [list [expr {$field_end + $halo}] $margin [expr {$engine_x - $halo}] $core_top]] {u_trunk*}
+module_region egress [list [list [expr {$engine_x + $engine_width + $halo}] $margin [expr {$margin + $core_width}] $core_top]] \
+  {u_fifo* u_merge u_egress}
+
+# Pins
+# Ingress ports 0 and 1 enter on M4 along the north half of the west edge,
+# ports 2 and 3 along the south half, and core_clk at its middle. The egress
+# port and egress_clk leave on M4 at the middle of the east edge. Scan enters
+# on M5 at the north edge over the engine column and leaves at the south edge.
+proc ingress_port {index} {
+  return [concat [ports s${index}_axis_tdata] [ports s${index}_axis_tvalid] [ports s${index}_axis_tlast] \
+    [ports s${index}_axis_tuser] [ports s${index}_axis_tready]]
+}
+set middle [expr {$die_height / 2}]
+set north_end [expr {$die_height - $margin}]
+place_edge_pins [concat [ingress_port 0] [ingress_port 1]] west M4 $north_end [expr {$middle + 2.0}]
+place_edge_pins [ports core_clk] west M4 $middle $middle
+place_edge_pins [ports core_rst_n] west M4 [expr {$middle - 1.0}] [expr {$middle - 1.0}]
+place_edge_pins [concat [ingress_port 2] [ingress_port 3]] west M4 [expr {$middle - 2.0}] $margin
+set egress [concat [ports m_axis_tdata] [ports m_axis_tuser] [ports m_axis_tlast] [ports m_axis_tvalid] [ports m_axis_tready]]
+set half [expr {[llength $egress] / 2}]
+place_edge_pins [lrange $egress 0 [expr {$half - 1}]] east M4 [expr {$middle + 60.0}] [expr {$middle + 2.0}]
+place_edge_pins [ports egress_clk] east M4 $middle $middle
+place_edge_pins [ports egress_rst_n] east M4 [expr {$middle - 1.0}] [expr {$middle - 1.0}]
+place_edge_pins [lrange $egress $half end] east M4 [expr {$middle - 2.0}] [expr {$middle - 60.0}]
+set test_inputs [concat [ports scan_en] [ports test_mode] [lreverse [ports scan_in]]]
+place_edge_pins $test_inputs north M5 [expr {$engine_x + 10.0}] [expr {$engine_x + $engine_width - 10.0}]
+place_edge_pins [lreverse [ports scan_out]] south M5 [expr {$engine_x + 10.0}] [expr {$engine_x + $engine_width - 10.0}]
+
+# Taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo -halo_width_y $halo
+
+# Power grid
+# M1 and M2 follow the rows and M5 straps cross them, as in the engines. The
+# M8 and M9 mesh covers the die, takes the bumps on M9, and reaches the
+# engines' M5 supply pins and the memories' straps through via stacks.
+# pdngen's default cut arrays break the spacing of V6 and of V8, so those
+# connections get wider cut pitches.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_256x256 fakeram7_64x28} \
+  -halo "$halo $halo $halo $halo"
+add_pdn_connect -grid memories -layers {M4 M5}
+define_pdn_grid -name engines -voltage_domains CORE -macro -cells idwt_engine
+add_pdn_connect -grid engines -layers {M5 M8} -cut_pitch {0.078 0.078}
+pdngen
+
+# Ties
+foreach {cell pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
+  repair_tie_fanout -separation 0 $library/$cell/$pin
+}
+
+report_design_area
+write_db $build/ijiraq_idwt/2_floorplan.odb
