@@ -18,6 +18,14 @@ module idwt_address_sum (
                             carry_one ? bank_total - 7'd24 :
                             bank_total;
   assign bank = bank_wrapped[4:0];
-  assign row = row_a + row_b + row_c + {6'd0, carry_two, carry_one};
+
+  // Form the row for each carry beside the bank sum, and pick one at the
+  // end, so that the carry does not ripple through the row adder
+  wire [7:0] row_total = row_a + row_b + row_c;
+  wire [7:0] row_plus_one = row_total + 8'd1;
+  wire [7:0] row_plus_two = row_total + 8'd2;
+  assign row = carry_two ? row_plus_two :
+               carry_one ? row_plus_one :
+               row_total;
 
 endmodule

@@ -25,6 +25,15 @@ module idwt_config_unit (
   output reg start
 );
 
+  // Register the reset beside the unit
+  wire reset_n;
+
+  idwt_reset_stage u_reset (
+    .clk(clk),
+    .rst_n(rst_n),
+    .local_rst_n(reset_n)
+  );
+
   localparam STATE_IDLE = 3'd0;
   localparam STATE_EVEN = 3'd1;
   localparam STATE_ODD = 3'd2;
@@ -41,7 +50,7 @@ module idwt_config_unit (
   reg reads_done;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       reads_done <= 1'b0;
     end else begin
       reads_done <= frame_reads_done & ~start;
@@ -72,7 +81,7 @@ module idwt_config_unit (
   wire owner_last = beat_last[owner];
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       state <= STATE_IDLE;
       grant <= 4'd0;
       step_write <= 1'b0;

@@ -14,6 +14,15 @@ module idwt_egress_merge (
   output reg [96:0] fifo_data
 );
 
+  // Register the reset beside the unit
+  wire reset_n;
+
+  idwt_reset_stage u_reset (
+    .clk(clk),
+    .rst_n(rst_n),
+    .local_rst_n(reset_n)
+  );
+
   reg [3:0] select;
   reg [1:0] last;
   reg [3:0] done;
@@ -44,7 +53,7 @@ module idwt_egress_merge (
   wire tlast = window_complete & ~cut_current & ~dropped;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       fifo_write <= 1'b0;
     end else begin
       fifo_write <= taken & ~dropped;
@@ -59,7 +68,7 @@ module idwt_egress_merge (
 
   // Count windows. An engine done with the current window works on the next.
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       done <= 4'd0;
       cut_current <= 1'b0;
       cut_next <= 1'b0;
@@ -81,7 +90,7 @@ module idwt_egress_merge (
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       drop <= 4'd0;
     end else if (fifo_in_reset) begin
       drop <= 4'hf;
@@ -105,7 +114,7 @@ module idwt_egress_merge (
   wire [1:0] next = last + 2'd1 + offset;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       select <= 4'd0;
       last <= 2'd3;
     end else if (candidate != 4'd0) begin

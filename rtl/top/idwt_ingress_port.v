@@ -2,6 +2,7 @@
 module idwt_ingress_port (
   input clk,
   input rst_n,
+  input ready_rst_n,
   input scan_en,
 
   input [63:0] s_axis_tdata,
@@ -14,7 +15,7 @@ module idwt_ingress_port (
   input [3:0] frame,
   input [1:0] discard,
   input [4:0] width,
-  input [23:0] admit_window,
+  input [29:0] admit_window,
   input [59:0] admit_limit,
 
   output config_request,
@@ -59,7 +60,16 @@ module idwt_ingress_port (
   localparam HALF_PEND = 3'd3;
   localparam HALF_DROP = 3'd4;
 
-  reg tready;
+  // Register the reset beside the unit
+  wire reset_n;
+
+  idwt_reset_stage u_reset (
+    .clk(clk),
+    .rst_n(rst_n),
+    .local_rst_n(reset_n)
+  );
+
+  wire tready;
   reg [1:0] phase;
   reg [4:0] data_count;
   reg config_go;
@@ -80,8 +90,6 @@ module idwt_ingress_port (
   reg fill_half;
   reg latch_half;
   reg release_half;
-
-  assign s_axis_tready = tready;
 
   // Split the header
   wire [1:0] header_component = header[5:4];
@@ -133,7 +141,7 @@ module idwt_ingress_port (
 
   idwt_window_range u_range (
     .window(header_window),
-    .level(decode_level),
+    .level(ctx_level),
     .width(width),
     .discard(discard),
     .first_column(range_first),
@@ -205,11 +213,11 @@ module idwt_ingress_port (
   wire [5:0] ring_ll = {ctx_ring_row, 2'b00} + {1'b0, ctx_ring_row, 1'b0};
 
   // Admit the stripe once its ring row is free
-  wire [3:0] level_window = admit_window[(ctx_level - 3'd1) * 4 +: 4];
+  wire [4:0] level_window = admit_window[(ctx_level - 3'd1) * 5 +: 5];
   wire [9:0] level_limit = admit_limit[(ctx_level - 3'd1) * 10 +: 10];
   wire in_range = (ctx_high > ctx_low);
   wire admit_now = (ctx_state == CTX_READY) & in_range & ~ctx_admitted &
-                   (ctx_window == level_window) & (ctx_quad_row < level_limit);
+                   ({1'b0, ctx_window} == level_window) & (ctx_quad_row < level_limit);
 
   // Latch quads in fill order
   wire latch_full = latch_half ? (half_state1 == HALF_FULL) : (half_state0 == HALF_FULL);
@@ -225,65 +233,84 @@ module idwt_ingress_port (
   wire release_drop = (release_state == HALF_DROP);
   wire released = release_drop | write_done;
 
+  // Count the accepted beat one cycle late. The packet position, the slot
+  // count and the configuration hold are updated from the beat register, so
+  // that the input pins reach only the beat register and the two ready
+  // registers. Ready and the beat kind look at the position as it will be
+  // once the beat in the register is counted.
+  reg accepted;
+
+  wire beat_header = (beat_kind == KIND_HEADER);
+  wire beat_data_kind = (beat_kind == KIND_DATA);
+  wire beat_config = (beat_kind == KIND_CONFIG);
+  wire [1:0] phase_after_beat = beat_header ? (beat_user ? PHASE_CONFIG : PHASE_STRIPE) :
+                                beat_last ? PHASE_HEADER :
+                                phase;
+  wire [4:0] count_after_beat = beat_header ? 5'd0 : data_count + 5'd1;
+  wire [1:0] phase_now = accepted ? phase_after_beat : phase;
+  wire [4:0] count_now = accepted ? count_after_beat : data_count;
+  wire beat_takes_slot = accepted & beat_data_kind;
+  wire config_go_now = config_go & ~(accepted & beat_config & beat_last);
+
   // Count free beat slots in the two halves
   wire [3:0] credit_gain = {1'b0, released, 2'b00};
-  wire [3:0] credit_idle = credit + credit_gain;
-  wire [3:0] credit_take = credit + credit_gain - 4'd1;
+  wire [3:0] credit_idle = credit + credit_gain - {3'd0, beat_takes_slot};
+  wire [3:0] credit_take = credit_idle - 4'd1;
 
-  // Choose ready late from the input pins
-  reg ready_if_accept;
-  reg ready_if_idle;
+  // Prepare ready for each outcome of the transfer
+  wire ready_on_beat = (phase_now == PHASE_STRIPE) & (credit_take != 4'd0);
+  wire ready_on_last = (phase_now == PHASE_STRIPE);
+  wire ready_on_idle = (phase_now == PHASE_HEADER) |
+                       ((phase_now == PHASE_STRIPE) & ~header_blocked & (credit_idle != 4'd0)) |
+                       ((phase_now == PHASE_CONFIG) & config_go_now & ~header_blocked);
 
-  always @(*) begin
-    case (phase)
-      PHASE_HEADER: begin
-        ready_if_accept = 1'b0;
-        ready_if_idle = 1'b1;
-      end
-      PHASE_STRIPE: begin
-        ready_if_accept = s_axis_tlast | (credit_take != 4'd0);
-        ready_if_idle = ~header_blocked & (credit_idle != 4'd0);
-      end
-      default: begin
-        ready_if_accept = 1'b0;
-        ready_if_idle = config_go & ~header_blocked;
-      end
-    endcase
-  end
+  // Clear ready on the ingress synchronizer's reset as well as the local
+  // copy of the core reset, so that ready is low from the first edge of a
+  // reset and stays low until the whole port has left it.
+  wire ready_clear = ~ready_rst_n | ~reset_n;
+
+  // Choose ready late from the input pins, in a copy for the port logic and
+  // a copy at the pin that has no other load
+  idwt_ready_register u_ready (
+    .clk(clk),
+    .clear(ready_clear),
+    .valid(s_axis_tvalid),
+    .last(s_axis_tlast),
+    .ready_on_beat(ready_on_beat),
+    .ready_on_last(ready_on_last),
+    .ready_on_idle(ready_on_idle),
+    .ready(tready)
+  );
+
+  idwt_ready_register u_ready_port (
+    .clk(clk),
+    .clear(ready_clear),
+    .valid(s_axis_tvalid),
+    .last(s_axis_tlast),
+    .ready_on_beat(ready_on_beat),
+    .ready_on_last(ready_on_last),
+    .ready_on_idle(ready_on_idle),
+    .ready(s_axis_tready)
+  );
 
   wire accept = s_axis_tvalid & tready;
 
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      tready <= 1'b0;
-    end else if (accept) begin
-      tready <= ready_if_accept;
-    end else begin
-      tready <= ready_if_idle;
-    end
-  end
-
   // Track the packet position
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
+      accepted <= 1'b0;
       phase <= PHASE_HEADER;
       data_count <= 5'd0;
-    end else if (accept) begin
-      if (phase == PHASE_HEADER) begin
-        phase <= s_axis_tuser ? PHASE_CONFIG : PHASE_STRIPE;
-        data_count <= 5'd0;
-      end else begin
-        if (s_axis_tlast) begin
-          phase <= PHASE_HEADER;
-        end
-        data_count <= data_count + 5'd1;
-      end
+    end else begin
+      accepted <= accept;
+      phase <= phase_now;
+      data_count <= count_now;
     end
   end
 
   // Capture every accepted beat
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       beat_valid <= 1'b0;
     end else if (accept) begin
       beat_valid <= 1'b1;
@@ -300,10 +327,10 @@ module idwt_ingress_port (
       beat_data <= s_axis_tdata;
       beat_last <= s_axis_tlast;
       beat_user <= s_axis_tuser;
-      beat_index <= data_count;
-      if (phase == PHASE_HEADER) begin
+      beat_index <= count_now;
+      if (phase_now == PHASE_HEADER) begin
         beat_kind <= KIND_HEADER;
-      end else if (phase == PHASE_STRIPE) begin
+      end else if (phase_now == PHASE_STRIPE) begin
         beat_kind <= KIND_DATA;
       end else begin
         beat_kind <= KIND_CONFIG;
@@ -313,12 +340,12 @@ module idwt_ingress_port (
 
   // Pass configuration beats on
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       config_go <= 1'b0;
     end else if (config_grant) begin
       config_go <= 1'b1;
-    end else if (accept & (phase == PHASE_CONFIG) & s_axis_tlast) begin
-      config_go <= 1'b0;
+    end else begin
+      config_go <= config_go_now;
     end
   end
 
@@ -337,7 +364,7 @@ module idwt_ingress_port (
 
   // Step the stripe context
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       ctx_state <= CTX_IDLE;
     end else begin
       case (ctx_state)
@@ -382,10 +409,18 @@ module idwt_ingress_port (
     end
   end
 
+  // Take the level while the header waits for its frame. The frame's
+  // configuration is applied by the last cycle of the wait, so the window
+  // range starts from a register.
+  always @(posedge clk) begin
+    if (ctx_state == CTX_FRAME) begin
+      ctx_level <= decode_level;
+    end
+  end
+
   // Register the decode stages
   always @(posedge clk) begin
     if (ctx_state == CTX_DECODE1) begin
-      ctx_level <= decode_level;
       ctx_quad_row <= {header_block_row, header_stripe};
       ctx_region <= decode_region;
       ctx_window <= header_window;
@@ -432,7 +467,7 @@ module idwt_ingress_port (
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       ctx_admitted <= 1'b0;
       ctx_quad <= 3'd0;
     end else if (ctx_state == CTX_DECODE4) begin
@@ -453,7 +488,7 @@ module idwt_ingress_port (
   wire fill_complete = data_drain & (beat_index[1:0] == 2'd3);
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       half_state0 <= HALF_FREE;
       half_state1 <= HALF_FREE;
       fill_half <= 1'b0;
@@ -488,10 +523,8 @@ module idwt_ingress_port (
 
   // Update the beat slot credits
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       credit <= 4'd8;
-    end else if (accept & (phase == PHASE_STRIPE)) begin
-      credit <= credit_take;
     end else begin
       credit <= credit_idle;
     end

@@ -17,6 +17,15 @@ module idwt_pair_channel #(
   output reg [255:0] read_data
 );
 
+  // Register the reset beside the unit
+  wire reset_n;
+
+  idwt_reset_stage u_reset (
+    .clk(clk),
+    .rst_n(rst_n),
+    .local_rst_n(reset_n)
+  );
+
   wire read_here = grant_read_valid & (grant_read_bank[4:3] == PAIR);
   wire write_here = grant_write_valid & (grant_write_bank[4:3] == PAIR);
 
@@ -42,7 +51,7 @@ module idwt_pair_channel #(
       reg [7:0] address;
 
       always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
           enable <= 1'b0;
           write <= 1'b0;
         end else begin
@@ -86,7 +95,7 @@ module idwt_pair_channel #(
 
   // Follow the access with the read select
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       read_pending <= 1'b0;
       read_capture <= 1'b0;
     end else begin

@@ -15,8 +15,17 @@ module idwt_presence (
 
   input [7:0] lookup_group,
   input [5:0] lookup_ll,
-  output [11:0] lookup_bits
+  output reg [11:0] lookup_bits
 );
+
+  // Register the reset beside the unit
+  wire reset_n;
+
+  idwt_reset_stage u_reset (
+    .clk(clk),
+    .rst_n(rst_n),
+    .local_rst_n(reset_n)
+  );
 
   localparam GROUPS = 166;
   localparam LL_GROUPS = 60;
@@ -46,8 +55,96 @@ module idwt_presence (
     end
   endfunction
 
-  // Decode the region of a set
+  function integer ring_depth;
+    input integer level;
+    begin
+      if (level == 0) ring_depth = 9;
+      else if (level == 1) ring_depth = 10;
+      else ring_depth = 8;
+    end
+  endfunction
+
+  // Register the clear of every ring row. A clear lands two cycles after
+  // the release decision, and the read limit in the staging progress is
+  // delayed to match, so no read passes on the old quad row's bits. A
+  // stripe admitted on the same release sets its bit five cycles after the
+  // clear at the earliest. Reset also goes through these registers, which
+  // stay high for at least two edges of a reset.
+  wire [59:0] ring_clear;
+
+  genvar level;
+  genvar ring;
+  generate
+    for (level = 0; level < 6; level = level + 1) begin : clear_level_rows
+      for (ring = 0; ring < 10; ring = ring + 1) begin : clear_ring_row
+        if (ring < ring_depth(level)) begin : used
+          reg clear_now;
+
+          always @(posedge clk) begin
+            clear_now <= ~reset_n | clear_all | clear_level[level] |
+                         (clear_row_valid[level] & (clear_row[level * 4 +: 4] == ring));
+          end
+
+          assign ring_clear[level * 10 + ring] = clear_now;
+        end else begin : unused
+          assign ring_clear[level * 10 + ring] = 1'b0;
+        end
+      end
+    end
+  endgenerate
+
+  // Select the coarsest level's clear for the LL rows
+  wire [2:0] coarsest_index = coarsest_level - 3'd1;
+  wire ll_clear_level = clear_level[coarsest_index];
+  wire ll_clear_row_valid = clear_row_valid[coarsest_index];
+  wire [3:0] ll_clear_row = clear_row[coarsest_index * 4 +: 4];
+  wire [9:0] ll_ring_clear;
+
+  generate
+    for (ring = 0; ring < 10; ring = ring + 1) begin : clear_ll_row
+      reg clear_now;
+
+      always @(posedge clk) begin
+        clear_now <= ~reset_n | clear_all | ll_clear_level | (ll_clear_row_valid & (ll_clear_row == ring));
+      end
+
+      assign ll_ring_clear[ring] = clear_now;
+    end
+  endgenerate
+
+  // Decode the set a cycle ahead. The bit now goes up on the bank edge of
+  // the stripe's last write, and a read that sees it reaches its bank five
+  // cycles later.
   wire [11:0] region_bit = 12'd1 << set_region;
+  wire set_main = set_valid & ~region_bit[9] & ~region_bit[10] & ~region_bit[11];
+  wire set_coarse = set_valid & (region_bit[9] | region_bit[10] | region_bit[11]);
+  wire [5:0] set_level_bit = (set_group < 8'd54) ? 6'b000001 :
+                             (set_group < 8'd94) ? 6'b000010 :
+                             (set_group < 8'd118) ? 6'b000100 :
+                             (set_group < 8'd134) ? 6'b001000 :
+                             (set_group < 8'd150) ? 6'b010000 :
+                             6'b100000;
+
+  // Keep one region copy per level to split the fanout
+  wire [53:0] level_region;
+
+  generate
+    for (level = 0; level < 6; level = level + 1) begin : set_region_copy
+      reg [8:0] region;
+
+      always @(posedge clk) begin
+        region <= {9{set_main & set_level_bit[level]}} & region_bit[8:0];
+      end
+
+      assign level_region[level * 9 +: 9] = region;
+    end
+  endgenerate
+
+  reg [2:0] ll_region;
+
+  always @(posedge clk) begin
+    ll_region <= {3{set_coarse}} & region_bit[11:9];
+  end
 
   // Track HL, LH and HH, nine regions per group
   wire [8:0] group_bits [0:GROUPS-1];
@@ -58,16 +155,18 @@ module idwt_presence (
       localparam integer LEVEL = group_level(group);
       localparam integer RING = group_ring(group);
 
+      reg group_hit;
       reg [8:0] present;
-      wire clear_hit = clear_all | clear_level[LEVEL] |
-                       (clear_row_valid[LEVEL] & (clear_row[LEVEL * 4 +: 4] == RING[3:0]));
-      wire set_hit = set_valid & ~region_bit[9] & ~region_bit[10] & ~region_bit[11] & (set_group == group);
 
       always @(posedge clk) begin
-        if (!rst_n | clear_hit) begin
+        group_hit <= (set_group == group);
+      end
+
+      always @(posedge clk) begin
+        if (ring_clear[LEVEL * 10 + RING]) begin
           present <= 9'd0;
-        end else if (set_hit) begin
-          present <= present | region_bit[8:0];
+        end else if (group_hit) begin
+          present <= present | level_region[LEVEL * 9 +: 9];
         end
       end
 
@@ -76,25 +175,24 @@ module idwt_presence (
   endgenerate
 
   // Track the coarsest level's LL regions, ring row times 6 plus block column
-  wire [2:0] coarsest_index = coarsest_level - 3'd1;
-  wire ll_clear_level = clear_level[coarsest_index];
-  wire ll_clear_row_valid = clear_row_valid[coarsest_index];
-  wire [3:0] ll_clear_row = clear_row[coarsest_index * 4 +: 4];
   wire [2:0] ll_bits [0:LL_GROUPS-1];
 
   generate
     for (group = 0; group < LL_GROUPS; group = group + 1) begin : coarse
       localparam integer RING = group / 6;
 
+      reg group_hit;
       reg [2:0] present;
-      wire clear_hit = clear_all | ll_clear_level | (ll_clear_row_valid & (ll_clear_row == RING[3:0]));
-      wire set_hit = set_valid & (set_ll == group) & (region_bit[9] | region_bit[10] | region_bit[11]);
 
       always @(posedge clk) begin
-        if (!rst_n | clear_hit) begin
+        group_hit <= (set_ll == group);
+      end
+
+      always @(posedge clk) begin
+        if (ll_ring_clear[RING]) begin
           present <= 3'd0;
-        end else if (set_hit) begin
-          present <= present | region_bit[11:9];
+        end else if (group_hit) begin
+          present <= present | ll_region;
         end
       end
 
@@ -102,7 +200,9 @@ module idwt_presence (
     end
   endgenerate
 
-  // Read one group
-  assign lookup_bits = {ll_bits[lookup_ll], group_bits[lookup_group]};
+  // Read one group into a register beside the table
+  always @(posedge clk) begin
+    lookup_bits <= {ll_bits[lookup_ll], group_bits[lookup_group]};
+  end
 
 endmodule

@@ -23,13 +23,22 @@ module idwt_read_root (
   output reg [2:0] stage_tag
 );
 
+  // Register the reset beside the unit
+  wire reset_n;
+
+  idwt_reset_stage u_reset (
+    .clk(clk),
+    .rst_n(rst_n),
+    .local_rst_n(reset_n)
+  );
+
   // Carry the word tags along the bank path
   reg [3:0] access_valid;
   reg [1:0] access_pair [1:3];
   reg [2:0] access_tag [1:3];
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       access_valid <= 4'd0;
     end else begin
       access_valid <= {access_valid[2:0], grant_read_valid};
@@ -55,7 +64,7 @@ module idwt_read_root (
   wire [27:0] step_out;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       step_enable <= 1'b0;
       step_write_enable <= 1'b0;
     end else begin
@@ -112,7 +121,7 @@ module idwt_read_root (
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       stage_valid <= 1'b0;
     end else begin
       stage_valid <= access_valid[2];

@@ -21,7 +21,7 @@ module idwt_scheduler (
   output [7:0] lookup_group,
   output [5:0] lookup_ll,
   input [11:0] lookup_bits,
-  input [23:0] valid_window,
+  input [29:0] valid_window,
   input [59:0] valid_limit,
 
   output [3:0] event_valid,
@@ -31,6 +31,15 @@ module idwt_scheduler (
   output [3:0] event_level_last,
   output idle
 );
+
+  // Register the reset beside the unit
+  wire reset_n;
+
+  idwt_reset_stage u_reset (
+    .clk(clk),
+    .rst_n(rst_n),
+    .local_rst_n(reset_n)
+  );
 
   wire [3:0] stream_request;
   wire [3:0] stream_idle;
@@ -87,7 +96,7 @@ module idwt_scheduler (
 
       // Count credits, four input buffer entries per engine
       always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
           credit <= 3'd4;
         end else if (read_grant[engine] & ~credit_in[engine]) begin
           credit <= credit - 3'd1;
@@ -108,7 +117,7 @@ module idwt_scheduler (
   assign idle = &stream_idle;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       credit_in <= 4'd0;
     end else begin
       credit_in <= credit_return;
@@ -126,8 +135,15 @@ module idwt_scheduler (
   reg [5:0] lookup_ll_reg;
   reg [1:0] lookup_last;
 
-  wire [3:0] waiting = stream_request & ~read_present &
-                       ~({4{lookup_valid}} & (4'd1 << lookup_stream));
+  reg check_valid;
+  reg [1:0] check_stream;
+  reg check_epoch;
+  reg check_generation;
+
+  // Skip streams whose lookup is still on its way
+  wire [3:0] in_flight = ({4{lookup_valid}} & (4'd1 << lookup_stream)) |
+                         ({4{check_valid}} & (4'd1 << check_stream));
+  wire [3:0] waiting = stream_request & ~read_present & ~in_flight;
   wire [7:0] waiting_twice = {waiting, waiting};
   wire [7:0] waiting_rotated = waiting_twice >> (lookup_last + 2'd1);
   wire [1:0] pick_offset = waiting_rotated[0] ? 2'd0 :
@@ -138,7 +154,7 @@ module idwt_scheduler (
   wire pick_valid = (waiting != 4'd0);
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       lookup_valid <= 1'b0;
       lookup_last <= 2'd3;
     end else begin
@@ -164,33 +180,49 @@ module idwt_scheduler (
   assign lookup_group = lookup_group_reg;
   assign lookup_ll = lookup_ll_reg;
 
-  // Check that the ring row holds this quad row, not the previous one
-  wire [3:0] level_window = valid_window[(lookup_level - 3'd1) * 4 +: 4];
+  // Check that the ring row holds this quad row, not the previous one. The
+  // presence table registers its bits in the same cycle, so bits and limit
+  // are sampled together.
+  wire [4:0] level_window = valid_window[(lookup_level - 3'd1) * 5 +: 5];
   wire [9:0] level_limit = valid_limit[(lookup_level - 3'd1) * 10 +: 10];
-  wire generation_valid = (lookup_window == level_window) & ({1'b0, lookup_row} < level_limit);
+  wire generation_valid = ({1'b0, lookup_window} == level_window) & ({1'b0, lookup_row} < level_limit);
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      check_valid <= 1'b0;
+    end else begin
+      check_valid <= lookup_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    check_stream <= lookup_stream;
+    check_epoch <= lookup_epoch;
+    check_generation <= generation_valid;
+  end
 
   // Fill the cache unless the stream moved to another group meanwhile
   generate
     for (engine = 0; engine < 4; engine = engine + 1) begin : cache
-      wire lookup_hit = lookup_valid & (lookup_stream == engine) &
-                        (lookup_epoch == stream_epoch[engine]) & ~stream_group_change[engine];
+      wire check_hit = check_valid & (check_stream == engine) &
+                       (check_epoch == stream_epoch[engine]) & ~stream_group_change[engine];
 
       reg valid;
       reg [11:0] bits;
 
       always @(posedge clk) begin
-        if (!rst_n | start) begin
+        if (!reset_n | start) begin
           valid <= 1'b0;
         end else if (stream_group_change[engine]) begin
           valid <= 1'b0;
-        end else if (lookup_hit) begin
+        end else if (check_hit) begin
           valid <= 1'b1;
         end
       end
 
       always @(posedge clk) begin
-        if (lookup_hit) begin
-          bits <= lookup_bits & {12{generation_valid}};
+        if (check_hit) begin
+          bits <= lookup_bits & {12{check_generation}};
         end
       end
 

@@ -35,6 +35,15 @@ module idwt_staging_arbiter (
   output reg [3:0] set_region
 );
 
+  // Register the reset beside the unit
+  wire reset_n;
+
+  idwt_reset_stage u_reset (
+    .clk(clk),
+    .rst_n(rst_n),
+    .local_rst_n(reset_n)
+  );
+
   reg [1:0] read_last;
   reg [1:0] write_last;
 
@@ -94,7 +103,7 @@ module idwt_staging_arbiter (
   wire candidate_load = ~candidate_valid | write_grant;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       read_last <= 2'd3;
       write_last <= 2'd3;
       candidate_valid <= 1'b0;
@@ -125,7 +134,7 @@ module idwt_staging_arbiter (
 
   // Register the grants
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       grant_read_valid <= 1'b0;
       grant_write_valid <= 1'b0;
       set_valid <= 1'b0;

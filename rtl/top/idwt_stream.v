@@ -40,6 +40,32 @@ module idwt_stream (
   localparam JOB_RUN = 3'd3;
   localparam JOB_DRAIN = 3'd4;
 
+  // Register the reset beside the unit
+  wire reset_n;
+
+  idwt_reset_stage u_reset (
+    .clk(clk),
+    .rst_n(rst_n),
+    .local_rst_n(reset_n)
+  );
+
+  // Keep a local copy of the frame configuration. The configuration unit
+  // changes it a cycle before the start pulse, so the copy is ready when
+  // the sequencer takes it.
+  reg [2:0] frame_levels;
+  reg [1:0] frame_discard;
+  reg [4:0] frame_width;
+  reg [11:0] frame_height;
+  reg [3:0] frame_first_window;
+
+  always @(posedge clk) begin
+    frame_levels <= cfg_levels;
+    frame_discard <= cfg_discard;
+    frame_width <= cfg_width;
+    frame_height <= cfg_height;
+    frame_first_window <= cfg_first_window;
+  end
+
   // Walk the engine's job order
   wire sequence_valid;
   wire [3:0] sequence_window;
@@ -58,13 +84,13 @@ module idwt_stream (
 
   idwt_job_sequencer u_sequencer (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .start(start),
-    .cfg_levels(cfg_levels),
-    .cfg_discard(cfg_discard),
-    .cfg_width(cfg_width),
-    .cfg_height(cfg_height),
-    .cfg_first_window(cfg_first_window),
+    .cfg_levels(frame_levels),
+    .cfg_discard(frame_discard),
+    .cfg_width(frame_width),
+    .cfg_height(frame_height),
+    .cfg_first_window(frame_first_window),
     .engine_id(engine_id),
     .advance(advance),
     .job_valid(sequence_valid),
@@ -150,8 +176,8 @@ module idwt_stream (
   idwt_window_range u_range (
     .window(window),
     .level(level),
-    .width(cfg_width),
-    .discard(cfg_discard),
+    .width(frame_width),
+    .discard(frame_discard),
     .first_column(range_first),
     .end_column()
   );
@@ -220,7 +246,7 @@ module idwt_stream (
 
   // Step the job state
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       state <= JOB_IDLE;
       advance <= 1'b0;
     end else begin
@@ -254,24 +280,25 @@ module idwt_stream (
 
   // Report finished jobs to the ring progress
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       event_valid <= 1'b0;
     end else begin
       event_valid <= job_retired;
     end
   end
 
+  // Follow the job every cycle rather than on the retire, which comes late
+  // from the arbiter's grant. The job registers only change in the cycle
+  // after the event.
   always @(posedge clk) begin
-    if (job_retired) begin
-      event_level <= level;
-      event_window <= window;
-      event_row <= row;
-      event_level_last <= level_last;
-    end
+    event_level <= level;
+    event_window <= window;
+    event_row <= row;
+    event_level_last <= level_last;
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       sequence_finished <= 1'b1;
       first_pending <= 1'b0;
     end else if (start) begin
@@ -344,7 +371,7 @@ module idwt_stream (
 
   // Load the quad stage
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       quad_valid <= 1'b0;
     end else if (generate_quad) begin
       quad_valid <= 1'b1;
@@ -386,7 +413,7 @@ module idwt_stream (
   );
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       next_valid <= 1'b0;
       read_epoch <= 1'b0;
     end else begin

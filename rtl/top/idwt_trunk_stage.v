@@ -17,6 +17,15 @@ module idwt_trunk_stage #(
   output reg [2:0] stg_tag
 );
 
+  // Register the reset beside the unit
+  wire reset_n;
+
+  idwt_reset_stage u_reset (
+    .clk(clk),
+    .rst_n(rst_n),
+    .local_rst_n(reset_n)
+  );
+
   // Take only the words for this pair of engines
   wire here = stage_valid & (stage_tag[1] == UPPER);
   wire stage_clock;
@@ -35,7 +44,7 @@ module idwt_trunk_stage #(
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       stg_valid <= 1'b0;
     end else begin
       stg_valid <= here;

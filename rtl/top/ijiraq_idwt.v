@@ -47,11 +47,29 @@ module ijiraq_idwt (
   // by that side's synchronizer
   wire both_reset_n = core_rst_n & egress_rst_n;
 
+  // Every unit and engine registers its own copy of core_reset_n beside
+  // its logic, so that the reset crosses the die in a cycle of its own.
+  // The units therefore enter and leave reset one cycle after the
+  // synchronizer. Only the ingress ready registers see the reset as early as
+  // the synchronizer does, from one of their own.
   idwt_reset_sync u_core_reset (
     .clk(core_clk),
     .async_rst_n(core_rst_n),
     .test_mode(test_mode),
     .rst_n(core_reset_n)
+  );
+
+  // The ingress ready registers take a synchronizer of their own, whose
+  // loads all sit at the west edge. It releases within a cycle of the
+  // core's, and each port holds ready low until its own copy of the core
+  // reset is released as well.
+  wire ingress_reset_n;
+
+  idwt_reset_sync u_ingress_reset (
+    .clk(core_clk),
+    .async_rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .rst_n(ingress_reset_n)
   );
 
   idwt_reset_sync u_fifo_core_reset (
@@ -112,7 +130,7 @@ module ijiraq_idwt (
   );
 
   // Ingress ports
-  wire [23:0] admit_window;
+  wire [29:0] admit_window;
   wire [59:0] admit_limit;
   wire [3:0] write_request;
   wire [19:0] write_bank;
@@ -127,6 +145,7 @@ module ijiraq_idwt (
   idwt_ingress_port u_ingress0 (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .ready_rst_n(ingress_reset_n),
     .scan_en(scan_en),
     .s_axis_tdata(s0_axis_tdata),
     .s_axis_tvalid(s0_axis_tvalid),
@@ -158,6 +177,7 @@ module ijiraq_idwt (
   idwt_ingress_port u_ingress1 (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .ready_rst_n(ingress_reset_n),
     .scan_en(scan_en),
     .s_axis_tdata(s1_axis_tdata),
     .s_axis_tvalid(s1_axis_tvalid),
@@ -189,6 +209,7 @@ module ijiraq_idwt (
   idwt_ingress_port u_ingress2 (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .ready_rst_n(ingress_reset_n),
     .scan_en(scan_en),
     .s_axis_tdata(s2_axis_tdata),
     .s_axis_tvalid(s2_axis_tvalid),
@@ -220,6 +241,7 @@ module ijiraq_idwt (
   idwt_ingress_port u_ingress3 (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .ready_rst_n(ingress_reset_n),
     .scan_en(scan_en),
     .s_axis_tdata(s3_axis_tdata),
     .s_axis_tvalid(s3_axis_tvalid),
@@ -255,7 +277,7 @@ module ijiraq_idwt (
   wire [15:0] event_window;
   wire [35:0] event_row;
   wire [3:0] event_level_last;
-  wire [23:0] valid_window;
+  wire [29:0] valid_window;
   wire [59:0] valid_limit;
   wire [5:0] clear_row_valid;
   wire [23:0] clear_row;
@@ -517,6 +539,20 @@ module ijiraq_idwt (
     .stg_tag(stg_tag_high)
   );
 
+  // Engine resets, one register beside each engine
+  wire [3:0] engine_reset_n;
+
+  genvar engine;
+  generate
+    for (engine = 0; engine < 4; engine = engine + 1) begin : engine_reset
+      idwt_reset_stage u_reset (
+        .clk(core_clk),
+        .rst_n(core_reset_n),
+        .local_rst_n(engine_reset_n[engine])
+      );
+    end
+  endgenerate
+
   // Engines
   wire [3:0] pix_valid;
   wire [287:0] pix_data;
@@ -525,7 +561,7 @@ module ijiraq_idwt (
 
   idwt_engine u_engine0 (
     .core_clk(core_clk),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(engine_reset_n[0]),
     .engine_id(2'd0),
     .stg_valid(stg_valid_low),
     .stg_data(stg_data_low),
@@ -548,7 +584,7 @@ module ijiraq_idwt (
   );
   idwt_engine u_engine1 (
     .core_clk(core_clk),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(engine_reset_n[1]),
     .engine_id(2'd1),
     .stg_valid(stg_valid_low),
     .stg_data(stg_data_low),
@@ -571,7 +607,7 @@ module ijiraq_idwt (
   );
   idwt_engine u_engine2 (
     .core_clk(core_clk),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(engine_reset_n[2]),
     .engine_id(2'd2),
     .stg_valid(stg_valid_high),
     .stg_data(stg_data_high),
@@ -594,7 +630,7 @@ module ijiraq_idwt (
   );
   idwt_engine u_engine3 (
     .core_clk(core_clk),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(engine_reset_n[3]),
     .engine_id(2'd3),
     .stg_valid(stg_valid_high),
     .stg_data(stg_data_high),
