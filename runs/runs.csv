@@ -1,1 +1,5 @@
 run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+E0,2026-12-19,engine RTL of 23:50 (before 17faa2f),idwt_engine,placement,-80.8,-3793.5,-11.6,,,12977.9,93580,all failures start at core_rst_n (reset at 50% budget); runs/idwt_engine_reset_fanout.rst
+E1,2026-12-20,engine RTL of 00:36,idwt_engine,placement,2.1,0.0,-11.6,0 after 30 rip-up passes,,13359.7,96027,reset budget 40% of the period; no scan
+T1,2026-12-20,top RTL of 01:08,ijiraq_idwt,placement,-396.2,-348270.7,17.8,,,11951.4,87303,broadcast nets and reset tree; runs/ijiraq_idwt_placement_timing.rst
+E2,2026-12-20,4dfa3c7,idwt_engine,placement,20.0,0.0,-11.6,0 after rip-up (M2 39.6%),,13345.1,95883,final engine RTL with the port reset register; no scan; make engine-place FLOW_BUILD=build/final
