@@ -35,7 +35,7 @@ floorplan-check: $(ENGINE_BUILD)/3_place.odb
 early-engine: $(ENGINE_BUILD)/3_place.odb
 	$(SIGNOFF) run signoff/idwt_engine.toml --early $(ENGINE_BUILD)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early_engine
 
-early-top: $(TOP_BUILD)/1_synth.v
+early-top: $(TOP_BUILD)/1_synth.v $(ENGINE_VIEWS)/idwt_engine_SS.lib
 	$(SIGNOFF) run signoff/ijiraq_idwt.toml --early $(TOP_BUILD)/1_synth.v -j $(SIGNOFF_CORES) --out build/signoff/early_top
 
 # CI: the function checks beside the engine's flow through placement

@@ -3,7 +3,7 @@ design = "designs/idwt_engine.json"
 patience = 2
 
 [files]
-synth = "build/flow/idwt_engine/results/1_synth.v"
+synth = "build/flow/idwt_engine/1_synth.v"
 odb = "build/flow/idwt_engine/final.odb"
 gds = "build/flow/idwt_engine/final.gds"
 

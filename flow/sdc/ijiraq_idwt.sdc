@@ -82,12 +82,14 @@ set_output_delay {*}$core_outside -min 0 $ingress_outputs
 
 # Egress port
 #
-# The output link formatter gets 45% (760 ps) of the egress period.
+# The output link formatter gets 45% of the egress period, which the
+# specification rounds up to 760 ps.
+set egress_budget [expr {max(0.45 * $egress_period, $mode eq "shift" ? 0.0 : 760.0)}]
 set egress_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser[*]}]
-set_output_delay {*}$egress_outside -max [expr {0.45 * $egress_period}] $egress_outputs
+set_output_delay {*}$egress_outside -max $egress_budget $egress_outputs
 set_output_delay {*}$egress_outside -min 0 $egress_outputs
 set egress_inputs [get_ports m_axis_tready]
-set_input_delay {*}$egress_outside -max [expr {0.45 * $egress_period}] $egress_inputs
+set_input_delay {*}$egress_outside -max $egress_budget $egress_inputs
 set_input_delay {*}$egress_outside -min 0 $egress_inputs
 
 # Test ports
@@ -111,16 +113,20 @@ set_output_delay {*}$egress_outside -min 0 $egress_test_outputs
 # Asynchronous resets
 #
 # core_rst_n and egress_rst_n are asserted asynchronously and released
-# through two-stage synchronizers. Each is bounded to one period of the
-# domain that it resets, which also covers the test-mode bypass and the
-# egress FIFO's own reset, and the bound replaces the cycle check of the
-# zero input delay that each port is given only so that no input is left
-# without one. Hold is not checked on them because no clock launches them.
+# through two-stage synchronizers, so they only have to settle within the
+# shift period, which is also the bound of the test-mode bypass. The bypass
+# multiplexer maps onto one complex gate, so case analysis on test_mode does
+# not cut the port's path through it, and a bound of one core period would
+# time that false path into every register. Each port is given a zero input
+# delay only so that no input is left without one, and the bound replaces
+# its cycle check. Hold is not checked on them because no clock launches
+# them.
+set reset_bound 10000.0
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock egress_clk 0 [get_ports egress_rst_n]
-set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay -ignore_clock_latency $egress_period -from [get_ports egress_rst_n]
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports egress_rst_n]
 set_false_path -hold -from [get_ports egress_rst_n]
 
 # Egress FIFO crossing

@@ -8,7 +8,7 @@ The picture is the placed idwt_engine (317.5 x 118.8 um, six line memories in th
 
 ## Targets and results
 
-Figures come from the runs named in the table (runs/runs.csv) on commit TOP_COMMIT. Timing at placement is at the SS corner with ideal clocks, 5% derates and 28 ps setup uncertainty.
+Figures come from the runs named in the table (runs/runs.csv) on commit 4dfa3c7 (RTL and flow; the README and sign-off configuration changed after it). Timing at placement is at the SS corner with ideal clocks, 5% derates and 28 ps setup uncertainty.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -18,13 +18,15 @@ Figures come from the runs named in the table (runs/runs.csv) on commit TOP_COMM
 | Mutants | 26 of 30, and 14 of 20 in control logic | 25 of 30, control passed | sign-off func3 | open |
 | Error against double-precision 9/7 | bounded in doc/precision.rst | 5.61 LSB max, 0.673 LSB RMS | model/precision.py | bounded |
 | Engine setup WNS at placement | no worse than -47 ps | +20.0 ps (no scan yet) | E2 | met |
-| Top setup WNS at placement | no worse than -47 ps | TOP_WNS | T2 | TOP_STATE |
+| Top setup WNS at placement | no worse than -47 ps | -28.7 ps after global placement and repair, 3 endpoints; legalization had not finished after 45 minutes | T2 | open: legalized figure missing |
 | Engine utilization | 48% of the free area | 42.2% | E2 | open (see below) |
 | Cells, engine | about 26,000 | 95,883 placed (100,014 synthesized) | E2 | planned size corrected |
-| Cells, top alone | about 18,000 | TOP_CELLS placed (78,352 synthesized) | T2 | planned size corrected |
-| Cells, all | about 122,000 | TOTAL_CELLS | E2, T2 | planned size corrected |
+| Cells, top alone | about 18,000 | 78,352 synthesized (87,303 placed in T1) | T1, T2 | planned size corrected |
+| Cells, all | about 122,000 | about 471,000 as placed (4 x 95,883 + 87,303) | E2, T1 | planned size corrected |
 | Outline | 4:3 landscape | 663.12 x 498.96 um (1.329) | T2 | met |
 | Engine early sign-off (constraints, taps) | passes | PARTIAL, every judged item passed | early_engine_final | met |
+| Top early sign-off (constraints) on the synthesized netlist | passes | sdc, constrained and exceptions passed | early_top_final2 | met |
+| Engine floorplan check | passes | 19 checks, 0 failed | scripts/check_floorplan.tcl on E2 | met |
 
 ## Status
 
@@ -34,7 +36,8 @@ Open, each with its reason in signoff/pending:
 
 - The mutant draw catches 25 of 30 mutants against the 26 needed. Each survivor was analysed; five cannot change the ports' behaviour within a run that fits the time budget, and two are reachable only after about 265,000 cycles.
 - The cell counts are 3.7 times the estimate at the engine and about 4.8 times at the top. The locked planned sizes (52,000 and 36,000) are twice the requirements' estimates. The sign-off size check (synthesized logic cells, buffers and ties aside, at most 1.5 times the planned size) has not been run yet; with 100,014 synthesized cells per engine it is likely to fail there.
-- The engine's utilization is 42% of the free area against 48%; the outline was grown for the measured area and has not been shrunk back yet.
+- The engine's utilization is 42.2% of the free area without scan and 46.7% with the scan flops' area, against 48%.
+- The top's last placement (T2) reached -28.7 ps after global placement and repair, but its detailed placement had not finished after 45 minutes, so no legalized top figure exists on the final RTL. The earlier full run (T1) legalized at -396.2 ps before the RTL fixes of runs/ijiraq_idwt_placement_timing.rst.
 - Scan is not yet inserted in the placement flow. flow/scan/ holds the swap and stitching scripts, and scripts/scan_shift_check.py passes on both levels in a separate build. Their cost, about 10% of cell area and 13 to 18 ps a path, is accounted for in the placement figures above.
 - Spare cells for the ECO are created by flow/scripts/spares.tcl after the top's placement (`make top-spares`).
 - Clock trees, routing, GDS, the full sign-off, power and IR drop are not done yet. Nothing is signed off.
