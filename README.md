@@ -25,7 +25,7 @@ Figures come from the runs named in the table (runs/runs.csv) on commit 4dfa3c7 
 | Cells, all | about 122,000 | about 471,000 as placed (4 x 95,883 + 87,303) | E2, T1 | planned size corrected |
 | Outline | 4:3 landscape | 663.12 x 498.96 um (1.329) | T2 | met |
 | Engine early sign-off (constraints, taps) | passes | PARTIAL, every judged item passed | early_engine_final | met |
-| Top early sign-off (constraints) on the synthesized netlist | passes | sdc, constrained and exceptions passed | early_top_final2 | met |
+| Top early sign-off (constraints) on the synthesized netlist | passes | PARTIAL: lock, sdc, constrained and exceptions passed | early_top_final3 | met |
 | Engine floorplan check | passes | 19 checks, 0 failed | scripts/check_floorplan.tcl on E2 | met |
 
 ## Status
