@@ -161,30 +161,6 @@ proc under {inst patterns} {
   return 0
 }
 
-# Keep the cells under the matching top-level instances inside a set of
-# boxes, given in um
-proc module_region {name boxes patterns} {
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    odb::dbBox_create $region [micron $x0] [micron $y0] [micron $x1] [micron $y1]
-  }
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    if {[under $inst $patterns]} {
-      $group addInst $inst
-      incr count
-    }
-  }
-  puts "floorplan: region $name holds $count cells of $patterns"
-}
-
 # Area in um2 of the cells under the matching top-level instances
 proc module_area {patterns} {
   set block [ord::get_db_block]

@@ -16,9 +16,16 @@ set_wire_rc -clock -layer M5
 if {$level eq "idwt_engine"} {
   set top_layer M5
   set density 0.60
+  set repair_effort {-repair_tns 100 -max_passes 20}
 } else {
   set top_layer M7
   set density 0.55
+  # The reset synchronizer drives about 13,000 registers across the die, so
+  # a fanout limit lets repair_design build its tree. Thousands of reset
+  # paths share that tree, so setup repair stops after the worst fifth of
+  # the endpoints, which keeps the run under an hour.
+  set_max_fanout 24 [current_design]
+  set repair_effort {-repair_tns 20 -max_passes 10}
 }
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
@@ -37,7 +44,7 @@ estimate_parasitics -placement
 puts "place: repairing design rules"
 repair_design -slew_margin 20 -cap_margin 20
 puts "place: repairing setup"
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 20
+repair_timing -setup -setup_margin 0 {*}$repair_effort
 
 # Legalize
 puts "place: detailed placement"

@@ -21,25 +21,26 @@ set engine_master [[$block findInst [lindex $engines 0]] getMaster]
 set engine_width [expr {[$engine_master getWidth] / double($dbu)}]
 set engine_height [expr {[$engine_master getHeight] / double($dbu)}]
 set bank_master [[$block findInst [lindex $banks 0]] getMaster]
-set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
-set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+if {abs($bank_width - [$bank_master getWidth] / double($dbu)) > 0.001 ||
+    abs($bank_height - [$bank_master getHeight] / double($dbu)) > 0.001} {
+  error "bank size differs from the plan"
+}
+
+# Size the crossing channel
+# It holds the read root at 40% density between the pair channels, and is
+# never less than the plan's 30 um.
+set root_modules {u_scheduler u_presence u_progress u_read_root u_config u_arbiter}
+set root_area [module_area $root_modules]
+set root_width [expr {$field_width - 3 * ($pin_channel - 2 * $halo)}]
+set crossing [expr {max($crossing, ceil(($root_area / 0.4 / $root_width + 2 * $halo) / $grid) * $grid)}]
+set field_height [expr {4 * $bank_height + $crossing}]
+puts [format "floorplan: read root %.0f um2, crossing channel %.2f um" $root_area $crossing]
 
 # Size the die
 # From west to east: the ingress strip, the bank field of three column
 # pairs, the trunk, the engine column and the egress strip. Their widths set
 # the die's, and the die is a 4:3 landscape rectangle, which the engine
 # floorplan has already sized the engines to fill.
-if {abs($bank_width - [$bank_master getWidth] / double($dbu)) > 0.001} {
-  error "bank width differs from the plan"
-}
-# The crossing channel holds the read root at half density between the pair
-# channels, and is never less than the plan's 30 um.
-set root_modules {u_scheduler u_presence u_progress u_read_root u_config u_arbiter}
-set root_area [module_area $root_modules]
-set root_width [expr {$field_width - 3 * ($pin_channel - 2 * $halo)}]
-set crossing [expr {max($crossing, ceil(($root_area / 0.5 / $root_width + 2 * $halo) / $grid) * $grid)}]
-set field_height [expr {4 * $bank_height + $crossing}]
-puts [format "floorplan: read root %.0f um2, crossing channel %.2f um" $root_area $crossing]
 set pair_width [expr {2 * $bank_width + $pin_channel}]
 set stack_height [expr {4 * $engine_height + 3 * $engine_channel}]
 lassign [top_die $engine_width] die_width die_height
@@ -119,41 +120,16 @@ foreach channel $channels {
     [micron [expr {$engine_x + $engine_width + $halo}]] [micron $top]
 }
 
-# Module regions
-# Each strip and channel of the plan holds its own logic: the ingress ports
-# along the west edge, stage 1 and the bank registers in each pair channel,
-# the read root in the crossing channel between the pair channels, stage 3
-# in the trunk and the merge, FIFO and egress port along the east edge.
-set core_top [expr {$margin + $core_height}]
-set field_end [expr {$field_x + $field_width}]
-module_region ingress [list [list $margin $margin [expr {$field_x - $halo}] $core_top]] {u_ingress* u_write_select}
-set root_boxes {}
-set root_left $field_x
-set cross_bottom [expr {$field_y + 2 * $bank_height + $halo}]
-set cross_top [expr {$field_y + 2 * $bank_height + $crossing - $halo}]
-foreach pair {0 1 2} {
-  set channel_left [expr {$field_x + $pair * ($pair_width + $pair_gap) + $bank_width + $halo}]
-  set channel_right [expr {$channel_left + $pin_channel - 2 * $halo}]
-  module_region pair$pair [list [list $channel_left $field_y $channel_right [expr {$field_y + $field_height}]]] u_pair$pair
-  lappend root_boxes [list $root_left $cross_bottom $channel_left $cross_top]
-  set root_left $channel_right
-}
-lappend root_boxes [list $root_left $cross_bottom $field_end $cross_top]
-module_region root $root_boxes $root_modules
-module_region trunk [list [list [expr {$field_end + $halo}] $margin [expr {$engine_x - $halo}] $core_top]] {u_trunk*}
-module_region egress [list [list [expr {$engine_x + $engine_width + $halo}] $margin [expr {$margin + $core_width}] $core_top]] \
-  {u_fifo* u_merge u_egress}
-
 # Pins
 # Ingress ports 0 and 1 enter on M4 along the north half of the west edge,
 # ports 2 and 3 along the south half, and core_clk at its middle. The egress
 # port and egress_clk leave on M4 at the middle of the east edge. Scan enters
 # on M5 at the north edge over the engine column and leaves at the south edge.
+set middle [expr {$die_height / 2}]
 proc ingress_port {index} {
   return [concat [ports s${index}_axis_tdata] [ports s${index}_axis_tvalid] [ports s${index}_axis_tlast] \
     [ports s${index}_axis_tuser] [ports s${index}_axis_tready]]
 }
-set middle [expr {$die_height / 2}]
 set north_end [expr {$die_height - $margin}]
 place_edge_pins [concat [ingress_port 0] [ingress_port 1]] west M4 $north_end [expr {$middle + 2.0}]
 place_edge_pins [ports core_clk] west M4 $middle $middle

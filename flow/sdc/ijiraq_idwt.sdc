@@ -72,12 +72,14 @@ set egress_outside [at_mean_arrival egress_clk]
 # Ingress ports
 #
 # The entropy decoders sit across the die and their arbiter uses tready in
-# the same cycle, so each port gets 65% (613 ps) outside.
+# the same cycle, so each port gets 65% of the period outside, which the
+# specification rounds up to 613 ps.
+set ingress_budget [expr {max(0.65 * $core_period, $mode eq "shift" ? 0.0 : 613.0)}]
 set ingress_inputs [get_ports {s*_axis_tdata[*] s*_axis_tvalid s*_axis_tlast s*_axis_tuser}]
-set_input_delay {*}$core_outside -max [expr {0.65 * $core_period}] $ingress_inputs
+set_input_delay {*}$core_outside -max $ingress_budget $ingress_inputs
 set_input_delay {*}$core_outside -min 0 $ingress_inputs
 set ingress_outputs [get_ports {s*_axis_tready}]
-set_output_delay {*}$core_outside -max [expr {0.65 * $core_period}] $ingress_outputs
+set_output_delay {*}$core_outside -max $ingress_budget $ingress_outputs
 set_output_delay {*}$core_outside -min 0 $ingress_outputs
 
 # Egress port

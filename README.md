@@ -37,7 +37,7 @@ Open, each with its reason in signoff/pending:
 - The mutant draw catches 25 of 30 mutants against the 26 needed. Each survivor was analysed; five cannot change the ports' behaviour within a run that fits the time budget, and two are reachable only after about 265,000 cycles.
 - The cell counts are 3.7 times the estimate at the engine and about 4.8 times at the top. The locked planned sizes (52,000 and 36,000) are twice the requirements' estimates. The sign-off size check (synthesized logic cells, buffers and ties aside, at most 1.5 times the planned size) has not been run yet; with 100,014 synthesized cells per engine it is likely to fail there.
 - The engine's utilization is 42.2% of the free area without scan and 46.7% with the scan flops' area, against 48%.
-- The top's last placement (T2) reached -28.7 ps after global placement and repair, but its detailed placement had not finished after 45 minutes, so no legalized top figure exists on the final RTL. The earlier full run (T1) legalized at -396.2 ps before the RTL fixes of runs/ijiraq_idwt_placement_timing.rst.
+- The top's last placement (T2) reached -28.7 ps after global placement and repair, but its detailed placement had not finished after 45 minutes, so no legalized top figure exists on the final RTL. The earlier full runs on the top RTL before it was pipelined legalized at -396.2 ps (T1) and, with a fanout limit on the reset tree, -71.1 ps (T1b).
 - Scan is not yet inserted in the placement flow. flow/scan/ holds the swap and stitching scripts, and scripts/scan_shift_check.py passes on both levels in a separate build. Their cost, about 10% of cell area and 13 to 18 ps a path, is accounted for in the placement figures above.
 - Spare cells for the ECO are created by flow/scripts/spares.tcl after the top's placement (`make top-spares`).
 - Clock trees, routing, GDS, the full sign-off, power and IR drop are not done yet. Nothing is signed off.
