@@ -5,11 +5,13 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 
 .PHONY: all cases model bench function early-engine early-top floorplan-check ci signoff-engine signoff-top clean
+.PHONY: signoff project-checks design-check flat-timing scan-check bump-sources
 
 all: ci
 
 include flow/flow.mk
 -include flow/backend.mk
+-include flow/top_backend.mk
 
 # Regenerate the test cases from the bit-true model
 cases:
@@ -47,6 +49,56 @@ ci-flow: floorplan-check early-engine early-top
 # Reset X check at both levels
 xcheck:
 	bash scripts/reset_xcheck.sh
+
+# Sign-off
+# Both levels are built to GDS, the engine's views included, and each is
+# signed off, the engine first because the top reads its run's power. The
+# project's own checks run even when a level fails, and the target fails
+# if any step did.
+TOP_FINAL := $(TOP_BUILD)/final.gds
+SIGNOFF_OUT := build/signoff
+
+signoff:
+	$(MAKE) engine-views $(TOP_FINAL)
+	@failed=""; \
+	$(MAKE) signoff-engine || failed="$$failed signoff-engine"; \
+	$(MAKE) signoff-top || failed="$$failed signoff-top"; \
+	$(MAKE) -k project-checks || failed="$$failed project-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: both levels and the project's checks passed"
+
+signoff-engine: $(ENGINE_BUILD)/final.gds
+	$(SIGNOFF) run signoff/idwt_engine.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/idwt_engine
+
+signoff-top: $(TOP_FINAL)
+	$(SIGNOFF) run signoff/ijiraq_idwt.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ijiraq_idwt
+
+# The project's own checks on the finished levels
+project-checks: flat-timing design-check scan-check xcheck
+
+# Floorplan, scan and design targets on the final databases
+design-check: $(ENGINE_BUILD)/final.gds $(TOP_FINAL)
+	CHECK_STAGE=final CHECK_DIR=$(FLOW_BUILD) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Flat timing of the top with each engine copy's netlist and parasitics,
+# against the levels' sign-off figures
+flat-timing: $(ENGINE_BUILD)/final.gds $(TOP_FINAL)
+	FLAT_ENGINE_DIR=$(ENGINE_BUILD) FLAT_TOP_DIR=$(TOP_BUILD) FLAT_SIGNOFF=$(SIGNOFF_OUT) \
+	  FLAT_OUT=build/flat_timing sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+# Scan shift through every chain of the final netlists
+scan-check: $(ENGINE_BUILD)/final.gds $(TOP_FINAL)
+	python3 scripts/scan_shift_check.py --top idwt_engine --netlist $(ENGINE_BUILD)/final.v \
+	  --chains $(ENGINE_BUILD)/scan_chains.txt --out build/scan_check/idwt_engine
+	python3 scripts/scan_shift_check.py --top ijiraq_idwt --netlist $(TOP_BUILD)/final.v \
+	  --chains $(TOP_BUILD)/scan_chains.txt --engine-chains $(ENGINE_BUILD)/scan_chains.txt \
+	  --out build/scan_check/ijiraq_idwt
+
+# Feed points of the top's bump array, for power.sources in signoff/ijiraq_idwt.toml
+bump-sources: $(TOP_BUILD)/2_floorplan.odb
+	mkdir -p build/power
+	BUMP_ODB=$(TOP_BUILD)/2_floorplan.odb BUMP_OUT=build/power/bump_sources.toml \
+	  openroad -no_init -no_splash -exit scripts/bump_sources.tcl
 
 clean:
 	rm -rf build/*

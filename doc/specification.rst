@@ -596,7 +596,7 @@ Floorplan
 Top level
 ~~~~~~~~~
 
-The die is a 4:3 landscape rectangle of 520 x 390 um. Data flows from west to east through five strips, each the full height of the die.
+The die is a 4:3 landscape rectangle of 663.12 x 498.96 um. Data flows from west to east through five strips, each the full height of the die.
 
 .. list-table::
    :header-rows: 1
@@ -614,16 +614,16 @@ The die is a 4:3 landscape rectangle of 520 x 390 um. Data flows from west to ea
      - 20
      - Two stage 3 registers and the credit returns
    * - Engine column
-     - 180
+     - 317.52
      - u_engine0 to u_engine3, stacked north to south
    * - Egress
      - 16
      - Merge, egress FIFO, egress registers and the egress pins on the east edge
    * - Total
-     - 520
-     -
+     - 663.12
+     - Including a 2.16 um margin at each edge, rounded up to the 2.16 um grid
 
-The height is set by the bank field and the engine column. Four rows of banks (84 um each) and the 30 um crossing channel make 366 um, which leaves 12 um at the north and south edges. Four engines of 93 um and three plain channels of 4 um make 384 um, which leaves 3 um at each edge. The plain channels may widen to 12 um at most. The width then follows from the strips, and 520 / 390 is 4:3.
+The height is set by the engine column. Four engines of 118.80 um and three plain channels of 4.32 um make 488.16 um, which leaves about 3 um at the north and south edges inside the 2.16 um margins. The plain channels may widen to 12 um at most. Four rows of banks (84 um each) and the 30 um crossing channel make 366 um, so the bank field has room to spare in height. The width follows from the strips, and the height is three quarters of it, rounded up to the grid. The engine's width and height are found together, because the engine's height is a quarter of the stack that fits the die and its width gives 48% utilization, so the floorplan script iterates until both settle.
 
 Each column pair is two columns of four banks facing a 24 um channel. The left column is mirrored (MY) and the right column is R0, so the M4 pins of both columns face the channel. A pair is 33.25 + 24 + 33.25 = 90.5 um wide, and the three pairs with two gaps of 4.25 um fill the 280 um of the field. The crossing channel runs east to west between the second and third bank rows. Stage 1 of the read mux, the grant decoders and the write repeater registers sit in each pair channel where it meets the crossing channel. The read root sits at the middle of the crossing channel and holds stage 2, the scheduler, the arbiter, presence tracking, the step table and the spare cells for the ECO.
 
@@ -658,9 +658,9 @@ The west edge holds 274 pins (four ports of 68 and the core clock and reset), an
 Engine
 ~~~~~~
 
-The engine is 180 x 93 um. The six line memories (16.72 x 42 um each) form three facing pairs along the south edge, one pair per component. In each pair the left memory is mirrored (MY) and the right one is R0, so their pins face a channel of about 10 um between them, and the three pairs take about 130 um of the width. The input buffer and dequantizer sit at the west edge, the lanes above the memories, and the inverse ICT and output buffer at the east edge.
+The engine is 317.52 x 118.80 um, with a core of 313.20 x 114.48 um inside a 2.16 um margin. The six line memories (16.72 x 42 um each) form three facing pairs along the south edge, one pair per component. In each pair the left memory is mirrored (MY) and the right one is R0, so their pins face a 14 um channel between them, through which the pair's 278 signal pins escape north on M3 and M5. The pairs stand with equal gaps across the width, component 0 to the west. The input buffer and dequantizer sit at the west edge, the lanes above the memories, and the inverse ICT and output buffer at the east edge.
 
-The height of 93 um follows from the die height. The width follows from the cell area at the 48% utilization target, which is counted as standard-cell area over the core area less the macros.
+The height of 118.80 um is a quarter of the engine stack that fits the top's die. The width follows from the cell area at the 48% utilization target, which is counted as standard-cell area over the core area less the macros, with the area that scan flops add over plain flops counted in from the start.
 
 .. list-table::
    :header-rows: 1
@@ -668,15 +668,17 @@ The height of 93 um follows from the die height. The width follows from the cell
    * - Quantity
      - Value
    * - Core area
-     - 180 x 93 = 16,740 um2
+     - 313.20 x 114.48 = 35,855 um2
    * - Line memories
      - 6 x 16.72 x 42 = 4,213 um2
    * - Free area
-     - 12,527 um2
+     - 31,642 um2
+   * - Logic at synthesis
+     - 13,744 um2, and 1,443 um2 more once 19,792 flops become scan flops
    * - Cell area at 48%
-     - 6,013 um2 (0.116 um2 a cell at the planned 52,000 cells)
+     - 15,188 um2
 
-The trial synthesis of three lanes sets the cell area, and the width is corrected from it as (cell area / 0.48 + 4,213 um2) / 93 um.
+The trial synthesis planned 52,000 cells at about 6,000 um2. The synthesized engine has about 100,000 cells, so the core was sized from the measured area as (cell area / 0.48 + 4,213 um2) / core height, rounded up to the 2.16 um grid.
 
 .. list-table:: Engine pins
    :header-rows: 1
@@ -694,7 +696,7 @@ The trial synthesis of three lanes sets the cell area, and the width is correcte
      - M5
      - scan_in, scan_out, scan_en and test_mode
 
-The 319 west pins give an average pitch of 0.29 um, six M4 tracks.
+The 319 west pins along the 114.48 um core edge give an average pitch of 0.36 um, seven M4 tracks.
 
 Routing layers
 ~~~~~~~~~~~~~~

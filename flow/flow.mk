@@ -39,6 +39,7 @@ endef
 
 FLOW_SCRIPTS := $(IDWT_ROOT)/flow/scripts/libraries.tcl $(IDWT_ROOT)/flow/scripts/floorplan_util.tcl \
   $(IDWT_ROOT)/flow/scripts/plan.tcl
+SCAN_SCRIPTS := $(IDWT_ROOT)/flow/scan/replace_flops.tcl $(IDWT_ROOT)/flow/scan/stitch_chains.tcl
 
 # Picture of a placed level: level, further LEF files, further options
 PLATFORM_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
@@ -77,7 +78,7 @@ $(ENGINE_BUILD)/2_floorplan.odb: $(ENGINE_BUILD)/1_synth.v $(IDWT_ROOT)/flow/scr
 # Engine placement
 engine-place: $(ENGINE_BUILD)/3_place.odb
 
-$(ENGINE_BUILD)/3_place.odb: $(ENGINE_BUILD)/2_floorplan.odb $(IDWT_ROOT)/flow/scripts/place.tcl $(IDWT_ROOT)/flow/sdc/idwt_engine.sdc $(FLOW_SCRIPTS)
+$(ENGINE_BUILD)/3_place.odb: $(ENGINE_BUILD)/2_floorplan.odb $(IDWT_ROOT)/flow/scripts/place.tcl $(IDWT_ROOT)/flow/sdc/idwt_engine.sdc $(FLOW_SCRIPTS) $(SCAN_SCRIPTS)
 	$(call openroad_stage,idwt_engine,place.tcl,3_place)
 	$(call layout_image,idwt_engine,$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef)
 
@@ -117,7 +118,7 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(ENGINE_VIEWS)/idwt_engine
 # Top placement
 top-place: $(TOP_BUILD)/3_place.odb
 
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb $(IDWT_ROOT)/flow/scripts/place.tcl $(IDWT_ROOT)/flow/sdc/ijiraq_idwt.sdc $(FLOW_SCRIPTS)
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb $(IDWT_ROOT)/flow/scripts/place.tcl $(IDWT_ROOT)/flow/sdc/ijiraq_idwt.sdc $(FLOW_SCRIPTS) $(SCAN_SCRIPTS)
 	$(call openroad_stage,ijiraq_idwt,place.tcl,3_place)
 	$(call layout_image,ijiraq_idwt,$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_256x256.lef fakeram7_64x28.lef) $(ENGINE_VIEWS)/idwt_engine.lef,-rd straps=0)
 

@@ -5,3 +5,4 @@ T1,2026-12-20,top RTL of 01:08,ijiraq_idwt,placement,-396.2,-348270.7,17.8,,,119
 E2,2026-12-20,4dfa3c7,idwt_engine,placement,20.0,0.0,-11.6,0 after rip-up (M2 39.6%),,13345.1,95883,final engine RTL with the port reset register; no scan; make engine-place FLOW_BUILD=build/final
 T2,2026-12-20,4dfa3c7,ijiraq_idwt,global placement and repair (legalization unfinished),-28.7,-2211.1,,,,,,three endpoints at the ingress reset registers; make top-place FLOW_BUILD=build/final_top with the E1 engine abstract
 T1b,2026-12-20,top RTL of 01:08,ijiraq_idwt,placement,-71.1,-624.5,17.4,0 after 30 rip-up passes (67558 before),,10906.8,83241,fanout limit 24 and capped setup repair; worst paths ingress port 3 inputs; runs/ijiraq_idwt_place.txt
+E3,2026-12-20,this commit,idwt_engine,placement with scan,7.9,0.0,-7.3,not measured (script stopped after the database was written),,15401.5,98039,19792 scan flops in 4 chains of 4948; utilization 48.7%; make engine-place

@@ -8,6 +8,11 @@ set block [ord::get_db_block]
 set reports $build/$level/reports
 file mkdir $reports
 
+# Progress lines carry the time, so the log shows what each step took
+proc progress {text} {
+  puts "place: [clock format [clock seconds] -format %H:%M:%S -gmt 1] $text"
+}
+
 # Wire models
 # The platform's clock wire is 51 ohm/um, while the tree will run on M5
 # (19 ohm/um), so clock nets are estimated on M5.
@@ -35,24 +40,45 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 # flops and clock gates come only from scan insertion and the RTL's wrapper.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# Swap the registers for scan flops
+# The swap comes before global placement, so that the placer sees the scan
+# flops' area.
+source $::env(IDWT_ROOT)/flow/scan/replace_flops.tcl
+
 # Place globally
-puts "place: global placement, timing driven, at density $density"
+progress "global placement, timing driven, at density $density"
 global_placement -timing_driven -density $density
+
+# Add the spare cells at the read root
+# The spare flops must join a chain, so they are created before stitching.
+if {$level eq "ijiraq_idwt"} {
+  source $::env(IDWT_ROOT)/flow/scripts/spares.tcl
+}
+
+# Stitch the chains by location
+# Stitching follows global placement and comes before any buffering, so that
+# repair sees the chain nets.
+set ::scan_chain_file $build/$level/scan_chains.txt
+source $::env(IDWT_ROOT)/flow/scan/stitch_chains.tcl
 
 # Repair slew, load and setup on the placed wires
 estimate_parasitics -placement
-puts "place: repairing design rules"
+progress "repairing design rules"
 repair_design -slew_margin 20 -cap_margin 20
-puts "place: repairing setup"
+progress "repairing setup"
 repair_timing -setup -setup_margin 0 {*}$repair_effort
 
+# Save the repaired placement, so that legalization can be rerun alone
+write_db $build/$level/3_place_repaired.odb
+
 # Legalize
-puts "place: detailed placement"
+progress "detailed placement"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
+progress "legalized, writing the database"
 write_db $build/$level/3_place.odb
 write_def $build/$level/3_place.def
 
@@ -115,8 +141,8 @@ report_design_area
 # Global routing here only measures overflow and is not saved. The first pass
 # has no rip-up, so its overflow shows where demand exceeds the tracks; the
 # second shows what rip-up leaves.
-puts "place: congestion estimate without rip-up"
+progress "congestion estimate without rip-up"
 global_route -allow_congestion -congestion_iterations 0 -verbose \
   -congestion_report_file $reports/3_place_congestion.rpt
-puts "place: congestion estimate with 30 rip-up passes"
+progress "congestion estimate with 30 rip-up passes"
 global_route -allow_congestion -congestion_iterations 30 -verbose

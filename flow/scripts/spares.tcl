@@ -1,25 +1,26 @@
 # Spare cells at the read root
 
-source $::env(IDWT_ROOT)/flow/scripts/libraries.tcl
-
-read_db $build/$level/3_place.odb
-read_sdc $::env(IDWT_ROOT)/flow/sdc/$level.sdc
+# place.tcl sources this after global placement and before scan stitching,
+# because the spare flops must join a chain.
 set block [ord::get_db_block]
+if {$block eq "NULL" || [$block getName] ne "ijiraq_idwt"} {
+  error "spares: source this from place.tcl with ijiraq_idwt loaded"
+}
 set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
 
 # Find the read root from the arbiter's cells
 set xs {}
 set ys {}
 foreach inst [$block getInsts] {
-  if {[string match "u_arbiter/*" [$inst getName]]} {
-    set box [$inst getBBox]
-    lappend xs [$box xMin]
-    lappend ys [$box yMin]
+  if {[string match "u_arbiter/*" [$inst getName]] && [$inst isPlaced]} {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
   }
 }
-if {[llength $xs] == 0} {
-  puts "spares: no arbiter cells found"
-  exit 1
+if {![llength $xs]} {
+  error "spares: no placed arbiter cells"
 }
 set root_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
 set root_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
@@ -37,48 +38,65 @@ set mix {
   AO21x1_ASAP7_75t_L 2
   XOR2x2_ASAP7_75t_L 2
 }
-set db [ord::get_db]
+
+# Tie cell for one row of spares
+# Each row of eight gates gets its own tie, which keeps every tie net under
+# the placement's fanout limit of 24 so that repair leaves it alone.
+set step [expr {2 * $dbu}]
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
-set tie [odb::dbInst_create $block $tie_master spare_tie]
-set tie_net [odb::dbNet_create $block spare_tie_lo]
-[$tie findITerm L] connect $tie_net
-$tie setLocation $root_x $root_y
-$tie setPlacementStatus PLACED
+proc spare_tie {row} {
+  global block tie_master root_x root_y step
+  set name spare_tie_$row
+  set net [$block findNet ${name}_lo]
+  if {$net ne "NULL"} {
+    return $net
+  }
+  set tie [odb::dbInst_create $block $tie_master $name]
+  set net [odb::dbNet_create $block ${name}_lo]
+  [$tie findITerm L] connect $net
+  $tie setLocation [expr {$root_x - $step}] [expr {$root_y + $row * $step}]
+  $tie setPlacementStatus PLACED
+  $tie setDoNotTouch 1
+  return $net
+}
 
 # Create the gates with their inputs tied low
+# The gates are dont_touch, so that repair neither removes nor resizes them.
 set count 0
-set step [expr {2 * $dbu}]
 foreach {name copies} $mix {
   set master [$db findMaster $name]
   for {set i 0} {$i < $copies} {incr i} {
+    set row [expr {$count / 8}]
+    set tie_net [spare_tie $row]
     set inst [odb::dbInst_create $block $master spare_gate_$count]
     foreach mterm [$master getMTerms] {
       if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
         [$inst findITerm [$mterm getName]] connect $tie_net
       }
     }
-    $inst setLocation [expr {$root_x + ($count % 8) * $step}] [expr {$root_y + ($count / 8) * $step}]
+    $inst setLocation [expr {$root_x + ($count % 8) * $step}] [expr {$root_y + $row * $step}]
     $inst setPlacementStatus PLACED
     $inst setDoNotTouch 1
     incr count
   }
 }
 
-# Create two flops on the ungated core clock
-# They stay free of dont_touch, because the tree builder must reach them.
-set clock_net [$block findNet core_clk]
-set flop_master [$db findMaster DFFHQNx1_ASAP7_75t_L]
+# Create two scan flops on the ungated core clock
+# They are built as scan flops, since the swap has already run, with SE on
+# scan_en and SI held there until stitching. They stay free of dont_touch,
+# because the tree builder must reach them.
+set clock_net [[$block findBTerm core_clk] getNet]
+set enable_net [[$block findBTerm scan_en] getNet]
+set flop_master [$db findMaster SDFHx1_ASAP7_75t_L]
+set flop_tie [spare_tie [expr {($count + 7) / 8}]]
 for {set i 0} {$i < 2} {incr i} {
   set inst [odb::dbInst_create $block $flop_master spare_flop_$i]
   [$inst findITerm CLK] connect $clock_net
-  [$inst findITerm D] connect $tie_net
-  $inst setLocation [expr {$root_x - ($i + 1) * $step}] $root_y
+  [$inst findITerm D] connect $flop_tie
+  [$inst findITerm SE] connect $enable_net
+  [$inst findITerm SI] connect $enable_net
+  $inst setLocation [expr {$root_x - ($i + 2) * $step}] $root_y
   $inst setPlacementStatus PLACED
 }
-puts "spares: $count gates and 2 flops at the read root"
-
-# Legalize the new cells and connect their supplies
 global_connect
-detailed_placement
-check_placement
-write_db $build/$level/3_place_spares.odb
+puts "spares: $count gates and 2 flops at the read root"

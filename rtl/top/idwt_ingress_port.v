@@ -123,6 +123,8 @@ module idwt_ingress_port (
   reg [5:0] ctx_column_offset;
   reg [4:0] ctx_bank;
   reg [7:0] ctx_row;
+  reg [7:0] ctx_ring_group;
+  reg [5:0] ctx_ring_ll;
   reg [7:0] ctx_group;
   reg [5:0] ctx_ll;
   reg [4:0] ctx_ring_bank;
@@ -349,11 +351,34 @@ module idwt_ingress_port (
     end
   end
 
+  // Hand configuration beats on from a register of their own, so that the
+  // far configuration unit does not pull the beat register off the pins.
+  // Beats come at most every other cycle, and the unit takes them a cycle
+  // later.
+  reg config_valid_held;
+  reg [63:0] config_data_held;
+  reg config_last_held;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      config_valid_held <= 1'b0;
+    end else begin
+      config_valid_held <= config_drain;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (config_drain) begin
+      config_data_held <= beat_data;
+      config_last_held <= beat_last;
+    end
+  end
+
   assign config_request = (ctx_state == CTX_CONFIG_WAIT);
   assign config_header = header[29:0];
-  assign config_beat_valid = config_drain;
-  assign config_beat_data = beat_data;
-  assign config_beat_last = beat_last;
+  assign config_beat_valid = config_valid_held;
+  assign config_beat_data = config_data_held;
+  assign config_beat_last = config_last_held;
 
   // Load the header
   always @(posedge clk) begin
@@ -446,8 +471,16 @@ module idwt_ingress_port (
       ctx_region_row <= region_row;
       ctx_column_bank <= column_bank[4:0];
       ctx_column_row <= column_wraps;
-      ctx_group <= ring_group + {5'd0, ctx_slot};
-      ctx_ll <= ring_ll + {3'd0, ctx_slot};
+      ctx_ring_group <= ring_group;
+      ctx_ring_ll <= ring_ll;
+    end
+  end
+
+  // Add the block column to the presence group a stage after the table
+  always @(posedge clk) begin
+    if (ctx_state == CTX_DECODE4) begin
+      ctx_group <= ctx_ring_group + {5'd0, ctx_slot};
+      ctx_ll <= ctx_ring_ll + {3'd0, ctx_slot};
     end
   end
 

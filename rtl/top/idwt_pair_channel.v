@@ -34,13 +34,13 @@ module idwt_pair_channel #(
   reg read_pending;
   reg [2:0] read_bank;
 
-  // Delay the read select with the access
   reg read_capture;
-  reg [2:0] read_select;
 
   wire [255:0] bank_out [0:7];
+  wire [255:0] bank_gated [0:7];
 
   genvar bank;
+  genvar slice;
   generate
     for (bank = 0; bank < 8; bank = bank + 1) begin : column
       wire read_bank_hit = read_here & (grant_read_bank[2:0] == bank);
@@ -76,6 +76,21 @@ module idwt_pair_channel #(
         .write_data(bank_data),
         .read_data(bank_out[bank])
       );
+
+      // Gate the word beside its bank, each quarter with a select register
+      // of its own, so that no select net runs the length of the channel.
+      // The quarters are separate instances to keep synthesis from merging
+      // the equal registers.
+      wire select_next = read_pending & (read_bank == bank);
+
+      for (slice = 0; slice < 4; slice = slice + 1) begin : quarter
+        idwt_bank_gate u_gate (
+          .clk(clk),
+          .select_next(select_next),
+          .data(bank_out[bank][slice * 64 +: 64]),
+          .gated(bank_gated[bank][slice * 64 +: 64])
+        );
+      end
     end
   endgenerate
 
@@ -108,9 +123,6 @@ module idwt_pair_channel #(
     if (read_here) begin
       read_bank <= grant_read_bank[2:0];
     end
-    if (read_pending) begin
-      read_select <= read_bank;
-    end
   end
 
   // Select the bank for stage 1
@@ -124,7 +136,8 @@ module idwt_pair_channel #(
   );
 
   always @(posedge stage_clock) begin
-    read_data <= bank_out[read_select];
+    read_data <= bank_gated[0] | bank_gated[1] | bank_gated[2] | bank_gated[3] |
+                 bank_gated[4] | bank_gated[5] | bank_gated[6] | bank_gated[7];
   end
 
 endmodule

@@ -15,7 +15,7 @@ module idwt_presence (
 
   input [7:0] lookup_group,
   input [5:0] lookup_ll,
-  output reg [11:0] lookup_bits
+  output [11:0] lookup_bits
 );
 
   // Register the reset beside the unit
@@ -200,9 +200,57 @@ module idwt_presence (
     end
   endgenerate
 
-  // Read one group into a register beside the table
+  // Read one group in two halves. Each block of 16 groups is narrowed to
+  // one in registers beside the table, and the blocks are selected in the
+  // next cycle on the way to the scheduler's cache, so the bits are still
+  // sampled in the cycle after the lookup address.
+  reg [3:0] block_select;
+  reg [1:0] ll_block_select;
+  wire [8:0] block_bits [0:10];
+  wire [2:0] ll_block_bits [0:3];
+
   always @(posedge clk) begin
-    lookup_bits <= {ll_bits[lookup_ll], group_bits[lookup_group]};
+    block_select <= lookup_group[7:4];
+    ll_block_select <= lookup_ll[5:4];
   end
+
+  genvar block;
+  generate
+    for (block = 0; block < 11; block = block + 1) begin : main_block
+      localparam [3:0] BLOCK = block;
+      wire [7:0] index = {BLOCK, lookup_group[3:0]};
+      reg [8:0] bits;
+
+      always @(posedge clk) begin
+        if (index < GROUPS) begin
+          bits <= group_bits[index];
+        end else begin
+          bits <= 9'd0;
+        end
+      end
+
+      assign block_bits[block] = bits;
+    end
+
+    for (block = 0; block < 4; block = block + 1) begin : coarse_block
+      localparam [1:0] BLOCK = block;
+      wire [5:0] index = {BLOCK, lookup_ll[3:0]};
+      reg [2:0] bits;
+
+      always @(posedge clk) begin
+        if (index < LL_GROUPS) begin
+          bits <= ll_bits[index];
+        end else begin
+          bits <= 3'd0;
+        end
+      end
+
+      assign ll_block_bits[block] = bits;
+    end
+  endgenerate
+
+  wire [8:0] main_bits = (block_select < 4'd11) ? block_bits[block_select] : 9'd0;
+
+  assign lookup_bits = {ll_block_bits[ll_block_select], main_bits};
 
 endmodule
