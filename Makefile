@@ -15,7 +15,7 @@ include flow/flow.mk
 
 # Regenerate the test cases from the bit-true model
 cases:
-	python3 model/gen_cases.py --all
+	python3 model/gen_cases.py
 
 # Model-check the staging protocol (outside CI)
 model:
@@ -59,7 +59,8 @@ TOP_FINAL := $(TOP_BUILD)/final.gds
 SIGNOFF_OUT := build/signoff
 
 signoff:
-	$(MAKE) engine-views $(TOP_FINAL)
+	$(MAKE) engine-views
+	$(MAKE) $(TOP_FINAL)
 	@failed=""; \
 	$(MAKE) signoff-engine || failed="$$failed signoff-engine"; \
 	$(MAKE) signoff-top || failed="$$failed signoff-top"; \

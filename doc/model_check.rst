@@ -382,7 +382,7 @@ The case has four frames, numbered 14, 15, 0 and 1, so the frame number also wra
      - Port 2
      - Ports 2 and 3
    * - 0
-     - NL 1, 256 x 8
+     - NL 1, 256 x 41
      - Port 0
      - Ports 0 and 3
    * - 1
@@ -394,7 +394,9 @@ Port 0 is held until port 1 has transferred 33 beats. This keeps item 4 of the a
 
 Once released, port 0 presents frame 0's configuration while frame 14 runs and frame 15's configuration waits on port 2. This breaks item 4 on purpose, as the configuration_frame_order trace does, and the ingress must take port 2 first because frame 0 is not frame 14 plus one. With the frame comparison removed from a copy of the configuration unit, the run stops after frame 14.
 
-Frame 1 is not part of a trace. It is the last window of a 4K frame, the only window whose number wraps, and it runs after the frames above so that the configuration order stays checked. On the current RTL the run passes frames 14, 15 and 0 and then stops in window 15, because the staging progress counts the window after 15 as window 0 and releases the rings of a level while engines still read them. A copy of the staging progress with five-bit window numbers passes the whole run.
+Frame 1 is not part of a trace. It is the last window of a 4K frame, the only window whose number wraps, and it runs after the frames above so that the configuration order stays checked. It found the window count that wrapped in the last window, which the staging progress now counts in five bits, and the run passes all four frames.
+
+Frame 0 is 41 lines tall, so that its single level has a sixth quad row in the last block column, the only LL presence slot that the other cases never use, and an odd output height. One of its stripe headers carries a pause flag in the case file. The testbench holds that port at the flagged header until the egress has sent a beat after the pause and then stayed quiet for 1,000 core cycles, so the engines that need the stripe have stopped and the stripe arrives late, as the arrival contract allows. A presence bit of that slot stuck at 1, one of the mutants, then lets the engines read the bank before the stripe is written, and the run fails with wrong pixels. A pause flag on a data beat fails the testbench when it loads the case.
 
 Presence set on the write request
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

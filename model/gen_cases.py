@@ -23,7 +23,7 @@ EXPECT_END = "f" * 25
 
 class Frame:
     def __init__(self, number, levels, discard, width, height, first_window, level1_jobs=None, windows=None, seed=1,
-                 configuration_port=None, stripe_ports=None, held=None):
+                 configuration_port=None, stripe_ports=None, held=None, paused=None):
         self.number = number
         self.geometry = model.Geometry(levels, discard, width, height, first_window)
         self.level1_jobs = level1_jobs
@@ -34,6 +34,7 @@ class Frame:
         self.configuration_port = configuration_port
         self.stripe_ports = stripe_ports
         self.held = held
+        self.paused = paused
 
 
 CASES = {
@@ -51,9 +52,13 @@ CASES = {
                              held=(3, 1, 3))],
     # The configuration of frame 0 (frame 14 plus two) waits on port 0 beside
     # that of frame 15 on port 2. Frame 1 is window 15, the last of a 4K frame.
+    # Frame 0 has one level and 41 lines, so its LL reaches quad row 5 in block
+    # column 3, and the upstream pauses before the component-0 LL stripe of
+    # that quad row until the engines that read it have stopped.
     "frame_order": [Frame(14, 2, 0, 256, 12, 0, seed=10, configuration_port=1, stripe_ports=[1, 3]),
                     Frame(15, 3, 1, 512, 16, 0, seed=11, configuration_port=2, stripe_ports=[2, 3]),
-                    Frame(0, 1, 0, 256, 8, 0, seed=12, configuration_port=0, stripe_ports=[0, 3]),
+                    Frame(0, 1, 0, 256, 41, 0, seed=12, configuration_port=0, stripe_ports=[0, 3],
+                          paused=(0, 1, model.BAND_LL, 0, 5, 3)),
                     Frame(1, 2, 0, 4096, 8, 15, seed=13, configuration_port=0, stripe_ports=[0, 1, 2, 3])],
 }
 
@@ -102,8 +107,8 @@ def stripes_in_use_order(frame):
     return order
 
 
-def beat(tdata, tuser=0, tlast=0):
-    return "%x%016x" % ((tuser << 1) | tlast, tdata)
+def beat(tdata, tuser=0, tlast=0, pause=0):
+    return "%x%016x" % ((pause << 2) | (tuser << 1) | tlast, tdata)
 
 
 def configuration_packet(frame, steps):
@@ -121,7 +126,7 @@ def configuration_packet(frame, steps):
     return beats
 
 
-def stripe_packet(frame, bands, key):
+def stripe_packet(frame, bands, key, pause=False):
     window, component, level, band, block_row, stripe, block_column = key
     header = frame.number & 0xF
     header |= component << 4
@@ -134,7 +139,7 @@ def stripe_packet(frame, bands, key):
     array = bands[(component, level, band)]
     top = 32 * block_row + 4 * stripe
     left = 32 * block_column
-    beats = [beat(header)]
+    beats = [beat(header, pause=1 if pause else 0)]
     for i in range(32):
         data = 0
         for row in range(4):
@@ -239,8 +244,11 @@ def build_case(name, directory, engine_directory=None):
             ports[0].extend(configuration)
         else:
             ports[2].extend(configuration)
+        # mark the header that the bench holds back until the engines stop
+        if frame.paused is not None and not any(key[1:] == frame.paused for key in order):
+            raise ValueError("frame %d has no stripe %s to pause at" % (frame.number, frame.paused))
         for key, port in zip(order, deal(name, frame, order, rng)):
-            ports[port].extend(stripe_packet(frame, bands, key))
+            ports[port].extend(stripe_packet(frame, bands, key, pause=key[1:] == frame.paused))
 
         # run the engines
         per_engine, stripes = frame_outputs(frame, bands, steps)

@@ -9,8 +9,9 @@ module ijiraq_idwt_tb;
   localparam int MAX_STRIPES = 256;
   localparam int MAX_WINDOWS = 128;
   localparam int ERROR_LIMIT = 8;
-  localparam int DRAIN_CYCLES = 2000;
+  localparam int DRAIN_CYCLES = 1000;
   localparam int PROGRESS_CYCLES = 20000;
+  localparam int PAUSE_QUIET = 1000;
   localparam real EGRESS_HALF_NS = 0.842;
   localparam real EGRESS_PHASE_NS = 0.613;
   localparam int WORKLOAD_GOAL = 802;
@@ -156,6 +157,9 @@ module ijiraq_idwt_tb;
   bit [3:0] accepted;
   bit all_sent;
   bit hold_active;
+  bit pause_active [0:3];
+  int pause_served [0:3];
+  longint pause_beats [0:3];
   longint sent_total;
   logic [31:0] ingress_random;
 
@@ -418,11 +422,12 @@ module ijiraq_idwt_tb;
       return;
     end
 
-    // Check the packet framing
+    // Check the packet framing. Flag 4 on a header asks the driver to pause
+    // there until the engines have stopped.
     position = 0;
     for (int index = 0; index < count; index++) begin
       beat = port_beat(port, index);
-      if (beat[67:66] != 2'b00) begin
+      if (beat[67] || (beat[66] && position != 0)) begin
         abort_run($sformatf("%s beat %0d: unknown flag digit %h", path, index, beat[67:64]));
         return;
       end
@@ -778,6 +783,19 @@ module ijiraq_idwt_tb;
     end
   endtask
 
+  // End a pause once the egress has delivered a beat since it began and
+  // then stayed quiet, which means every engine waits for the paused stripe
+  // or has finished
+  task automatic check_pause(input int port);
+    if (beats_received <= pause_beats[port] || core_cycle - last_beat_cycle < PAUSE_QUIET) begin
+      return;
+    end
+    pause_active[port] = 1'b0;
+    pause_served[port] = sent_index[port];
+    note($sformatf("pause: port %0d resumes at core cycle %0d after %0d quiet cycles, %0d beats checked", port, core_cycle,
+             core_cycle - last_beat_cycle, epoch_beats));
+  endtask
+
   // Cut the stripe that each engine has in flight
   task automatic cut_in_flight();
     int key;
@@ -825,9 +843,14 @@ module ijiraq_idwt_tb;
       end
     end
 
-    // Release a held port
+    // Release a held port and end pauses
     if (hold_active) begin
       check_release();
+    end
+    for (int port = 0; port < 4; port++) begin
+      if (pause_active[port]) begin
+        check_pause(port);
+      end
     end
 
     // Watch for a hang
@@ -861,6 +884,8 @@ module ijiraq_idwt_tb;
         sent_index[port] = 0;
         gap_left[port] = 0;
         accepted[port] = 1'b0;
+        pause_active[port] = 1'b0;
+        pause_served[port] = -1;
       end
       else if (accepted[port]) begin
         accepted[port] = 1'b0;
@@ -882,10 +907,23 @@ module ijiraq_idwt_tb;
       end
       else if (sent_index[port] < port_count[port]) begin
         beat = port_beat(port, sent_index[port]);
-        s_tdata[port] = beat[63:0];
-        s_tlast[port] = beat[64];
-        s_tuser[port] = beat[65];
-        drive_valid[port] = 1'b1;
+
+        // Pause at a marked header, once
+        if (beat[66] && pause_served[port] != sent_index[port]) begin
+          if (!pause_active[port]) begin
+            pause_active[port] = 1'b1;
+            pause_beats[port] = beats_received;
+            note($sformatf("pause: port %0d stops before beat %0d (header %h) at core cycle %0d, %0d beats checked", port,
+                     sent_index[port], beat[63:0], core_cycle, epoch_beats));
+          end
+          drive_valid[port] = 1'b0;
+        end
+        else begin
+          s_tdata[port] = beat[63:0];
+          s_tlast[port] = beat[64];
+          s_tuser[port] = beat[65];
+          drive_valid[port] = 1'b1;
+        end
       end
       else begin
         drive_valid[port] = 1'b0;
@@ -1078,6 +1116,9 @@ module ijiraq_idwt_tb;
       sent_index[port] = 0;
       gap_left[port] = 0;
       port_count[port] = 0;
+      pause_active[port] = 1'b0;
+      pause_served[port] = -1;
+      pause_beats[port] = 0;
     end
     accepted = 4'b0000;
     all_sent = 1'b0;
