@@ -1,9 +1,10 @@
-# Floorplan and scan check
+# Floorplan, scan and design target check
 #
 # openroad -exit scripts/check_floorplan.tcl, from the project's root, with
-# CHECK_LEVELS (idwt_engine ijiraq_idwt by default) and CHECK_DIR
-# (build/flow by default), which holds LEVEL/3_place.odb. It exits 1 when a
-# check fails.
+# CHECK_LEVELS (idwt_engine ijiraq_idwt by default), CHECK_DIR (build/flow by
+# default) and CHECK_STAGE, place (LEVEL/3_place.odb, the default) or final
+# (LEVEL/final.odb, with the design targets that apply to the finished
+# layout). It exits 1 when a check fails.
 
 set levels {idwt_engine ijiraq_idwt}
 if {[info exists ::env(CHECK_LEVELS)]} {
@@ -12,6 +13,14 @@ if {[info exists ::env(CHECK_LEVELS)]} {
 set directory build/flow
 if {[info exists ::env(CHECK_DIR)]} {
   set directory $::env(CHECK_DIR)
+}
+set stage place
+if {[info exists ::env(CHECK_STAGE)]} {
+  set stage $::env(CHECK_STAGE)
+}
+if {$stage ni {place final}} {
+  puts "check: FAIL  CHECK_STAGE is $stage, not place or final"
+  exit 1
 }
 set failures 0
 set checks 0
@@ -90,7 +99,7 @@ proc halo_intruders {halo} {
   }
   set count 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} {
       continue
     }
     set box [$inst getBBox]
@@ -130,65 +139,107 @@ proc utilization {} {
   return [list [expr {100 * $cells / $free}] [expr {100 * $allowance / $free}]]
 }
 
-# Follow a chain from a scan input to a scan output through SI pins
-proc trace_chain {bterm} {
-  set block [ord::get_db_block]
-  set net [$bterm getNet]
-  set flops 0
-  set seen {}
-  while {$net ne "NULL" && $flops < 100000} {
-    if {[dict exists $seen [$net getName]]} {
-      return [list $flops loop]
-    }
-    dict set seen [$net getName] 1
-    foreach other [$net getBTerms] {
-      if {[$other getIoType] eq "OUTPUT"} {
-        return [list $flops [$other getName]]
+# Next stage of a chain from one of its nets: the nearest SI pin, engine
+# scan input or output port, searched breadth first through buffers and
+# inverters, since repair puts buffers on a chain net beside its
+# functional loads
+proc next_stage {net} {
+  set frontier [list $net]
+  set seen [dict create [$net getName] 1]
+  for {set depth 0} {$depth < 100 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach current $frontier {
+      foreach other [$current getBTerms] {
+        if {[$other getIoType] eq "OUTPUT"} {
+          return [list port [$other getName]]
+        }
       }
-    }
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[string match SDF* $master] && $pin eq "SI"} {
-        incr flops
-        set next [[$inst findITerm QN] getNet]
-        break
-      }
-      if {[regexp {^(BUF|INV|HB)} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
-            set next [$output getNet]
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+          return [list flop $inst]
+        }
+        if {$master eq "idwt_engine" && [string match scan_in* [[$iterm getMTerm] getName]]} {
+          return [list engine $iterm]
+        }
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ![dict exists $seen [[$output getNet] getName]]} {
+              dict set seen [[$output getNet] getName] 1
+              lappend next [$output getNet]
+            }
           }
         }
       }
     }
-    set net $next
+    set frontier $next
   }
-  return [list $flops open]
+  return {none {}}
 }
 
+# Follow a chain from a scan input to a scan output through SI pins. At
+# the top, a chain that enters an engine leaves it from the scan output of
+# the same number, and the engine's own flops are counted at its level.
+proc trace_chain {bterm} {
+  set net [$bterm getNet]
+  set flops 0
+  set through {}
+  set seen {}
+  while {$net ne "NULL" && $flops < 100000} {
+    if {[dict exists $seen [$net getName]]} {
+      return [list $flops loop $through]
+    }
+    dict set seen [$net getName] 1
+    lassign [next_stage $net] kind found
+    if {$kind eq "port"} {
+      return [list $flops $found $through]
+    }
+    if {$kind eq "engine"} {
+      set inst [$found getInst]
+      set pin [[$found getMTerm] getName]
+      lappend through "[$inst getName]/$pin"
+      set net [[$inst findITerm [string map {scan_in scan_out} $pin]] getNet]
+      continue
+    }
+    if {$kind ne "flop"} {
+      break
+    }
+    incr flops
+    set net [[$found findITerm QN] getNet]
+  }
+  return [list $flops open $through]
+}
+
+# Flops that scan leaves out stay plain: those with an asynchronous reset,
+# which no ASAP7 scan flop has, and the first stage of each synchronizer
 proc check_scan {expected_chains} {
   set block [ord::get_db_block]
   set scan 0
   set plain 0
+  set kept_out 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} {
       incr scan
+    } elseif {[string match DFFASRHQN* $master] || ([string match DFF* $master] && [string match *_sync/stage1* [$inst getName]])} {
+      incr kept_out
     } elseif {[regexp {^(DFF|ASYNC_DFF)} $master]} {
       incr plain
     }
   }
   if {!$scan} {
-    puts "check: note  no scan flops yet ($plain plain flops), chains not checked"
+    if {$::stage eq "final"} {
+      verdict 0 "scan flops in the finished layout (none, $plain plain flops)"
+    } else {
+      puts "check: note  no scan flops yet ($plain plain flops), chains not checked"
+    }
     return
   }
-  verdict [expr {$plain == 0}] "every flop is a scan flop ($plain plain)"
+  verdict [expr {$plain == 0}] "every flop is a scan flop ($plain plain, $kept_out synchronizer flops left out)"
   set inputs {}
   foreach bterm [$block getBTerms] {
     if {[regexp {^scan_in\[[0-9]+\]$} [$bterm getName]]} {
@@ -198,10 +249,15 @@ proc check_scan {expected_chains} {
   verdict [expr {[llength $inputs] == $expected_chains}] "$expected_chains scan inputs ([llength $inputs])"
   set total 0
   foreach bterm $inputs {
-    lassign [trace_chain $bterm] flops end
+    lassign [trace_chain $bterm] flops end through
     set total [expr {$total + $flops}]
     set index [regexp -inline {[0-9]+} [$bterm getName]]
-    verdict [expr {$end eq "scan_out\[$index\]"}] "chain [$bterm getName] ends at $end after $flops flops"
+    set expected {}
+    if {[llength $through]} {
+      set expected [list "u_engine[expr {$index / 4}]/scan_in\[[expr {$index % 4}]\]"]
+    }
+    verdict [expr {$end eq "scan_out\[$index\]" && $through eq $expected}] \
+      "chain [$bterm getName] ends at $end after $flops flops[expr {[llength $through] ? " through [join $through ,]" : ""}]"
   }
   verdict [expr {$total == $scan}] "chains hold all $scan scan flops ($total)"
 }
@@ -231,6 +287,55 @@ proc check_layers {signal_layer supply_layer} {
     }
   }
   verdict [expr {![dict size $above]}] "supply wires up to $supply_layer ([expr {[dict size $above] ? [join [dict keys $above] ,] : "none"}] above)"
+}
+
+# Standard cells (taps, fill and decap aside), SLVT cells and memories,
+# as a line that the session running both levels adds up
+proc report_cells {} {
+  global level
+  set cells 0
+  set slvt 0
+  set memories 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+      incr memories [string match fakeram* $name]
+    } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} $name] && ![$master isFiller] && [$master getType] ne "CORE_WELLTAP"} {
+      incr cells
+      if {[string match *_ASAP7_75t_SL $name]} {
+        incr slvt
+      }
+    }
+  }
+  puts "check: cells $level $cells $slvt $memories"
+}
+
+# Supply straps on each of the given layers
+proc check_supply_layers {layers} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          dict set found [$net getName] [[$box getTechLayer] getName] 1
+        }
+      }
+    }
+  }
+  foreach net [dict keys $found] {
+    set missing {}
+    foreach layer $layers {
+      if {![dict exists $found $net $layer]} {
+        lappend missing $layer
+      }
+    }
+    verdict [expr {![llength $missing]}] "$net straps on [join $layers " and "] ([expr {[llength $missing] ? "none on [join $missing ,]" : "present"}])"
+  }
+  verdict [expr {[dict size $found] >= 2}] "power and ground nets with straps ([join [dict keys $found] ,])"
 }
 
 # Engine
@@ -288,11 +393,19 @@ proc check_engine {} {
 
   check_layers M5 M5
   check_scan 4
+  report_cells
 }
 
 # Top
 proc check_top {} {
+  global grid
   set block [ord::get_db_block]
+
+  # Check the 4:3 landscape outline, which the floorplan rounds to its grid
+  set die [$block getDieArea]
+  set width [um [$die dx]]
+  set height [um [$die dy]]
+  verdict [expr {abs($height - 0.75 * $width) < $grid}] [format "die %.2f x %.2f um, 4:3 within the %.2f um grid" $width $height $grid]
 
   lassign [utilization] used allowance
   puts [format "check: note  utilization %.1f%% with %.1f%% for scan" [expr {$used + $allowance}] $allowance]
@@ -371,29 +484,80 @@ proc check_top {} {
   verdict [expr {abs($position - $middle) < 2.0}] [format "core_clk at the middle of the west edge (%.1f um, middle %.1f)" $position $middle]
 
   check_layers M7 M9
+  check_supply_layers {M8 M9}
   check_scan 20
+  report_cells
 }
 
 # Check each level in a session of its own, since a database can't be unloaded
 if {![info exists ::env(CHECK_LEVEL)]} {
   set status 0
+  set counts [dict create]
   foreach level $levels {
     set ::env(CHECK_LEVEL) $level
-    if {[catch {exec [info nameofexecutable] -no_init -no_splash -exit [info script] >@ stdout 2>@ stderr}]} {
+    set session [open |[list [info nameofexecutable] -no_init -no_splash -exit [info script] 2>@1] r]
+    while {[gets $session line] >= 0} {
+      puts $line
+      if {[regexp {^check: cells (\S+) (\d+) (\d+) (\d+)$} $line -> name cells slvt memories]} {
+        dict set counts $name [list $cells $slvt $memories]
+      }
+    }
+    if {[catch {close $session}]} {
       set status 1
     }
   }
+
+  # Add up the cells, with four copies of the engine when both levels are
+  # checked
+  set total 0
+  set slvt_total 0
+  set memory_total 0
+  set planned [dict create idwt_engine {26000 6} ijiraq_idwt {18000 25}]
+  set planned_cells 0
+  set planned_memories 0
+  dict for {name figures} $counts {
+    set copies [expr {$name eq "idwt_engine" && [llength $levels] == 2 ? 4 : 1}]
+    incr planned_cells [expr {$copies * [lindex [dict get $planned $name] 0]}]
+    incr planned_memories [expr {$copies * [lindex [dict get $planned $name] 1]}]
+    lassign $figures cells slvt memories
+    incr total [expr {$copies * $cells}]
+    incr slvt_total [expr {$copies * $slvt}]
+    incr memory_total [expr {$copies * $memories}]
+  }
+  if {[dict size $counts] != [llength $levels]} {
+    puts "check: FAIL  cell counts from [dict size $counts] of [llength $levels] levels"
+    set status 1
+  } elseif {$total} {
+    set scope [expr {[llength $levels] == 2 ? "four engines and the top" : $levels}]
+    # The planned cell counts are the specification's estimates, so the
+    # count is reported and not judged.
+    puts [format "check: note  %s: %d cells and %d memories placed, %.2f times the estimate of %d cells (%d memories planned)" \
+      $scope $total $memory_total [expr {double($total) / $planned_cells}] $planned_cells $planned_memories]
+    set share [expr {100.0 * $slvt_total / $total}]
+    if {$stage eq "final"} {
+      if {$share <= 35.0} {
+        puts [format "check: pass  %s: SLVT %.1f%% of the cells, 35%% at most" $scope $share]
+      } else {
+        puts [format "check: FAIL  %s: SLVT %.1f%% of the cells, 35%% at most" $scope $share]
+        set status 1
+      }
+    } else {
+      puts [format "check: note  %s: SLVT %.1f%% of the cells" $scope $share]
+    }
+  }
+  puts [expr {$status ? "CHECK FAIL ($stage)" : "CHECK PASS ($stage)"}]
   exit $status
 }
 
 set level $::env(CHECK_LEVEL)
-set odb $directory/$level/3_place.odb
+set odb $directory/$level/[expr {$stage eq "final" ? "final.odb" : "3_place.odb"}]
 puts "check: $level from $odb"
 if {![file exists $odb]} {
   puts "check: FAIL  $odb is missing"
   exit 1
 }
 read_db $odb
+source [file dirname [info script]]/../flow/scripts/plan.tcl
 if {$level eq "idwt_engine"} {
   check_engine
 } else {
