@@ -38,11 +38,15 @@ early-engine: $(ENGINE_BUILD)/3_place.odb
 	$(SIGNOFF) run signoff/idwt_engine.toml --early $(ENGINE_BUILD)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early_engine
 
 early-top: $(TOP_BUILD)/1_synth.v $(ENGINE_VIEWS)/idwt_engine_SS.lib
-	$(SIGNOFF) run signoff/ijiraq_idwt.toml --early $(TOP_BUILD)/1_synth.v -j $(SIGNOFF_CORES) --out build/signoff/early_top
+	$(SIGNOFF) run signoff/ijiraq_idwt.toml --early $(TOP_BUILD)/1_synth.v -D flow=$(FLOW_BUILD) -j $(SIGNOFF_CORES) --out build/signoff/early_top
 
 # CI: the function checks beside the engine's flow through placement
+# The engine is placed quickly in a build folder of its own, so that CI's
+# placement never stands in for the flow's.
+CI_FLOW_BUILD := $(CURDIR)/build/ci_flow
+
 ci:
-	$(MAKE) -j 2 function ci-flow
+	$(MAKE) -j 2 function ci-flow SIGNOFF_CORES=8 FLOW_BUILD=$(CI_FLOW_BUILD) PLACE_QUICK=1
 
 ci-flow: floorplan-check early-engine early-top
 

@@ -8,6 +8,8 @@ IDWT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= $(IDWT_ROOT)/build/flow
 FLOW_THREADS ?= 4
+# 1 places without timing, for CI's check of constraints and floorplan
+PLACE_QUICK ?= 0
 
 ENGINE_RTL ?= $(sort $(wildcard $(IDWT_ROOT)/rtl/engine/*.v)) $(sort $(wildcard $(IDWT_ROOT)/rtl/common/*.v))
 TOP_RTL ?= $(sort $(wildcard $(IDWT_ROOT)/rtl/top/*.v)) $(sort $(wildcard $(IDWT_ROOT)/rtl/common/*.v))
@@ -79,7 +81,7 @@ $(ENGINE_BUILD)/2_floorplan.odb: $(ENGINE_BUILD)/1_synth.v $(IDWT_ROOT)/flow/scr
 engine-place: $(ENGINE_BUILD)/3_place.odb
 
 $(ENGINE_BUILD)/3_place.odb: $(ENGINE_BUILD)/2_floorplan.odb $(IDWT_ROOT)/flow/scripts/place.tcl $(IDWT_ROOT)/flow/sdc/idwt_engine.sdc $(FLOW_SCRIPTS) $(SCAN_SCRIPTS)
-	$(call openroad_stage,idwt_engine,place.tcl,3_place)
+	$(call openroad_stage,idwt_engine,place.tcl,3_place,IDWT_PLACE_QUICK=$(PLACE_QUICK))
 	$(call layout_image,idwt_engine,$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef)
 
 # Engine views for the top

@@ -31,6 +31,11 @@ if {$level eq "idwt_engine"} {
   # the endpoints, which keeps the run under an hour.
   set_max_fanout 24 [current_design]
   set repair_effort {-repair_tns 20 -max_passes 10}
+  # Long top-level signals run on M6 and M7 (12 ohm/um), the only layers
+  # over the engine column, where no repeater can stand. With the platform's
+  # 32 ohm/um average, repair put repeaters over the engines, which
+  # legalization then moved as far as 160 um to the column's edges.
+  set_wire_rc -signal -layers {M6 M7}
 }
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
@@ -45,9 +50,20 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # flops' area.
 source $::env(IDWT_ROOT)/flow/scan/replace_flops.tcl
 
+# Choose the quick placement for CI
+# CI places the engine only to hold its constraints, floorplan and chains to
+# their targets, so it skips timing-driven placement, setup repair and the
+# congestion estimate, which take most of the stage's time.
+set quick [expr {[info exists ::env(IDWT_PLACE_QUICK)] && $::env(IDWT_PLACE_QUICK) eq "1"}]
+
 # Place globally
-progress "global placement, timing driven, at density $density"
-global_placement -timing_driven -density $density
+if {$quick} {
+  progress "global placement, quick, at density $density"
+  global_placement -density $density
+} else {
+  progress "global placement, timing driven, at density $density"
+  global_placement -timing_driven -density $density
+}
 
 # Add the spare cells at the read root
 # The spare flops must join a chain, so they are created before stitching.
@@ -65,8 +81,10 @@ source $::env(IDWT_ROOT)/flow/scan/stitch_chains.tcl
 estimate_parasitics -placement
 progress "repairing design rules"
 repair_design -slew_margin 20 -cap_margin 20
-progress "repairing setup"
-repair_timing -setup -setup_margin 0 {*}$repair_effort
+if {!$quick} {
+  progress "repairing setup"
+  repair_timing -setup -setup_margin 0 {*}$repair_effort
+}
 
 # Save the repaired placement, so that legalization can be rerun alone
 write_db $build/$level/3_place_repaired.odb
@@ -140,9 +158,20 @@ report_design_area
 # Estimate congestion
 # Global routing here only measures overflow and is not saved. The first pass
 # has no rip-up, so its overflow shows where demand exceeds the tracks; the
-# second shows what rip-up leaves.
-progress "congestion estimate without rip-up"
-global_route -allow_congestion -congestion_iterations 0 -verbose \
-  -congestion_report_file $reports/3_place_congestion.rpt
-progress "congestion estimate with 30 rip-up passes"
-global_route -allow_congestion -congestion_iterations 30 -verbose
+# second shows what rip-up leaves. At the top, the second global_route of
+# the session stopped with GRT-0228 on an edge whose usage had wrapped to
+# 65535, and wrote its report under a garbled name, so the top runs only
+# the pass with rip-up.
+if {$quick} {
+  progress "congestion estimate skipped in the quick placement"
+} elseif {$level eq "idwt_engine"} {
+  progress "congestion estimate without rip-up"
+  global_route -allow_congestion -congestion_iterations 0 -verbose \
+    -congestion_report_file $reports/3_place_congestion.rpt
+  progress "congestion estimate with 30 rip-up passes"
+  global_route -allow_congestion -congestion_iterations 30 -verbose
+} else {
+  progress "congestion estimate with 30 rip-up passes"
+  global_route -allow_congestion -congestion_iterations 30 -verbose \
+    -congestion_report_file $reports/3_place_congestion.rpt
+}
