@@ -18,17 +18,17 @@ The ports fix the number of chains. Each engine has four core_clk chains. The to
    * - 0 to 15
      - idwt_engine (chains 0 to 3 of each copy)
      - core_clk
-     - 4,753, 4,754, 4,754, 4,754
+     - 4,948 each
    * - 16, 17, 18
      - ijiraq_idwt
      - core_clk
-     - 4,211, 4,212, 4,212
+     - 4,623, 4,624, 4,624
    * - 19
      - ijiraq_idwt
      - egress_clk
      - 109
 
-The lengths come from the RTL as synthesized by the flow (19,015 flops an engine, 12,744 scan flops at the top) and a plain global placement. They follow the RTL, so the chain list that stitching writes is the reference for each build. A full load takes 4,754 shift cycles, 47.5 us at 10 ns.
+The lengths come from the flow's placement of the current RTL (19,792 scan flops an engine, 13,980 at the top, the two spare flops included), as written to build/flow/LEVEL/scan_chains.txt. They follow the RTL, so the chain list that stitching writes is the reference for each build. A full load takes 4,948 shift cycles, 49.5 us at 10 ns.
 
 The chains of one domain differ in length by one flop at most. The egress chain is much shorter than the others because the egress domain holds only the FIFO's read side and the egress port, and chains never mix clocks, so no lock-up latches are needed.
 

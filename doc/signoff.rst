@@ -1,0 +1,161 @@
+Sign-off
+========
+
+Ijiraq-IDWT is signed off at two levels, the hardened partition idwt_engine and the top ijiraq_idwt, each by the installed ``signoff`` command with its configuration in ``signoff/``. The command does not judge a few of the specification's targets, nor timing across the hierarchy, so the project adds four checks of its own. The design is signed off when one run of ``make signoff`` gives SIGNOFF PASS at both levels and every one of these checks passes.
+
+Running it
+----------
+
+``make signoff`` builds both levels from the RTL to GDS, writes the engine's timing views, runs ``signoff`` on the engine and then on the top, and then runs the project's checks. The engine goes first because the top takes each engine copy's power from the engine's own run. A failed level does not stop the later steps, and the target fails at the end if any step failed. It takes several hours, so it runs outside CI. Each step also has a target of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it runs
+     - Output
+   * - ``signoff-engine``
+     - ``signoff run signoff/idwt_engine.toml``
+     - build/signoff/idwt_engine
+   * - ``signoff-top``
+     - ``signoff run signoff/ijiraq_idwt.toml``
+     - build/signoff/ijiraq_idwt
+   * - ``flat-timing``
+     - scripts/flat_timing.tcl in OpenSTA
+     - build/flat_timing
+   * - ``design-check``
+     - scripts/check_floorplan.tcl with ``CHECK_STAGE=final``
+     - the terminal
+   * - ``scan-check``
+     - scripts/scan_shift_check.py on both final netlists
+     - build/scan_check/LEVEL
+   * - ``xcheck``
+     - scripts/reset_xcheck.sh on the RTL
+     - build/xcheck/rtl
+   * - ``project-checks``
+     - the last four
+     -
+
+Every check prints its progress, ends with a PASS or FAIL line and exits non-zero on a failure. A missing input file, a report section that is not found or a tool that stops counts as a failure.
+
+Power and IR drop
+-----------------
+
+Power and static IR drop are taken at the slow corner, where the specification states its targets. The activity comes from the testbench's sustained workload run, over the interval in which the testbench measures throughput (core cycles 26,400 to 66,589, which ``from_ns`` and ``to_ns`` give as 25,000 to 62,500 ns). The memories draw the specification's assumed power, and each engine copy at the top draws the power of the engine's own sign-off run.
+
+The IR-drop limit of 3% per rail is shared between the levels because their drops add. The top takes 2.5%, since most of the drop is in the bumps and the M8 and M9 mesh over the engine column, and the engine takes 0.5%. The engine is analysed fed over its M5 supply straps, which are its supply pins and which the top reaches through via stacks.
+
+The top is fed at points that stand for a flip-chip bump array. Each rail's bumps are 50 um apart on a square lattice centred on the core, and the ground lattice is offset by 25 um in both directions. Each bump is a 16 um pad, given as four points on every M9 strap of its rail under the pad. A single point per bump would read about twice the drop, because the whole current would then enter the mesh at one node. The points are written by scripts/bump_sources.tcl from the top's floorplan database::
+
+   make bump-sources
+
+which writes build/power/bump_sources.toml. Its two lists are copied into ``[power]`` of signoff/ijiraq_idwt.toml and must be written again whenever the die or the M9 straps move. A point that lies on no strap of its rail makes the ``ir`` check fail.
+
+Flat timing
+-----------
+
+``signoff`` times the top with the engine's Liberty view, so paths inside an engine are left out there, and the engine is timed alone with its port budgets. The flat check times the whole design in one netlist. It reads the top's final netlist and the engine's final netlist for the four copies u_engine0 to u_engine3, the top's parasitics, and the engine's parasitics once for each copy with ``read_spef -path``. Each session holds one mode at one corner, because a session with several corners mixes them in the clock latencies. The sessions are the functional and shift modes at SS and at FF, with the top's SDC and the derate of 10% on every memory, which has a typical view only.
+
+The top's SDC counts the port budgets from the register nearest the mean clock arrival. In the flat netlist that mean takes in the engines' registers and the memories' clock pins too, so the budgets' reference differs slightly from the one that the top's sign-off uses.
+
+A level's folder holds either the flow's files (final.v with final.spef, or final_CORNER.spef for each corner) or the layout and parasitics that a sign-off run extracted (layout/final.v and parasitics/CORNER.spef). The make target reads the flow's files. The second form has not been tried yet, because no sign-off run of a finished level exists so far.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - FLAT_ENGINE_DIR
+     - build/flow/idwt_engine
+     - Engine netlist and parasitics
+   * - FLAT_TOP_DIR
+     - build/flow/ijiraq_idwt
+     - Top netlist and parasitics
+   * - FLAT_SIGNOFF
+     - build/signoff
+     - Sign-off runs of both levels, whose report.json gives the slack figures to compare. ``none`` leaves the comparison out, and the check says so
+   * - FLAT_OUT
+     - build/flat_timing
+     - Reports, one folder for each session
+
+The check fails when setup or hold slack is negative in any session, when a loaded net in either level has no parasitics or only part of them (which is what a ``-path`` that matched nothing would give), or when a sign-off figure to compare is missing. Drivers with no load, such as the tree builder's dummy loads and the spare gates, have no wire and are not counted. It prints a table of the flat worst slack beside each level's sign-off figure and the difference. It also prints the mean, earliest and latest clock arrival at the registers of the top, of each engine copy and of the memories, late at SS and early at FF. The specification sets no limit on skew or insertion delay, so these figures are reported and not judged. They show whether the top's registers are balanced to the engines' insertion delay, as the plan intends.
+
+Design targets
+--------------
+
+``CHECK_STAGE=final`` runs scripts/check_floorplan.tcl on each level's final.odb. It repeats the floorplan and scan checks that CI runs on the placed databases and adds the targets that only the finished layout shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Judged on
+     - Stage
+   * - Utilization of 48% (standard cells over the core less the memories), within 4 points
+     - each engine
+     - place, final
+   * - Plain channels of 12 um at most between engines
+     - top
+     - place, final
+   * - 4:3 landscape outline, within the 2.16 um floorplan grid
+     - top
+     - place, final
+   * - Ingress pins on the west edge, egress pins on the east edge, clock at the middle of the west edge
+     - both levels
+     - place, final
+   * - Routing layers set to M5 in the engine and M7 at the top, and no supply wire above M5 or M9
+     - both levels
+     - place, final
+   * - Supply straps on M8 and on M9
+     - top
+     - place, final
+   * - Every flop a scan flop (the synchronizer flops that scan leaves out aside), every chain from scan_in to scan_out, and at the top chain 4k + i through chain i of u_engine{k}
+     - both levels
+     - place, final
+   * - SLVT at most 35% of the cells
+     - four engines and the top together
+     - final
+   * - Cell count against the estimate of about 122,000
+     - four engines and the top together
+     - reported, not judged
+
+The cell count is reported with its ratio to the specification's estimate and is not judged, because the estimate is not a limit. Signal layers in the routed wires, and the clock tree, are judged by ``signoff`` (routing and clocks checks) and are not repeated here.
+
+Scan shift and reset X check
+----------------------------
+
+``make scan-check`` runs the shift simulation of doc/scan.rst on each level's final netlist, with the chain list that placement wrote. The top's run stands each engine as a shift register of its chain lengths. ``make xcheck`` runs the four-state reset check of doc/xcheck.rst on the RTL.
+
+Failure examples
+----------------
+
+Each check was run once on a bad input to see it fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - Flat timing
+     - No engine final.v
+     - FLAT TIMING FAIL, ``missing build/flow/idwt_engine/final.v`` in each session
+   * - Flat timing
+     - A top SPEF with two ``*PORTS`` headers
+     - FLAT TIMING FAIL, the SPEF reader's syntax error in each session
+   * - Flat timing
+     - A sign-off report of the top without ``hold_slack_shift_SS_ns``
+     - FAIL on that figure, beside the timing results
+   * - Flat timing
+     - The top's parasitics given as the engine's
+     - FLAT TIMING FAIL, 434,444 loaded drivers without parasitics, all in the engine copies. Without them the worst setup slack read 319 ps better than with the engine's own parasitics, which is why the annotation is judged
+   * - Design targets
+     - The engine's floorplan database given as its final database
+     - CHECK FAIL (final), ``scan flops in the finished layout (none, 19792 plain flops)``
+   * - Scan shift
+     - The engine's chain list with chain 2 one flop short
+     - SCAN FAIL, ``chain 2 FAIL, 131 of 257 bits wrong, it shifts as 4948 stages``
+   * - Bump points
+     - A database that does not exist
+     - BUMPS FAIL
