@@ -23,8 +23,12 @@ $(ENGINE_BUILD)/5_1_grt.odb: $(ENGINE_BUILD)/4_cts.odb $(BACKEND_SCRIPTS)/route.
 	$(call openroad_stage,idwt_engine,route.tcl,5_1_grt,IDWT_ROUTE_STEP=global)
 
 # Engine detailed route
+# The router alone runs on 8 threads, fixed here so that runs repeat.
+ROUTE_THREADS = 8
+
 engine-route: $(ENGINE_BUILD)/5_route.odb
 
+$(ENGINE_BUILD)/5_route.odb: private override FLOW_THREADS = $(ROUTE_THREADS)
 $(ENGINE_BUILD)/5_route.odb: $(ENGINE_BUILD)/5_1_grt.odb
 	$(call openroad_stage,idwt_engine,route.tcl,5_2_route,IDWT_ROUTE_STEP=detail)
 
@@ -34,7 +38,7 @@ engine-final: $(ENGINE_BUILD)/final.gds
 $(ENGINE_BUILD)/final.gds: $(ENGINE_BUILD)/5_route.odb $(BACKEND_SCRIPTS)/finish.tcl
 	$(call openroad_stage,idwt_engine,finish.tcl,6_final)
 	klayout -zz -rd def=$(ENGINE_BUILD)/final.def \
-	  -rd lefs=$(subst $(space),$(comma),$(strip $(PLATFORM_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef)) \
+	  -rd lefs=$(subst $(FLOW_SPACE),$(FLOW_COMMA),$(strip $(PLATFORM_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef)) \
 	  -rd image=$(ENGINE_BUILD)/final.png -r $(IDWT_ROOT)/flow/scripts/layout_image.py
 
 # Engine LEF and Liberty from the routed block, one corner per session

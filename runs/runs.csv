@@ -5,4 +5,11 @@ T1,2026-12-20,top RTL of 01:08,ijiraq_idwt,placement,-396.2,-348270.7,17.8,,,119
 E2,2026-12-20,4dfa3c7,idwt_engine,placement,20.0,0.0,-11.6,0 after rip-up (M2 39.6%),,13345.1,95883,final engine RTL with the port reset register; no scan; make engine-place FLOW_BUILD=build/final
 T2,2026-12-20,4dfa3c7,ijiraq_idwt,global placement and repair (legalization unfinished),-28.7,-2211.1,,,,,,three endpoints at the ingress reset registers; make top-place FLOW_BUILD=build/final_top with the E1 engine abstract
 T1b,2026-12-20,top RTL of 01:08,ijiraq_idwt,placement,-71.1,-624.5,17.4,0 after 30 rip-up passes (67558 before),,10906.8,83241,fanout limit 24 and capped setup repair; worst paths ingress port 3 inputs; runs/ijiraq_idwt_place.txt
-E3,2026-12-20,this commit,idwt_engine,placement with scan,7.9,0.0,-7.3,not measured (script stopped after the database was written),,15401.5,98039,19792 scan flops in 4 chains of 4948; utilization 48.7%; make engine-place
+E3,2026-12-20,4f3d8cd,idwt_engine,placement with scan,7.9,0.0,-7.3,not measured (script stopped after the database was written),,15401.5,98039,19792 scan flops in 4 chains of 4948; utilization 48.7%; make engine-place
+E3a,2026-12-20,4f3d8cd with the clock tree script of this run,idwt_engine,clock tree,-16.3,-47.7,-37.2,,,,109717,first tree; one hold repair call left the staging-port paths; runs/idwt_engine_route.rst
+E3b,2026-12-20,4f3d8cd with the clock tree script of this run,idwt_engine,clock tree,-4.2,-8.4,-26.5,,,,109450,best balancing round kept
+E4a,2026-12-20,4f3d8cd with the route script of this run,idwt_engine,global route (stopped),-314.1,-85082.2,-103.4,0,,,,on E3b before repair; leaf clock nets routed over the memories; runs/idwt_engine_route.rst
+E3c,2026-12-20,4f3d8cd with the clock tree script of this run,idwt_engine,clock tree,-4.0,-34.1,-6.5,,,,109632,leaf buffers moved to their registers; hold repair in rounds
+E4b,2026-12-20,4f3d8cd with the route script of this run,idwt_engine,global route (stopped),-276.0,-83811.8,-106.4,0,,,,on E3c before repair
+E3d,2026-12-20,this commit,idwt_engine,clock tree,-9.9,-22.8,1.3,,,16860.7,109811,20 um leaf clusters and 60 um repeaters; hold +2.5 ps at FF
+E4c,2026-12-20,this commit,idwt_engine,global route,-57.6,-1273.6,2.8,0,,17158.7,112570,hold repaired on the routed estimate read back from SPEF; detailed routing refused (lane 2 multiplier launch clock 78 ps late in a gated subtree)

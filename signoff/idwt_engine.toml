@@ -21,6 +21,34 @@ vars = { MODE = "shift" }
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
+# Memories of the top, which the workload's bench simulates around the engine
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/fakeram7_64x28.v"]
+
+# Scan
+# Placement swaps every register for a scan flop and stitches four chains
+# between scan_in and scan_out, which the RTL ties low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted at placement"
+
+# Power and IR drop at the slow corner, where the specification sets its
+# targets. The window is the workload's measured interval (core cycles
+# 26,400 to 66,589 at 0.943 ns), so that filling and draining do not thin
+# out the activity. The engine is fed over its M5 supply pins, as the top
+# feeds it.
+[power]
+corner = "SS"
+from_ns = 25000
+to_ns = 62500
+
 # Port budgets of the partition, from the top's floorplan: the staging
 # bus and credit cross the trunk column, the reset comes from a
 # synchronizer at the top, the pixel port faces the egress strip

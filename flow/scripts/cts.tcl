@@ -55,14 +55,58 @@ dict for {gate memories} $memory_gates {
 }
 
 # Build the tree
-# Clusters of up to 30 registers within 60 um keep the gated subtrees a
-# level shallower than the default of 20.
+# Leaf clusters are kept within 20 um, narrower than a memory with its
+# halos, because the global router takes a leaf net that straddles a memory
+# pair around the memories' top on M2 and M3. Clusters of 80 um did that
+# and read up to 125 ps later at global route than at placement. Repeaters
+# every 60 um break the long nets from a gate to its subtree, one of which
+# carried 66 fF and 111 ps unbuffered at global route.
 puts "cts: building the tree"
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -balance_levels \
-  -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 40 -sink_clustering_max_diameter 20 -distance_between_buffers 60 \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set_propagated_clock [all_clocks]
+
+# Move leaf buffers to their registers
+# The tree builder leaves some leaf buffers at the branch points of its
+# H-tree, up to 40 um from their registers and across a memory. The global
+# router takes leaf nets on M2 and M3, around the memory, which added up to
+# 140 ps to a leaf that the placement estimate had at 12. Each buffer that
+# drives no other buffer is moved to the median of its loads.
+set moved_leaves 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match *clkbuf_* [$inst getName]] || ![string match BUF* [$master getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || [string match *clkload* [$load getName]]} {
+      continue
+    }
+    if {[string match BUF* [[$load getMaster] getName]]} {
+      set xs {}
+      break
+    }
+    set box [$load getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  set x [expr {[lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]] - [$master getWidth] / 2}]
+  set y [expr {[lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]] - [$master getHeight] / 2}]
+  lassign [$inst getLocation] old_x old_y
+  if {abs($x - $old_x) + abs($y - $old_y) > 5 * $dbu} {
+    place_inst -name [$inst getName] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -status PLACED
+    incr moved_leaves
+  }
+}
+puts "cts: moved $moved_leaves leaf buffers to their registers"
 estimate_parasitics -placement
 
 # Tree nets
@@ -103,7 +147,7 @@ proc mean {values} {
 
 # Tree net near a point whose driver's arrival is nearest a target
 # A micron of wire to the tap is weighed like half a picosecond, so a near
-# tap wins over a slightly better timed far one. Taps farther than 80 um,
+# tap wins over a slightly better timed far one. Taps farther than 120 um,
 # and nets that already took four moved branches, are not used.
 set added_loads [dict create]
 proc choose_tap {x y target side exclude} {
@@ -116,10 +160,34 @@ proc choose_tap {x y target side exclude} {
     }
     lassign [[[$net getFirstOutput] getInst] getLocation] net_x net_y
     set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
-    if {$distance > 80.0} {
+    if {$distance > 120.0} {
       continue
     }
     set cost [expr {abs($target - [arrival [driver_pin $net] $side]) + 0.5 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $net
+    }
+  }
+  return $best
+}
+
+# Tree net near a point whose driver arrives early enough for a target
+proc early_tap {x y target exclude} {
+  global tree_nets dbu added_loads
+  set best ""
+  set best_cost 1e12
+  foreach net $tree_nets {
+    if {$net in $exclude || ([dict exists $added_loads $net] && [dict get $added_loads $net] >= 4)} {
+      continue
+    }
+    set arrival [arrival [driver_pin $net] max]
+    lassign [[[$net getFirstOutput] getInst] getLocation] net_x net_y
+    set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+    if {$distance > 120.0 || $arrival > $target - 5.0} {
+      continue
+    }
+    set cost [expr {$target - $arrival + 0.5 * $distance}]
     if {$cost < $best_cost} {
       set best_cost $cost
       set best $net
@@ -141,6 +209,31 @@ proc move_branch {pin_name inst net} {
   disconnect_pin [[$iterm getNet] getName] $pin_name
   connect_pin [$net getName] $pin_name
   dict incr added_loads $net
+}
+
+# Hang a branch on a tree net through a chain of buffers placed beside it
+# Each buffer adds about 17 ps at the slow corner.
+set chain_cell BUFx4_ASAP7_75t_L
+set chain_count 0
+proc hang_through_chain {pin_name inst root count} {
+  global tree_nets chain_cell chain_count block dbu
+  move_branch $pin_name $inst $root
+  set pin [lindex [split $pin_name /] end]
+  lassign [$inst getLocation] x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  for {set index 0} {$index < $count} {incr index} {
+    incr chain_count
+    set name clkchain_$chain_count
+    set input [[[$inst findITerm $pin] getNet] getName]
+    make_instance $name $chain_cell
+    place_inst -name $name -location $location -status PLACED
+    set output [sta::sta_to_db_net [make_net ${name}_net]]
+    disconnect_pin $input $pin_name
+    connect_pin [$output getName] $pin_name
+    connect_pin $input $name/A
+    connect_pin [$output getName] $name/Y
+    lappend tree_nets $output
+  }
 }
 
 # Register clock pins below a clock net, through buffers
@@ -218,25 +311,70 @@ set target [mean [lmap pin $all_sinks {arrival $pin max}]]
 puts [format "cts: balancing %d branches of %d registers to %.1f ps at the slow corner" \
   [dict size $branches] [llength $all_sinks] $target]
 
-for {set round 1} {$round <= 4} {incr round} {
+# Taps of every branch, by net name
+proc branch_taps {} {
+  global branches
+  return [dict map {pin branch} $branches {
+    [[[lindex $branch 0] findITerm [lindex [split $pin /] end]] getNet] getName
+  }]
+}
+
+# Each round is measured before its moves, and the taps of the best round
+# are restored at the end, because the moves change the loads of the taps
+# and a round can leave the tree worse than an earlier one.
+set best_worst 1e12
+set best_taps {}
+for {set round 1} {$round <= 12} {incr round} {
   set moved 0
   set worst 0.0
+  set ranked {}
   dict for {pin branch} $branches {
-    lassign $branch inst sinks - kind
-    set branch_mean [mean [lmap sink $sinks {arrival $sink max}]]
-    set error [expr {$branch_mean - $target}]
-    set worst [expr {max($worst, abs($error))}]
-    if {abs($error) <= 10.0} {
+    set branch_mean [mean [lmap sink [lindex $branch 1] {arrival $sink max}]]
+    lappend ranked [list [expr {$branch_mean - $target}] $branch_mean $pin]
+    set worst [expr {max($worst, abs($branch_mean - $target))}]
+  }
+  if {$worst < $best_worst} {
+    set best_worst $worst
+    set best_taps [branch_taps]
+  }
+
+  # Move the worst branches first, at most 24 in a round and at most one
+  # onto each net, so that the loads of the taps change slowly and the
+  # branches do not swap taps back and forth.
+  set taken {}
+  foreach entry [lsort -real -decreasing -index 0 [lmap entry $ranked {linsert $entry 0 [expr {abs([lindex $entry 0])}]}]] {
+    lassign $entry - error branch_mean pin
+    lassign [dict get $branches $pin] inst sinks - kind
+    if {abs($error) <= 10.0 || $moved >= 24} {
       continue
     }
     set tap [[$inst findITerm [lindex [split $pin /] end]] getNet]
     set below [expr {$branch_mean - [arrival [driver_pin $tap] max]}]
     lassign [$inst getLocation] x y
-    set net [choose_tap $x $y [expr {$target - $below}] max [expr {$kind eq "leaf" ? $leaf_nets : {}}]]
-    if {$net ne "" && $net ne $tap} {
-      move_branch $pin $inst $net
-      incr moved
+    set exclude [concat $taken [expr {$kind eq "leaf" ? $leaf_nets : {}}]]
+    set net [choose_tap $x $y [expr {$target - $below}] max $exclude]
+    set predicted [expr {$net eq "" ? $error : [arrival [driver_pin $net] max] + $below - $target}]
+
+    # A late branch with no tap near it that is early enough hangs on an
+    # earlier tap through a chain of buffers.
+    if {$predicted > 15.0} {
+      set root [early_tap $x $y [expr {$target - $below}] $exclude]
+      if {$root ne ""} {
+        set count [expr {round(($target - $below - [arrival [driver_pin $root] max]) / 17.0)}]
+        if {$count >= 1} {
+          hang_through_chain $pin $inst $root $count
+          lappend taken $root
+          incr moved
+          continue
+        }
+      }
     }
+    if {$net eq "" || $net eq $tap || abs($predicted) >= abs($error) - 5.0} {
+      continue
+    }
+    move_branch $pin $inst $net
+    lappend taken $net
+    incr moved
   }
   puts [format "cts: round %d, worst branch %.1f ps from the target, %d branches moved" $round $worst $moved]
   if {!$moved} {
@@ -244,6 +382,25 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   estimate_parasitics -placement
 }
+
+# Restore the best round
+set worst [tcl::mathfunc::max {*}[lmap {pin branch} $branches {
+  expr {abs([mean [lmap sink [lindex $branch 1] {arrival $sink max}]] - $target)}
+}]]
+if {$worst > $best_worst} {
+  puts [format "cts: restoring the taps of the best round (worst branch %.1f ps, now %.1f ps)" $best_worst $worst]
+  dict for {pin net_name} $best_taps {
+    move_branch $pin [lindex [dict get $branches $pin] 0] [$block findNet $net_name]
+  }
+  estimate_parasitics -placement
+}
+
+set errors [lsort -real [dict values [dict map {pin branch} $branches {
+  expr {[mean [lmap sink [lindex $branch 1] {arrival $sink max}]] - $target}
+}]]]
+puts [format "cts: branches from %.1f to %.1f ps of the target, %d of %d within 20 ps" \
+  [lindex $errors 0] [lindex $errors end] \
+  [llength [lmap error $errors {expr {abs($error) <= 20.0 ? 1 : [continue]}}]] [llength $errors]]
 
 # Remove tree buffers left without loads
 set removed 1
@@ -254,10 +411,12 @@ while {$removed} {
       continue
     }
     set inst [[$net getFirstOutput] getInst]
-    puts "cts: removing [$inst getName], which no longer drives anything"
+    set name [$inst getName]
+    set net_name [$net getName]
+    puts "cts: removing $name, which no longer drives anything"
     set tree_nets [lsearch -all -inline -not -exact $tree_nets $net]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
+    delete_instance $name
+    delete_net $net_name
     incr removed
   }
 }
@@ -330,13 +489,16 @@ for {set attempt 1} {$attempt <= 4 && [llength $pending]} {incr attempt} {
     set measured [expr {[dict get $launch_mean $gate] - [mean [lmap pin $memory_pins {arrival $pin min}]]}]
     set tap [[[$block findInst $gate] findITerm CLK] getNet]
     puts [format "cts: %s on %s, memories %.1f ps ahead" $gate [$tap getName] $measured]
-    if {$measured < $lead - 5.0} {
+    if {abs($measured - $lead) > 7.0} {
       dict set delay $gate [expr {[dict get $delay $gate] + $lead - $measured}]
       lappend next $gate
     }
   }
   set pending $next
 }
+
+# Save the tree before repair, for diagnosis
+write_db $stage_dir/4_cts_tree.odb
 
 # Time against the built tree
 # The port budgets count from the mean clock arrival at the registers, so
@@ -361,14 +523,30 @@ foreach scene {slow fast} {
 }
 
 # Repair setup, then hold
-# Hold is repaired at the fast corner with a margin, because the flat timing
-# of the top reads hold inside the block a few picoseconds worse.
+# Hold is repaired with a 6 ps margin, because the flat timing of the top
+# reads hold inside the block a few picoseconds worse. The platform bars
+# the HB delay cells with the other xp cells, which leaves only buffers
+# of 15 ps or less, so the delay cells are allowed for hold repair alone.
 set cells_before [llength [$block getInsts]]
 puts "cts: repairing setup"
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 20
 set cells_setup [llength [$block getInsts]]
 puts "cts: repairing hold"
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Run hold repair again while it still adds buffers, because a call ends
+# as soon as it backs one buffer out for setup, which left port paths
+# with a single delay cell where they needed two.
+for {set round 1} {$round <= 8} {incr round} {
+  set count [llength [$block getInsts]]
+  repair_timing -hold -hold_margin 6 -max_buffer_percent 20
+  puts [format "cts: hold round %d, %d cells added, hold WNS %.1f ps" $round \
+    [expr {[llength [$block getInsts]] - $count}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  if {[llength [$block getInsts]] == $count || [sta::worst_slack_cmd min] >= 6e-12} {
+    break
+  }
+}
+set_dont_use {HB*xp67_ASAP7_75t_*}
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_setup}]
 puts "cts: [expr {$cells_setup - $cells_before}] cells from setup repair, $hold_buffers hold buffers"
 

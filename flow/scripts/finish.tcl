@@ -24,9 +24,14 @@ read_sdc $::env(IDWT_ROOT)/flow/sdc/idwt_engine.sdc
 
 # Fill
 # Only filler cells go in after routing. Decap cells would have to be
-# placed before detailed routing to keep their spacing to the wires.
+# placed before detailed routing to keep their spacing to the wires. The
+# placer matches each gap's threshold voltage, so all three are offered.
 puts "finish: placing fillers"
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
@@ -59,18 +64,15 @@ write_verilog -remove_cells $physical $stage_dir/final.v
 puts "finish: wrote final.odb, final.def and final.v"
 
 # Stream out the GDS
-# The platform's layer map is used with a copy of its .lyt whose LEF paths
-# count from the DEF's folder, because KLayout resolves them from there and
-# drops the signal vias, with warnings only, when they are not found.
-set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
-foreach vt {L R SL} {
-  lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-lappend lefs $platform/lef/fakeram_256x64.lef
+# The platform's layer map is used through a copy of its .lyt that names
+# the LEF files by absolute path. KLayout resolves relative ones from the
+# DEF's folder and, when they are not found there, drops the signal vias
+# with warnings only.
 set lef_entries ""
-foreach lef $lefs {
-  set relative [exec realpath --relative-to=[file normalize $stage_dir] [file normalize $lef]]
-  append lef_entries "<lef-files>$relative</lef-files>"
+foreach lef [list $platform/lef/asap7_tech_1x_201209.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef $platform/lef/fakeram_256x64.lef] {
+  append lef_entries "<lef-files>[file normalize $lef]</lef-files>"
 }
 set template [open $platform/KLayout/asap7.lyt]
 set technology [read $template]
@@ -142,13 +144,29 @@ foreach inst [$block getInsts] {
   }
   incr cells
   set cell_area [expr {$cell_area + $area}]
-  if {[string match hold* [$inst getName]]} {
+  set leaf_name [lindex [split [$inst getName] /] end]
+  if {[regexp {^hold[0-9]+$} $leaf_name]} {
     incr hold_buffers
   }
-  if {[regexp {^(clkbuf|delaybuf|clkload)} [lindex [split [$inst getName] /] end]]} {
+  if {[regexp {^(clkbuf|delaybuf|clkload|clkchain)_} $leaf_name]} {
     incr clock_buffers
   }
 }
+# Insertion delay and skew at the registers, the memories aside, late at
+# the slow corner and early at the fast one
+set clock_figures {}
+foreach side {max min} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      lappend arrivals [get_property $pin arrival_${side}_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  lappend clock_figures [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+    [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+}
+
 set summary [open $reports/6_summary.txt w]
 foreach channel [list stdout $summary] {
   puts $channel "idwt_engine, routed and extracted"
@@ -157,6 +175,7 @@ foreach channel [list stdout $summary] {
   }
   puts $channel [format "cells %d (hold buffers %d, clock tree cells %d), cell area %.1f um2, utilization %.1f%%" \
     $cells $hold_buffers $clock_buffers $cell_area [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
+  puts $channel [format "register clock: insertion %.1f ps and skew %.1f ps at slow (late), %.1f ps and %.1f ps at fast (early)" {*}$clock_figures]
   puts $channel "routing markers $markers, antenna violations $antennas"
 }
 close $summary

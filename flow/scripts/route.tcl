@@ -63,8 +63,12 @@ proc route_or_stop {args} {
 }
 
 if {$step eq "global"} {
-  set_global_routing_layer_adjustment M2-M5 0.25
-  pin_access
+  # M2 carries 40% of the demand at placement and M4 and M5 under 10%, so
+  # M2 and M3 are derated more than the stock 25% to move long wires up
+  # and leave M2 room for pin access, which is what slows detailed routing.
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.35
+  set_global_routing_layer_adjustment M4-M5 0.15
   puts "route: global routing"
   route_or_stop -congestion_iterations 50 -verbose \
     -congestion_report_file $reports/5_1_grt_congestion.rpt
@@ -82,13 +86,51 @@ if {$step eq "global"} {
   puts "route: repairing setup"
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 20
   set cells_setup [llength [$block getInsts]]
+
+  # Hold repair on global-route parasitics reroutes and legalizes after
+  # almost every buffer, which added 50 buffers in 25 minutes against 1,530
+  # failing endpoints. The routed estimate is therefore written out and read
+  # back over the placement estimate: the tree and every untouched net keep
+  # their routed parasitics, and only the nets that repair changes are
+  # estimated from placement. The router follows the changes incrementally.
   puts "route: repairing hold"
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+  estimate_parasitics -global_routing -spef_file $stage_dir/5_1_grt_estimate.spef
+  set spef_files [glob $stage_dir/5_1_grt_estimate*.spef]
+  puts "route: routed estimate in $spef_files"
+  global_route -start_incremental
+  estimate_parasitics -placement
+  read_spef [lindex $spef_files 0]
+  report_slack "with the routed estimate read back"
+  unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+  # Run hold repair again while it still adds buffers, because a call ends
+  # as soon as it backs one buffer out for setup, which left port paths
+  # with a single delay cell where they needed two.
+  for {set round 1} {$round <= 8} {incr round} {
+    set count [llength [$block getInsts]]
+    repair_timing -hold -hold_margin 6 -max_buffer_percent 20
+    puts [format "route: hold round %d, %d cells added, hold WNS %.1f ps" $round \
+      [expr {[llength [$block getInsts]] - $count}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    if {[llength [$block getInsts]] == $count || [sta::worst_slack_cmd min] >= 6e-12} {
+      break
+    }
+  }
+  set_dont_use {HB*xp67_ASAP7_75t_*}
   set hold_buffers [expr {[llength [$block getInsts]] - $cells_setup}]
   puts "route: [expr {$cells_setup - $cells_before}] cells from setup repair, $hold_buffers hold buffers"
-  global_route -start_incremental
   detailed_placement
   route_or_stop -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt
+  estimate_parasitics -global_routing
+  report_slack "after hold repair"
+
+  # Repair setup once more on the routed estimate, because the hold buffers
+  # and their legalization took the multiplier paths from -9.9 to -55.6 ps.
+  # Buffer removal is skipped so that the hold buffers stay.
+  puts "route: repairing setup after hold"
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 20 -skip_buffer_removal
+  global_route -start_incremental
+  detailed_placement
+  route_or_stop -end_incremental
   estimate_parasitics -global_routing
   check_placement -verbose
   report_slack "after repair"

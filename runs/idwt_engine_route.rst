@@ -1,0 +1,129 @@
+Engine clock tree and global route
+==================================
+
+The engine's back end (``make engine-cts``, then ``make engine-grt``) was run on the scan-inserted placement of 07:42 (flow/scripts/place.tcl as committed in 4f3d8cd, 98,039 cells, 48.7% of the free area, setup WNS +7.9 ps with ideal clocks). Every stage used four threads and two scenes, slow (SS libraries) and fast (FF libraries), with the fakeram_256x64 typical view in both and the flow mode of flow/sdc/idwt_engine.sdc. Figures are from the stage logs under build/flow/idwt_engine/logs and the summaries in build/flow/idwt_engine/reports.
+
+Clock tree
+----------
+
+The first tree met the placement estimate within a few picoseconds but left the input registers of the staging bus unrepaired for hold at FF:
+
+.. code-block:: text
+
+   slow: setup WNS -16.3 ps, TNS -47.7 ps, hold WNS -14.6 ps, TNS -273.9 ps
+   fast: setup WNS 186.6 ps, TNS 0.0 ps, hold WNS -37.2 ps, TNS -2135.6 ps
+   stg_data[133] -> u_input/in_data[133]: one HB4xp67 (42.0 ps), slack -37.2 ps
+
+``repair_timing -hold`` backs out any buffer that makes the worst setup slack worse while that slack is negative, and the same call then counts no progress and stops. The input paths needed two delay cells and got one. Hold repair is now called again while it still adds buffers, which closed hold at the CTS stage in two calls (9,367 and then 422 cells).
+
+The branch balancing in flow/scripts/cts.tcl moved up to 79 branches a round and ended on its worst round (branches -30.8 to +55.4 ps from the target). It now moves at most 24 branches a round for 12 rounds and keeps the taps of its best round. The memory clock gates are also moved later when they lead by too much (one pair led by 48.6 ps against the 25 ps target).
+
+Global route
+------------
+
+Global routing had no overflow in any run (M2 51.5% of its derated tracks, M3 44.7%, M4 28.0%, M5 10.1%), but the timing on the routed estimate was far from the placement estimate that the tree was built and repaired on:
+
+.. code-block:: text
+
+   route: after global routing at slow, setup WNS -314.1 ps, TNS -85082.2 ps, hold WNS -90.7 ps, TNS -10165.0 ps
+   route: after global routing at fast, setup WNS 141.0 ps, TNS 0.0 ps, hold WNS -103.4 ps, TNS -25706.6 ps
+
+The worst hold path ends at g_lane[2].u_lane/state_data_r[18] (scan input), whose clock arrived 437.9 ps after the edge at FF against 261.7 ps on the placement estimate. The difference sat in one leaf net:
+
+.. code-block:: text
+
+   placement  13   15.5    8.8   19.6  250.0 ^ clkbuf_3_5__f_g_lane[2].u_lane/group_clk[8]/Y
+                           37.0   11.7  261.7 ^ g_lane[2].u_lane/state_data_r[18]$_DFF_P_/CLK
+   routed     13   37.7    7.8   20.5  295.8 ^ clkbuf_3_5__f_g_lane[2].u_lane/group_clk[8]/Y
+                          427.7  142.1  437.9 ^ g_lane[2].u_lane/state_data_r[18]$_DFF_P_/CLK
+
+The leaf buffer stood at a branch point of the tree builder's H-tree, in the pin channel of the third memory pair (x about 250 um), while its 13 registers lay east of the pair (x 279 to 287 um). The router takes leaf clock nets on the signal layers, and its guides ran on M2 and M3 up to y = 69 um, over the top of the memories. A second routed estimate, after each leaf buffer had been moved to the median of its registers, still showed a 54 um leaf across the first memory pair and an unbuffered net of 66 fF and 111 ps from a gate's subtree root (group_clk[7] of lane 0). Ten gated subtrees carried the tail: the routed clock arrival at FF exceeded the placement estimate by 15.6 ps at the median but by 85 ps at the 99th percentile.
+
+The tree is now built with leaf clusters of at most 20 um (narrower than a memory with its halos) and repeaters every 60 um, and the leaf buffers are moved to their registers. Setup on the routed estimate was then repaired to -9.9 ps, but 1,530 endpoints still failed hold by up to 125 ps, and hold repair on global-route parasitics added only about 50 buffers in 25 minutes before it was stopped. Hold is now repaired on the routed estimate read back from SPEF over the placement estimate, with the router following the changes incrementally. That closed hold in one call (2,395 buffers, a few minutes), but setup after the incremental route stood at -55.6 ps and the stage refused detailed routing:
+
+.. code-block:: text
+
+   route: with the routed estimate read back at slow, setup WNS -26.4 ps, TNS -68.2 ps, hold WNS -126.4 ps, TNS -4731.4 ps
+   route: hold round 1, 2395 cells added, hold WNS 6.0 ps
+   route: after repair at slow, setup WNS -55.6 ps, TNS -2828.1 ps, hold WNS 6.5 ps, TNS 0.0 ps
+   route: after repair at fast, setup WNS 167.4 ps, TNS 0.0 ps, hold WNS 2.8 ps, TNS 0.0 ps
+   Error: route.tcl, 155 route: not ready for detailed routing (setup WNS -55.6 ps, hold WNS 2.8 ps)
+
+The worst setup paths are in the vertical multiplier of lane 2 (carry_r to b_r and a_r). Their launch clock arrives 78 ps after the capture clock at SS, through two leaves of the same gated subtree (u_vertical/unit_clk) whose routed wire delays are 95.9 and 73.6 ps, and the launching flop (SDFHx1) drives 15.4 fF at a 197 ps slew. On the routed estimate the register clock arrival spreads from 224.9 to 309.4 ps (1st to 99th percentile) at FF, with a mean of 250.5 ps, and the H-tree subtrees of the gated register groups (group_clk[7] of lane 0 with 81 registers, group_clk[4] of lane 2) still read up to 90 ps late. Those subtrees are built below the clustering, so the 20 um limit does not reach them. A second setup repair on the routed estimate after the hold buffers (without buffer removal) took TNS from -2,828.1 to -1,273.6 ps but left WNS at -57.6 ps, because the worst paths lose their margin in the clock tree and not in their logic. The next fix belongs in the tree: the gated subtrees must be built and balanced against routed clock wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Setup WNS SS (ps)
+     - Setup TNS SS (ps)
+     - Hold WNS SS / FF (ps)
+     - Cells
+   * - CTS 1 (stock balancing rounds)
+     - after repair, placement estimate
+     - -16.3
+     - -47.7
+     - -14.6 / -37.2
+     - 109,717
+   * - CTS 2 (best round kept)
+     - after repair, placement estimate
+     - -4.2
+     - -8.4
+     - -13.3 / -26.5
+     - 109,450
+   * - GRT on CTS 2
+     - routed estimate, before repair
+     - -314.1
+     - -85,082.2
+     - -90.7 / -103.4
+     -
+   * - CTS 3 (leaf buffers moved, hold in rounds)
+     - after repair, placement estimate
+     - -4.0
+     - -34.1
+     - -6.5 / +0.5
+     - 109,632
+   * - GRT on CTS 3
+     - routed estimate, before repair
+     - -276.0
+     - -83,811.8
+     - -106.4 / -105.0
+     -
+   * - CTS 4 (20 um leaves, 60 um repeaters)
+     - after repair, placement estimate
+     - -9.9
+     - -22.8
+     - +1.3 / +2.5
+     - 109,811
+   * - GRT on CTS 4
+     - routed estimate, before repair
+     - -227.3
+     - -87,708.3
+     - -125.1 / -123.5
+     -
+   * - GRT on CTS 4
+     - after setup repair
+     - -9.9
+     - -113.5
+     - not repaired
+     -
+   * - GRT on CTS 4 (hold on the read-back estimate)
+     - after repair and incremental route
+     - -55.6
+     - -2,828.1
+     - +6.5 / +2.8
+     - 112,520
+   * - GRT on CTS 4 (setup repaired again after hold)
+     - after repair and incremental route
+     - -57.6
+     - -1,273.6
+     - +6.5 / +2.8
+     - 112,570
+
+Cell counts in the table leave out the taps. At the global route before the second setup repair the engine held 112,520 cells over 17,158.7 um2, 54.2% of the free area, with 22.1% SLVT, and routing left no overflow (M2 50.7%, M3 43.7%) and no antenna violation (the technology LEF has no antenna rules).
+
+Not checked
+-----------
+
+Nothing was routed in detail, so there is no DRC count, antenna count, extracted timing, power or IR figure for the engine yet, and the views in build/flow/idwt_engine/views were not written. The figures above rest on the fakeram_256x64 typical view and are estimates. The balancing's restore of its best round did not reproduce that round (26.5 ps recorded, -23.8 to +69.1 ps measured after the restore in CTS 4), which was not investigated.
