@@ -107,9 +107,3 @@ bump-sources: $(TOP_BUILD)/2_floorplan.odb
 
 clean:
 	rm -rf build/*
-
-# Spare gates and flops at the read root, after the top's placement
-top-spares: $(TOP_BUILD)/3_place_spares.odb
-
-$(TOP_BUILD)/3_place_spares.odb: $(TOP_BUILD)/3_place.odb flow/scripts/spares.tcl
-	$(call openroad_stage,ijiraq_idwt,spares.tcl,3_spares)

@@ -121,29 +121,58 @@ foreach channel $channels {
 }
 
 # Pins
-# Ingress ports 0 and 1 enter on M4 along the north half of the west edge,
-# ports 2 and 3 along the south half, and core_clk at its middle. The egress
-# port and egress_clk leave on M4 at the middle of the east edge. Scan enters
-# on M5 at the north edge over the engine column and leaves at the south edge.
+# Each ingress port's logic is larger than the strip beside its pins and
+# gathers where the strip meets the crossing channel, so the ingress pins
+# stand in one band around the middle of the west edge, two rows apart:
+# ports 0 and 1 north of core_clk, ports 2 and 3 south of it. The egress
+# port and egress_clk leave on M4 at the middle of the east edge.
 set middle [expr {$die_height / 2}]
+set pin_step 0.54
 proc ingress_port {index} {
   return [concat [ports s${index}_axis_tdata] [ports s${index}_axis_tvalid] [ports s${index}_axis_tlast] \
     [ports s${index}_axis_tuser] [ports s${index}_axis_tready]]
 }
-set north_end [expr {$die_height - $margin}]
-place_edge_pins [concat [ingress_port 0] [ingress_port 1]] west M4 $north_end [expr {$middle + 2.0}]
+set north_ingress [concat [ingress_port 0] [ingress_port 1]]
+set south_ingress [concat [ingress_port 2] [ingress_port 3]]
+place_edge_pins $north_ingress west M4 [expr {$middle + 2.0 + $pin_step * ([llength $north_ingress] - 1)}] [expr {$middle + 2.0}]
 place_edge_pins [ports core_clk] west M4 $middle $middle
 place_edge_pins [ports core_rst_n] west M4 [expr {$middle - 1.0}] [expr {$middle - 1.0}]
-place_edge_pins [concat [ingress_port 2] [ingress_port 3]] west M4 [expr {$middle - 2.0}] $margin
+place_edge_pins $south_ingress west M4 [expr {$middle - 2.0}] [expr {$middle - 2.0 - $pin_step * ([llength $south_ingress] - 1)}]
 set egress [concat [ports m_axis_tdata] [ports m_axis_tuser] [ports m_axis_tlast] [ports m_axis_tvalid] [ports m_axis_tready]]
 set half [expr {[llength $egress] / 2}]
 place_edge_pins [lrange $egress 0 [expr {$half - 1}]] east M4 [expr {$middle + 60.0}] [expr {$middle + 2.0}]
 place_edge_pins [ports egress_clk] east M4 $middle $middle
 place_edge_pins [ports egress_rst_n] east M4 [expr {$middle - 1.0}] [expr {$middle - 1.0}]
 place_edge_pins [lrange $egress $half end] east M4 [expr {$middle - 2.0}] [expr {$middle - 60.0}]
-set test_inputs [concat [ports scan_en] [ports test_mode] [lreverse [ports scan_in]]]
-place_edge_pins $test_inputs north M5 [expr {$engine_x + 10.0}] [expr {$engine_x + $engine_width - 10.0}]
-place_edge_pins [lreverse [ports scan_out]] south M5 [expr {$engine_x + 10.0}] [expr {$engine_x + $engine_width - 10.0}]
+
+# Scan pins
+# Scan enters on M5 at the north edge and leaves at the south edge. The
+# engines' scan pins sit near the middle of their north and south edges,
+# and no repeater can stand over the engine column, so each engine chain's
+# ports are placed straight above or below those pins, where its wire runs
+# north to south on M7 with no bend. scan_en and test_mode enter beside
+# them. The top's own chains are cut by x into stripes, west to east, so
+# their ports stand over the middle of each stripe, and the egress chain's
+# over the egress strip.
+proc engine_pin_x {name} {
+  global engine_master dbu
+  set box [[lindex [[$engine_master findMTerm $name] getMPins] 0] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+set scan_in_x [expr {$engine_x + [engine_pin_x {scan_in[3]}]}]
+set scan_out_x [expr {$engine_x + [engine_pin_x {scan_out[3]}]}]
+place_edge_pins [ports scan_in 15 0] north M5 [expr {$scan_in_x + 6.0}] [expr {$scan_in_x - 6.0}]
+place_edge_pins [ports scan_out 15 0] south M5 [expr {$scan_out_x + 6.0}] [expr {$scan_out_x - 6.0}]
+place_edge_pins [ports scan_en] north M5 [expr {$scan_in_x - 10.0}] [expr {$scan_in_x - 10.0}]
+place_edge_pins [ports test_mode] north M5 [expr {$scan_in_x - 12.0}] [expr {$scan_in_x - 12.0}]
+foreach bit {16 17 18} {
+  set x [expr {$field_x + $field_width * (2 * ($bit - 16) + 1) / 6.0}]
+  place_edge_pins [list "scan_in\[$bit\]"] north M5 $x $x
+  place_edge_pins [list "scan_out\[$bit\]"] south M5 $x $x
+}
+set egress_x [expr {$margin + $core_width - $egress_strip / 2}]
+place_edge_pins [list {scan_in[19]}] north M5 $egress_x $egress_x
+place_edge_pins [list {scan_out[19]}] south M5 $egress_x $egress_x
 
 # Taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

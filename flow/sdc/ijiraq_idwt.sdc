@@ -52,12 +52,13 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
 } else {
-  # The flow mode leaves scan_en free, so that the chains' shift paths are
-  # placed and repaired at the core period, and holds the reset bypass off
-  # as in functional mode. scan_en is static in every mode that is signed
-  # off, so its own fanout only has to settle within a shift period.
-  set_case_analysis 0 [get_ports test_mode]
+  # The flow mode leaves scan_en and test_mode free, so that the chains'
+  # shift paths are placed and repaired at the core period, and so that
+  # repair buffers both nets, which reach every domain. Both are static in
+  # every mode that is signed off, so their own fanout only has to settle
+  # within a shift period.
   set_max_delay 10000 -from [get_ports scan_en]
+  set_max_delay 10000 -from [get_ports test_mode]
 }
 
 # Port drivers and loads

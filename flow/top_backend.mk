@@ -1,0 +1,47 @@
+# Top back end after placement
+#
+# Included by the top Makefile after flow/flow.mk, whose variables and
+# openroad_stage it uses. Each stage starts from the database that the
+# previous one saved under $(TOP_BUILD). The engine enters as its routed
+# views and GDS. TOP_ENGINE_VIEWS=$(ENGINE_VIEWS) runs the stages on the
+# placement abstract instead, for a trial before the engine is routed.
+
+TOP_SCRIPTS := $(IDWT_ROOT)/flow/scripts
+TOP_SDC := $(IDWT_ROOT)/flow/sdc/ijiraq_idwt.sdc
+TOP_ENGINE_VIEWS ?= $(ENGINE_BUILD)/views
+TOP_ENGINE_LIBS := $(addprefix $(TOP_ENGINE_VIEWS)/idwt_engine_,SS.lib FF.lib)
+# The placement abstract is timed with ideal clocks, so its clock tree path
+# is no insertion delay and the tree builder must ignore it.
+TOP_ENGINE_CLOCK := $(if $(filter $(ENGINE_VIEWS),$(TOP_ENGINE_VIEWS)),ideal,built)
+TOP_STAGE_ENV := IDWT_ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) IDWT_ENGINE_CLOCK=$(TOP_ENGINE_CLOCK)
+
+.PHONY: top-cts top-grt top-route top-final
+
+# Top clock tree and repair against it
+top-cts: $(TOP_BUILD)/4_cts.odb
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/top_libraries.tcl $(TOP_SDC) $(TOP_ENGINE_LIBS)
+	$(call openroad_stage,ijiraq_idwt,top_cts.tcl,4_cts,$(TOP_STAGE_ENV))
+
+# Top global route and repair on its parasitics
+top-grt: $(TOP_BUILD)/5_1_grt.odb
+
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(TOP_SCRIPTS)/top_route.tcl
+	$(call openroad_stage,ijiraq_idwt,top_route.tcl,5_1_grt,$(TOP_STAGE_ENV) IDWT_ROUTE_STEP=global)
+
+# Top detailed route, on 8 threads
+top-route: $(TOP_BUILD)/5_route.odb
+
+$(TOP_BUILD)/5_route.odb: private FLOW_THREADS = 8
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_grt.odb
+	$(call openroad_stage,ijiraq_idwt,top_route.tcl,5_2_route,$(TOP_STAGE_ENV) IDWT_ROUTE_STEP=detail)
+
+# Top fill, checks, GDS with the engine merged, DEF, netlist and parasitics
+top-final: $(TOP_BUILD)/final.gds
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/5_route.odb $(TOP_SCRIPTS)/top_finish.tcl $(ENGINE_BUILD)/final.gds
+	$(call openroad_stage,ijiraq_idwt,top_finish.tcl,6_final,$(TOP_STAGE_ENV))
+	klayout -zz -rd def=$(TOP_BUILD)/final.def \
+	  -rd lefs=$(subst $(FLOW_SPACE),$(FLOW_COMMA),$(strip $(PLATFORM_LEFS) \
+	    $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_256x256.lef fakeram7_64x28.lef) $(TOP_ENGINE_VIEWS)/idwt_engine.lef)) \
+	  -rd image=$(TOP_BUILD)/final.png -rd straps=0 -r $(IDWT_ROOT)/flow/scripts/layout_image.py

@@ -1,0 +1,94 @@
+Top clock tree and routing
+==========================
+
+These runs take the placement of run T3 (runs/ijiraq_idwt_place.rst) through the top's own back-end stages (flow/top_backend.mk: top-cts, top-grt, top-route, top-final). The routed engine's views did not exist yet. The engine therefore entered as views written in a scratch session from the engine's clock-tree database of 09:07 (build/flow/idwt_engine/4_cts.odb, with placement parasitics), which carry its insertion delay (416 ps late at SS, 267 ps at FF) and a 5 fF clock pin. Every figure here rests on those views and is an estimate.
+
+Clock tree
+----------
+
+The placement abstract is timed with ideal clocks, and its clock pin shows the whole unbuffered clock net of the engine (768 fF, with a clock tree path of 3,360 ps). With it, the tree builder put the engines at 1.5 to 2.9 ns. It cannot be used for the tree.
+
+With the scratch views, the tree builder put the engines, the 49 clock gates and the memories on one macro tree and balanced the registers to the engines with 31 delay buffers spread over the register tree:
+
+.. code-block:: text
+
+   [INFO CTS-0011]  Clock net "core_clk" for macros has 53 sinks.
+   [INFO CTS-0033] Balancing latency for clock core_clk
+   ungated 8660 regs: min 878 median 977 max 1148 (slow)
+   before repair at slow, setup WNS -408.9 ps, hold WNS -238.6 ps
+
+top_cts.tcl therefore takes the engines and the memories off the tree before it is built. The engines get a branch of their own (five BUFx12f along the crossing channel to the trunk, then one buffer for each pair of engines), and a chain of buffers at the root of the register tree or of that branch brings the engines' registers (pin arrival plus the view's insertion delay) to the mean of the top registers that talk to them. With the tree builder's own clustering (the fixed clusters of 40 within 80 um gave a deeper, less even tree), no chain was needed:
+
+.. code-block:: text
+
+   cts: engines' registers 2.9 ps after the registers that talk to them (slow)
+   cts: tree built, 13881 registers from 616 to 880 ps, tenth 678, median 698, ninth tenth 716 (slow)
+
+The memories are then hung on leaf nets of the register tree, aiming 25 ps ahead of the mean fast-corner arrival at the registers that launch into them. That aim is met only for some: the leads measured range from -100 to +60 ps, because a leaf's driver arrival does not predict the pin's arrival well enough at 120 um. Hold repair covers the rest.
+
+The register tree is wire-dominated (about 700 ps at SS and 630 ps at FF), while the engines' branch and insertion delay are cell-dominated (734 ps at SS, 437 ps at FF). Balanced at SS, the top registers that capture from the engines are about 190 ps late at FF, which is most of the hold misses at u_merge/fifo_data.
+
+Global route
+------------
+
+Global routing with layer adjustments of 0.40 on M2, 0.30 on M3 and 0.15 above cleared all overflow after 6 rip-up iterations (6 min 21 s). The staging bus between the trunk and the engines' west edges, which had 81,963 overflow without rip-up at placement, was spread over M7 above the engines.
+
+.. code-block:: text
+
+   Total         25290309       4029145           15.93%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 2511927 um
+
+Repair on the routed estimate did not fit the schedule: repair_design had not finished its first iteration over 100,418 nets after 11 minutes, and setup repair had not finished its first pass over 719 endpoints after 5 minutes. Both were stopped, and the stage was run with IDWT_ROUTE_REPAIR=0.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, SS (ps)
+     - Setup TNS, SS (ps)
+     - Hold WNS, FF (ps)
+     - Hold TNS, FF (ps)
+     - Cells
+     - Log
+   * - Clock tree, before repair
+     - -225.6
+     - -1,076.9
+     - -139.8
+     - -86,929.6
+     - 108,702
+     - logs/4_cts.log
+   * - Clock tree, repaired
+     - -228.4
+     - -8,241.9
+     - -65.9
+     - -4,698.7
+     - 114,624
+     - logs/4_cts.log (607 s)
+   * - Global route, not repaired
+     - -397.2
+     - -51,181.8
+     - -124.0
+     - -75,057.9
+     - 114,624
+     - logs/5_1_grt.log (517 s)
+
+The worst setup endpoints after global routing are scan_out[7] and scan_out[6] (-397 and -376 ps) and the presence bits u_presence/main_block[*].bits[*] (-345 to -263 ps). The scan outputs of engines 0 and 1 cross engines 2 and 3 to the south edge, and the view's scan_out driver takes 838 ps into 59 fF. The presence bits were +12 ps at placement, where every signal was estimated on M6 and M7; the global router put their nets in the north field on M2 to M5, at up to 46 ohm/um. The worst hold endpoints are scan inputs of the pair 2 read registers (u_pair2/bank_data[*]/SI, -124 ps), whose chain neighbours hang on other branches of the tree.
+
+Detailed route
+--------------
+
+The first detailed routing run (8 threads) ended at 20 minutes, 30% into its first pass with 9,549 markers, on a SIGTERM that this flow did not send (``Command terminated by signal 15``, 24.8 GB peak). It was started again with IDWT_DRT_END_ITER=2, so that it stops after two passes with its markers written to reports/5_route_drc.rpt. Its first pass reported 24,762 markers at 90% after 55 minutes, on 28.7 GB, and had not ended when this record was written:
+
+.. code-block:: text
+
+   Completing 50% with 14793 violations.
+   Completing 70% with 22013 violations.
+   Completing 90% with 24762 violations.
+
+Not checked
+-----------
+
+The routed engine's views and GDS did not exist during these runs, so fill, the merged GDS, extraction and the sign-off run were not reached. The cause of the router's markers was not read.
