@@ -79,3 +79,5 @@ Severity is high where the plan would miss a requirement or deadlock, medium whe
      - low
      - The memories are clocked about 25 ps ahead of the registers that drive them.
      - ``signoff`` timing, hold at the fast corner, hold buffer count in the run table in runs/
+
+The sign-off runs that cover DR10 to DR13 have not been made yet, because neither level is routed in detail. Their open items are listed in signoff/pending. For DR13, the engine's clock tree (run E3d) clocks its memories 16.8 to 33.5 ps ahead of their drivers, and the top's first tree (run T3c) still places its memories between 100 ps behind and 60 ps ahead, which the top's next tree must correct.

@@ -11,9 +11,9 @@ E3b,2026-12-20,4f3d8cd with the clock tree script of this run,idwt_engine,clock 
 E4a,2026-12-20,4f3d8cd with the route script of this run,idwt_engine,global route (stopped),-314.1,-85082.2,-103.4,0,,,,on E3b before repair; leaf clock nets routed over the memories; runs/idwt_engine_route.rst
 E3c,2026-12-20,4f3d8cd with the clock tree script of this run,idwt_engine,clock tree,-4.0,-34.1,-6.5,,,,109632,leaf buffers moved to their registers; hold repair in rounds
 E4b,2026-12-20,4f3d8cd with the route script of this run,idwt_engine,global route (stopped),-276.0,-83811.8,-106.4,0,,,,on E3c before repair
-E3d,2026-12-20,this commit,idwt_engine,clock tree,-9.9,-22.8,1.3,,,16860.7,109811,20 um leaf clusters and 60 um repeaters; hold +2.5 ps at FF
-E4c,2026-12-20,this commit,idwt_engine,global route,-57.6,-1273.6,2.8,0,,17158.7,112570,hold repaired on the routed estimate read back from SPEF; detailed routing refused (lane 2 multiplier launch clock 78 ps late in a gated subtree)
+E3d,2026-12-20,2abc481,idwt_engine,clock tree,-9.9,-22.8,1.3,,,16860.7,109811,20 um leaf clusters and 60 um repeaters; hold +2.5 ps at FF
+E4c,2026-12-20,2abc481,idwt_engine,global route,-57.6,-1273.6,2.8,0,,17158.7,112570,hold repaired on the routed estimate read back from SPEF; detailed routing refused (lane 2 multiplier launch clock 78 ps late in a gated subtree)
 T3a,2026-12-20,4f3d8cd with the spares hook (scratch build),ijiraq_idwt,placement,-363.3,-1649.0,,,,13163.4,92634,repeaters over the macros moved up to 160 um by legalization; ingress pins up to 215 um from their logic; runs/ijiraq_idwt_place.rst
-T3,2026-12-20,this commit,ijiraq_idwt,placement,7.7,0.0,0.1,81963 before rip-up (the rip-up pass stopped with GRT-0228),,11733.1,83308,scan and spares in place; signals estimated on M6 and M7; runs/ijiraq_idwt_place.rst
-T3c,2026-12-20,this commit,ijiraq_idwt,clock tree and repair,-228.4,-8241.9,-65.9,,,,114624,engine views written from the engine's clock tree database (estimate); 5928 hold buffers; runs/ijiraq_idwt_route.rst
-T3g,2026-12-20,this commit,ijiraq_idwt,global route (no repair),-397.2,-51181.8,-124.0,0 after 6 rip-up iterations,,,114624,repair on the routed estimate too slow and skipped; presence bits -345 ps once routed on M2 to M5; runs/ijiraq_idwt_route.rst
+T3,2026-12-20,751ed56,ijiraq_idwt,placement,7.7,0.0,0.1,81963 before rip-up (the rip-up pass stopped with GRT-0228),,11733.1,83308,scan and spares in place; signals estimated on M6 and M7; runs/ijiraq_idwt_place.rst
+T3c,2026-12-20,751ed56,ijiraq_idwt,clock tree and repair,-228.4,-8241.9,-65.9,,,,114624,engine views written from the engine's clock tree database (estimate); 5928 hold buffers; runs/ijiraq_idwt_route.rst
+T3g,2026-12-20,751ed56,ijiraq_idwt,global route (no repair),-397.2,-51181.8,-124.0,0 after 6 rip-up iterations,,,114624,repair on the routed estimate too slow and skipped; presence bits -345 ps once routed on M2 to M5; runs/ijiraq_idwt_route.rst
