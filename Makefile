@@ -38,7 +38,7 @@ early-engine: $(ENGINE_BUILD)/3_place.odb
 	$(SIGNOFF) run signoff/idwt_engine.toml --early $(ENGINE_BUILD)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early_engine
 
 early-top: $(TOP_BUILD)/1_synth.v $(ENGINE_VIEWS)/idwt_engine_SS.lib
-	$(SIGNOFF) run signoff/ijiraq_idwt.toml --early $(TOP_BUILD)/1_synth.v -D flow=$(FLOW_BUILD) -j $(SIGNOFF_CORES) --out build/signoff/early_top
+	$(SIGNOFF) run signoff/ijiraq_idwt.toml --early $(TOP_BUILD)/1_synth.v -D flow=$(FLOW_BUILD) -D engine_views=$(ENGINE_VIEWS) -j $(SIGNOFF_CORES) --out build/signoff/early_top
 
 # CI: the function checks beside the engine's flow through placement
 # The engine is placed quickly in a build folder of its own, so that CI's
