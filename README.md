@@ -32,7 +32,7 @@ Nothing is signed off yet. Neither level has been routed in detail, so there is 
 | Cells, all | about 122,000 | 475,464 placed (4 x 98,039 + 83,308) | E3, T3 | planned size corrected |
 | Engine size check | at most 1.5 times the planned 52,000 | 92,836 synthesized, buffers and ties aside | sign-off engine_function | open |
 | Scan | full scan, chains per clock domain | 4 engine chains of 4,948 flops, 20 top chains; shift simulation passes on the placed netlists | E3, T3 | met so far |
-| Early sign-off (constraints, taps) | passes | PARTIAL, every judged item passed at both levels | CI on 751ed56 | met |
+| Early sign-off (constraints, taps) | passes | PARTIAL, every judged item passed at both levels | CI on 751ed56, top rerun on 1d3a29b | met |
 
 ## Status
 
@@ -55,7 +55,7 @@ CI runs this command from the repository root:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on the top, and beside it a quick placement of the engine (global placement without timing, scan stitching, design-rule repair and legalization, in build/ci_flow), the floorplan and scan check on it, and `signoff run --early` on the placed engine and on the synthesized top. The quick placement holds the constraints, floorplan and chains to their targets; timing at placement comes from the full stage, `make engine-place`. A clean run took 853 s on this machine. Other targets: `make bench`, `make model` (the Murphi models, outside CI), `make xcheck` (the four-state reset check), `make cases` (regenerates tests/cases/ from the model), `make engine-place`, `make top-place`, the back-end stages (`make engine-cts`, `engine-grt`, `engine-route`, `engine-final`, `engine-views`, `top-cts`, `top-grt`, `top-route`, `top-final`), and `make signoff`, which builds both levels to GDS and runs the sign-off and the project's own checks (doc/signoff.rst).
+It runs `signoff run --only lock,design,bench,mutants` on the top, and beside it a quick placement of the engine (global placement without timing, scan stitching, design-rule repair and legalization, in build/ci_flow), the floorplan and scan check on it, and `signoff run --early` on the placed engine and on the synthesized top. The quick placement holds the constraints, floorplan and chains to their targets; timing at placement comes from the full stage, `make engine-place`. A clean run of .ci/run took 862 s on this machine (commit 751ed56). Other targets: `make bench`, `make model` (the Murphi models, outside CI), `make xcheck` (the four-state reset check), `make cases` (regenerates tests/cases/ from the model), `make engine-place`, `make top-place`, the back-end stages (`make engine-cts`, `engine-grt`, `engine-route`, `engine-final`, `engine-views`, `top-cts`, `top-grt`, `top-route`, `top-final`), and `make signoff`, which builds both levels to GDS and runs the sign-off and the project's own checks (doc/signoff.rst).
 
 ## Layout of the repository
 
