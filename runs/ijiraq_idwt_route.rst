@@ -80,7 +80,7 @@ The worst setup endpoints after global routing are scan_out[7] and scan_out[6] (
 Detailed route
 --------------
 
-The first detailed routing run (8 threads) ended at 20 minutes, 30% into its first pass with 9,549 markers, on a SIGTERM that this flow did not send (``Command terminated by signal 15``, 24.8 GB peak). It was started again with IDWT_DRT_END_ITER=2, so that it stops after two passes with its markers written to reports/5_route_drc.rpt. Its first pass reported 24,762 markers at 90% after 55 minutes, on 28.7 GB, and had not ended when this record was written:
+The first detailed routing run (8 threads) was stopped by mistake after 20 minutes, 30% into its first pass with 9,549 markers (``Command terminated by signal 15``, 24.8 GB peak), while another run was being stopped. It was started again with IDWT_DRT_END_ITER=2, so that it stops after two passes with its markers written to reports/5_route_drc.rpt. Its first pass reported 24,762 markers at 90% after 55 minutes, on 28.7 GB, and had not ended when this record was written:
 
 .. code-block:: text
 
