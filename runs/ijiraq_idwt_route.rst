@@ -80,13 +80,15 @@ The worst setup endpoints after global routing are scan_out[7] and scan_out[6] (
 Detailed route
 --------------
 
-The first detailed routing run (8 threads) was stopped by mistake after 20 minutes, 30% into its first pass with 9,549 markers (``Command terminated by signal 15``, 24.8 GB peak), while another run was being stopped. It was started again with IDWT_DRT_END_ITER=2, so that it stops after two passes with its markers written to reports/5_route_drc.rpt. Its first pass reported 24,762 markers at 90% after 55 minutes, on 28.7 GB, and had not ended when this record was written:
+The first detailed routing run (8 threads) was stopped by mistake after 20 minutes, 30% into its first pass with 9,549 markers (``Command terminated by signal 15``, 24.8 GB peak), while another run was being stopped. It was started again with IDWT_DRT_END_ITER=2, so that it stops after two passes with its markers written to reports/5_route_drc.rpt. Its first pass ended with 25,036 markers after about an hour, on 28.7 GB. The run stopped at 11:52, early in its second pass, without writing a database, so no routed top exists and the markers were not written out:
 
 .. code-block:: text
 
    Completing 50% with 14793 violations.
    Completing 70% with 22013 violations.
    Completing 90% with 24762 violations.
+   Completing 100% with 25036 violations.
+   [INFO DRT-0195] Start 1st optimization iteration.
 
 Not checked
 -----------

@@ -17,3 +17,4 @@ T3a,2026-12-20,4f3d8cd with the spares hook (scratch build),ijiraq_idwt,placemen
 T3,2026-12-20,751ed56,ijiraq_idwt,placement,7.7,0.0,0.1,81963 before rip-up (the rip-up pass stopped with GRT-0228),,11733.1,83308,scan and spares in place; signals estimated on M6 and M7; runs/ijiraq_idwt_place.rst
 T3c,2026-12-20,751ed56,ijiraq_idwt,clock tree and repair,-228.4,-8241.9,-65.9,,,,114624,engine views written from the engine's clock tree database (estimate); 5928 hold buffers; runs/ijiraq_idwt_route.rst
 T3g,2026-12-20,751ed56,ijiraq_idwt,global route (no repair),-397.2,-51181.8,-124.0,0 after 6 rip-up iterations,,,114624,repair on the routed estimate too slow and skipped; presence bits -345 ps once routed on M2 to M5; runs/ijiraq_idwt_route.rst
+T3r,2026-12-20,751ed56,ijiraq_idwt,detailed route (first pass only),,,,,25036 markers after the first pass,,,capped at two passes; stopped early in the second pass without a database; runs/ijiraq_idwt_route.rst
