@@ -22,6 +22,7 @@ Nothing is signed off yet. Neither level has been routed in detail, so there is 
 | Top setup, 943 ps | slack of at least 0 | +7.7 ps at placement, -228.4 ps after the clock tree, -397.2 ps at global route | T3, T3c, T3g | open |
 | Top hold | slack of at least 0 at FF | -124.0 ps at global route | T3g | open |
 | Global-route overflow | none before detailed routing | 0 at both levels | E4c, T3g | met |
+| Routing markers | none | engine not routed in detail; top 25,036 after the first pass of a capped run that stopped without a database | T3r | open |
 | Engine utilization | 48% of the free area | 48.7% at placement, 54.2% at global route after about 9,400 hold buffers | E3, E4c | open |
 | Plain channels between engines | at most 12 um | 4.32 um | T3, floorplan check | met |
 | SLVT | at most 35% of cells | 22.1% engine, 24.4% top | E4c, T3 | met so far |
