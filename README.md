@@ -2,13 +2,13 @@
 
 Ijiraq-IDWT is the inverse 9/7 wavelet and colour reconstruction block of a DCI JPEG 2000 decoder. It takes the decoded code-block coefficients of a 2K or 4K codestream (12-bit XYZ, irreversible 9/7, up to six levels) on four 64-bit AXI4-Stream ports, stages them in 24 SRAM banks, and reconstructs the pixels in four identical engine partitions, each of which owns a 64-column stripe of a 256-column window. The pixels leave two at a time on one 72-bit AXI4-Stream port in their own clock domain. The target is ASAP7 at 1.06 GHz (943 ps), with 49 SRAMs: 24 staging banks and a step table at the top, and six line memories in each engine.
 
-![Top level at global placement](runs/ijiraq_idwt_place.png)
+![Placed top level](runs/ijiraq_idwt_place.png)
 
 The picture is the placed top ijiraq_idwt from run T3 (663.12 x 498.96 um): the 24 staging banks in three column pairs west of the trunk, the read root and step table in the crossing channel, and the four engines stacked in the east column as hard blocks.
 
 ## Targets and results
 
-Nothing is signed off yet. Neither level has been routed in detail, so there is no GDS and no full sign-off run. Each figure below names its run, and runs/runs.csv gives the commit of each run (from 4f3d8cd to 751ed56 for the figures here). Timing is at SS (0.63 V, 100 C) with 5% derates and 28 ps setup uncertainty, and hold at FF with 8 ps. Figures at placement use ideal clocks, and figures before detailed routing rest on estimated parasitics and on the memories' typical views, so they are estimates.
+Nothing is signed off yet. Neither level has a completed detailed route, so there is no GDS and no full sign-off run. Each figure below names its run, and runs/runs.csv gives the commit of each run (from 4f3d8cd to 751ed56 for the figures here). Timing is at SS (0.63 V, 100 C) with 5% derates and 28 ps setup uncertainty, and hold at FF with 8 ps. Figures at placement use ideal clocks, and figures before detailed routing rest on estimated parasitics and on the memories' typical views, so they are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
