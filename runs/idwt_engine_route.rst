@@ -60,61 +60,61 @@ The worst setup paths are in the vertical multiplier of lane 2 (carry_r to b_r a
      - Setup TNS SS (ps)
      - Hold WNS SS / FF (ps)
      - Cells
-   * - CTS 1 (stock balancing rounds)
+   * - E3a, clock tree (stock balancing rounds)
      - after repair, placement estimate
      - -16.3
      - -47.7
      - -14.6 / -37.2
      - 109,717
-   * - CTS 2 (best round kept)
+   * - E3b, clock tree (best round kept)
      - after repair, placement estimate
      - -4.2
      - -8.4
      - -13.3 / -26.5
      - 109,450
-   * - GRT on CTS 2
+   * - E4a, global route on E3b
      - routed estimate, before repair
      - -314.1
      - -85,082.2
      - -90.7 / -103.4
      -
-   * - CTS 3 (leaf buffers moved, hold in rounds)
+   * - E3c, clock tree (leaf buffers moved, hold in rounds)
      - after repair, placement estimate
      - -4.0
      - -34.1
      - -6.5 / +0.5
      - 109,632
-   * - GRT on CTS 3
+   * - E4b, global route on E3c
      - routed estimate, before repair
      - -276.0
      - -83,811.8
      - -106.4 / -105.0
      -
-   * - CTS 4 (20 um leaves, 60 um repeaters)
+   * - E3d, clock tree (20 um leaves, 60 um repeaters)
      - after repair, placement estimate
      - -9.9
      - -22.8
      - +1.3 / +2.5
      - 109,811
-   * - GRT on CTS 4
+   * - Global route on E3d, stopped
      - routed estimate, before repair
      - -227.3
      - -87,708.3
      - -125.1 / -123.5
      -
-   * - GRT on CTS 4
+   * - Global route on E3d, stopped
      - after setup repair
      - -9.9
      - -113.5
      - not repaired
      -
-   * - GRT on CTS 4 (hold on the read-back estimate)
+   * - Global route on E3d (hold on the read-back estimate), not kept
      - after repair and incremental route
      - -55.6
      - -2,828.1
      - +6.5 / +2.8
      - 112,520
-   * - GRT on CTS 4 (setup repaired again after hold)
+   * - E4c, global route on E3d (setup repaired again after hold)
      - after repair and incremental route
      - -57.6
      - -1,273.6

@@ -12,7 +12,7 @@ Run T2 had not finished detailed placement in 45 minutes. Its log was not kept, 
    Total Placement Failures:          0
    max displacement          160.6 u
 
-The long moves are the finding. After a plain global placement and repair_design, 5,195 cells stood over a macro or its halo, nearly all of them repeaters (wireN 3,638, load_slewN 1,455). Repair places repeaters along each net's Steiner tree, and over the banks and the engine column there are no rows. Legalization then pushed them up to 160 um, to the edges of the engine column (x = 323 and 645 um) and into the pin channels, where they drove 320 um of unbuffered wire at the placement's 32 ohm/um average. That gave the worst paths and most of the 67 slew violations of run P0:
+The long moves are the finding. After a plain global placement and repair_design, 5,195 cells stood over a macro or its halo, nearly all of them repeaters (wireN 3,638, load_slewN 1,455). Repair places repeaters along each net's Steiner tree, and over the banks and the engine column there are no rows. Legalization then pushed them up to 160 um, to the edges of the engine column (x = 323 and 645 um) and into the pin channels, where they drove 320 um of unbuffered wire at the placement's 32 ohm/um average. That gave the worst paths and most of the 67 slew violations of run T3a:
 
 .. code-block:: text
 
@@ -45,14 +45,14 @@ Results
      - Slew violations
      - Cells
      - Cell area (um2)
-   * - P0, placement flow as committed, scan and spares added
+   * - T3a, placement flow as committed, scan and spares added
      - -363.3
      - -1,649.0
      - 5
      - 67
      - 92,634
      - 13,163.4
-   * - P1, with the fixes above
+   * - T3, with the fixes above
      - +7.7
      - 0.0
      - 0
@@ -60,7 +60,7 @@ Results
      - 83,308
      - 11,733.1
 
-P1 is build/flow/ijiraq_idwt/3_place.odb (log logs/3_place.log, 1,496 s on 4 threads, 4.5 GB). Utilization is 10.9% of the free area, hold WNS +0.1 ps with ideal clocks, and the worst endpoints are the arbiter's set_valid and presence bits at +7.7 to +16 ps. The 19 slew violations (up to 433 ps against 320) are on nets that cross the engine column and on scan_in[9] and scan_in[11], whose ports were not yet buffered. P0 ran in a scratch build with the same netlist, scripts and an abstract identical to the engine's (``diff`` showed no difference).
+T3 is build/flow/ijiraq_idwt/3_place.odb (log logs/3_place.log, 1,496 s on 4 threads, 4.5 GB). Utilization is 10.9% of the free area, hold WNS +0.1 ps with ideal clocks, and the worst endpoints are the arbiter's set_valid and presence bits at +7.7 to +16 ps. The 19 slew violations (up to 433 ps against 320) are on nets that cross the engine column and on scan_in[9] and scan_in[11], whose ports were not yet buffered. T3a ran in a scratch build with the same netlist, scripts and an abstract identical to the engine's (``diff`` showed no difference).
 
 Congestion
 ----------

@@ -53,21 +53,21 @@ Results
      - Hold TNS, FF (ps)
      - Cells
      - Log
-   * - Clock tree, before repair
+   * - T3c, clock tree, before repair
      - -225.6
      - -1,076.9
      - -139.8
      - -86,929.6
      - 108,702
      - logs/4_cts.log
-   * - Clock tree, repaired
+   * - T3c, clock tree, repaired
      - -228.4
      - -8,241.9
      - -65.9
      - -4,698.7
      - 114,624
      - logs/4_cts.log (607 s)
-   * - Global route, not repaired
+   * - T3g, global route, not repaired
      - -397.2
      - -51,181.8
      - -124.0
@@ -80,7 +80,7 @@ The worst setup endpoints after global routing are scan_out[7] and scan_out[6] (
 Detailed route
 --------------
 
-The first detailed routing run (8 threads) was stopped by mistake after 20 minutes, 30% into its first pass with 9,549 markers (``Command terminated by signal 15``, 24.8 GB peak), while another run was being stopped. It was started again with IDWT_DRT_END_ITER=2, so that it stops after two passes with its markers written to reports/5_route_drc.rpt. Its first pass ended with 25,036 markers after about an hour, on 28.7 GB. The run stopped at 11:52, early in its second pass, without writing a database, so no routed top exists and the markers were not written out:
+The first detailed routing run (8 threads) was stopped by mistake after 20 minutes, 30% into its first pass with 9,549 markers (``Command terminated by signal 15``, 24.8 GB peak), while another run was being stopped. The second run (T3r) was started with IDWT_DRT_END_ITER=2, so that it stops after two passes with its markers written to reports/5_route_drc.rpt. Its first pass ended with 25,036 markers after about an hour, on 28.7 GB. The run stopped at 11:52, early in its second pass, without writing a database, so no routed top exists and the markers were not written out:
 
 .. code-block:: text
 

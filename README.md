@@ -41,11 +41,11 @@ Closed: the specification (doc/), the bit-true reference model with its error bo
 
 Open, each with its reason in signoff/pending:
 
-- Detailed routing has not been started at the engine, because setup at global route misses by 57.6 ps in lane 2's vertical multiplier. The routed clock wires of a gated subtree put the launch clock 78 ps after the capture clock there, so the fix belongs in the tree (runs/idwt_engine_route.rst).
-- The top misses setup by 397.2 ps and hold by 124.0 ps at global route. The presence bits, which the placement's M6 and M7 wire estimate passed, were routed on M2 to M5; the engines' scan outputs are slow across the engine column; and the top's register tree, balanced at SS, lands about 190 ps late at FF (runs/ijiraq_idwt_route.rst).
-- The engine's utilization grows from 48.7% at placement to 54.2% at global route, mainly from hold buffers.
-- GDS, the engine's timing views from its routed layout, extracted parasitics, power, IR drop, the full sign-off runs, flat timing and the final-stage design checks have not been run. The project's own checks for them exist (doc/signoff.rst) and were tried on the placed and clock-tree databases.
-- The cell counts are 3.8 times the estimate at the engine and 4.6 times at the top, and the engine fails the sign-off size check (92,836 against 78,000). The locked planned sizes (52,000 and 36,000) are twice the requirements' estimates.
+- Detailed routing has not been started at the engine, because setup at global route (run E4c) misses by 57.6 ps in lane 2's vertical multiplier. The routed clock wires of a gated subtree put the launch clock 78 ps after the capture clock there, so the fix belongs in the tree (runs/idwt_engine_route.rst).
+- The top misses setup by 397.2 ps and hold by 124.0 ps at global route (run T3g), and its capped detailed route (run T3r) stopped with 25,036 markers after its first pass. The presence bits, which the placement's M6 and M7 wire estimate passed, were routed on M2 to M5; the engines' scan outputs are slow across the engine column; and the top's register tree, balanced at SS, lands about 190 ps late at FF (runs/ijiraq_idwt_route.rst).
+- The engine's utilization grows from 48.7% at placement (E3) to 54.2% at global route (E4c), mainly from hold buffers.
+- GDS, the engine's timing views from its routed layout, extracted parasitics, power, IR drop, the full sign-off runs, flat timing and the final-stage design checks have not been run. The project's own checks for them exist (doc/signoff.rst) and were tried on the placed and clock-tree databases (flat timing there: setup -716.0 ps at SS, hold -116.8 ps at FF, estimated parasitics).
+- The cell counts are 3.8 times the estimate at the engine (98,039 in E3) and 4.6 times at the top (83,308 in T3), and the engine fails the sign-off size check (92,836 against 78,000, sign-off run engine_function). The locked planned sizes (52,000 and 36,000) are twice the requirements' estimates.
 - The RTL is not frozen yet.
 
 Known weaknesses: the 24-bit lane saturates at level 6 for the worst-case image (a 25-bit lane would fix it), isolated full-amplitude band impulses saturate some stored fields, frames so short that a level has one-sample columns deviate from the standard (not DCI sizes), the egress-reset drop rule is per engine, so an engine already in the next window loses that window's stripe, and five mutants survive that change nothing the ports can show (a store enable during a stall phase that never occurs, a reset value loaded before use, a clock gate enable whose register reloads the same value, a lookup register that is read only after a real pick, and job counts written a state later but before they are read).
