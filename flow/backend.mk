@@ -22,6 +22,10 @@ engine-grt: $(ENGINE_BUILD)/5_1_grt.odb
 $(ENGINE_BUILD)/5_1_grt.odb: $(ENGINE_BUILD)/4_cts.odb $(BACKEND_SCRIPTS)/route.tcl $(ENGINE_SDC)
 	$(call openroad_stage,idwt_engine,route.tcl,5_1_grt,IDWT_ROUTE_STEP=global)
 
+# Engine scan flop sizing on the routed estimate
+$(ENGINE_BUILD)/5_1_grt_resized.odb: $(ENGINE_BUILD)/5_1_grt.odb $(BACKEND_SCRIPTS)/route.tcl
+	$(call openroad_stage,idwt_engine,route.tcl,5_1_grt_resized,IDWT_ROUTE_STEP=resize)
+
 # Engine detailed route
 # The router alone runs on 8 threads, fixed here so that runs repeat.
 ROUTE_THREADS = 8
@@ -29,7 +33,7 @@ ROUTE_THREADS = 8
 engine-route: $(ENGINE_BUILD)/5_route.odb
 
 $(ENGINE_BUILD)/5_route.odb: private override FLOW_THREADS = $(ROUTE_THREADS)
-$(ENGINE_BUILD)/5_route.odb: $(ENGINE_BUILD)/5_1_grt.odb
+$(ENGINE_BUILD)/5_route.odb: $(ENGINE_BUILD)/5_1_grt_resized.odb
 	$(call openroad_stage,idwt_engine,route.tcl,5_2_route,IDWT_ROUTE_STEP=detail)
 
 # Engine fill, checks, GDS, DEF, netlist and parasitics

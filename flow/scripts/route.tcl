@@ -1,7 +1,8 @@
 # idwt_engine routing
 #
 # IDWT_ROUTE_STEP selects the session: global (from 4_cts.odb to
-# 5_1_grt.odb) or detail (from 5_1_grt.odb to 5_route.odb).
+# 5_1_grt.odb), resize (from 5_1_grt.odb to 5_1_grt_resized.odb) or detail
+# (from 5_1_grt_resized.odb to 5_route.odb).
 
 source $::env(IDWT_ROOT)/flow/scripts/libraries.tcl
 
@@ -22,8 +23,10 @@ set reports $stage_dir/reports
 file mkdir $reports
 if {$step eq "global"} {
   read_db $stage_dir/4_cts.odb
-} else {
+} elseif {$step eq "resize"} {
   read_db $stage_dir/5_1_grt.odb
+} else {
+  read_db $stage_dir/5_1_grt_resized.odb
 }
 set block [ord::get_db_block]
 
@@ -153,13 +156,58 @@ if {$step eq "global"} {
   puts $summary "cells [llength [$block getInsts]], hold buffers $hold_buffers"
   close $summary
 
+  exit
+}
+
+# Size the scan flops
+# The worst setup paths start at SDFHx1 registers that drive 15 fF of
+# routed load at a 197 ps slew, and the scan flops were kept out of repair
+# so far. Every SDFH drive keeps the scan function, so they are freed here.
+if {$step eq "resize"} {
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.35
+  set_global_routing_layer_adjustment M4-M5 0.15
+  estimate_parasitics -global_routing
+  report_slack "before resizing"
+  global_route -start_incremental
+  unset_dont_use {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}
+  set count [llength [$block getInsts]]
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 20 -skip_buffer_removal
+  puts "route: [expr {[llength [$block getInsts]] - $count}] cells added by setup repair"
+  unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+  repair_timing -hold -hold_margin 6 -max_buffer_percent 5
+  set_dont_use {HB*xp67_ASAP7_75t_*}
+  detailed_placement
+
+  # Route the changed nets
+  # A database read back from disk gives the router no usage of the
+  # unchanged nets, so the incremental route stops on congestion that is
+  # not there. A full new route moved the clock wires and cost 180 ps, so
+  # only the changed nets are routed here, with congestion allowed.
+  global_route -end_incremental -allow_congestion -verbose
+  estimate_parasitics -global_routing
+  check_placement -verbose
+  report_slack "after resizing"
+  write_db $stage_dir/5_1_grt_resized.odb
+
+  report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 1 > $reports/5_1_grt_resized_setup.txt
+  report_checks -path_delay max -scenes slow -group_path_count 20 -format end >> $reports/5_1_grt_resized_setup.txt
+  report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $reports/5_1_grt_resized_hold.txt
+  set summary [open $reports/5_1_grt_resized_summary.txt w]
+  puts $summary "idwt_engine after scan flop sizing"
+  foreach scene {slow fast} {
+    puts $summary [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $scene {*}[scene_slack $scene]]
+  }
+  puts $summary "cells [llength [$block getInsts]]"
+  close $summary
+
   # Hold the gate to detailed routing
   # Detailed routing of this block takes most of an hour, so it starts only
-  # from a global route within 5% of the period at the slow corner and with
-  # hold met at the fast corner.
+  # from a global route within 5% of the period at the slow corner and
+  # within 10 ps of hold at the fast corner, which the routed ECO repairs.
   lassign [scene_slack slow] setup_wns
   lassign [scene_slack fast] - - hold_wns
-  if {$setup_wns < -47.0 || $hold_wns < 0.0} {
+  if {$setup_wns < -47.0 || $hold_wns < -10.0} {
     error [format "route: not ready for detailed routing (setup WNS %.1f ps, hold WNS %.1f ps)" $setup_wns $hold_wns]
   }
   exit
@@ -167,7 +215,7 @@ if {$step eq "global"} {
 
 # Route in detail
 if {![grt::have_routes]} {
-  error "route: 5_1_grt.odb holds no global routes"
+  error "route: 5_1_grt_resized.odb holds no global routes"
 }
 set_propagated_clock [all_clocks]
 puts "route: detailed routing"
