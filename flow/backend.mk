@@ -8,7 +8,7 @@ BACKEND_SCRIPTS := $(IDWT_ROOT)/flow/scripts
 ENGINE_SDC := $(IDWT_ROOT)/flow/sdc/idwt_engine.sdc
 ENGINE_FINAL_VIEWS := $(ENGINE_BUILD)/views
 
-.PHONY: engine-cts engine-grt engine-route engine-final engine-views
+.PHONY: engine-cts engine-grt engine-route engine-eco engine-final engine-views
 
 # Engine clock tree and repair against it
 engine-cts: $(ENGINE_BUILD)/4_cts.odb
@@ -36,10 +36,17 @@ $(ENGINE_BUILD)/5_route.odb: private override FLOW_THREADS = $(ROUTE_THREADS)
 $(ENGINE_BUILD)/5_route.odb: $(ENGINE_BUILD)/5_1_grt_resized.odb
 	$(call openroad_stage,idwt_engine,route.tcl,5_2_route,IDWT_ROUTE_STEP=detail)
 
+# Engine timing ECO on the extracted routed block
+engine-eco: $(ENGINE_BUILD)/5_3_eco.odb
+
+$(ENGINE_BUILD)/5_3_eco.odb: private override FLOW_THREADS = $(ROUTE_THREADS)
+$(ENGINE_BUILD)/5_3_eco.odb: $(ENGINE_BUILD)/5_route.odb $(BACKEND_SCRIPTS)/eco.tcl
+	$(call openroad_stage,idwt_engine,eco.tcl,5_3_eco)
+
 # Engine fill, checks, GDS, DEF, netlist and parasitics
 engine-final: $(ENGINE_BUILD)/final.gds
 
-$(ENGINE_BUILD)/final.gds: $(ENGINE_BUILD)/5_route.odb $(BACKEND_SCRIPTS)/finish.tcl
+$(ENGINE_BUILD)/final.gds: $(ENGINE_BUILD)/5_3_eco.odb $(BACKEND_SCRIPTS)/finish.tcl
 	$(call openroad_stage,idwt_engine,finish.tcl,6_final)
 	klayout -zz -rd def=$(ENGINE_BUILD)/final.def \
 	  -rd lefs=$(subst $(FLOW_SPACE),$(FLOW_COMMA),$(strip $(PLATFORM_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef)) \

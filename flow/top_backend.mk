@@ -15,7 +15,7 @@ TOP_ENGINE_LIBS := $(addprefix $(TOP_ENGINE_VIEWS)/idwt_engine_,SS.lib FF.lib)
 TOP_ENGINE_CLOCK := $(if $(filter $(ENGINE_VIEWS),$(TOP_ENGINE_VIEWS)),ideal,built)
 TOP_STAGE_ENV := IDWT_ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) IDWT_ENGINE_CLOCK=$(TOP_ENGINE_CLOCK)
 
-.PHONY: top-cts top-grt top-route top-final
+.PHONY: top-cts top-grt top-route top-eco top-final
 
 # Top clock tree and repair against it
 top-cts: $(TOP_BUILD)/4_cts.odb
@@ -29,17 +29,27 @@ top-grt: $(TOP_BUILD)/5_1_grt.odb
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(TOP_SCRIPTS)/top_route.tcl
 	$(call openroad_stage,ijiraq_idwt,top_route.tcl,5_1_grt,$(TOP_STAGE_ENV) IDWT_ROUTE_STEP=global)
 
-# Top detailed route, on 8 threads
+# Top detailed route
+# The router alone runs on 12 threads, fixed here so that runs repeat.
+TOP_ROUTE_THREADS = 12
+
 top-route: $(TOP_BUILD)/5_route.odb
 
-$(TOP_BUILD)/5_route.odb: private FLOW_THREADS = 8
+$(TOP_BUILD)/5_route.odb: private override FLOW_THREADS = $(TOP_ROUTE_THREADS)
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_grt.odb
 	$(call openroad_stage,ijiraq_idwt,top_route.tcl,5_2_route,$(TOP_STAGE_ENV) IDWT_ROUTE_STEP=detail)
+
+# Top timing ECO on the extracted routed top
+top-eco: $(TOP_BUILD)/5_3_eco.odb
+
+$(TOP_BUILD)/5_3_eco.odb: private override FLOW_THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_route.odb $(TOP_SCRIPTS)/eco.tcl
+	$(call openroad_stage,ijiraq_idwt,eco.tcl,5_3_eco,$(TOP_STAGE_ENV))
 
 # Top fill, checks, GDS with the engine merged, DEF, netlist and parasitics
 top-final: $(TOP_BUILD)/final.gds
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/5_route.odb $(TOP_SCRIPTS)/top_finish.tcl $(ENGINE_BUILD)/final.gds
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/5_3_eco.odb $(TOP_SCRIPTS)/top_finish.tcl $(ENGINE_BUILD)/final.gds
 	$(call openroad_stage,ijiraq_idwt,top_finish.tcl,6_final,$(TOP_STAGE_ENV))
 	klayout -zz -rd def=$(TOP_BUILD)/final.def \
 	  -rd lefs=$(subst $(FLOW_SPACE),$(FLOW_COMMA),$(strip $(PLATFORM_LEFS) \

@@ -77,6 +77,38 @@ if {$level eq "ijiraq_idwt"} {
 set ::scan_chain_file $build/$level/scan_chains.txt
 source $::env(IDWT_ROOT)/flow/scan/stitch_chains.tcl
 
+# Buffer the engines' scan outputs at their pins
+# Chains of the northern engines leave the die at the south edge, over the
+# engines below. The engine's last scan flop drives its scan_out pin, so
+# the whole wire would load it (838 ps into 59 fF). A buffer just outside
+# the pin takes the wire.
+if {$level eq "ijiraq_idwt"} {
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "idwt_engine"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![string match scan_out* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+      if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+        set y [expr {[$box yMin] / double($dbu) - 1.0}]
+      } else {
+        set y [expr {[$box yMax] / double($dbu) + 1.0}]
+      }
+      insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
+        -buffer_name scan_out_buffer$count -net_name scan_out_wire$count
+      incr count
+    }
+  }
+}
+
 # Repair slew, load and setup on the placed wires
 estimate_parasitics -placement
 progress "repairing design rules"

@@ -219,8 +219,7 @@ if {![grt::have_routes]} {
 }
 set_propagated_clock [all_clocks]
 puts "route: detailed routing"
-detailed_route -bottom_routing_layer M2 -top_routing_layer M5 \
-  -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 
 # The technology LEF has no antenna rules, as above.
 check_antennas -report_file $reports/5_route_antennas.txt

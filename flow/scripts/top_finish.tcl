@@ -5,7 +5,7 @@ source $::env(IDWT_ROOT)/flow/scripts/top_libraries.tcl
 set stage_dir $build/ijiraq_idwt
 set reports $stage_dir/reports
 file mkdir $reports
-read_db $stage_dir/5_route.odb
+read_db $stage_dir/5_3_eco.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
@@ -28,8 +28,8 @@ check_placement -verbose
 # construction.
 set antennas [check_antennas -report_file $reports/6_antennas.txt]
 set markers 0
-if {[file exists $reports/5_route_drc.rpt]} {
-  set drc [open $reports/5_route_drc.rpt]
+if {[file exists $reports/5_3_eco_drc.rpt]} {
+  set drc [open $reports/5_3_eco_drc.rpt]
   set markers [regexp -all -line {^violation type} [read $drc]]
   close $drc
 }

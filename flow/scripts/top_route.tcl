@@ -52,24 +52,41 @@ if {$step eq "global"} {
   # repair_design on the routed estimate had not finished its first
   # iteration over 100,418 nets after 11 minutes, so it is not run here.
 
-  # Repair on the routed estimate
-  # Setup repair here had not finished its first pass over 719 endpoints
-  # after 5 minutes, so IDWT_ROUTE_REPAIR=0 skips both repairs when the
-  # schedule allows no more than the routing itself.
+  # Repair on the routed estimate read back from SPEF
+  # Repair on global-route parasitics reroutes after each change and had not
+  # finished its first setup pass over 719 endpoints after 5 minutes. The
+  # routed estimate is written out and read back over the placement
+  # estimate instead, so that only the nets that repair changes are
+  # estimated from placement, and the router follows incrementally.
+  # IDWT_ROUTE_REPAIR=0 skips the repair.
   set repair [expr {![info exists ::env(IDWT_ROUTE_REPAIR)] || $::env(IDWT_ROUTE_REPAIR)}]
   set hold_buffers 0
   if {$repair} {
+    estimate_parasitics -global_routing -spef_file $stage_dir/5_1_grt_estimate.spef
+    set spef_files [glob $stage_dir/5_1_grt_estimate*.spef]
+    global_route -start_incremental
+    estimate_parasitics -placement
+    read_spef [lindex $spef_files 0]
+    report_slack route "with the routed estimate read back"
+
     set cells_before [llength [$block getInsts]]
     puts "route: [clock format [clock seconds] -format %H:%M:%S -gmt 1] repairing setup"
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
+    repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 10 -skip_buffer_removal
     set cells_setup [llength [$block getInsts]]
     puts "route: [clock format [clock seconds] -format %H:%M:%S -gmt 1] repairing hold"
     unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-    repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+    for {set round 1} {$round <= 6} {incr round} {
+      set count [llength [$block getInsts]]
+      repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+      puts [format "route: hold round %d, %d cells added, hold WNS %.1f ps" $round \
+        [expr {[llength [$block getInsts]] - $count}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+      if {[llength [$block getInsts]] == $count || [sta::worst_slack_cmd min] >= 5e-12} {
+        break
+      }
+    }
     set_dont_use {HB*xp67_ASAP7_75t_*}
     set hold_buffers [expr {[llength [$block getInsts]] - $cells_setup}]
     puts "route: [expr {$cells_setup - $cells_before}] cells from setup repair, $hold_buffers hold buffers"
-    global_route -start_incremental
     detailed_placement
     route_or_stop -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt
     estimate_parasitics -global_routing
@@ -104,7 +121,7 @@ if {![grt::have_routes]} {
 set_propagated_clock [all_clocks]
 # IDWT_DRT_END_ITER stops the router after that many passes, markers left,
 # when the schedule allows no more than its first passes. Its first pass
-# over the top takes about 45 minutes on 8 threads and 25 GB.
+# over the top took 58 minutes on 8 threads and 30 GB.
 set drt_limit {}
 if {[info exists ::env(IDWT_DRT_END_ITER)]} {
   set drt_limit [list -droute_end_iter $::env(IDWT_DRT_END_ITER)]
