@@ -79,5 +79,20 @@ Severity is high where the plan would miss a requirement or deadlock, medium whe
      - low
      - The memories are clocked about 25 ps ahead of the registers that drive them.
      - ``signoff`` timing, hold at the fast corner, hold buffer count in the run table in runs/
+   * - DR14
+     - The scheduler cannot see an engine's LL row room. If level-1 stripes arrive late while level-2 stripes are staged, four credits spent on level-2 words whose LL output is full would leave no credit for the level-1 words, and the engine would hang.
+     - none
+     - No change. The scheduler's streams run the same job sequencer as the engines, with the LL room rule, and issue quads in exactly the engines' consumption order, so every issued word is consumed and returns its credit. The top-level testbench does not look inside the design, so the issue order is compared in the development bench (tb/top_dev), which checks every word on the staging bus against the model's input sequence of its engine.
+     - ``out_of_order``: port 0 carries all level-1 stripes and pauses before level-1 quad row 2, and the port with level-2 quad row 2 pauses there, each until the egress is quiet. It passed before and after the reset changes below, with the scoreboard and the watchdog. ``tb/top_dev/run.sh real out_of_order`` checked all 4,194 words in that order, without the pauses, with 0 errors
+   * - DR15
+     - A reset of one domain alone reached the other domain's side of the egress FIFO asynchronously. An egress reset could fall at any point of a core_clk cycle into the write pointer, the merge and pix_ready, which have synchronous resets, and a core reset likewise into the read side.
+     - medium
+     - Each domain's own reset stays asynchronous on assertion. The other domain's reset enters through a two-stage synchronizer of both edges (idwt_reset_cross). A core reset stops the egress side's reads before the write pointer is cleared, and each reset port must stay low for eight egress_clk cycles.
+     - ``make xcheck`` checks that each FIFO side's reset changes only on its own clock edge, over three egress and three core resets at spread phases: 6 errors before, none after. ``egress_reset`` (three egress resets at spread phases over three windows, the output resuming with the next window after the first two) and ``core_reset`` pass
+   * - DR16
+     - A core reset alone withdrew m_axis_tvalid while a beat was offered with m_axis_tready low, because the egress output register was reset with the FIFO. AXI4-Stream keeps TVALID and the payload until the transfer.
+     - medium
+     - The output register is reset only by egress_rst_n. A FIFO reset from the core side stops the refill, so an offered beat stays until it is taken and TVALID is low afterwards until the FIFO's egress side leaves reset.
+     - ``core_reset`` resets the core under an offered beat with m_axis_tready low and the FIFO full, and takes the beat three egress_clk cycles later. Every run checks that an offered beat stays, with its payload, unless egress_rst_n falls, and that no new beat comes after the first five egress_clk cycles of a core reset. It failed before ("m_axis_tvalid dropped without a transfer") and passes after. With the refill not stopped by the FIFO reset it fails ("new egress beat ... offered 5 egress_clk cycles into a core reset")
 
 The sign-off runs that cover DR10 to DR13 have not been made yet, because neither level is routed in detail. Their open items are listed in signoff/pending. For DR13, the engine's clock tree (run E3d) clocks its memories 16.8 to 33.5 ps ahead of their drivers, and the top's first tree (run T3c) still places its memories between 100 ps behind and 60 ps ahead, which the top's next tree must correct.

@@ -23,7 +23,7 @@ Ports
      - 1
      - in
      - async
-     - Core reset, active low, asserted asynchronously, released through a two-stage synchronizer
+     - Core reset, active low, asserted asynchronously, released through a two-stage synchronizer. At least eight egress_clk cycles (13.5 ns) low
    * - egress_clk
      - 1
      - in
@@ -33,7 +33,7 @@ Ports
      - 1
      - in
      - async
-     - Egress reset, active low, asserted asynchronously, released through a two-stage synchronizer
+     - Egress reset, active low, asserted asynchronously, released through a two-stage synchronizer. At least eight egress_clk cycles (13.5 ns) low
    * - s{p}_axis_tdata (p = 0..3)
      - 64
      - in
@@ -408,7 +408,7 @@ The table lists every place where two requests can meet on one address or resour
      - The read always returns the new quad. The scheduler reads a quad only once its stripe's presence bit is set, which happens after the stripe's last quad is written.
    * - A word for an engine whose input buffer is full
      - Engine input buffer
-     - Never issued. Each engine returns one credit for each entry it frees and starts with four, and the scheduler never issues without one.
+     - Never issued. Each engine returns one credit for each entry it frees and starts with four, and the scheduler never issues without one. Words are issued in exactly the order in which the engine consumes them, so every issued word is consumed and returns its credit, whatever the order in which the stripes arrive.
    * - Configuration packets on several ports
      - Configuration and step table
      - Lowest port first, one at a time.
@@ -443,13 +443,13 @@ Each reset port can be asserted alone, at any time and in mid-traffic. The speci
      - s{p}_axis_tready is low while the core logic is in reset. Any packet in progress is lost, whatever part of it was transferred.
      - Not affected.
    * - Egress port
-     - m_axis_tvalid is low while the FIFO reset is asserted. Beats in the FIFO are lost, and the window in flight ends without TLAST.
-     - m_axis_tvalid is low while the FIFO reset is asserted. Beats in the FIFO are lost, and the window in flight ends without TLAST. m_axis_tready is ignored meanwhile.
+     - Beats can still be offered during the first five egress_clk cycles after core_rst_n falls. An offered beat then stays, with its payload, until it is transferred, and m_axis_tvalid is low afterwards until the egress side of the FIFO leaves reset. The other beats in the FIFO are lost, and the window in flight ends without TLAST.
+     - m_axis_tvalid is low from the first egress_clk edge after egress_rst_n falls, including a beat that was offered and not yet taken. Beats in the FIFO are lost, and the window in flight ends without TLAST. m_axis_tready is ignored meanwhile.
    * - State afterwards
      - No current frame and no configuration. Staging, engines and merge are empty.
      - Frame, configuration and staging are kept. The merge drops pairs until each engine has passed the last pair of the window that it was working on.
    * - First transfer after the reset ends
      - No transfer takes place on or before the second rising edge of core_clk after core_rst_n rises. A packet presented from the next cycle on must begin with a header. A configuration header is taken and starts a new frame, whatever its frame number. A stripe header is held until then. On the egress port the first beat belongs to the new frame's first window.
-     - m_axis_tvalid stays low until the FIFO reset has been released on the egress side, which takes two egress_clk edges after both reset ports are high. The first beat offered afterwards belongs to the next window, and TLAST marks that window's last beat as usual. m_axis_tready may be high or low in the first cycle.
+     - m_axis_tvalid stays low until the FIFO reset has been released on the egress side, which takes at most ten egress_clk cycles after both reset ports are high. The first beat offered afterwards belongs to the next window, and TLAST marks that window's last beat as usual. m_axis_tready may be high or low in the first cycle.
 
-After a core reset the upstream must send the lost frame's stripes again from its first window, behind a new configuration packet. A reset of either domain takes m_axis_tvalid low even where a beat was offered and not yet taken. This is the one exception to the AXI4-Stream rule that TVALID stays high until the transfer.
+After a core reset the upstream must send the lost frame's stripes again from its first window, behind a new configuration packet. A core reset never withdraws an offered beat. Only the egress reset takes m_axis_tvalid low where a beat was offered and not yet taken, as AXI4-Stream allows for the reset of the port's own domain.

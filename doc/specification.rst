@@ -562,7 +562,7 @@ Clocks and modes
      - 10 ns (100 MHz)
      - Both domains, with the chains kept per domain
 
-The sign-off modes are func (scan_en = 0, test_mode = 0) and shift (scan_en = 1, test_mode = 1). The only crossings between the clocks are the egress FIFO's Gray pointers and its reset, each through two-stage synchronizers (idwt_sync2, idwt_reset_sync).
+The sign-off modes are func (scan_en = 0, test_mode = 0) and shift (scan_en = 1, test_mode = 1). The only crossings between the clocks are the egress FIFO's Gray pointers and the two domains' resets into the FIFO, each through a two-stage synchronizer (idwt_sync2, and idwt_reset_cross around it for the resets).
 
 Clock gates are ICG cells behind the idwt_clock_gate wrapper. They gate each lane, each line memory pair (the state and LL row memories of one component) and each staging register group. The test enable of every gate is driven by scan_en, so every gated register shifts in shift mode.
 
@@ -573,18 +573,32 @@ Port budgets count from the mean clock arrival at the block's registers, and the
 Resets
 ------
 
-Each clock domain has an active-low reset port, asserted asynchronously and released through a two-stage synchronizer (idwt_reset_sync), so the logic behind it leaves reset on the second rising edge of its clock after the port rises. In test_mode the synchronizers are bypassed. All other registers have a synchronous reset or none. No port accepts a transfer while the logic behind it is in reset: s{p}_axis_tready and m_axis_tvalid are low.
+Each clock domain has an active-low reset port, asserted asynchronously and released through a two-stage synchronizer (idwt_reset_sync), so the logic behind it leaves reset on the second rising edge of its clock after the port rises. In test_mode the synchronizers are bypassed. All other registers have a synchronous reset or none. No port accepts a transfer while the logic behind it is in reset: s{p}_axis_tready is low, and m_axis_tvalid is low except for a beat that was offered before a core reset (see below).
 
-The egress FIFO has a reset of its own. It is asserted on both sides while either reset port is low, and released on each side through that side's synchronizer once both ports are high, so neither Gray pointer moves while the other side samples it.
+The egress FIFO has a reset on each side. A domain's own reset reaches only its own side directly. It reaches the other side through a two-stage synchronizer of both edges (idwt_reset_cross), so a side whose domain keeps running enters and leaves reset on its own clock edge. The core reset is registered, crosses to the egress side, which stops reading and clears the read pointer, and the egress side's reset state crosses back to clear the write pointer. An egress reset crosses to the core side once, where the write side stops writing and clears the write pointer. Each side leaves reset only after the other side's pointer has been cleared and synchronized, so neither Gray pointer moves while the other side uses it. In test_mode both crossings are bypassed, and each side of the FIFO is reset while either port is low.
 
-A core reset alone returns the ingress, the configuration, the staging presence, the scheduler, the engines and the merge to their reset state. The frame in flight is lost, and its current window ends without TLAST. The next configuration packet starts a new frame, whatever its frame number, and the upstream must send that frame's stripes again from its first window.
+.. list-table:: FIFO reset timing
+   :header-rows: 1
 
-An egress reset alone leaves the core running. While the FIFO reset is asserted, and afterwards until each engine has passed the last pair of the window that it is working on, the merge takes the engines' pairs and drops them, so the window in flight ends without TLAST. Output resumes with the first pair of the next window. The frame state, the configuration and the staging are not affected.
+   * - Event
+     - Effect on the other domain
+   * - core_rst_n falls
+     - The egress side stops reading within five egress_clk cycles. A beat already in the output register stays until it is transferred.
+   * - egress_rst_n falls
+     - The merge starts dropping pairs within three core_clk cycles after the next egress_clk edge.
+   * - Both ports high
+     - Each side leaves reset within ten cycles of the slower clock after the later port rises.
+
+Each reset port must stay low for at least eight egress_clk cycles (13.5 ns). A shorter pulse can release a side before the other side's pointer is cleared.
+
+A core reset alone returns the ingress, the configuration, the staging presence, the scheduler, the engines and the merge to their reset state. The frame in flight is lost, and its current window ends without TLAST. The beats left in the FIFO are lost, except a beat that the egress port was already offering, which stays until it is transferred. m_axis_tvalid is then low until the egress side of the FIFO leaves reset. The next configuration packet starts a new frame, whatever its frame number, and the upstream must send that frame's stripes again from its first window. The merge does not drop pairs after a core reset, because the FIFO reset that follows it belongs to the core reset and not to the egress.
+
+An egress reset alone leaves the core running. While the FIFO reset is asserted on the core side, and afterwards until each engine has passed the last pair of the window that it is working on, the merge takes the engines' pairs and drops them, so the window in flight ends without TLAST. Output resumes with the first pair of the next window. The frame state, the configuration and the staging are not affected.
 
 Scan
 ----
 
-The design is full scan. Every register is a scan flop except the flops of the reset synchronizers, which have an asynchronous reset that no ASAP7 scan flop offers. They are bypassed in test_mode, so the tester drives the resets directly. SRAMs are not scanned.
+The design is full scan. Every register is a scan flop except the flops of the reset synchronizers, which have an asynchronous reset that no ASAP7 scan flop offers, and the first stage of each synchronizer between the clocks, which scan insertion leaves out so that the crossing keeps one source and one load. The reset synchronizers and the reset crossings are bypassed in test_mode, so the tester drives the resets directly. SRAMs are not scanned.
 
 Each engine has four core_clk chains of its own. The top has three chains of its core_clk registers, which include the spare flops at the read root, and one chain of its egress_clk registers. The interface document numbers the chains.
 

@@ -38,6 +38,9 @@ The testbench holds the inputs at their idle values, asserts the resets, runs th
    * - Traffic
      - From 315 until the last beat is taken, then 300 more
      - ijiraq_idwt: each port of ``tests/cases/small_frame`` sends its packets up to its fourth stripe packet, which is the configuration packet and four stripes on port 0 and four stripes on the others. idwt_engine: 16 staging words against credit, built from the first two stripe packets of port 0, the first word with stg_tag[2] set
+   * - Lone resets
+     - About 340 cycles after the traffic, top only
+     - Three egress resets and then three core resets, each alone, 16 core_clk cycles long and 40 apart, falling 200, 450 and 700 ps after an egress_clk edge
 
 core_clk runs at 943 ps and egress_clk at 1,684 ps, with its first edge 300 ps late so that the two clocks drift against each other. Inputs change 100 ps after a rising core_clk edge.
 
@@ -58,6 +61,11 @@ core_clk runs at 943 ps and egress_clk at 1,684 ps, with its first edge 300 ps l
      - The fields of the case's configuration header (6 levels, no discard, 512 x 48)
    * - engine_id
      - 0, or N with ``+engine=N``
+
+FIFO reset timing
+~~~~~~~~~~~~~~~~~
+
+On RTL the top-level testbench also watches the reset of each side of the egress FIFO (``u_fifo.write_rst_n`` and ``u_fifo.read_rst_n``). While the port of a side's own domain is high, the reset of that side must change only in the time step of a rising edge of that side's clock. Any other change is an error. The script compiles this check with ``-DXCHECK_RTL`` on RTL only, because a netlist need not keep those names. The lone resets make the other domain's reset fall at spread phases of each clock.
 
 Running it
 ----------
@@ -103,7 +111,7 @@ Limits
 
 In RTL an ``if`` or ``case`` whose condition is X takes the ``else`` or ``default`` branch, so an unknown state can come out as a known output. The egress merge does this with an unknown pix_valid, and the top RTL then passes while an engine is X inside. A netlist propagates the X to the port. A pass on the RTL is therefore necessary but not enough, and you should also run the check on every new synthesis of both levels.
 
-The check covers the functional mode only. It does not compare data, exercise each reset alone or in mid-traffic, or check scan shift. The testbench and the scan shift simulation cover those.
+The check covers the functional mode only. It does not compare data, reset a domain in mid-traffic, or check scan shift. The testbench and the scan shift simulation cover those.
 
 Failure example
 ---------------
@@ -126,14 +134,23 @@ Last result
    * - Command
      - Source
      - Result
+   * - ``scripts/reset_xcheck.sh --level top``
+     - RTL with the FIFO reset crossings (idwt_reset_cross)
+     - XCHECK PASS, 0 errors in 1,904 samples
+   * - ``scripts/reset_xcheck.sh --level top --rtl DIR``, DIR holding the RTL before the reset crossings
+     - RTL whose FIFO sides took the other domain's reset asynchronously
+     - XCHECK FAIL, 6 errors, one for each lone reset. The first reads ``the FIFO write side's reset became 0 at 839974 ps, 232 ps after a core_clk edge``
    * - ``scripts/reset_xcheck.sh``
-     - RTL
+     - RTL before the lone resets were added
      - XCHECK PASS. Engine 0 errors in 658 samples, top 0 errors in 1,365 samples
    * - ``scripts/reset_xcheck.sh --level engine --netlist build/flow/idwt_engine/1_synth.v``
      - Synthesized engine
      - XCHECK PASS, 0 errors in 658 samples, under a minute
    * - ``scripts/reset_xcheck.sh --level top --netlist build/flow/ijiraq_idwt/1_synth.v --engine-netlist build/flow/idwt_engine/1_synth.v``
-     - Synthesized top and engine
+     - Synthesized top with the reset crossings, and engine
+     - XCHECK PASS, 0 errors in 1,904 samples with the lone resets, about 8 minutes. The FIFO reset timing check is not compiled for a netlist
+   * - The same command
+     - Synthesized top and engine, before the reset crossings
      - XCHECK PASS, 0 errors in 1,365 samples, about 6 minutes
    * - The commands under Failure example
      - RTL with the m_axis_tlast reset removed

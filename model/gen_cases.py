@@ -23,7 +23,7 @@ EXPECT_END = "f" * 25
 
 class Frame:
     def __init__(self, number, levels, discard, width, height, first_window, level1_jobs=None, windows=None, seed=1,
-                 configuration_port=None, stripe_ports=None, held=None, paused=None):
+                 configuration_port=None, stripe_ports=None, held=None, paused=None, level1_port=None):
         self.number = number
         self.geometry = model.Geometry(levels, discard, width, height, first_window)
         self.level1_jobs = level1_jobs
@@ -34,7 +34,10 @@ class Frame:
         self.configuration_port = configuration_port
         self.stripe_ports = stripe_ports
         self.held = held
+        if paused is not None and not isinstance(paused, list):
+            paused = [paused]
         self.paused = paused
+        self.level1_port = level1_port
 
 
 CASES = {
@@ -44,8 +47,16 @@ CASES = {
     "k4_discard1": [Frame(1, 6, 1, 4096, 2160, 0, level1_jobs=6, windows=[0])],
     "k4_discard2": [Frame(1, 6, 2, 4096, 2160, 3, level1_jobs=6, windows=[3])],
     "config_change": [Frame(5, 6, 0, 256, 40, 0, seed=3), Frame(6, 5, 1, 512, 36, 0, seed=4)],
-    "out_of_order": [Frame(1, 6, 0, 4096, 2160, 0, level1_jobs=6, windows=[0])],
+    # Port 0 carries every level-1 stripe and the other ports the coarser
+    # levels in random turn. Port 0 pauses before level-1 quad row 2, so the
+    # coarser levels run ahead of it, and the port that carries level-2 quad
+    # row 2 pauses there while level 1 runs ahead.
+    "out_of_order": [Frame(1, 6, 0, 4096, 2160, 0, level1_jobs=6, windows=[0], level1_port=0,
+                           paused=[(0, 1, model.BAND_HL, 0, 2, 0), (0, 2, model.BAND_HL, 0, 2, 0)])],
     "small_frame": [Frame(1, 6, 0, 512, 48, 0, seed=5)],
+    # Three windows, so that egress resets at three phases each cut a window
+    # and the output can be seen to resume after the first two
+    "egress_windows": [Frame(1, 6, 0, 768, 48, 0, seed=14)],
     # Port 3 carries only the level-1 stripes of block column 3, which engine 0
     # alone reads in window 1, so that the bench can hold engine 0 back.
     "stale_presence": [Frame(3, 6, 0, 512, 76, 1, seed=9, configuration_port=0, stripe_ports=[0, 1, 2],
@@ -200,6 +211,9 @@ def write_lines(path, lines, end):
 
 
 def deal(name, frame, order, rng):
+    if name == "out_of_order" and frame.level1_port is not None:
+        others = [port for port in range(PORTS) if port != frame.level1_port]
+        return [frame.level1_port if key[2] - frame.geometry.discard == 1 else rng.choice(others) for key in order]
     if name == "out_of_order":
         return [rng.randrange(PORTS) for _ in range(len(order))]
     if frame.stripe_ports is None:
@@ -245,10 +259,12 @@ def build_case(name, directory, engine_directory=None):
         else:
             ports[2].extend(configuration)
         # mark the header that the bench holds back until the engines stop
-        if frame.paused is not None and not any(key[1:] == frame.paused for key in order):
-            raise ValueError("frame %d has no stripe %s to pause at" % (frame.number, frame.paused))
+        paused = frame.paused or []
+        for stop in paused:
+            if not any(key[1:] == stop for key in order):
+                raise ValueError("frame %d has no stripe %s to pause at" % (frame.number, stop))
         for key, port in zip(order, deal(name, frame, order, rng)):
-            ports[port].extend(stripe_packet(frame, bands, key, pause=key[1:] == frame.paused))
+            ports[port].extend(stripe_packet(frame, bands, key, pause=key[1:] in paused))
 
         # run the engines
         per_engine, stripes = frame_outputs(frame, bands, steps)

@@ -132,12 +132,15 @@ drop_modules() {
 }
 
 sources=()
+defines=()
 
 if [ -z "$netlist" ]; then
   rtl_files=$(ls "$rtl"/*/*.v "$rtl"/*.v 2>/dev/null)
   [ -n "$rtl_files" ] || fail "no Verilog files under $rtl"
   preset_check $rtl_files sim/*.v
   generation=-g2005
+  # The FIFO reset timing check names RTL signals, so it runs on RTL only
+  defines=(-DXCHECK_RTL)
   say "RTL from $rtl, $(echo "$rtl_files" | wc -l) files, models from sim/"
   sources=($rtl_files sim/*.v)
 else
@@ -198,7 +201,7 @@ for top in $levels; do
   log=$out/$bench.log
 
   say "compiling $top, log in $build_log"
-  if ! iverilog $generation -o "$image" -s "$bench" "tests/xcheck/$bench.v" "${sources[@]}" > "$build_log" 2>&1; then
+  if ! iverilog $generation "${defines[@]}" -o "$image" -s "$bench" "tests/xcheck/$bench.v" "${sources[@]}" > "$build_log" 2>&1; then
     tail -n 20 "$build_log"
     say "compile of $top failed"
     failed=1

@@ -39,6 +39,35 @@ lef = "$engine_views/idwt_engine.lef"
 gds = "$flow/idwt_engine/final.gds"
 lib = { slow = "$engine_views/idwt_engine_SS.lib", typical = "$engine_views/idwt_engine_TT.lib", fast = "$engine_views/idwt_engine_FF.lib" }
 
+# Clock-domain crossings
+# The test mode bypasses every reset synchronizer and reset crossing, so the
+# tester drives the resets straight from the ports.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "egress_rst_n"]
+reason = "test_mode bypasses the reset synchronizers and crossings, and the tester drives both resets directly"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "egress_rst_n"]
+reason = "reset ports, asserted asynchronously and released through idwt_reset_sync in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes per clock of the source, through idwt_sync2"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_state.local_rst_n", "u_fifo_egress_state.local_rst_n"]
+reason = "FIFO reset into the other domain, a registered reset state through idwt_reset_cross, both edges synchronized"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.slot*data"]
+reason = "FIFO entries, read on the egress side only behind the synchronized write pointer, and written only where the synchronized read pointer shows room"
+
 # Power and IR drop at the slow corner, where the specification sets its
 # targets, over the workload's measured interval (core cycles 26,400 to
 # 66,589 at 0.943 ns). Each engine copy draws its own run's power.

@@ -15,6 +15,8 @@ module ijiraq_idwt_tb;
   localparam real EGRESS_HALF_NS = 0.842;
   localparam real EGRESS_PHASE_NS = 0.613;
   localparam int WORKLOAD_GOAL = 802;
+  localparam int CORE_RESET_EDGES = 4;
+  localparam int EGRESS_RESETS = 3;
 
   // Clocks, resets and test pins
   logic core_clk;
@@ -170,8 +172,10 @@ module ijiraq_idwt_tb;
   logic [71:0] held_data;
   logic [23:0] held_user;
   logic held_last;
-  bit both_reset_q1;
-  bit both_reset_q2;
+  bit egress_reset_q1;
+  bit egress_reset_q2;
+  bit egress_reset_fell;
+  int core_reset_edges;
   bit egress_started;
   longint beats_received;
   longint egress_cycle;
@@ -934,15 +938,22 @@ module ijiraq_idwt_tb;
   end
 
   // Egress monitor
+  always @(negedge egress_rst_n) begin
+    egress_reset_fell = 1'b1;
+  end
+
   always @(posedge egress_clk) begin
-    bit fifo_in_reset;
+    bit egress_in_reset;
+    bit egress_reset_seen;
     egress_cycle = egress_cycle + 1;
 
-    // Either reset port holds the FIFO in reset until the second egress edge after both are high
-    fifo_in_reset = !both_reset_q1 || !both_reset_q2;
-    if (fifo_in_reset) begin
+    // The egress reset holds TVALID low until the second egress edge after it rises
+    egress_in_reset = !egress_reset_q1 || !egress_reset_q2;
+    egress_reset_seen = egress_reset_fell || !egress_rst_n;
+    egress_reset_fell = 1'b0;
+    if (egress_in_reset) begin
       if (m_axis_tvalid !== 1'b0) begin
-        report_error($sformatf("m_axis_tvalid is %b while the egress FIFO is in reset (core_rst_n %b, egress_rst_n %b)",
+        report_error($sformatf("m_axis_tvalid is %b while the egress port is in reset (core_rst_n %b, egress_rst_n %b)",
                                m_axis_tvalid, core_rst_n, egress_rst_n));
       end
     end
@@ -955,8 +966,9 @@ module ijiraq_idwt_tb;
                                m_axis_tlast, m_axis_tdata));
       end
 
-      // Hold TVALID and the payload while stalled, except across a reset
-      if (held_valid && core_rst_n && egress_rst_n) begin
+      // Hold TVALID and the payload while stalled. Only the egress reset may
+      // withdraw an offered beat.
+      if (held_valid && !egress_reset_seen) begin
         if (m_axis_tvalid !== 1'b1) begin
           report_error($sformatf("m_axis_tvalid dropped without a transfer at line %0d column %0d", held_user[23:12],
                                  held_user[11:0]));
@@ -968,16 +980,23 @@ module ijiraq_idwt_tb;
         end
       end
 
+      // Offer no new beat after the first five egress_clk cycles of a core reset
+      if (core_reset_edges > CORE_RESET_EDGES && m_axis_tvalid === 1'b1 && !held_valid) begin
+        report_error($sformatf("new egress beat at line %0d column %0d offered %0d egress_clk cycles into a core reset",
+                               m_axis_tuser[23:12], m_axis_tuser[11:0], core_reset_edges));
+      end
+
       if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
         check_beat(m_axis_tdata, m_axis_tuser, m_axis_tlast);
       end
     end
-    held_valid = (m_axis_tvalid === 1'b1) && !m_axis_tready && !fifo_in_reset;
+    held_valid = (m_axis_tvalid === 1'b1) && !m_axis_tready && !egress_in_reset;
     held_data = m_axis_tdata;
     held_user = m_axis_tuser;
     held_last = m_axis_tlast;
-    both_reset_q2 = both_reset_q1;
-    both_reset_q1 = core_rst_n && egress_rst_n;
+    egress_reset_q2 = egress_reset_q1;
+    egress_reset_q1 = egress_rst_n;
+    core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
   end
 
   // Egress backpressure
@@ -1013,13 +1032,38 @@ module ijiraq_idwt_tb;
       report_error($sformatf("the case ended before every engine delivered %0d beats, so no core reset was applied", reset_after));
       return;
     end
+
+    // Stall the egress so that a beat is on offer and the FIFO is full when
+    // the reset falls
+    @(negedge egress_clk);
+    egress_hold = 1'b1;
+    for (int wait_cycles = 0; wait_cycles < 200 && m_axis_tvalid !== 1'b1; wait_cycles++) begin
+      @(posedge egress_clk);
+    end
+    if (m_axis_tvalid !== 1'b1) begin
+      report_error("no egress beat on offer within 200 egress_clk cycles of the stall before the core reset");
+    end
+
+    // Let the FIFO fill behind the offered beat
+    repeat (64) @(posedge egress_clk);
     @(posedge core_clk);
     #(core_period_ns * 0.35);
-    note($sformatf("core reset: core_rst_n low at core cycle %0d, %0d beats sent, %0d of %0d beats checked", core_cycle,
-             sent_total, epoch_beats, expect_count));
+    note($sformatf("core reset: core_rst_n low at core cycle %0d with a beat on offer and m_axis_tready low, %0d beats sent, %0d of %0d beats checked",
+             core_cycle, sent_total, epoch_beats, expect_count));
     core_rst_n = 1'b0;
     ingress_block = 1'b1;
-    repeat (16) @(posedge core_clk);
+
+    // Take the offered beat while the reset reaches the egress side, so that
+    // a refill from the FIFO after the read side has stopped would show
+    repeat (3) @(posedge egress_clk);
+    @(negedge egress_clk);
+    note($sformatf("core reset: m_axis_tready high at core cycle %0d", core_cycle));
+    egress_hold = 1'b0;
+    egress_force = 1'b1;
+    repeat (4) @(posedge egress_clk);
+    @(negedge egress_clk);
+    egress_force = 1'b0;
+    repeat (12) @(posedge core_clk);
 
     // Release on a falling edge and offer every port's first header at once
     @(negedge core_clk);
@@ -1031,31 +1075,56 @@ module ijiraq_idwt_tb;
     note($sformatf("core reset: core_rst_n high at core cycle %0d, resending the case", core_cycle));
   endtask
 
-  // Mid-traffic egress reset
+  // Mid-traffic egress resets
+  // The first reset falls 0.5 ns after an egress_clk edge, and the others
+  // at spread phases of core_clk, each once the output has resumed.
   task automatic egress_reset_sequence();
+    int resumed_beats [0:3];
+    real core_phase;
     wait (reset_trigger || (all_sent && stripes_finished == stripe_total));
     if (!reset_trigger) begin
       report_error($sformatf("the case ended before every engine delivered %0d beats, so no egress reset was applied", reset_after));
       return;
     end
-    @(posedge egress_clk);
-    #(0.5);
-    note($sformatf("egress reset: egress_rst_n low at core cycle %0d, %0d of %0d beats checked", core_cycle, epoch_beats,
-             expect_count));
-    egress_hold = 1'b1;
-    egress_rst_n = 1'b0;
-    cut_in_flight();
-    repeat (12) @(posedge egress_clk);
+    for (int reset_index = 0; reset_index < EGRESS_RESETS; reset_index++) begin
+      if (reset_index == 0) begin
+        @(posedge egress_clk);
+        #(0.5);
+      end
+      else begin
+        core_phase = core_period_ns * (0.15 + 0.3 * (reset_index - 1));
+        wait ((engine_beats[0] >= resumed_beats[0] && engine_beats[1] >= resumed_beats[1] &&
+               engine_beats[2] >= resumed_beats[2] && engine_beats[3] >= resumed_beats[3]) ||
+              (all_sent && stripes_finished + stripes_cut == stripe_total));
+        if (engine_beats[0] < resumed_beats[0] || engine_beats[1] < resumed_beats[1] ||
+            engine_beats[2] < resumed_beats[2] || engine_beats[3] < resumed_beats[3]) begin
+          report_error($sformatf("the output of every engine did not resume for %0d beats after egress reset %0d",
+                                 reset_after, reset_index - 1));
+          return;
+        end
+        @(posedge core_clk);
+        #(core_phase);
+      end
+      note($sformatf("egress reset %0d: egress_rst_n low at core cycle %0d, %0d of %0d beats checked", reset_index,
+               core_cycle, epoch_beats, expect_count));
+      egress_hold = 1'b1;
+      egress_rst_n = 1'b0;
+      cut_in_flight();
+      for (int engine = 0; engine < 4; engine++) begin
+        resumed_beats[engine] = engine_beats[engine] + reset_after;
+      end
+      repeat (12) @(posedge egress_clk);
 
-    // Release with m_axis_tready high in the first cycle
-    @(negedge egress_clk);
-    egress_rst_n = 1'b1;
-    egress_hold = 1'b0;
-    egress_force = 1'b1;
-    note($sformatf("egress reset: egress_rst_n high at core cycle %0d", core_cycle));
-    repeat (8) @(posedge egress_clk);
-    @(negedge egress_clk);
-    egress_force = 1'b0;
+      // Release with m_axis_tready high in the first cycle
+      @(negedge egress_clk);
+      egress_rst_n = 1'b1;
+      egress_hold = 1'b0;
+      egress_force = 1'b1;
+      note($sformatf("egress reset %0d: egress_rst_n high at core cycle %0d", reset_index, core_cycle));
+      repeat (8) @(posedge egress_clk);
+      @(negedge egress_clk);
+      egress_force = 1'b0;
+    end
   endtask
 
   // Final checks
@@ -1132,8 +1201,10 @@ module ijiraq_idwt_tb;
     held_data = 72'd0;
     held_user = 24'd0;
     held_last = 1'b0;
-    both_reset_q1 = 1'b1;
-    both_reset_q2 = 1'b1;
+    egress_reset_q1 = 1'b1;
+    egress_reset_q2 = 1'b1;
+    egress_reset_fell = 1'b0;
+    core_reset_edges = 0;
     core_reset_q1 = 1'b1;
     core_reset_q2 = 1'b1;
     egress_started = 1'b0;

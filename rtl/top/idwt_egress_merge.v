@@ -43,9 +43,22 @@ module idwt_egress_merge (
   wire [24:0] tag = pix_tag[engine * 25 +: 25];
   wire stripe_last = tag[24];
 
-  // Drop every pair during the FIFO reset, and afterwards until the engine
-  // passes the last pair of its window
-  wire fifo_in_reset = ~fifo_rst_n;
+  // Note whether the FIFO has been open since the merge's own reset
+  // The FIFO reset that follows a core reset ends some cycles after the
+  // merge's, and must not cut the new frame's first window.
+  reg fifo_open;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      fifo_open <= 1'b0;
+    end else if (fifo_rst_n) begin
+      fifo_open <= 1'b1;
+    end
+  end
+
+  // Drop every pair during an egress FIFO reset, and afterwards until the
+  // engine passes the last pair of its window
+  wire fifo_in_reset = ~fifo_rst_n & fifo_open;
   wire dropped = fifo_in_reset | drop[engine];
   wire ahead = done[engine];
   wire [3:0] done_after = done | (4'd1 << engine);
@@ -101,7 +114,7 @@ module idwt_egress_merge (
 
   // Leave FIFO space for pairs on their way
   wire [4:0] in_flight = {4'd0, fifo_write} + {4'd0, taken & ~dropped};
-  wire space = (fifo_free > in_flight);
+  wire space = fifo_rst_n & (fifo_free > in_flight);
 
   // Pick the next engine round robin, never the one served now
   wire [3:0] candidate = pix_valid & ~select & ((drop | {4{fifo_in_reset}}) | {4{space}});

@@ -2,6 +2,7 @@
 module idwt_egress_port (
   input clk,
   input rst_n,
+  input fifo_rst_n,
 
   input fifo_empty,
   input [96:0] fifo_data,
@@ -15,7 +16,10 @@ module idwt_egress_port (
 );
 
   // Refill the output register when it is empty or being taken
-  assign fifo_read = ~fifo_empty & (~m_axis_tvalid | m_axis_tready);
+  // A FIFO reset from the core side stops the refill but leaves an offered
+  // beat in place until it is taken, because only the egress reset may
+  // withdraw TVALID.
+  assign fifo_read = fifo_rst_n & ~fifo_empty & (~m_axis_tvalid | m_axis_tready);
 
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -40,12 +40,8 @@ module ijiraq_idwt (
 
   // Resets
   wire core_reset_n;
-  wire fifo_core_reset_n;
-  wire fifo_egress_reset_n;
-
-  // The FIFO reset is asserted by either port and released on each side
-  // by that side's synchronizer
-  wire both_reset_n = core_rst_n & egress_rst_n;
+  wire ingress_reset_n;
+  wire egress_reset_n;
 
   // Every unit and engine registers its own copy of core_reset_n beside
   // its logic, so that the reset crosses the die in a cycle of its own.
@@ -63,8 +59,6 @@ module ijiraq_idwt (
   // loads all sit at the west edge. It releases within a cycle of the
   // core's, and each port holds ready low until its own copy of the core
   // reset is released as well.
-  wire ingress_reset_n;
-
   idwt_reset_sync u_ingress_reset (
     .clk(core_clk),
     .async_rst_n(core_rst_n),
@@ -72,18 +66,53 @@ module ijiraq_idwt (
     .rst_n(ingress_reset_n)
   );
 
-  idwt_reset_sync u_fifo_core_reset (
-    .clk(core_clk),
-    .async_rst_n(both_reset_n),
+  idwt_reset_sync u_egress_reset (
+    .clk(egress_clk),
+    .async_rst_n(egress_rst_n),
     .test_mode(test_mode),
-    .rst_n(fifo_core_reset_n)
+    .rst_n(egress_reset_n)
   );
 
-  idwt_reset_sync u_fifo_egress_reset (
+  // FIFO reset
+  // A reset of one domain reaches the other domain's side of the FIFO only
+  // through a two-stage synchronizer of both edges, so that a running side
+  // enters and leaves reset on its own clock edge. The core reset goes to the
+  // egress side first, which stops reading, and comes back from there to
+  // clear the write pointer, so that neither Gray pointer moves while the
+  // other side uses it. Both crossings start from plain registers, so that
+  // scan insertion finds their first stages.
+  wire both_reset_n = core_rst_n & egress_rst_n;
+  wire core_state_n;
+  wire core_seen_n;
+  wire fifo_egress_reset_n;
+  wire fifo_core_reset_n;
+
+  idwt_reset_stage u_core_state (
+    .clk(core_clk),
+    .rst_n(core_reset_n),
+    .local_rst_n(core_state_n)
+  );
+
+  idwt_reset_cross u_core_to_egress (
     .clk(egress_clk),
-    .async_rst_n(both_reset_n),
+    .async_rst_n(core_state_n),
     .test_mode(test_mode),
-    .rst_n(fifo_egress_reset_n)
+    .test_rst_n(core_rst_n),
+    .rst_n(core_seen_n)
+  );
+
+  idwt_reset_stage u_fifo_egress_state (
+    .clk(egress_clk),
+    .rst_n(egress_reset_n & core_seen_n),
+    .local_rst_n(fifo_egress_reset_n)
+  );
+
+  idwt_reset_cross u_egress_to_core (
+    .clk(core_clk),
+    .async_rst_n(fifo_egress_reset_n),
+    .test_mode(test_mode),
+    .test_rst_n(both_reset_n),
+    .rst_n(fifo_core_reset_n)
   );
 
   // Configuration
@@ -692,7 +721,8 @@ module ijiraq_idwt (
 
   idwt_egress_port u_egress (
     .clk(egress_clk),
-    .rst_n(fifo_egress_reset_n),
+    .rst_n(egress_reset_n),
+    .fifo_rst_n(fifo_egress_reset_n),
     .fifo_empty(fifo_empty),
     .fifo_data(fifo_read_data),
     .fifo_read(fifo_read),

@@ -14,6 +14,8 @@ module ijiraq_idwt_xcheck;
   localparam DRAIN_CYCLES = 300;
   localparam MAX_BEATS = 16384;
   localparam MAX_REPORTS = 20;
+  localparam LONE_RESET_CYCLES = 16;
+  localparam LONE_IDLE_CYCLES = 40;
 
   // Clocks
   reg core_clk;
@@ -159,6 +161,37 @@ module ijiraq_idwt_xcheck;
     end
   end
 
+`ifdef XCHECK_RTL
+  // Check that each side of the egress FIFO, while its own domain runs,
+  // enters and leaves reset only on its own clock edge
+  time core_edge = 0;
+  time egress_edge = 0;
+
+  always @(posedge core_clk) begin
+    core_edge = $time;
+  end
+
+  always @(posedge egress_clk) begin
+    egress_edge = $time;
+  end
+
+  always @(dut.u_fifo.write_rst_n) begin
+    if (checking && core_rst_n === 1'b1 && $time != core_edge) begin
+      errors = errors + 1;
+      $display("xcheck: ERROR the FIFO write side's reset became %b at %0t ps, %0t ps after a core_clk edge (%0s phase)",
+               dut.u_fifo.write_rst_n, $time, $time - core_edge, phase);
+    end
+  end
+
+  always @(dut.u_fifo.read_rst_n) begin
+    if (checking && egress_rst_n === 1'b1 && $time != egress_edge) begin
+      errors = errors + 1;
+      $display("xcheck: ERROR the FIFO read side's reset became %b at %0t ps, %0t ps after an egress_clk edge (%0s phase)",
+               dut.u_fifo.read_rst_n, $time, $time - egress_edge, phase);
+    end
+  end
+`endif
+
   // Packets of the case, one memory per port
   reg [67:0] beats0 [0:MAX_BEATS-1];
   reg [67:0] beats1 [0:MAX_BEATS-1];
@@ -285,6 +318,7 @@ module ijiraq_idwt_xcheck;
 
   integer phase_start;
   integer errors_before;
+  integer reset_index;
 
   initial begin
     if (!$value$plusargs("case=%s", case_dir)) begin
@@ -355,6 +389,26 @@ module ijiraq_idwt_xcheck;
     wait_core(DRAIN_CYCLES);
     $display("xcheck: traffic phase, core cycles %0d to %0d, %0d errors, m_axis_tvalid %b", phase_start, core_cycle, errors - errors_before, m_axis_tvalid);
     report_data;
+
+    // Reset each domain alone at spread phases of the other clock
+    phase = "lone";
+    errors_before = errors;
+    phase_start = core_cycle;
+    for (reset_index = 0; reset_index < 6; reset_index = reset_index + 1) begin
+      @(posedge egress_clk);
+      #(200 + 250 * (reset_index % 3));
+      if (reset_index < 3) begin
+        egress_rst_n = 1'b0;
+      end else begin
+        core_rst_n = 1'b0;
+      end
+      wait_core(LONE_RESET_CYCLES);
+      #(150 * (reset_index % 3));
+      core_rst_n = 1'b1;
+      egress_rst_n = 1'b1;
+      wait_core(LONE_IDLE_CYCLES);
+    end
+    $display("xcheck: lone resets, three egress and three core, core cycles %0d to %0d, %0d errors, tready %b, m_axis_tvalid %b", phase_start, core_cycle, errors - errors_before, tready, m_axis_tvalid);
 
     // Verdict
     $display("xcheck: %0d samples, %0d errors, the first %0d listed", samples, errors, errors < MAX_REPORTS ? errors : MAX_REPORTS);
