@@ -109,8 +109,8 @@ Registers left out
    * - Both flops of each reset synchronizer (idwt_reset_sync)
      - 6 at the top
      - They have an asynchronous reset (DFFASRHQNx1), and no ASAP7 scan flop has one. test_mode bypasses them, so the tester drives the resets directly.
-   * - The first stage of each pointer synchronizer (idwt_sync2, stage1)
-     - 8 at the top
+   * - The first stage of each pointer synchronizer and reset crossing (idwt_sync2, stage1, also inside idwt_reset_cross)
+     - 10 at the top
      - A scan path into or out of the first stage would add a source or a load to the clock-domain crossing, and a chain that ends there fails the crossing check.
    * - SRAMs
      - 49

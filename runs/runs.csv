@@ -18,3 +18,5 @@ T3,2026-12-20,751ed56,ijiraq_idwt,placement,7.7,0.0,0.1,81963 before rip-up (the
 T3c,2026-12-20,751ed56,ijiraq_idwt,clock tree and repair,-228.4,-8241.9,-65.9,,,,114624,engine views written from the engine's clock tree database (estimate); 5928 hold buffers; runs/ijiraq_idwt_route.rst
 T3g,2026-12-20,751ed56,ijiraq_idwt,global route (no repair),-397.2,-51181.8,-124.0,0 after 6 rip-up iterations,,,114624,repair on the routed estimate too slow and skipped; presence bits -345 ps once routed on M2 to M5; runs/ijiraq_idwt_route.rst
 T3r,2026-12-20,751ed56,ijiraq_idwt,detailed route (first pass only),,,,,25036 markers after the first pass,,,capped at two passes; stopped early in the second pass without a database; runs/ijiraq_idwt_route.rst
+E5,2026-12-20,4b68210,idwt_engine,scan flop sizing on the routed estimate,0.2,0.0,-0.6,changed nets only (congestion allowed),,,112605,E4c with SDFHx2 to x4 free for setup repair: 5 resizes, 2 buffers, 33 hold buffers; a full new global route instead cost 180 ps (-238.0 setup, -114.8 hold); runs/idwt_engine_route.rst
+T3h,2026-12-20,6453541 on the T3c database (scratch),ijiraq_idwt,global route with repair on the read-back estimate,-333.9,-61271.6,-9.0,0,,,,trial of the top's repair: 133 setup cells and 3791 hold buffers in 16.5 min; worst are scan_out[7] and [6] (unbuffered in T3), pair read data -204 ps and presence bits -175 ps; runs/ijiraq_idwt_route.rst

@@ -103,8 +103,18 @@ puts "eco: $changed_cells new cells, [dict size $touched] nets to route again"
 # Route the changed nets
 # A database read back from disk gives the global router no usage of the
 # unchanged nets, so congestion is allowed here, as in the resize stage.
+# IDWT_DRT_END_ITER caps the router's passes here as in the routing stage.
+# With nothing to route, the router's markers carry over unchanged.
 global_route -end_incremental -allow_congestion -verbose
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+if {[dict size $touched] > 0} {
+  set drt_limit {}
+  if {[info exists ::env(IDWT_DRT_END_ITER)]} {
+    set drt_limit [list -droute_end_iter $::env(IDWT_DRT_END_ITER)]
+  }
+  detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1 {*}$drt_limit
+} elseif {[file exists $reports/5_route_drc.rpt]} {
+  file copy -force $reports/5_route_drc.rpt $reports/5_3_eco_drc.rpt
+}
 if {![design_is_routed]} {
   error "eco: unrouted nets remain"
 }
