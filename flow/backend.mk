@@ -36,11 +36,15 @@ $(ENGINE_BUILD)/5_route.odb: private override FLOW_THREADS = $(ROUTE_THREADS)
 $(ENGINE_BUILD)/5_route.odb: $(ENGINE_BUILD)/5_1_grt_resized.odb
 	$(call openroad_stage,idwt_engine,route.tcl,5_2_route,IDWT_ROUTE_STEP=detail)
 
+# Engine extraction of the routed block for the ECO
+$(ENGINE_BUILD)/5_route.spef: $(ENGINE_BUILD)/5_route.odb $(BACKEND_SCRIPTS)/extract.tcl
+	$(call openroad_stage,idwt_engine,extract.tcl,5_2_extract)
+
 # Engine timing ECO on the extracted routed block
 engine-eco: $(ENGINE_BUILD)/5_3_eco.odb
 
 $(ENGINE_BUILD)/5_3_eco.odb: private override FLOW_THREADS = $(ROUTE_THREADS)
-$(ENGINE_BUILD)/5_3_eco.odb: $(ENGINE_BUILD)/5_route.odb $(BACKEND_SCRIPTS)/eco.tcl
+$(ENGINE_BUILD)/5_3_eco.odb: $(ENGINE_BUILD)/5_route.spef $(BACKEND_SCRIPTS)/eco.tcl
 	$(call openroad_stage,idwt_engine,eco.tcl,5_3_eco)
 
 # Engine fill, checks, GDS, DEF, netlist and parasitics

@@ -30,8 +30,9 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(TOP_SCRIPTS)/top_route.tcl
 	$(call openroad_stage,ijiraq_idwt,top_route.tcl,5_1_grt,$(TOP_STAGE_ENV) IDWT_ROUTE_STEP=global)
 
 # Top detailed route
-# The router alone runs on 12 threads, fixed here so that runs repeat.
-TOP_ROUTE_THREADS = 12
+# The router alone runs on 8 threads, fixed here so that runs repeat. Its
+# first pass over the top took 30 GB at 8 threads.
+TOP_ROUTE_THREADS = 8
 
 top-route: $(TOP_BUILD)/5_route.odb
 
@@ -39,11 +40,15 @@ $(TOP_BUILD)/5_route.odb: private override FLOW_THREADS = $(TOP_ROUTE_THREADS)
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_grt.odb
 	$(call openroad_stage,ijiraq_idwt,top_route.tcl,5_2_route,$(TOP_STAGE_ENV) IDWT_ROUTE_STEP=detail)
 
+# Top extraction of the routed block for the ECO
+$(TOP_BUILD)/5_route.spef: $(TOP_BUILD)/5_route.odb $(TOP_SCRIPTS)/extract.tcl
+	$(call openroad_stage,ijiraq_idwt,extract.tcl,5_2_extract,$(TOP_STAGE_ENV))
+
 # Top timing ECO on the extracted routed top
 top-eco: $(TOP_BUILD)/5_3_eco.odb
 
 $(TOP_BUILD)/5_3_eco.odb: private override FLOW_THREADS = $(TOP_ROUTE_THREADS)
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_route.odb $(TOP_SCRIPTS)/eco.tcl
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_route.spef $(TOP_SCRIPTS)/eco.tcl
 	$(call openroad_stage,ijiraq_idwt,eco.tcl,5_3_eco,$(TOP_STAGE_ENV))
 
 # Top fill, checks, GDS with the engine merged, DEF, netlist and parasitics

@@ -40,12 +40,24 @@ proc eco_slack {label} {
   }
 }
 
-# Extract the routed wires
-# ASAP7 has one set of extraction rules, so one SPEF serves both scenes.
+# Pass the routed block on unchanged
+# IDWT_ECO_REPAIR=0 leaves the block as routed, when the schedule has no
+# room for another pass of the router. Extraction would drop the router's
+# patches from the database, so nothing is extracted here.
+if {[info exists ::env(IDWT_ECO_REPAIR)] && !$::env(IDWT_ECO_REPAIR)} {
+  if {[file exists $reports/5_route_drc.rpt]} {
+    file copy -force $reports/5_route_drc.rpt $reports/5_3_eco_drc.rpt
+  }
+  write_db $stage_dir/5_3_eco.odb
+  puts "eco: repair skipped, routed block passed on"
+  exit
+}
+
+# Read the routed wires' parasitics
+# They come from extract.tcl, because extraction in this session would drop
+# the router's patches, and the router then finds a marker at nearly every
+# via (1,225,569 in the engine).
 source $platform/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/5_route.spef
 estimate_parasitics -placement
 foreach scene {slow fast} {
   read_spef -corner $scene $stage_dir/5_route.spef
@@ -120,7 +132,8 @@ if {![design_is_routed]} {
 }
 write_db $stage_dir/5_3_eco.odb
 
-# Time the result on new extraction
+# Time the result on new extraction, after the database is written
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/5_3_eco.spef
 foreach scene {slow fast} {
