@@ -1,5 +1,5 @@
-Engine clock tree and global route
-==================================
+Engine clock tree and routing
+=============================
 
 The engine's back end (``make engine-cts``, then ``make engine-grt``) was run on the scan-inserted placement of 07:42 (flow/scripts/place.tcl as committed in 4f3d8cd, 98,039 cells, 48.7% of the free area, setup WNS +7.9 ps with ideal clocks). Every stage used four threads and two scenes, slow (SS libraries) and fast (FF libraries), with the fakeram_256x64 typical view in both and the flow mode of flow/sdc/idwt_engine.sdc. Figures are from the stage logs under build/flow/idwt_engine/logs and the summaries in build/flow/idwt_engine/reports.
 
@@ -123,7 +123,68 @@ The worst setup paths are in the vertical multiplier of lane 2 (carry_r to b_r a
 
 Cell counts in the table leave out the taps. At the global route before the second setup repair the engine held 112,520 cells over 17,158.7 um2, 54.2% of the free area, with 22.1% SLVT, and routing left no overflow (M2 50.7%, M3 43.7%) and no antenna violation (the technology LEF has no antenna rules).
 
+Scan flop sizing (E5)
+---------------------
+
+The worst paths of E4c started at SDFHx1 registers (carry_r of the lane 2 multiplier) that drove 15.4 fF of routed load at a 197 ps slew, and every repair so far had kept the scan flops out of its cell list. Every SDFH drive keeps the scan function, so a stage between global and detailed routing (IDWT_ROUTE_STEP=resize in flow/scripts/route.tcl) frees SDFHx2 to SDFHx4 and repairs setup once more on the routed estimate:
+
+.. code-block:: text
+
+   route: before resizing at slow, setup WNS -57.6 ps, TNS -1273.8 ps, hold WNS 6.5 ps, TNS 0.0 ps
+   [INFO RSZ-0051] Resized 5 instances: 2 up, 0 up match, 0 down, 3 VT
+   [INFO RSZ-0032] Inserted 33 hold buffers.
+   route: after resizing at slow, setup WNS 0.2 ps, TNS 0.0 ps, hold WNS 6.5 ps, TNS 0.0 ps
+   route: after resizing at fast, setup WNS 166.9 ps, TNS 0.0 ps, hold WNS -0.6 ps, TNS -0.6 ps
+
+A database read back from disk gives the global router no usage of the unchanged nets, so the incremental route of the changed nets stopped on congestion (GRT-0116) that was not there. A full new global route instead moved the clock wires and took the block to -238.0 ps setup and -114.8 ps hold, so the stage routes only the changed nets, with congestion allowed. The stage's gate to detailed routing accepts hold within 10 ps, which the ECO after routing repairs.
+
+Detailed route (E6)
+-------------------
+
+Detailed routing of E5 (8 threads, M2 to M5 from set_routing_layers, since this OpenROAD refuses detailed_route -bottom_routing_layer with DRT-0509) converged without a marker in 1 hour 46 minutes, at a peak of 36.4 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Markers after the pass
+     - Time
+   * - 0
+     - 27,632
+     - 31 min 54 s
+   * - 1
+     - 3,643
+     - 37 min 5 s
+   * - 2
+     - 2,333
+     - 21 min 32 s
+   * - 3
+     - 111
+     - 11 min 42 s
+   * - 4 to 7
+     - 6, 1, 1, 0
+     - 3 min 41 s
+
+The first pass's markers were mostly on M2 (7,915 end-of-line keep-outs, 5,452 rechecks, 2,024 shorts), where the pins of the dense lanes are reached.
+
+The extracted routed block missed setup by 21.7 ps at SS (TNS -54.0 ps, 6 endpoints) and hold by 6.2 ps at FF (TNS -34.4 ps). The ECO stage (flow/scripts/eco.tcl) repaired them on the extracted parasitics with 4 resizes and 6 hold buffers, but its router then counted 1,225,569 markers 30% into its first pass, at 41 GB, and was stopped. The stage had extracted the block in its own session before the edits, and extraction drops the router's patches from the database (the same reason finish.tcl writes its database before extracting), so the router found a patch missing at nearly every via. The ECO must read parasitics extracted in another session. The block was therefore finished as routed, with IDWT_ECO_REPAIR=0, and its timing misses stand.
+
+Finished block
+--------------
+
+flow/scripts/finish.tcl placed the fillers, wrote the database, DEF, netlist and GDS, and extracted the block (build/flow/idwt_engine/reports/6_summary.txt):
+
+.. code-block:: text
+
+   slow: setup WNS -21.7 ps, TNS -54.0 ps, hold WNS 4.9 ps, TNS 0.0 ps
+   fast: setup WNS 169.3 ps, TNS 0.0 ps, hold WNS -6.2 ps, TNS -34.4 ps
+   cells 112605 (hold buffers 11798, clock tree cells 140), cell area 17169.4 um2, utilization 54.3%
+   register clock: insertion 411.2 ps and skew 211.3 ps at slow (late), 221.7 ps and 144.0 ps at fast (early)
+   routing markers 0, antenna violations 0
+
+Routing took the worst setup path from +0.2 ps on the routed estimate to -21.7 ps on extracted parasitics. The views for the top were written from this database, one corner per session.
+
 Not checked
 -----------
 
-Nothing was routed in detail, so there is no DRC count, antenna count, extracted timing, power or IR figure for the engine yet, and the views in build/flow/idwt_engine/views were not written. The figures above rest on the fakeram_256x64 typical view and are estimates. The balancing's restore of its best round did not reproduce that round (26.5 ps recorded, -23.8 to +69.1 ps measured after the restore in CTS 4), which was not investigated.
+The ECO that would repair the 6 setup and the hold endpoints was not rerun after its fault was found, because the top's detailed route needed the machine's memory. The figures up to E5 rest on estimated parasitics and the figures of the finished block on OpenRCX extraction with the platform's rules. Every stage used the fakeram_256x64 typical view. The balancing's restore of its best round did not reproduce that round (26.5 ps recorded, -23.8 to +69.1 ps measured after the restore in CTS 4), which was not investigated.

@@ -39,6 +39,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted at placement"
 
+# The engine has no reset synchronizer of its own to bypass, so its
+# test_mode port, which the interface keeps for every partition, is unread.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the engine's reset comes registered from the top, so test_mode has nothing to bypass in the engine"
+
 # Power and IR drop at the slow corner, where the specification sets its
 # targets. The window is the workload's measured interval (core cycles
 # 26,400 to 66,589 at 0.943 ns), so that filling and draining do not thin
