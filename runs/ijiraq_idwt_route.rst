@@ -94,3 +94,65 @@ Not checked
 -----------
 
 The routed engine's views and GDS did not exist during these runs, so fill, the merged GDS, extraction and the sign-off run were not reached. The cause of the router's markers was not read.
+
+Second pass on the frozen RTL (T4)
+----------------------------------
+
+The top was synthesized again from the RTL of 6ecf801, which adds the reset crossings into the egress FIFO, and taken through placement, clock tree, global route and detailed route with these changes:
+
+* a BUFx4 beside each engine scan_out pin (flow/scripts/place.tcl), so that the engine's last scan flop no longer drives the wire across the engines below,
+* repair at global route on the routed estimate read back from SPEF, which the engine's stage had shown to be fast (setup, then hold in rounds),
+* the router's layers from set_routing_layers (M2 to M7), since this OpenROAD refuses detailed_route -bottom_routing_layer.
+
+The engine entered the clock tree and global route as views written in a scratch session from the engine's E5 database with its routed estimate. Their insertion delay is 571.6 ps at SS (late), against 506.1 ps in the views of the finished engine (E6), so the tree was balanced to an engine about 65 ps later than the one that was routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, SS (ps)
+     - Setup TNS, SS (ps)
+     - Hold WNS, FF (ps)
+     - Cells
+     - Log
+   * - T4, placement (ideal clocks)
+     - -4.5
+     - -4.5
+     - +0.8 (SS)
+     - 84,617
+     - logs/3_place.log (2,362 s)
+   * - T4c, clock tree, repaired
+     - -221.2
+     - -12,762.1
+     - -177.5
+     - 115,263
+     - logs/4_cts.log (636 s)
+   * - T4g, global route, before repair (read-back estimate)
+     - -362.4
+     - -55,123.3
+     - -96.8
+     -
+     - logs/5_1_grt.log
+   * - T4g, global route, repaired
+     - -267.6
+     - -24,755.1
+     - -13.6
+     - 116,818
+     - logs/5_1_grt.log (949 s)
+
+Global routing left no overflow (17.4% of the derated capacity, 2,736,325 um). Setup repair on the read-back estimate added 129 cells and hold repair 1,426 buffers in one round, after which a second round added none. The worst setup endpoints after repair are the engines' scan inputs (u_engine3/scan_in[3], -267.6 ps, timed at the core period in the flow's mode), the merge's select and last registers (-189 ps), the ingress beat_valid and ready registers (-182 to -139 ps) and the presence bits (-179 to -150 ps). The worst hold endpoints after the tree were u_merge/fifo_data[*] (-177.5 ps at FF), where the top's wire-dominated register tree, balanced at SS, is late at FF against the engines' cell-dominated branch.
+
+The memories were hung on the register tree between 96 ps behind and 17 ps ahead of their launching registers at SS, against the 25 ps lead that the plan sets, so the lead is not met for most banks.
+
+The detailed route (T4r, 8 threads, IDWT_DRT_END_ITER=1) ran the router's first two passes in 1 hour 53 minutes at a peak of 34.1 GB and wrote the database with the markers left:
+
+.. code-block:: text
+
+   pass 0: 33,765 markers (51 min 9 s)
+   pass 1:  5,133 markers (1 h 2 min 4 s)
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Metal Spacing       35     66      0    885      0    249      0     61      0     93      0     10
+   Short                0    172      3     63      3    129      2     12      0     17      1     12
+   eolKeepOut           0   1293      0    250      0    335      0     75      0      7      0      4
+
+The engine's router, on a block of similar size, went from 27,632 to 3,643 markers in the same two passes and ended clean after eight, so the top should converge in further passes, which did not fit the schedule. After writing the database the stage stopped on its last progress line, where Tcl's clock format failed (bad field specifier "H"); that line no longer carries the time. The top was finished from this database with IDWT_ECO_REPAIR=0, so no timing repair was made after routing.

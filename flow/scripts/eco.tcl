@@ -28,11 +28,13 @@ read_sdc $::env(IDWT_ROOT)/flow/sdc/$level.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
+# Tcl's clock format failed after the router (bad field specifier "H"), so
+# the slack lines carry no time.
 proc eco_slack {label} {
   foreach scene {slow fast} {
     set handle [sta::find_scene $scene]
-    puts [format "eco: %s %s at %s, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
-      [clock format [clock seconds] -format %H:%M:%S -gmt 1] $label $scene \
+    puts [format "eco: %s at %s, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
+      $label $scene \
       [expr {[sta::worst_slack_scene $handle max] * 1e12}] \
       [expr {[sta::total_negative_slack_scene_cmd $handle max] * 1e12}] \
       [expr {[sta::worst_slack_scene $handle min] * 1e12}] \

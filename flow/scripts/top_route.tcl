@@ -119,8 +119,9 @@ if {![grt::have_routes]} {
   error "route: 5_1_grt.odb holds no global routes"
 }
 set_propagated_clock [all_clocks]
-# IDWT_DRT_END_ITER stops the router after that many passes, markers left,
-# when the schedule allows no more than its first passes. Its first pass
+# IDWT_DRT_END_ITER stops the router, markers left, after the pass of that
+# number (the first pass is 0), when the schedule allows no more than its
+# first passes. Its first pass
 # over the top took 58 minutes on 8 threads and 30 GB.
 set drt_limit {}
 if {[info exists ::env(IDWT_DRT_END_ITER)]} {
@@ -135,4 +136,7 @@ if {![design_is_routed]} {
   error "route: unrouted nets remain"
 }
 write_db $stage_dir/5_route.odb
-puts "route: [clock format [clock seconds] -format %H:%M:%S -gmt 1] routed"
+
+# Tcl's clock format failed after the router (bad field specifier "H"), so
+# the last line carries no time.
+puts "route: routed"
