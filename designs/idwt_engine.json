@@ -38,7 +38,7 @@
       "+test=backpressure +case=tests/cases/k4_edge +seed=6 +stall=long",
       "+test=out_of_order +case=tests/cases/out_of_order +seed=7 +gap_pct=25 +ready_pct=85",
       "+test=core_reset +case=tests/cases/small_frame +seed=8 +ready_pct=90",
-      "+test=egress_reset +case=tests/cases/small_frame +seed=9",
+      "+test=egress_reset +case=tests/cases/egress_windows +seed=9",
       "+test=workload +case=tests/cases/k4_workload",
       "+test=stale_presence +case=tests/cases/stale_presence +hold_port=3 +release_quiet=1000 +release_min_beats=6528",
       "+test=frame_order +case=tests/cases/frame_order +hold_port=0 +release_port=1 +release_beats=33 +stall_cycles=6000"
