@@ -58,7 +58,7 @@ Flat timing
 
 The top's SDC counts the port budgets from the register nearest the mean clock arrival. In the flat netlist that mean takes in the engines' registers and the memories' clock pins too, so the budgets' reference differs slightly from the one that the top's sign-off uses.
 
-A level's folder holds either the flow's files (final.v with final.spef, or final_CORNER.spef for each corner) or the layout and parasitics that a sign-off run extracted (layout/final.v and parasitics/CORNER.spef). The make target reads the flow's files. The second form has not been tried yet, because no sign-off run of a finished level exists so far.
+A level's folder holds either the flow's files (final.v with final.spef, or final_CORNER.spef for each corner) or the layout and parasitics that a sign-off run extracted (layout/final.v and parasitics/CORNER.spef). The make target reads the flow's files. The first pass on the finished levels (runs/signoff_first_pass.rst) used the flow's files. The second form has not been tried yet.
 
 .. list-table::
    :header-rows: 1

@@ -39,6 +39,16 @@ lef = "$engine_views/idwt_engine.lef"
 gds = "$flow/idwt_engine/final.gds"
 lib = { slow = "$engine_views/idwt_engine_SS.lib", typical = "$engine_views/idwt_engine_TT.lib", fast = "$engine_views/idwt_engine_FF.lib" }
 
+# Scan
+# Placement swaps every register for a scan flop and stitches the top's
+# four chains and the engines' sixteen between scan_in and scan_out, which
+# the RTL ties low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted at placement"
+
 # Clock-domain crossings
 # The test mode bypasses every reset synchronizer and reset crossing, so the
 # tester drives the resets straight from the ports.

@@ -1,0 +1,74 @@
+First sign-off pass
+===================
+
+Both levels were taken to GDS and given a full ``signoff run`` (signoff 1.6d, four jobs each, started at 17:43 and 17:57): the engine on its finished database of run E6 and the top on its finished database of run T4r, with the engine's views written from E6 one corner per session. The tables list each check as the runs printed it. A check still running when this record was written is marked so.
+
+Engine (build/signoff/idwt_engine)
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause
+   * - lock, structure, design, placement, grid, crossings, equiv, lvs, parasitics, corners, macros
+     - PASS
+     -
+   * - size
+     - OPEN
+     - 92,836 synthesized cells against at most 78,000 (listed in signoff/pending)
+   * - coverage
+     - ERROR
+     - the engine's design file still ran egress_reset on small_frame, where the new three-reset test cannot see output resume; fixed in ed53cce, not rerun
+   * - electrical
+     - FAIL
+     - 42 pins over the 0.32 ns slew limit at SS (worst g_lane[0].u_lane/store_r[59]/D at 0.65 ns, behind the hold buffer hold16792, which also drives 26.6 fF against 23.04)
+   * - slack
+     - OPEN
+     - setup -21.7 ps at SS (6 of 40,128 endpoints, u_control/v_level[2] to the lane 2 vertical unit), hold -4.0 ps at FF (18 endpoints, u_quads next_set to current_set)
+   * - the remaining checks (power, IR drop, routing, drc and others)
+     - running
+     - not finished when this record was written
+
+Top (build/signoff/ijiraq_idwt)
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause
+   * - lock, design, structure, coverage, bench
+     - PASS
+     -
+   * - size
+     - OPEN
+     - 74,830 synthesized cells against at most 54,000 (listed in signoff/pending)
+   * - equiv
+     - FAIL
+     - the configuration had no [[inserted]] scan entry, so the scan chains (13,983 registers' next states and scan_out[16] to [19]) counted as differences; the entry was added afterwards and the check not rerun
+   * - the remaining checks
+     - running
+     - not finished when this record was written
+
+Project checks
+--------------
+
+``make design-check`` (CHECK_STAGE=final) passed 72 of 73 items and failed the engine's utilization, 54.3% against 48% within 4 points. SLVT is 22.3% of the 546,153 cells of four engines and the top.
+
+``scripts/scan_shift_check.py`` passed on the engine's final netlist (four chains of 4,948 flops, 256 bits shifted through each). The top's final netlist was still being checked when this record was written.
+
+Flat timing (scripts/flat_timing.tcl, both final netlists with the flow's extracted SPEF, the comparison with sign-off left out with FLAT_SIGNOFF=none because the sign-off runs were not finished):
+
+.. code-block:: text
+
+   flat_timing: func SS: setup WNS -312.0 ps, TNS -40427.3 ps (827 endpoints), hold WNS -43.1 ps, TNS -1335.0 ps (60 endpoints)
+
+The other modes and corners were still running when this record was written.
+
+What was not run
+----------------
+
+No ECO was made on either routed level, the top's router stopped after two passes, and the engine's views were not rebuilt after the top's runs. The top's tree was balanced to engine views from the engine's routed estimate, not to the final views.
