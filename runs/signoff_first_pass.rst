@@ -18,7 +18,7 @@ Engine (build/signoff/idwt_engine)
    * - size
      - OPEN
      - 92,836 synthesized cells against at most 78,000 (listed in signoff/pending)
-   * - coverage
+   * - coverage, mutants
      - ERROR
      - the engine's design file still ran egress_reset on small_frame, where the new three-reset test cannot see output resume; fixed in ed53cce, not rerun
    * - electrical
@@ -58,7 +58,7 @@ Project checks
 
 ``make design-check`` (CHECK_STAGE=final) passed 72 of 73 items and failed the engine's utilization, 54.3% against 48% within 4 points. SLVT is 22.3% of the 546,153 cells of four engines and the top.
 
-``scripts/scan_shift_check.py`` passed on the engine's final netlist (four chains of 4,948 flops, 256 bits shifted through each). The top's final netlist was still being checked when this record was written.
+``scripts/scan_shift_check.py`` passed on the engine's final netlist (four chains of 4,948 flops, 256 bits shifted through each). It also passed on the top's final netlist (20 chains, the engines' through the engine chains' lengths, chain 19 of 111 flops on egress_clk).
 
 Flat timing (scripts/flat_timing.tcl, both final netlists with the flow's extracted SPEF, the comparison with sign-off left out with FLAT_SIGNOFF=none because the sign-off runs were not finished):
 

@@ -33,7 +33,7 @@ Nothing is signed off yet. The engine is routed in detail without a routing mark
 | Static IR drop | at most 3% per rail (2.5% top, 0.5% engine) | see runs/signoff_first_pass.rst | sign-off idwt_engine, ijiraq_idwt | open |
 | Cells, all | about 122,000 | 567,238 (4 x 112,605 in the finished engine + 116,818 at the top's global route) | E6, T4g | planned size corrected |
 | Engine size check | at most 1.5 times the planned 52,000 | 92,836 synthesized, buffers and ties aside | sign-off engine_function | open |
-| Scan | full scan, chains per clock domain | 4 engine chains of 4,948 flops, 20 top chains; shift simulation passes on the engine's final netlist | E6, T4 | met at the engine |
+| Scan | full scan, chains per clock domain | 4 engine chains of 4,948 flops, 20 top chains; shift simulation passes on both final netlists | E6, T4r | met |
 | Early sign-off (constraints, taps) | passes | PARTIAL, every judged item passed at both levels | CI on 751ed56, top rerun on 1d3a29b | met |
 
 ![Routed engine](runs/idwt_engine_final.png)
