@@ -12,7 +12,7 @@ Engine (build/signoff/idwt_engine)
    * - Check
      - Result
      - Cause
-   * - lock, structure, design, placement, grid, crossings, equiv, lvs, parasitics, corners, macros
+   * - lock, structure, design, placement, grid, crossings, equiv, lvs, parasitics, corners, macros, exceptions, constrained, sdc
      - PASS
      -
    * - size
@@ -27,6 +27,9 @@ Engine (build/signoff/idwt_engine)
    * - slack
      - OPEN
      - setup -21.7 ps at SS (6 of 40,128 endpoints, u_control/v_level[2] to the lane 2 vertical unit), hold -4.0 ps at FF (18 endpoints, u_quads next_set to current_set)
+   * - clocks
+     - FAIL
+     - clock slew up to 136 ps at TT on 46 of 19,792 register clock pins (at most 60), and one port register, g_lane[0].u_lane/store_r[38], 92 ps from the mean arrival against 47 ps
    * - the remaining checks (power, IR drop, routing, drc and others)
      - running
      - not finished when this record was written
@@ -65,8 +68,10 @@ Flat timing (scripts/flat_timing.tcl, both final netlists with the flow's extrac
 .. code-block:: text
 
    flat_timing: func SS: setup WNS -312.0 ps, TNS -40427.3 ps (827 endpoints), hold WNS -43.1 ps, TNS -1335.0 ps (60 endpoints)
+   flat_timing: func FF: setup WNS 2.0 ps, TNS 0.0 ps (0 endpoints), hold WNS -90.7 ps, TNS -2233.0 ps (171 endpoints)
+   flat_timing: shift SS: setup WNS 3028.0 ps, TNS 0.0 ps (0 endpoints), hold WNS -43.1 ps, TNS -1335.0 ps (60 endpoints)
 
-The other modes and corners were still running when this record was written.
+Shift at FF was still running when this record was written.
 
 What was not run
 ----------------
