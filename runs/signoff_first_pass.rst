@@ -18,8 +18,8 @@ Engine (build/signoff/idwt_engine)
    * - size
      - OPEN
      - 92,836 synthesized cells against at most 78,000 (listed in signoff/pending)
-   * - coverage, mutants
-     - ERROR
+   * - coverage, mutants (ERROR), bench (FAIL)
+     - ERROR, FAIL
      - the engine's design file still ran egress_reset on small_frame, where the new three-reset test cannot see output resume; fixed in ed53cce, not rerun
    * - electrical
      - FAIL
@@ -30,7 +30,13 @@ Engine (build/signoff/idwt_engine)
    * - clocks
      - FAIL
      - clock slew up to 136 ps at TT on 46 of 19,792 register clock pins (at most 60), and one port register, g_lane[0].u_lane/store_r[38], 92 ps from the mean arrival against 47 ps
-   * - the remaining checks (power, IR drop, routing, drc and others)
+   * - power
+     - PASS
+     - activity from the workload's run between 25,000 and 62,500 ns, without glitches, and the memories' power only as far as their Liberty states it
+   * - ir
+     - FAIL
+     - static drop 0.75% on VDD and 0.68% on VSS against 0.5%, worst at the clock tree's delay buffers near (222.6, 28.3) um, with the block fed over its 73 M5 supply pins
+   * - the remaining checks (routing, drc and others)
      - running
      - not finished when this record was written
 
@@ -71,7 +77,8 @@ Flat timing (scripts/flat_timing.tcl, both final netlists with the flow's extrac
    flat_timing: func FF: setup WNS 2.0 ps, TNS 0.0 ps (0 endpoints), hold WNS -90.7 ps, TNS -2233.0 ps (171 endpoints)
    flat_timing: shift SS: setup WNS 3028.0 ps, TNS 0.0 ps (0 endpoints), hold WNS -43.1 ps, TNS -1335.0 ps (60 endpoints)
 
-Shift at FF was still running when this record was written.
+   flat_timing: shift FF: setup WNS 3225.9 ps, TNS 0.0 ps (0 endpoints), hold WNS -90.7 ps, TNS -2221.5 ps (171 endpoints)
+   FLAT TIMING FAIL (5 failed)
 
 What was not run
 ----------------

@@ -30,7 +30,7 @@ Nothing is signed off yet. The engine is routed in detail without a routing mark
 | Outline | 4:3 landscape | 663.12 x 498.96 um (1.329) | T4 | met |
 | Pin sides | ingress west, egress east | as placed, floorplan check passes | T4 | met |
 | Layers | M1 to M5 in the engine, M1 to M7 at the top, M8 and M9 for power | set in the flow and the router | E6, T4r | met so far |
-| Static IR drop | at most 3% per rail (2.5% top, 0.5% engine) | see runs/signoff_first_pass.rst | sign-off idwt_engine, ijiraq_idwt | open |
+| Static IR drop | at most 3% per rail (2.5% top, 0.5% engine) | engine 0.75% VDD, 0.68% VSS; top not finished at this commit | sign-off idwt_engine on E6 | open |
 | Cells, all | about 122,000 | 567,238 (4 x 112,605 in the finished engine + 116,818 at the top's global route) | E6, T4g | planned size corrected |
 | Engine size check | at most 1.5 times the planned 52,000 | 92,836 synthesized, buffers and ties aside | sign-off engine_function | open |
 | Scan | full scan, chains per clock domain | 4 engine chains of 4,948 flops, 20 top chains; shift simulation passes on both final netlists | E6, T4r | met |
