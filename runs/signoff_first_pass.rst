@@ -1,7 +1,7 @@
 First sign-off pass
 ===================
 
-Both levels were taken to GDS and given a full ``signoff run`` (signoff 1.6d, four jobs each, started at 17:43 and 17:57): the engine on its finished database of run E6 and the top on its finished database of run T4r, with the engine's views written from E6 one corner per session. The tables list each check as the runs printed it. A check still running when this record was written is marked so.
+Both levels were taken to GDS and given a full ``signoff run`` (signoff 1.6d, four jobs each, started at 17:43 and 17:57, the top's again at 18:37): the engine on its finished database of run E6 and the top on its finished database of run T4r, with the engine's views written from E6 one corner per session. The tables list each check as the runs printed it. A check still running when this record was written is marked so.
 
 Engine (build/signoff/idwt_engine)
 ----------------------------------
@@ -36,12 +36,20 @@ Engine (build/signoff/idwt_engine)
    * - ir
      - FAIL
      - static drop 0.75% on VDD and 0.68% on VSS against 0.5%, worst at the clock tree's delay buffers near (222.6, 28.3) um, with the block fed over its 73 M5 supply pins
-   * - the remaining checks (routing, drc and others)
+   * - routing
+     - PASS
+     -
+   * - gatesim
+     - FAIL
+     - 22 of 24 runs pass on the synthesized and the final netlist; the two that fail are egress_reset on the outdated two-window case, as in bench
+   * - the remaining checks (drc and others)
      - running
      - not finished when this record was written
 
 Top (build/signoff/ijiraq_idwt)
 -------------------------------
+
+The first run on the top was killed by the kernel's out-of-memory handler at about 18:08 (its Python process held 16.5 GB), while the engine's run, flat timing and the top's scan check shared the machine. It printed the results below and no verdict. The run was started again at 18:37 with the [[inserted]] entry in place, alone beside the engine's.
 
 .. list-table::
    :header-rows: 1
