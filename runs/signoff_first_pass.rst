@@ -42,9 +42,22 @@ Engine (build/signoff/idwt_engine)
    * - gatesim
      - FAIL
      - 22 of 24 runs pass on the synthesized and the final netlist; the two that fail are egress_reset on the outdated two-window case, as in bench
-   * - the remaining checks (drc and others)
-     - running
-     - not finished when this record was written
+   * - drc
+     - PASS
+     - the deck ran on 77 of the die's 384 windows; 32,052 markers in 13 rules that stock blocks also break are not judged
+   * - rtl
+     - FAIL
+     - 6,561 of 19,882 registers' next states differ between the RTL and the final netlist, and 121 RTL registers (store_r bits of the lanes) have no partner, while equivalence with the synthesized netlist passes; not yet investigated
+   * - record
+     - ERROR
+     - runs/signoff.csv has no row for the engine, since the run was made without --record
+
+The run ended with this verdict and these figures:
+
+.. code-block:: text
+
+   figures: bench_cycles=82952 bench_pixels_per_kcycle=881 synth_cells=1.0001e+05 die_area_um2=37721 core_area_um2=35855 cell_area_um2=17169 wire_length_um=6.2791e+05 power_mw=40.097 period_ns=0.943 setup_slack_ns=-0.021725 hold_slack_ns=-0.004011 timed_endpoints=80462 exceptions=4 excepted_endpoints=0
+   SIGNOFF FAIL idwt_engine (not signed off): 17 passed; failed: bench, coverage, mutants, gatesim, rtl, ir, clocks, electrical, record; open: size, slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 Top (build/signoff/ijiraq_idwt)
 -------------------------------
@@ -59,13 +72,13 @@ The first run on the top was killed by the kernel's out-of-memory handler at abo
      - Cause
    * - lock, design, structure, coverage, bench
      - PASS
-     -
+     - in both runs
    * - size
      - OPEN
      - 74,830 synthesized cells against at most 54,000 (listed in signoff/pending)
    * - equiv
      - FAIL
-     - the configuration had no [[inserted]] scan entry, so the scan chains (13,983 registers' next states and scan_out[16] to [19]) counted as differences; the entry was added afterwards and the check not rerun
+     - in the first run the configuration had no [[inserted]] scan entry, so the scan chains (13,983 registers' next states and scan_out[16] to [19]) counted as differences. With the entry, the second run proved the top equivalent to its synthesized netlist and failed only on the pending row, which was then removed
    * - the remaining checks
      - running
      - not finished when this record was written
