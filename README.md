@@ -52,7 +52,7 @@ Open, each with its reason in signoff/pending:
 - The top misses setup by 267.6 ps and hold by 13.6 ps at global route after repair (run T4g). The merge's select registers, the ingress ready registers and the presence bits are the worst functional paths, and the top's register tree, balanced at SS to engine views with 65 ps more insertion than the routed engine, is late at FF against the engines' branch (runs/ijiraq_idwt_route.rst).
 - The top's detailed route was capped at two passes for the schedule (run T4r) and left 5,133 markers, so its GDS is not clean.
 - The engine's utilization grows from 48.7% at placement (E3) to 54.3% in the finished block (E6), mainly from 11,798 hold buffers.
-- The full sign-off runs of both levels were started on the finished databases (build/signoff/idwt_engine and build/signoff/ijiraq_idwt, summarized in runs/signoff_first_pass.rst). Neither passes, and the top's first run was killed for memory after its first checks and started again. The engine's run ended SIGNOFF FAIL with 17 checks passed (drc, lvs, routing, equiv and power among them). It fails electrical (42 pins over the 0.32 ns slew limit at SS, one hold buffer over its load) and misses slack by the figures above, its static IR drop (0.75% against 0.5%), its clock slew at TT and one port register's skew, and the comparison of its final netlist with the RTL (6,561 registers' next states, not yet investigated). Its bench, coverage, mutant and gate-level runs hit a bench case that the engine's design file had not been given, and no run was made with --record. The top's equivalence check failed in its first run for want of the [[inserted]] scan entry, and passed with it in the second.
+- The full sign-off runs of both levels were started on the finished databases (build/signoff/idwt_engine and build/signoff/ijiraq_idwt, summarized in runs/signoff_first_pass.rst). Neither passes, and the top's first run was killed for memory after its first checks and started again. The engine's run ended SIGNOFF FAIL with 17 checks passed (drc, lvs, routing, equiv and power among them). It fails electrical (42 pins over the 0.32 ns slew limit at SS, one hold buffer over its load), IR drop (0.75% static against 0.5%), clocks (slew at TT and one port register's skew) and the comparison of its final netlist with the RTL (6,561 registers' next states, not yet investigated), and it misses slack by -21.7 ps setup and -4.0 ps hold. Its bench, coverage, mutant and gate-level runs hit a bench case that the engine's design file had not been given, and no run was made with --record. The top's equivalence check failed in its first run for want of the [[inserted]] scan entry, and passed with it in the second.
 - Flat timing across the hierarchy on both routed levels fails (func at SS: setup -312.0 ps over 827 endpoints, hold -43.1 ps), and the final design check fails the engine's utilization (54.3% against 48% within 4 points).
 - The cell counts are 4.3 times the estimate at the engine (112,605 in E6) and 6.5 times at the top (116,818 in T4g), and the engine fails the sign-off size check (92,836 against 78,000, sign-off run engine_function). The locked planned sizes (52,000 and 36,000) are twice the requirements' estimates.
 - The engine's congestion map was not drawn: OpenROAD's save_image gave no heat map in a session without a display, and its image writer failed under an offscreen display.
