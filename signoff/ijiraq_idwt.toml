@@ -65,8 +65,8 @@ reason = "reset ports, asserted asynchronously and released through idwt_reset_s
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.write_gray", "u_fifo.read_gray"]
-reason = "Gray-coded FIFO pointers, one bit changes per clock of the source, through idwt_sync2"
+from = ["u_fifo.write_gray", "u_fifo.read_gray", "u_fifo.read_pointer[3]"]
+reason = "Gray-coded FIFO pointers, one bit changes per clock of the source, through idwt_sync2; synthesis merges the read pointer's top Gray bit with the equal binary bit read_pointer[3]"
 
 [[crossing]]
 scheme = "synchroniser"
