@@ -98,5 +98,11 @@ for {set i 0} {$i < 2} {incr i} {
   $inst setLocation [expr {$root_x - ($i + 2) * $step}] $root_y
   $inst setPlacementStatus PLACED
 }
+# Connect the spares' supplies
+# The supply rules of the floorplan session do not carry over in the
+# database, and the top's sign-off found all 51 spares' supply pins on no
+# net, so the rules are given again here.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 puts "spares: $count gates and 2 flops at the read root"
