@@ -99,9 +99,8 @@ for {set i 0} {$i < 2} {incr i} {
   $inst setPlacementStatus PLACED
 }
 # Connect the spares' supplies
-# The supply rules of the floorplan session do not carry over in the
-# database, and the top's sign-off found all 51 spares' supply pins on no
-# net, so the rules are given again here.
+# The top's sign-off found all 51 spares' supply pins on no net after a
+# bare global_connect here, so the rules are given again before it.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
