@@ -79,9 +79,33 @@ The first run on the top was killed by the kernel's out-of-memory handler at abo
    * - equiv
      - FAIL
      - in the first run the configuration had no [[inserted]] scan entry, so the scan chains (13,983 registers' next states and scan_out[16] to [19]) counted as differences. With the entry, the second run proved the top equivalent to its synthesized netlist and failed only on the pending row, which was then removed
-   * - the remaining checks
+   * - placement, gatesim (24 of 24 runs on both netlists), power, mutants, parasitics, corners
+     - PASS
+     - in the second run; the top's power counts each engine with the 40.1 mW of the engine's run
+   * - crossings
+     - FAIL
+     - u_fifo.read_pointer[3] into the read pointer's synchronizer had no entry, because synthesis merged the top Gray bit with the equal binary bit; the entry was added after the run
+   * - rtl
+     - FAIL
+     - 4,286 of 13,807 registers' next states and the pix_ready inputs of three engines differ from the RTL, with 82 RTL and 144 netlist registers without a partner; synthesis appears to merge and rename equal registers, not yet investigated
+   * - grid
+     - FAIL
+     - the 51 spare cells' 102 supply pins are on no net
+   * - ir
+     - ERROR
+     - the spare cells' current cannot be counted without their supply nets
+   * - lvs
+     - FAIL
+     - 222 shorts left by the capped detailed route, one of them joining VDD, VSS and signal nets
+   * - electrical
+     - FAIL
+     - 1,184 pins over the 0.32 ns slew limit at SS (worst 1.14 ns at u_fifo/wire17567), 576 at TT and 453 at FF
+   * - slack
+     - OPEN
+     - setup -200.7 ps at SS (625 of 35,735 endpoints), output setup -73.0 ps on the engines' scan outputs, hold -90.7 ps at FF (99 endpoints, FIFO slots into the merge's scan inputs)
+   * - clocks, drc, routing and the rest
      - running
-     - not finished when this record was written
+     - not finished when this record was written (20:05)
 
 Project checks
 --------------

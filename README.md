@@ -17,11 +17,11 @@ Nothing is signed off yet. The engine is routed in detail without a routing mark
 | Coverage | 90% of lines and branches | 98.1% of lines, 97.3% of branches | sign-off mutants_better (before 6ecf801) | met |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 17 of 20 | mutants run on the RTL of 6ecf801, with an earlier four-window egress case | met |
 | Error against double-precision 9/7 | bounded in doc/precision.rst | 5.61 LSB max, 0.673 LSB RMS | model/precision.py | bounded |
-| Engine setup, 943 ps | slack of at least 0 | -21.7 ps (6 endpoints) on the extracted routed block, +0.2 ps on the routed estimate before detailed routing | E6, E5 | open |
-| Engine hold | slack of at least 0 at FF | -6.2 ps on the extracted routed block | E6 | open |
+| Engine setup, 943 ps | slack of at least 0 | -21.7 ps (6 endpoints) in sign-off on the routed block, +0.2 ps on the routed estimate before detailed routing | E6, E5 | open |
+| Engine hold | slack of at least 0 at FF | -4.0 ps in sign-off (18 endpoints), -6.2 ps in the flow's own extraction | E6 | open |
 | Engine routing markers | none | 0 after 8 passes | E6 | met |
-| Top setup, 943 ps | slack of at least 0 | -267.6 ps at global route after repair | T4g | open |
-| Top hold | slack of at least 0 at FF | -13.6 ps at global route after repair | T4g | open |
+| Top setup, 943 ps | slack of at least 0 | -200.7 ps in sign-off on the routed top (-267.6 ps at global route after repair) | T4r, T4g | open |
+| Top hold | slack of at least 0 at FF | -90.7 ps in sign-off on the routed top (-13.6 ps at global route after repair) | T4r, T4g | open |
 | Global-route overflow | none before detailed routing | 0 at both levels | E5, T4g | met |
 | Top routing markers | none | 5,133 after the two passes of a capped run (33,765 after the first) | T4r | open |
 | Engine utilization | 48% of the free area | 54.3% in the finished block (48.7% at placement), mainly from 11,798 hold buffers | E6, E3 | open |
@@ -52,7 +52,7 @@ Open, each with its reason in signoff/pending:
 - The top misses setup by 267.6 ps and hold by 13.6 ps at global route after repair (run T4g). The merge's select registers, the ingress ready registers and the presence bits are the worst functional paths, and the top's register tree, balanced at SS to engine views with 65 ps more insertion than the routed engine, is late at FF against the engines' branch (runs/ijiraq_idwt_route.rst).
 - The top's detailed route was capped at two passes for the schedule (run T4r) and left 5,133 markers, so its GDS is not clean.
 - The engine's utilization grows from 48.7% at placement (E3) to 54.3% in the finished block (E6), mainly from 11,798 hold buffers.
-- The full sign-off runs of both levels were started on the finished databases (build/signoff/idwt_engine and build/signoff/ijiraq_idwt, summarized in runs/signoff_first_pass.rst). Neither passes, and the top's first run was killed for memory after its first checks and started again. The engine's run ended SIGNOFF FAIL with 17 checks passed (drc, lvs, routing, equiv and power among them). It fails electrical (42 pins over the 0.32 ns slew limit at SS, one hold buffer over its load), IR drop (0.75% static against 0.5%), clocks (slew at TT and one port register's skew) and the comparison of its final netlist with the RTL (6,561 registers' next states, not yet investigated), and it misses slack by -21.7 ps setup and -4.0 ps hold. Its bench, coverage, mutant and gate-level runs hit a bench case that the engine's design file had not been given, and no run was made with --record. The top's equivalence check failed in its first run for want of the [[inserted]] scan entry, and passed with it in the second.
+- The full sign-off runs of both levels were started on the finished databases (build/signoff/idwt_engine and build/signoff/ijiraq_idwt, summarized in runs/signoff_first_pass.rst). Neither passes, and the top's first run was killed for memory after its first checks and started again. The engine's run ended SIGNOFF FAIL with 17 checks passed (drc, lvs, routing, equiv and power among them). It fails electrical (42 pins over the 0.32 ns slew limit at SS, one hold buffer over its load), IR drop (0.75% static against 0.5%), clocks (slew at TT and one port register's skew) and the comparison of its final netlist with the RTL (6,561 registers' next states, not yet investigated), and it misses slack by -21.7 ps setup and -4.0 ps hold. Its bench, coverage, mutant and gate-level runs hit a bench case that the engine's design file had not been given, and no run was made with --record. The top's equivalence check failed in its first run for want of the [[inserted]] scan entry, and passed with it in the second. The top's second run, not finished at this commit, has so far failed crossings (a merged pointer bit, since listed), the RTL comparison, grid and IR drop (51 spare cells with unconnected supplies, since given their rules in the flow, not yet rerun), LVS (222 shorts from the capped route) and electrical (1,184 slew pins at SS), and misses slack by -200.7 ps setup at SS and -90.7 ps hold at FF.
 - Flat timing across the hierarchy on both routed levels fails (func at SS: setup -312.0 ps over 827 endpoints, hold -43.1 ps), and the final design check fails the engine's utilization (54.3% against 48% within 4 points).
 - The cell counts are 4.3 times the estimate at the engine (112,605 in E6) and 6.5 times at the top (116,818 in T4g), and the engine fails the sign-off size check (92,836 against 78,000, sign-off run engine_function). The locked planned sizes (52,000 and 36,000) are twice the requirements' estimates.
 - The engine's congestion map was not drawn: OpenROAD's save_image gave no heat map in a session without a display, and its image writer failed under an offscreen display.
