@@ -13,9 +13,9 @@ Nothing is signed off yet. The engine is routed in detail without a routing mark
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Throughput, 4K interior window, six levels | at least 802 pixels per 1000 core cycles | 881 | testbench workload, sign-off mutants_better | met |
-| Testbench | every run passes | 12 of 12 runs pass in 37.9 s | bench run on 6ecf801 | met |
+| Testbench | every run passes | 12 of 12 runs pass in 37.9 s | bench run reset_review_bench on 6ecf801 | met |
 | Coverage | 90% of lines and branches | 98.1% of lines, 97.3% of branches | sign-off mutants_better (before 6ecf801) | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 17 of 20 | mutants run on the RTL of 6ecf801, with an earlier four-window egress case | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 17 of 20 | mutants run reset_review on the RTL of 6ecf801, with an earlier four-window egress case | met |
 | Error against double-precision 9/7 | bounded in doc/precision.rst | 5.61 LSB max, 0.673 LSB RMS | model/precision.py | bounded |
 | Engine setup, 943 ps | slack of at least 0 | -21.7 ps (6 endpoints) in sign-off on the routed block, +0.2 ps on the routed estimate before detailed routing | E6, E5 | open |
 | Engine hold | slack of at least 0 at FF | -4.0 ps in sign-off (18 endpoints), -6.2 ps in the flow's own extraction | E6 | open |
@@ -53,11 +53,11 @@ Open, each with its reason in signoff/pending:
 - The top's detailed route was capped at two passes for the schedule (run T4r) and left 5,133 markers, so its GDS is not clean.
 - The engine's utilization grows from 48.7% at placement (E3) to 54.3% in the finished block (E6), mainly from 11,798 hold buffers.
 - The full sign-off runs of both levels were started on the finished databases (build/signoff/idwt_engine and build/signoff/ijiraq_idwt, summarized in runs/signoff_first_pass.rst). Neither passes, and the top's first run was killed for memory after its first checks and started again. The engine's run ended SIGNOFF FAIL with 17 checks passed (drc, lvs, routing, equiv and power among them). It fails electrical (42 pins over the 0.32 ns slew limit at SS, one hold buffer over its load), IR drop (0.75% static against 0.5%), clocks (slew at TT and one port register's skew) and the comparison of its final netlist with the RTL (6,561 registers' next states, not yet investigated), and it misses slack by -21.7 ps setup and -4.0 ps hold. Its bench, coverage, mutant and gate-level runs hit a bench case that the engine's design file had not been given, and no run was made with --record. The top's equivalence check failed in its first run for want of the [[inserted]] scan entry, and passed with it in the second. The top's second run, not finished at this commit, has so far failed crossings (a merged pointer bit, since listed), the RTL comparison, grid and IR drop (51 spare cells with unconnected supplies, since given their rules in the flow, not yet rerun), LVS (222 shorts from the capped route) and electrical (1,184 slew pins at SS), and misses slack by -200.7 ps setup at SS and -90.7 ps hold at FF.
-- Flat timing across the hierarchy on both routed levels fails (func at SS: setup -312.0 ps over 827 endpoints, hold -43.1 ps), and the final design check fails the engine's utilization (54.3% against 48% within 4 points).
+- Flat timing across the hierarchy on both routed levels fails (flat timing run on E6 and T4r, build/flat_timing: func at SS setup -312.0 ps over 827 endpoints and hold -43.1 ps, func at FF hold -90.7 ps), and the final design check on E6 and T4r fails the engine's utilization (54.3% against 48% within 4 points).
 - The cell counts are 4.3 times the estimate at the engine (112,605 in E6) and 6.5 times at the top (116,818 in T4g), and the engine fails the sign-off size check (92,836 against 78,000, sign-off run engine_function). The locked planned sizes (52,000 and 36,000) are twice the requirements' estimates.
 - The engine's congestion map was not drawn: OpenROAD's save_image gave no heat map in a session without a display, and its image writer failed under an offscreen display.
 
-Known weaknesses: the 24-bit lane saturates at level 6 for the worst-case image (a 25-bit lane would fix it), isolated full-amplitude band impulses saturate some stored fields, frames so short that a level has one-sample columns deviate from the standard (not DCI sizes), the egress-reset drop rule is per engine, so an engine already in the next window loses that window's stripe, the out_of_order run delays level-1 stripes only while coarse levels are also delayed for part of the run, and five mutants survive that change nothing the ports can show (a store enable during a stall phase that never occurs, a reset value loaded before use, a clock gate enable whose register reloads the same value, a lookup register that is read only after a real pick, and job counts written a state later but before they are read). The reference model's error grew to 459 LSB on a trial frame of 1024 x 32 with six levels, against about 4 LSB at 48 lines, which has not been explained.
+Known weaknesses: the 24-bit lane saturates at level 6 for the worst-case image (a 25-bit lane would fix it), isolated full-amplitude band impulses saturate some stored fields, frames so short that a level has one-sample columns deviate from the standard (not DCI sizes), the egress-reset drop rule is per engine, so an engine already in the next window loses that window's stripe, the out_of_order run delays level-1 stripes only while coarse levels are also delayed for part of the run, and five mutants survive that change nothing the ports can show (a store enable during a stall phase that never occurs, a reset value loaded before use, a clock gate enable whose register reloads the same value, a lookup register that is read only after a real pick, and job counts written a state later but before they are read). The reference model's error grew to 459 LSB on a trial frame of 1024 x 32 with six levels, against about 4 LSB at 48 lines, in a trial run of the case generator that was not kept, which has not been explained.
 
 ## Test
 
