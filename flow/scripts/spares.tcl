@@ -99,9 +99,19 @@ for {set i 0} {$i < 2} {incr i} {
   $inst setPlacementStatus PLACED
 }
 # Connect the spares' supplies
-# The top's sign-off found all 51 spares' supply pins on no net after a
-# bare global_connect here, so the rules are given again before it.
+# global_connect skips dont_touch cells, so the spares' flag is lifted
+# around it.
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [string match spare_* [$inst getName]]} {
+    lappend kept $inst
+    $inst setDoNotTouch 0
+  }
+}
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
 puts "spares: $count gates and 2 flops at the read root"
