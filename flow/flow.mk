@@ -42,6 +42,7 @@ endef
 FLOW_SCRIPTS := $(IDWT_ROOT)/flow/scripts/libraries.tcl $(IDWT_ROOT)/flow/scripts/floorplan_util.tcl \
   $(IDWT_ROOT)/flow/scripts/plan.tcl
 SCAN_SCRIPTS := $(IDWT_ROOT)/flow/scan/replace_flops.tcl $(IDWT_ROOT)/flow/scan/stitch_chains.tcl
+SYNTH_SCRIPTS := $(IDWT_ROOT)/flow/scripts/synth_registers.tcl
 
 # Picture of a placed level: level, further LEF files, further options
 PLATFORM_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
@@ -63,7 +64,7 @@ endef
 # stages read.
 engine-synth: $(ENGINE_BUILD)/1_synth.v
 
-$(ENGINE_BUILD)/1_synth.v: $(ENGINE_RTL) $(IDWT_ROOT)/flow/orfs/idwt_engine.mk
+$(ENGINE_BUILD)/1_synth.v: $(ENGINE_RTL) $(IDWT_ROOT)/flow/orfs/idwt_engine.mk $(SYNTH_SCRIPTS)
 	mkdir -p $(ENGINE_BUILD)
 	$(TIMED) $(ORFS) DESIGN_CONFIG=$(IDWT_ROOT)/flow/orfs/idwt_engine.mk \
 	  WORK_HOME=$(ENGINE_BUILD)/orfs IDWT_RTL="$(ENGINE_RTL)" \
@@ -104,7 +105,7 @@ $(TOP_BUILD)/idwt_engine_stub.v: $(ENGINE_TOP_RTL)
 	mkdir -p $(TOP_BUILD)
 	yosys -q -p "read_verilog -lib $(ENGINE_TOP_RTL); write_verilog -blackboxes $@"
 
-$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_BUILD)/idwt_engine_stub.v $(IDWT_ROOT)/flow/orfs/ijiraq_idwt.mk
+$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_BUILD)/idwt_engine_stub.v $(IDWT_ROOT)/flow/orfs/ijiraq_idwt.mk $(SYNTH_SCRIPTS)
 	$(TIMED) $(ORFS) DESIGN_CONFIG=$(IDWT_ROOT)/flow/orfs/ijiraq_idwt.mk \
 	  WORK_HOME=$(TOP_BUILD)/orfs IDWT_RTL="$(TOP_RTL) $(TOP_BUILD)/idwt_engine_stub.v" \
 	  $(TOP_BUILD)/orfs/results/asap7/ijiraq_idwt/base/1_2_yosys.v

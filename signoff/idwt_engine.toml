@@ -39,6 +39,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted at placement"
 
+# Synthesis ties off two register bits that the RTL loads only with the
+# constant 1 and never resets (the loader's first line, bit 2, and the job
+# sequencer's first quad count, bit 4).
+[[retimed]]
+registers = ["set_first_line[2]", "u_loader.u_sequencer.quads[0][4]"]
+reason = "every load of these bits is the constant 1 and they have no reset, so synthesis replaces them by tie cells"
+
 # The engine has no reset synchronizer of its own to bypass, so its
 # test_mode port, which the interface keeps for every partition, is unread.
 [[allow]]

@@ -26,3 +26,7 @@ export SYNTH_ARGS = -noabc
 # lanes or channels are not merged and cells keep their module's name.
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Registers keep their RTL encoding and their own flip-flops, so that
+# sign-off can pair them with the RTL's.
+export SYNTH_CANONICALIZE_TCL = $(IDWT_ROOT)/flow/scripts/synth_registers.tcl
