@@ -58,11 +58,18 @@ if {[info exists ::env(IDWT_ECO_REPAIR)] && !$::env(IDWT_ECO_REPAIR)} {
 # Read the routed wires' parasitics
 # They come from extract.tcl, because extraction in this session would drop
 # the router's patches, and the router then finds a marker at nearly every
-# via (1,225,569 in the engine).
+# via (1,225,569 in the engine). IDWT_ECO_PARASITICS names a sign-off
+# parasitics folder instead, whose SS.spef and FF.spef give sign-off's own
+# figures.
 source $platform/setRC.tcl
 estimate_parasitics -placement
-foreach scene {slow fast} {
-  read_spef -corner $scene $stage_dir/5_route.spef
+if {[info exists ::env(IDWT_ECO_PARASITICS)]} {
+  read_spef -corner slow $::env(IDWT_ECO_PARASITICS)/SS.spef
+  read_spef -corner fast $::env(IDWT_ECO_PARASITICS)/FF.spef
+} else {
+  foreach scene {slow fast} {
+    read_spef -corner $scene $stage_dir/5_route.spef
+  }
 }
 eco_slack "extracted"
 
@@ -78,12 +85,14 @@ foreach inst [$block getInsts] {
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 unset_dont_use {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -skip_buffer_removal
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 6 -max_buffer_percent 5
 set_dont_use {HB*xp67_ASAP7_75t_*}
 detailed_placement
 check_placement -verbose
+eco_slack "repaired, changed nets estimated"
 
 # Unroute every net of a new, resized or moved cell
 set touched {}
