@@ -25,3 +25,4 @@ T4,2026-12-20,6ecf801,ijiraq_idwt,placement,-4.5,-4.5,0.8,0 after 30 rip-up pass
 T4c,2026-12-20,6ecf801,ijiraq_idwt,clock tree and repair,-221.2,-12762.1,-177.5,,,,115263,engine views from the E5 routed estimate (571.6 ps insertion at SS against 506.1 ps routed); 5170 hold buffers; merge hold at FF
 T4g,2026-12-20,6ecf801,ijiraq_idwt,global route with repair on the read-back estimate,-267.6,-24755.1,-13.6,0,,,116818,129 setup cells and 1426 hold buffers; worst are engine scan inputs, merge select, ingress ready and presence bits
 T4r,2026-12-20,6ecf801,ijiraq_idwt,detailed route (two passes),,,,,5133 markers after pass 1 (33765 after pass 0),,,capped with IDWT_DRT_END_ITER=1 (1 h 53 min at 8 threads; 34.1 GB); finished as routed; runs/ijiraq_idwt_route.rst
+T4f,2026-12-20,b31bd40 on the routed database of T4r,ijiraq_idwt,finish (fill and GDS),-200.7,-26845.8,-90.7,,5133 router markers carried over,13433.2,95733,finish rerun with the spares' supplies connected (102 floating supply pins before); sign-off run three on it (SIGNOFF FAIL; runs/signoff_first_pass.rst)

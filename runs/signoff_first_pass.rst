@@ -62,7 +62,7 @@ The run ended with this verdict and these figures:
 Top (build/signoff/ijiraq_idwt)
 -------------------------------
 
-The first run on the top was killed by the kernel's out-of-memory handler at about 18:08 (its Python process held 16.5 GB), while the engine's run, flat timing and the top's scan check shared the machine. It printed the results below and no verdict. The run was started again at 18:37 with the [[inserted]] entry in place, alone beside the engine's.
+The first run on the top was killed by the kernel's out-of-memory handler at about 18:08 (its Python process held 16.5 GB), while the engine's run, flat timing and the top's scan check shared the machine. The second run, started at 18:37 with the [[inserted]] entry in place, had reached the deck when the session ended, and printed no verdict. Its grid check had found the 51 spare cells' supply pins on no net: global_connect skips dont_touch cells. The finishing stage was run again on the routed database of T4r with the spares' flag lifted around global_connect (102 supply pins were floating before, none after), and the third run (``signoff run --record -j 12``, 20:59 to 23:59, 31 GB peak) went through to its verdict. Beside it ran module-scope rtl runs on two cores, a trial of the engine's ECO and two reruns of the engine's sign-off. The last three were stopped by the out-of-memory handler, which had been told to pick them first. The table gives the third run, and where a check had failed in an earlier run, why.
 
 .. list-table::
    :header-rows: 1
@@ -70,42 +70,54 @@ The first run on the top was killed by the kernel's out-of-memory handler at abo
    * - Check
      - Result
      - Cause
-   * - lock, design, structure, coverage, bench
+   * - lock, design, bench (16 of 16), structure, equiv, coverage, gatesim (24 of 24), placement, mutants (2 of 2), power (201.2 mW), parasitics, corners, macros, exceptions, constrained, sdc, goals
      - PASS
-     - in both runs
+     - equiv had failed in the first run for want of the [[inserted]] scan entry
+   * - crossings, grid
+     - FAIL
+     - only on their pending rows, which no longer had anything to cover and were removed after the run: the merged pointer bit now has its entry, and every supply pin is on a supply net
    * - size
      - OPEN
-     - 74,830 synthesized cells against at most 54,000 (listed in signoff/pending)
-   * - equiv
-     - FAIL
-     - in the first run the configuration had no [[inserted]] scan entry, so the scan chains (13,983 registers' next states and scan_out[16] to [19]) counted as differences. With the entry, the second run proved the top equivalent to its synthesized netlist and failed only on the pending row, which was then removed
-   * - placement, gatesim (24 of 24 runs on both netlists), power, mutants, parasitics, corners
-     - PASS
-     - in the second run; the top's power counts each engine with the 40.1 mW of the engine's run
-   * - crossings
-     - FAIL
-     - u_fifo.read_pointer[3] into the read pointer's synchronizer had no entry, because synthesis merged the top Gray bit with the equal binary bit; the entry was added after the run
+     - 74,830 synthesized cells against at most 54,000
    * - rtl
-     - FAIL
-     - 4,286 of 13,807 registers' next states and the pix_ready inputs of three engines differ from the RTL, with 82 RTL and 144 netlist registers without a partner; synthesis appears to merge and rename equal registers, not yet investigated
-   * - grid
-     - FAIL
-     - the 51 spare cells' 102 supply pins are on no net
-   * - ir
-     - ERROR
-     - the spare cells' current cannot be counted without their supply nets
+     - OPEN
+     - 4,286 of 13,807 registers' next states and the pix_ready inputs of three engines differ from the RTL, with 82 RTL and 144 netlist registers without a partner. Synthesis recoded the ingress and scheduler state machines one-hot (see Register comparison below)
    * - lvs
-     - FAIL
+     - OPEN
      - 222 shorts left by the capped detailed route, one of them joining VDD, VSS and signal nets
-   * - electrical
+   * - routing
+     - OPEN
+     - 367 shorts and 33 failing rule groups from the capped route, mostly M2 end-of-line keep-outs (1,296) and M3 spacing (848)
+   * - drc
      - FAIL
+     - on 670 of 3,350 windows: 3,691 of M6.W.2 (maximum vertical width of M6) and 2,058 of V7.M7.EN.1 (enclosure of V7 by M7), both at the grid's via stacks from the 0.12 um M5 straps to the 1.6 um M8 straps, which land 1.5 um tall M6 pads and M7 pads without end enclosure; about 650 spacing, bend and cut markers on M4 to M7 near the router's markers
+   * - electrical
+     - OPEN
      - 1,184 pins over the 0.32 ns slew limit at SS (worst 1.14 ns at u_fifo/wire17567), 576 at TT and 453 at FF
    * - slack
      - OPEN
-     - setup -200.7 ps at SS (625 of 35,735 endpoints), output setup -73.0 ps on the engines' scan outputs, hold -90.7 ps at FF (99 endpoints, FIFO slots into the merge's scan inputs)
-   * - clocks, drc, routing and the rest
-     - running
-     - not finished when this record was written (20:05)
+     - setup -200.7 ps at SS (625 of 35,735 endpoints, u_scheduler/stream[2].u_stream/u_reset/local_rst_n to the stream's job counters), output setup -73.0 ps on the engines' scan outputs, hold -90.7 ps at FF (99 endpoints, FIFO slots into the merge's scan inputs)
+   * - clocks
+     - FAIL
+     - port register u_pair0/column[3].address[6] 104 ps from the mean core_clk arrival at SS (at most 47 ps), and three u_presence clock pins at 126 ps of slew at TT (at most 60)
+   * - ir
+     - OPEN
+     - static drop on VSS 2.69% (16.9 mV) against 2.5% at the step table's SRAM in the crossing channel, fed at the 520 bump points; VDD passes
+   * - levels
+     - FAIL
+     - no run of the engine's own had judged the engine's GDS, because both of its reruns beside this run were stopped for memory
+
+.. code-block:: text
+
+   figures: bench_cycles=82952 bench_pixels_per_kcycle=881 synth_cells=80850 die_area_um2=3.3087e+05 core_area_um2=3.2587e+05 cell_area_um2=13433 wire_length_um=2.5283e+06 power_mw=201.2 period_ns=0.943 setup_slack_ns=-0.20073 hold_slack_ns=-0.09073 timed_endpoints=71721 exceptions=12 excepted_endpoints=672 max_delays_ns=10.943
+   SIGNOFF FAIL ijiraq_idwt (not signed off): 17 passed; failed: crossings, grid, drc, clocks, levels; open: size, rtl, routing, ir, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Register comparison
+-------------------
+
+Module-scope rtl runs (each module synthesized with the project's ORFS settings, given the flow's scan swap and judged by ``signoff run --only rtl,equiv``) found two causes. At the top, Yosys recoded the ingress and scheduler state machines one-hot: the ingress alone failed 829 of 906 registers and the scheduler 576 of 3,040, and both passed with recoding off. In the engine, Yosys merged 22 lane-control registers that load the same value under the same enable (phase, read_band, vertical_phase, vertical_load and duplicated flag bits), and every register that reads them lost its partner. The lane control passed alone, and the engine with its lanes as a black box failed 222 of 4,666 registers. Yosys also replaced two loader bits that are always loaded with 1 and have no reset by tie cells.
+
+The synthesis hook flow/scripts/synth_registers.tcl now sets fsm_encoding none on every register and keep on every process, and signoff/idwt_engine.toml lists the two loader bits under [[retimed]]. With both, the ingress, the scheduler and the engine with its lanes as a black box passed the rtl check. Full synthesis with the hook gives 101,286 engine cells (100,014 before, 104 more flops, 63 of them without a load) and 80,555 top cells (80,879 before). The routed levels in this record predate the hook, and the full-level rtl checks were not run with it.
 
 Project checks
 --------------
