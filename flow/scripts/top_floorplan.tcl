@@ -180,10 +180,12 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 # Power grid
 # M1 and M2 follow the rows and M5 straps cross them, as in the engines. The
-# M8 and M9 mesh covers the die, takes the bumps on M9, and reaches the
-# engines' M5 supply pins and the memories' straps through via stacks.
-# pdngen's default cut arrays break the spacing of V6 and of V8, so those
-# connections get wider cut pitches.
+# M8 and M9 mesh covers the die and takes the bumps on M9. M6 and M7 straps
+# under it carry the current down to the M5 straps and the engines' M5
+# supply pins: a via stack straight from M5 to M8 left M6 pads 1.5 um tall,
+# over M6's 0.64 um limit, and M7 pads without end enclosure. pdngen's
+# default cut arrays break the spacing of V5 to V8, so those connections get
+# wider cut pitches.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -192,17 +194,21 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 4.84 -pitch 10.0 -offset 2.5
+add_pdn_stripe -grid core -layer M7 -width 0.416 -spacing 4.584 -pitch 10.0 -offset 2.5
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M5 M6} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_256x256 fakeram7_64x28} \
   -halo "$halo $halo $halo $halo"
 add_pdn_connect -grid memories -layers {M4 M5}
 define_pdn_grid -name engines -voltage_domains CORE -macro -cells idwt_engine
-add_pdn_connect -grid engines -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid engines -layers {M5 M6} -cut_pitch {0.078 0.078}
 pdngen
 
 # Ties
