@@ -18,11 +18,13 @@ T3,2026-12-20,751ed56,ijiraq_idwt,placement,7.7,0.0,0.1,81963 before rip-up (the
 T3c,2026-12-20,751ed56,ijiraq_idwt,clock tree and repair,-228.4,-8241.9,-65.9,,,,114624,engine views written from the engine's clock tree database (estimate); 5928 hold buffers; runs/ijiraq_idwt_route.rst
 T3g,2026-12-20,751ed56,ijiraq_idwt,global route (no repair),-397.2,-51181.8,-124.0,0 after 6 rip-up iterations,,,114624,repair on the routed estimate too slow and skipped; presence bits -345 ps once routed on M2 to M5; runs/ijiraq_idwt_route.rst
 T3r,2026-12-20,751ed56,ijiraq_idwt,detailed route (first pass only),,,,,25036 markers after the first pass,,,capped at two passes; stopped early in the second pass without a database; runs/ijiraq_idwt_route.rst
-E5,2026-12-20,4b68210,idwt_engine,scan flop sizing on the routed estimate,0.2,0.0,-0.6,changed nets only (congestion allowed),,,112605,E4c with SDFHx2 to x4 free for setup repair: 5 resizes, 2 buffers, 33 hold buffers; a full new global route instead cost 180 ps (-238.0 setup, -114.8 hold); runs/idwt_engine_route.rst
-T3h,2026-12-20,6453541 on the T3c database (scratch),ijiraq_idwt,global route with repair on the read-back estimate,-333.9,-61271.6,-9.0,0,,,,trial of the top's repair: 133 setup cells and 3791 hold buffers in 16.5 min; worst are scan_out[7] and [6] (unbuffered in T3), pair read data -204 ps and presence bits -175 ps; runs/ijiraq_idwt_route.rst
+E5,2026-12-20,4b68210,idwt_engine,scan flop sizing on the routed estimate,0.2,0.0,-0.6,changed nets only (congestion allowed),,,112605,"E4c with SDFHx2 to x4 free for setup repair: 5 resizes, 2 buffers, 33 hold buffers; a full new global route instead cost 180 ps (-238.0 setup, -114.8 hold); runs/idwt_engine_route.rst"
+T3h,2026-12-20,6453541 on the T3c database (scratch),ijiraq_idwt,global route with repair on the read-back estimate,-333.9,-61271.6,-9.0,0,,,,"trial of the top's repair: 133 setup cells and 3791 hold buffers in 16.5 min; worst are scan_out[7] and [6] (unbuffered in T3), pair read data -204 ps and presence bits -175 ps; runs/ijiraq_idwt_route.rst"
 E6,2026-12-20,6453541,idwt_engine,detailed route,-21.7,-54.0,-6.2,,0 markers after 8 passes (1 h 46 min at 8 threads; 36.4 GB),17169.4,112605,extracted (OpenRCX); the ECO on it was stopped (extraction in the same session dropped the router's patches: 1225569 markers); finished as routed with IDWT_ECO_REPAIR=0; runs/idwt_engine_route.rst
 T4,2026-12-20,6ecf801,ijiraq_idwt,placement,-4.5,-4.5,0.8,0 after 30 rip-up passes,,12029.4,84617,frozen RTL; scan_out buffers beside the engine pins; runs/ijiraq_idwt_route.rst
 T4c,2026-12-20,6ecf801,ijiraq_idwt,clock tree and repair,-221.2,-12762.1,-177.5,,,,115263,engine views from the E5 routed estimate (571.6 ps insertion at SS against 506.1 ps routed); 5170 hold buffers; merge hold at FF
-T4g,2026-12-20,6ecf801,ijiraq_idwt,global route with repair on the read-back estimate,-267.6,-24755.1,-13.6,0,,,116818,129 setup cells and 1426 hold buffers; worst are engine scan inputs, merge select, ingress ready and presence bits
+T4g,2026-12-20,6ecf801,ijiraq_idwt,global route with repair on the read-back estimate,-267.6,-24755.1,-13.6,0,,,116818,"129 setup cells and 1426 hold buffers; worst are engine scan inputs, merge select, ingress ready and presence bits"
 T4r,2026-12-20,6ecf801,ijiraq_idwt,detailed route (two passes),,,,,5133 markers after pass 1 (33765 after pass 0),,,capped with IDWT_DRT_END_ITER=1 (1 h 53 min at 8 threads; 34.1 GB); finished as routed; runs/ijiraq_idwt_route.rst
 T4f,2026-12-20,b31bd40 on the routed database of T4r,ijiraq_idwt,finish (fill and GDS),-200.7,-26845.8,-90.7,,5133 router markers carried over,13433.2,95733,finish rerun with the spares' supplies connected (102 floating supply pins before); sign-off run three on it (SIGNOFF FAIL; runs/signoff_first_pass.rst)
+E6e,2026-12-20,b31bd40 on a copy of the routed database of E6 (scratch),idwt_engine,timing ECO on the flow's extraction,-21.7,-54.0,-6.2,changed nets only (congestion allowed),stopped in the router's first pass,,,trial: 282 new cells and 1308 nets to route again; stopped by the out-of-memory handler (24 GB at 3 threads) beside the top's sign-off run; E6 unchanged
+E6f,2026-12-21,a8de67f on a copy of the routed database of E6 (scratch),idwt_engine,timing ECO on sign-off's parasitics,1.3,0.0,6.0,changed nets only (congestion allowed),3288 markers after pass 0; 2548 at 30% of pass 1 when stopped,,,trial: slack on estimated wires for the changed nets after repair_design and repair; 300 new cells and 1446 nets; router at 37 to 39 GB at 8 threads; stopped by the out-of-memory handler while CI ran; E6 unchanged; runs/signoff_first_pass.rst
