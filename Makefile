@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 
 .PHONY: all cases model bench function early-engine early-top floorplan-check ci signoff-engine signoff-top clean
-.PHONY: signoff project-checks design-check flat-timing scan-check bump-sources
+.PHONY: signoff project-checks design-check flat-timing scan-check bump-sources engine-congestion
 
 all: ci
 
@@ -90,6 +90,13 @@ design-check: $(ENGINE_BUILD)/final.gds $(TOP_FINAL)
 flat-timing: $(ENGINE_BUILD)/final.gds $(TOP_FINAL)
 	FLAT_ENGINE_DIR=$(ENGINE_BUILD) FLAT_TOP_DIR=$(TOP_BUILD) FLAT_SIGNOFF=$(SIGNOFF_OUT) \
 	  FLAT_OUT=build/flat_timing sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+# Routing usage map of the finished engine
+# runs/idwt_engine_congestion.png is a copy of its picture.
+engine-congestion: $(ENGINE_BUILD)/final.gds
+	mkdir -p build/congestion
+	python3 scripts/congestion_map.py --def $(ENGINE_BUILD)/final.def \
+	  --png build/congestion/idwt_engine.png --summary build/congestion/idwt_engine.txt
 
 # Scan shift through every chain of the final netlists
 scan-check: $(ENGINE_BUILD)/final.gds $(TOP_FINAL)

@@ -42,6 +42,10 @@ Nothing is signed off yet. The engine is routed in detail without a routing mark
 
 The routed engine idwt_engine from run E6 (317.52 x 118.80 um), with its six line memories along the south edge.
 
+![Engine routing usage](runs/idwt_engine_congestion.png)
+
+The engine's routing usage after detailed routing (run E6, `make engine-congestion`): each 2.16 um tile's routed wire length on M2 to M5 as a share of its tracks, in the busier direction, from blue (none) through green and yellow to red (all). OpenROAD's own heat map could not be saved without a display, so scripts/congestion_map.py draws this one from the routed DEF. The busiest tile uses 59% of its horizontal and 66% of its vertical tracks, and the 95th percentile is 40% in each direction. The busiest tiles lie along the memories' north edges.
+
 ## Status
 
 The RTL is frozen at commit 6ecf801. After it, an RTL change needs a reason from a report, a review or a failing test.
@@ -59,7 +63,6 @@ Open, each with its reason in signoff/pending:
 - The top's grid now has M6 and M7 straps between the M5 straps and the M8 mesh, checked on a trial floorplan only.
 - Flat timing across the hierarchy on both routed levels fails (flat timing run on E6 and T4f: func at SS setup -312.0 ps over 827 endpoints and hold -43.1 ps, func at FF hold -90.7 ps). Flat setup is 111.3 ps worse than the top's sign-off, on a path from the top's trunk into an engine input whose first hold buffer sees a 314 ps edge; why the engine's view reads it shorter was not established. The final design check on E6 and T4r fails the engine's utilization (54.3% against 48% within 4 points).
 - The cell counts are 4.3 times the estimate at the engine (112,605 in E6) and 6.5 times at the top (116,818 in T4g), and the engine fails the sign-off size check (92,836 against 78,000, sign-off run engine_function). The locked planned sizes (52,000 and 36,000) are twice the requirements' estimates.
-- The engine's congestion map was not drawn: OpenROAD's save_image gave no heat map in a session without a display, and its image writer failed under an offscreen display.
 
 Known weaknesses: the 24-bit lane saturates at level 6 for the worst-case image (a 25-bit lane would fix it), isolated full-amplitude band impulses saturate some stored fields, frames so short that a level has one-sample columns deviate from the standard (not DCI sizes), the egress-reset drop rule is per engine, so an engine already in the next window loses that window's stripe, the out_of_order run delays level-1 stripes only while coarse levels are also delayed for part of the run, and five mutants survive that change nothing the ports can show (a store enable during a stall phase that never occurs, a reset value loaded before use, a clock gate enable whose register reloads the same value, a lookup register that is read only after a real pick, and job counts written a state later but before they are read). The reference model's error grew to 459 LSB on a trial frame of 1024 x 32 with six levels, against about 4 LSB at 48 lines, in a trial run of the case generator that was not kept, which has not been explained.
 
@@ -83,7 +86,7 @@ It runs `signoff run --only lock,design,bench,mutants` on the top, and beside it
 | tests/ | generated test cases, model-check traces, scan and reset check benches |
 | flow/ | constraints, ORFS configurations, the project's own Tcl stages, scan scripts |
 | signoff/ | sign-off configurations, locked limits, open items |
-| runs/ | run table, run records, layout pictures, report excerpts |
+| runs/ | run table, run records, layout pictures and the engine's routing usage map, report excerpts |
 
 ## Tools
 
