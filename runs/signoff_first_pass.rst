@@ -97,6 +97,8 @@ The first run on the top was killed by the kernel's out-of-memory handler at abo
    figures: bench_cycles=82952 bench_pixels_per_kcycle=881 synth_cells=80850 die_area_um2=3.3087e+05 core_area_um2=3.2587e+05 cell_area_um2=13433 wire_length_um=2.5283e+06 power_mw=201.2 period_ns=0.943 setup_slack_ns=-0.20073 hold_slack_ns=-0.09073 timed_endpoints=71721 exceptions=12 excepted_endpoints=672 max_delays_ns=10.943
    SIGNOFF FAIL ijiraq_idwt (not signed off): 17 passed; failed: crossings, grid, drc, clocks, levels; open: size, rtl, routing, ir, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
+The worst setup and hold paths of both levels' runs are copied in runs/signoff_worst_paths.txt. At the top, stream 2's local reset register fans out through three placement buffers and an AND gate into the clear of the sequencer's job counters (about 1 ns from the register's output to the endpoint at SS), behind a register tree of 0.89 ns. The hold miss at FF runs from a FIFO slot through one hold buffer into the scan input of a merge register, whose clock comes 240 ps late through wire19143, a BUFx16f that design repair placed on a long clock-tree net (clkbuf_7_85 drives 57.5 fF, and wire19143's input slew is 0.67 ns at SS, one of the electrical check's worst pins).
+
 Register comparison
 -------------------
 
