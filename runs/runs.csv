@@ -28,3 +28,5 @@ T4r,2026-12-20,6ecf801,ijiraq_idwt,detailed route (two passes),,,,,5133 markers 
 T4f,2026-12-20,b31bd40 on the routed database of T4r,ijiraq_idwt,finish (fill and GDS),-200.7,-26845.8,-90.7,,5133 router markers carried over,13433.2,95733,finish rerun with the spares' supplies connected (102 floating supply pins before); sign-off run three on it (SIGNOFF FAIL; runs/signoff_first_pass.rst)
 E6e,2026-12-20,b31bd40 on a copy of the routed database of E6 (scratch),idwt_engine,timing ECO on the flow's extraction,-21.7,-54.0,-6.2,changed nets only (congestion allowed),stopped in the router's first pass,,,trial: 282 new cells and 1308 nets to route again; stopped by the out-of-memory handler (24 GB at 3 threads) beside the top's sign-off run; E6 unchanged
 E6f,2026-12-21,a8de67f on a copy of the routed database of E6 (scratch),idwt_engine,timing ECO on sign-off's parasitics,1.3,0.0,6.0,changed nets only (congestion allowed),3288 markers after pass 0; 2548 at 30% of pass 1 when stopped,,,trial: slack on estimated wires for the changed nets after repair_design and repair; 300 new cells and 1446 nets; router at 37 to 39 GB at 8 threads; stopped by the out-of-memory handler while CI ran; E6 unchanged; runs/signoff_first_pass.rst
+RP1,2026-12-20,2189cb5 plus the synthesis hook of 121b19b (scratch),module scopes of both levels,synthesis and sign-off rtl check per module,,,,,,,,"rtl probe: stock synthesis failed the ingress (829 of 906 registers), the scheduler (576 of 3,040) and the engine with its lanes as a black box (222 of 4,666); with the hook all three passed (the engine also with [[retimed]] for two loader bits); full synthesis with the hook gave 101,286 engine cells and 80,555 top cells; runs/signoff_first_pass.rst"
+TG1,2026-12-21,ca12f35 on the T4 netlist (scratch),ijiraq_idwt,floorplan and power grid only,,,,,,,,"trial of the M6 and M7 straps: M6 pads 0.16 um tall (1.5 um before), V7 end enclosure 36 nm by M7 (none before), 876 M5-M6 and 384 M7-M8 via arrays on VDD over each engine; not placed, routed or run through the deck"

@@ -102,7 +102,7 @@ The worst setup and hold paths of both levels' runs are copied in runs/signoff_w
 Register comparison
 -------------------
 
-Module-scope rtl runs (each module synthesized with the project's ORFS settings, given the flow's scan swap and judged by ``signoff run --only rtl,equiv``) found two causes. At the top, Yosys recoded the ingress and scheduler state machines one-hot: the ingress alone failed 829 of 906 registers and the scheduler 576 of 3,040, and both passed with recoding off. In the engine, Yosys merged 22 lane-control registers that load the same value under the same enable (phase, read_band, vertical_phase, vertical_load and duplicated flag bits), and every register that reads them lost its partner. The lane control passed alone, and the engine with its lanes as a black box failed 222 of 4,666 registers. Yosys also replaced two loader bits that are always loaded with 1 and have no reset by tie cells.
+Module-scope rtl runs (run RP1 in runs/runs.csv, scratch, each module synthesized with the project's ORFS settings, given the flow's scan swap and judged by ``signoff run --only rtl,equiv``) found two causes. At the top, Yosys recoded the ingress and scheduler state machines one-hot: the ingress alone failed 829 of 906 registers and the scheduler 576 of 3,040, and both passed with recoding off. In the engine, Yosys merged 22 lane-control registers that load the same value under the same enable (phase, read_band, vertical_phase, vertical_load and duplicated flag bits), and every register that reads them lost its partner. The lane control passed alone, and the engine with its lanes as a black box failed 222 of 4,666 registers. Yosys also replaced two loader bits that are always loaded with 1 and have no reset by tie cells.
 
 The synthesis hook flow/scripts/synth_registers.tcl now sets fsm_encoding none on every register and keep on every process, and signoff/idwt_engine.toml lists the two loader bits under [[retimed]]. With both, the ingress, the scheduler and the engine with its lanes as a black box passed the rtl check. Full synthesis with the hook gives 101,286 engine cells (100,014 before, 104 more flops, 63 of them without a load) and 80,555 top cells (80,879 before). The routed levels in this record predate the hook, and the full-level rtl checks were not run with it.
 
@@ -133,12 +133,12 @@ Flat setup at SS is 111.3 ps worse than either level's sign-off. The worst flat 
 What was not run
 ----------------
 
-No ECO was applied to either signed-off level, the top's router stopped after two passes, and the engine's views were not rebuilt after the top's runs. The top's tree was balanced to engine views from the engine's routed estimate, not to the final views. The synthesis hook and the top's M6 and M7 straps were committed after these runs and have been through neither the back end nor sign-off. The full-level rtl checks were not run with the hook.
+No ECO was applied to either signed-off level, the top's router stopped after two passes, and the engine's views were not rebuilt after the top's runs. The top's tree was balanced to engine views from the engine's routed estimate, not to the final views. The synthesis hook and the top's M6 and M7 straps were committed after these runs and have been through neither the back end nor sign-off. The straps were tried on a floorplan of the T4 netlist only (run TG1: M6 pads 0.16 um tall, V7 end enclosure 36 nm by M7). The full-level rtl checks were not run with the hook.
 
 ECO trials on the engine
 ------------------------
 
-Both trials ran flow/scripts/eco.tcl on a copy of E6's routed database in a scratch folder, and neither result replaced E6. The first read the flow's own extraction and was stopped by the out-of-memory handler in the router's first pass (24 GB at three threads), beside the top's sign-off run. The second (commit a8de67f, eight threads, alone but for flat timing) read the second sign-off run's SS and FF parasitics and repaired slew and load before timing. Repair added 300 cells and changed 1,446 nets:
+Both trials (runs E6e and E6f) ran flow/scripts/eco.tcl on a copy of E6's routed database in a scratch folder, and neither result replaced E6. The first read the flow's own extraction and was stopped by the out-of-memory handler in the router's first pass (24 GB at three threads), beside the top's sign-off run. The second (run E6f, commit a8de67f, eight threads, alone but for flat timing) read the second sign-off run's SS and FF parasitics and repaired slew and load before timing. Repair added 300 cells and changed 1,446 nets:
 
 .. code-block:: text
 

@@ -54,14 +54,14 @@ Closed: the specification (doc/), the bit-true reference model with its error bo
 
 Open, each with its reason in signoff/pending:
 
-- The engine misses setup by 21.7 ps at SS on 6 endpoints and hold by 4.0 ps at FF in sign-off (run E6). A trial of the ECO stage on sign-off's parasitics repaired both on estimated wires (+1.3 ps setup, +6.0 ps hold, 300 cells), but its router, which takes 37 to 39 GB as a full route does, was stopped for memory with 2,548 markers left in its second pass, so E6 stands unchanged (runs/signoff_first_pass.rst).
-- The top misses setup by 200.7 ps at SS and hold by 90.7 ps at FF in sign-off (T4f), with no ECO made. The worst setup path runs from a scheduler stream's local reset to its job counters, and the worst hold paths from FIFO slots into the merge's scan inputs. The top's register tree, balanced at SS to engine views with 65 ps more insertion than the routed engine, is late against the engines' branch: the worst flat setup path launches 168 ps after the capturing engine register's clock at SS (runs/ijiraq_idwt_route.rst, runs/signoff_first_pass.rst).
+- The engine misses setup by 21.7 ps at SS on 6 endpoints and hold by 4.0 ps at FF in sign-off (run E6). A trial of the ECO stage on sign-off's parasitics (run E6f) repaired both on estimated wires (+1.3 ps setup, +6.0 ps hold, 300 cells), but its router, which takes 37 to 39 GB as a full route does, was stopped for memory with 2,548 markers left in its second pass, so E6 stands unchanged (runs/signoff_first_pass.rst).
+- The top misses setup by 200.7 ps at SS and hold by 90.7 ps at FF in sign-off (third run, on T4f), with no ECO made. The worst setup path runs from a scheduler stream's local reset to its job counters, and the worst hold paths from FIFO slots into the merge's scan inputs. The top's register tree, balanced at SS to engine views with 65 ps more insertion than the routed engine (T4c), is late against the engines' branch: the worst flat setup path in the flat timing run on E6 and T4f launches 168 ps after the capturing engine register's clock at SS (runs/ijiraq_idwt_route.rst, runs/signoff_first_pass.rst).
 - The top's detailed route was capped at two passes for the schedule (run T4r) and left 5,133 markers, so its GDS is not clean.
 - The engine's utilization grows from 48.7% at placement (E3) to 54.3% in the finished block (E6), mainly from 11,798 hold buffers.
 - Both levels have a complete sign-off run, and neither passes (runs/signoff_first_pass.rst). The top's third run on T4f ended SIGNOFF FAIL with 17 checks passed (bench, coverage, gatesim, equiv, mutants, power and placement among them). It fails drc (the grid's M5 to M8 via stacks break the M6 width and V7 enclosure rules, and the capped route leaves spacing markers), clocks (one port register 104 ps off the mean arrival, three clock pins at 126 ps of slew at TT) and levels (no passing engine run on the same GDS), and leaves open routing and LVS (367 and 222 shorts from the capped route), electrical (1,184 slew pins at SS), IR drop (VSS 2.69% against 2.5%), the RTL comparison and slack. Its crossings and grid checks failed only on pending rows that no longer had anything to cover, which were then removed. The engine's second run on E6 ended SIGNOFF FAIL with 19 checks passed (drc, lvs, routing, equiv, bench, coverage and power among them), and failed mutants, gatesim and record only on pending rows that no longer had anything to cover, which were then removed. It leaves open electrical (42 slew pins at SS), clocks (46 clock pins over 60 ps of slew at TT, one port register 92 ps off), IR drop (0.75% against 0.5%), the RTL comparison, size and slack (-21.7 ps setup, -4.0 ps hold).
-- The RTL comparison fails at both levels because Yosys merged equal registers in the engine's lane control and recoded the top's state machines one-hot. A synthesis hook (flow/scripts/synth_registers.tcl) that keeps every register's encoding and flop passed module-scope rtl runs where stock synthesis failed, and is not yet through the back end.
-- The top's grid now has M6 and M7 straps between the M5 straps and the M8 mesh, checked on a trial floorplan only.
-- Flat timing across the hierarchy on both routed levels fails (flat timing run on E6 and T4f: func at SS setup -312.0 ps over 827 endpoints and hold -43.1 ps, func at FF hold -90.7 ps). Flat setup is 111.3 ps worse than the top's sign-off, on a path from the top's trunk into an engine input whose first hold buffer sees a 314 ps edge; why the engine's view reads it shorter was not established. The final design check on E6 and T4r fails the engine's utilization (54.3% against 48% within 4 points).
+- The RTL comparison fails at both levels because Yosys merged equal registers in the engine's lane control and recoded the top's state machines one-hot. A synthesis hook (flow/scripts/synth_registers.tcl) that keeps every register's encoding and flop passed module-scope rtl runs where stock synthesis failed (run RP1), and is not yet through the back end.
+- The top's grid now has M6 and M7 straps between the M5 straps and the M8 mesh, checked on a trial floorplan only (run TG1).
+- Flat timing across the hierarchy on both routed levels fails (flat timing run on E6 and T4f: func at SS setup -312.0 ps over 827 endpoints and hold -43.1 ps, func at FF hold -90.7 ps). Flat setup is 111.3 ps worse than the top's sign-off, on a path from the top's trunk into an engine input whose first hold buffer sees a 314 ps edge; why the engine's view reads it shorter was not established. The final design check on E6 and T4f fails the engine's utilization (54.3% against 48% within 4 points).
 - The cell counts are 4.3 times the estimate at the engine (112,605 in E6) and 6.5 times at the top (116,818 in T4g), and the engine fails the sign-off size check (92,836 against 78,000, sign-off run engine_function). The locked planned sizes (52,000 and 36,000) are twice the requirements' estimates.
 
 Known weaknesses: the 24-bit lane saturates at level 6 for the worst-case image (a 25-bit lane would fix it), isolated full-amplitude band impulses saturate some stored fields, frames so short that a level has one-sample columns deviate from the standard (not DCI sizes), the egress-reset drop rule is per engine, so an engine already in the next window loses that window's stripe, the out_of_order run delays level-1 stripes only while coarse levels are also delayed for part of the run, and five mutants survive that change nothing the ports can show (a store enable during a stall phase that never occurs, a reset value loaded before use, a clock gate enable whose register reloads the same value, a lookup register that is read only after a real pick, and job counts written a state later but before they are read). The reference model's error grew to 459 LSB on a trial frame of 1024 x 32 with six levels, against about 4 LSB at 48 lines, in a trial run of the case generator that was not kept, which has not been explained.
