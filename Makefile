@@ -6,6 +6,7 @@ SIGNOFF_CORES ?= 4
 
 .PHONY: all cases model bench function early-engine early-top floorplan-check ci signoff-engine signoff-top clean
 .PHONY: signoff project-checks design-check flat-timing scan-check bump-sources engine-congestion top-markers unit-sizes
+.PHONY: xcheck xcheck-netlist
 .PHONY: eco-rtl eco-arbiter eco-bench eco-function handoff handoff-eco
 
 all: ci
@@ -55,6 +56,12 @@ ci-flow: floorplan-check early-engine early-top
 xcheck:
 	bash scripts/reset_xcheck.sh
 
+# Reset X check on the finished netlists, from power-up 0 and 1
+xcheck-netlist: $(ENGINE_BUILD)/final.gds $(TOP_FINAL)
+	bash scripts/reset_xcheck.sh --level engine --netlist $(ENGINE_BUILD)/final.v --out build/xcheck/netlist_engine
+	bash scripts/reset_xcheck.sh --level top --netlist $(TOP_BUILD)/final.v --engine-netlist $(ENGINE_BUILD)/final.v \
+	  --out build/xcheck/netlist_top
+
 # Sign-off
 # Both levels are built to GDS, the engine's views included, and each is
 # signed off, the engine first because the top reads its run's power. The
@@ -80,7 +87,7 @@ signoff-top: $(TOP_FINAL)
 	$(SIGNOFF) run signoff/ijiraq_idwt.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ijiraq_idwt
 
 # The project's own checks on the finished levels
-project-checks: flat-timing design-check scan-check xcheck
+project-checks: flat-timing design-check scan-check xcheck xcheck-netlist
 
 # Floorplan, scan and design targets on the final databases
 design-check: $(ENGINE_BUILD)/final.gds $(TOP_FINAL)

@@ -32,8 +32,11 @@ Running it
    * - ``xcheck``
      - scripts/reset_xcheck.sh on the RTL
      - build/xcheck/rtl
+   * - ``xcheck-netlist``
+     - scripts/reset_xcheck.sh on both final netlists, from power-up 0 and 1
+     - build/xcheck/netlist_engine, build/xcheck/netlist_top
    * - ``project-checks``
-     - the last four
+     - the last five
      -
 
 Every check prints its progress, ends with a PASS or FAIL line and exits non-zero on a failure. A missing input file, a report section that is not found or a tool that stops counts as a failure.
@@ -127,7 +130,7 @@ The cell count is reported with its ratio to the specification's estimate and is
 Scan shift and reset X check
 ----------------------------
 
-``make scan-check`` runs the shift simulation of doc/scan.rst on each level's final netlist, with the chain list that placement wrote. The top's run stands each engine as a shift register of its chain lengths. ``make xcheck`` runs the four-state reset check of doc/xcheck.rst on the RTL.
+``make scan-check`` runs the shift simulation of doc/scan.rst on each level's final netlist, with the chain list that placement wrote. The top's run stands each engine as a shift register of its chain lengths. ``make xcheck`` runs the four-state reset check of doc/xcheck.rst on the RTL, and ``make xcheck-netlist`` on the final netlists of both levels.
 
 ECO revision
 ------------

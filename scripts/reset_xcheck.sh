@@ -14,6 +14,8 @@ usage: scripts/reset_xcheck.sh [options]
   --rtl DIR                 RTL tree to simulate (default rtl)
   --netlist FILE            gate-level netlist of the level instead of RTL
   --engine-netlist FILE     engine netlist under a top netlist (default engine RTL)
+  --power-up LIST           power-up states of a netlist's flops and latches,
+                            from x, 0 and 1 (default 0,1)
   --case DIR                case whose packets are sent (default tests/cases/small_frame)
   --out DIR                 work folder (default build/xcheck/rtl or build/xcheck/netlist_LEVEL)
 EOF
@@ -41,6 +43,7 @@ level=both
 rtl=$root/rtl
 netlist=
 engine_netlist=
+power_up=
 case_dir=$root/tests/cases/small_frame
 out=
 
@@ -50,6 +53,7 @@ while [ $# -gt 0 ]; do
     --rtl) rtl=$(absolute "$2"); shift 2 ;;
     --netlist) netlist=$(absolute "$2"); shift 2 ;;
     --engine-netlist) engine_netlist=$(absolute "$2"); shift 2 ;;
+    --power-up) power_up=$2; shift 2 ;;
     --case) case_dir=$(absolute "$2"); shift 2 ;;
     --out) out=$(absolute "$2"); shift 2 ;;
     -h|--help) usage; exit 0 ;;
@@ -72,6 +76,20 @@ fi
 if [ -n "$engine_netlist" ] && [ "$level" != top ]; then
   fail "--engine-netlist needs --level top"
 fi
+
+# RTL registers always start at X
+if [ -z "$netlist" ]; then
+  [ -z "$power_up" ] || [ "$power_up" = x ] || fail "--power-up applies to a netlist only"
+  power_up=x
+fi
+power_up=${power_up:-0,1}
+power_values=$(echo "$power_up" | tr ',' ' ')
+for value in $power_values; do
+  case $value in
+    x|0|1) ;;
+    *) fail "power-up states are x, 0 or 1, not $value" ;;
+  esac
+done
 
 if [ -z "$out" ]; then
   if [ -n "$netlist" ]; then
@@ -152,19 +170,31 @@ else
   # Kit models are RVT only, so the LVT and SLVT names are derived by renaming.
   # empty.v supplies the tap, filler and decap cells of a placed netlist, and
   # dff.v is left out because it repeats cells of the SEQ file.
-  cells=$out/cells
-  mkdir -p "$cells"
   kit_files=$(ls "$cell_dir"/asap7sc7p5t_*_RVT_*.v 2>/dev/null)
   [ -n "$kit_files" ] || fail "no RVT cell models in $cell_dir"
   [ -f "$cell_dir/empty.v" ] || fail "missing $cell_dir/empty.v"
   kit_files="$kit_files $cell_dir/empty.v"
-  for file in $kit_files; do
-    name=$(basename "$file" .v)
-    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$file" > "$cells/${name}_as_lvt.v" || fail "cannot write $cells"
-    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' "$file" > "$cells/${name}_as_slvt.v" || fail "cannot write $cells"
+
+  # Start every flop and latch primitive at the given state. Synthesis can
+  # build a register's clear from its own output (Q and not Q), which never
+  # leaves X in a zero-delay run, so a netlist runs from 0 and from 1 instead.
+  # The _err primitives only flag an unknown clock edge and stay at X.
+  for value in $power_values; do
+    cells=$out/cells_$value
+    mkdir -p "$cells" || fail "cannot create $cells"
+    for file in $kit_files; do
+      name=$(basename "$file" .v)
+      for flavour in R L SL; do
+        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$file" | awk -v state="$value" '
+          /^[[:space:]]*primitive[[:space:]]/ { name = $2; holding = 0 }
+          /^[[:space:]]*reg[[:space:]]+q;/ { holding = (name !~ /_err$/) }
+          /^[[:space:]]*table/ && holding { print "\tinitial q = 1'"'"'b" state ";"; holding = 0 }
+          { print }
+        ' > "$cells/${name}_$flavour.v" || fail "cannot write $cells"
+      done
+    done
   done
-  cell_files=($kit_files "$cells"/*_as_lvt.v "$cells"/*_as_slvt.v)
-  say "cell models: ${#cell_files[@]} files from $cell_dir, LVT and SLVT renamed"
+  say "cell models: $(echo $kit_files | wc -w) files from $cell_dir in RVT, LVT and SLVT, flops and latches at power-up ${power_values// /, }"
 
   netlist_files=("$netlist")
   modules_of "$netlist" | sort -u > "$out/netlist_modules.txt"
@@ -188,34 +218,106 @@ else
     fi
   fi
   say "netlist $netlist"
-  sources=("${netlist_files[@]}" "${cell_files[@]}" $macro_models)
+  sources=("${netlist_files[@]}" $macro_models)
 fi
+
+# Record the control outputs of every checked cycle, so that runs from
+# different power-up states can be compared
+cat > "$out/xcheck_trace.v" <<'EOF'
+`timescale 1ps / 1ps
+
+module idwt_engine_xcheck_trace;
+  reg [8*512-1:0] path;
+  integer file = 0;
+
+  always @(negedge idwt_engine_xcheck.core_clk) begin
+    if (file == 0 && $value$plusargs("trace=%s", path)) begin
+      file = $fopen(path);
+    end
+    if (file != 0 && idwt_engine_xcheck.checking) begin
+      $fdisplay(file, "core %0d stg_credit %b pix_valid %b", idwt_engine_xcheck.core_cycle, idwt_engine_xcheck.stg_credit, idwt_engine_xcheck.pix_valid);
+    end
+  end
+endmodule
+
+module ijiraq_idwt_xcheck_trace;
+  reg [8*512-1:0] path;
+  integer file = 0;
+
+  always @(negedge ijiraq_idwt_xcheck.core_clk) begin
+    if (file == 0 && $value$plusargs("trace=%s", path)) begin
+      file = $fopen(path);
+    end
+    if (file != 0 && ijiraq_idwt_xcheck.checking) begin
+      $fdisplay(file, "core %0d tready %b", ijiraq_idwt_xcheck.core_cycle, ijiraq_idwt_xcheck.tready);
+    end
+  end
+
+  always @(negedge ijiraq_idwt_xcheck.egress_clk) begin
+    if (file != 0 && ijiraq_idwt_xcheck.checking) begin
+      $fdisplay(file, "egress %0d m_axis_tvalid %b m_axis_tlast %b", ijiraq_idwt_xcheck.core_cycle, ijiraq_idwt_xcheck.m_axis_tvalid, ijiraq_idwt_xcheck.m_axis_tlast);
+    end
+  end
+endmodule
+EOF
 
 # Build and run each level
 failed=0
 
 for top in $levels; do
   bench=${top}_xcheck
-  image=$out/$bench.vvp
-  build_log=$out/$bench.build.log
-  log=$out/$bench.log
+  first_trace=
 
-  say "compiling $top, log in $build_log"
-  if ! iverilog $generation "${defines[@]}" -o "$image" -s "$bench" "tests/xcheck/$bench.v" "${sources[@]}" > "$build_log" 2>&1; then
-    tail -n 20 "$build_log"
-    say "compile of $top failed"
-    failed=1
-    continue
-  fi
+  for value in $power_values; do
+    if [ -n "$netlist" ]; then
+      run=${bench}_power$value
+      cell_files=("$out/cells_$value"/*.v)
+      say "$top with flops and latches at power-up $value"
+    else
+      run=$bench
+      cell_files=()
+    fi
+    image=$out/$run.vvp
+    build_log=$out/$run.build.log
+    log=$out/$run.log
+    trace=$out/$run.trace
+    rm -f "$trace"
 
-  say "simulating $top, log in $log"
-  vvp -n "$image" "+case=$case_dir" 2>&1 | tee "$log" | grep --line-buffered -E '^(xcheck:|XCHECK)'
-  if grep -q "^XCHECK PASS $top" "$log"; then
-    say "$top passed"
-  else
-    say "$top failed"
-    failed=1
-  fi
+    say "compiling $top, log in $build_log"
+    if ! iverilog $generation "${defines[@]}" -o "$image" -s "$bench" -s "${bench}_trace" \
+        "tests/xcheck/$bench.v" "$out/xcheck_trace.v" "${sources[@]}" "${cell_files[@]}" > "$build_log" 2>&1; then
+      tail -n 20 "$build_log"
+      say "compile of $top failed"
+      failed=1
+      continue
+    fi
+
+    say "simulating $top, log in $log"
+    vvp -n "$image" "+case=$case_dir" "+trace=$trace" 2>&1 | tee "$log" | grep --line-buffered -E '^(xcheck:|XCHECK)'
+    if grep -q "^XCHECK PASS $top" "$log"; then
+      say "$top passed"
+    else
+      say "$top failed"
+      failed=1
+    fi
+
+    # Compare the control outputs with the first run's, cycle by cycle
+    if [ ! -s "$trace" ]; then
+      say "no control output trace in $trace"
+      failed=1
+    elif [ -z "$first_trace" ]; then
+      first_trace=$trace
+      first_value=$value
+    elif cmp -s "$first_trace" "$trace"; then
+      say "$top control outputs equal at power-up $first_value and $value, $(wc -l < "$trace") samples"
+    else
+      line=$(cmp "$first_trace" "$trace" 2>&1 | sed -n 's/.* line \([0-9]*\).*/\1/p')
+      say "$top control outputs differ between power-up $first_value and $value from sample ${line:-?}"
+      say "  power-up $first_value: $(sed -n "${line:-1}p" "$first_trace")"
+      say "  power-up $value: $(sed -n "${line:-1}p" "$trace")"
+      failed=1
+    fi
+  done
 done
 
 if [ $failed -ne 0 ]; then
