@@ -184,15 +184,19 @@ HANDOFF = python3 scripts/handoff.py --engine $(ENGINE_BUILD) --engine-signoff $
 handoff:
 ifneq ($(HANDOFF_AS_BUILT),1)
 	$(MAKE) engine-views
-	$(MAKE) $(TOP_FINAL)
+	$(MAKE) top-views
 endif
 	$(HANDOFF) --revision base --top $(TOP_BUILD) --signoff $(SIGNOFF_OUT)/ijiraq_idwt --out $(HANDOFF_OUT)/base
 
 # The ECO's layout is not made by a rule of this Makefile, so the target
-# packs it as it stands and fails while it does not exist.
+# packs it as it stands and fails while it does not exist. Its top views
+# are written again on every run, with the base's engine views.
 handoff-eco:
 ifneq ($(HANDOFF_AS_BUILT),1)
 	$(MAKE) engine-views
+	if [ -f $(ECO_FLOW_BUILD)/ijiraq_idwt/final.odb ]; then \
+	  $(MAKE) top-view-sessions FLOW_BUILD=$(ECO_FLOW_BUILD) TOP_ENGINE_VIEWS=$(TOP_ENGINE_VIEWS); \
+	fi
 endif
 	$(HANDOFF) --revision eco --top $(ECO_FLOW_BUILD)/ijiraq_idwt --signoff $(SIGNOFF_OUT)/ijiraq_idwt_eco \
 	  --out $(HANDOFF_OUT)/eco

@@ -20,8 +20,11 @@ Hand-off views
      - ijiraq_idwt.gds, with the engines' layout merged
      - idwt_engine.gds
    * - Abstract
-     - none
-     - idwt_engine.lef, idwt_engine_SS.lib, idwt_engine_TT.lib, idwt_engine_FF.lib
+     - ijiraq_idwt.lef
+     - idwt_engine.lef
+   * - Timing
+     - ijiraq_idwt_SS.lib, ijiraq_idwt_TT.lib, ijiraq_idwt_FF.lib
+     - idwt_engine_SS.lib, idwt_engine_TT.lib, idwt_engine_FF.lib
    * - Netlist
      - ijiraq_idwt.v
      - idwt_engine.v
@@ -32,9 +35,9 @@ Hand-off views
      - ijiraq_idwt_func.sdc, ijiraq_idwt_shift.sdc
      - idwt_engine_func.sdc, idwt_engine_shift.sdc
 
-ASAP7 has one set of extraction rules, so each level has one SPEF, which you use at every corner. The SDC files are the project's constraints (flow/sdc/) with the mode set and every Tcl expression resolved, written by OpenSTA's ``write_sdc`` on the finished netlist and parasitics at SS. Times are in ps and loads in fF. The packing script reads each file back in a fresh session and fails unless it gives the same constraints and the same slack as the project's SDC. Its ``--compare`` option runs the same check on a plain SDC that you name. Given the engine's functional SDC with one input delay removed, it failed with four lines differing.
+ASAP7 has one set of extraction rules, so each level has one SPEF, which you use at every corner. The SDC files are the project's constraints (flow/sdc/) with the mode set and every Tcl expression resolved, written by OpenSTA's ``write_sdc`` on the finished netlist and parasitics at SS. Times are in ps and loads in fF. The packing script reads each file back in a fresh session and fails unless it gives the same constraints and the same slack as the project's SDC. The constraints are compared as lines in any order, because write_sdc lists the derates of several library cells in no fixed order. Its ``--compare`` option runs the same check on a plain SDC that you name. Given the engine's functional SDC with one input delay removed, it failed with four lines differing.
 
-No LEF or Liberty view of the top is written. For timing across the boundary, read the top's netlist and SPEF together with the engine's netlist, and the engine's SPEF once for each copy with ``read_spef -path u_engine0`` to ``u_engine3``, as the project's flat timing check does.
+The script also reads every Liberty view of both levels back into OpenSTA, and fails unless each has exactly the pins of its level's LEF and the top's views are newer than the top's final database. It failed on a copy of ijiraq_idwt_TT.lib without the pin scan_out[19], on a copy of ijiraq_idwt_FF.lib cut in half and on a copy of ijiraq_idwt_SS.lib dated before the database.
 
 Outline and pins
 ----------------
@@ -61,6 +64,74 @@ The ports and their protocols are listed in the interface document (Ijiraq-IDWT 
      - scan_out[19:0]
 
 The block uses M1 to M7 for its signals and M8 and M9 for its supply mesh over the whole outline, so chip-level wires must not cross it.
+
+Block abstract and timing views
+-------------------------------
+
+ijiraq_idwt.lef is written by OpenROAD's ``write_abstract_lef`` from the top's final database. It gives the outline, the 417 signal pins of the table above and the supply pins VDD and VSS as the M9 straps of the mesh. M1 to M9 are blocked over the whole outline.
+
+The Liberty views are written by OpenSTA's ``write_timing_model`` from the same database and its SPEF, one corner in each session, because with several corners loaded every view would get the slow corner's clock-to-output. Inside the top, each engine is timed by the engine's own view of that corner, as in the top's sign-off. Each view contains a setup and a hold arc from core_clk or egress_clk to every data input, a clock-to-output table against load for every output, and the shortest and longest clock-tree path of both clocks.
+
+The views are written without the SDC's port drivers, loads and OCV derates, so you must derate the arcs yourself as for any hard macro. The block's own sign-off uses 5%, and 10% on the memories. The setup arcs were measured with an 80 ps edge at each data input, and every data input carries a max_transition of 80 ps to keep that edge. The hold arcs were measured with an ideal edge. The clock pins have no driver, so every arc counts from the clock edge at the pin. The output load is left out because, with the SDC's 10 fF in place, write_timing_model counted it twice, and the clock-to-output of s0_axis_tready came out 27 ps above the top's own timing into 10 fF at SS.
+
+The views are written in the flow's mode, in which scan_en and test_mode are free, so they hold the arcs of both the functional and the shift mode. Both ports are static. Their setup arcs run up to 3.8 ns at SS, against the 10 ns bound of the SDC. The setup arcs of core_rst_n and egress_rst_n leave out the clock's insertion delay, because the SDC bounds them with ``set_max_delay -ignore_clock_latency``, and you must hold them to the 10 ns bound and not to a clock period.
+
+The table gives a few arcs of the views written from T4f with the engine views of E6. Each is the worse of a rising and a falling data edge, and the clock-to-output is into 10 fF. The arcs rest on the engine's views and the memories' typical view, so they are estimates.
+
+.. list-table:: Arcs of the top's views (ps)
+   :header-rows: 1
+
+   * - Port
+     - Arc
+     - SS
+     - TT
+     - FF
+   * - s0_axis_tdata[0]
+     - setup to core_clk
+     - -572.2
+     - -452.6
+     - -384.2
+   * - s0_axis_tdata[0]
+     - hold to core_clk
+     - 649.8
+     - 509.7
+     - 432.7
+   * - s0_axis_tready
+     - clock-to-output from core_clk
+     - 913.8
+     - 693.5
+     - 568.7
+   * - m_axis_tready
+     - setup to egress_clk
+     - 403.3
+     - 291.1
+     - 231.1
+   * - m_axis_tready
+     - hold to egress_clk
+     - -22.2
+     - -11.9
+     - -1.9
+   * - m_axis_tvalid
+     - clock-to-output from egress_clk
+     - 261.1
+     - 186.0
+     - 143.3
+   * - core_clk
+     - longest clock-tree path, rising edge
+     - 1013.6
+     - 825.1
+     - 718.2
+   * - egress_clk
+     - longest clock-tree path, rising edge
+     - 79.3
+     - 61.2
+     - 51.4
+
+The large hold values of the ingress ports come from the insertion delay of core_clk inside the block. They are met when your clock at the launching register is balanced to the block's mean arrival (Clocks), as the port budgets assume. Use those mean arrivals for balancing rather than the shortest clock-tree path of the views. In the SS view that path is 597.2 ps for a rising edge but 337.9 ps for a falling one, where the TT view gives 504.3 ps.
+
+The SS and FF views were each checked in a wrapper that instantiates the view, against the finished top's own timing at the same corner with its derates removed. In both corners, the setup and hold slack of seven inputs (s0_axis_tdata[0], s0_axis_tvalid, s3_axis_tlast, m_axis_tready, scan_in[0], scan_in[19] and scan_en) were equal, apart from the 10 ns bound of scan_en, which no view carries. The arrival at five outputs into 10 fF was within 0.6 ps. scan_out[0] was 14 ps early in both corners, most likely because its pin is reached through 8.4 fF of wire from its buffer and the table adds the load at the buffer, without the wire's resistance. At every load, every clock-to-output value of the FF view is below that of the TT view, which is below that of the SS view.
+
+For timing across the boundary with the project's own derates, read the top's netlist and SPEF together with the engine's netlist, and the engine's SPEF once for each copy with ``read_spef -path u_engine0`` to ``u_engine3``, as the project's flat timing check does.
 
 Engine abstract
 ---------------
@@ -216,7 +287,7 @@ Estimates and typical views
 State of the packed databases
 -----------------------------
 
-Neither level is signed off (Ijiraq-IDWT, Status). The top of T4f misses setup by 200.7 ps at SS and hold by 90.7 ps at FF in sign-off, and its detailed route was capped, which left 5,133 routing markers, so its GDS is not free of DRC and LVS errors. The engine of E6 is routed without a marker and misses setup by 21.7 ps at SS and hold by 4.0 ps at FF. The synthesis hook and the grid straps committed after T4f have not been through the back end, so ``make handoff`` on the current commit builds both levels again, and the folder of T4f and E6 was packed with ``HANDOFF_AS_BUILT=1``.
+Neither level is signed off (Ijiraq-IDWT, Status). The top of T4f misses setup by 200.7 ps at SS and hold by 90.7 ps at FF in sign-off, and its detailed route was capped, which left 5,133 routing markers, so its GDS is not free of DRC and LVS errors. The engine of E6 is routed without a marker and misses setup by 21.7 ps at SS and hold by 4.0 ps at FF. The synthesis hook and the grid straps committed after T4f have not been through the back end, so ``make handoff`` on the current commit builds both levels again, and the folder of T4f and E6 was packed with ``HANDOFF_AS_BUILT=1``. The top's views were tried on a copy of T4f's final database and SPEF, with the engine views of E6 that T4f was built with, and packed with the other files of T4f and E6.
 
 Rebuilding each revision
 ------------------------
@@ -227,9 +298,13 @@ Rebuilding each revision
    * - Command
      - What it does
    * - ``make handoff``
-     - Builds the engine's views and the top's final database where they are missing or older than their sources, then packs build/handoff/base
+     - Builds the engine's views, the top's final database and the top's views where they are missing or older than their sources, then packs build/handoff/base
    * - ``make handoff-eco``
-     - Packs build/handoff/eco from the ECO's final database in build/eco/flow/ijiraq_idwt and the base's engine. It fails while that database does not exist
+     - Writes the top's views from the ECO's final database in build/eco/flow/ijiraq_idwt, then packs build/handoff/eco from it and the base's engine. It fails while that database does not exist
+   * - ``make top-views``
+     - Writes ijiraq_idwt.lef and the top's Liberty view of each corner into build/flow/ijiraq_idwt/views, after building the top's final database where it is out of date
+   * - ``make top-view-sessions``
+     - Writes the same views from the final database under ``FLOW_BUILD`` as it stands, for a database that make did not build
    * - ``make handoff HANDOFF_AS_BUILT=1``
      - Packs the finished files as they stand, without make checking them against their sources. The README says so
    * - ``make signoff``
@@ -237,6 +312,6 @@ Rebuilding each revision
    * - ``make eco-rtl``
      - Copies rtl/ to build/eco/rtl and applies the ECO's patch
 
-``FLOW_BUILD`` and ``ECO_FLOW_BUILD`` name other build folders, and ``HANDOFF_OUT`` another output folder. The packing runs two OpenSTA sessions at a time, and took 5.6 minutes on T4f and E6, with each session below 1.7 GB. To check a folder after copying it, run ``awk '!/^#/ {print $1 "  " $3}' manifest.txt | sha256sum -c`` in it.
+``FLOW_BUILD`` and ``ECO_FLOW_BUILD`` name other build folders, and ``HANDOFF_OUT`` another output folder. The three view sessions of the top took 2.0 to 2.9 minutes each on T4f, at up to 4.3 GB. The packing runs two OpenSTA sessions at a time, and took 5.4 minutes on T4f and E6, with each session below 1.7 GB. To check a folder after copying it, run ``awk '!/^#/ {print $1 "  " $3}' manifest.txt | sha256sum -c`` in it.
 
-The ECO revision changes no port, pin, partition, memory or clock tree. It adds the write-age rule to the staging arbiter at the top, which changes only the timing of tready and of the egress beats, not what the ports carry (Ijiraq-IDWT interface, ECO revision). Both revisions share the engine's views, and each has its own top GDS, netlist, SPEF and SDC.
+The ECO revision changes no port, pin, partition, memory or clock tree. It adds the write-age rule to the staging arbiter at the top, which changes only the timing of tready and of the egress beats, not what the ports carry (Ijiraq-IDWT interface, ECO revision). Both revisions share the engine's views, and each has its own top GDS, netlist, SPEF, SDC and views.

@@ -60,3 +60,27 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/5_3_eco.odb $(TOP_SCRIPTS)/top_finish.tcl $
 	  -rd lefs=$(subst $(FLOW_SPACE),$(FLOW_COMMA),$(strip $(PLATFORM_LEFS) \
 	    $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_256x256.lef fakeram7_64x28.lef) $(TOP_ENGINE_VIEWS)/idwt_engine.lef)) \
 	  -rd image=$(TOP_BUILD)/final.png -rd straps=0 -r $(IDWT_ROOT)/flow/scripts/layout_image.py
+
+# Top LEF and Liberty for chip integration
+# Each corner is written in a session of its own, as the engine's are, and
+# the slow one goes last and also writes the LEF.
+TOP_VIEWS := $(TOP_BUILD)/views
+
+define top_view_sessions
+$(call openroad_stage,ijiraq_idwt,top_views.tcl,7_views_FF,$(TOP_STAGE_ENV) IDWT_CORNER=FF)
+$(call openroad_stage,ijiraq_idwt,top_views.tcl,7_views_TT,$(TOP_STAGE_ENV) IDWT_CORNER=TT)
+$(call openroad_stage,ijiraq_idwt,top_views.tcl,7_views_SS,$(TOP_STAGE_ENV) IDWT_CORNER=SS)
+endef
+
+.PHONY: top-views top-view-sessions
+
+top-views: $(TOP_VIEWS)/ijiraq_idwt_SS.lib
+
+$(TOP_VIEWS)/ijiraq_idwt_SS.lib: $(TOP_BUILD)/final.gds $(TOP_SCRIPTS)/top_views.tcl $(TOP_SDC) \
+  $(addprefix $(TOP_ENGINE_VIEWS)/idwt_engine_,SS.lib TT.lib FF.lib)
+	$(top_view_sessions)
+
+# The ECO's top is finished outside these rules, so its views are written
+# from its final database as it stands.
+top-view-sessions:
+	$(top_view_sessions)

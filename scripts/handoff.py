@@ -2,12 +2,14 @@
 """Hand-off folder of one revision"""
 
 import argparse
+import collections
 import concurrent.futures
 import datetime
 import hashlib
 import json
 import os
 import pathlib
+import re
 import shutil
 import subprocess
 import sys
@@ -61,6 +63,42 @@ def signoff_state(folder, gds_hash):
     return f"SIGNOFF {verdict.get('verdict', 'unknown')} in {folder}, on {subject}"
 
 
+def check_views(level, lef, libraries, work):
+    """Read each Liberty view back into OpenSTA and compare its pins with the LEF's."""
+    lef_pins = set(re.findall(r"^\s*PIN (\S+)", lef.read_text(), re.MULTILINE))
+    script = work / f"{level}_views.tcl"
+    script.write_text("foreach {path library} $::env(HANDOFF_LIBS) {\n"
+                      "  read_liberty $path\n"
+                      f"  set pins [get_lib_pins -quiet $library/{level}/*]\n"
+                      "  if {[llength $pins] == 0} {\n"
+                      f"    error \"$path has no cell {level}\"\n"
+                      "  }\n"
+                      "  puts \"$path: [llength $pins] pins\"\n"
+                      "}\n")
+    names = []
+    for library in libraries:
+        header = re.match(r"\s*library\s*\(\s*\"?([\w.]+)", library.read_text()[:200])
+        if not header:
+            return f"{level}: {library} does not begin with a library group"
+        names += [str(library), header.group(1)]
+    log = work / f"{level}_views.log"
+    say(f"{level}: reading back {len(libraries)} Liberty views, log {log}")
+    with open(log, "w") as stream:
+        result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(script)],
+                                env=dict(os.environ, HANDOFF_LIBS=" ".join(names)),
+                                stdout=stream, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        tail = log.read_text().splitlines()[-15:]
+        return f"{level}: sta stopped reading the Liberty views (exit {result.returncode}):\n  " + "\n  ".join(tail)
+    for library in libraries:
+        lib_pins = set(re.findall(r'^\s*pin\("([^"]+)"\)', library.read_text(), re.MULTILINE))
+        if lib_pins != lef_pins:
+            return (f"{level}: the pins of {library.name} and {lef.name} differ ({len(lib_pins ^ lef_pins)} in all), "
+                    f"for example {sorted(lib_pins ^ lef_pins)[:3]}")
+    say(f"{level}: {len(libraries)} Liberty views read back, each with the {len(lef_pins)} pins of {lef.name}")
+    return None
+
+
 def resolve_sdc(level, mode, netlist, spef, engine_lib, work, flow_home, compare=None):
     """Write one mode's SDC from the project's, then read it back and compare."""
     base = dict(os.environ, FLOW_HOME=flow_home, HANDOFF_LEVEL=level, HANDOFF_NETLIST=str(netlist),
@@ -83,10 +121,14 @@ def resolve_sdc(level, mode, netlist, spef, engine_lib, work, flow_home, compare
             return f"{name}: sta stopped in the {step} session (exit {result.returncode}):\n  " + "\n  ".join(tail)
 
     # The plain SDC must give back the same constraints and the same slack
+    # write_sdc lists the derates of several library cells in no fixed
+    # order, so the two files are compared as sets of lines with their
+    # counts, not line by line.
     read = compare or work / f"{name}.sdc"
     first, second = (work / f"{name}.sdc", work / f"{name}_readback.sdc")
-    if first.read_text() != second.read_text():
-        changed = len(set(first.read_text().splitlines()) ^ set(second.read_text().splitlines()))
+    first_lines, second_lines = (collections.Counter(path.read_text().splitlines()) for path in (first, second))
+    if first_lines != second_lines:
+        changed = sum(((first_lines - second_lines) + (second_lines - first_lines)).values())
         return f"{name}: {read} read back gives other constraints, {changed} lines differ ({first}, {second})"
     figures = [path.with_suffix(".txt").read_text().strip().replace("\n", "; ") for path in (first, second)]
     if figures[0] != figures[1]:
@@ -121,6 +163,7 @@ def main():
         "ijiraq_idwt.spef": top / "final.spef",
         "ijiraq_idwt_scan_chains.txt": top / "scan_chains.txt",
         "ijiraq_idwt_summary.txt": top / "reports/6_summary.txt",
+        "ijiraq_idwt.lef": top / "views/ijiraq_idwt.lef",
         "idwt_engine.gds": engine / "final.gds",
         "idwt_engine.lef": views / "idwt_engine.lef",
         "idwt_engine.v": engine / "final.v",
@@ -129,6 +172,7 @@ def main():
         "idwt_engine_summary.txt": engine / "reports/6_summary.txt",
     }
     for corner in CORNERS:
+        copies[f"ijiraq_idwt_{corner}.lib"] = top / f"views/ijiraq_idwt_{corner}.lib"
         copies[f"idwt_engine_{corner}.lib"] = views / f"idwt_engine_{corner}.lib"
     missing = [str(path) for path in copies.values() if not path.is_file()]
     if options.revision == "eco" and not (top / "final.gds").is_file():
@@ -136,12 +180,26 @@ def main():
              "and the ECO revision is not packed without it")
     if missing:
         fail("missing " + ", ".join(missing))
+    database = top / "final.odb"
+    if not database.is_file():
+        fail(f"missing {database}, from which the top's views are written")
+    stale = [name for name, path in copies.items()
+             if name.startswith("ijiraq_idwt") and path.suffix in (".lef", ".lib")
+             and path.stat().st_mtime < database.stat().st_mtime]
+    if stale:
+        fail(f"the top's views are older than {database}, so they were not written from it: {', '.join(stale)}")
     say(f"{options.revision} revision: top from {top}, engine from {engine}")
 
     # Write each level's SDC per mode, in a fresh work folder
     work = out.parent / f"{out.name}.work"
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
+    if not options.compare:
+        for level in ("ijiraq_idwt", "idwt_engine"):
+            libraries = [copies[f"{level}_{corner}.lib"] for corner in CORNERS]
+            error = check_views(level, copies[f"{level}.lef"], libraries, work)
+            if error:
+                fail(error)
     sessions = []
     for level, netlist, spef in (("ijiraq_idwt", top / "final.v", top / "final.spef"),
                                  ("idwt_engine", engine / "final.v", engine / "final.spef")):
@@ -184,6 +242,9 @@ def main():
                             "because the kit ships no layout for them"),
         ("ijiraq_idwt.v", "Top netlist after routing, fill cells left out. Engines are instances of idwt_engine"),
         ("ijiraq_idwt.spef", "Top parasitics, one extraction for every corner"),
+        ("ijiraq_idwt.lef", "Top abstract, M1 to M9 blocked over the whole outline, supply pins on the M9 straps"),
+        ("ijiraq_idwt_SS.lib, ijiraq_idwt_TT.lib, ijiraq_idwt_FF.lib", "Top timing views of the finished block, "
+                                                                      "engines included"),
         ("ijiraq_idwt_func.sdc, ijiraq_idwt_shift.sdc", "Top constraints of the functional and scan shift modes"),
         ("ijiraq_idwt_scan_chains.txt", "Top scan chains 16 to 19: clock, length, first and last flop"),
         ("ijiraq_idwt_summary.txt", "The flow's final timing and size report of the top"),
@@ -221,14 +282,25 @@ def main():
         "the top and idwt_engine.spef once for each engine copy with `read_spef -path u_engine0` to `u_engine3`. "
         "The sign-off command extracts its own parasitics from the same database.",
         "",
+        "## Timing views",
+        "",
+        "The top's Liberty views were written by write_timing_model from the finished top and its parasitics, "
+        "one corner per session, with each engine timed by the engine's view of the same corner. Port drivers, "
+        "port loads and OCV derates are left out of the arcs, so apply your own derates to them. Every data "
+        "input of the top carries a max_transition of 80 ps, the input slew with which its setup arcs were "
+        "measured. The arcs of core_rst_n and egress_rst_n leave out the clock's insertion delay, because their "
+        "constraint is a 10 ns bound and not a clock period. Every Liberty view of both levels was read back "
+        "into OpenSTA and has the pins of its level's LEF.",
+        "",
         "## Constraints",
         "",
         "Each SDC is the project's own (flow/sdc/) with its mode set and every Tcl expression resolved, written "
         "by OpenSTA's write_sdc on the finished netlist and parasitics with the SS libraries. The port delays "
         "count from the clock pin of the register nearest the mean clock arrival at SS, which each SDC names as "
-        "its reference pin. Each file was read back into a fresh session, where it wrote the same constraints "
-        "and gave the same slack as the project's SDC. The reasons for the timing exceptions are given as "
-        "comments in the project's SDC. The engine's SDC is the one its own sign-off uses, with port drivers.",
+        "its reference pin. Each file was read back into a fresh session, where it wrote the same constraints, "
+        "in some order, and gave the same slack as the project's SDC. The reasons for the timing exceptions are "
+        "given as comments in the project's SDC. The engine's SDC is the one its own sign-off uses, with port "
+        "drivers.",
         "",
         "## Sign-off",
         "",
