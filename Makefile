@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 4
 .PHONY: all cases model bench function early-engine early-top floorplan-check ci signoff-engine signoff-top clean
 .PHONY: signoff project-checks design-check flat-timing scan-check bump-sources engine-congestion top-markers unit-sizes
 .PHONY: xcheck xcheck-netlist
-.PHONY: eco-rtl eco-arbiter eco-bench eco-function handoff handoff-eco
+.PHONY: eco-rtl eco-arbiter eco-bench eco-function eco-synth eco-layout handoff handoff-eco
 
 all: ci
 
@@ -170,6 +170,55 @@ eco-function: eco-rtl
 	$(SIGNOFF) run $(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out build/signoff/eco_function
 
+# ECO synthesis of the top
+# The patched copy is synthesized with the base's settings. The engine stub
+# is the base's, because the patch leaves the engine alone.
+ECO_FLOW_BUILD ?= $(abspath $(ECO_BUILD))/flow
+ECO_TOP_BUILD := $(ECO_FLOW_BUILD)/ijiraq_idwt
+ECO_TOP_RTL := $(patsubst $(IDWT_ROOT)/rtl/%,$(abspath $(ECO_RTL))/%,$(TOP_RTL))
+
+eco-synth: $(ECO_TOP_BUILD)/1_synth.v
+
+$(ECO_TOP_BUILD)/1_synth.v: $(ECO_RTL)/top/idwt_staging_arbiter.v $(TOP_BUILD)/idwt_engine_stub.v \
+  $(IDWT_ROOT)/flow/orfs/ijiraq_idwt.mk $(SYNTH_SCRIPTS)
+	mkdir -p $(ECO_TOP_BUILD)
+	$(TIMED) $(ORFS) DESIGN_CONFIG=$(IDWT_ROOT)/flow/orfs/ijiraq_idwt.mk \
+	  WORK_HOME=$(ECO_TOP_BUILD)/orfs IDWT_RTL="$(ECO_TOP_RTL) $(TOP_BUILD)/idwt_engine_stub.v" \
+	  $(ECO_TOP_BUILD)/orfs/results/asap7/ijiraq_idwt/base/1_2_yosys.v
+	cp $(ECO_TOP_BUILD)/orfs/results/asap7/ijiraq_idwt/base/1_2_yosys.v $@
+	cp $(ECO_TOP_BUILD)/orfs/reports/asap7/ijiraq_idwt/base/synth_stat.txt $(ECO_TOP_BUILD)/1_synth_stat.txt
+
+# ECO layout
+# eco_write_age.tcl patches the base's final top, repairs the patch and
+# routes the changed nets alone, and top_finish.tcl then finishes the
+# result as it finishes the base, with the ECO's folder as its build folder.
+# The engine is linked there from the base's, since the ECO leaves it as it
+# is. The scan chains are the base's, because the new registers are spare
+# flops that already sit in a chain.
+ECO_STAGE_ENV = IDWT_ROOT=$(IDWT_ROOT) IDWT_LEVEL=ijiraq_idwt IDWT_MODE=flow FLOW_HOME=$(FLOW_HOME) $(TOP_STAGE_ENV)
+ECO_FINAL := $(ECO_TOP_BUILD)/final.gds
+
+eco-layout: $(ECO_FINAL)
+
+# The base's finishing stage writes its database and parasitics before the GDS
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef: $(TOP_FINAL)
+
+$(ECO_TOP_BUILD)/5_3_eco.odb: $(ECO_TOP_BUILD)/1_synth.v $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef \
+  $(addprefix $(TOP_SCRIPTS)/,eco_write_age.tcl eco_route.tcl eco_wires.tcl top_libraries.tcl libraries.tcl)
+	mkdir -p $(ECO_TOP_BUILD)/logs
+	cd $(ECO_TOP_BUILD) && $(ECO_STAGE_ENV) IDWT_BUILD=$(FLOW_BUILD) IDWT_ECO_BUILD=$(ECO_TOP_BUILD) $(TIMED) \
+	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(TOP_SCRIPTS)/eco_write_age.tcl \
+	  > logs/5_3_eco.log 2>&1 || (tail -30 logs/5_3_eco.log; false)
+	tail -3 $(ECO_TOP_BUILD)/logs/5_3_eco.log
+
+$(ECO_FINAL): $(ECO_TOP_BUILD)/5_3_eco.odb $(TOP_SCRIPTS)/top_finish.tcl $(ENGINE_BUILD)/final.gds
+	ln -sfn $(ENGINE_BUILD) $(ECO_FLOW_BUILD)/idwt_engine
+	cp $(TOP_BUILD)/scan_chains.txt $(ECO_TOP_BUILD)/scan_chains.txt
+	cd $(ECO_TOP_BUILD) && $(ECO_STAGE_ENV) IDWT_BUILD=$(ECO_FLOW_BUILD) $(TIMED) \
+	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(TOP_SCRIPTS)/top_finish.tcl \
+	  > logs/6_final.log 2>&1 || (tail -30 logs/6_final.log; false)
+	tail -3 $(ECO_TOP_BUILD)/logs/6_final.log
+
 # Hand-off views
 # Each revision is packed into a folder of its own under build/handoff. The
 # engine is frozen in the ECO, so both revisions take the base's engine.
@@ -177,7 +226,6 @@ eco-function: eco-rtl
 # rebuilding those that are older than their sources.
 HANDOFF_OUT ?= $(CURDIR)/build/handoff
 HANDOFF_AS_BUILT ?= 0
-ECO_FLOW_BUILD ?= $(CURDIR)/$(ECO_BUILD)/flow
 HANDOFF = python3 scripts/handoff.py --engine $(ENGINE_BUILD) --engine-signoff $(SIGNOFF_OUT)/idwt_engine \
   --flow-home $(FLOW_HOME) $(if $(filter 1,$(HANDOFF_AS_BUILT)),--as-built)
 
@@ -188,17 +236,15 @@ ifneq ($(HANDOFF_AS_BUILT),1)
 endif
 	$(HANDOFF) --revision base --top $(TOP_BUILD) --signoff $(SIGNOFF_OUT)/ijiraq_idwt --out $(HANDOFF_OUT)/base
 
-# The ECO's layout is not made by a rule of this Makefile, so the target
-# packs it as it stands and fails while it does not exist. Its top views
-# are written again on every run, with the base's engine views.
+# The ECO's top views are written again on every run, with the base's
+# engine views.
 handoff-eco:
 ifneq ($(HANDOFF_AS_BUILT),1)
 	$(MAKE) engine-views
-	if [ -f $(ECO_FLOW_BUILD)/ijiraq_idwt/final.odb ]; then \
-	  $(MAKE) top-view-sessions FLOW_BUILD=$(ECO_FLOW_BUILD) TOP_ENGINE_VIEWS=$(TOP_ENGINE_VIEWS); \
-	fi
+	$(MAKE) $(ECO_FINAL)
+	$(MAKE) top-view-sessions FLOW_BUILD=$(ECO_FLOW_BUILD) TOP_ENGINE_VIEWS=$(TOP_ENGINE_VIEWS)
 endif
-	$(HANDOFF) --revision eco --top $(ECO_FLOW_BUILD)/ijiraq_idwt --signoff $(SIGNOFF_OUT)/ijiraq_idwt_eco \
+	$(HANDOFF) --revision eco --top $(ECO_TOP_BUILD) --signoff $(SIGNOFF_OUT)/ijiraq_idwt_eco \
 	  --out $(HANDOFF_OUT)/eco
 
 clean:

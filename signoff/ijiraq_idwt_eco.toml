@@ -3,10 +3,11 @@ name = "ijiraq_idwt-eco"
 design = "designs/ijiraq_idwt_eco.json"
 patience = 4
 
-# Draft for the write-age ECO. The RTL is the copy that make eco-rtl patches
-# under build/eco/rtl. The ECO's netlist and layout belong under
-# build/eco/flow, made from the base's final database that [frozen] names,
-# and are not built yet.
+# Write-age ECO. The RTL is the copy that make eco-rtl patches under
+# build/eco/rtl, and make eco-synth synthesizes it at the top. make
+# eco-layout patches the base's final database, which [frozen] names, into
+# the ECO's layout under build/eco/flow. equiv proves that layout's netlist
+# equal to the ECO's synthesized netlist.
 [vars]
 flow = "build/flow"
 eco_flow = "build/eco/flow"
@@ -18,11 +19,11 @@ odb = "$eco_flow/ijiraq_idwt/final.odb"
 gds = "$eco_flow/ijiraq_idwt/final.gds"
 
 # Frozen design
-# The two age flops are to be the spare flops at the read root, which already
-# sit on an ungated core_clk leaf and in a chain, so the tree keeps its
-# sinks. placement is left out because the goal below allows moved cells, so
-# no entry holds the engines and memories in place on their own. start must
-# name the base's signed-off database once there is one.
+# The two age flops are the spare flops, which already sit on an ungated
+# core_clk leaf and in a chain, so the tree keeps its cells and sinks.
+# placement is left out because the goal below allows moved cells, so
+# no entry holds the engines and memories in place on their own. start names
+# the base's final database, which is not signed off yet.
 [frozen]
 start = "$flow/ijiraq_idwt/final.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
