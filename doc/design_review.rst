@@ -62,7 +62,7 @@ Severity is high where the plan would miss a requirement or deadlock, medium whe
    * - DR10
      - The ECO's block term, planned in the pair channels, acts a stage and up to 250 um after the read issue. A read issued at cycle t meets a write that reaches age 3 at t + 1, the bank goes to the write, and four cycles later the engine captures stale data by position.
      - medium
-     - Arbiter at the read root beside the issue and the presence hold, pair channels that only decode pipelined grants, and spare gates and two spare flops at the root on an ungated clock leaf in a scan chain. The ECO patch is checked in the staging pipeline model before RTL freeze.
+     - Arbiter at the read root beside the issue and the presence hold, pair channels that only decode pipelined grants, and spare gates and two spare flops beside the arbiter's candidate and grant registers (the bank grant) on an ungated clock leaf in a scan chain. The ECO patch is checked in the staging pipeline model before RTL freeze.
      - Staging pipeline model with the write-age rule, ECO equivalence, signoff of the eco variant
    * - DR11
      - A 2.0% top share of the IR drop fails over the engine column. At about 1.6 W/mm2, one source point per 50 um bump reads about 2.7%.
@@ -95,4 +95,4 @@ Severity is high where the plan would miss a requirement or deadlock, medium whe
      - The output register is reset only by egress_rst_n. A FIFO reset from the core side stops the refill, so an offered beat stays until it is taken and TVALID is low afterwards until the FIFO's egress side leaves reset.
      - ``core_reset`` resets the core under an offered beat with m_axis_tready low and the FIFO full, and takes the beat three egress_clk cycles later. Every run checks that an offered beat stays, with its payload, unless egress_rst_n falls, and that no new beat comes after the first five egress_clk cycles of a core reset. It failed before ("m_axis_tvalid dropped without a transfer") and passes after. With the refill not stopped by the FIFO reset it fails ("new egress beat ... offered 5 egress_clk cycles into a core reset")
 
-Both levels have now had a full sign-off run on routed GDS (runs/signoff_first_pass.rst), and neither passes, so DR10 to DR13 stay open, each with its items in signoff/pending. For DR10, the spare gates and flops sit at the read root on a register-tree leaf and in a scan chain, and their supplies are connected since run T4f. The ECO's RTL patch holds the reads at the issue, the staging pipeline model stops on the bank conflict when the aged write is applied at the banks instead (write_age_at_bank), and the bench, coverage and mutants pass on the patched RTL, while the ECO's layout and its equivalence have not been run. For DR11, the top's drop is 2.69% on VSS against 2.5% at the step table's SRAM with the bumps as modelled, and the engine's 0.75% on VDD against 0.5%. For DR12, the port register skew passes everywhere but at one register of each level (92 ps in the engine, 104 ps at the top, against 47 ps). For DR13, the engine's clock tree (run E3d) clocks its memories 16.8 to 33.5 ps ahead of their drivers, and the top's tree (run T4) places its memories between 96 ps behind and 17 ps ahead, so the top's memory inputs still depend on hold buffers.
+Both levels have now had a full sign-off run on routed GDS (runs/signoff_first_pass.rst), and neither passes, so DR10 to DR13 stay open, each with its items in signoff/pending. For DR10, the spare gates and flops sit at the bank grant on a register-tree leaf and in a scan chain (at the read root's centroid until placement T5), and their supplies are connected since run T4f. The ECO's RTL patch holds the reads at the issue, the staging pipeline model stops on the bank conflict when the aged write is applied at the banks instead (write_age_at_bank), and the bench, coverage and mutants pass on the patched RTL, while the ECO's layout has run only as a trial on the first-pass top (runs/eco_layout.rst), without an equivalence pass. For DR11, the top's drop is 2.69% on VSS against 2.5% at the step table's SRAM with the bumps as modelled, and the engine's 0.75% on VDD against 0.5%. For DR12, the port register skew passes everywhere but at one register of each level (92 ps in the engine, 104 ps at the top, against 47 ps). For DR13, the engine's clock tree (run E3d) clocks its memories 16.8 to 33.5 ps ahead of their drivers, and the top's tree (run T4) places its memories between 96 ps behind and 17 ps ahead, so the top's memory inputs still depend on hold buffers.

@@ -138,7 +138,7 @@ Engine abstract
 
 The engine is hardened once and placed four times, stacked north to south in the east column of the block. Its layout is already in the top's GDS, so you need its views only to time or check the block hierarchically. idwt_engine.lef is 317.52 x 118.80 um, with its signal pins on M4 on the west (319) and east (99) edges, its scan pins on M5 on the north and south edges, and its supplies as M5 straps at a 4.32 um pitch. M1 to M5 are blocked over the whole outline, and the top crosses the engines on M6 and M7.
 
-The Liberty views were written from the routed and extracted engine, one corner per session, without port drivers. They carry the engine's clock tree as its clock-tree path.
+The Liberty views were written from the routed and extracted engine, one corner per session, without port drivers or loads. They carry the engine's clock tree as its clock-tree path. Views written before the second ECO round counted the SDC's 10 fF output load twice, which put stg_credit's clock-to-output 66.8 ps late at SS.
 
 .. list-table:: Clock-tree path of core_clk in the engine views (run E6), rising edge
    :header-rows: 1

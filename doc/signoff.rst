@@ -41,6 +41,57 @@ Running it
 
 Every check prints its progress, ends with a PASS or FAIL line and exits non-zero on a failure. A missing input file, a report section that is not found or a tool that stops counts as a failure.
 
+Engine build chain
+------------------
+
+Each stage of the flow reads the database that the stage before it saved under build/flow/LEVEL. After detailed routing the engine goes through two timing ECO rounds before it is finished, and the top through one (5_3_eco, then top_finish.tcl).
+
+.. list-table:: Engine stages after detailed routing
+   :header-rows: 1
+
+   * - Stage
+     - Script and settings
+     - Reads
+     - Writes
+   * - 5_2_extract
+     - extract.tcl
+     - 5_route.odb
+     - 5_route.spef
+   * - 5_3_eco
+     - eco.tcl
+     - 5_route.odb and 5_route.spef
+     - 5_3_eco.odb and 5_3_eco.spef
+   * - 5_4_eco
+     - eco.tcl with ``IDWT_ECO_FROM=5_3_eco``, ``IDWT_ECO_TO=5_4_eco`` and ``IDWT_ECO_REROUTE=flow/eco/idwt_engine_reroute.txt``
+     - 5_3_eco.odb and 5_3_eco.spef
+     - 5_4_eco.odb and 5_4_eco.spef
+   * - 6_final
+     - finish.tcl with ``IDWT_FINISH_FROM=5_4_eco``
+     - 5_4_eco.odb and its marker report
+     - final.odb, final.def, final.v, final.spef and final.gds
+
+Both rounds run the same steps in sessions of their own. A clock step copies the driver of every clock net whose register pins see more than 68 ps of slew at SS (about 57 ps at TT, against sign-off's 60 ps) and hands the copy the half of the registers farther from the driver. Repair then buffers every output port that a logic cell drives, and runs design and timing repair on the extracted parasitics. Every net that changed is routed again alone, as runs/eco_route.rst describes.
+
+The second round exists because the first leaves a few faults that only its own extraction shows. The first round adds its hold buffers last, after design repair, so the nets that those buffers lengthen are repaired only in the second round. The file that ``IDWT_ECO_REROUTE`` names lists nets, one a line, whose wiring sign-off's rule deck flagged, and the second round routes them again. The first sign-off run on the second pass (S-E8f, runs/idwt_engine_signoff.rst) found the faults below, and they are the reason for the round.
+
+.. list-table:: Faults that the second round mends
+   :header-rows: 1
+
+   * - Finding in S-E8f
+     - Mended by
+   * - 2 pins at up to 0.3204 ns of slew against 0.32 ns at SS, behind a buffer whose net the first round's hold buffers lengthened
+     - design repair with its 10% slew margin on the first round's extraction
+   * - 19 register clock pins at 65.1 ps of slew at TT, under one clock gate
+     - the clock step
+   * - scan_out[2] on the net of a flop that also feeds logic
+     - a BUFx4 between the port and the net
+   * - one M3.S.6 spacing marker between net10236 and g_lane[1].u_lane/net8363
+     - both nets listed in flow/eco/idwt_engine_reroute.txt and routed again
+
+The list names nets of one build. A net that the block does not hold stops the round with an error that names it, so after a rebuild whose net names differ you must empty the list or write it again from that build's sign-off run.
+
+The finished engine of run E8f, which S-E8f judged, went through the first round only. No run has yet gone through the second round to the end. Trial E8e2a was stopped before its extraction, and trial E8e2b was stopped after its first routing pass left a short against held wiring, which led to the retry that runs/eco_route.rst describes.
+
 Power and IR drop
 -----------------
 
@@ -135,7 +186,9 @@ Scan shift and reset X check
 ECO revision
 ------------
 
-The write-age ECO (specification, ECO revision) has its own configuration, signoff/ijiraq_idwt_eco.toml, named ijiraq_idwt-eco. It includes the top's locked limits, reads the patched RTL through designs/ijiraq_idwt_eco.json, and adds a ``[frozen]`` table and a goal of at most 150 top-level cells added or moved (``cells_added + cells_moved``). ``[frozen]`` keeps the ports, pins, pin order, outline and clock tree of the base's final database, which its ``start`` names, and must be pointed at the signed-off base database once there is one. No entry holds the engines and memories in place on their own, because placement would also forbid the moved cells that the goal allows. The configuration is a draft. Its netlist and layout under build/eco/flow are not built yet, because the ECO script on the base database has not been written, so only the function checks can run and ``make signoff`` does not include the ECO.
+The write-age ECO (specification, ECO revision) has its own configuration, signoff/ijiraq_idwt_eco.toml, named ijiraq_idwt-eco. It includes the top's locked limits, reads the patched RTL through designs/ijiraq_idwt_eco.json, and adds a ``[frozen]`` table and a goal of at most 150 top-level cells added or moved (``cells_added + cells_moved``). ``[frozen]`` keeps the ports, pins, pin order, outline and clock tree of the base's final database, which its ``start`` names, and must be pointed at the signed-off base database once there is one. No entry holds the engines and memories in place on their own, because placement would also forbid the moved cells that the goal allows. Its equiv check compares the netlist of the ECO's layout with the ECO's synthesized netlist.
+
+The ECO's netlist and layout are built under build/eco/flow by ``make eco-synth`` and ``make eco-layout`` (specification, ECO revision, Layout). ``make signoff`` does not include the ECO, and no make target runs its full sign-off. You run ``signoff run signoff/ijiraq_idwt_eco.toml`` with ``--out build/signoff/ijiraq_idwt_eco``, where ``make handoff-eco`` reads the verdict. The layout stage has run only on a copy of the first-pass top (runs EL1 and EL2, runs/eco_layout.rst). The ECO configuration has been run on EL1 alone, where frozen passed and equiv failed on registers outside the patch, because that base was synthesized before the register hook.
 
 .. list-table::
    :header-rows: 1
@@ -155,6 +208,12 @@ The write-age ECO (specification, ECO revision) has its own configuration, signo
    * - ``eco-function``
      - the same with coverage and mutants
      - build/signoff/eco_function
+   * - ``eco-synth``
+     - synthesis of the patched top with the base's settings and the base's engine stub
+     - build/eco/flow/ijiraq_idwt/1_synth.v
+   * - ``eco-layout``
+     - flow/scripts/eco_write_age.tcl on the base's final database and parasitics, then top_finish.tcl
+     - build/eco/flow/ijiraq_idwt/5_3_eco.odb and final.gds
 
 Failure examples
 ----------------

@@ -609,9 +609,11 @@ Scan
 
 The design is full scan. Every register is a scan flop except the flops of the reset synchronizers, which have an asynchronous reset that no ASAP7 scan flop offers, and the first stage of each synchronizer between the clocks, which scan insertion leaves out so that the crossing keeps one source and one load. The reset synchronizers and the reset crossings are bypassed in test_mode, so the tester drives the resets directly. SRAMs are not scanned.
 
-Each engine has four core_clk chains of its own. The top has three chains of its core_clk registers, which include the spare flops at the read root, and one chain of its egress_clk registers. The interface document numbers the chains.
+Each engine has four core_clk chains of its own. The top has three chains of its core_clk registers, which include the spare flops at the bank grant, and one chain of its egress_clk registers. The interface document numbers the chains.
 
-No chain mixes the two clocks, so no lock-up latches are needed, and the chains of one domain are balanced in length. A chain never ends on the first stage of a synchronizer. The engine's scan pins are on its north and south edges. At the top, scan_in, scan_en and test_mode are on the north edge and scan_out on the south edge.
+No chain mixes the two clocks, so no lock-up latches are needed, and the chains of one domain are balanced in length. A chain never ends on the first stage of a synchronizer. The engine's scan pins are on its north and south edges. At the top, scan_in, scan_en and test_mode are on the north edge and scan_out on the south edge. The ports of the top's three core_clk chains stand over the bank field, one over the middle of each third. The ports of the engine chains and of the egress chain, scan_en and test_mode stand over the egress strip, whose rows carry their repeaters.
+
+No scan port stands over the engine column, because most of the engines' scan pins lie in the plain channels between engines, where no cell can stand. In placement T5, with the ports straight above the engine pins, the wire from the north edge to u_engine3/scan_in[0] had 208 ps of slew at the pin against the engine's 80 ps input budget. Each scan and test input of an engine is therefore driven by a BUFx12f at the east end of the channel above it, on the egress strip's rows, and the northernmost engine's inputs by a BUFx12f just above their pins. The wire from each port down the egress strip to these buffers is repeated by repair.
 
 Floorplan
 ---------
@@ -641,14 +643,14 @@ The die is a 4:3 landscape rectangle of 663.12 x 498.96 um. Data flows from west
      - u_engine0 to u_engine3, stacked north to south
    * - Egress
      - 16
-     - Merge, egress FIFO, egress registers and the egress pins on the east edge
+     - Merge, egress FIFO, egress registers, the egress pins on the east edge and the repeaters of the scan ports
    * - Total
      - 663.12
      - Including a 2.16 um margin at each edge, rounded up to the 2.16 um grid
 
 The height is set by the engine column. Four engines of 118.80 um and three plain channels of 4.32 um make 488.16 um, which leaves about 3 um at the north and south edges inside the 2.16 um margins. The plain channels may widen to 12 um at most. Four rows of banks (84 um each) and the 30 um crossing channel make 366 um, so the bank field has room to spare in height. The width follows from the strips, and the height is three quarters of it, rounded up to the grid. The engine's width and height were first found together, because the engine's height is a quarter of the stack that fits the die and its width gives 48% utilization. The outlines were then fixed at RTL freeze, the engine at 317.52 x 118.80 um (37,722 um2) and the top at 663.12 x 498.96 um (330,871 um2), and a later netlist is fitted into them. The floorplan stage reports the utilization that the synthesized logic gives in the fixed engine, and utilization is recovered inside the outline rather than by growing the block.
 
-Each column pair is two columns of four banks facing a 24 um channel. The left column is mirrored (MY) and the right column is R0, so the M4 pins of both columns face the channel. A pair is 33.25 + 24 + 33.25 = 90.5 um wide, and the three pairs with two gaps of 4.25 um fill the 280 um of the field. The crossing channel runs east to west between the second and third bank rows. Stage 1 of the read mux, the grant decoders and the write repeater registers sit in each pair channel where it meets the crossing channel. The read root sits at the middle of the crossing channel and holds stage 2, the scheduler, the arbiter, presence tracking, the step table and the spare cells for the ECO.
+Each column pair is two columns of four banks facing a 24 um channel. The left column is mirrored (MY) and the right column is R0, so the M4 pins of both columns face the channel. A pair is 33.25 + 24 + 33.25 = 90.5 um wide, and the three pairs with two gaps of 4.25 um fill the 280 um of the field. The crossing channel runs east to west between the second and third bank rows. Stage 1 of the read mux, the grant decoders and the write repeater registers sit in each pair channel where it meets the crossing channel. The read root sits at the middle of the crossing channel and holds stage 2, the scheduler, the arbiter, presence tracking and the step table. The spare cells for the ECO are placed at the bank grant, which is the centroid of the arbiter's candidate and grant registers after global placement, because the write-age change lands beside those registers. In placement T5 that point was at (138.2, 253.4) um.
 
 .. list-table:: Longest wire of each read path stage
    :header-rows: 1
@@ -839,7 +841,7 @@ Implementation
      - none
      - Cycles in which the candidate lost its bank to a read
 
-The age is cleared in every cycle in which the candidate register loads, which includes every idle cycle and every cycle of a core reset after the first, so it needs no reset of its own. Its two flops are plain flops that can take the place of the two spare flops at the read root, which sit on an ungated core_clk leaf and in a top scan chain. The bank comparison of each engine with the candidate already exists for the write grant. The patch adds the hold and the age's next-state logic and puts the comparison in front of the read round robin, which lengthens the read grant path at the read root by about three gate levels. That path has not been timed yet. A trial synthesis of the arbiter alone (Yosys 0.69 with ABC, ASAP7 LVT cells at TT, not part of the flow) gave 392 gates and 100 flops for the ECO revision against 369 and 98 for the base.
+The age is cleared in every cycle in which the candidate register loads, which includes every idle cycle and every cycle of a core reset after the first, so it needs no reset of its own. Its two flops are plain flops that can take the place of the two spare flops at the bank grant, which sit on an ungated core_clk leaf and in a top scan chain. The bank comparison of each engine with the candidate already exists for the write grant. The patch adds the hold and the age's next-state logic and puts the comparison in front of the read round robin, which lengthens the read grant path by about three gate levels. That path has been timed only in the layout trial on the first-pass top (see Layout). A trial synthesis of the arbiter alone (Yosys 0.69 with ABC, ASAP7 LVT cells at TT, not part of the flow) gave 392 gates and 100 flops for the ECO revision against 369 and 98 for the base.
 
 Verification
 ~~~~~~~~~~~~
@@ -867,3 +869,35 @@ Verification
      - passes at both levels
 
 The top-level testbench cannot see the rule itself, because the rule changes only timing. A probe build of the ECO revision, which is not kept, counted 51 cycles in which the rule held a present read, in 10 of the 12 runs and twice in the workload, and 7 runs end in a different cycle than on the base. A mutant in the rule's lines would therefore survive the top-level testbench. The arbiter bench catches each of six changes that were tried on the patched arbiter: the age compared with two, the age never counting, the age loaded with one, the age kept from one candidate to the next, the hold applied to every bank, and the hold joined to the presence hold by AND instead of OR.
+
+Layout
+~~~~~~
+
+The ECO revision is laid out as a patch on the base's finished top, so the engines, the memories and the clock tree stay exactly as in the base. ``make eco-synth`` synthesizes the patched RTL with the base's settings. ``make eco-layout`` then runs flow/scripts/eco_write_age.tcl on the base's final database and parasitics, which writes 5_3_eco.odb in build/eco/flow/ijiraq_idwt, and finishes that database with top_finish.tcl as the base is finished. The scan chains are the base's, because the new registers are spare flops that already sit in a chain.
+
+The stage finds the change points by simulation, not by name. It flattens the ECO netlist's arbiter into library cells and traces the base's arbiter logic back from its registers and outputs. Both sides are then run on 16,384 random patterns, with equal words on their inputs and registers. A change point is a base net that, when it takes an ECO net or its inverse, puts right some of the patterns in which a next state or an output differs and makes none wrong. Points are chosen one at a time, the one that puts right the most patterns first, until every next state and output agrees. The logic behind each point is copied from the ECO netlist, and wherever a base net already carries the word that a gate needs, that net is used in place of the gate. The two bits of candidate_age take the spare flops nearest the loads of the change points.
+
+Each gate of the patch is settled at the mean place of its neighbours, which are the cells that drive its inputs, the loads that its change point hands over or the spare flop that it feeds, and the other gates of the patch that it is wired to. A spare gate of the same function serves as it is, and one with the same pins takes the gate's master. A spare is used only when its wires to the gate's neighbours are at most ``IDWT_ECO_SPARE_DETOUR`` um (10 by default) longer than from the gate's settled place, because the changed logic lies on the read grant path. Any other gate becomes a new cell on the free site nearest its place. Repair then sizes and buffers the patch alone, with every other cell and net held. The changed nets are routed alone by eco_route.tcl, as in the flow's timing ECO, in a cut of the block that reaches 30 um beyond their pins. The stage fails when a changed net is unrouted, when a wire comes within 5 um of the edge of the cut, or when the router leaves a marker. A last session extracts the result as the flow does and times the changed paths. reports/eco_summary.txt gives the cells added, resized and moved, which the specification limits to 150 added or moved.
+
+The stage has so far run only on a scratch copy of the first-pass top (T4f). That base was synthesized before the register hook and carries 5,133 router markers and a setup WNS of -200.7 ps at SS. Its spare cells were placed at the centroid of the whole arbiter, about 100 um west of the change points' gates, which is why most of the gates became new cells. In run EL2 (runs/eco_layout.rst) the stage found four change points, the nets read_request[0] to read_request[3] in the arbiter. It built 21 gates, one of them on a spare NAND2x2 that took the AND2x2 master, and used both spare flops. It added 21 cells (one of them a repair buffer), moved none, and routed 54 nets with no new marker.
+
+.. list-table:: Changed paths in run EL2, on the flow's extraction
+   :header-rows: 1
+
+   * - Point in the stage
+     - Setup at SS
+     - Hold at FF
+   * - Base, before the patch
+     - +114.8 ps (0 of 92 endpoints miss)
+     - +78.3 ps
+   * - Patched, changed nets estimated
+     - -207.8 ps (68 of 96 miss)
+     - +74.4 ps
+   * - Repaired, changed nets estimated
+     - -117.0 ps (60 of 96 miss)
+     - +74.3 ps
+   * - Routed and extracted
+     - -131.2 ps (62 of 96 miss)
+     - +71.9 ps
+
+After routing, the changed paths miss setup by 131.2 ps. The patch hands the loads of each read_request to a NAND2 of the request and read_present, followed by an AOI21 with the hold term, so read_present now passes through the request's logic. The worst path runs from a scheduler stream's read_region through read_present[2] to u_arbiter/candidate_region[0]. A choice of change points that keeps read_present off that path has not been tried. EL2 was neither finished nor signed off, and sign-off's equiv check would fail on T4f for registers outside the patch, as it did in the earlier trial EL1. None of these figures stands for the ECO revision, which must be laid out again on the rebuilt base with its spares at the bank grant.

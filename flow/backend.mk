@@ -47,11 +47,21 @@ $(ENGINE_BUILD)/5_3_eco.odb: private override FLOW_THREADS = $(ROUTE_THREADS)
 $(ENGINE_BUILD)/5_3_eco.odb: $(ENGINE_BUILD)/5_route.spef $(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/eco_route.tcl $(BACKEND_SCRIPTS)/eco_wires.tcl
 	$(call openroad_stage,idwt_engine,eco.tcl,5_3_eco)
 
+# Engine second ECO round on the first round's extraction
+# It mends what the first round leaves behind: slew on nets that its hold
+# buffers lengthened, a port that shares its net with logic, and the nets
+# that flow/eco/idwt_engine_reroute.txt lists from sign-off's rule deck.
+ENGINE_REROUTE := $(IDWT_ROOT)/flow/eco/idwt_engine_reroute.txt
+
+$(ENGINE_BUILD)/5_4_eco.odb: private override FLOW_THREADS = $(ROUTE_THREADS)
+$(ENGINE_BUILD)/5_4_eco.odb: $(ENGINE_BUILD)/5_3_eco.odb $(ENGINE_REROUTE) $(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/eco_route.tcl $(BACKEND_SCRIPTS)/eco_wires.tcl
+	$(call openroad_stage,idwt_engine,eco.tcl,5_4_eco,IDWT_ECO_FROM=5_3_eco IDWT_ECO_TO=5_4_eco IDWT_ECO_REROUTE=$(ENGINE_REROUTE))
+
 # Engine fill, checks, GDS, DEF, netlist and parasitics
 engine-final: $(ENGINE_BUILD)/final.gds
 
-$(ENGINE_BUILD)/final.gds: $(ENGINE_BUILD)/5_3_eco.odb $(BACKEND_SCRIPTS)/finish.tcl
-	$(call openroad_stage,idwt_engine,finish.tcl,6_final)
+$(ENGINE_BUILD)/final.gds: $(ENGINE_BUILD)/5_4_eco.odb $(BACKEND_SCRIPTS)/finish.tcl
+	$(call openroad_stage,idwt_engine,finish.tcl,6_final,IDWT_FINISH_FROM=5_4_eco)
 	klayout -zz -rd def=$(ENGINE_BUILD)/final.def \
 	  -rd lefs=$(subst $(FLOW_SPACE),$(FLOW_COMMA),$(strip $(PLATFORM_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef)) \
 	  -rd image=$(ENGINE_BUILD)/final.png -r $(IDWT_ROOT)/flow/scripts/layout_image.py

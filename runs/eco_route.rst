@@ -65,3 +65,8 @@ All on a copy of the routed engine E6, at 4 threads. The timing before is sign-o
 In E6h all 112,063 unchanged nets and both supply nets came out identical to the routed block's (DEF comparison), and with no repair the whole DEF was byte-identical. The stage was seen to fail on a dropped net (``1 of 2 changed nets unrouted``) and on an injected marker (``1 markers``), each time writing no 5_3_eco.odb. The finishing stage on E6h's result gave the same slack and 0 markers.
 
 Not done: the router's first passes still reroute every window that holds a changed net's guides, which is why a pass takes 11 to 17 minutes. No whole-block DRC was run on the result, because drt::check_drc on the whole block grew past 11 GB in two minutes, so the gate is each pass's own marker count, which does not cover a conflict between a new cell and held wiring; sign-off's drc covers it and was not run on E6h. The stage has not been run at the top.
+
+Later use
+---------
+
+The routing session now also serves the engine's second ECO round (5_3_eco to 5_4_eco, doc/signoff.rst) and the write-age ECO layout at the top, which routed 54 nets in one pass with no new marker (run EL2, runs/eco_layout.rst). Held wiring cannot move, so a marker against it stays however long the router works. The session therefore writes out the held nets at each marker, and eco.tcl routes the pass again with those nets added and their old wires cleared, at most twice. The second engine round hit that case in trial E8e2b, whose first pass ended after 23 minutes with a short between clock_split_net10, the net of a copied clock driver, and held wiring. The retry has not been run yet, and the ECO layout stage does not retry.

@@ -43,3 +43,11 @@ E8r,2026-12-21,623f592,idwt_engine,detailed route,-4.8,-7.1,1.3,,"0 markers afte
 E8e,2026-12-21,10d6971,idwt_engine,"timing ECO, changed nets routed alone",0.5,0.0,5.8,,"0 markers, 0 of 356 changed nets unrouted",,,"on the flow extraction of E8r (-4.8 ps setup, +1.3 ps hold): 176 cells new, resized or moved; 356 nets routed in three band passes (504, 542 and 262 s); not yet signed off",30.2,9.5
 E8f,2026-12-21,10d6971,idwt_engine,"finish (fill, GDS, extraction)",0.5,0.0,5.8,,0 markers,16558.3,110516,"utilization 52.3% (54.3% in E6) with 6,515 hold buffers (11,798); register clock insertion 346.0 ps at SS; views written one corner a session; no sign-off run yet",5.9,4.6
 CI4,2026-12-21,"efd2762 (clean clone, empty HOME)",both levels,CI (.ci/run): function checks and quick engine placement,,,,,,,,"bench 16 of 16 (881 pixels per 1000 cycles), coverage 98.3% of lines and 97.3% of branches, mutants 29 of 30 and 17 of 20 in control logic, early sign-off of the placed engine (sdc 20 of 20) and the synthesized top pass; two earlier clones failed (mutant proofs stopped by the out-of-memory handler beside the router, and the engine SDC without a driver on every input)",20.1,
+S-E8f,2026-12-21,07e2ce6 on the finished E8f,idwt_engine,sign-off (signoff run --record),0.5,0.0,5.8,,1 M3.S.6 (drc and routing),16558.3,110516,"SIGNOFF FAIL with 22 checks passed: slack and rtl pass; electrical 2 pins at 0.3204 ns slew and scan_out[2] without a port buffer; clocks 19 register clock pins at 65.1 ps at TT under one ICGx5; drc on 77 of 384 windows; runs/idwt_engine_signoff.rst",41,12.7
+E8e2a,2026-12-21,working tree of 3cf5ed0 on E8e (scratch),idwt_engine,second ECO round without the clock step (stopped),,,,,0 markers,,,"port buffer on scan_out[2], repair_design and the two listed nets: 7 cells changed, 14 nets routed in 3 min with no marker; stopped before extraction to add the clock step",9,4.6
+E8e2b,2026-12-21,working tree of 3cf5ed0 on E8e (scratch),idwt_engine,second ECO round with the clock step at 66 ps (stopped),,,,,1 short after pass 1,,,"12 clock drivers copied, 120 cells changed, 292 nets in 2 passes; the first pass ended after 23 min with a short between clock_split_net10 and held wiring, which led to the retry with the held nets at a marker",33,10.3
+T5,2026-12-21,working tree of 07e2ce6 with the spares at the bank grant,ijiraq_idwt,placement,-73.1,-248.6,3.1,0 after 30 rip-up passes,,12550.7,87013,"engine abstract regenerated from E7; worst paths scan_in to the engines' scan inputs over the engine column (208 ps slew at u_engine3/scan_in[0] against 80); spares at (138.2, 253.4) um",43,4.8
+T6,2026-12-21,working tree of 3cf5ed0,ijiraq_idwt,placement,5.4,0.0,0.9,0 after 30 rip-up passes,,12349.3,87488,"engine scan and test ports over the egress strip and 24 BUFx12f at the channel mouths; scan_en at the engines 110 ps (80) and the port wires to the mouth buffers up to 497 ps, as placement leaves port nets unrepaired",43,4.8
+T6c1,2026-12-21,working tree of 2c0b15a on T6,ijiraq_idwt,clock tree (stopped on an error),,,,,,,,"the memory retap found no tree net within 100 um of u_pair2/column[4].u_bank/u_ram/clk after five attempts; the retap now widens a pin's reach by half each attempt",18,
+EL1,2026-12-21,"eco_write_age.tcl before this change (uncommitted) on a copy of T4f (scratch)",ijiraq_idwt,"write-age ECO layout, finished",-313.8,-40724.0,-90.7,,"0 new markers, 5133 carried over",13435.5,95751,"18 cells added, 3 spare gates and 2 spare flops used, 54 nets routed; frozen passed, equiv failed (T4f has no register hook: 6,061 registers differ); a spare flop 120 um from the read grant logic; runs/eco_layout.rst",19.2,9.7
+EL2,2026-12-21,"2c0b15a's eco_write_age.tcl on a copy of T4f (scratch)",ijiraq_idwt,"write-age ECO layout, routed (not finished)",-200.7,-31623.4,-90.7,,"0 new markers, 5133 carried over",,,"21 cells added (1 by repair), 1 spare gate (master swapped) and 2 spare flops used, 0 moved, 54 nets routed; changed paths -131.2 ps setup at SS (62 of 96 endpoints) and +71.9 ps hold at FF on the flow's extraction; not finished or signed off; runs/eco_layout.rst",20.9,5.2

@@ -1,16 +1,26 @@
 # Timing ECO on a routed level
 
-# IDWT_LEVEL names the level. The stage reads 5_route.odb and writes
-# 5_3_eco.odb, which the finishing stage reads. Repair runs in a session of
-# its own (IDWT_ECO_STEP=repair) and routing in further ones (eco_route.tcl),
-# so that this session holds no design while they run.
+# IDWT_LEVEL names the level. The stage reads 5_route.odb and its SPEF and
+# writes 5_3_eco.odb, which the finishing stage reads. IDWT_ECO_FROM and
+# IDWT_ECO_TO name another round's input and output, such as a second round
+# from 5_3_eco to 5_4_eco. Repair runs in a session of its own
+# (IDWT_ECO_STEP=repair) and routing in further ones (eco_route.tcl), so
+# that this session holds no design while they run.
 set step stage
 if {[info exists ::env(IDWT_ECO_STEP)]} {
   set step $::env(IDWT_ECO_STEP)
 }
+set from 5_route
+if {[info exists ::env(IDWT_ECO_FROM)]} {
+  set from $::env(IDWT_ECO_FROM)
+}
+set to 5_3_eco
+if {[info exists ::env(IDWT_ECO_TO)]} {
+  set to $::env(IDWT_ECO_TO)
+}
 set stage_dir $::env(IDWT_BUILD)/$::env(IDWT_LEVEL)
 set reports $stage_dir/reports
-set scratch $stage_dir/5_3_eco_route
+set scratch $stage_dir/${to}_route
 set start [clock seconds]
 
 # Read the level's libraries, constraints and one database
@@ -84,26 +94,121 @@ proc run_session {name script args} {
   }
 }
 
-if {$step eq "repair"} {
-  read_level $stage_dir/5_route.odb
-
-  # Read the routed wires' parasitics
-  # They come from extract.tcl, because extraction in this session would
-  # drop the router's patches from the database that it writes, and a
-  # router then finds a marker at nearly every via (1,225,569 in the
-  # engine). IDWT_ECO_PARASITICS names a sign-off parasitics folder
-  # instead, whose SS.spef and FF.spef give sign-off's own figures.
+if {$step eq "clock"} {
+  read_level $stage_dir/$from.odb
   estimate_parasitics -placement
   if {[info exists ::env(IDWT_ECO_PARASITICS)]} {
     read_spef -corner slow $::env(IDWT_ECO_PARASITICS)/SS.spef
     read_spef -corner fast $::env(IDWT_ECO_PARASITICS)/FF.spef
   } else {
     foreach scene {slow fast} {
-      read_spef -corner $scene $stage_dir/5_route.spef
+      read_spef -corner $scene $stage_dir/$from.spef
     }
   }
-  eco_slack "extracted"
-  eco_progress "parasitics read"
+
+  # Split clock nets whose register pins see too much slew
+  # Sign-off holds register clock pins to 60 ps at TT, which is about 72 ps
+  # at SS on these leaves. A leaf over 68 ps at SS gets a copy of its driver
+  # beside the half of its registers farther from the driver, on a net of
+  # its own, and timing repair below absorbs the few picoseconds by which
+  # both halves then arrive earlier.
+  set clock_slew_limit 68.0
+  set clock_drivers [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property $pin slew_max_rise] > $clock_slew_limit} {
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      dict set clock_drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set clock_splits 0
+  set split_nets [dict create]
+  foreach name [dict keys $clock_drivers] {
+    set driver [$block findInst $name]
+    if {$driver eq "NULL"} {
+      set driver [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    set master [$driver getMaster]
+    set output {}
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ne "SIGNAL" && [$mterm getSigType] ne "CLOCK"} {
+        continue
+      }
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        set output $iterm
+      } elseif {[$iterm getNet] ne "NULL"} {
+        lappend inputs [$mterm getName] [$iterm getNet]
+      }
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set sinks {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {$iterm eq $output} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+    }
+    set far [lrange [lsort -integer -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
+    dict set split_nets [[$output getNet] getName] 1
+    foreach {pin_name net} $inputs {
+      dict set split_nets [$net getName] 1
+    }
+    set copy [odb::dbInst_create $block $master clock_split$clock_splits]
+    set copy_net [odb::dbNet_create $block clock_split_net$clock_splits]
+    dict set split_nets [$copy_net getName] 1
+    $copy_net setSigType CLOCK
+    foreach {pin_name net} $inputs {
+      [$copy findITerm $pin_name] connect $net
+    }
+    [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $far {
+      lassign $sink - iterm x y
+      $iterm disconnect
+      $iterm connect $copy_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    puts "eco: clock_split$clock_splits copies $name for [llength $far] of [llength $sinks] sinks"
+    incr clock_splits
+  }
+
+  # Legalize the copies alone and note the nets to route again
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![string match clock_split* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if {$clock_splits > 0} {
+    global_connect
+    detailed_placement
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set names [open $scratch/clock_nets.txt w]
+  puts -nonewline $names [join [dict keys $split_nets] \n]
+  close $names
+  write_db $scratch/clock.odb
+  puts "eco: $clock_splits clock drivers copied"
+  exit
+}
+
+
+if {$step eq "repair"} {
+  # The clock step's database carries its copies, when it made any.
+  if {[file exists $scratch/clock.odb]} {
+    read_level $scratch/clock.odb
+  } else {
+    read_level $stage_dir/$from.odb
+  }
 
   # Note every cell's master, place and connections
   set before [dict create]
@@ -116,6 +221,64 @@ if {$step eq "repair"} {
       expr {$net eq "NULL" ? "" : [$net getName]}
     }]
   }
+
+  # Buffer every output port that a logic cell drives
+  # Sign-off wants a buffer or an inverter between each port and the logic,
+  # and takes a port driven by either as buffered. A scan chain
+  # that ends on a register whose output also feeds logic leaves its
+  # scan_out port on that register's net.
+  set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set port_buffers 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        set buffered [string match {[BI][UN][FV]*} [[[$iterm getInst] getMaster] getName]]
+      }
+    }
+    if {$buffered} {
+      continue
+    }
+    set port_net [odb::dbNet_create $block port_buffer_net$port_buffers]
+    set buffer [odb::dbInst_create $block $port_master port_buffer$port_buffers]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set pin [$bterm getBBox]
+    $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    puts "eco: buffer port_buffer$port_buffers between [$bterm getName] and [$net getName]"
+    incr port_buffers
+  }
+  if {$port_buffers > 0} {
+    global_connect
+  }
+
+  # Read the routed wires' parasitics
+  # They come from extract.tcl, because extraction in this session would
+  # drop the router's patches from the database that it writes, and a
+  # router then finds a marker at nearly every via (1,225,569 in the
+  # engine). IDWT_ECO_PARASITICS names a sign-off parasitics folder
+  # instead, whose SS.spef and FF.spef give sign-off's own figures.
+  # The port buffers are made first, since the estimator stops with EST-0104
+  # on nets that the database changes after parasitics are read.
+  estimate_parasitics -placement
+  if {[info exists ::env(IDWT_ECO_PARASITICS)]} {
+    read_spef -corner slow $::env(IDWT_ECO_PARASITICS)/SS.spef
+    read_spef -corner fast $::env(IDWT_ECO_PARASITICS)/FF.spef
+  } else {
+    foreach scene {slow fast} {
+      read_spef -corner $scene $stage_dir/$from.spef
+    }
+  }
+  eco_slack "extracted"
+  eco_progress "parasitics read"
 
   # Repair on the extracted parasitics
   # Nets that repair changes are estimated from placement until they are
@@ -181,6 +344,45 @@ if {$step eq "repair"} {
       }
     }
   }
+  # Add the clock step's nets
+  if {[file exists $scratch/clock_nets.txt]} {
+    set listed [open $scratch/clock_nets.txt]
+    foreach name [split [string trim [read $listed]] \n] {
+      if {$name ne ""} {
+        dict set touched $name [$block findNet $name]
+      }
+    }
+    close $listed
+  }
+
+  # Add the nets that a file names for routing again
+  # IDWT_ECO_REROUTE lists nets whose wiring sign-off's rule deck flagged,
+  # one name a line after any comment, so that the router draws them again.
+  if {[info exists ::env(IDWT_ECO_REROUTE)]} {
+    set listed [open $::env(IDWT_ECO_REROUTE)]
+    foreach line [split [read $listed] \n] {
+      set name [string trim [lindex [split $line #] 0]]
+      if {$name eq ""} {
+        continue
+      }
+      # The database keeps the netlist's escaped brackets in names.
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+      }
+      # The list belongs to one build, so a rebuilt block may lack a name.
+      # Sign-off's rule deck judges the result either way.
+      if {$net eq "NULL"} {
+        puts "eco: net $name of $::env(IDWT_ECO_REROUTE) is not in the block, skipped"
+        continue
+      }
+      set name [$net getName]
+      dict set touched $name $net
+      puts "eco: $name routed again as listed"
+    }
+    close $listed
+  }
+
   foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -252,18 +454,19 @@ if {$step eq "repair"} {
 # room for another pass of the router. Extraction would drop the router's
 # patches from the database, so nothing is extracted here.
 if {[info exists ::env(IDWT_ECO_REPAIR)] && !$::env(IDWT_ECO_REPAIR)} {
-  read_level $stage_dir/5_route.odb
-  if {[file exists $reports/5_route_drc.rpt]} {
-    file copy -force $reports/5_route_drc.rpt $reports/5_3_eco_drc.rpt
+  read_level $stage_dir/$from.odb
+  if {[file exists $reports/${from}_drc.rpt]} {
+    file copy -force $reports/${from}_drc.rpt $reports/${to}_drc.rpt
   }
-  write_db $stage_dir/5_3_eco.odb
+  write_db $stage_dir/$to.odb
   puts "eco: repair skipped, routed block passed on"
   exit
 }
 
 # Repair in a session of its own
-file delete -force $scratch $stage_dir/5_3_eco.odb $stage_dir/5_3_eco_failed.odb
+file delete -force $scratch $stage_dir/$to.odb $stage_dir/${to}_failed.odb
 file mkdir $scratch
+run_session clock $::env(IDWT_ROOT)/flow/scripts/eco.tcl IDWT_ECO_STEP=clock
 run_session repair $::env(IDWT_ROOT)/flow/scripts/eco.tcl IDWT_ECO_STEP=repair
 
 # Route the changed nets, one pass after another
@@ -274,12 +477,29 @@ set passes [llength [glob -nocomplain $scratch/pass_*.txt]]
 set top_layer [expr {$::env(IDWT_LEVEL) eq "idwt_engine" ? "M5" : "M7"}]
 set routed_passes 0
 set markers 0
+# A pass that leaves a marker against held wiring is routed again with the
+# held nets at its markers, at most twice.
 for {set index 1} {$index <= $passes && $markers == 0} {incr index} {
-  run_session route_$index $::env(IDWT_ROOT)/flow/scripts/eco_route.tcl \
-    IDWT_ECO_SCRATCH=$scratch IDWT_ECO_PASS=$index IDWT_ECO_TOP_LAYER=$top_layer
-  set drc [open $scratch/route_drc_$index.rpt]
-  set markers [regexp -all -line {^violation type} [read $drc]]
-  close $drc
+  for {set attempt 1} {1} {incr attempt} {
+    run_session route_$index $::env(IDWT_ROOT)/flow/scripts/eco_route.tcl \
+      IDWT_ECO_SCRATCH=$scratch IDWT_ECO_PASS=$index IDWT_ECO_TOP_LAYER=$top_layer
+    set drc [open $scratch/route_drc_$index.rpt]
+    set markers [regexp -all -line {^violation type} [read $drc]]
+    close $drc
+    set conflicts {}
+    if {[file exists $scratch/conflicts_$index.txt]} {
+      set file [open $scratch/conflicts_$index.txt]
+      set conflicts [split [string trim [read $file]] \n]
+      close $file
+    }
+    if {$markers == 0 || $attempt > 2 || ![llength $conflicts]} {
+      break
+    }
+    set file [open $scratch/pass_$index.txt a]
+    puts $file [join $conflicts \n]
+    close $file
+    puts "eco: pass $index left $markers markers, routed again with [llength $conflicts] held nets"
+  }
   set routed_passes $index
 }
 
@@ -290,26 +510,33 @@ read_level $scratch/repaired.odb
 source $::env(IDWT_ROOT)/flow/scripts/eco_wires.tcl
 set routed_nets {}
 for {set index 1} {$index <= $passes} {incr index} {
+  set names [open $scratch/pass_$index.txt]
+  set pass_nets [split [string trim [read $names]] \n]
+  close $names
+  lappend routed_nets {*}$pass_nets
   if {$index <= $routed_passes} {
+    foreach name $pass_nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
     read_wires $block $scratch/routed_$index.tcl
   }
-  set names [open $scratch/pass_$index.txt]
-  lappend routed_nets {*}[split [string trim [read $names]] \n]
-  close $names
 }
 
 # Collect the routers' markers
 # With nothing to route, the routed block's own report stands.
 if {$passes > 0} {
-  set drc [open $reports/5_3_eco_drc.rpt w]
+  set drc [open $reports/${to}_drc.rpt w]
   for {set index 1} {$index <= $routed_passes} {incr index} {
     set pass_drc [open $scratch/route_drc_$index.rpt]
     puts -nonewline $drc [read $pass_drc]
     close $pass_drc
   }
   close $drc
-} elseif {[file exists $reports/5_route_drc.rpt]} {
-  file copy -force $reports/5_route_drc.rpt $reports/5_3_eco_drc.rpt
+} elseif {[file exists $reports/${from}_drc.rpt]} {
+  file copy -force $reports/${from}_drc.rpt $reports/${to}_drc.rpt
 }
 eco_progress "routed"
 
@@ -321,26 +548,26 @@ foreach name $routed_nets {
   }
 }
 set markers 0
-if {[file exists $reports/5_3_eco_drc.rpt]} {
-  set drc [open $reports/5_3_eco_drc.rpt]
+if {[file exists $reports/${to}_drc.rpt]} {
+  set drc [open $reports/${to}_drc.rpt]
   set markers [regexp -all -line {^violation type} [read $drc]]
   close $drc
 }
 set routed [design_is_routed]
 puts "eco: [llength $open_nets] of [llength $routed_nets] changed nets unrouted, $markers routing markers"
 if {[llength $open_nets] > 0 || $markers > 0 || !$routed} {
-  write_db $stage_dir/5_3_eco_failed.odb
+  write_db $stage_dir/${to}_failed.odb
   error "eco: [llength $open_nets] changed nets unrouted ([lrange $open_nets 0 9]),\
-    $markers markers, block routed: $routed; the database is in 5_3_eco_failed.odb"
+    $markers markers, block routed: $routed; the database is in ${to}_failed.odb"
 }
-write_db $stage_dir/5_3_eco.odb
+write_db $stage_dir/$to.odb
 
 # Time the result on new extraction, after the database is written
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/5_3_eco.spef
+write_spef $stage_dir/$to.spef
 foreach scene {slow fast} {
-  read_spef -corner $scene $stage_dir/5_3_eco.spef
+  read_spef -corner $scene $stage_dir/$to.spef
 }
 eco_slack "after the ECO"
 eco_progress "extracted and timed"

@@ -17,6 +17,20 @@ set start [clock seconds]
 # pin access, so the router finds access for the new cells afresh.
 read_def $scratch/repaired.def
 set block [ord::get_db_block]
+
+# Clear the wires of the nets that this pass and the ones before route
+# A retry adds nets that kept their full route's wires (eco.tcl), and
+# those wires go before the passes' own are drawn.
+for {set index 1} {$index <= $pass} {incr index} {
+  set names [open $scratch/pass_$index.txt]
+  foreach name [split [string trim [read $names]] \n] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  close $names
+}
 for {set index 1} {$index < $pass} {incr index} {
   read_wires $block $scratch/routed_$index.tcl
 }
@@ -337,6 +351,32 @@ if {[info exists ::env(IDWT_DRT_END_ITER)]} {
 }
 detailed_route -output_drc $scratch/route_drc_$pass.rpt -verbose 1 {*}$drt_limit
 puts "eco route $pass: routed after [expr {[clock seconds] - $start}] s"
+
+# Name the held nets at each marker
+# Held wiring cannot move, so a marker against it stays. The nets whose
+# shapes make up a held group at a marker are written out, and eco.tcl
+# routes the pass again with them.
+set members [dict create]
+dict for {name swire} $held_by_net {
+  dict lappend members [[$swire getNet] getName] $name
+}
+set drc [open $scratch/route_drc_$pass.rpt]
+set conflicts [dict create]
+foreach group [regexp -all -inline {net:eco_held_[0-9]+_[0-9]+} [read $drc]] {
+  set group [string range $group 4 end]
+  if {[dict exists $members $group]} {
+    foreach name [dict get $members $group] {
+      if {![dict exists $changed $name]} {
+        dict set conflicts $name 1
+      }
+    }
+  }
+}
+close $drc
+set file [open $scratch/conflicts_$pass.txt w]
+puts -nonewline $file [join [dict keys $conflicts] \n]
+close $file
+puts "eco route $pass: [dict size $conflicts] held nets at the markers"
 
 # Check that the routes stayed inside the region
 # Every new wire, widened by 1 um, must lie in squares of the region, so

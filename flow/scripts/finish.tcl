@@ -16,7 +16,12 @@ define_scene fast -liberty [lmap library [get_libs {*_FF_* fakeram*}] {get_name 
 set stage_dir $build/idwt_engine
 set reports $stage_dir/reports
 file mkdir $reports
-read_db $stage_dir/5_3_eco.odb
+# IDWT_FINISH_FROM names the last ECO round, 5_3_eco unless given
+set from 5_3_eco
+if {[info exists ::env(IDWT_FINISH_FROM)]} {
+  set from $::env(IDWT_FINISH_FROM)
+}
+read_db $stage_dir/$from.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
@@ -66,8 +71,8 @@ check_placement -verbose
 # construction.
 set antennas [check_antennas -report_file $reports/6_antennas.txt]
 set markers 0
-if {[file exists $reports/5_3_eco_drc.rpt]} {
-  set drc [open $reports/5_3_eco_drc.rpt]
+if {[file exists $reports/${from}_drc.rpt]} {
+  set drc [open $reports/${from}_drc.rpt]
   set markers [regexp -all -line {^violation type} [read $drc]]
   close $drc
 }

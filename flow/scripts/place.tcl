@@ -68,7 +68,7 @@ if {$quick} {
   global_placement -timing_driven -density $density
 }
 
-# Add the spare cells at the read root
+# Add the spare cells at the bank grant
 # The spare flops must join a chain, so they are created before stitching.
 if {$level eq "ijiraq_idwt"} {
   source $::env(IDWT_ROOT)/flow/scripts/spares.tcl
@@ -110,6 +110,51 @@ if {$level eq "ijiraq_idwt"} {
       incr count
     }
   }
+}
+
+# Buffer the engines' scan and test inputs at the channel mouths
+# Each engine's scan inputs, scan_en and test_mode enter at the middle of its
+# north edge, which for every engine but the northernmost lies in a channel
+# that no cell can stand in. A strong buffer at the channel's east end, on
+# the egress strip's rows, drives the pin along the channel, and repair
+# buffers the wire from the port down the egress strip. The northernmost
+# engine's pins get their buffer just above the pin.
+if {$level eq "ijiraq_idwt"} {
+  set dbu [$block getDbUnitsPerMicron]
+  set engine_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "idwt_engine"} {
+      lappend engine_boxes [$inst getBBox]
+    }
+  }
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "idwt_engine"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin_name [[$iterm getMTerm] getName]
+      if {$net eq "NULL" || ![string match scan_in* $pin_name] && $pin_name ni {scan_en test_mode}} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+      set y [expr {[$box yMax] / double($dbu) + 1.0}]
+      foreach other $engine_boxes {
+        if {[$other yMin] > [$box yMax] && ([$other yMin] - [$box yMax]) < 10 * $dbu} {
+          set x [expr {[$box xMax] / double($dbu) + 3.0}]
+          set y [expr {([$box yMax] + [$other yMin]) / 2.0 / $dbu}]
+        }
+      }
+      insert_buffer -net [$net getName] -load_pins [list [$inst getName]/$pin_name] \
+        -buffer_cell BUFx12f_ASAP7_75t_R -location [list $x $y] \
+        -buffer_name scan_in_buffer$count -net_name scan_in_wire$count
+      incr count
+    }
+  }
+  progress "$count engine scan and test inputs buffered"
 }
 
 # Buffer the engine's data inputs at their pins

@@ -1,4 +1,4 @@
-# Spare cells at the read root
+# Spare cells at the bank grant
 
 # place.tcl sources this after global placement and before scan stitching,
 # because the spare flops must join a chain.
@@ -9,22 +9,38 @@ if {$block eq "NULL" || [$block getName] ne "ijiraq_idwt"} {
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 
-# Find the read root from the arbiter's cells
+# Find the bank grant from the arbiter's candidate and grant registers
+# The arbiter's cells spread across the read root, and a change to the
+# grant rule lands at these registers, so the spares go beside them rather
+# than at the centroid of the whole arbiter.
 set xs {}
 set ys {}
 foreach inst [$block getInsts] {
-  if {[string match "u_arbiter/*" [$inst getName]] && [$inst isPlaced]} {
+  set name [$inst getName]
+  if {([string match "u_arbiter/candidate_*" $name] || [string match "u_arbiter/grant_*" $name]) \
+      && [$inst isPlaced]} {
     lassign [$inst getLocation] x y
     lappend xs $x
     lappend ys $y
   }
 }
 if {![llength $xs]} {
+  puts "spares: no candidate or grant register found, using every arbiter cell"
+  foreach inst [$block getInsts] {
+    if {[string match "u_arbiter/*" [$inst getName]] && [$inst isPlaced]} {
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+}
+if {![llength $xs]} {
   error "spares: no placed arbiter cells"
 }
+puts "spares: [llength $xs] grant and candidate registers"
 set root_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
 set root_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-puts [format "spares: read root at %.1f %.1f um" [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
+puts [format "spares: bank grant at %.1f %.1f um" [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
 
 # Mix of gates for a change of about 40 gates on the bank-enable path
 set mix {
@@ -114,4 +130,4 @@ global_connect
 foreach inst $kept {
   $inst setDoNotTouch 1
 }
-puts "spares: $count gates and 2 flops at the read root"
+puts "spares: $count gates and 2 flops at the bank grant"

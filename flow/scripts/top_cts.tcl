@@ -32,6 +32,16 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 buffer_ports -inputs -outputs
 puts "cts: ports buffered"
 
+# Repair slew and load on the ports' nets
+# Placement's repair leaves a net that a port drives alone, so the wires from
+# the scan ports down the egress strip to the engines' channel buffers
+# (497 ps of slew in placement T6) are repaired once the ports have their
+# buffers.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+puts "cts: [stamp] port nets repaired"
+
 # Registers that launch into each memory
 # They are found while the memories are still clocked, since an unclocked
 # memory has no checks on its inputs.
@@ -220,6 +230,7 @@ proc retap {items scene side reach} {
     lassign [[dict get $item buffer] getLocation] x y
     dict set item x [expr {$x / double($dbu)}]
     dict set item y [expr {$y / double($dbu)}]
+    dict set item reach $reach
     lappend pending $item
   }
   set arrivals [dict create]
@@ -244,7 +255,7 @@ proc retap {items scene side reach} {
         }
         lassign [[$driver getInst] getLocation] net_x net_y
         set distance [expr {abs($net_x / double($dbu) - [dict get $item x]) + abs($net_y / double($dbu) - [dict get $item y])}]
-        if {$distance > $reach} {
+        if {$distance > [dict get $item reach]} {
           continue
         }
         set pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
@@ -259,7 +270,11 @@ proc retap {items scene side reach} {
           dict set item estimate $estimate
         }
       }
+      # A pin with no free tree net in reach looks half as far again next
+      # time. A bank at the sparse north end of a pair found none within
+      # 100 um in placement T6.
       if {$best eq ""} {
+        dict set item reach [expr {1.5 * [dict get $item reach]}]
         lappend untapped $item
         continue
       }
@@ -295,7 +310,7 @@ proc retap {items scene side reach} {
   foreach item $pending {
     set input [[dict get $item buffer] findITerm A]
     if {![dict exists $best_taps [dict get $item buffer]]} {
-      error "cts: no tree net within $reach um of [dict get $item pin]"
+      error "cts: no tree net within [dict get $item reach] um of [dict get $item pin]"
     }
     set best [lindex [dict get $best_taps [dict get $item buffer]] 1]
     if {[$input getNet] ne $best} {
@@ -695,6 +710,55 @@ foreach item $items {
     [expr {[dict get $item target] + $memory_lead - [dict get [clock_edges [get_pins [dict get $item pin]]] fast min]}]]
 }
 puts "cts: [llength $missed] memories left more than 5 ps from a 25 ps lead"
+
+# Give port registers far from the mean a tap of their own
+# Sign-off holds every register on a port within 47 ps of the mean clock
+# arrival at the slow corner. The register moves above leave a few at the
+# sparse ends of a column with no leaf near the median (one was 101.7 ps
+# off in trial TC10), so each port register still more than 30 ps off gets
+# a BUFx2 beside its clock pin, tapped from the ungated tree net that brings
+# it to the mean. A register behind a clock gate is only reported.
+set ungated [dict create]
+foreach net $tree_nets {
+  dict set ungated [$net getName] 1
+}
+set mean [mean_clock_arrival core_clk slow]
+set items {}
+foreach pin [port_register_pins core_clk] {
+  set edges [clock_edges $pin]
+  set off [expr {([dict get $edges slow min] + [dict get $edges slow max]) / 2.0 - $mean}]
+  if {abs($off) <= 30.0} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set leaf [[[$iterm getNet] getFirstOutput] getInst]
+  set leaf_input [$leaf findITerm A]
+  if {$leaf_input eq "NULL" || [$leaf_input getNet] eq "NULL" || ![dict exists $ungated [[$leaf_input getNet] getName]]} {
+    puts [format "cts: %s is %.1f ps from the mean and not on an ungated leaf, left as it is" [get_full_name $pin] $off]
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set buffer clock_register_[llength $items]
+  make_instance $buffer BUFx2_ASAP7_75t_L
+  place_inst -name $buffer -location [list [expr {$x / double($dbu) + 1.0}] [expr {$y / double($dbu)}]] -status PLACED
+  set pin_net [[sta::sta_to_db_net [make_net ${buffer}_net]] getName]
+  connect_pin [[$iterm getNet] getName] $buffer/A
+  connect_pin $pin_net $buffer/Y
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  move_loads [list $iterm] $pin_net
+  lappend items [dict create buffer [$block findInst $buffer] pin $pin_name \
+    target $mean taps $tree_nets correction 12.0]
+  puts [format "cts: %s is %.1f ps from the mean, given %s" [get_full_name $pin] $off $buffer]
+}
+# Each buffer starts on its register's own leaf, so that a register whose
+# retap fails stays clocked.
+if {[llength $items]} {
+  if {[catch {retap $items slow max 100.0} missed]} {
+    puts "cts: retapping the port registers stopped ($missed), their buffers stay on their leaves"
+  } else {
+    puts "cts: [llength $missed] of [llength $items] port registers left more than 5 ps from the mean"
+  }
+}
 
 # Save the tree before repair, for diagnosis
 puts "cts: [stamp] writing $stage_dir/4_cts_tree.odb"

@@ -148,31 +148,26 @@ place_edge_pins [lrange $egress $half end] east M4 [expr {$middle - 2.0}] [expr 
 # Scan pins
 # Scan enters on M5 at the north edge and leaves at the south edge. The
 # engines' scan pins sit near the middle of their north and south edges,
-# and no repeater can stand over the engine column, so each engine chain's
-# ports are placed straight above or below those pins, where its wire runs
-# north to south on M7 with no bend. scan_en and test_mode enter beside
-# them. The top's own chains are cut by x into stripes, west to east, so
-# their ports stand over the middle of each stripe, and the egress chain's
-# over the egress strip.
-proc engine_pin_x {name} {
-  global engine_master dbu
-  set box [[lindex [[$engine_master findMTerm $name] getMPins] 0] getBBox]
-  return [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-}
-set scan_in_x [expr {$engine_x + [engine_pin_x {scan_in[3]}]}]
-set scan_out_x [expr {$engine_x + [engine_pin_x {scan_out[3]}]}]
-place_edge_pins [ports scan_in 15 0] north M5 [expr {$scan_in_x + 6.0}] [expr {$scan_in_x - 6.0}]
-place_edge_pins [ports scan_out 15 0] south M5 [expr {$scan_out_x + 6.0}] [expr {$scan_out_x - 6.0}]
-place_edge_pins [ports scan_en] north M5 [expr {$scan_in_x - 10.0}] [expr {$scan_in_x - 10.0}]
-place_edge_pins [ports test_mode] north M5 [expr {$scan_in_x - 12.0}] [expr {$scan_in_x - 12.0}]
+# most of them in the channels between engines, where no cell can stand,
+# and a wire over the engine column from the edge to such a pin was 360 um
+# long, with 208 ps of slew at the pin against the 80 ps that the engine
+# allows. The engine chains' ports, scan_en and test_mode are therefore
+# placed over the egress strip, whose rows carry their repeaters, and
+# placement puts a strong buffer at the east end of each channel for the
+# pins inside it. The top's own chains are cut by x into stripes, west to
+# east, so their ports stand over the middle of each stripe, and the
+# egress chain's over the egress strip.
+set strip_west [expr {$margin + $core_width - $egress_strip + 1.0}]
+set strip_east [expr {$margin + $core_width - 1.0}]
+set north_scan [concat [ports scan_in 15 0] [ports scan_en] [ports test_mode] [list {scan_in[19]}]]
+set south_scan [concat [ports scan_out 15 0] [list {scan_out[19]}]]
+place_edge_pins $north_scan north M5 $strip_west $strip_east
+place_edge_pins $south_scan south M5 $strip_west $strip_east
 foreach bit {16 17 18} {
   set x [expr {$field_x + $field_width * (2 * ($bit - 16) + 1) / 6.0}]
   place_edge_pins [list "scan_in\[$bit\]"] north M5 $x $x
   place_edge_pins [list "scan_out\[$bit\]"] south M5 $x $x
 }
-set egress_x [expr {$margin + $core_width - $egress_strip / 2}]
-place_edge_pins [list {scan_in[19]}] north M5 $egress_x $egress_x
-place_edge_pins [list {scan_out[19]}] south M5 $egress_x $egress_x
 
 # Taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

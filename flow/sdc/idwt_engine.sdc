@@ -7,8 +7,8 @@ source /opt/signoff/sdc.tcl
 # IDWT_MODE, or signoff's SIGNOFF_MODE, is func, shift or flow. The flow mode
 # has the functional clock but leaves scan_en free, so that placement and
 # repair also see the shift paths. IDWT_ABSTRACT = 1 leaves out
-# the port drivers, because the engine's timing views must not count a
-# driver into their arcs.
+# the port drivers and loads, because the engine's timing views must not
+# count either into their arcs.
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -79,7 +79,12 @@ if {$mode eq "flow" || $abstract} {
 } else {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 }
-set_load 10 [all_outputs]
+# The views leave the load out as well, since write_timing_model adds it to
+# every load of its tables (stg_credit's clock-to-output came 66.8 ps late
+# at SS), and the top's own wire and pins load the pin.
+if {!$abstract} {
+  set_load 10 [all_outputs]
+}
 
 # Port budgets
 #
