@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 4
 
 .PHONY: all cases model bench function early-engine early-top floorplan-check ci signoff-engine signoff-top clean
 .PHONY: signoff project-checks design-check flat-timing scan-check bump-sources engine-congestion top-markers unit-sizes
-.PHONY: xcheck xcheck-netlist
+.PHONY: xcheck xcheck-netlist scan-inputs
 .PHONY: eco-rtl eco-arbiter eco-bench eco-function eco-synth eco-layout handoff handoff-eco
 
 all: ci
@@ -87,7 +87,7 @@ signoff-top: $(TOP_FINAL)
 	$(SIGNOFF) run signoff/ijiraq_idwt.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ijiraq_idwt
 
 # The project's own checks on the finished levels
-project-checks: flat-timing design-check scan-check xcheck xcheck-netlist
+project-checks: flat-timing design-check scan-check scan-inputs xcheck xcheck-netlist
 
 # Floorplan, scan and design targets on the final databases
 design-check: $(ENGINE_BUILD)/final.gds $(TOP_FINAL)
@@ -126,6 +126,13 @@ scan-check: $(ENGINE_BUILD)/final.gds $(TOP_FINAL)
 	python3 scripts/scan_shift_check.py --top ijiraq_idwt --netlist $(TOP_BUILD)/final.v \
 	  --chains $(TOP_BUILD)/scan_chains.txt --engine-chains $(ENGINE_BUILD)/scan_chains.txt \
 	  --out build/scan_check/ijiraq_idwt
+
+# Scan inputs reach only scan multiplexer inputs selected by scan_en, the
+# proof behind the top's false setup path from scan_in in func mode
+scan-inputs: $(ENGINE_BUILD)/final.gds $(TOP_FINAL)
+	python3 scripts/scan_input_check.py --netlist $(ENGINE_BUILD)/final.v --top idwt_engine
+	python3 scripts/scan_input_check.py --netlist $(TOP_BUILD)/final.v --top ijiraq_idwt \
+	  --block idwt_engine=$(ENGINE_BUILD)/final.v
 
 # Feed points of the top's bump array, for power.sources in signoff/ijiraq_idwt.toml
 bump-sources: $(TOP_BUILD)/2_floorplan.odb

@@ -29,6 +29,9 @@ Running it
    * - ``scan-check``
      - scripts/scan_shift_check.py on both final netlists
      - build/scan_check/LEVEL
+   * - ``scan-inputs``
+     - scripts/scan_input_check.py on both final netlists
+     - the terminal
    * - ``xcheck``
      - scripts/reset_xcheck.sh on the RTL
      - build/xcheck/rtl
@@ -36,7 +39,7 @@ Running it
      - scripts/reset_xcheck.sh on both final netlists, from power-up 0 and 1
      - build/xcheck/netlist_engine, build/xcheck/netlist_top
    * - ``project-checks``
-     - the last five
+     - the last six
      -
 
 Every check prints its progress, ends with a PASS or FAIL line and exits non-zero on a failure. A missing input file, a report section that is not found or a tool that stops counts as a failure.
@@ -181,7 +184,7 @@ The cell count is reported with its ratio to the specification's estimate and is
 Scan shift and reset X check
 ----------------------------
 
-``make scan-check`` runs the shift simulation of doc/scan.rst on each level's final netlist, with the chain list that placement wrote. The top's run stands each engine as a shift register of its chain lengths. ``make xcheck`` runs the four-state reset check of doc/xcheck.rst on the RTL, and ``make xcheck-netlist`` on the final netlists of both levels.
+``make scan-check`` runs the shift simulation of doc/scan.rst on each level's final netlist, with the chain list that placement wrote. The top's run stands each engine as a shift register of its chain lengths. ``make scan-inputs`` follows every scan_in port of each final netlist through buffers and inverters and fails unless each one ends only at scan multiplexer inputs (SI, or an engine's scan_in pins) whose select traces back to scan_en without an inversion. That is the proof behind the top's false setup path from the scan inputs in func mode. It was seen to fail on two edited copies of the engine netlist, one with a scan input driving a D pin and one with a chain head's SE on core_rst_n (build/scan_inputs). ``make xcheck`` runs the four-state reset check of doc/xcheck.rst on the RTL, and ``make xcheck-netlist`` on the final netlists of both levels.
 
 ECO revision
 ------------

@@ -51,3 +51,5 @@ T6,2026-12-21,working tree of 3cf5ed0,ijiraq_idwt,placement,5.4,0.0,0.9,0 after 
 T6c1,2026-12-21,working tree of 2c0b15a on T6,ijiraq_idwt,clock tree (stopped on an error),,,,,,,,"the memory retap found no tree net within 100 um of u_pair2/column[4].u_bank/u_ram/clk after five attempts; the retap now widens a pin's reach by half each attempt",18,
 EL1,2026-12-21,"eco_write_age.tcl before this change (uncommitted) on a copy of T4f (scratch)",ijiraq_idwt,"write-age ECO layout, finished",-313.8,-40724.0,-90.7,,"0 new markers, 5133 carried over",13435.5,95751,"18 cells added, 3 spare gates and 2 spare flops used, 54 nets routed; frozen passed, equiv failed (T4f has no register hook: 6,061 registers differ); a spare flop 120 um from the read grant logic; runs/eco_layout.rst",19.2,9.7
 EL2,2026-12-21,"2c0b15a's eco_write_age.tcl on a copy of T4f (scratch)",ijiraq_idwt,"write-age ECO layout, routed (not finished)",-200.7,-31623.4,-90.7,,"0 new markers, 5133 carried over",,,"21 cells added (1 by repair), 1 spare gate (master swapped) and 2 spare flops used, 0 moved, 54 nets routed; changed paths -131.2 ps setup at SS (62 of 96 endpoints) and +71.9 ps hold at FF on the flow's extraction; not finished or signed off; runs/eco_layout.rst",20.9,5.2
+T6c,2026-12-21,c957739 on T6 with the engine views of E8f,ijiraq_idwt,clock tree and repair,-205.1,-11250.7,-64.1,,,,116158,"port nets repaired after port buffering; 263 registers moved to leaves near their tree's median; 24 memories 14.6 to 32.9 ps ahead of their launchers at FF except u_pair2 column 0 and 4 (-55.6, -40.3); 4 port registers (30.7 to 95.2 ps off) got own taps that left them 120 ps off; 4,176 hold buffers; worst setup scan_in into engine 2 (flow mode)",53,3.0
+T6g,2026-12-21,c957739 on T6c with the engine views of E8g,ijiraq_idwt,global route with repair on the read-back estimate,-550.8,-57465.2,-1.9,0,,,118519,"worst scan_in into engines 1 to 3 (-168 to -551 ps, flow mode), then u_pair1 bank_data (-230 ps) and ingress 2 and 3 beat_data (-165 ps); 2,354 hold buffers; the scan input setup check is made false in func and flow mode in the next commit",16,5.0

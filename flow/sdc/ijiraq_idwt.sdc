@@ -113,6 +113,18 @@ set egress_test_outputs [get_ports {scan_out[19]}]
 set_output_delay {*}$egress_outside -max [expr {0.40 * $egress_period}] $egress_test_outputs
 set_output_delay {*}$egress_outside -min 0 $egress_test_outputs
 
+# Scan inputs outside shift mode
+# scan_en is held at 0 in func mode, so no scan multiplexer selects its chain
+# input, and scripts/scan_input_check.py shows on both final netlists that
+# every scan_in port reaches only multiplexer inputs (SI) whose select comes
+# from scan_en, at this level and inside the engines. Their setup check is
+# therefore false in func mode. The flow mode drops it as well, because the
+# chains shift only at the shift period, which the shift mode checks. Hold
+# stays checked from every port.
+if {$mode in {func flow}} {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+}
+
 # Asynchronous resets
 #
 # core_rst_n and egress_rst_n are asserted asynchronously and released
