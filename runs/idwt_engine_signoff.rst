@@ -27,15 +27,35 @@ The engine of the second pass (finished in run E8f) was signed off alone with ``
 
 The drc check ran its deck on 77 of the die's 384 windows, so the other windows have not been checked.
 
-Second ECO round (E8e2)
------------------------
+Second ECO round (E8e2 and E8e2c)
+---------------------------------
 
-Each finding is mended by a second ECO round on the first round's database (5_3_eco.odb to 5_4_eco.odb, ``IDWT_ECO_FROM`` and ``IDWT_ECO_TO`` in flow/scripts/eco.tcl), on the flow's own extraction:
+Each finding is mended by a second ECO round on the first round's database (5_3_eco.odb to 5_4_eco.odb, ``IDWT_ECO_FROM`` and ``IDWT_ECO_TO`` in flow/scripts/eco.tcl), on the flow's own extraction. Its first complete version (E8e2) did the following:
 
-* A clock step, in a session of its own, copies the driver of every clock net whose register pins exceed 68 ps at SS (about 57 ps at TT) and gives the copy the half of the registers farther from the driver.
-* Every output port driven by a cell other than a buffer or an inverter gets a BUFx4 of its own.
-* repair_design runs with a 10% slew margin, as in the first round.
-* The nets that flow/eco/idwt_engine_reroute.txt names (the two at the M3.S.6 marker) are routed again.
-* When the router leaves a marker against held wiring, the pass is routed again with the held nets at the marker, at most twice.
+* A clock step, in a session of its own, copied the driver of every clock net whose register pins exceed 68 ps at SS (about 57 ps at TT) and gave the copy the half of the registers farther from the driver (5 drivers).
+* Every output port driven by a cell other than a buffer or an inverter got a BUFx4 of its own (scan_out[2]).
+* repair_design ran with a 10% slew margin, as in the first round.
+* The nets that flow/eco/idwt_engine_reroute.txt names (the two at the M3.S.6 marker) were routed again.
+* When the router left a marker against held wiring, the pass was routed again with the held nets at the marker, at most twice. The first pass needed one retry with 9 held nets and then ended clean.
 
-The first try (with a 66 ps threshold, 12 clock drivers copied) left one short between a copy's net and held wiring after 23 minutes in the router, because held wiring cannot move. That try led to the retry above.
+A try before it, with a 66 ps threshold and 12 drivers copied (E8e2b), left one short between a copy's net and held wiring after 23 minutes in the router, which led to the retry.
+
+Sign-off on E8e2 (S-E8g) passed the clocks, drc, rtl and port-buffer items and failed three:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed
+         fail shorts: 6 shorts: clknet_leaf_49_core_clk to net8483, clknet_leaf_34_core_clk to net6487, ...
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 2 pins over; worst g_lane[0].u_lane/_7014_/A2 0.3203 ns (at most 0.32)
+   FAIL  slack        34 of 36 items passed
+         fail hold/func/FF: -5e-06 ns (at least 0), g_lane[1].u_lane/u_quads/next_set[638]$_DFF_P_/QN to ... current_set[70]$_DFF_P_/SI
+   SIGNOFF FAIL idwt_engine (not signed off): 24 passed; failed: routing, lvs, slack, electrical
+
+The shorts are all on M2 between core_clk leaves and signal nets. Each leaf was a copied clock gate's input, which the copy had put into the router again, and the router's own check does not compare its wires with the held wiring that it cannot move. The slew pins were left because repair_design judges a net on its own estimate, which kept net3642 under its margin while the extraction gives 320.4 ps at the far loads. The hold miss is 0.005 ps on one scan path.
+
+The round was changed accordingly (E8e2c):
+
+* The clock step no longer copies the driver. It puts a BUFx8 on the clock leaf beside the half of the registers farther from the driver, so the driver's input net is not routed again.
+* After repair_design, every load pin over 300 ps in the extraction gets a BUFx4 at the middle of its net's late loads (two nets, net3642 and net3601).
+* The signal nets of up to 16 pins of the cells beside each inserted clock, port or far buffer are routed again (105 nets), since a neighbour's pin access can reach into a new cell's site.

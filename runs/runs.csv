@@ -53,3 +53,5 @@ EL1,2026-12-21,"eco_write_age.tcl before this change (uncommitted) on a copy of 
 EL2,2026-12-21,"2c0b15a's eco_write_age.tcl on a copy of T4f (scratch)",ijiraq_idwt,"write-age ECO layout, routed (not finished)",-200.7,-31623.4,-90.7,,"0 new markers, 5133 carried over",,,"21 cells added (1 by repair), 1 spare gate (master swapped) and 2 spare flops used, 0 moved, 54 nets routed; changed paths -131.2 ps setup at SS (62 of 96 endpoints) and +71.9 ps hold at FF on the flow's extraction; not finished or signed off; runs/eco_layout.rst",20.9,5.2
 T6c,2026-12-21,c957739 on T6 with the engine views of E8f,ijiraq_idwt,clock tree and repair,-205.1,-11250.7,-64.1,,,,116158,"port nets repaired after port buffering; 263 registers moved to leaves near their tree's median; 24 memories 14.6 to 32.9 ps ahead of their launchers at FF except u_pair2 column 0 and 4 (-55.6, -40.3); 4 port registers (30.7 to 95.2 ps off) got own taps that left them 120 ps off; 4,176 hold buffers; worst setup scan_in into engine 2 (flow mode)",53,3.0
 T6g,2026-12-21,c957739 on T6c with the engine views of E8g,ijiraq_idwt,global route with repair on the read-back estimate,-550.8,-57465.2,-1.9,0,,,118519,"worst scan_in into engines 1 to 3 (-168 to -551 ps, flow mode), then u_pair1 bank_data (-230 ps) and ingress 2 and 3 beat_data (-165 ps); 2,354 hold buffers; the scan input setup check is made false in func and flow mode in the next commit",16,5.0
+E8e2,2026-12-21,c957739 (clock driver copies at 68 ps) on E8e,idwt_engine,"second ECO round, finished and views written",0.3,0.0,-0.0,,"0 markers, 143 changed nets routed (one retry with 9 held nets)",,,"5 clock drivers copied, port buffer on scan_out[2]; the two slew pins were not repaired, since repair_design judges the net on its own estimate",32,10.3
+S-E8g,2026-12-21,c957739 on the finished E8e2,idwt_engine,sign-off (signoff run --record),0.0,0.0,-0.005,,"6 M2 shorts (routing, lvs)",,,"SIGNOFF FAIL with 24 checks passed: clocks, drc, rtl and the port buffer now pass; 6 M2 shorts where the copies' input clock leaves were routed again against held wiring; 2 slew pins at 0.3203 ns; hold -0.005 ps on one scan path at FF",43,12.7

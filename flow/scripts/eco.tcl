@@ -24,7 +24,11 @@ set scratch $stage_dir/${to}_route
 set start [clock seconds]
 
 # Read the level's libraries, constraints and one database
-proc read_level {database} {
+# With constraints 0 the SDC is left for later, so that it can be read once
+# the parasitics are in, as sign-off reads it. The port budgets count from
+# the register nearest the mean clock arrival, which the SDC picks when it
+# is read.
+proc read_level {database {constraints 1}} {
   global platform level build corner top_layer block
   if {$::env(IDWT_LEVEL) eq "idwt_engine"} {
     source $::env(IDWT_ROOT)/flow/scripts/libraries.tcl
@@ -45,8 +49,10 @@ proc read_level {database} {
   read_db $database
   set block [ord::get_db_block]
   set ::clock_tree_built 1
-  read_sdc $::env(IDWT_ROOT)/flow/sdc/$level.sdc
-  set_propagated_clock [all_clocks]
+  if {$constraints} {
+    read_sdc $::env(IDWT_ROOT)/flow/sdc/$level.sdc
+    set_propagated_clock [all_clocks]
+  }
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
   source $platform/setRC.tcl
 }
@@ -95,7 +101,7 @@ proc run_session {name script args} {
 }
 
 if {$step eq "clock"} {
-  read_level $stage_dir/$from.odb
+  read_level $stage_dir/$from.odb 0
   estimate_parasitics -placement
   if {[info exists ::env(IDWT_ECO_PARASITICS)]} {
     read_spef -corner slow $::env(IDWT_ECO_PARASITICS)/SS.spef
@@ -105,14 +111,19 @@ if {$step eq "clock"} {
       read_spef -corner $scene $stage_dir/$from.spef
     }
   }
+  read_sdc $::env(IDWT_ROOT)/flow/sdc/$level.sdc
+  set_propagated_clock [all_clocks]
 
   # Split clock nets whose register pins see too much slew
   # Sign-off holds register clock pins to 60 ps at TT, which is about 72 ps
-  # at SS on these leaves. A leaf over 68 ps at SS gets a copy of its driver
-  # beside the half of its registers farther from the driver, on a net of
-  # its own, and timing repair below absorbs the few picoseconds by which
-  # both halves then arrive earlier.
+  # at SS on these leaves. A leaf over 68 ps at SS gets a clock buffer
+  # beside the half of its registers farther from the driver, fed from the
+  # leaf itself. A copy of the driver was tried first (E8e2), but it put the
+  # driver's input, a clock leaf of its own, into the router again, and the
+  # router left shorts against held wiring that its own check did not see.
+  # Timing repair below absorbs the later half's extra buffer.
   set clock_slew_limit 68.0
+  set split_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
   set clock_drivers [dict create]
   foreach pin [all_registers -edge_triggered -clock_pins] {
     if {[get_property $pin slew_max_rise] > $clock_slew_limit} {
@@ -127,23 +138,11 @@ if {$step eq "clock"} {
     if {$driver eq "NULL"} {
       set driver [$block findInst [string map {[ \\[ ] \\]} $name]]
     }
-    set master [$driver getMaster]
-    set output {}
-    set inputs {}
-    foreach iterm [$driver getITerms] {
-      set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] ne "SIGNAL" && [$mterm getSigType] ne "CLOCK"} {
-        continue
-      }
-      if {[$mterm getIoType] eq "OUTPUT"} {
-        set output $iterm
-      } elseif {[$iterm getNet] ne "NULL"} {
-        lappend inputs [$mterm getName] [$iterm getNet]
-      }
-    }
+    set output [$driver getFirstOutput]
+    set leaf_net [$output getNet]
     lassign [$driver getLocation] driver_x driver_y
     set sinks {}
-    foreach iterm [[$output getNet] getITerms] {
+    foreach iterm [$leaf_net getITerms] {
       if {$iterm eq $output} {
         continue
       }
@@ -151,34 +150,29 @@ if {$step eq "clock"} {
       lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
     }
     set far [lrange [lsort -integer -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
-    dict set split_nets [[$output getNet] getName] 1
-    foreach {pin_name net} $inputs {
-      dict set split_nets [$net getName] 1
-    }
-    set copy [odb::dbInst_create $block $master clock_split$clock_splits]
-    set copy_net [odb::dbNet_create $block clock_split_net$clock_splits]
-    dict set split_nets [$copy_net getName] 1
-    $copy_net setSigType CLOCK
-    foreach {pin_name net} $inputs {
-      [$copy findITerm $pin_name] connect $net
-    }
-    [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+    set buffer [odb::dbInst_create $block $split_master clock_split$clock_splits]
+    set buffer_net [odb::dbNet_create $block clock_split_net$clock_splits]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $leaf_net
+    [$buffer findITerm Y] connect $buffer_net
     set sum_x 0
     set sum_y 0
     foreach sink $far {
       lassign $sink - iterm x y
       $iterm disconnect
-      $iterm connect $copy_net
+      $iterm connect $buffer_net
       incr sum_x $x
       incr sum_y $y
     }
-    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-    $copy setPlacementStatus PLACED
-    puts "eco: clock_split$clock_splits copies $name for [llength $far] of [llength $sinks] sinks"
+    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    dict set split_nets [$leaf_net getName] 1
+    dict set split_nets [$buffer_net getName] 1
+    puts "eco: clock_split$clock_splits drives [llength $far] of the [llength $sinks] sinks of $name"
     incr clock_splits
   }
 
-  # Legalize the copies alone and note the nets to route again
+  # Legalize the new buffers alone and note the nets to route again
   set locked {}
   foreach inst [$block getInsts] {
     if {![string match clock_split* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -197,7 +191,7 @@ if {$step eq "clock"} {
   puts -nonewline $names [join [dict keys $split_nets] \n]
   close $names
   write_db $scratch/clock.odb
-  puts "eco: $clock_splits clock drivers copied"
+  puts "eco: $clock_splits clock leaves split"
   exit
 }
 
@@ -205,9 +199,9 @@ if {$step eq "clock"} {
 if {$step eq "repair"} {
   # The clock step's database carries its copies, when it made any.
   if {[file exists $scratch/clock.odb]} {
-    read_level $scratch/clock.odb
+    read_level $scratch/clock.odb 0
   } else {
-    read_level $stage_dir/$from.odb
+    read_level $stage_dir/$from.odb 0
   }
 
   # Note every cell's master, place and connections
@@ -277,6 +271,8 @@ if {$step eq "repair"} {
       read_spef -corner $scene $stage_dir/$from.spef
     }
   }
+  read_sdc $::env(IDWT_ROOT)/flow/sdc/$level.sdc
+  set_propagated_clock [all_clocks]
   eco_slack "extracted"
   eco_progress "parasitics read"
 
@@ -286,6 +282,49 @@ if {$step eq "repair"} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
   unset_dont_use {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}
   repair_design -slew_margin 10 -cap_margin 10
+
+  # Buffer the far loads of nets whose extracted slew is near the limit
+  # repair_design judges a net by its own estimate, which kept net3642 of
+  # lane 0 under its margin while the extraction gives 320.4 ps at the far
+  # loads, 67 um from the driver (S-E8f). Every load pin over 300 ps gets a
+  # BUFx4 at the middle of its net's late loads.
+  set_max_transition 300 [current_design]
+  set far_nets [dict create]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line - name]} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] && [get_property $pin direction] eq "input"} {
+        dict set far_nets [get_full_name [get_nets -of_objects $pin]] 1
+      }
+    }
+  }
+  set far_buffers 0
+  foreach name [dict keys $far_nets] {
+    set late {}
+    set sum_x 0
+    set sum_y 0
+    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+      if {[get_property $pin slew_max_rise] > 280.0 || [get_property $pin slew_max_fall] > 280.0} {
+        lappend late [get_full_name $pin]
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    if {[llength $late] == 0} {
+      continue
+    }
+    set x [expr {$sum_x / [llength $late] / double([$block getDbUnitsPerMicron])}]
+    set y [expr {$sum_y / [llength $late] / double([$block getDbUnitsPerMicron])}]
+    insert_buffer -net $name -load_pins $late -buffer_cell BUFx4_ASAP7_75t_R -location [list $x $y] \
+      -buffer_name far_buffer$far_buffers -net_name far_buffer_net$far_buffers
+    puts "eco: far_buffer$far_buffers drives [llength $late] late loads of $name"
+    incr far_buffers
+  }
+  set_max_transition 320 [current_design]
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -skip_buffer_removal
   unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
   repair_timing -hold -hold_margin 6 -max_buffer_percent 5
@@ -344,6 +383,62 @@ if {$step eq "repair"} {
       }
     }
   }
+  # Add the nets of the cells beside each inserted clock, port or far buffer
+  # A neighbour's pin access can reach into the site that a new cell takes,
+  # and the router's own check does not compare held wiring with a cell
+  # (E8e2 left a short inside a new clock cell). The neighbours' signal
+  # nets of up to 16 pins are therefore routed again around these cells.
+  # Repair's own cells are left out, since a hold margin of 8 ps made 780
+  # of them and 9,376 neighbour nets, and the first round's 176 passed LVS.
+  # Clock nets are left alone, since rerouting a clock leaf left shorts.
+  set bin [expr {5 * [$block getDbUnitsPerMicron]}]
+  set gap [expr {[$block getDbUnitsPerMicron] * 3 / 10}]
+  set new_boxes [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![regexp {^(clock_split|port_buffer|far_buffer)[0-9]+$} $name]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set bounds [list [expr {[$box xMin] - $gap}] [expr {[$box yMin] - $gap}] [expr {[$box xMax] + $gap}] [expr {[$box yMax] + $gap}]]
+    for {set i [expr {[lindex $bounds 0] / $bin}]} {$i <= [lindex $bounds 2] / $bin} {incr i} {
+      for {set j [expr {[lindex $bounds 1] / $bin}]} {$j <= [lindex $bounds 3] / $bin} {incr j} {
+        dict lappend new_boxes [list $i $j] [list $name {*}$bounds]
+      }
+    }
+  }
+  set neighbour_nets 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set key [list [expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]]
+    if {![dict exists $new_boxes $key] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set beside 0
+    foreach entry [dict get $new_boxes $key] {
+      lassign $entry name x1 y1 x2 y2
+      if {$name ne [$inst getName] && [$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+        set beside 1
+        break
+      }
+    }
+    if {!$beside} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getTermCount] > 16} {
+        continue
+      }
+      if {![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] $net
+        incr neighbour_nets
+      }
+    }
+  }
+  puts "eco: $neighbour_nets nets of neighbouring cells routed again"
+
   # Add the clock step's nets
   if {[file exists $scratch/clock_nets.txt]} {
     set listed [open $scratch/clock_nets.txt]

@@ -298,7 +298,10 @@ proc retap {items scene side reach} {
       if {![dict exists $best_taps $buffer] || abs($error) < [lindex [dict get $best_taps $buffer] 0]} {
         dict set best_taps $buffer [list [expr {abs($error)}] [[$buffer findITerm A] getNet]]
       }
+      # A pin still off looks half as far again next time, since the tree
+      # nets near a sparse column end may all arrive too late for it.
       if {abs($error) > 5.0} {
+        dict set item reach [expr {1.5 * [dict get $item reach]}]
         lappend pending $item
       }
     }
@@ -747,16 +750,34 @@ foreach pin [port_register_pins core_clk] {
   set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   move_loads [list $iterm] $pin_net
   lappend items [dict create buffer [$block findInst $buffer] pin $pin_name \
-    target $mean taps $tree_nets correction 12.0]
+    target $mean taps $tree_nets correction 12.0 leaf [[$iterm getNet] getName] off $off]
   puts [format "cts: %s is %.1f ps from the mean, given %s" [get_full_name $pin] $off $buffer]
 }
 # Each buffer starts on its register's own leaf, so that a register whose
 # retap fails stays clocked.
 if {[llength $items]} {
   if {[catch {retap $items slow max 100.0} missed]} {
-    puts "cts: retapping the port registers stopped ($missed), their buffers stay on their leaves"
-  } else {
-    puts "cts: [llength $missed] of [llength $items] port registers left more than 5 ps from the mean"
+    puts "cts: retapping the port registers stopped ($missed)"
+  }
+
+  # Take back every tap that left its register farther from the mean
+  foreach item $items {
+    set buffer [dict get $item buffer]
+    set pin [get_pins [dict get $item pin]]
+    set edges [clock_edges $pin]
+    set off [expr {([dict get $edges slow min] + [dict get $edges slow max]) / 2.0 - $mean}]
+    if {abs($off) < abs([dict get $item off])} {
+      puts [format "cts: %s now %.1f ps from the mean" [dict get $item pin] $off]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set leaf [dict get $item leaf]
+    set buffer_net [[[$buffer findITerm Y] getNet] getName]
+    move_loads [list $iterm] $leaf
+    disconnect_pin $leaf [$buffer getName]/A
+    delete_instance [$buffer getName]
+    delete_net $buffer_net
+    puts [format "cts: %s back on its leaf, since its own tap gave %.1f ps" [dict get $item pin] $off]
   }
 }
 
@@ -765,11 +786,12 @@ puts "cts: [stamp] writing $stage_dir/4_cts_tree.odb"
 write_db "$stage_dir/4_cts_tree.odb"
 
 # Time against the built tree
-# The port budgets count from the mean clock arrival at the registers, so
-# the constraints are read again once the tree exists.
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read, so the constraints are read again
+# once the tree exists and its wires are estimated.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $sdc
-estimate_parasitics -placement
 report_slack cts "before repair"
 report_clock_figures "before repair"
 

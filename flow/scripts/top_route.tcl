@@ -17,11 +17,16 @@ if {$step eq "global"} {
 set block [ord::get_db_block]
 
 # Constraints against the built tree
-set ::clock_tree_built 1
-read_sdc $::env(IDWT_ROOT)/flow/sdc/ijiraq_idwt.sdc
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read, so the wires are estimated first.
+# Read before any estimate, the SDC picked a register that arrives at
+# 810.8 ps with wires, late at SS, against a mean of 621.6 ps (trial T6g).
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(IDWT_ROOT)/flow/sdc/ijiraq_idwt.sdc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Route globally, stopping on overflow
