@@ -156,3 +156,58 @@ The detailed route (T4r, 8 threads, IDWT_DRT_END_ITER=1) ran the router's first 
    eolKeepOut           0   1293      0    250      0    335      0     75      0      7      0      4
 
 The engine's router, on a block of similar size, went from 27,632 to 3,643 markers in the same two passes and ended clean after eight, so the top should converge in further passes, which did not fit the schedule. After writing the database the stage stopped on its last progress line, where Tcl's clock format failed (bad field specifier "H"); that line no longer carries the time. The top was finished from this database with IDWT_ECO_REPAIR=0, so no timing repair was made after routing.
+
+Pass on the second-pass engine (T5, T6)
+---------------------------------------
+
+The top was placed again on a placement abstract of the second-pass engine (E7) and taken through its tree and global route on the finished engine's views. Nothing was routed in detail, because global route still missed setup by 185.6 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Setup WNS at SS (ps)
+     - Hold WNS at FF (ps)
+     - Worst endpoints
+   * - T5
+     - placement
+     - -73.1
+     - +3.1 (SS)
+     - scan_in into u_engine3/scan_in[*], 208 ps of slew at the pin against 80
+   * - T6
+     - placement, scan ports over the egress strip
+     - +5.4
+     - +0.9 (SS)
+     - none failing; port nets to the channel buffers at up to 497 ps of slew
+   * - T6c
+     - tree and repair (first try)
+     - -205.1
+     - -64.1
+     - scan_in into u_engine2, then the ingress beat_valid and ready registers
+   * - T6g
+     - global route and repair
+     - -550.8
+     - -1.9
+     - scan_in into engines 1 to 3, u_pair1 bank_data, ingress beat_data
+   * - T6bc
+     - tree and repair with the fixes below
+     - -71.2
+     - -64.4
+     -
+   * - T6bg
+     - global route and repair
+     - -185.6
+     - -6.7
+     - u_pair1 bank_data from u_ingress3/release_half, scheduler sel_first_column, u_engine3/cfg_width[4]
+
+Four causes were found and fixed between the runs:
+
+* The engines' scan pins sit at the middle of their north edges, in the 4.32 um channels where no cell can stand, and their ports stood straight above them on the north edge. The wire from a port to u_engine3 ran 360 um over the engine column and reached the pin with 208 ps of slew. The engine chains' ports, scan_en and test_mode now stand over the egress strip, and placement puts a BUFx12f at the east end of each channel for the pins inside it (24 buffers).
+* Placement's repair leaves nets that a port drives alone, so the wires from those ports down the egress strip kept up to 497 ps of slew. The tree stage now repairs slew and load right after it buffers the ports.
+* In func and flow mode the setup check from the scan inputs is false. scripts/scan_input_check.py shows on both final netlists that every scan_in port reaches only scan multiplexer inputs whose select is scan_en, so the check is proven rather than assumed (flow/sdc/ijiraq_idwt.sdc).
+* The port budgets count from the register nearest the mean clock arrival, which the SDC picks when it is read. The global-route stage read the SDC before any wire was estimated and picked u_progress/ring[0].pair01[6], which arrives at 810.8 ps with wires against a mean of 621.6 ps, so every input port lost about 145 ps. Read after the estimate, the SDC picks a register at 666.0 ps (late at SS, derated). Sign-off itself reads its parasitics before the SDC.
+
+The tree also changed. A memory or register whose retap finds no free tree net nearby now looks half as far again on each attempt, so the two north banks of pair 2 that missed their lead by 40 to 56 ps in T6c get 4.7 to 29.1 ps ahead of their launching registers. A port register that a tap of its own leaves farther from the mean goes back to its leaf. u_pair2/column[1].enable moved from 101.8 to 26.7 ps from the mean and u_scheduler/stream[1]...next_job[3][0] from 51.4 to 36.2 ps (both at SS, against 47 ps).
+
+T6bg's worst paths start at u_ingress3/release_half, which reaches the pair write selects through a chain of four BUFx2 placement buffers of 11 to 16 loads each (286 ps at SS), and end at bank_data registers behind an HB4xp67 hold buffer that drives 19.5 fF of wire to its register (375 ps and 463 ps of slew at SS). In T6g the same path had seven such buffers. Both need fixing before detailed routing: a buffer tree or per-pair copies of release_half, and hold at the bank data registers met beside the register, or by skew, rather than by a delay cell at the far end of a wire. Global route left no overflow (17.7% of the derated capacity).
