@@ -55,5 +55,5 @@ T6c,2026-12-21,c957739 on T6 with the engine views of E8f,ijiraq_idwt,clock tree
 T6g,2026-12-21,c957739 on T6c with the engine views of E8g,ijiraq_idwt,global route with repair on the read-back estimate,-550.8,-57465.2,-1.9,0,,,118519,"worst scan_in into engines 1 to 3 (-168 to -551 ps, flow mode), then u_pair1 bank_data (-230 ps) and ingress 2 and 3 beat_data (-165 ps); 2,354 hold buffers; the scan input setup check is made false in func and flow mode in the next commit",16,5.0
 E8e2,2026-12-21,c957739 (clock driver copies at 68 ps) on E8e,idwt_engine,"second ECO round, finished and views written",0.3,0.0,-0.0,,"0 markers, 143 changed nets routed (one retry with 9 held nets)",,,"5 clock drivers copied, port buffer on scan_out[2]; the two slew pins were not repaired, since repair_design judges the net on its own estimate",32,10.3
 S-E8g,2026-12-21,c957739 on the finished E8e2,idwt_engine,sign-off (signoff run --record),0.0,0.0,-0.005,,"6 M2 shorts (routing, lvs)",,,"SIGNOFF FAIL with 24 checks passed: clocks, drc, rtl and the port buffer now pass; 6 M2 shorts where the copies' input clock leaves were routed again against held wiring; 2 slew pins at 0.3203 ns; hold -0.005 ps on one scan path at FF",43,12.7
-T6bc,2026-12-21,d52500b's top_cts.tcl on T6 with the engine views of E8e2,ijiraq_idwt,clock tree and repair,-71.2,-1738.0,-64.4,,,,,"memories 4.7 to 29.1 ps ahead of their launchers at FF (reach widened), port registers u_pair2/column[1].enable 101.8 to 26.7 ps and a scheduler register 51.4 to 36.2 ps from the mean; scan input setup false",25,3.0
+T6bc,2026-12-21,"c957739 with d52500b's retap changes (the SDC re-read still before the estimate), on T6 with the engine views of E8e2",ijiraq_idwt,clock tree and repair,-71.2,-1738.0,-64.4,,,,,"memories 4.7 to 29.1 ps ahead of their launchers at FF (reach widened), port registers u_pair2/column[1].enable 101.8 to 26.7 ps and a scheduler register 51.4 to 36.2 ps from the mean; scan input setup false",25,3.0
 T6bg,2026-12-21,d52500b's top_route.tcl on T6bc,ijiraq_idwt,global route with repair on the read-back estimate,-185.6,-15447.3,-6.7,0,,,117958,"SDC read after the wire estimate; worst u_pair1 bank_data from u_ingress3/release_half through four BUFx2 of 11 to 16 loads and an HB4xp67 hold buffer driving 19.5 fF (375 ps at SS); 2,236 hold buffers; not routed in detail",22,5.0
