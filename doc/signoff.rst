@@ -47,7 +47,7 @@ Every check prints its progress, ends with a PASS or FAIL line and exits non-zer
 Engine build chain
 ------------------
 
-Each stage of the flow reads the database that the stage before it saved under build/flow/LEVEL. After detailed routing the engine goes through two timing ECO rounds before it is finished, and the top through one (5_3_eco, then top_finish.tcl).
+Each stage of the flow reads the database that the stage before it saved under build/flow/LEVEL. After detailed routing the engine goes through three timing ECO rounds before it is finished, and the top through one (5_3_eco, then top_finish.tcl).
 
 .. list-table:: Engine stages after detailed routing
    :header-rows: 1
@@ -68,22 +68,34 @@ Each stage of the flow reads the database that the stage before it saved under b
      - eco.tcl with ``IDWT_ECO_FROM=5_3_eco``, ``IDWT_ECO_TO=5_4_eco`` and ``IDWT_ECO_REROUTE=flow/eco/idwt_engine_reroute.txt``
      - 5_3_eco.odb and 5_3_eco.spef
      - 5_4_eco.odb and 5_4_eco.spef
+   * - 5_5_eco
+     - eco.tcl with ``IDWT_ECO_FROM=5_4_eco`` and ``IDWT_ECO_TO=5_5_eco``
+     - 5_4_eco.odb and 5_4_eco.spef
+     - 5_5_eco.odb and 5_5_eco.spef
    * - 6_final
-     - finish.tcl with ``IDWT_FINISH_FROM=5_4_eco``
-     - 5_4_eco.odb and its marker report
+     - finish.tcl with ``IDWT_FINISH_FROM=5_5_eco``
+     - 5_5_eco.odb and its marker report
      - final.odb, final.def, final.v, final.spef and final.gds
 
-Both rounds run the same steps in sessions of their own. A clock step copies the driver of every clock net whose register pins see more than 68 ps of slew at SS (about 57 ps at TT, against sign-off's 60 ps) and hands the copy the half of the registers farther from the driver. Repair then buffers every output port that a logic cell drives, and runs design and timing repair on the extracted parasitics. Every net that changed is routed again alone, as runs/eco_route.rst describes.
+Every round runs the same steps in sessions of their own, on the round before's own extraction:
 
-The second round exists because the first leaves a few faults that only its own extraction shows. The first round adds its hold buffers last, after design repair, so the nets that those buffers lengthen are repaired only in the second round. The file that ``IDWT_ECO_REROUTE`` names lists nets, one a line, whose wiring sign-off's rule deck flagged, and the second round routes them again. The first sign-off run on the second pass (S-E8f, runs/idwt_engine_signoff.rst) found the faults below, and they are the reason for the round.
+#. A clock step puts a BUFx8 on every clock leaf whose register pins see more than 68 ps of slew at SS (about 57 ps at TT, against sign-off's 60 ps) and hands it the half of the registers farther from the leaf's driver.
+#. Every output port that a logic cell drives gets a BUFx4 of its own.
+#. Design repair runs with a 10% margin. It judges a net on its own estimate, so every load pin over 300 ps in the extraction then gets a BUFx4 beside its net's late loads.
+#. Setup and hold repair follow, hold with a 6 ps margin.
+#. Every net that changed is routed again alone, as runs/eco_route.rst describes, together with the listed nets and the signal nets of the cells beside each inserted clock, port or far buffer. A pass that leaves a marker against held wiring is routed again with the held nets at the marker.
+
+The constraints are read after the parasitics, as sign-off reads them, because the port budgets count from the register nearest the mean clock arrival, which the SDC picks when it is read.
+
+The second round exists because the first leaves faults that only its own extraction shows, and the third because the second's routing can do the same. The first sign-off run on the second pass (S-E8f, runs/idwt_engine_signoff.rst) found the faults below. After the second round, sign-off (S-E8h) found one scan path 0.14 ps short of hold at FF, which the third round repairs.
 
 .. list-table:: Faults that the second round mends
    :header-rows: 1
 
    * - Finding in S-E8f
      - Mended by
-   * - 2 pins at up to 0.3204 ns of slew against 0.32 ns at SS, behind a buffer whose net the first round's hold buffers lengthened
-     - design repair with its 10% slew margin on the first round's extraction
+   * - 2 pins at up to 0.3204 ns of slew against 0.32 ns at SS, 67 um from their driver
+     - a BUFx4 beside the late loads (far_buffer0 and far_buffer1)
    * - 19 register clock pins at 65.1 ps of slew at TT, under one clock gate
      - the clock step
    * - scan_out[2] on the net of a flop that also feeds logic
@@ -91,9 +103,7 @@ The second round exists because the first leaves a few faults that only its own 
    * - one M3.S.6 spacing marker between net10236 and g_lane[1].u_lane/net8363
      - both nets listed in flow/eco/idwt_engine_reroute.txt and routed again
 
-The list names nets of one build. A net that the block does not hold stops the round with an error that names it, so after a rebuild whose net names differ you must empty the list or write it again from that build's sign-off run.
-
-The finished engine of run E8f, which S-E8f judged, went through the first round only. No run has yet gone through the second round to the end. Trial E8e2a was stopped before its extraction, and trial E8e2b was stopped after its first routing pass left a short against held wiring, which led to the retry that runs/eco_route.rst describes.
+The list names nets of one build. A net that the block does not hold is skipped with a message, so after a rebuild whose net names differ the list should be written again from that build's sign-off run.
 
 Power and IR drop
 -----------------

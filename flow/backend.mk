@@ -57,11 +57,18 @@ $(ENGINE_BUILD)/5_4_eco.odb: private override FLOW_THREADS = $(ROUTE_THREADS)
 $(ENGINE_BUILD)/5_4_eco.odb: $(ENGINE_BUILD)/5_3_eco.odb $(ENGINE_REROUTE) $(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/eco_route.tcl $(BACKEND_SCRIPTS)/eco_wires.tcl
 	$(call openroad_stage,idwt_engine,eco.tcl,5_4_eco,IDWT_ECO_FROM=5_3_eco IDWT_ECO_TO=5_4_eco IDWT_ECO_REROUTE=$(ENGINE_REROUTE))
 
+# Engine third ECO round on the second round's extraction
+# The second round's own routing left one scan path 0.14 ps short of hold
+# at FF in sign-off (run S-E8h), and this round repairs it.
+$(ENGINE_BUILD)/5_5_eco.odb: private override FLOW_THREADS = $(ROUTE_THREADS)
+$(ENGINE_BUILD)/5_5_eco.odb: $(ENGINE_BUILD)/5_4_eco.odb $(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/eco_route.tcl $(BACKEND_SCRIPTS)/eco_wires.tcl
+	$(call openroad_stage,idwt_engine,eco.tcl,5_5_eco,IDWT_ECO_FROM=5_4_eco IDWT_ECO_TO=5_5_eco)
+
 # Engine fill, checks, GDS, DEF, netlist and parasitics
 engine-final: $(ENGINE_BUILD)/final.gds
 
-$(ENGINE_BUILD)/final.gds: $(ENGINE_BUILD)/5_4_eco.odb $(BACKEND_SCRIPTS)/finish.tcl
-	$(call openroad_stage,idwt_engine,finish.tcl,6_final,IDWT_FINISH_FROM=5_4_eco)
+$(ENGINE_BUILD)/final.gds: $(ENGINE_BUILD)/5_5_eco.odb $(BACKEND_SCRIPTS)/finish.tcl
+	$(call openroad_stage,idwt_engine,finish.tcl,6_final,IDWT_FINISH_FROM=5_5_eco)
 	klayout -zz -rd def=$(ENGINE_BUILD)/final.def \
 	  -rd lefs=$(subst $(FLOW_SPACE),$(FLOW_COMMA),$(strip $(PLATFORM_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef)) \
 	  -rd image=$(ENGINE_BUILD)/final.png -r $(IDWT_ROOT)/flow/scripts/layout_image.py

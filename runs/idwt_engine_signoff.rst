@@ -59,3 +59,20 @@ The round was changed accordingly (E8e2c):
 * The clock step no longer copies the driver. It puts a BUFx8 on the clock leaf beside the half of the registers farther from the driver, so the driver's input net is not routed again.
 * After repair_design, every load pin over 300 ps in the extraction gets a BUFx4 at the middle of its net's late loads (two nets, net3642 and net3601).
 * The signal nets of up to 16 pins of the cells beside each inserted clock, port or far buffer are routed again (105 nets), since a neighbour's pin access can reach into a new cell's site.
+
+On E8e2c (23 cells new, resized or moved, 161 nets routed in two passes with no marker, 23 minutes, 9.0 GB) the flow's extraction gave +2.3 ps setup at SS and -0.1 ps hold at FF. Its sign-off run (S-E8h) was stopped after the checks below, to start the next round sooner:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        34 of 36 items passed
+         fail hold/func/FF: -0.000143 ns (at least 0), g_lane[1].u_lane/u_quads/next_set[638]$_DFF_P_/QN to
+              g_lane[1].u_lane/u_quads/current_set[70]$_DFF_P_/SI; 1 of 41782 endpoints miss
+
+The shorts and the slew pins are gone. The hold miss is the same scan path as in S-E8g, lengthened by less than a picosecond once the round's changed nets were routed, after repair had met it with its 6 ps margin on estimated wires.
+
+Third ECO round (E8e3)
+----------------------
+
+A third round (5_4_eco.odb to 5_5_eco.odb, no listed nets) ran the same steps on E8e2c's extraction: 20 cells new, resized or moved (one more far buffer, on g_lane[0].u_lane/net3740), 144 nets routed in two passes with no marker, in 14 minutes. The flow's extraction gives +2.2 ps setup at SS and +5.9 ps hold at FF.

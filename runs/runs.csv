@@ -57,3 +57,6 @@ E8e2,2026-12-21,c957739 (clock driver copies at 68 ps) on E8e,idwt_engine,"secon
 S-E8g,2026-12-21,c957739 on the finished E8e2,idwt_engine,sign-off (signoff run --record),0.0,0.0,-0.005,,"6 M2 shorts (routing, lvs)",,,"SIGNOFF FAIL with 24 checks passed: clocks, drc, rtl and the port buffer now pass; 6 M2 shorts where the copies' input clock leaves were routed again against held wiring; 2 slew pins at 0.3203 ns; hold -0.005 ps on one scan path at FF",43,12.7
 T6bc,2026-12-21,"c957739 with d52500b's retap changes (the SDC re-read still before the estimate), on T6 with the engine views of E8e2",ijiraq_idwt,clock tree and repair,-71.2,-1738.0,-64.4,,,,,"memories 4.7 to 29.1 ps ahead of their launchers at FF (reach widened), port registers u_pair2/column[1].enable 101.8 to 26.7 ps and a scheduler register 51.4 to 36.2 ps from the mean; scan input setup false",25,3.0
 T6bg,2026-12-21,d52500b's top_route.tcl on T6bc,ijiraq_idwt,global route with repair on the read-back estimate,-185.6,-15447.3,-6.7,0,,,117958,"SDC read after the wire estimate; worst u_pair1 bank_data from u_ingress3/release_half through four BUFx2 of 11 to 16 loads and an HB4xp67 hold buffer driving 19.5 fF (375 ps at SS); 2,236 hold buffers; not routed in detail",22,5.0
+E8e2c,2026-12-21,d52500b on E8e,idwt_engine,"second ECO round, finished and views written",2.3,0.0,-0.1,,"0 markers, 161 changed nets routed",,110542,"5 clock leaves split by a BUFx8, port buffer on scan_out[2], 2 far buffers, 105 neighbour nets and the 2 listed nets routed again",23,9.0
+S-E8h,2026-12-21,d52500b on the finished E8e2c,idwt_engine,"sign-off (stopped after slack, lvs and electrical)",,,-0.14,,,,,"lvs and electrical pass; hold -0.000143 ns at FF on next_set[638] to current_set[70]/SI; stopped to start the third round",9,
+E8e3,2026-12-21,d52500b's eco.tcl on E8e2c (third round),idwt_engine,third ECO round,2.2,0.0,5.9,,"0 markers, 144 changed nets routed",,,"20 cells changed, one more far buffer (net3740), no clock leaf over 68 ps; the Makefile gains the round in the next commit",14,9.1
