@@ -90,6 +90,7 @@ module idwt_ingress_port (
   reg fill_half;
   reg latch_half;
   reg release_half;
+  reg [15:0] release_half_word;
 
   // Split the header
   wire [1:0] header_component = header[5:4];
@@ -554,6 +555,17 @@ module idwt_ingress_port (
     end
   end
 
+  // Copy the release half per word slice
+  // Each copy drives the select of one 16-bit slice of write_data, to keep
+  // the fanout of release_half low.
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      release_half_word <= 16'd0;
+    end else if (released) begin
+      release_half_word <= ~release_half_word;
+    end
+  end
+
   // Update the beat slot credits
   always @(posedge clk) begin
     if (!reset_n) begin
@@ -622,7 +634,7 @@ module idwt_ingress_port (
   generate
     for (row = 0; row < 4; row = row + 1) begin : word_row
       for (column = 0; column < 4; column = column + 1) begin : word_column
-        assign write_data[row * 64 + column * 16 +: 16] = release_half ?
+        assign write_data[row * 64 + column * 16 +: 16] = release_half_word[row * 4 + column] ?
                                                            column_data[4 + column][row * 16 +: 16] :
                                                            column_data[column][row * 16 +: 16];
       end
