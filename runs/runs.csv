@@ -43,14 +43,14 @@ E8r,2026-12-21,623f592,idwt_engine,detailed route,-4.8,-7.1,1.3,,"0 markers afte
 E8e,2026-12-21,10d6971,idwt_engine,"timing ECO, changed nets routed alone",0.5,0.0,5.8,,"0 markers, 0 of 356 changed nets unrouted",,,"on the flow extraction of E8r (-4.8 ps setup, +1.3 ps hold): 176 cells new, resized or moved; 356 nets routed in three band passes (504, 542 and 262 s); not yet signed off",30.2,9.5
 E8f,2026-12-21,10d6971,idwt_engine,"finish (fill, GDS, extraction)",0.5,0.0,5.8,,0 markers,16558.3,110516,"utilization 52.3% (54.3% in E6) with 6,515 hold buffers (11,798); register clock insertion 346.0 ps at SS; views written one corner a session; no sign-off run yet",5.9,4.6
 CI4,2026-12-21,"efd2762 (clean clone, empty HOME)",both levels,CI (.ci/run): function checks and quick engine placement,,,,,,,,"bench 16 of 16 (881 pixels per 1000 cycles), coverage 98.3% of lines and 97.3% of branches, mutants 29 of 30 and 17 of 20 in control logic, early sign-off of the placed engine (sdc 20 of 20) and the synthesized top pass; two earlier clones failed (mutant proofs stopped by the out-of-memory handler beside the router, and the engine SDC without a driver on every input)",20.1,
-S-E8f,2026-12-21,07e2ce6 on the finished E8f,idwt_engine,sign-off (signoff run --record),0.5,0.0,5.8,,1 M3.S.6 (drc and routing),16558.3,110516,"SIGNOFF FAIL with 22 checks passed: slack and rtl pass; electrical 2 pins at 0.3204 ns slew and scan_out[2] without a port buffer; clocks 19 register clock pins at 65.1 ps at TT under one ICGx5; drc on 77 of 384 windows; runs/idwt_engine_signoff.rst",41,12.7
+S-E8f,2026-12-21,07e2ce6 on the finished E8f,idwt_engine,sign-off (signoff run --record),0.5,0.0,5.8,,1 M3.S.6 (drc and routing),16558.3,110516,SIGNOFF FAIL with 22 checks passed: slack and rtl pass; electrical 2 pins at 0.3204 ns slew and scan_out[2] without a port buffer; clocks 19 register clock pins at 65.1 ps at TT under one ICGx5; drc on 77 of 384 windows; runs/idwt_engine_signoff.rst,41,12.7
 E8e2a,2026-12-21,working tree of 3cf5ed0 on E8e (scratch),idwt_engine,second ECO round without the clock step (stopped),,,,,0 markers,,,"port buffer on scan_out[2], repair_design and the two listed nets: 7 cells changed, 14 nets routed in 3 min with no marker; stopped before extraction to add the clock step",9,4.6
 E8e2b,2026-12-21,working tree of 3cf5ed0 on E8e (scratch),idwt_engine,second ECO round with the clock step at 66 ps (stopped),,,,,1 short after pass 1,,,"12 clock drivers copied, 120 cells changed, 292 nets in 2 passes; the first pass ended after 23 min with a short between clock_split_net10 and held wiring, which led to the retry with the held nets at a marker",33,10.3
 T5,2026-12-21,working tree of 07e2ce6 with the spares at the bank grant,ijiraq_idwt,placement,-73.1,-248.6,3.1,0 after 30 rip-up passes,,12550.7,87013,"engine abstract regenerated from E7; worst paths scan_in to the engines' scan inputs over the engine column (208 ps slew at u_engine3/scan_in[0] against 80); spares at (138.2, 253.4) um",43,4.8
 T6,2026-12-21,working tree of 3cf5ed0,ijiraq_idwt,placement,5.4,0.0,0.9,0 after 30 rip-up passes,,12349.3,87488,"engine scan and test ports over the egress strip and 24 BUFx12f at the channel mouths; scan_en at the engines 110 ps (80) and the port wires to the mouth buffers up to 497 ps, as placement leaves port nets unrepaired",43,4.8
-T6c1,2026-12-21,working tree of 2c0b15a on T6,ijiraq_idwt,clock tree (stopped on an error),,,,,,,,"the memory retap found no tree net within 100 um of u_pair2/column[4].u_bank/u_ram/clk after five attempts; the retap now widens a pin's reach by half each attempt",18,
-EL1,2026-12-21,"eco_write_age.tcl before this change (uncommitted) on a copy of T4f (scratch)",ijiraq_idwt,"write-age ECO layout, finished",-313.8,-40724.0,-90.7,,"0 new markers, 5133 carried over",13435.5,95751,"18 cells added, 3 spare gates and 2 spare flops used, 54 nets routed; frozen passed, equiv failed (T4f has no register hook: 6,061 registers differ); a spare flop 120 um from the read grant logic; runs/eco_layout.rst",19.2,9.7
-EL2,2026-12-21,"2c0b15a's eco_write_age.tcl on a copy of T4f (scratch)",ijiraq_idwt,"write-age ECO layout, routed (not finished)",-200.7,-31623.4,-90.7,,"0 new markers, 5133 carried over",,,"21 cells added (1 by repair), 1 spare gate (master swapped) and 2 spare flops used, 0 moved, 54 nets routed; changed paths -131.2 ps setup at SS (62 of 96 endpoints) and +71.9 ps hold at FF on the flow's extraction; not finished or signed off; runs/eco_layout.rst",20.9,5.2
+T6c1,2026-12-21,working tree of 2c0b15a on T6,ijiraq_idwt,clock tree (stopped on an error),,,,,,,,the memory retap found no tree net within 100 um of u_pair2/column[4].u_bank/u_ram/clk after five attempts; the retap now widens a pin's reach by half each attempt,18,
+EL1,2026-12-21,eco_write_age.tcl before this change (uncommitted) on a copy of T4f (scratch),ijiraq_idwt,"write-age ECO layout, finished",-313.8,-40724.0,-90.7,,"0 new markers, 5133 carried over",13435.5,95751,"18 cells added, 3 spare gates and 2 spare flops used, 54 nets routed; frozen passed, equiv failed (T4f has no register hook: 6,061 registers differ); a spare flop 120 um from the read grant logic; runs/eco_layout.rst",19.2,9.7
+EL2,2026-12-21,2c0b15a's eco_write_age.tcl on a copy of T4f (scratch),ijiraq_idwt,"write-age ECO layout, routed (not finished)",-200.7,-31623.4,-90.7,,"0 new markers, 5133 carried over",,,"21 cells added (1 by repair), 1 spare gate (master swapped) and 2 spare flops used, 0 moved, 54 nets routed; changed paths -131.2 ps setup at SS (62 of 96 endpoints) and +71.9 ps hold at FF on the flow's extraction; not finished or signed off; runs/eco_layout.rst",20.9,5.2
 T6c,2026-12-21,c957739 on T6 with the engine views of E8f,ijiraq_idwt,clock tree and repair,-205.1,-11250.7,-64.1,,,,116158,"port nets repaired after port buffering; 263 registers moved to leaves near their tree's median; 24 memories 14.6 to 32.9 ps ahead of their launchers at FF except u_pair2 column 0 and 4 (-55.6, -40.3); 4 port registers (30.7 to 95.2 ps off) got own taps that left them 120 ps off; 4,176 hold buffers; worst setup scan_in into engine 2 (flow mode)",53,3.0
 T6g,2026-12-21,c957739 on T6c with the engine views of E8g,ijiraq_idwt,global route with repair on the read-back estimate,-550.8,-57465.2,-1.9,0,,,118519,"worst scan_in into engines 1 to 3 (-168 to -551 ps, flow mode), then u_pair1 bank_data (-230 ps) and ingress 2 and 3 beat_data (-165 ps); 2,354 hold buffers; the scan input setup check is made false in func and flow mode in the next commit",16,5.0
 E8e2,2026-12-21,c957739 (clock driver copies at 68 ps) on E8e,idwt_engine,"second ECO round, finished and views written",0.3,0.0,-0.0,,"0 markers, 143 changed nets routed (one retry with 9 held nets)",,,"5 clock drivers copied, port buffer on scan_out[2]; the two slew pins were not repaired, since repair_design judges the net on its own estimate",32,10.3
@@ -58,5 +58,12 @@ S-E8g,2026-12-21,c957739 on the finished E8e2,idwt_engine,sign-off (signoff run 
 T6bc,2026-12-21,"c957739 with d52500b's retap changes (the SDC re-read still before the estimate), on T6 with the engine views of E8e2",ijiraq_idwt,clock tree and repair,-71.2,-1738.0,-64.4,,,,,"memories 4.7 to 29.1 ps ahead of their launchers at FF (reach widened), port registers u_pair2/column[1].enable 101.8 to 26.7 ps and a scheduler register 51.4 to 36.2 ps from the mean; scan input setup false",25,3.0
 T6bg,2026-12-21,d52500b's top_route.tcl on T6bc,ijiraq_idwt,global route with repair on the read-back estimate,-185.6,-15447.3,-6.7,0,,,117958,"SDC read after the wire estimate; worst u_pair1 bank_data from u_ingress3/release_half through four BUFx2 of 11 to 16 loads and an HB4xp67 hold buffer driving 19.5 fF (375 ps at SS); 2,236 hold buffers; not routed in detail",22,5.0
 E8e2c,2026-12-21,d52500b on E8e,idwt_engine,"second ECO round, finished and views written",2.3,0.0,-0.1,,"0 markers, 161 changed nets routed",,110542,"5 clock leaves split by a BUFx8, port buffer on scan_out[2], 2 far buffers, 105 neighbour nets and the 2 listed nets routed again",23,9.0
-S-E8h,2026-12-21,d52500b on the finished E8e2c,idwt_engine,"sign-off (stopped after slack, lvs and electrical)",,,-0.14,,,,,"lvs and electrical pass; hold -0.000143 ns at FF on next_set[638] to current_set[70]/SI; stopped to start the third round",9,
+S-E8h,2026-12-21,d52500b on the finished E8e2c,idwt_engine,"sign-off (stopped after slack, lvs and electrical)",,,-0.14,,,,,lvs and electrical pass; hold -0.000143 ns at FF on next_set[638] to current_set[70]/SI; stopped to start the third round,9,
 E8e3,2026-12-21,d52500b's eco.tcl on E8e2c (third round),idwt_engine,third ECO round,2.2,0.0,5.9,,"0 markers, 144 changed nets routed",,,"20 cells changed, one more far buffer (net3740), no clock leaf over 68 ps; the Makefile gains the round in the next commit",14,9.1
+E9,2026-12-21,9d7b440,idwt_engine,placement (rebuilt from the committed flow),-2.2,-21.1,23.3,,,15427.5,102359,"rebuilt from synthesis in an empty build folder on a replaced machine; 101,331 cells synthesized in 160 s; utilization 48.8% of the free area; every figure equals E7's, so the placement repeats exactly; hold at SS with ideal clocks; the second global_route of the congestion estimate wrote its report under a garbled name in the build folder",33.9,2.2
+E9c,2026-12-21,9d7b440,idwt_engine,clock tree and repair,-47.3,-1625.2,5.7,,,,112767,"the clock tree stage of a477c84 (T14n's version), first time in the build chain: register arrivals 356.7 to 399.3 ps at SS (std 4.4) and 194.0 to 214.9 ps at FF (std 2.8), worst clock slew 64.4 ps at SS; 3,982 hold buffers as in T14n; memories 20.4 to 29.6 ps ahead of their launchers at FF",25.1,2.3
+E9g,2026-12-21,9d7b440,idwt_engine,"global route with repair, scan flop sizing",-46.3,-4284.0,6.0,0,,,114404,"-168.5 ps after global routing before repair; worst after repair pix_ready into u_queue's leaf clock gate enables (g_entry[9].u_gate/u_icg_leaf4/ENA -45.3 ps): input budget 471.5 ps after the 404.7 ps reference, six repair buffers, capture at the gate's clock 312.0 ps; 1,356 hold buffers; E8g reached -27.0 ps with the earlier tree; sent to detailed routing as the build chain does",50.4,3.7
+T7,2026-12-21,9d7b440 with the E9 placement abstract,ijiraq_idwt,placement,14.5,0.0,0.9,,,,87166,baseline for the release_half copies; hold at SS with ideal clocks,56.1,4.8
+T7b,2026-12-21,a77e2b5 with the E9 placement abstract,ijiraq_idwt,placement,39.2,0.0,-3.9,,,,86369,"16 copies of release_half in each ingress port (one per 16-bit write_data slice): setup +39.2 ps against +14.5 ps in T7, 797 fewer cells (20,631 buffers and inverters against 21,484); hold at SS with ideal clocks, before the tree",53.5,4.4
+E9r,2026-12-21,9d7b440,idwt_engine,detailed route,-28.9,-1483.1,1.1,,"0 markers after 7 passes (25,347 after the first)",,,"router at 8 threads: 115 min in the router against 58 min for E8r with the same settings and a like netlist, 36.1 GB in the router (37.0 GB stage peak); the machine showed up to 31% CPU steal during the first pass; timing on the flow extraction as the ECO stage reads it, worst still the u_queue gate enables from pix_ready",132.7,37.0
+T7bc,2026-12-21,a77e2b5 with the E9 placement abstract (scratch),ijiraq_idwt,"clock tree on the placement abstract (trial, stopped on an error)",-477.1,,-579.7,,,,,"TOP_ENGINE_VIEWS set to the placement abstract: the engine balance read the engines' registers at 4,431 ps and built the whole top tree to about 4.45 ns at SS, then report_clock_figures stopped on a pin without a slow-scene clock edge (top_cts.tcl line 796); the trial mode is unusable as it stands and nothing was learnt about the release_half paths; port registers within 23.6 ps of their mean and clock slew 36.9 ps at most, before repair",78.6,3.2
