@@ -103,4 +103,4 @@ E8 ran an intermediate copy of the script (commit 623f592). Trials on a scratch 
      - 3,982
      - -47.3 / +5.7 ps
 
-T14n's worst port register is 15.7 ps from the mean at SS, memory leads are 20.4 to 29.6 ps at FF, and the stage takes 13 to 16 minutes at 4 threads in 2.3 GB, against 34 minutes for E8. After a global route without repair no register clock pin exceeded 60 ps at TT, but a few clock nets (clkbuf_leaf_223, clkbuf_5_20) carried two to three times their estimated wire and brought some registers up to 92 ps late at FF. That is a routing-stage matter, such as the clock nets' layers or a non-default rule. The T14 script is in the flow from the commit after E8e. Before repair, 1,496 of the 1,907 hold misses at FF are scan shift hops between leaves under different cluster buffers, which stitching the chains along the clock leaves after the tree would remove. The setup miss at the output queue's gate enables from pix_ready (-47.3 ps) is not a tree matter: the clone's clock arrives one stage before its registers, so the enable needs registering or retiming, an RTL change. None of the T trials was routed in detail or signed off, and the equivalence of about 1,140 cloned gates and the scan shift with the new gate sizes were not run.
+T14n's worst port register is 15.7 ps from the mean at SS, memory leads are 20.4 to 29.6 ps at FF, and the stage takes 13 to 16 minutes at 4 threads in 2.3 GB, against 34 minutes for E8. After a global route without repair no register clock pin exceeded 60 ps at TT, but a few clock nets (clkbuf_leaf_223, clkbuf_5_20) carried two to three times their estimated wire and brought some registers up to 92 ps late at FF. That is a routing-stage matter, such as the clock nets' layers or a non-default rule. The T14 script was in the flow from the commit after E8e until the rebuild E9 showed its setup cost after routing (runs/idwt_engine_rebuild.rst), and the flow then returned to the stage of commit 623f592. Before repair, 1,496 of the 1,907 hold misses at FF are scan shift hops between leaves under different cluster buffers, which stitching the chains along the clock leaves after the tree would remove. The setup miss at the output queue's gate enables from pix_ready (-47.3 ps) is not a tree matter: the clone's clock arrives one stage before its registers, so the enable needs registering or retiming, an RTL change. None of the T trials was routed in detail or signed off, and the equivalence of about 1,140 cloned gates and the scan shift with the new gate sizes were not run.

@@ -66,3 +66,24 @@ The router converged without a marker after seven passes (25,347 markers after t
    eco: extracted at fast, setup WNS 152.9 ps, TNS 0.0 ps, hold WNS 1.1 ps, TNS 0.0 ps
 
 E8r read -4.8 ps setup and +1.3 ps hold at the same point.
+
+In func mode, the mode that sign-off judges (a BUFx2 driver on every input in place of the flow's 80 ps slew budget), the same routed block reads -14.2 ps, and the pix_ready paths come to -4.2 ps. The worst is again u_control's vertical_level, which was E8g's worst path at global route:
+
+.. code-block:: text
+
+   Startpoint: u_control/vertical_level[0]$_SDFFE_PN1P_ (rising edge-triggered flip-flop clocked by core_clk)
+   Endpoint: g_lane[2].u_lane/u_vertical/e2[35]$_DFF_P_ (rising edge-triggered flip-flop clocked by core_clk)
+                         374.3  374.3   clock network delay (propagated)
+       13   30.5   17.3   50.4  839.1 v g_lane[2].u_lane/wire15135/Y (BUFx16f_ASAP7_75t_R)
+        1    0.6   19.5  109.9  949.0 v g_lane[2].u_lane/place3711/Y (BUFx5_ASAP7_75t_L)
+                         318.3 1261.3   clock network delay (propagated)
+                                -14.2   slack (VIOLATED)
+
+The path runs through eight buffers, one stage of which takes 109.9 ps for a 30.5 fF net, and it is captured 56 ps ahead of its launch. This figure was read by hand in OpenSTA on 5_route.odb with 5_route.spef for both scenes and the SDC read after them; no sign-off run was made.
+
+The first ECO round then repaired the block on the same extraction. Its repair left flow-mode setup at -28.9 ps (204 cells new, resized or moved, 442 nets to route again), so the rounds, which all run the same repair, were not expected to close setup.
+
+Decision
+--------
+
+E9 shows that the later tree stage costs setup that routing and the ECO rounds do not recover: -28.9 ps routed against E8r's -4.8 ps, on the same placement and the same routing, repair and ECO scripts. E8's tree reached +0.5 ps after the ECO and passed slack in sign-off (S-E8f), and the ECO rounds' clock step cleared its clock slew misses (S-E8g passed clocks). The tree stage of commit 623f592 therefore returns to the chain, so that ``make`` builds E8's tree on the unchanged placement, followed by the three ECO rounds. The later stage's gains (3,982 hold buffers at the tree against 4,810, 44.5 ps of clock slew at TT) stay in runs/idwt_engine_clock_tree.rst for a later attempt together with a fix of the two paths at their cause: vertical_level copied per lane, and the output queue's gate enable registered. E9's ECO rounds were still running when this record was written, and E9 has no sign-off run.

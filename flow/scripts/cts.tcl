@@ -167,10 +167,8 @@ proc move_sinks {points net} {
 # stages. A gate is cloned once for each cluster of its registers, and every
 # clone shares the gate's enable, test enable and clock input. Leaves stay
 # within 20 um, narrower than a memory with its halos, so that no leaf net
-# has to run around a memory, and take at most 20 registers (about 20 fF at
-# SS), which the strongest gate of a leaf's clock pin load drives well
-# within the clock slew limit.
-set leaf_size 20
+# has to run around a memory.
+set leaf_size 24
 set leaf_diameter [expr {20 * $dbu}]
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set leaves {}
@@ -218,9 +216,8 @@ puts "cts: [llength $registers] ungated registers behind $index leaf buffers"
 # Give each memory a gate of its own
 # A memory's clock pin loads 25 fF, so each memory of a pair gets its own
 # copy of the pair's gate, placed above the memory's top edge at its clock
-# pin, which the pair's mirrored memories face into their channel. ICGx5
-# is the strongest gate whose clock pin loads no more than a leaf's.
-set memory_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+# pin, which the pair's mirrored memories face into their channel.
+set memory_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 set halo 2.0
 set memory_leaves [dict create]
 dict for {gate memories} $memory_gates {
@@ -268,62 +265,12 @@ foreach driver [dict keys $memory_leaves] {
 # Build the tree above the leaf drivers
 # The tree builder sees only core_clk, whose sinks are now the gates and the
 # leaf buffers, so it builds no subtree below them and inserts no delay
-# buffers, since every sink is one stage from its registers. Clusters of
-# five leaves within 25 um give the H-tree a fifth level, whose regions are
-# small enough to keep its last nets short. Clusters of eight left up to
-# 65 fF on those nets, and the cluster buffers' outputs spread over 32 ps
-# at SS.
+# buffers, since every sink is one stage from its registers.
 puts "cts: building the tree"
 clock_tree_synthesis -clk_nets core_clk -no_insertion_delay -repair_clock_nets \
-  -sink_clustering_enable -sink_clustering_size 5 -sink_clustering_max_diameter 25 \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 30 \
   -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-
-# Cluster buffer nearest a cell
-proc nearest_cluster_buffer {inst} {
-  global block
-  lassign [$inst getLocation] x y
-  set nearest ""
-  set nearest_span 1e12
-  foreach buffer [$block getInsts] {
-    if {[string match clkbuf_leaf_* [$buffer getName]]} {
-      lassign [$buffer getLocation] buffer_x buffer_y
-      set span [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-      if {$span < $nearest_span} {
-        set nearest_span $span
-        set nearest $buffer
-      }
-    }
-  }
-  return $nearest
-}
-
-# Hang stray leaves under a cluster buffer
-# A leaf that the tree builder leaves in a cluster of its own hangs on a
-# net of the last H-tree level, one stage short of the others, so it moves
-# to the output of the nearest cluster buffer.
-set strays 0
-foreach leaf $leaves {
-  set input [$leaf findITerm [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]]
-  if {![string match clkbuf_leaf_* [[[[$input getNet] getFirstOutput] getInst] getName]]} {
-    $input disconnect
-    $input connect [[[nearest_cluster_buffer $leaf] findITerm Y] getNet]
-    incr strays
-  }
-}
-puts "cts: $strays stray leaves moved under a cluster buffer"
-
-# Hang each memory gate on the tree
-# A memory's clock must lead the mean fast-corner arrival at the registers
-# that launch into it by about 25 ps. Its gate is hung on the net that
-# feeds the H-tree buffer above the nearest cluster buffer, so the memory
-# skips two buffer stages (about 30 ps at FF) against the gate's own delay,
-# which exceeds a leaf's by about 10 ps. The gates are hung before the
-# levels are aligned, so that the alignment sees their load.
-foreach driver [dict keys $memory_leaves] {
-  set branch [[[[[nearest_cluster_buffer $driver] findITerm A] getNet] getFirstOutput] getInst]
-  [$driver findITerm CLK] connect [[$branch findITerm A] getNet]
-}
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
@@ -345,32 +292,20 @@ proc sizes {inst} {
   } elseif {[string match core_clk_leaf* [$inst getName]]} {
     return {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
   }
-  return {BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-}
-
-# Worst slew at the loads of a cell, late at SS
-proc load_slew {cell} {
-  set worst 0.0
-  foreach iterm [[[$cell getFirstOutput] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
-    }
-  }
-  return $worst
+  return {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 }
 
 # Align the output arrivals of one tree level by sizing
 # Each cell takes the size that brings its output, late at SS and early at
-# FF, nearest the level's median, among the sizes that keep the slew at
-# every load under a limit at SS, or else the strongest. Sizing makes up
-# for uneven loads, which the tree builder leaves at its last level and the
-# leaf clusters leave below it. The levels are aligned from the root down,
-# so that each level also absorbs what the level above left. A swap drops
-# the estimated wires of the net that feeds the cell, which shifts every
-# size's delay alike, so each size is judged by how far its delay differs
-# from that of the present size under the same swap.
-proc align_level {cells slew_limit} {
+# FF, nearest the level's median, as long as its output slew at SS stays
+# under 65 ps (about 43 ps at TT). Sizing makes up for uneven loads, which
+# the tree builder leaves at its last level and the leaf clusters leave
+# below it, and the levels are aligned from the root down, so that each
+# level also absorbs what the level above left. A swap drops the estimated
+# wires of the net that feeds the cell, which shifts every size's delay
+# alike, so each size is judged by how far its delay differs from that of
+# the present size under the same swap.
+proc align_level {cells} {
   set outputs [lmap cell $cells {sta::find_pin [$cell getName]/[[[$cell getFirstOutput] getMTerm] getName]}]
   set late_outputs [lmap pin $outputs {get_property $pin arrival_max_rise}]
   set early_outputs [lmap pin $outputs {get_property $pin arrival_min_rise}]
@@ -381,24 +316,19 @@ proc align_level {cells slew_limit} {
     set input [sta::find_pin [$cell getName]/[expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]]
     set original [[$cell getMaster] getName]
     set delays [dict create]
-    set usable {}
-    foreach size [lsort -unique [concat [sizes $cell] $original]] {
+    foreach size [sizes $cell] {
       $cell swapMaster [[ord::get_db] findMaster $size]
-      dict set delays $size [list \
-        [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}] \
-        [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]]
-      if {[load_slew $cell] <= $slew_limit} {
-        lappend usable $size
+      if {[get_property $output slew_max_rise] <= 65.0 || $size eq $original} {
+        dict set delays $size [list \
+          [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}] \
+          [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]]
       }
     }
-    if {![llength $usable]} {
-      set usable [lrange [sizes $cell] end end]
-    }
     lassign [dict get $delays $original] late_now early_now
-    set best ""
-    set best_error 1e12
-    foreach size $usable {
-      lassign [dict get $delays $size] late_delay early_delay
+    set best $original
+    set best_error [expr {abs($late - $late_target) + abs($early - $early_target)}]
+    dict for {size delay} $delays {
+      lassign $delay late_delay early_delay
       set error [expr {abs($late + $late_delay - $late_now - $late_target) \
         + abs($early + $early_delay - $early_now - $early_target)}]
       if {$error < $best_error} {
@@ -416,22 +346,17 @@ proc align_level {cells slew_limit} {
 }
 
 # Tree levels from the root down, then the leaf drivers
-# A global route of a trial tree raised the slew at most loads by a few
-# picoseconds, but up to threefold on a few nets, so the tree's levels,
-# whose nets are long, keep their loads under 45 ps at SS, and the leaves
-# under 60 ps (about 40 ps at TT, against the limit of 60 ps at TT).
 set levels [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^clkbuf_(\d+|leaf)_} [$inst getName] - level]} {
+  if {[regexp {^clkbuf_(\d+|leaf)_} [$inst getName]]} {
+    regexp {^clkbuf_(\d+|leaf)_} [$inst getName] - level
     dict lappend levels [expr {$level eq "leaf" ? 99 : $level}] $inst
   }
 }
 dict set levels 100 $leaves
 foreach level [lsort -integer [dict keys $levels]] {
   set cells [dict get $levels $level]
-  set start [clock seconds]
-  set changed [align_level $cells [expr {$level == 100 ? 60.0 : 45.0}]]
-  puts "cts: level $level, $changed of [llength $cells] cells resized in [expr {[clock seconds] - $start}] s"
+  puts "cts: level $level, [align_level $cells] of [llength $cells] cells resized"
 }
 set sizes [dict create]
 foreach leaf $leaves {
@@ -441,19 +366,72 @@ puts "cts: leaf sizes $sizes"
 detailed_placement
 estimate_parasitics -placement
 
+# Taps for the memory gates
+# Nets of the first two levels span half the block, so a gate hung on one
+# would read a long wire.
+set taps {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_(leaf|[2-9]|\d\d)_} [$inst getName]]} {
+    lappend taps [[$inst findITerm Y] getNet]
+  }
+}
+
 # Clock arrival at a pin, early at the fast corner or late at the slow one
 proc arrival {pin_name side} {
   return [get_property [get_pins $pin_name] arrival_${side}_rise]
+}
+proc driver_pin {net} {
+  set driver [$net getFirstOutput]
+  return "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
 }
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-# Report the memories' lead
+# Taps whose driver lies within a distance of a point, nearest first
+proc near_taps {x y distance} {
+  global taps dbu
+  set near {}
+  foreach net $taps {
+    lassign [[[$net getFirstOutput] getInst] getLocation] net_x net_y
+    set span [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$span <= $distance * $dbu} {
+      lappend near [list $span $net]
+    }
+  }
+  return [lmap item [lsort -integer -index 0 $near] {lindex $item 1}]
+}
+
+# Hang each memory gate on the tree
+# A memory's clock must lead the mean fast-corner arrival at the registers
+# that launch into it by 25 ps. The gate is tried on each of the eight
+# nearest taps within 40 um and stays on the one that gives the lead most
+# nearly.
+set lead 25.0
 dict for {driver memory} $memory_leaves {
+  set clock_pin [$driver findITerm CLK]
   set launch_mean [mean [lmap pin [dict get $launchers $memory] {arrival $pin min}]]
+  set memory_pin [$memory getName]/clk
+  lassign [$driver getLocation] x y
+  set best ""
+  set best_error 1e12
+  foreach net [lrange [near_taps $x $y 40] 0 7] {
+    if {[$clock_pin getNet] ne "NULL"} {
+      $clock_pin disconnect
+    }
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    set error [expr {abs($launch_mean - [arrival $memory_pin min] - $lead)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best $net
+    }
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  estimate_parasitics -placement
   puts [format "cts: %s clocked from %s, %.1f ps ahead of its launching registers at FF" \
-    [$memory getName] [[[$driver findITerm CLK] getNet] getName] [expr {$launch_mean - [arrival [$memory getName]/clk min]}]]
+    [$memory getName] [$best getName] [expr {$launch_mean - [arrival $memory_pin min]}]]
 }
 
 # Save the tree before repair, for diagnosis
