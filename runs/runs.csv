@@ -66,5 +66,6 @@ E9g,2026-12-21,9d7b440,idwt_engine,"global route with repair, scan flop sizing",
 T7,2026-12-21,9d7b440 with the E9 placement abstract,ijiraq_idwt,placement,14.5,0.0,0.9,,,,87166,baseline for the release_half copies; hold at SS with ideal clocks,56.1,4.8
 T7b,2026-12-21,a77e2b5 with the E9 placement abstract,ijiraq_idwt,placement,39.2,0.0,-3.9,,,,86369,"16 copies of release_half in each ingress port (one per 16-bit write_data slice): setup +39.2 ps against +14.5 ps in T7, 797 fewer cells (20,631 buffers and inverters against 21,484); hold at SS with ideal clocks, before the tree",53.5,4.4
 E9r,2026-12-21,9d7b440,idwt_engine,detailed route,-28.9,-1483.1,1.1,,"0 markers after 7 passes (25,347 after the first)",,,"router at 8 threads: 115 min in the router against 58 min for E8r with the same settings and a like netlist, 36.1 GB in the router (37.0 GB stage peak); the machine showed up to 31% CPU steal during the first pass; timing on the flow extraction as the ECO stage reads it, worst still the u_queue gate enables from pix_ready",132.7,37.0
+E9e,2026-12-21,9d7b440,idwt_engine,first ECO round (stopped during routing),-28.9,-1298.8,6.0,,,,,"clock step split one leaf, port buffer on scan_out[2], two far buffers; repair on the routed extraction left flow-mode setup at -28.9 ps (TNS -1483.1 to -1298.8 ps) with 204 cells new, resized or moved and 442 nets to route; stopped in its first routing pass, since the rounds all run the same repair, and the tree stage of 623f592 was put back in the chain",24,3.9
 T7bc,2026-12-21,a77e2b5 with the E9 placement abstract (scratch),ijiraq_idwt,"clock tree on the placement abstract (trial, stopped on an error)",-477.1,,-579.7,,,,,"TOP_ENGINE_VIEWS set to the placement abstract: the engine balance read the engines' registers at 4,431 ps and built the whole top tree to about 4.45 ns at SS, then report_clock_figures stopped on a pin without a slow-scene clock edge (top_cts.tcl line 796); the trial mode is unusable as it stands and nothing was learnt about the release_half paths; port registers within 23.6 ps of their mean and clock slew 36.9 ps at most, before repair",78.6,3.2
 CI6,2026-12-21,"a77e2b5 (clean clone, empty HOME)",both levels,CI (.ci/run): function checks and quick engine placement,,,,,,,,"bench 16 of 16 (881 pixels per 1000 cycles), coverage 98.3% of lines and 97.3% of branches, mutants 29 of 30 and 17 of 20 (same four survivors), sdc, constrained and exceptions pass at both levels, floorplan check on the quick placement passes; xvfb installed by the script; run beside the engine's detailed router and first ECO round",22.8,
