@@ -67,15 +67,33 @@ xcheck-netlist: $(ENGINE_BUILD)/final.gds $(TOP_FINAL)
 # signed off, the engine first because the top reads its run's power. The
 # project's own checks run even when a level fails, and the target fails
 # if any step did.
+# The top's placement needs only the engine's placement abstract, so it
+# runs beside the engine's back end, and the engine's sign-off runs beside
+# the top's tree and global route. The top's detailed router waits for the
+# engine's sign-off, since the two together would not fit in 47 GB.
 TOP_FINAL := $(TOP_BUILD)/final.gds
 SIGNOFF_OUT := build/signoff
 
 signoff:
-	$(MAKE) engine-views
-	$(MAKE) $(TOP_FINAL)
+	$(MAKE) engine-abstract
+	@mkdir -p $(SIGNOFF_OUT); \
+	echo "signoff: top placement beside the engine's back end, log in $(SIGNOFF_OUT)/top_place.log"; \
+	$(MAKE) $(TOP_BUILD)/3_place.odb > $(SIGNOFF_OUT)/top_place.log 2>&1 & top=$$!; \
+	$(MAKE) engine-views; engine=$$?; \
+	wait $$top; place=$$?; \
+	tail -3 $(SIGNOFF_OUT)/top_place.log; \
+	if [ $$engine -ne 0 ] || [ $$place -ne 0 ]; then echo "signoff: failed: the build before the top's tree"; exit 1; fi
 	@failed=""; \
-	$(MAKE) signoff-engine || failed="$$failed signoff-engine"; \
-	$(MAKE) signoff-top || failed="$$failed signoff-top"; \
+	echo "signoff: engine sign-off beside the top's tree and global route, log in $(SIGNOFF_OUT)/idwt_engine.log"; \
+	$(MAKE) signoff-engine > $(SIGNOFF_OUT)/idwt_engine.log 2>&1 & engine=$$!; \
+	$(MAKE) $(TOP_BUILD)/5_1_grt.odb; grt=$$?; \
+	wait $$engine || failed="$$failed signoff-engine"; \
+	tail -3 $(SIGNOFF_OUT)/idwt_engine.log; \
+	if [ $$grt -eq 0 ] && $(MAKE) $(TOP_FINAL); then \
+	  $(MAKE) signoff-top || failed="$$failed signoff-top"; \
+	else \
+	  failed="$$failed top-build"; \
+	fi; \
 	$(MAKE) -k project-checks || failed="$$failed project-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: both levels and the project's checks passed"

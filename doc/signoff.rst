@@ -6,7 +6,7 @@ Ijiraq-IDWT is signed off at two levels, the hardened partition idwt_engine and 
 Running it
 ----------
 
-``make signoff`` builds both levels from the RTL to GDS, writes the engine's timing views, runs ``signoff`` on the engine and then on the top, and then runs the project's checks. The engine goes first because the top takes each engine copy's power from the engine's own run. A failed level does not stop the later steps, and the target fails at the end if any step failed. It takes several hours, so it runs outside CI. Each step also has a target of its own.
+``make signoff`` builds both levels from the RTL to GDS, writes the engine's timing views, runs ``signoff`` on the engine and then on the top, and then runs the project's checks. The engine goes first because the top takes each engine copy's power from the engine's own run. The top's placement needs only the engine's placement abstract, so it runs beside the engine's clock tree and routing (log in build/signoff/top_place.log), and the engine's sign-off runs beside the top's clock tree and global route (log in build/signoff/idwt_engine.log). The top's detailed router waits for the engine's sign-off, because the router (about 34 GB) and the engine's sign-off (about 13 GB) would not fit together in the machine's 47 GB. In the engine's rebuild E9 the top's placement and the engine's clock tree and global route ran side by side in this way. A failed level does not stop the later steps, and the target fails at the end if any step failed. It takes several hours, so it runs outside CI. Each step also has a target of its own.
 
 .. list-table::
    :header-rows: 1
