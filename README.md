@@ -79,7 +79,7 @@ Open, each with its reason in signoff/pending:
 - No sign-off run on E9. Its ECO rounds, finish, views and sign-off need about two more hours after detailed routing.
 - The top is not built past placement on the second pass. Its tree and global route on E8 (T6bg) missed setup by 185.6 ps, worst from u_ingress3/release_half through a chain of BUFx2 and a far hold buffer into the pair bank data registers. The release_half copies gained 24.7 ps at placement (T7b). The hold buffer at the far end of a wire is still to be fixed.
 - The top's routing markers in the crossing channel, slew repair after routing, IR drop with the M6 and M7 straps, and flat timing wait for the top's second pass.
-- `make signoff` from a clean checkout does not fit in six hours on this machine. The engine chain alone reached its ECO rounds 4 hours 8 minutes after synthesis began in E9.
+- `make signoff` from a clean checkout does not fit in six hours on this machine. The engine chain alone reached its ECO rounds 4 hours 8 minutes after synthesis began in E9. The target now places the top beside the engine's back end and signs the engine off beside the top's tree and global route, which hides about 1 hour 45 minutes on E9's times, but it has not been run end to end.
 - The ECO revision's layout stage has run only on a copy of the first-pass top (runs/eco_layout.rst).
 
 Known weaknesses:
