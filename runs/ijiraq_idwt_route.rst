@@ -211,3 +211,22 @@ Four causes were found and fixed between the runs:
 The tree also changed. A memory or register whose retap finds no free tree net nearby now looks half as far again on each attempt, so the two north banks of pair 2 that missed their lead by 40 to 56 ps in T6c get 4.7 to 29.1 ps ahead of their launching registers. A port register that a tap of its own leaves farther from the mean goes back to its leaf. u_pair2/column[1].enable moved from 101.8 to 26.7 ps from the mean and u_scheduler/stream[1]...next_job[3][0] from 51.4 to 36.2 ps (both at SS, against 47 ps).
 
 T6bg's worst paths start at u_ingress3/release_half, which reaches the pair write selects through a chain of four BUFx2 placement buffers of 11 to 16 loads each (286 ps at SS), and end at bank_data registers behind an HB4xp67 hold buffer that drives 19.5 fF of wire to its register (375 ps and 463 ps of slew at SS). In T6g the same path had seven such buffers. Both need fixing before detailed routing: a buffer tree or per-pair copies of release_half, and hold at the bank data registers met beside the register, or by skew, rather than by a delay cell at the far end of a wire. Global route left no overflow (17.7% of the derated capacity).
+
+Copies of release_half (T7, T7b)
+--------------------------------
+
+Each ingress port now keeps 16 copies of release_half, one per 16-bit slice of the staging word, each driving only its slice's select (commit a77e2b5). The top was placed twice on the placement abstract of the rebuilt engine E9, once without the copies (T7, commit 9d7b440) and once with them (T7b). The paths from the release_half registers were then read by hand in OpenROAD on each placement, with the placement estimate and ideal clocks:
+
+.. code-block:: text
+
+   T7  Startpoint: u_ingress1/release_half$_SDFFE_PN0P_   Endpoint: u_pair1/bank_data[106]$_DFF_P_
+        2    2.6   44.7   68.2   68.2 ^ u_ingress1/release_half$_SDFFE_PN0P_/QN (SDFHx1_ASAP7_75t_L)
+       16   11.8   76.0   58.2  126.4 ^ fanout30531/Y (BUFx2_ASAP7_75t_L)
+       12   11.9   77.8   64.1  190.5 ^ u_ingress1/place26008/Y (BUFx2_ASAP7_75t_L)
+       ...  seven more BUFx2 of 10 to 16 loads in series ...
+       14    8.7   57.6   54.7  602.2 ^ u_ingress1/place26001/Y (BUFx2_ASAP7_75t_L)
+                                 122.6   slack (MET)
+   T7b Startpoint: u_ingress3/release_half$_SDFFE_PN0P_   Endpoint: u_arbiter/candidate_ll[4]$_DFFE_PP_
+                                 303.8   slack (MET)
+
+Without the copies, placement's repair strings the select's 270 loads along a chain of nine BUFx2, each feeding the next beside its own loads, so the last slices see the select 534 ps after the register. With the copies the worst path from any release_half register is an arbiter path with 303.8 ps to spare, and no write-data path appears among the worst. The whole placement's worst moved from +14.5 ps (u_ingress3/ctx_level to ctx_region_bank) to +39.2 ps (a scheduler stream's state), with 797 fewer cells (runs/ijiraq_idwt_place_t7b.png). Neither placement went further: the tree trial on the abstract (T7bc) stopped on an error, and the top's tree needs the routed engine's views.
