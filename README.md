@@ -27,7 +27,7 @@ Each figure names its run, and runs/runs.csv gives the commit, run time and peak
 | Engine hold | slack of at least 0 at FF | first pass -4.0 ps in sign-off; E8 -0.14 ps in sign-off after its second ECO round (S-E8h) and +5.9 ps on the flow's extraction after the third (E8e3); E9 routed +1.1 ps on the flow's extraction | sign-off on E6, S-E8h, E8e3, E9r | open |
 | Engine hold buffers | (utilization target) | 11,798 in the first pass, 6,515 in E8 finished, 5,338 in E9 through global route (3,982 at the tree) | E6, E8f, E9g | improved |
 | Engine routing markers | none | 0 after 8 passes in the first pass, 0 after 7 in E8 (58 min in the router) and in E9 (115 min, on a host with CPU steal) | E6, E8r, E9r | met |
-| Top setup, 943 ps | slack of at least 0 | -200.7 ps in sign-off on the first pass; -185.6 ps at global route on E8 (T6bg); +39.2 ps at placement with the release_half copies (T7b, +14.5 ps without them in T7) | sign-off run three on T4f, T6bg, T7b | open |
+| Top setup, 943 ps | slack of at least 0 | -200.7 ps in sign-off on the first pass; -185.6 ps at global route on E8 (T6bg); +39.2 ps at placement with the release_half copies (T7b; +14.5 ps without them in T7, on another path) | sign-off run three on T4f, T6bg, T7b | open |
 | Top hold | slack of at least 0 at FF | -90.7 ps in sign-off on the first pass | sign-off run three on T4f | open |
 | Top routing markers | none | 5,133 after a capped route, most in the crossing channel (runs/ijiraq_idwt_markers.png) | T4r | open |
 | Engine utilization | 48% of the free area, within 4 points | 48.8% at placement (E7, E9), 52.3% finished in E8; 54.3% finished in the first pass | E7, E9, E8f, E6 | open (0.3 points over in E8) |
@@ -77,7 +77,7 @@ Open, each with its reason in signoff/pending:
 
 - Engine setup on E9. The rebuilt engine's routed block misses setup by 14.2 ps in func mode, from u_control's vertical_level into lane 2, and by 28.9 ps in flow mode, from pix_ready into the output queue's gate clones, whose clock comes one stage before their registers'. The first ECO round's repair did not move the flow-mode figure. E8, with the earlier tree stage, met setup in sign-off. The earlier tree stage is back in the chain for the next build. The two paths can also be fixed at their cause, by copying vertical_level per lane and registering the queue's gate enable, both RTL changes.
 - No sign-off run on E9. Its ECO rounds, finish, views and sign-off need about two more hours after detailed routing.
-- The top is not built past placement on the second pass. Its tree and global route on E8 (T6bg) missed setup by 185.6 ps, worst from u_ingress3/release_half through a chain of BUFx2 and a far hold buffer into the pair bank data registers. The release_half copies gained 24.7 ps at placement (T7b). The hold buffer at the far end of a wire is still to be fixed.
+- The top is not built past placement on the second pass. Its tree and global route on E8 (T6bg) missed setup by 185.6 ps, worst from u_ingress3/release_half through a chain of BUFx2 and a far hold buffer into the pair bank data registers. With the release_half copies, the paths from those registers have 303.8 ps to spare at placement against 122.6 ps through a chain of nine BUFx2 without them (T7b, T7, runs/ijiraq_idwt_route.rst). The hold buffer at the far end of a wire is still to be fixed.
 - The top's routing markers in the crossing channel, slew repair after routing, IR drop with the M6 and M7 straps, and flat timing wait for the top's second pass.
 - `make signoff` from a clean checkout does not fit in six hours on this machine. The engine chain alone reached its ECO rounds 4 hours 8 minutes after synthesis began in E9. The target now places the top beside the engine's back end and signs the engine off beside the top's tree and global route, which hides about 1 hour 45 minutes on E9's times, but it has not been run end to end.
 - The ECO revision's layout stage has run only on a copy of the first-pass top (runs/eco_layout.rst).
