@@ -64,7 +64,7 @@ E9,2026-12-21,9d7b440,idwt_engine,placement (rebuilt from the committed flow),-2
 E9c,2026-12-21,9d7b440,idwt_engine,clock tree and repair,-47.3,-1625.2,5.7,,,,112767,"the clock tree stage of a477c84 (T14n's version), first time in the build chain: register arrivals 356.7 to 399.3 ps at SS (std 4.4) and 194.0 to 214.9 ps at FF (std 2.8), worst clock slew 64.4 ps at SS; 3,982 hold buffers as in T14n; memories 20.4 to 29.6 ps ahead of their launchers at FF",25.1,2.3
 E9g,2026-12-21,9d7b440,idwt_engine,"global route with repair, scan flop sizing",-46.3,-4284.0,6.0,0,,,114404,"-168.5 ps after global routing before repair; worst after repair pix_ready into u_queue's leaf clock gate enables (g_entry[9].u_gate/u_icg_leaf4/ENA -45.3 ps): input budget 471.5 ps after the 404.7 ps reference, six repair buffers, capture at the gate's clock 312.0 ps; 1,356 hold buffers; E8g reached -27.0 ps with the earlier tree; sent to detailed routing as the build chain does",50.4,3.7
 T7,2026-12-21,9d7b440 with the E9 placement abstract,ijiraq_idwt,placement,14.5,0.0,0.9,,,,87166,baseline for the release_half copies; hold at SS with ideal clocks,56.1,4.8
-T7b,2026-12-21,a77e2b5 with the E9 placement abstract,ijiraq_idwt,placement,39.2,0.0,-3.9,,,,86369,"16 copies of release_half in each ingress port (one per 16-bit write_data slice): setup +39.2 ps against +14.5 ps in T7, 797 fewer cells (20,631 buffers and inverters against 21,484); hold at SS with ideal clocks, before the tree",53.5,4.4
+T7b,2026-12-21,a77e2b5 with the E9 placement abstract,ijiraq_idwt,placement,39.2,0.0,-3.9,,,,86369,"16 copies of release_half in each ingress port (one per 16-bit write_data slice): worst path from the release_half registers +303.8 ps against +122.6 ps in T7 (nine BUFx2 in series there); whole-design worst +39.2 ps (a scheduler stream's state) against +14.5 ps in T7 (ingress ctx_level); 797 fewer cells (20,631 buffers and inverters against 21,484); hold at SS with ideal clocks, before the tree",53.5,4.4
 E9r,2026-12-21,9d7b440,idwt_engine,detailed route,-28.9,-1483.1,1.1,,"0 markers after 7 passes (25,347 after the first)",,,"router at 8 threads: 115 min in the router against 58 min for E8r with the same settings and a like netlist, 36.1 GB in the router (37.0 GB stage peak); the machine showed up to 31% CPU steal during the first pass; timing on the flow extraction as the ECO stage reads it, worst still the u_queue gate enables from pix_ready",132.7,37.0
 E9e,2026-12-21,9d7b440,idwt_engine,first ECO round (stopped during routing),-28.9,-1298.8,6.0,,,,,"clock step split one leaf, port buffer on scan_out[2], two far buffers; repair on the routed extraction left flow-mode setup at -28.9 ps (TNS -1483.1 to -1298.8 ps) with 204 cells new, resized or moved and 442 nets to route; stopped in its first routing pass, since the rounds all run the same repair, and the tree stage of 623f592 was put back in the chain",24,3.9
 T7bc,2026-12-21,a77e2b5 with the E9 placement abstract (scratch),ijiraq_idwt,"clock tree on the placement abstract (trial, stopped on an error)",-477.1,,-579.7,,,,,"TOP_ENGINE_VIEWS set to the placement abstract: the engine balance read the engines' registers at 4,431 ps and built the whole top tree to about 4.45 ns at SS, then report_clock_figures stopped on a pin without a slow-scene clock edge (top_cts.tcl line 796); the trial mode is unusable as it stands and nothing was learnt about the release_half paths; port registers within 23.6 ps of their mean and clock slew 36.9 ps at most, before repair",78.6,3.2
