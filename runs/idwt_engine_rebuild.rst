@@ -87,3 +87,5 @@ Decision
 --------
 
 E9 shows that the later tree stage costs setup that routing and the ECO rounds do not recover: -28.9 ps routed against E8r's -4.8 ps, on the same placement and the same routing, repair and ECO scripts. E8's tree reached +0.5 ps after the ECO and passed slack in sign-off (S-E8f), and the ECO rounds' clock step cleared its clock slew misses (S-E8g passed clocks). The tree stage of commit 623f592 therefore returns to the chain, so that ``make`` builds E8's tree on the unchanged placement, followed by the three ECO rounds. The later stage's gains (3,982 hold buffers at the tree against 4,810, 44.5 ps of clock slew at TT) stay in runs/idwt_engine_clock_tree.rst for a later attempt together with a fix of the two paths at their cause: vertical_level copied per lane, and the output queue's gate enable registered. E9 was stopped during the first round's routing, once its repair had shown no setup gain, and has no sign-off run.
+
+The chain was started again from the tree on commit 1f8efeb (run E10c). Before repair, its register clock arrivals lie between 338.9 and 380.7 ps at SS (standard deviation 5.3 ps) and between 179.9 and 205.3 ps at FF (3.5 ps), with 81.1 ps of worst clock slew, the figures of E8, so the chain rebuilds E8's tree exactly. The stage's repair, and everything after it, had not run when this record was written.

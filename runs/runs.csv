@@ -69,3 +69,4 @@ E9r,2026-12-21,9d7b440,idwt_engine,detailed route,-28.9,-1483.1,1.1,,"0 markers 
 E9e,2026-12-21,9d7b440,idwt_engine,first ECO round (stopped during routing),-28.9,-1298.8,6.0,,,,,"clock step split one leaf, port buffer on scan_out[2], two far buffers; repair on the routed extraction left flow-mode setup at -28.9 ps (TNS -1483.1 to -1298.8 ps) with 204 cells new, resized or moved and 442 nets to route; stopped in its first routing pass, since the rounds all run the same repair, and the tree stage of 623f592 was put back in the chain",24,3.9
 T7bc,2026-12-21,a77e2b5 with the E9 placement abstract (scratch),ijiraq_idwt,"clock tree on the placement abstract (trial, stopped on an error)",-477.1,,-579.7,,,,,"TOP_ENGINE_VIEWS set to the placement abstract: the engine balance read the engines' registers at 4,431 ps and built the whole top tree to about 4.45 ns at SS, then report_clock_figures stopped on a pin without a slow-scene clock edge (top_cts.tcl line 796); the trial mode is unusable as it stands and nothing was learnt about the release_half paths; port registers within 23.6 ps of their mean and clock slew 36.9 ps at most, before repair",78.6,3.2
 CI6,2026-12-21,"a77e2b5 (clean clone, empty HOME)",both levels,CI (.ci/run): function checks and quick engine placement,,,,,,,,"bench 16 of 16 (881 pixels per 1000 cycles), coverage 98.3% of lines and 97.3% of branches, mutants 29 of 30 and 17 of 20 (same four survivors), sdc, constrained and exceptions pass at both levels, floorplan check on the quick placement passes; xvfb installed by the script; run beside the engine's detailed router and first ECO round",22.8,
+E10c,2026-12-21,1f8efeb,idwt_engine,clock tree (repair still running when recorded),,,,,,,,"the tree stage of 623f592 back in the chain, on E9's placement: register arrivals 338.9 to 380.7 ps at SS (std 5.3) and 179.9 to 205.3 ps at FF (std 3.5), worst clock slew 81.1 ps, memories 3.4 to 23.5 ps ahead of their launchers at FF, all as in E8, so the chain rebuilds E8's tree exactly; -162.6 ps setup and -41.7 ps hold before repair; 46 min to this point (34 min for the whole stage in E8)",46,
