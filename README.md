@@ -64,7 +64,7 @@ Closed: the specification (doc/), the bit-true reference model with its error bo
 Done in the second pass:
 
 - The register hook (flow/scripts/synth_registers.tcl) is in both levels' synthesis, so Yosys keeps every register's encoding and flop. The rtl check passed on the E8 engine (S-E8f).
-- The engine's outline is fixed at 317.52 x 118.80 um. The 25-bit lanes and the hook give 48.6% of the free area at synthesis and 48.8% at placement.
+- The engine's outline is fixed at 317.52 x 118.80 um. The 25-bit lanes and the hook give 48.6% of the free area at synthesis (E7) and 48.8% at placement (E7, repeated in E9).
 - The engine's inputs have an 80 ps slew budget, each data input drives a BUFx4 at its pin, and the views carry the budget as each input pin's max_transition. The views leave out the port driver and load that write_timing_model would add to every arc.
 - Repair works with a fanout limit of 16 at both levels.
 - The engine's clock tree clones each clock gate into leaf clusters, with no delay buffers (runs/idwt_engine_clock_tree.rst). Hold buffers fell from 11,798 (E6) to 6,515 (E8) and 5,338 through global route (E9).
@@ -76,7 +76,7 @@ Done in the second pass:
 Open, each with its reason in signoff/pending:
 
 - Engine setup on E9. The rebuilt engine's routed block misses setup by 14.2 ps in func mode, from u_control's vertical_level into lane 2, and by 28.9 ps in flow mode, from pix_ready into the output queue's gate clones, whose clock comes one stage before their registers'. The first ECO round's repair did not move the flow-mode figure. E8, with the earlier tree stage, met setup in sign-off. The earlier tree stage is back in the chain for the next build. The two paths can also be fixed at their cause, by copying vertical_level per lane and registering the queue's gate enable, both RTL changes.
-- No sign-off run on E9. Its ECO rounds, finish, views and sign-off need about two more hours after detailed routing.
+- No sign-off run on any engine built from the current chain. E9 was stopped in its first ECO round, and the chain restarted with E8's tree (E10c) had reached only the tree stage's repair. From the tree to a sign-off verdict took about 6 hours on E9's host times (tree 25 min, global route 50, detailed route 133, three ECO rounds about 70, finish and views about 20, sign-off about 45).
 - The top is not built past placement on the second pass. Its tree and global route on E8 (T6bg) missed setup by 185.6 ps, worst from u_ingress3/release_half through a chain of BUFx2 and a far hold buffer into the pair bank data registers. With the release_half copies, the paths from those registers have 303.8 ps to spare at placement against 122.6 ps through a chain of nine BUFx2 without them (T7b, T7, runs/ijiraq_idwt_route.rst). The hold buffer at the far end of a wire is still to be fixed.
 - The top's routing markers in the crossing channel, slew repair after routing, IR drop with the M6 and M7 straps, and flat timing wait for the top's second pass.
 - `make signoff` from a clean checkout does not fit in six hours on this machine. The engine chain alone reached its ECO rounds 4 hours 8 minutes after synthesis began in E9. The target now places the top beside the engine's back end and signs the engine off beside the top's tree and global route, which hides about 1 hour 45 minutes on E9's times, but it has not been run end to end.
