@@ -230,3 +230,67 @@ Each ingress port now keeps 16 copies of release_half, one per 16-bit slice of t
                                  303.8   slack (MET)
 
 Without the copies, placement's repair strings the select's 270 loads along a chain of nine BUFx2, each feeding the next beside its own loads, so the last slices see the select 534 ps after the register. With the copies the worst path from any release_half register is an arbiter path with 303.8 ps to spare, and no write-data path appears among the worst. The whole placement's worst moved from +14.5 ps (u_ingress3/ctx_level to ctx_region_bank) to +39.2 ps (a scheduler stream's state), with 797 fewer cells (runs/ijiraq_idwt_place_t7b.png). Neither placement went further: the tree trial on the abstract (T7bc) stopped on an error, and the top's tree needs the routed engine's views.
+
+Tree and global route on the routed E9 views (T7c, T7g)
+-------------------------------------------------------
+
+The top's tree needs the routed engine's views, and no engine built by the current chain was finished when these runs were made. The views stage (flow/scripts/views.tcl, one corner a session) was therefore run on a copy of E9's routed block before its ECO rounds (E9r's 5_route.odb and 5_route.spef in place of final.odb and final.spef), and the top's tree and global-route stages ran on a copy of T7b's placement with those views, with the committed scripts of commit 72164e8. The engine's boundary is the same in every build from E7's placement on; its arcs are E9r's, so the figures show the top's own behaviour, not its final slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Setup WNS at SS (ps)
+     - Hold WNS at FF (ps)
+     - Cells
+     - Hold buffers
+   * - T7c, before repair
+     - tree
+     - -6.9
+     - -88.2 (-116.1 at SS)
+     -
+     -
+   * - T7c
+     - tree and repair (45 min, 3.0 GB)
+     - -13.8
+     - -21.8
+     - 114,509
+     - 3,332
+   * - T7g
+     - global route and repair (23 min, 5.6 GB)
+     - -63.2
+     - -2.8
+     - 116,260
+     - 1,738
+
+At the tree (before repair, placement estimate) the core_clk registers arrive between 637.3 and 741.2 ps at SS (mean 682.4, std 21.1) and between 338.3 and 420.6 ps at FF (std 16.4); no repair cell is on a clock net, the 286 port registers are within 39.7 ps of the mean at SS, and the 25 top memories lead their launching registers by 5.8 to 41.1 ps at FF (mean 27.2). The engines' registers arrive at 663 ps at SS and 427.5 ps at FF, and the top's registers that meet them 3.7 ps later at SS but 61 ps earlier at FF. Against T6bc (the same stage on E8's views, before the release_half copies), setup after repair went from -71.2 to -13.8 ps and hold from -64.4 to -21.8 ps.
+
+The tree's hold repair stopped with 275 endpoints about 20 ps short at FF (RSZ-0064), all of them input ports into the ingress beat registers, whose setup slack at SS was 46 ps or more. Global route's hold rounds then met them with HB4xp67 cells of about 106 ps at SS, and those paths now miss setup. Global route left no overflow (14.8% of the derated capacity).
+
+The 66 failing endpoints of T7g, grouped by start and end (read by hand in OpenROAD on the global-route estimate at SS; skew is capture minus launch clock arrival):
+
+.. code-block:: text
+
+   count  worst  skew    in series on the path                       start -> end
+    28   -63.2  -132.8  6 BUFx2 of 11-16 loads (450 ps), 1 HB4 (148)  u_arbiter/grant_write_port -> u_pair2/bank_data
+    23   -63.2  -132.2  6 BUFx2 (450 ps), 1 HB4 (148)                 u_arbiter/grant_write_port -> u_pair1/bank_data
+     1   -47.1  +357.2                                                u_engine0 -> scan_out (flow mode)
+     2   -42.2  -121.6  1 HB4 (106)                                   s1_axis_tdata -> u_ingress1/beat_data
+     1   -35.9  -133.8  1 HB4 (119)                                   s2_axis_tvalid -> u_ingress2/accepted
+     3   -26.7    -6.4  5 HB4 (639 ps)                                u_ingress1/ctx_block_start -> ctx_column_offset
+     3   -26.6  -149.2  5 BUFx2 (376 ps), 1 HB4 (200)                 u_arbiter/grant_write_port -> u_pair0/bank_data
+     1   -19.9  -179.6                                                u_merge/fifo_data -> u_trunk_high/stg_data
+     1   -16.4  -154.8  2 BUFx2 (127 ps)                              scheduler sequencer state -> stream state
+     1    -7.4   -12.7  4 HB4 (485 ps)                                u_ingress3/ctx_high -> ctx_admitted
+     1    -6.5   -38.6  1 BUFx2 (55 ps), 5 HB4 (563 ps)              u_progress pair01 -> slow_done
+     1    -5.3  -104.4  1 BUFx2 (77 ps), 2 HB4 (196 ps)             u_config/start -> pending
+
+Two causes stand out.
+
+* The select of the 256-bit write data, u_arbiter/grant_write_port, drives 256 four-way selects spread over the three pair channels, and placement's repair strings it through six BUFx2 in series, as it did release_half before its copies. It carries 54 of the 66 failing endpoints.
+* The tree balances the top's registers to the engines' insertion at SS with long chains of delay buffers on each column branch (19 to 21 BUFx12f in series, delaybuf_69 to 87 and 97 to 117), and branches that agree at SS part at FF. u_ingress1/ctx_block_start and ctx_column_offset, in the same unit, hang on the branches of clock_column_0 and clock_column_1: their clocks arrive at 670.3 and 663.9 ps at SS but at 358.7 and 486.3 ps at FF, so hold repair pads the path with five HB4xp67 (639 ps at SS) and it misses setup by 26.7 ps. Across all registers, the arrival at FF departs from the SS arrival scaled by the corners' mean ratio by -15.3 to +33.6 ps (std 9.5); the merge and FIFO registers that meet the engines' outputs are the latest at FF (+33 ps) and the ingress quad registers the earliest (-12 to -14 ps).
+
+The first is fixed in the RTL below. The second needs the tree stage to put the delay that the engines' insertion asks for into one chain that all the top's registers share, ahead of the column split, or to balance the columns at both corners as the engine's tree does; that is not done yet.
+
+A probe of a generic fix for the first cause was read and not taken into the flow: removing the placement repair buffers of the 234 nets whose repair buffers lay three or more deep (3,786 buffers) and building a bisection tree of BUFx4f for each, with groups of at most 12 loads, took 11 minutes and left placement's worst slack at +9.0 ps against +39.2 ps, because repair's chains drive the most critical loads first and a geometric tree does not.

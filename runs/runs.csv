@@ -70,3 +70,6 @@ E9e,2026-12-21,9d7b440,idwt_engine,first ECO round (stopped during routing),-28.
 T7bc,2026-12-21,a77e2b5 with the E9 placement abstract (scratch),ijiraq_idwt,"clock tree on the placement abstract (trial, stopped on an error)",-477.1,,-579.7,,,,,"TOP_ENGINE_VIEWS set to the placement abstract: the engine balance read the engines' registers at 4,431 ps and built the whole top tree to about 4.45 ns at SS, then report_clock_figures stopped on a pin without a slow-scene clock edge (top_cts.tcl line 796); the trial mode is unusable as it stands and nothing was learnt about the release_half paths; port registers within 23.6 ps of their mean and clock slew 36.9 ps at most, before repair",78.6,3.2
 CI6,2026-12-21,"a77e2b5 (clean clone, empty HOME)",both levels,CI (.ci/run): function checks and quick engine placement,,,,,,,,"bench 16 of 16 (881 pixels per 1000 cycles), coverage 98.3% of lines and 97.3% of branches, mutants 29 of 30 and 17 of 20 (same four survivors), sdc, constrained and exceptions pass at both levels, floorplan check on the quick placement passes; xvfb installed by the script; run beside the engine's detailed router and first ECO round",22.8,
 E10c,2026-12-21,1f8efeb,idwt_engine,clock tree (repair still running when recorded),,,,,,,,"the tree stage of 623f592 back in the chain, on E9's placement: register arrivals 338.9 to 380.7 ps at SS (std 5.3) and 179.9 to 205.3 ps at FF (std 3.5), worst clock slew 81.1 ps, memories 3.4 to 23.5 ps ahead of their launchers at FF, all as in E8, so the chain rebuilds E8's tree exactly; -162.6 ps setup and -41.7 ps hold before repair; 46 min to this point (34 min for the whole stage in E8)",46,
+T7c,2026-12-21,"72164e8 scripts on a copy of T7b, with views written from E9r's routed block",ijiraq_idwt,clock tree and repair (trial on pre-ECO engine views),-13.8,-17.0,-21.8,,,,114509,"before repair -6.9 ps setup and -88.2 ps hold at FF; registers 637.3 to 741.2 ps at SS (std 21.1), 338.3 to 420.6 ps at FF; no repair cell on a clock net; memories 5.8 to 41.1 ps ahead at FF; 3,332 hold buffers; hold repair stopped (RSZ-0064) with 275 input ports into the ingress beat registers about 20 ps short at FF",45.1,3.0
+T7g,2026-12-21,72164e8 scripts on T7c,ijiraq_idwt,global route with repair on the read-back estimate (trial on pre-ECO engine views),-63.2,-1659.2,-2.8,0 (14.8% of derated capacity),,,116260,"66 failing endpoints; 54 from u_arbiter/grant_write_port through six BUFx2 in series (450 ps) and an HB4 (148 ps) into pair 1 and 2 bank data with -133 ps skew; ctx_block_start to ctx_column_offset padded with five HB4 (639 ps) because their column branches arrive 6 ps apart at SS and 128 ps apart at FF; 1,738 hold buffers",22.8,5.6
+T8,2026-12-21,working tree of 72164e8 with 16 copies of grant_write_port,ijiraq_idwt,placement,17.4,0.0,-9.4,,,,87069,"one copy of the write data select per 16-bit slice (32 flops); worst u_progress clear_window into u_presence clear_now; synthesized 81,757 cells and 14,087 flops; hold at SS with ideal clocks",,4.8

@@ -27,6 +27,11 @@ module idwt_staging_arbiter (
   output reg [5:0] grant_read_step,
   output reg grant_write_valid,
   output reg [1:0] grant_write_port,
+  // Sixteen copies of grant_write_port, one per 16-bit slice of the write
+  // data select, which spans the three pair channels: as one net, placement
+  // repair strung it through six BUFx2 in series (450 ps at SS in the top's
+  // trial global route T7bg).
+  output reg [31:0] grant_write_port_slice,
   output reg [4:0] grant_write_bank,
   output reg [7:0] grant_write_row,
   output reg set_valid,
@@ -152,6 +157,7 @@ module idwt_staging_arbiter (
     grant_read_first <= read_first[read_engine];
     grant_read_step <= read_step[read_engine * 6 +: 6];
     grant_write_port <= candidate_port;
+    grant_write_port_slice <= {16{candidate_port}};
     grant_write_bank <= candidate_bank;
     grant_write_row <= candidate_row;
     set_group <= candidate_group;

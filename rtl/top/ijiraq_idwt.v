@@ -404,6 +404,7 @@ module ijiraq_idwt (
   wire [5:0] grant_read_step;
   wire grant_write_valid;
   wire [1:0] grant_write_port;
+  wire [31:0] grant_write_port_slice;
   wire [4:0] grant_write_bank;
   wire [7:0] grant_write_row;
 
@@ -432,6 +433,7 @@ module ijiraq_idwt (
     .grant_read_step(grant_read_step),
     .grant_write_valid(grant_write_valid),
     .grant_write_port(grant_write_port),
+    .grant_write_port_slice(grant_write_port_slice),
     .grant_write_bank(grant_write_bank),
     .grant_write_row(grant_write_row),
     .set_valid(set_valid),
@@ -448,7 +450,7 @@ module ijiraq_idwt (
 
   idwt_write_select u_write_select (
     .port_data(port_data),
-    .port(grant_write_port),
+    .port_slice(grant_write_port_slice),
     .write_data(write_data)
   );
 
