@@ -88,4 +88,46 @@ Decision
 
 E9 shows that the later tree stage costs setup that routing and the ECO rounds do not recover: -28.9 ps routed against E8r's -4.8 ps, on the same placement and the same routing, repair and ECO scripts. E8's tree reached +0.5 ps after the ECO and passed slack in sign-off (S-E8f), and the ECO rounds' clock step cleared its clock slew misses (S-E8g passed clocks). The tree stage of commit 623f592 therefore returns to the chain, so that ``make`` builds E8's tree on the unchanged placement, followed by the three ECO rounds. The later stage's gains (3,982 hold buffers at the tree against 4,810, 44.5 ps of clock slew at TT) stay in runs/idwt_engine_clock_tree.rst for a later attempt together with a fix of the two paths at their cause: vertical_level copied per lane, and the output queue's gate enable registered. E9 was stopped during the first round's routing, once its repair had shown no setup gain, and has no sign-off run.
 
-The chain was started again from the tree on commit 1f8efeb (run E10c). Before repair, its register clock arrivals lie between 338.9 and 380.7 ps at SS (standard deviation 5.3 ps) and between 179.9 and 205.3 ps at FF (3.5 ps), with 81.1 ps of worst clock slew, the figures of E8, so the chain rebuilds E8's tree exactly. The stage's repair, and everything after it, had not run when this record was written.
+The chain was started again from the tree on commit 1f8efeb (run E10c). Before repair, its register clock arrivals lie between 338.9 and 380.7 ps at SS (standard deviation 5.3 ps) and between 179.9 and 205.3 ps at FF (3.5 ps), with 81.1 ps of worst clock slew, the figures of E8, so the chain rebuilds E8's tree exactly. The chain then ran on through its first ECO round (E10).
+
+E10: E8's tree through the first ECO round
+------------------------------------------
+
+``make engine-views`` on commit 1f8efeb, started at the tree on E9's placement, repeated E8 stage by stage as far as E8 is recorded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Setup WNS at SS (ps)
+     - Hold WNS (ps)
+     - Time, peak
+     - E8 at the same point
+   * - E10c
+     - tree and repair
+     - -51.6
+     - +12.2 at SS, +5.8 at FF
+     - 55 min, 2.2 GB
+     - -51.6, +12.2; 4,810 hold buffers in both
+   * - E10g
+     - global route, repair, scan flop sizing
+     - -26.8
+     - +6.0 at FF after sizing
+     - 43 min, 3.7 GB
+     - -27.0, +6.0
+   * - E10r
+     - detailed route, 0 markers after 7 passes
+     - -7.5 (flow mode, flow's extraction)
+     - -8.1 at FF
+     - 105 min, 37.1 GB
+     - -4.8, +1.3; 69 min
+   * - E10e
+     - first ECO round: 5 clock leaves split, 187 cells new, resized or moved, 493 nets routed again with 0 markers
+     - +2.0 (the round's own timing after routing)
+     - -0.2 at FF
+     - 39 min, 9.6 GB
+     - +0.5, +5.8
+
+The second round's repair session reads the first round's extraction at -7.4 ps setup in flow mode, worst at u_queue/g_entry[11].u_gate/u_icg_leaf3/ENA, the output queue's gate enables that E9 also missed. At its first move on that endpoint OpenROAD's setup repair stopped with a segmentation fault, inside GlobalRouter::getPinGridPositions under Resizer::makeBufferedNetGroute (the rebuffering move). A second try of the round with rebuffering left out (repair_timing -skip_buffering, not committed) stopped the same way one move later, inside GlobalRouter::addDirtyNet under the pin-swap move's disconnect. A third try of the repair session alone, with the moves limited to threshold-voltage swaps and upsizing (repair_timing -sequence vt_swap,sizeup, not committed), stopped in the same function, reached through the global router's database callback (GRouteDbCbk::instItermsDirty) from dbInst::swapMaster. So every netlist change in that session reaches a global router callback that fails. Both the first round's input and the second's hold a global-route grid and guides for 110,859 nets, and the same scripts ran E8's second and third rounds without a fault, so the trigger was not found. The chain therefore ended without a second or third round, a finished block, views or a sign-off run.
+

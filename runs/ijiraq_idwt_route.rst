@@ -294,3 +294,43 @@ Two causes stand out.
 The first is fixed in the RTL below. The second needs the tree stage to put the delay that the engines' insertion asks for into one chain that all the top's registers share, ahead of the column split, or to balance the columns at both corners as the engine's tree does; that is not done yet.
 
 A probe of a generic fix for the first cause was read and not taken into the flow: removing the placement repair buffers of the 234 nets whose repair buffers lay three or more deep (3,786 buffers) and building a bisection tree of BUFx4f for each, with groups of at most 12 loads, took 11 minutes and left placement's worst slack at +9.0 ps against +39.2 ps, because repair's chains drive the most critical loads first and a geometric tree does not.
+
+Copies of grant_write_port (T8) and a shared west delay (T9)
+------------------------------------------------------------
+
+Commit baa1273 gives each 16-bit slice of the write data select its own copy of grant_write_port. The top was placed again on the same engine abstract (T8: +17.4 ps at placement with ideal clocks, worst u_progress into u_presence) and taken through its tree and global route on the same E9r views as T7c and T7g, with the committed scripts (T8c, T8g). A second tree and global route on T8's placement (T9c, T9g) tried one change in the tree stage, not committed: 14 BUFx12f in series at the clock port, ahead of a trunk of the west columns' own, so that the delay the tree builder adds for the engines' insertion is shared by the columns, with the engines and the egress crossing on a second trunk from the first buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS at SS (ps)
+     - Hold WNS at FF (ps)
+     - Failing endpoints
+     - Hold buffers
+   * - T8c, tree and repair (34 min, 3.0 GB)
+     - -1.4
+     - -35.5
+     -
+     - 4,490
+   * - T8g, global route and repair (15 min, 5.6 GB)
+     - -143.5
+     - -4.8
+     - 306
+     - 1,743
+   * - T9c, tree and repair with the shared delay (35 min, 3.0 GB)
+     - -24.6
+     - -34.8
+     -
+     - 3,495
+   * - T9g, global route and repair (14 min, 5.6 GB)
+     - -113.8
+     - -9.6
+     -
+     - 1,185
+
+The copies did what they were for: no path from grant_write_port or into the pair bank data registers remains among T8g's or T9g's failing endpoints, against 54 of T7g's 66.
+
+The shared delay cut the tree builder's delay buffers from 123 to 64, but the branch balance after it then delayed the engines' branch, and the top's registers came out at a mean of 754.6 ps at SS (std 30.3) against 722.9 ps for the engines' registers, where T8c has 684.9 against 663.0 (std 21 ps at FF). It was not adopted.
+
+In both global routes the failing endpoints are now the input ports into the ingress registers (290 of T8g's 306: beat_data, beat_valid, beat_last, beat_user, accepted and the ready registers of all four ports). Each path holds one HB3 or HB4 hold buffer (104 to 162 ps at SS) that the global route's hold rounds added, and its capture clock arrives 120 to 140 ps before the clock of the port budget's reference register at SS (for s0_axis_tdata[5] in T8g: reference 720.0 ps, u_ingress0/beat_data[5] 583.9 ps, with the derates). The reference is the register that the sign-off SDC helper picks as nearest the mean clock arrival at every corner. At T8c's tree the helper's mean at SS was 642.8 ps, and the top's registers averaged 687.8 ps at SS and 372.6 ps at FF; the engine views place the engines' registers at their latest register's arrival (max_clock_tree_path 360.9 ps at SS and 252.8 ps at FF in the E9r views, whose FF latency report spans 148.6 to 265.4 ps). How the helper's mean and its pick move from the tree's estimate to the global route's was not traced. What is measured is that the ingress port registers, which the tree stage keeps within 47 ps of the helper's mean at SS, end up well before the reference at SS after global route, while hold at FF still asks for delay on the same paths. This is the next thing to fix at the top, together with the tree's column balance at FF; neither is fixed yet.

@@ -73,3 +73,12 @@ E10c,2026-12-21,1f8efeb,idwt_engine,clock tree (repair still running when record
 T7c,2026-12-21,"72164e8 scripts on a copy of T7b, with views written from E9r's routed block",ijiraq_idwt,clock tree and repair (trial on pre-ECO engine views),-13.8,-17.0,-21.8,,,,114509,"before repair -6.9 ps setup and -88.2 ps hold at FF; registers 637.3 to 741.2 ps at SS (std 21.1), 338.3 to 420.6 ps at FF; no repair cell on a clock net; memories 5.8 to 41.1 ps ahead at FF; 3,332 hold buffers; hold repair stopped (RSZ-0064) with 275 input ports into the ingress beat registers about 20 ps short at FF",45.1,3.0
 T7g,2026-12-21,72164e8 scripts on T7c,ijiraq_idwt,global route with repair on the read-back estimate (trial on pre-ECO engine views),-63.2,-1659.2,-2.8,0 (14.8% of derated capacity),,,116260,"66 failing endpoints; 54 from u_arbiter/grant_write_port through six BUFx2 in series (450 ps) and an HB4 (148 ps) into pair 1 and 2 bank data with -133 ps skew; ctx_block_start to ctx_column_offset padded with five HB4 (639 ps) because their column branches arrive 6 ps apart at SS and 128 ps apart at FF; 1,738 hold buffers",22.8,5.6
 T8,2026-12-21,working tree of 72164e8 with 16 copies of grant_write_port,ijiraq_idwt,placement,17.4,0.0,-9.4,,,,87069,"one copy of the write data select per 16-bit slice (32 flops); worst u_progress clear_window into u_presence clear_now; synthesized 81,757 cells and 14,087 flops; hold at SS with ideal clocks",,4.8
+E10c,2026-12-21,1f8efeb (chain restarted at 19:42 on E9's placement),idwt_engine,clock tree and repair,-51.6,-1650.1,5.8,,,,113279,"the same figures as E8 at this stage: -51.6 ps setup, +12.2 ps hold at SS, 4,810 hold buffers; register arrivals 338.9 to 380.7 ps at SS (std 5.3), 179.9 to 205.3 ps at FF",55.1,2.2
+E10g,2026-12-21,1f8efeb,idwt_engine,"global route with repair, scan flop sizing",-26.8,-474.3,-0.1,0,,,115016,"E8g gave -27.0 ps; 1,506 hold buffers added here; hold +6.0 ps at FF after the resize step (5 min)",37.5,3.7
+E10r,2026-12-21,1f8efeb,idwt_engine,detailed route,-7.5,-40.7,-8.1,,0 markers after 7 passes,,,"flow's extraction, flow mode; 105 min for the stage (E8r 69, E9r 133)",105.0,37.1
+E10e,2026-12-21,1f8efeb,idwt_engine,"timing ECO, first round (changed nets routed alone)",2.0,0.0,-0.2,,0 markers,,,"5 clock leaves split, 187 new, resized or moved cells and 493 nets routed again; the second round's own extraction reads -7.4 ps setup at SS on u_queue's gate enables",38.8,9.6
+E10e2,2026-12-21,"1f8efeb (a second try with IDWT_ECO_SKIP_BUFFERING, not committed)",idwt_engine,"timing ECO, second round (stopped twice on a tool crash)",-7.4,-33.2,-0.2,,,,,"OpenROAD's setup repair ended in a segmentation fault at its first move on u_queue/g_entry[11].u_gate/u_icg_leaf3/ENA: in GlobalRouter::getPinGridPositions under Resizer::makeBufferedNetGroute (rebuffering), with rebuffering left out in GlobalRouter::addDirtyNet under SwapPinsMove, and with only vt_swap and sizeup in the same function through GRouteDbCbk::instItermsDirty under swapMaster; no finished engine, views or sign-off",8.5,3.9
+T8c,2026-12-22,"72164e8 scripts on T8 (baa1273), views from E9r's routed block",ijiraq_idwt,clock tree and repair (trial),-1.4,-2.4,-35.5,,,,116478,"first try stopped at the end with STA-0341, because top_cts.tcl was edited while the stage read it; rerun unchanged; 4,490 hold buffers; CTS inserted 123 delay buffers",34.2,3.0
+T8g,2026-12-22,72164e8 scripts on T8c,ijiraq_idwt,global route with repair on the read-back estimate (trial),-143.5,-14211.9,-4.8,0,,,118272,"no write-data select path among the 306 failing endpoints; 290 of them are input ports into the ingress beat, valid, ready and accepted registers, each behind one HB4 or HB3 hold buffer (104 to 162 ps at SS), with the capture clock 120 to 140 ps before the port budget's reference register at SS; 1,743 hold buffers",14.9,5.6
+T9c,2026-12-21,"baa1273 with a shared delay of 14 BUFx12f ahead of the west columns (IDWT_TOP_SHARED_DELAY, not committed), on T8",ijiraq_idwt,clock tree and repair (trial),-24.6,-25.2,-34.8,,,,115450,"CTS inserted 64 delay buffers against 118 to 123 without the shared delay, but the branch balance then raised the engines and the top's registers landed at 754.6 ps mean at SS (std 30.3) against 722.9 for the engines' registers; not adopted",35.3,3.0
+T9g,2026-12-21,the same on T9c,ijiraq_idwt,global route with repair on the read-back estimate (trial),-113.8,-13178.7,-9.6,0,,,116678,the same input-port class as T8g leads; not adopted,14.0,5.6

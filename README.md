@@ -12,7 +12,9 @@ Nothing is signed off yet. The figures below come from three builds:
 
 * The first full pass, routed and finished at both levels, with a complete sign-off report at each (SIGNOFF FAIL): engine E6 (commits 4b68210 to 6453541) and top T4r/T4f (6ecf801, b31bd40). Its routed figures are marked "first pass".
 * The second pass's engine E8 (commits 623f592 to d52500b): the register hook, 25-bit lanes, a fixed outline and a rebuilt clock tree, routed with no marker and repaired in three ECO rounds. Its sign-off runs failed on fewer items each round: S-E8f passed 22 checks, slack and rtl among them, and S-E8g 24; S-E8h, stopped after three checks, passed lvs and electrical and missed hold by 0.14 ps on one scan path, which the third round repaired on the flow's extraction (E8e3) without a sign-off run. Its databases were lost with their machine, and the top was taken only to global route on it (T6bg, -185.6 ps).
-* The rebuild E9 from commit 9d7b440, the first full run of the committed build chain (runs/idwt_engine_rebuild.rst). It differs from E8 only in the clock tree stage, which is the later version of trial T14n. It routed with no marker (E9r), but setup on the routed block is -14.2 ps in func mode and -28.9 ps in flow mode, and its first ECO round's repair did not move flow-mode setup, so the build was stopped there, without a sign-off run. Because E8's tree met setup where E9's does not, the flow now builds the tree stage of commit 623f592 again, so that `make` on this commit builds E8's tree and routing followed by the current ECO rounds. The top was placed on E9's placement abstract with the new release_half copies (T7b, commit a77e2b5).
+* The rebuild E9 from commit 9d7b440, the first full run of the committed build chain (runs/idwt_engine_rebuild.rst). It differs from E8 only in the clock tree stage, which is the later version of trial T14n. It routed with no marker (E9r), but setup on the routed block is -14.2 ps in func mode and -28.9 ps in flow mode, and its first ECO round's repair did not move flow-mode setup, so the build was stopped there, without a sign-off run. Because E8's tree met setup where E9's does not, the flow now builds the tree stage of commit 623f592 again, so that `make` builds E8's tree and routing followed by the current ECO rounds. The top was placed on E9's placement abstract with the new release_half copies (T7b, commit a77e2b5).
+* The rebuild E10 from commit 1f8efeb, the chain with E8's tree stage again, started at the tree on E9's placement (runs/idwt_engine_rebuild.rst). It repeats E8's figures at the tree and global route, routed with no marker (E10r) and passed its first ECO round (E10e, +2.0 ps setup in the round's own timing). Its second round stopped twice on a segmentation fault inside OpenROAD's setup repair, so it has no finished block, views or sign-off run.
+* Top trials of the tree and global route on views written from E9's routed block (T7c to T9g, runs/ijiraq_idwt_route.rst), on T7b's placement and on T8's with copies of the write data select (commit baa1273).
 
 Each figure names its run, and runs/runs.csv gives the commit, run time and peak memory of each run. Timing is at SS (0.63 V, 100 C) with 5% derates and 28 ps setup uncertainty, and hold at FF with 8 ps. Figures before extraction rest on estimated parasitics, and every figure rests on the memories' typical views.
 
@@ -23,12 +25,12 @@ Each figure names its run, and runs/runs.csv gives the commit, run time and peak
 | Coverage | 90% of lines and branches | 98.3% of lines, 97.3% of branches | CI6 | met |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 17 of 20 | CI6 | met |
 | Error against double-precision 9/7 | bounded in doc/precision.rst | 5.61 LSB max, 0.673 LSB RMS; 5.49 LSB over every short frame height | model/precision.py error and short | bounded |
-| Engine setup, 943 ps | slack of at least 0 | first pass -21.7 ps in sign-off; E8 passed in sign-off (S-E8f, +0.5 ps on the flow's extraction after the ECO); E9 routed -14.2 ps in func mode and -28.9 ps in flow mode on the flow's extraction, before its ECO rounds | sign-off on E6, S-E8f, E9r | open |
-| Engine hold | slack of at least 0 at FF | first pass -4.0 ps in sign-off; E8 -0.14 ps in sign-off after its second ECO round (S-E8h) and +5.9 ps on the flow's extraction after the third (E8e3); E9 routed +1.1 ps on the flow's extraction | sign-off on E6, S-E8h, E8e3, E9r | open |
-| Engine hold buffers | (utilization target) | 11,798 in the first pass, 6,515 in E8 finished, 5,338 in E9 through global route (3,982 at the tree) | E6, E8f, E9g | improved |
-| Engine routing markers | none | 0 after 8 passes in the first pass, 0 after 7 in E8 (58 min in the router) and in E9 (115 min, on a host with CPU steal) | E6, E8r, E9r | met |
-| Top setup, 943 ps | slack of at least 0 | -200.7 ps in sign-off on the first pass; -185.6 ps at global route on E8 (T6bg); +39.2 ps at placement with the release_half copies (T7b; +14.5 ps without them in T7, on another path) | sign-off run three on T4f, T6bg, T7b | open |
-| Top hold | slack of at least 0 at FF | -90.7 ps in sign-off on the first pass | sign-off run three on T4f | open |
+| Engine setup, 943 ps | slack of at least 0 | first pass -21.7 ps in sign-off; E8 passed in sign-off (S-E8f, +0.5 ps on the flow's extraction after the ECO); E9 routed -14.2 ps in func mode and -28.9 ps in flow mode on the flow's extraction, before its ECO rounds; E10 routed -7.5 ps in flow mode, +2.0 ps after its first ECO round, -7.4 ps on that round's extraction | sign-off on E6, S-E8f, E9r, E10r, E10e | open |
+| Engine hold | slack of at least 0 at FF | first pass -4.0 ps in sign-off; E8 -0.14 ps in sign-off after its second ECO round (S-E8h) and +5.9 ps on the flow's extraction after the third (E8e3); E9 routed +1.1 ps on the flow's extraction; E10 -0.2 ps at FF after its first ECO round | sign-off on E6, S-E8h, E8e3, E9r, E10e | open |
+| Engine hold buffers | (utilization target) | 11,798 in the first pass, 6,515 in E8 finished, 5,338 in E9 through global route (3,982 at the tree), 6,316 in E10 through global route as in E8 | E6, E8f, E9g, E10g | improved |
+| Engine routing markers | none | 0 after 8 passes in the first pass, 0 after 7 in E8 (58 min in the router) in E9 (115 min, on a host with CPU steal) and in E10 (105 min for the stage) | E6, E8r, E9r, E10r | met |
+| Top setup, 943 ps | slack of at least 0 | -200.7 ps in sign-off on the first pass; -185.6 ps at global route on E8 (T6bg); +39.2 ps at placement with the release_half copies (T7b; +14.5 ps without them in T7, on another path); on E9r's views -63.2 ps at global route (T7g), and -143.5 ps with the write-select copies (T8g), where the input ports into the ingress registers lead | sign-off run three on T4f, T6bg, T7b, T7g, T8g | open |
+| Top hold | slack of at least 0 at FF | -90.7 ps in sign-off on the first pass; -2.8 ps and -4.8 ps at global route on E9r's views | sign-off run three on T4f, T7g, T8g | open |
 | Top routing markers | none | 5,133 after a capped route, most in the crossing channel (runs/ijiraq_idwt_markers.png) | T4r | open |
 | Engine utilization | 48% of the free area, within 4 points | 48.8% at placement (E7, E9), 52.3% finished in E8; 54.3% finished in the first pass | E7, E9, E8f, E6 | open (0.3 points over in E8) |
 | Plain channels between engines | at most 12 um | 4.32 um | T4, floorplan check | met |
@@ -37,9 +39,9 @@ Each figure names its run, and runs/runs.csv gives the commit, run time and peak
 | Pin sides | ingress west, egress east | as placed, floorplan check passes | T4 | met |
 | Layers | M1 to M5 in the engine, M1 to M7 at the top, M8 and M9 for power | set in the flow and the router | E6, T4r | met so far |
 | Static IR drop | at most 3% per rail, 2.0% at the top and 1.0% in the engine | engine 0.75% VDD, 0.68% VSS (40.1 mW); top VSS 2.69%, VDD 2.12% at the step table's SRAM (first-pass grid without M6 and M7 straps) | sign-off on E6, sign-off run three on T4f | engine met, top open |
-| Cells | about 122,000 (an estimate; planned sizes corrected to 95,000 per engine and 80,000 at the top) | engine 101,331 synthesized, 114,404 at global route; top 81,711 synthesized with the release_half copies, 86,369 placed | E9, E9g, T7b | see the Size section of the specification |
+| Cells | about 122,000 (an estimate; planned sizes corrected to 95,000 per engine and 80,000 at the top) | engine 101,331 synthesized, 114,404 at global route; top 81,757 synthesized with the release_half and write-select copies, 87,069 placed | E9, E9g, T8 | see the Size section of the specification |
 | Scan | full scan, chains per clock domain | 4 engine chains, 20 top chains; shift simulation passes on both first-pass netlists | E6, T4r | met |
-| Sign-off, both modes at every corner | SIGNOFF PASS at both levels | first pass: engine SIGNOFF FAIL with 19 checks passed, top SIGNOFF FAIL with 17; E8: SIGNOFF FAIL with 24 checks passed (S-E8g); no run on E9 | sign-off runs on E6, T4f and E8, runs/signoff.csv | open |
+| Sign-off, both modes at every corner | SIGNOFF PASS at both levels | first pass: engine SIGNOFF FAIL with 19 checks passed, top SIGNOFF FAIL with 17; E8: SIGNOFF FAIL with 24 checks passed (S-E8g); no run on E9 or E10 | sign-off runs on E6, T4f and E8, runs/signoff.csv | open |
 | Flat timing across both levels | slack of at least 0 | setup -312.0 ps at SS, hold -90.7 ps at FF on the first pass | flat timing on E6 and T4f | open |
 | Early sign-off (constraints, taps) | passes | PARTIAL, every judged item passed at both levels | CI on 751ed56, top rerun on 1d3a29b | met |
 
@@ -57,7 +59,7 @@ Where the top's detailed router left its 5,133 markers in run T4r (`make top-mar
 
 ## Status
 
-The RTL was frozen at commit 6ecf801. Since then it changed twice, each time with a report as its reason: the engine's lifting lane is 25 bits wide (a29215d, a failing test, runs/engine_lane_width.rst), and each ingress port keeps 16 copies of its release_half register, one per 16-bit slice of the staging word (a77e2b5, the worst path of the top's global route T6bg).
+The RTL was frozen at commit 6ecf801. Since then it changed three times, each time with a report as its reason: the engine's lifting lane is 25 bits wide (a29215d, a failing test, runs/engine_lane_width.rst), each ingress port keeps 16 copies of its release_half register, one per 16-bit slice of the staging word (a77e2b5, the worst path of the top's global route T6bg), and the staging arbiter keeps 16 copies of grant_write_port, one per 16-bit slice of the write data select (baa1273, 54 of the 66 failing endpoints of the top's global-route trial T7g).
 
 Closed: the specification (doc/), the bit-true reference model with its error bound, the staging protocol model check, the full-size RTL with all 49 SRAMs, the self-checking testbench with its throughput figure, coverage and mutants, the four-state reset check on the RTL, on the engine's synthesized and finished E7 and E8f netlists and on the top's synthesized TP1 netlist (scripts/reset_xcheck.sh, which runs a netlist from power-up 0 and from 1, doc/xcheck.rst), the review cases of doc/design_review.rst, scan inserted and stitched by the placement flow at both levels, the proof that the scan inputs reach only scan multiplexers (make scan-inputs), constraints for both modes at both levels, a complete first back-end pass at both levels with a sign-off report each, flat timing on the first pass, CI, the ECO revision's specification, model, RTL patch and tests, and the hand-off target with doc/integration.rst.
 
@@ -76,8 +78,8 @@ Done in the second pass:
 Open, each with its reason in signoff/pending:
 
 - Engine setup on E9. The rebuilt engine's routed block misses setup by 14.2 ps in func mode, from u_control's vertical_level into lane 2, and by 28.9 ps in flow mode, from pix_ready into the output queue's gate clones, whose clock comes one stage before their registers'. The first ECO round's repair did not move the flow-mode figure. E8, with the earlier tree stage, met setup in sign-off. The earlier tree stage is back in the chain for the next build. The two paths can also be fixed at their cause, by copying vertical_level per lane and registering the queue's gate enable, both RTL changes.
-- No sign-off run on any engine built from the current chain. E9 was stopped in its first ECO round, and the chain restarted with E8's tree (E10c) had reached only the tree stage's repair. From the tree to a sign-off verdict took about 6 hours on E9's host times (tree 25 min, global route 50, detailed route 133, three ECO rounds about 70, finish and views about 20, sign-off about 45).
-- The top is not built past placement on the second pass. Its tree and global route on E8 (T6bg) missed setup by 185.6 ps, worst from u_ingress3/release_half through a chain of BUFx2 and a far hold buffer into the pair bank data registers. With the release_half copies, the paths from those registers have 303.8 ps to spare at placement against 122.6 ps through a chain of nine BUFx2 without them (T7b, T7, runs/ijiraq_idwt_route.rst). The hold buffer at the far end of a wire is still to be fixed.
+- No sign-off run on any engine built from the current chain. E9 was stopped in its first ECO round. E10, with E8's tree, passed its first ECO round, and its second stopped twice on a segmentation fault in OpenROAD's setup repair at the first move on u_queue's gate enable (-7.4 ps in flow mode): once in the global router's pin grid lookup under rebuffering, and twice, with fewer moves allowed, in the global router's dirty-net callback under a pin swap and under an upsizing, so every netlist change in that session reaches a global router callback that fails. The same scripts ran E8's second and third rounds; the trigger was not found.
+- The top is not built past global route on the second pass, and only on trial views. On views written from E9's routed block its global route misses setup by 63.2 ps (T7g), 54 of 66 failing endpoints through a chain of six BUFx2 on the write data select, and with that select copied per slice by 143.5 ps (T8g), where 290 of 306 failing endpoints are input ports into the ingress registers: each path carries a hold buffer of 104 to 162 ps and its capture clock is 120 to 140 ps before the port budget's reference register at SS. Two tree faults lie behind the hold buffers: the tree builder's per-column delay chains (15 to 21 BUFx12f each) agree at SS and part at FF, up to 128 ps on one pair of registers in one unit (T7g), and the port registers end far from the reference register after global route. A delay shared by the columns (T9, not adopted) made the spread worse. The next top runs need the engine's final views and a tree fixed for both.
 - The top's routing markers in the crossing channel, slew repair after routing, IR drop with the M6 and M7 straps, and flat timing wait for the top's second pass.
 - `make signoff` from a clean checkout does not fit in six hours on this machine. The engine chain alone reached its ECO rounds 4 hours 8 minutes after synthesis began in E9. The target now places the top beside the engine's back end and signs the engine off beside the top's tree and global route, which hides about 1 hour 45 minutes on E9's times, but it has not been run end to end.
 - The ECO revision's layout stage has run only on a copy of the first-pass top (runs/eco_layout.rst).
@@ -91,6 +93,8 @@ Known weaknesses:
 - The sign-off testbench is at its limit of twelve runs. The one_sample case therefore runs only in the model check and in hand runs of the testbench, and the worst_level6 case takes the stalled run in place of k4_edge.
 - The ECO's write-age rule changes only timing, so the top-level testbench cannot see a mutant in its lines. Its own arbiter bench catches them (eco/write_age_tb.sv).
 - The engine placement's second congestion estimate (global_route with rip-up) writes its report under a garbled file name in the build folder, as the top's did before it was given a file name. The database is not affected.
+- The engine views carry the block's clock insertion as its latest register's arrival (max_clock_tree_path: 360.9 ps at SS and 252.8 ps at FF in the views written from E9's routed block, whose FF latency report spans 148.6 to 265.4 ps), and the top's tree balances its registers against that figure at both corners. Whether the typical arrival would serve the top better was not tried.
+- Placement's repair strings wide nets along chains of BUFx2 in series, each driving the next beside its own loads (nine on release_half in T7, six on grant_write_port in T7g). Both nets now have copies in the RTL. A probe that replaced such chains at placement by bisection trees of BUFx4f (234 nets) lost 30 ps of placement slack, because the chains serve the most critical loads first, and was not taken into the flow.
 - A top trial on the engine's placement abstract (`TOP_ENGINE_VIEWS` set to it) balances the top's tree to about 4.4 ns and then stops in the tree stage's clock figures (run T7bc). Trials of the top's tree need the routed engine's views.
 
 ## Test
