@@ -48,21 +48,22 @@ $(ENGINE_BUILD)/5_3_eco.odb: $(ENGINE_BUILD)/5_route.spef $(BACKEND_SCRIPTS)/eco
 	$(call openroad_stage,idwt_engine,eco.tcl,5_3_eco)
 
 # Engine second ECO round on the first round's extraction
-# It mends what the first round leaves behind: slew on nets that its hold
+# The later rounds route the block globally before repair and repair setup
+# without rebuffering (IDWT_ECO_REPAIR_GROUTE, see eco.tcl). It mends what the first round leaves behind: slew on nets that its hold
 # buffers lengthened, a port that shares its net with logic, and the nets
 # that flow/eco/idwt_engine_reroute.txt lists from sign-off's rule deck.
 ENGINE_REROUTE := $(IDWT_ROOT)/flow/eco/idwt_engine_reroute.txt
 
 $(ENGINE_BUILD)/5_4_eco.odb: private override FLOW_THREADS = $(ROUTE_THREADS)
 $(ENGINE_BUILD)/5_4_eco.odb: $(ENGINE_BUILD)/5_3_eco.odb $(ENGINE_REROUTE) $(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/eco_route.tcl $(BACKEND_SCRIPTS)/eco_wires.tcl
-	$(call openroad_stage,idwt_engine,eco.tcl,5_4_eco,IDWT_ECO_FROM=5_3_eco IDWT_ECO_TO=5_4_eco IDWT_ECO_REROUTE=$(ENGINE_REROUTE))
+	$(call openroad_stage,idwt_engine,eco.tcl,5_4_eco,IDWT_ECO_FROM=5_3_eco IDWT_ECO_TO=5_4_eco IDWT_ECO_REROUTE=$(ENGINE_REROUTE) IDWT_ECO_REPAIR_GROUTE=1)
 
 # Engine third ECO round on the second round's extraction
 # The second round's own routing left one scan path 0.14 ps short of hold
 # at FF in sign-off (run S-E8h), and this round repairs it.
 $(ENGINE_BUILD)/5_5_eco.odb: private override FLOW_THREADS = $(ROUTE_THREADS)
 $(ENGINE_BUILD)/5_5_eco.odb: $(ENGINE_BUILD)/5_4_eco.odb $(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/eco_route.tcl $(BACKEND_SCRIPTS)/eco_wires.tcl
-	$(call openroad_stage,idwt_engine,eco.tcl,5_5_eco,IDWT_ECO_FROM=5_4_eco IDWT_ECO_TO=5_5_eco)
+	$(call openroad_stage,idwt_engine,eco.tcl,5_5_eco,IDWT_ECO_FROM=5_4_eco IDWT_ECO_TO=5_5_eco IDWT_ECO_REPAIR_GROUTE=1)
 
 # Engine fill, checks, GDS, DEF, netlist and parasitics
 engine-final: $(ENGINE_BUILD)/final.gds

@@ -129,5 +129,13 @@ E10: E8's tree through the first ECO round
      - 39 min, 9.6 GB
      - +0.5, +5.8
 
-The second round's repair session reads the first round's extraction at -7.4 ps setup in flow mode, worst at u_queue/g_entry[11].u_gate/u_icg_leaf3/ENA, the output queue's gate enables that E9 also missed. At its first move on that endpoint OpenROAD's setup repair stopped with a segmentation fault, inside GlobalRouter::getPinGridPositions under Resizer::makeBufferedNetGroute (the rebuffering move). A second try of the round with rebuffering left out (repair_timing -skip_buffering, not committed) stopped the same way one move later, inside GlobalRouter::addDirtyNet under the pin-swap move's disconnect. A third try of the repair session alone, with the moves limited to threshold-voltage swaps and upsizing (repair_timing -sequence vt_swap,sizeup, not committed), stopped in the same function, reached through the global router's database callback (GRouteDbCbk::instItermsDirty) from dbInst::swapMaster. So every netlist change in that session reaches a global router callback that fails. A fourth try, which cleared the guides of all 110,859 nets before the repair, stopped again in the rebuffering move's global router lookup, so the guides are not what sends the resizer to the global router. Both the first round's input and the second's hold a global-route grid and guides for 110,859 nets, and the same scripts ran E8's second and third rounds without a fault, so the trigger was not found. The chain therefore ended without a second or third round, a finished block, views or a sign-off run.
+The second round's repair session reads the first round's extraction at -7.4 ps setup in flow mode, worst at u_queue/g_entry[11].u_gate/u_icg_leaf3/ENA, the output queue's gate enables that E9 also missed. At its first move on that endpoint OpenROAD's setup repair stopped with a segmentation fault, inside GlobalRouter::getPinGridPositions under Resizer::makeBufferedNetGroute (the rebuffering move). The same scripts ran E8's second and third rounds without a fault. Tries of the repair session, none of them committed as such:
 
+* without rebuffering (repair_timing -skip_buffering): stopped one move later in GlobalRouter::addDirtyNet, under the pin-swap move's disconnect;
+* with only threshold-voltage swaps and upsizing (-sequence vt_swap,sizeup): stopped in the same function, reached through the global router's database callback (GRouteDbCbk::instItermsDirty) from dbInst::swapMaster;
+* with the guides of all 110,859 nets cleared first: stopped in the rebuffering move's lookup again;
+* on the extraction that extract.tcl makes of the first round's output: stopped as before; on the routed block's older extraction (5_route.spef) it ran, so the fault follows the timing that picks the first move rather than the database;
+* with the block routed globally at the start of the session (global_route -allow_congestion): the callbacks held, but rebuffering stopped on RSZ-0074 (a global route to one pin of two, on a net it had just changed);
+* with the global route and without rebuffering: the session ran through, setup -7.4 to -6.5 ps in flow mode on the changed nets' estimate, hold -0.2 to +6.0 ps at FF, 25 cells new, resized or moved and 152 nets to route again.
+
+The second and third rounds now do the last (IDWT_ECO_REPAIR_GROUTE in flow/backend.mk and eco.tcl). The first round's branch of eco.tcl is unchanged, so its database was kept and the chain was restarted from the second round.

@@ -77,7 +77,7 @@ E10c,2026-12-21,1f8efeb (chain restarted at 19:42 on E9's placement),idwt_engine
 E10g,2026-12-21,1f8efeb,idwt_engine,"global route with repair, scan flop sizing",-26.8,-474.3,-0.1,0,,,115016,"E8g gave -27.0 ps; 1,506 hold buffers added here; hold +6.0 ps at FF after the resize step (5 min)",37.5,3.7
 E10r,2026-12-21,1f8efeb,idwt_engine,detailed route,-7.5,-40.7,-8.1,,0 markers after 7 passes,,,"flow's extraction, flow mode; 105 min for the stage (E8r 69, E9r 133)",105.0,37.1
 E10e,2026-12-21,1f8efeb,idwt_engine,"timing ECO, first round (changed nets routed alone)",2.0,0.0,-0.2,,0 markers,,,"5 clock leaves split, 187 new, resized or moved cells and 493 nets routed again; the second round's own extraction reads -7.4 ps setup at SS on u_queue's gate enables",38.8,9.6
-E10e2,2026-12-21,"1f8efeb (a second try with IDWT_ECO_SKIP_BUFFERING, not committed)",idwt_engine,"timing ECO, second round (stopped twice on a tool crash)",-7.4,-33.2,-0.2,,,,,"OpenROAD's setup repair ended in a segmentation fault at its first move on u_queue/g_entry[11].u_gate/u_icg_leaf3/ENA: in GlobalRouter::getPinGridPositions under Resizer::makeBufferedNetGroute (rebuffering), with rebuffering left out in GlobalRouter::addDirtyNet under SwapPinsMove, and with only vt_swap and sizeup in the same function through GRouteDbCbk::instItermsDirty under swapMaster; no finished engine, views or sign-off",8.5,3.9
+E10e2,2026-12-22,1f8efeb and five uncommitted tries of the repair session,idwt_engine,"timing ECO, second round: repair session (stopped on tool crashes, then run with the block routed globally and without rebuffering)",-6.5,-26.6,6.0,,,,,"OpenROAD's setup repair ended in a segmentation fault at its first move on u_queue/g_entry[11].u_gate/u_icg_leaf3/ENA: in GlobalRouter::getPinGridPositions under rebuffering; without rebuffering in GlobalRouter::addDirtyNet under SwapPinsMove; with only vt_swap and sizeup in the same function under swapMaster; also with all guides cleared and on extract.tcl's extraction; it ran on the older 5_route.spef, and with global_route at the start of the session it failed on RSZ-0074 under rebuffering and ran through without rebuffering: -6.5 ps setup, +6.0 ps hold at FF on the changed nets' estimate, 25 cells, 154 nets; that became IDWT_ECO_REPAIR_GROUTE",5.2,4.4
 T8c,2026-12-22,"72164e8 scripts on T8 (baa1273), views from E9r's routed block",ijiraq_idwt,clock tree and repair (trial),-1.4,-2.4,-35.5,,,,116478,"first try stopped at the end with STA-0341, because top_cts.tcl was edited while the stage read it; rerun unchanged; 4,490 hold buffers; CTS inserted 123 delay buffers",34.2,3.0
 T8g,2026-12-22,72164e8 scripts on T8c,ijiraq_idwt,global route with repair on the read-back estimate (trial),-143.5,-14211.9,-4.8,0,,,118272,"no write-data select path among the 306 failing endpoints; 290 of them are input ports into the ingress beat, valid, ready and accepted registers, each behind one HB4 or HB3 hold buffer (104 to 162 ps at SS), with the capture clock 120 to 140 ps before the port budget's reference register at SS; 1,743 hold buffers",14.9,5.6
 T9c,2026-12-21,"baa1273 with a shared delay of 14 BUFx12f ahead of the west columns (IDWT_TOP_SHARED_DELAY, not committed), on T8",ijiraq_idwt,clock tree and repair (trial),-24.6,-25.2,-34.8,,,,115450,"CTS inserted 64 delay buffers against 118 to 123 without the shared delay, but the branch balance then raised the engines and the top's registers landed at 754.6 ps mean at SS (std 30.3) against 722.9 for the engines' registers; not adopted",35.3,3.0

@@ -203,6 +203,20 @@ if {$step eq "repair"} {
   } else {
     read_level $stage_dir/$from.odb 0
   }
+  # IDWT_ECO_REPAIR_GROUTE=1 routes the block globally before repair and
+  # leaves the rebuffering move out of setup repair. On the first round's
+  # output (E10), setup repair stopped with a segmentation fault at its
+  # first change of a net, in the global router's pin grid lookup under
+  # rebuffering and in its dirty-net callback under pin swaps and sizing,
+  # and again with every guide cleared. With the block routed globally in
+  # the session the callbacks hold, but rebuffering then fails to build
+  # its trees from the global routes (RSZ-0074), so it is left out; sizing,
+  # swaps and cloning remain (trials in runs/idwt_engine_rebuild.rst).
+  set repair_groute [expr {[info exists ::env(IDWT_ECO_REPAIR_GROUTE)] && $::env(IDWT_ECO_REPAIR_GROUTE)}]
+  if {$repair_groute} {
+    global_route -allow_congestion
+    eco_progress "routed globally for repair"
+  }
 
   # Note every cell's master, place and connections
   set before [dict create]
@@ -325,7 +339,8 @@ if {$step eq "repair"} {
     incr far_buffers
   }
   set_max_transition 320 [current_design]
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -skip_buffer_removal
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -skip_buffer_removal \
+    {*}[expr {$repair_groute ? "-skip_buffering" : ""}]
   unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
   repair_timing -hold -hold_margin 6 -max_buffer_percent 5
   set_dont_use {HB*xp67_ASAP7_75t_*}
