@@ -454,6 +454,23 @@ if {$step eq "repair"} {
   }
   puts "eco: $neighbour_nets nets of neighbouring cells routed again"
 
+  # Add the nets that lost their wire during repair
+  # With the block routed globally in the session (IDWT_ECO_REPAIR_GROUTE),
+  # a net whose cell repair changed and then restored ends unchanged but
+  # without its detailed wire: ten nets of u_queue in E10's second round,
+  # which the block's routed check then found open.
+  set lost_nets 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getTermCount] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL" && ![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] $net
+      incr lost_nets
+    }
+  }
+  puts "eco: $lost_nets nets without a wire routed again"
+
   # Add the clock step's nets
   if {[file exists $scratch/clock_nets.txt]} {
     set listed [open $scratch/clock_nets.txt]
