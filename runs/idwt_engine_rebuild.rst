@@ -138,4 +138,4 @@ The second round's repair session reads the first round's extraction at -7.4 ps 
 * with the block routed globally at the start of the session (global_route -allow_congestion): the callbacks held, but rebuffering stopped on RSZ-0074 (a global route to one pin of two, on a net it had just changed);
 * with the global route and without rebuffering: the session ran through, setup -7.4 to -6.5 ps in flow mode on the changed nets' estimate, hold -0.2 to +6.0 ps at FF, 25 cells new, resized or moved and 152 nets to route again.
 
-The second and third rounds now do the last (IDWT_ECO_REPAIR_GROUTE in flow/backend.mk and eco.tcl). The first round's branch of eco.tcl is unchanged, so its database was kept and the chain was restarted from the second round.
+The second and third rounds now do the last (IDWT_ECO_REPAIR_GROUTE in flow/backend.mk and eco.tcl). The first round's branch of eco.tcl is unchanged, so its database was kept and the chain was restarted from the second round. That round (E10e2r) repaired as above and routed its 154 changed nets with no marker in 23.5 minutes, then failed the block's routed check: ten nets of u_queue, none of them among the changed nets, had no wire. Their cells had been changed and restored during repair, so the change detection saw nothing, while the session's global router had dropped their detailed wires. The repair session now routes again every net of two or more pins without a wire (commit 747fbd8; the first round had none), and the chain was restarted from the second round at 01:10 UTC.

@@ -82,3 +82,5 @@ T8c,2026-12-22,"72164e8 scripts on T8 (baa1273), views from E9r's routed block",
 T8g,2026-12-22,72164e8 scripts on T8c,ijiraq_idwt,global route with repair on the read-back estimate (trial),-143.5,-14211.9,-4.8,0,,,118272,"no write-data select path among the 306 failing endpoints; 290 of them are input ports into the ingress beat, valid, ready and accepted registers, each behind one HB4 or HB3 hold buffer (104 to 162 ps at SS), with the capture clock 120 to 140 ps before the port budget's reference register at SS; 1,743 hold buffers",14.9,5.6
 T9c,2026-12-21,"baa1273 with a shared delay of 14 BUFx12f ahead of the west columns (IDWT_TOP_SHARED_DELAY, not committed), on T8",ijiraq_idwt,clock tree and repair (trial),-24.6,-25.2,-34.8,,,,115450,"CTS inserted 64 delay buffers against 118 to 123 without the shared delay, but the branch balance then raised the engines and the top's registers landed at 754.6 ps mean at SS (std 30.3) against 722.9 for the engines' registers; not adopted",35.3,3.0
 T9g,2026-12-21,the same on T9c,ijiraq_idwt,global route with repair on the read-back estimate (trial),-113.8,-13178.7,-9.6,0,,,116678,the same input-port class as T8g leads; not adopted,14.0,5.6
+E10e2r,2026-12-22,38440da (chain restarted at the second ECO round),idwt_engine,"timing ECO, second round, repaired and routed (routed check failed)",-6.5,-26.6,6.0,,0 markers,,,"154 changed nets routed with 0 markers in 23.5 min, then the block's routed check failed: ten u_queue nets outside the changed set had lost their wire in the repair session; 747fbd8 routes such nets again and the round was restarted",35,9.1
+CI7,2026-12-22,"fa26e5b (clean clone, empty HOME)",both levels,CI (.ci/run): function checks and quick engine placement,,,,,,,,passed in 1131 s beside the engine's ECO routing; lock not compared (no lock folder beside the clone),18.9,

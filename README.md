@@ -13,7 +13,7 @@ Nothing is signed off yet. The figures below come from these builds and trials:
 * The first full pass, routed and finished at both levels, with a complete sign-off report at each (SIGNOFF FAIL): engine E6 (commits 4b68210 to 6453541) and top T4r/T4f (6ecf801, b31bd40). Its routed figures are marked "first pass".
 * The second pass's engine E8 (commits 623f592 to d52500b): the register hook, 25-bit lanes, a fixed outline and a rebuilt clock tree, routed with no marker and repaired in three ECO rounds. Its sign-off runs failed on fewer items each round: S-E8f passed 22 checks, slack and rtl among them, and S-E8g 24; S-E8h, stopped after three checks, passed lvs and electrical and missed hold by 0.14 ps on one scan path, which the third round repaired on the flow's extraction (E8e3) without a sign-off run. Its databases were lost with their machine, and the top was taken only to global route on it (T6bg, -185.6 ps).
 * The rebuild E9 from commit 9d7b440, the first full run of the committed build chain (runs/idwt_engine_rebuild.rst). It differs from E8 only in the clock tree stage, which is the later version of trial T14n. It routed with no marker (E9r), but setup on the routed block is -14.2 ps in func mode and -28.9 ps in flow mode, and its first ECO round's repair did not move flow-mode setup, so the build was stopped there, without a sign-off run. Because E8's tree met setup where E9's does not, the flow now builds the tree stage of commit 623f592 again, so that `make` builds E8's tree and routing followed by the current ECO rounds. The top was placed on E9's placement abstract with the new release_half copies (T7b, commit a77e2b5).
-* The rebuild E10 from commit 1f8efeb, the chain with E8's tree stage again, started at the tree on E9's placement (runs/idwt_engine_rebuild.rst). It repeats E8's figures at the tree and global route, routed with no marker (E10r) and passed its first ECO round (E10e, +2.0 ps setup in the round's own timing). Its second round's setup repair stopped on segmentation faults inside OpenROAD until the rounds after the first were made to route the block globally in the repair session and leave rebuffering out (commit 38440da, runs/idwt_engine_rebuild.rst); the chain was restarted from the second round with that change at 00:37 UTC and had not finished when this was written, so E10 has no finished block, views or sign-off run yet.
+* The rebuild E10 from commit 1f8efeb, the chain with E8's tree stage again, started at the tree on E9's placement (runs/idwt_engine_rebuild.rst). It repeats E8's figures at the tree and global route, routed with no marker (E10r) and passed its first ECO round (E10e, +2.0 ps setup in the round's own timing). Its second round's setup repair stopped on segmentation faults inside OpenROAD until the rounds after the first were made to route the block globally in the repair session and leave rebuffering out (commit 38440da, runs/idwt_engine_rebuild.rst). The round then routed its 154 changed nets with no marker but failed the block's routed check on ten u_queue nets whose wires the repair session had dropped (run E10e2r); such nets are now routed again too (747fbd8), and the chain was restarted from the second round at 01:10 UTC. It had not finished when this was written, so E10 has no finished block, views or sign-off run yet.
 * Top trials of the tree and global route on views written from E9's routed block (T7c to T9g, runs/ijiraq_idwt_route.rst), on T7b's placement and on T8's with copies of the write data select (commit baa1273).
 
 Each figure names its run, and runs/runs.csv gives the commit, run time and peak memory of each run. Timing is at SS (0.63 V, 100 C) with 5% derates and 28 ps setup uncertainty, and hold at FF with 8 ps. Figures before extraction rest on estimated parasitics, and every figure rests on the memories' typical views.
@@ -78,7 +78,7 @@ Done in the second pass:
 Open, each with its reason in signoff/pending:
 
 - Engine setup on E9. The rebuilt engine's routed block misses setup by 14.2 ps in func mode, from u_control's vertical_level into lane 2, and by 28.9 ps in flow mode, from pix_ready into the output queue's gate clones, whose clock comes one stage before their registers'. The first ECO round's repair did not move the flow-mode figure. E8, with the earlier tree stage, met setup in sign-off. The earlier tree stage is back in the chain for the next build. The two paths can also be fixed at their cause, by copying vertical_level per lane and registering the queue's gate enable, both RTL changes.
-- No sign-off run on any engine built from the current chain. E9 was stopped in its first ECO round. E10, with E8's tree, passed its first ECO round; its second stopped on segmentation faults in OpenROAD's setup repair (the global router's pin grid lookup under rebuffering, its dirty-net callback under pin swaps and sizing) until the later rounds route the block globally in the repair session and leave rebuffering out. With that, the second round's repair reaches -6.5 ps setup in flow mode (from -7.4) and +6.0 ps hold at FF; the rest of the chain and the sign-off run were still to come at the time of writing.
+- No sign-off run on any engine built from the current chain. E9 was stopped in its first ECO round. E10, with E8's tree, passed its first ECO round; its second stopped on segmentation faults in OpenROAD's setup repair (the global router's pin grid lookup under rebuffering, its dirty-net callback under pin swaps and sizing) until the later rounds route the block globally in the repair session and leave rebuffering out. With that, the second round's repair reaches -6.5 ps setup in flow mode (from -7.4) and +6.0 ps hold at FF. Its routing then left ten nets without a wire, which the stage now routes again; the rest of the chain and the sign-off run were still to come at the time of writing.
 - The top is not built past global route on the second pass, and only on trial views. On views written from E9's routed block its global route misses setup by 63.2 ps (T7g), 54 of 66 failing endpoints through a chain of six BUFx2 on the write data select, and with that select copied per slice by 143.5 ps (T8g), where 290 of 306 failing endpoints are input ports into the ingress registers: each path carries a hold buffer of 104 to 162 ps and its capture clock is 120 to 140 ps before the port budget's reference register at SS. Two tree faults lie behind the hold buffers: the tree builder's per-column delay chains (15 to 21 BUFx12f each) agree at SS and part at FF, up to 128 ps on one pair of registers in one unit (T7g), and the port registers end far from the reference register after global route. A delay shared by the columns (T9, not adopted) made the spread worse. The next top runs need the engine's final views and a tree fixed for both.
 - The top's routing markers in the crossing channel, slew repair after routing, IR drop with the M6 and M7 straps, and flat timing wait for the top's second pass.
 - `make signoff` from a clean checkout does not fit in six hours on this machine. The engine chain alone reached its ECO rounds 4 hours 8 minutes after synthesis began in E9. The target now places the top beside the engine's back end and signs the engine off beside the top's tree and global route, which hides about 1 hour 45 minutes on E9's times, but it has not been run end to end.
@@ -103,7 +103,7 @@ CI runs this command from the repository root:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on the top, and beside it a quick placement of the engine (global placement without timing, scan stitching, design-rule repair and legalization, in build/ci_flow), the floorplan and scan check on it, and `signoff run --early` on the placed engine and on the synthesized top. The quick placement holds the constraints, floorplan and chains to their targets; timing at placement comes from the full stage, `make engine-place`. A clean clone of commit a77e2b5 passed .ci/run in 23 minutes (run CI6), with an empty HOME, while the engine's detailed router and ECO shared the machine. An earlier clone failed it twice, once when the out-of-memory handler stopped the mutants' proofs beside the 36 GB router, and once on sign-off's constraint check, which wants a driver on every engine input (fixed in efd2762). Other targets: `make bench`, `make model` (the Murphi models, outside CI), `make xcheck` (the four-state reset check), `make cases` (regenerates tests/cases/ from the model), `make engine-place`, `make top-place`, the back-end stages (`make engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-final`, `engine-views`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`; the ECO stages read parasitics from an extraction stage of their own, or a sign-off run's that `IDWT_ECO_PARASITICS` names, and `IDWT_ECO_REPAIR=0` passes a routed level on unchanged), `make signoff`, which builds both levels to GDS and runs the sign-off and the project's own checks (doc/signoff.rst), `make handoff` and `make handoff-eco` (the hand-off views of each revision, doc/integration.rst), `make eco-rtl`, `eco-arbiter`, `eco-bench` and `eco-function` (the ECO revision's patched RTL, its arbiter testbench, which must fail on the base RTL with `ECO_ARBITER_RTL=rtl`, and its sign-off function checks), `make unit-sizes` (the size table of the specification) and `make top-markers` (the routing marker map).
+It runs `signoff run --only lock,design,bench,coverage,mutants` on the top, and beside it a quick placement of the engine (global placement without timing, scan stitching, design-rule repair and legalization, in build/ci_flow), the floorplan and scan check on it, and `signoff run --early` on the placed engine and on the synthesized top. The quick placement holds the constraints, floorplan and chains to their targets; timing at placement comes from the full stage, `make engine-place`. A clean clone of commit fa26e5b, with the write-select copies, passed .ci/run in 19 minutes (run CI7), with an empty HOME, while the engine's ECO routing shared the machine; a clone of a77e2b5 passed in 23 minutes before (CI6). An earlier clone failed it twice, once when the out-of-memory handler stopped the mutants' proofs beside the 36 GB router, and once on sign-off's constraint check, which wants a driver on every engine input (fixed in efd2762). Other targets: `make bench`, `make model` (the Murphi models, outside CI), `make xcheck` (the four-state reset check), `make cases` (regenerates tests/cases/ from the model), `make engine-place`, `make top-place`, the back-end stages (`make engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-final`, `engine-views`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`; the ECO stages read parasitics from an extraction stage of their own, or a sign-off run's that `IDWT_ECO_PARASITICS` names, and `IDWT_ECO_REPAIR=0` passes a routed level on unchanged), `make signoff`, which builds both levels to GDS and runs the sign-off and the project's own checks (doc/signoff.rst), `make handoff` and `make handoff-eco` (the hand-off views of each revision, doc/integration.rst), `make eco-rtl`, `eco-arbiter`, `eco-bench` and `eco-function` (the ECO revision's patched RTL, its arbiter testbench, which must fail on the base RTL with `ECO_ARBITER_RTL=rtl`, and its sign-off function checks), `make unit-sizes` (the size table of the specification) and `make top-markers` (the routing marker map).
 
 ## Layout of the repository
 
