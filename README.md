@@ -20,10 +20,10 @@ Each figure names its run, and runs/runs.csv gives the commit, run time and peak
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, 4K interior window, six levels | at least 802 pixels per 1000 core cycles | 881 on the base RTL and on the ECO's | testbench workload in CI6; ECO revision's bench run eco_function | met |
-| Testbench | every run passes | 16 of 16 items at the top, 15 of 15 in the engine, with the 25-bit lane | CI6 (top); sign-off bench run bench_engine on the RTL of a29215d (runs/engine_lane_width.rst) | met |
-| Coverage | 90% of lines and branches | 98.3% of lines, 97.3% of branches | CI6 | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 17 of 20 | CI6 | met |
+| Throughput, 4K interior window, six levels | at least 802 pixels per 1000 core cycles | 881 on the base RTL and on the ECO's | testbench workload in CI7; ECO revision's bench run eco_function | met |
+| Testbench | every run passes | 16 of 16 items at the top, 15 of 15 in the engine, with the 25-bit lane | CI7 (top); sign-off bench run bench_engine on the RTL of a29215d (runs/engine_lane_width.rst) | met |
+| Coverage | 90% of lines and branches | 98.3% of lines, 97.3% of branches | CI7 | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 17 of 20 | CI7 | met |
 | Error against double-precision 9/7 | bounded in doc/precision.rst | 5.61 LSB max, 0.673 LSB RMS; 5.49 LSB over every short frame height | model/precision.py error and short | bounded |
 | Engine setup, 943 ps | slack of at least 0 | first pass -21.7 ps in sign-off; E8 passed in sign-off (S-E8f, +0.5 ps on the flow's extraction after the ECO); E9 routed -14.2 ps in func mode and -28.9 ps in flow mode on the flow's extraction, before its ECO rounds; E10 routed -7.5 ps in flow mode, +2.0 ps after its first ECO round, -7.4 ps on that round's extraction | sign-off on E6, S-E8f, E9r, E10r, E10e | open |
 | Engine hold | slack of at least 0 at FF | first pass -4.0 ps in sign-off; E8 -0.14 ps in sign-off after its second ECO round (S-E8h) and +5.9 ps on the flow's extraction after the third (E8e3); E9 routed +1.1 ps on the flow's extraction; E10 -0.2 ps at FF after its first ECO round | sign-off on E6, S-E8h, E8e3, E9r, E10e | open |
