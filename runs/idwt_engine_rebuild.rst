@@ -139,3 +139,7 @@ The second round's repair session reads the first round's extraction at -7.4 ps 
 * with the global route and without rebuffering: the session ran through, setup -7.4 to -6.5 ps in flow mode on the changed nets' estimate, hold -0.2 to +6.0 ps at FF, 25 cells new, resized or moved and 152 nets to route again.
 
 The second and third rounds now do the last (IDWT_ECO_REPAIR_GROUTE in flow/backend.mk and eco.tcl). The first round's branch of eco.tcl is unchanged, so its database was kept and the chain was restarted from the second round. That round (E10e2r) repaired as above and routed its 154 changed nets with no marker in 23.5 minutes, then failed the block's routed check: ten nets of u_queue, none of them among the changed nets, had no wire. Their cells had been changed and restored during repair, so the change detection saw nothing, while the session's global router had dropped their detailed wires. The repair session now routes again every net of two or more pins without a wire (commit 747fbd8; the first round had none), and the chain was restarted from the second round at 01:10 UTC.
+
+The restarted second round (E10e2b) found the ten wireless nets, routed 164 nets with no marker and ended at +2.2 ps setup and +1.5 ps hold at FF in its own timing; the third round (E10e3) routed 109 nets with no marker at the same figures; the finish (E10f) gives +2.2 ps and +1.5 ps on the flow's extraction, 110,557 cells with 6,547 hold buffers and 52.3% utilization, and the views were written one corner a session. The views' max_clock_tree_path is 346.4 ps at SS and 235.0 ps at FF, against a register clock insertion of 346.1 ps (late, SS) and 186.3 ps (early, FF).
+
+The sign-off run S-E10 (``signoff run signoff/idwt_engine.toml -j 14 --record``) started at 02:29 UTC. By 03:15 UTC it had passed lock, size, structure, design, bench, coverage, crossings, mutants, equiv, grid, lvs, placement, macros, electrical, parasitics, corners, gatesim, drc, rtl, exceptions, constrained, clocks and sdc, and slack had passed 36 of its 37 items: the one it failed says that nothing fails under the pending row idwt_engine:slack, which is therefore removed. Routing, power, ir, goals, faults, levels and record had not reported, so the run has no verdict in this record.

@@ -84,3 +84,6 @@ T9c,2026-12-21,"baa1273 with a shared delay of 14 BUFx12f ahead of the west colu
 T9g,2026-12-21,the same on T9c,ijiraq_idwt,global route with repair on the read-back estimate (trial),-113.8,-13178.7,-9.6,0,,,116678,the same input-port class as T8g leads; not adopted,14.0,5.6
 E10e2r,2026-12-22,38440da (chain restarted at the second ECO round),idwt_engine,"timing ECO, second round, repaired and routed (routed check failed)",-6.5,-26.6,6.0,,0 markers,,,"154 changed nets routed with 0 markers in 23.5 min, then the block's routed check failed: ten u_queue nets outside the changed set had lost their wire in the repair session; 747fbd8 routes such nets again and the round was restarted",35,9.1
 CI7,2026-12-22,"fa26e5b (clean clone, empty HOME)",both levels,CI (.ci/run): function checks and quick engine placement,,,,,,,,passed in 1131 s beside the engine's ECO routing; lock not compared (no lock folder beside the clone),18.9,
+E10e2b,2026-12-22,747fbd8 (restarted at the second ECO round),idwt_engine,"timing ECO, second round (block routed globally for repair, no rebuffering)",2.2,0.0,1.5,,0 markers,,,"25 cells new, resized or moved, 10 nets without a wire and 164 nets in all routed again with 0 markers; the round's own timing after routing",30.1,9.0
+E10e3,2026-12-22,747fbd8,idwt_engine,"timing ECO, third round",2.2,0.0,1.5,,0 markers,,,109 nets routed again with 0 markers,32.7,9.6
+E10f,2026-12-22,747fbd8,idwt_engine,"finish (fill, GDS, extraction) and views",2.2,0.0,1.5,,0 markers,,110557,"6,547 hold buffers, 175 clock tree cells, utilization 52.3%; register clock insertion 346.1 ps (skew 86.0) at SS late and 186.3 ps (skew 55.0) at FF early; the views give 346.4 ps at SS and 235.0 ps at FF as max_clock_tree_path",8.2,4.6
