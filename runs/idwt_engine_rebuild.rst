@@ -142,4 +142,4 @@ The second and third rounds now do the last (IDWT_ECO_REPAIR_GROUTE in flow/back
 
 The restarted second round (E10e2b) found the ten wireless nets, routed 164 nets with no marker and ended at +2.2 ps setup and +1.5 ps hold at FF in its own timing; the third round (E10e3) routed 109 nets with no marker at the same figures; the finish (E10f) gives +2.2 ps and +1.5 ps on the flow's extraction, 110,557 cells with 6,547 hold buffers and 52.3% utilization, and the views were written one corner a session. The views' max_clock_tree_path is 346.4 ps at SS and 235.0 ps at FF, against a register clock insertion of 346.1 ps (late, SS) and 186.3 ps (early, FF).
 
-The sign-off run S-E10 (``signoff run signoff/idwt_engine.toml -j 14 --record``) started at 02:29 UTC. By 03:15 UTC it had passed lock, size, structure, design, bench, coverage, crossings, mutants, equiv, grid, lvs, placement, macros, electrical, parasitics, corners, gatesim, drc, rtl, exceptions, constrained, clocks and sdc, and slack had passed 36 of its 37 items: the one it failed says that nothing fails under the pending row idwt_engine:slack, which is therefore removed. Routing, power, ir, goals, faults, levels and record had not reported, so the run has no verdict in this record.
+The sign-off run S-E10 (``signoff run signoff/idwt_engine.toml -j 14 --record``) started at 02:29 UTC. By 03:15 UTC it had passed lock, size, structure, design, bench, coverage, crossings, mutants, equiv, grid, lvs, placement, macros, electrical, parasitics, corners, gatesim, drc, rtl, exceptions, constrained, clocks and sdc, and slack had passed 36 of its 37 items: the one it failed says that nothing fails under the pending row idwt_engine:slack, which is therefore removed. The run ended at 03:19 UTC with SIGNOFF FAIL, 27 checks passed (routing, power, ir and goals too) and slack as the only failed check, on its pending item alone; levels, faults, record, frozen, antenna and rebuilt do not apply. The figures are in runs/signoff.csv. With the row removed the configuration has not been run again.

@@ -1,18 +1,18 @@
 name,figure,value
 idwt_engine,bench_cycles,82952
 idwt_engine,bench_pixels_per_kcycle,881
-idwt_engine,cell_area_um2,16565.2
+idwt_engine,cell_area_um2,16562.8
 idwt_engine,core_area_um2,35855.1
 idwt_engine,die_area_um2,37721.4
 idwt_engine,excepted_endpoints,0
 idwt_engine,exceptions,4
-idwt_engine,hold_slack_ns,-5e-06
+idwt_engine,hold_slack_ns,0.005923
 idwt_engine,period_ns,0.943
-idwt_engine,power_mw,41.5793
-idwt_engine,setup_slack_ns,0.000268
+idwt_engine,power_mw,41.5709
+idwt_engine,setup_slack_ns,0.002243
 idwt_engine,synth_cells,101325
-idwt_engine,timed_endpoints,83780
-idwt_engine,wire_length_um,645860
+idwt_engine,timed_endpoints,83770
+idwt_engine,wire_length_um,645560
 ijiraq_idwt,bench_cycles,82952
 ijiraq_idwt,bench_pixels_per_kcycle,881
 ijiraq_idwt,cell_area_um2,13433.2
