@@ -293,7 +293,7 @@ Two causes stand out.
 
 The first is fixed in the RTL below. The second needs the tree stage to put the delay that the engines' insertion asks for into one chain that all the top's registers share, ahead of the column split, or to balance the columns at both corners as the engine's tree does; that is not done yet.
 
-A probe of a generic fix for the first cause was read and not taken into the flow: removing the placement repair buffers of the 234 nets whose repair buffers lay three or more deep (3,786 buffers) and building a bisection tree of BUFx4f for each, with groups of at most 12 loads, took 11 minutes and left placement's worst slack at +9.0 ps against +39.2 ps, because repair's chains drive the most critical loads first and a geometric tree does not.
+A probe of a generic fix for the first cause (run FT1) was read and not taken into the flow: removing the placement repair buffers of the 234 nets whose repair buffers lay three or more deep (3,786 buffers) and building a bisection tree of BUFx4f for each, with groups of at most 12 loads, took 11 minutes and left placement's worst slack at +9.0 ps against +39.2 ps, because repair's chains drive the most critical loads first and a geometric tree does not.
 
 Copies of grant_write_port (T8) and a shared west delay (T9)
 ------------------------------------------------------------

@@ -87,3 +87,4 @@ CI7,2026-12-22,"fa26e5b (clean clone, empty HOME)",both levels,CI (.ci/run): fun
 E10e2b,2026-12-22,747fbd8 (restarted at the second ECO round),idwt_engine,"timing ECO, second round (block routed globally for repair, no rebuffering)",2.2,0.0,1.5,,0 markers,,,"25 cells new, resized or moved, 10 nets without a wire and 164 nets in all routed again with 0 markers; the round's own timing after routing",30.1,9.0
 E10e3,2026-12-22,747fbd8,idwt_engine,"timing ECO, third round",2.2,0.0,1.5,,0 markers,,,109 nets routed again with 0 markers,32.7,9.6
 E10f,2026-12-22,747fbd8,idwt_engine,"finish (fill, GDS, extraction) and views",2.2,0.0,1.5,,0 markers,,110557,"6,547 hold buffers, 175 clock tree cells, utilization 52.3%; register clock insertion 346.1 ps (skew 86.0) at SS late and 186.3 ps (skew 55.0) at FF early; the views give 346.4 ps at SS and 235.0 ps at FF as max_clock_tree_path",8.2,4.6
+FT1,2026-12-21,"72164e8 with an uncommitted probe script, on a copy of T7b",ijiraq_idwt,placement probe: repair chains rebuilt as bisection trees,9.0,0.0,,,,,,"234 nets with repair buffers three or more deep; 3,786 repair buffers removed, 2,211 BUFx4f/BUFx6f tree buffers built, repair_design and repair_timing after; +39.2 ps before; not taken into the flow",11,

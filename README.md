@@ -81,7 +81,7 @@ Open, each with its reason in signoff/pending:
 - No sign-off run on any engine built from the current chain. E9 was stopped in its first ECO round. E10, with E8's tree, passed its first ECO round; its second stopped on segmentation faults in OpenROAD's setup repair (the global router's pin grid lookup under rebuffering, its dirty-net callback under pin swaps and sizing) until the later rounds route the block globally in the repair session and leave rebuffering out. With that, the second round's repair reaches -6.5 ps setup in flow mode (from -7.4) and +6.0 ps hold at FF. Its routing then left ten nets without a wire, which the stage now routes again; the rest of the chain and the sign-off run were still to come at the time of writing.
 - The top is not built past global route on the second pass, and only on trial views. On views written from E9's routed block its global route misses setup by 63.2 ps (T7g), 54 of 66 failing endpoints through a chain of six BUFx2 on the write data select, and with that select copied per slice by 143.5 ps (T8g), where 290 of 306 failing endpoints are input ports into the ingress registers: each path carries a hold buffer of 104 to 162 ps and its capture clock is 120 to 140 ps before the port budget's reference register at SS. Two tree faults lie behind the hold buffers: the tree builder's per-column delay chains (15 to 21 BUFx12f each) agree at SS and part at FF, up to 128 ps on one pair of registers in one unit (T7g), and the port registers end far from the reference register after global route. A delay shared by the columns (T9, not adopted) made the spread worse. The next top runs need the engine's final views and a tree fixed for both.
 - The top's routing markers in the crossing channel, slew repair after routing, IR drop with the M6 and M7 straps, and flat timing wait for the top's second pass.
-- `make signoff` from a clean checkout does not fit in six hours on this machine. The engine chain alone reached its ECO rounds 4 hours 8 minutes after synthesis began in E9. The target now places the top beside the engine's back end and signs the engine off beside the top's tree and global route, which hides about 1 hour 45 minutes on E9's times, but it has not been run end to end.
+- `make signoff` from a clean checkout does not fit in six hours on this machine. The engine chain alone reached its ECO rounds 4 hours 8 minutes after synthesis began in E9, and E10 took 1 hour 44 minutes from its second ECO round to the end of its sign-off run. The target now places the top beside the engine's back end and signs the engine off beside the top's tree and global route, which hides about 1 hour 45 minutes on E9's times, but it has not been run end to end.
 - The ECO revision's layout stage has run only on a copy of the first-pass top (runs/eco_layout.rst).
 
 Known weaknesses:
@@ -94,7 +94,7 @@ Known weaknesses:
 - The ECO's write-age rule changes only timing, so the top-level testbench cannot see a mutant in its lines. Its own arbiter bench catches them (eco/write_age_tb.sv).
 - The engine placement's second congestion estimate (global_route with rip-up) writes its report under a garbled file name in the build folder, as the top's did before it was given a file name. The database is not affected.
 - The engine views carry the block's clock insertion as its latest register's arrival (max_clock_tree_path: 360.9 ps at SS and 252.8 ps at FF in the views written from E9's routed block, whose FF latency report spans 148.6 to 265.4 ps), and the top's tree balances its registers against that figure at both corners. Whether the typical arrival would serve the top better was not tried.
-- Placement's repair strings wide nets along chains of BUFx2 in series, each driving the next beside its own loads (nine on release_half in T7, six on grant_write_port in T7g). Both nets now have copies in the RTL. A probe that replaced such chains at placement by bisection trees of BUFx4f (234 nets) lost 30 ps of placement slack, because the chains serve the most critical loads first, and was not taken into the flow.
+- Placement's repair strings wide nets along chains of BUFx2 in series, each driving the next beside its own loads (nine on release_half in T7, six on grant_write_port in T7g). Both nets now have copies in the RTL. A probe that replaced such chains at placement by bisection trees of BUFx4f (234 nets, run FT1) lost 30 ps of placement slack (+39.2 to +9.0 ps), because the chains serve the most critical loads first, and was not taken into the flow.
 - A top trial on the engine's placement abstract (`TOP_ENGINE_VIEWS` set to it) balances the top's tree to about 4.4 ns and then stops in the tree stage's clock figures (run T7bc). Trials of the top's tree need the routed engine's views.
 
 ## Test
