@@ -143,3 +143,14 @@ The second and third rounds now do the last (IDWT_ECO_REPAIR_GROUTE in flow/back
 The restarted second round (E10e2b) found the ten wireless nets, routed 164 nets with no marker and ended at +2.2 ps setup and +1.5 ps hold at FF in its own timing; the third round (E10e3) routed 109 nets with no marker at the same figures; the finish (E10f) gives +2.2 ps and +1.5 ps on the flow's extraction, 110,557 cells with 6,547 hold buffers and 52.3% utilization, and the views were written one corner a session. The views' max_clock_tree_path is 346.4 ps at SS and 235.0 ps at FF, against a register clock insertion of 346.1 ps (late, SS) and 186.3 ps (early, FF).
 
 The sign-off run S-E10 (``signoff run signoff/idwt_engine.toml -j 14 --record``) started at 02:29 UTC. By 03:15 UTC it had passed lock, size, structure, design, bench, coverage, crossings, mutants, equiv, grid, lvs, placement, macros, electrical, parasitics, corners, gatesim, drc, rtl, exceptions, constrained, clocks and sdc, and slack had passed 36 of its 37 items: the one it failed says that nothing fails under the pending row idwt_engine:slack, which is therefore removed. The run ended at 03:19 UTC with SIGNOFF FAIL, 27 checks passed (routing, power, ir and goals too) and slack as the only failed check, on its pending item alone; levels, faults, record, frozen, antenna and rebuilt do not apply. The figures are in runs/signoff.csv. With the row removed the configuration has not been run again.
+
+The next session ran the configuration again on the same build (S-E10b, ``signoff run signoff/idwt_engine.toml -j 10 --record``, 03:38 to 04:32 UTC, beside a top tree trial of four threads). It ended **SIGNOFF PASS** with 28 checks passed; frozen, antenna, rebuilt, levels, faults and record do not apply. Its figures, as the run's report gives them:
+
+* slack: setup +2.243 ps at SS (u_control/read_band[0] into g_lane[1].u_lane/coefficient_r[5]), hold +14.7 ps at SS, +10.2 ps at TT and +5.9 ps at FF; shift mode setup +4.54 ns at SS;
+* clocks: register clock insertion 320.4 ps at SS (midway), skew 78.1 ps, port registers within 16.6 ps of the mean (limit 47.15 ps), clock slew 47.6 ps at TT (limit 60);
+* electrical: no pin over its slew or capacitance limit at any corner (worst slew 0.296 ns against 0.32);
+* drc 0 markers of the deck's 258 rules; routing and lvs clean; ir 0.42% on VSS and 0.39% on VDD (limit 1.0%);
+* rtl: 20,219 of 20,262 registers' next states proved equal to the RTL, the rest listed as retimed; equiv, gatesim, bench, coverage (97.8% lines, 96.2% branches) and mutants pass;
+* size: 101,325 synthesized cells, 110,557 placed, the run's utilisation figure 58.3% (sign-off's own measure; the flow's 52.3% is the share of the free area that design_targets judges).
+
+The engine's pending rows engine_signoff and idwt_engine:* are gone; design_targets still waits for make design-check, which needs the finished top.

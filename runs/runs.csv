@@ -88,3 +88,5 @@ E10e2b,2026-12-22,747fbd8 (restarted at the second ECO round),idwt_engine,"timin
 E10e3,2026-12-22,747fbd8,idwt_engine,"timing ECO, third round",2.2,0.0,1.5,,0 markers,,,109 nets routed again with 0 markers,32.7,9.6
 E10f,2026-12-22,747fbd8,idwt_engine,"finish (fill, GDS, extraction) and views",2.2,0.0,1.5,,0 markers,,110557,"6,547 hold buffers, 175 clock tree cells, utilization 52.3%; register clock insertion 346.1 ps (skew 86.0) at SS late and 186.3 ps (skew 55.0) at FF early; the views give 346.4 ps at SS and 235.0 ps at FF as max_clock_tree_path",8.2,4.6
 FT1,2026-12-21,"72164e8 with an uncommitted probe script, on a copy of T7b",ijiraq_idwt,placement probe: repair chains rebuilt as bisection trees,9.0,0.0,,,,,,"234 nets with repair buffers three or more deep; 3,786 repair buffers removed, 2,211 BUFx4f/BUFx6f tree buffers built, repair_design and repair_timing after; +39.2 ps before; not taken into the flow",11,
+S-E10,2026-12-22,747fbd8 on the finished E10f,idwt_engine,sign-off (signoff run -j 14 --record),2.2,0.0,5.9,,0,16562.8,110557,"SIGNOFF FAIL with 27 checks passed; the only failed item is slack's pending item: nothing failed under the row idwt_engine:slack, which was then removed (a9a557b)",50,
+S-E10b,2026-12-22,06f6f1c on the finished E10f (same GDS as S-E10),idwt_engine,sign-off (signoff run -j 10 --record),2.2,0.0,5.9,,0,16562.8,110557,"SIGNOFF PASS, 28 checks passed (frozen, antenna, rebuilt, levels, faults and record not applicable); setup +2.243 ps at SS (u_control/read_band[0] to lane 1 coefficient_r[5]), hold +5.9 ps at FF; port registers within 16.6 ps of the mean; clock slew 47.6 ps at TT; IR drop 0.42% VSS, 0.39% VDD; 0 drc markers; rtl, equiv, gatesim, mutants and coverage pass",54.5,

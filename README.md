@@ -8,12 +8,12 @@ The picture is the routed top ijiraq_idwt from run T4r (663.12 x 498.96 um): the
 
 ## Targets and results
 
-Nothing is signed off yet. The figures below come from these builds and trials:
+The engine partition idwt_engine is signed off: its sign-off run S-E10b on the finished E10 (build of commit 747fbd8, run from commit 06f6f1c) ends SIGNOFF PASS. The top ijiraq_idwt is not signed off. The figures below come from these builds and trials:
 
 * The first full pass, routed and finished at both levels, with a complete sign-off report at each (SIGNOFF FAIL): engine E6 (commits 4b68210 to 6453541) and top T4r/T4f (6ecf801, b31bd40). Its routed figures are marked "first pass".
 * The second pass's engine E8 (commits 623f592 to d52500b): the register hook, 25-bit lanes, a fixed outline and a rebuilt clock tree, routed with no marker and repaired in three ECO rounds. Its sign-off runs failed on fewer items each round: S-E8f passed 22 checks, slack and rtl among them, and S-E8g 24; S-E8h, stopped after three checks, passed lvs and electrical and missed hold by 0.14 ps on one scan path, which the third round repaired on the flow's extraction (E8e3) without a sign-off run. Its databases were lost with their machine, and the top was taken only to global route on it (T6bg, -185.6 ps).
 * The rebuild E9 from commit 9d7b440, the first full run of the committed build chain (runs/idwt_engine_rebuild.rst). It differs from E8 only in the clock tree stage, which is the later version of trial T14n. It routed with no marker (E9r), but setup on the routed block is -14.2 ps in func mode and -28.9 ps in flow mode, and its first ECO round's repair did not move flow-mode setup, so the build was stopped there, without a sign-off run. Because E8's tree met setup where E9's does not, the flow now builds the tree stage of commit 623f592 again, so that `make` builds E8's tree and routing followed by the current ECO rounds. The top was placed on E9's placement abstract with the new release_half copies (T7b, commit a77e2b5).
-* The rebuild E10 from commit 1f8efeb, the chain with E8's tree stage again, started at the tree on E9's placement (runs/idwt_engine_rebuild.rst). It repeats E8's figures at the tree and global route, routed with no marker (E10r) and passed its first ECO round (E10e, +2.0 ps setup in the round's own timing). Its second round's setup repair stopped on segmentation faults inside OpenROAD until the rounds after the first were made to route the block globally in the repair session and leave rebuffering out (commit 38440da, runs/idwt_engine_rebuild.rst). The round then routed its 154 changed nets with no marker but failed the block's routed check on ten u_queue nets whose wires the repair session had dropped (run E10e2r); such nets are now routed again too (747fbd8). From the second round on, E10 finished with +2.2 ps setup and +1.5 ps hold at FF on the flow's extraction, 0 markers and 52.3% utilization (E10e2b, E10e3, E10f), and its views were written. Its sign-off run S-E10 (`signoff run --record`, build of commit 747fbd8, runs/signoff.csv) ended SIGNOFF FAIL with 27 checks passed, among them lvs, drc, routing, rtl, equiv, gatesim, clocks, electrical, ir, power, goals and slack's 36 timing items. The one failed item is slack's pending item: nothing fails under the pending row idwt_engine:slack, so that row is removed (a9a557b). No run has been made since the removal, so the engine is not signed off.
+* The rebuild E10 from commit 1f8efeb, the chain with E8's tree stage again, started at the tree on E9's placement (runs/idwt_engine_rebuild.rst). It repeats E8's figures at the tree and global route, routed with no marker (E10r) and passed its first ECO round (E10e, +2.0 ps setup in the round's own timing). Its second round's setup repair stopped on segmentation faults inside OpenROAD until the rounds after the first were made to route the block globally in the repair session and leave rebuffering out (commit 38440da, runs/idwt_engine_rebuild.rst). The round then routed its 154 changed nets with no marker but failed the block's routed check on ten u_queue nets whose wires the repair session had dropped (run E10e2r); such nets are now routed again too (747fbd8). From the second round on, E10 finished with +2.2 ps setup and +1.5 ps hold at FF on the flow's extraction, 0 markers and 52.3% utilization (E10e2b, E10e3, E10f), and its views were written. Its sign-off run S-E10 (`signoff run --record`, build of commit 747fbd8, runs/signoff.csv) ended SIGNOFF FAIL with 27 checks passed, among them lvs, drc, routing, rtl, equiv, gatesim, clocks, electrical, ir, power, goals and slack's 36 timing items. The one failed item is slack's pending item: nothing fails under the pending row idwt_engine:slack, so that row is removed (a9a557b). The configuration was run again on the same build (S-E10b, 54 minutes at 10 jobs) and ended SIGNOFF PASS with 28 checks passed: setup +2.2 ps at SS, hold +5.9 ps at FF, port registers within 16.6 ps of the mean clock arrival, clock slew 47.6 ps at TT, IR drop 0.42%, no drc marker (runs/idwt_engine_rebuild.rst).
 * Top trials of the tree and global route on views written from E9's routed block (T7c to T9g, runs/ijiraq_idwt_route.rst), on T7b's placement and on T8's with copies of the write data select (commit baa1273).
 
 Each figure names its run, and runs/runs.csv gives the commit, run time and peak memory of each run. Timing is at SS (0.63 V, 100 C) with 5% derates and 28 ps setup uncertainty, and hold at FF with 8 ps. Figures before extraction rest on estimated parasitics, and every figure rests on the memories' typical views.
@@ -25,23 +25,23 @@ Each figure names its run, and runs/runs.csv gives the commit, run time and peak
 | Coverage | 90% of lines and branches | 98.3% of lines, 97.3% of branches | CI7 | met |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 17 of 20 | CI7 | met |
 | Error against double-precision 9/7 | bounded in doc/precision.rst | 5.61 LSB max, 0.673 LSB RMS; 5.49 LSB over every short frame height | model/precision.py error and short | bounded |
-| Engine setup, 943 ps | slack of at least 0 | first pass -21.7 ps in sign-off; E8 passed in sign-off (S-E8f, +0.5 ps on the flow's extraction after the ECO); E9 routed -14.2 ps in func mode and -28.9 ps in flow mode on the flow's extraction, before its ECO rounds; E10 routed -7.5 ps in flow mode, +2.2 ps finished on the flow's extraction, and every timing item of sign-off passes (S-E10) | sign-off on E6, S-E8f, E9r, E10f, S-E10 | met in S-E10 |
-| Engine hold | slack of at least 0 at FF | first pass -4.0 ps in sign-off; E8 -0.14 ps in sign-off after its second ECO round (S-E8h) and +5.9 ps on the flow's extraction after the third (E8e3); E9 routed +1.1 ps on the flow's extraction; E10 +1.5 ps at FF finished, and sign-off's timing items pass (S-E10) | sign-off on E6, S-E8h, E8e3, E9r, E10f, S-E10 | met in S-E10 |
+| Engine setup, 943 ps | slack of at least 0 | first pass -21.7 ps in sign-off; E8 passed in sign-off (S-E8f, +0.5 ps on the flow's extraction after the ECO); E9 routed -14.2 ps in func mode and -28.9 ps in flow mode on the flow's extraction, before its ECO rounds; E10 routed -7.5 ps in flow mode, +2.2 ps finished on the flow's extraction, +2.2 ps in sign-off (S-E10b) | sign-off on E6, S-E8f, E9r, E10f, S-E10b | met |
+| Engine hold | slack of at least 0 at FF | first pass -4.0 ps in sign-off; E8 -0.14 ps in sign-off after its second ECO round (S-E8h) and +5.9 ps on the flow's extraction after the third (E8e3); E9 routed +1.1 ps on the flow's extraction; E10 +1.5 ps at FF finished on the flow's extraction, +5.9 ps at FF in sign-off (S-E10b) | sign-off on E6, S-E8h, E8e3, E9r, E10f, S-E10b | met |
 | Engine hold buffers | (utilization target) | 11,798 in the first pass, 6,515 in E8 finished, 5,338 in E9 through global route (3,982 at the tree), 6,316 in E10 through global route as in E8 | E6, E8f, E9g, E10g | improved |
 | Engine routing markers | none | 0 after 8 passes in the first pass, 0 after 7 in E8 (58 min in the router) in E9 (115 min, on a host with CPU steal) and in E10 (105 min for the stage) | E6, E8r, E9r, E10r | met |
 | Top setup, 943 ps | slack of at least 0 | -200.7 ps in sign-off on the first pass; -185.6 ps at global route on E8 (T6bg); +39.2 ps at placement with the release_half copies (T7b; +14.5 ps without them in T7, on another path); on E9r's views -63.2 ps at global route (T7g), and -143.5 ps with the write-select copies (T8g), where the input ports into the ingress registers lead | sign-off run three on T4f, T6bg, T7b, T7g, T8g | open |
 | Top hold | slack of at least 0 at FF | -90.7 ps in sign-off on the first pass; -2.8 ps and -4.8 ps at global route on E9r's views | sign-off run three on T4f, T7g, T8g | open |
 | Top routing markers | none | 5,133 after a capped route, most in the crossing channel (runs/ijiraq_idwt_markers.png) | T4r | open |
-| Engine utilization | 48% of the free area, within 4 points | 48.8% at placement (E7, E9), 52.3% finished in E8; 54.3% finished in the first pass | E7, E9, E8f, E6 | open (0.3 points over in E8) |
+| Engine utilization | 48% of the free area, within 4 points | 48.8% at placement (E7, E9), 52.3% finished in E8 and E10; 54.3% finished in the first pass | E7, E9, E8f, E10f, E6 | open (0.3 points over in E10f; make design-check not rerun) |
 | Plain channels between engines | at most 12 um | 4.32 um | T4, floorplan check | met |
 | SLVT | at most 35% of cells | 24.7% in the engine at placement, 23.8% at the top at placement | E7, TP1 | met so far |
 | Outline | 4:3 landscape; engine at most 37,722 um2, top at most 330,871 um2 | engine 317.52 x 118.80 um (37,722 um2), top 663.12 x 498.96 um (1.329, 330,871 um2) | E7, TP1 | met |
 | Pin sides | ingress west, egress east | as placed, floorplan check passes | T4 | met |
 | Layers | M1 to M5 in the engine, M1 to M7 at the top, M8 and M9 for power | set in the flow and the router | E6, T4r | met so far |
-| Static IR drop | at most 3% per rail, 2.0% at the top and 1.0% in the engine | engine 0.75% VDD, 0.68% VSS (40.1 mW); top VSS 2.69%, VDD 2.12% at the step table's SRAM (first-pass grid without M6 and M7 straps) | sign-off on E6, sign-off run three on T4f | engine met, top open |
+| Static IR drop | at most 3% per rail, 2.0% at the top and 1.0% in the engine | engine 0.42% VSS, 0.39% VDD (41.6 mW, S-E10b); top VSS 2.69%, VDD 2.12% at the step table's SRAM (first-pass grid without M6 and M7 straps) | S-E10b, sign-off run three on T4f | engine met, top open |
 | Cells | about 122,000 (an estimate; planned sizes corrected to 95,000 per engine and 80,000 at the top) | engine 101,331 synthesized, 114,404 at global route; top 81,757 synthesized with the release_half and write-select copies, 87,069 placed | E9, E9g, T8 | see the Size section of the specification |
 | Scan | full scan, chains per clock domain | 4 engine chains, 20 top chains; shift simulation passes on both first-pass netlists | E6, T4r | met |
-| Sign-off, both modes at every corner | SIGNOFF PASS at both levels | first pass: engine SIGNOFF FAIL with 19 checks passed, top SIGNOFF FAIL with 17; E8: SIGNOFF FAIL with 24 checks passed (S-E8g); E10: SIGNOFF FAIL with 27 checks passed, the only failed item slack's stale pending row, since removed; not rerun (S-E10) | sign-off runs on E6, T4f and E8, runs/signoff.csv | open |
+| Sign-off, both modes at every corner | SIGNOFF PASS at both levels | engine: SIGNOFF PASS, 28 checks passed (S-E10b on E10f); top: SIGNOFF FAIL with 17 checks passed on the first pass (T4f), no second-pass run | S-E10b, sign-off run three on T4f, runs/signoff.csv | engine met, top open |
 | Flat timing across both levels | slack of at least 0 | setup -312.0 ps at SS, hold -90.7 ps at FF on the first pass | flat timing on E6 and T4f | open |
 | Early sign-off (constraints, taps) | passes | PARTIAL, every judged item passed at both levels | CI on 751ed56, top rerun on 1d3a29b | met |
 
@@ -77,8 +77,6 @@ Done in the second pass:
 
 Open, each with its reason in signoff/pending:
 
-- Engine setup on E9. The rebuilt engine's routed block misses setup by 14.2 ps in func mode, from u_control's vertical_level into lane 2, and by 28.9 ps in flow mode, from pix_ready into the output queue's gate clones, whose clock comes one stage before their registers'. The first ECO round's repair did not move the flow-mode figure. E8, with the earlier tree stage, met setup in sign-off. The earlier tree stage is back in the chain for the next build. The two paths can also be fixed at their cause, by copying vertical_level per lane and registering the queue's gate enable, both RTL changes.
-- No sign-off run on any engine built from the current chain. E9 was stopped in its first ECO round. E10, with E8's tree, passed its first ECO round; its second stopped on segmentation faults in OpenROAD's setup repair (the global router's pin grid lookup under rebuffering, its dirty-net callback under pin swaps and sizing) until the later rounds route the block globally in the repair session and leave rebuffering out. With that, the second round's repair reaches -6.5 ps setup in flow mode (from -7.4) and +6.0 ps hold at FF. Its routing then left ten nets without a wire, which the stage now routes again; the rest of the chain and the sign-off run were still to come at the time of writing.
 - The top is not built past global route on the second pass, and only on trial views. On views written from E9's routed block its global route misses setup by 63.2 ps (T7g), 54 of 66 failing endpoints through a chain of six BUFx2 on the write data select, and with that select copied per slice by 143.5 ps (T8g), where 290 of 306 failing endpoints are input ports into the ingress registers: each path carries a hold buffer of 104 to 162 ps and its capture clock is 120 to 140 ps before the port budget's reference register at SS. Two tree faults lie behind the hold buffers: the tree builder's per-column delay chains (15 to 21 BUFx12f each) agree at SS and part at FF, up to 128 ps on one pair of registers in one unit (T7g), and the port registers end far from the reference register after global route. A delay shared by the columns (T9, not adopted) made the spread worse. The next top runs need the engine's final views and a tree fixed for both.
 - The top's routing markers in the crossing channel, slew repair after routing, IR drop with the M6 and M7 straps, and flat timing wait for the top's second pass.
 - `make signoff` from a clean checkout does not fit in six hours on this machine. The engine chain alone reached its ECO rounds 4 hours 8 minutes after synthesis began in E9, and E10 took 1 hour 44 minutes from its second ECO round to the end of its sign-off run. The target now places the top beside the engine's back end and signs the engine off beside the top's tree and global route, which hides about 1 hour 45 minutes on E9's times, but it has not been run end to end.
