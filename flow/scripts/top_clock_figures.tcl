@@ -141,6 +141,73 @@ proc clock_network_cells {port} {
   return $cells
 }
 
+# Columns and port registers against the mean
+# Used by the tree stage through report_clock_figures, and by global route
+# on its own, where the tree stage's lists do not exist.
+proc report_column_figures {label} {
+  # Columns against each other
+  # Each register counts with the column root (clock_column_N) nearest it
+  # in x, and those east of the engines with the egress strip.
+  set roots {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clock_column_([0-9]+)$} [$inst getName] -> index]} {
+      lassign [$inst getLocation] x y
+      lappend roots [list $index [expr {$x / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+    }
+  }
+  if {[llength $roots]} {
+    set east_edge 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] eq "idwt_engine"} {
+        set east_edge [expr {max($east_edge, [[$inst getBBox] xMax] / double([[ord::get_db_block] getDbUnitsPerMicron]))}]
+      }
+    }
+    set groups [dict create]
+    foreach pin [register_clock_pins core_clk] {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set x [expr {$x / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+      if {$x > $east_edge} {
+        set group east
+      } else {
+        set best 1e9
+        foreach root $roots {
+          if {abs($x - [lindex $root 1]) < $best} {
+            set best [expr {abs($x - [lindex $root 1])}]
+            set group column_[lindex $root 0]
+          }
+        }
+      }
+      set edges [clock_edges $pin]
+      dict lappend groups $group [list [expr {([dict get $edges slow min] + [dict get $edges slow max]) / 2.0}] \
+        [expr {([dict get $edges fast min] + [dict get $edges fast max]) / 2.0}]]
+    }
+    foreach group [lsort [dict keys $groups]] {
+      set items [dict get $groups $group]
+      puts [format "clocks: %s, %s, %d registers, midway arrival at slow %s, at fast %s ps" $label $group [llength $items] \
+        [spread_of [lmap item $items {lindex $item 0}]] [spread_of [lmap item $items {lindex $item 1}]]]
+    }
+  }
+
+  # Port registers against the mean at each corner
+  # Sign-off holds them within 47 ps of the mean at every corner.
+  set port_pins [port_register_pins core_clk]
+  foreach scene {slow fast} {
+    set mean [mean_clock_arrival core_clk $scene]
+    set worst {0.0 none}
+    set count 0
+    foreach pin $port_pins {
+      set edges [clock_edges $pin]
+      set off [expr {([dict get $edges $scene min] + [dict get $edges $scene max]) / 2.0 - $mean}]
+      if {abs($off) > abs([lindex $worst 0])} {
+        set worst [list $off [get_full_name $pin]]
+      }
+      incr count
+    }
+    puts [format "clocks: %s, %d core_clk port registers, worst %.1f ps from the mean of %.1f ps at %s (%s)" \
+      $label $count [lindex $worst 0] $mean [lindex $worst 1] $scene]
+  }
+}
+
 # Print the figures that judge a tree
 # The engines' registers sit at the pin's arrival plus the insertion delay of
 # the view, which the top's registers on the engines' ports should match at
@@ -172,20 +239,7 @@ proc report_clock_figures {label} {
       $label $clock {*}[lindex $slews 0] $over]
   }
 
-  # Port registers against the mean at the slow corner
-  set mean [mean_clock_arrival core_clk slow]
-  set worst {0.0 none}
-  set count 0
-  foreach pin [port_register_pins core_clk] {
-    set edges [clock_edges $pin]
-    set off [expr {([dict get $edges slow min] + [dict get $edges slow max]) / 2.0 - $mean}]
-    if {abs($off) > abs([lindex $worst 0])} {
-      set worst [list $off [get_full_name $pin]]
-    }
-    incr count
-  }
-  puts [format "clocks: %s, %d core_clk port registers, worst %.1f ps from the mean of %.1f ps at %s (slow)" \
-    $label $count [lindex $worst 0] $mean [lindex $worst 1]]
+  report_column_figures $label
 
   # Engines against the registers that talk to them
   dict for {engine registers} $talking {

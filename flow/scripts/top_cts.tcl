@@ -204,12 +204,24 @@ proc add_clock_buffer {name cell x y input} {
 }
 
 # Move loads from one net to another
+# The move is checked, so that no register is left without a clock.
 proc move_loads {iterms net_name} {
   foreach iterm $iterms {
     set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     disconnect_pin [[$iterm getNet] getName] $pin
     connect_pin $net_name $pin
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net_name} {
+      error "cts: $pin did not move to $net_name"
+    }
   }
+}
+
+# Place a buffer 2 um east of the driver of a net
+proc place_beside_driver {buffer net} {
+  global dbu
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  $buffer setLocation [expr {$x + round(2.0 * $dbu)}] $y
+  $buffer setPlacementStatus PLACED
 }
 
 # Tap buffers' inputs from the tree nets that give a pin its target
@@ -221,8 +233,13 @@ proc move_loads {iterms net_name} {
 # is corrected by the error measured at the pin, until the pin is within
 # 5 ps of its target or five attempts are made, and a pin still off goes
 # back to the best tap seen. A net takes at most three buffers, so that no
-# branch slows much.
-proc retap {items scene side reach} {
+# branch slows much. With beside_tap set, each buffer stands beside the
+# driver of the net it is tapped from, so that the long wire to the pin
+# hangs on the buffer's own net: with the buffers at the memories, taps of
+# up to 100 um on column roots and upper tree nets made whole columns late
+# (column 3 by 53 ps at SS between the column balance and repair in trial
+# T10b, which had been within 5 ps of the other columns).
+proc retap {items scene side reach {beside_tap 0}} {
   global dbu
   set loads [dict create]
   set pending {}
@@ -282,6 +299,9 @@ proc retap {items scene side reach} {
         $input disconnect
       }
       $input connect $best
+      if {$beside_tap} {
+        place_beside_driver [dict get $item buffer] $best
+      }
       dict incr loads $best
       lappend placed $item
     }
@@ -321,6 +341,9 @@ proc retap {items scene side reach} {
         $input disconnect
       }
       $input connect $best
+      if {$beside_tap} {
+        place_beside_driver [dict get $item buffer] $best
+      }
     }
   }
   estimate_parasitics -placement
@@ -572,29 +595,69 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_clock_figures "registers moved"
 
-# Balance the trees against the engines
+# Balance the trees against the engines and the columns against each other
 # The registers that talk to the engines must match the engines' own
 # registers, which sit at the pin's arrival plus the view's insertion
-# delay. Whichever of the west trees, the engines and the egress strip is
-# early gets a chain of buffers at its root, so that its own skew is kept.
-# A BUFx12f is first taken as 17 ps at the slow corner, and later passes use
-# what the previous chains measured on their own branches. The branches
-# share the trunk, so a chain on one also moves the others a little.
-set west_talkers {}
+# delay. The tree builder balances each column's tree on its own, and in
+# trial T8g the ingress column (column 0) came out 66 ps before the pair
+# and scheduler columns at SS after global route, which left its port
+# registers 47 ps before the mean and the ingress ports 143 ps short of
+# setup. So each west column is a branch of its own here, judged by the
+# mean of its registers, beside the engines and the egress strip's
+# talkers. Whichever branch is early gets a chain of buffers at its root,
+# so that its own skew is kept. A BUFx12f is first taken as 17 ps at the
+# slow corner, and later passes use what the previous chains measured on
+# their own branches. The branches share the trunk, so a chain on one also
+# moves the others a little.
 set east_talkers {}
 dict for {engine registers} $talking {
   foreach pin $registers {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     if {$x / double($dbu) > $column_east} {
       lappend east_talkers $pin
-    } else {
-      lappend west_talkers $pin
     }
   }
 }
-set west_talkers [lsort -unique $west_talkers]
 set east_talkers [lsort -unique $east_talkers]
-puts "cts: [llength $west_talkers] registers west of the engines and [llength $east_talkers] east of them talk to the engines"
+puts "cts: [llength $east_talkers] registers east of the engines talk to the engines"
+
+# Up to 400 register clock pins of each west column with 100 or more,
+# spread evenly over its registers. A register counts with the column
+# whose x is nearest, gated or not: a sample of the registers straight on
+# the column trees left out the gated branches, which in trial T10c made
+# column 3 40 ps later than column 0 in the mean of all its registers
+# while the samples put it 11 ps earlier.
+set column_pins [dict create]
+foreach pin [register_clock_pins core_clk] {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set x [expr {$x / double($dbu)}]
+  if {$x > $column_east} {
+    continue
+  }
+  set nearest 0
+  set best 1e9
+  for {set index 0} {$index < [llength $columns]} {incr index} {
+    if {abs($x - [lindex $columns $index]) < $best} {
+      set best [expr {abs($x - [lindex $columns $index])}]
+      set nearest $index
+    }
+  }
+  dict lappend column_pins $nearest $pin
+}
+set column_samples [dict create]
+foreach index [lsort -integer [dict keys $column_pins]] {
+  set pins [dict get $column_pins $index]
+  if {[llength $pins] < 100} {
+    continue
+  }
+  set step [expr {max(1, [llength $pins] / 400)}]
+  set sample {}
+  for {set i 0} {$i < [llength $pins]} {incr i $step} {
+    lappend sample [lindex $pins $i]
+  }
+  dict set column_samples $index $sample
+}
+puts "cts: columns [dict keys $column_samples] balanced by their own registers"
 
 proc engines_late {} {
   global engines engine_insertion
@@ -605,11 +668,12 @@ proc engines_late {} {
   return [mean_of $times]
 }
 proc branch_times {} {
-  global west_talkers east_talkers
-  return [dict create \
-    engines [engines_late] \
-    west [lindex [slow_fast_means $west_talkers] 0] \
-    east [lindex [slow_fast_means $east_talkers] 0]]
+  global column_samples east_talkers
+  set times [dict create engines [engines_late] east [lindex [slow_fast_means $east_talkers] 0]]
+  dict for {index sample} $column_samples {
+    dict set times column_$index [lindex [slow_fast_means $sample] 0]
+  }
+  return $times
 }
 
 # Put a chain of buffers ahead of each net's share of the given loads
@@ -634,18 +698,12 @@ proc insert_chain {iterms count} {
 }
 proc root_inputs {branch} {
   global block engines
+  if {[regexp {^column_([0-9]+)$} $branch -> index]} {
+    return [list [[$block findInst clock_column_$index] findITerm A]]
+  }
   switch $branch {
     engines {
       return [lmap engine $engines {$engine findITerm core_clk}]
-    }
-    west {
-      set inputs {}
-      foreach inst [$block getInsts] {
-        if {[string match clock_column_* [$inst getName]]} {
-          lappend inputs [$inst findITerm A]
-        }
-      }
-      return $inputs
     }
     east {
       return [list [[$block findInst clock_cross] findITerm A]]
@@ -653,15 +711,23 @@ proc root_inputs {branch} {
   }
 }
 
+# The target is the latest branch of the first pass, and stays fixed: with
+# the latest branch taken afresh in each pass, a branch that one buffer
+# carried past it raised the target again, and four passes of trial T10c
+# moved every branch 20 to 40 ps later. A branch gets a buffer only once
+# it is more than 0.6 of a buffer's delay early, so that none overshoots
+# by more than 0.4 of one.
 set buffer_delay 17.0
+set target ""
 for {set pass 1} {$pass <= 4} {incr pass} {
   set times [branch_times]
-  set target [tcl::mathfunc::max {*}[dict values $times]]
-  puts [format "cts: pass %d, engines' registers at %.1f ps, west talkers at %.1f, east talkers at %.1f (slow)" \
-    $pass [dict get $times engines] [dict get $times west] [dict get $times east]]
+  if {$target eq ""} {
+    set target [tcl::mathfunc::max {*}[dict values $times]]
+  }
+  puts "cts: pass $pass, target [format %.1f $target] ps, branches at slow: [join [lmap {branch time} $times {format {%s %.1f} $branch $time}] {, }] ps"
   set counts [dict create]
   dict for {branch time} $times {
-    set count [expr {int(round(($target - $time) / $buffer_delay))}]
+    set count [expr {int(floor(($target - $time) / $buffer_delay + 0.4))}]
     if {$count > 0} {
       insert_chain [root_inputs $branch] $count
       dict set counts $branch $count
@@ -684,8 +750,9 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 # registers that launch into it by 25 ps, because its hold (50 ps, 55 with
 # the derate) exceeds a local register's fast clock-to-output. A leaf
 # driver's arrival does not tell the pin's at 120 um, so each memory gets a
-# BUFx4 beside its clock pin, and the buffer is tapped from the tree net
-# that gives that lead measured at the memory's own pin.
+# BUFx4 of its own, tapped from the tree net that gives that lead measured
+# at the memory's own pin, and standing beside that net's driver, so that
+# the wire to the memory is the buffer's and not the tree's.
 set memory_lead 25.0
 set items {}
 foreach memory $memories {
@@ -705,7 +772,7 @@ foreach memory $memories {
   lappend items [dict create buffer [$block findInst $buffer] pin $name/clk \
     target [expr {$early - $memory_lead}] taps $tree_nets correction 12.0]
 }
-set missed [retap $items fast min 100.0]
+set missed [retap $items fast min 100.0 1]
 report_worst_slack -max
 foreach item $items {
   puts [format "cts: %s on %s, %.1f ps ahead of its launching registers (fast)" [dict get $item pin] \
@@ -748,9 +815,13 @@ foreach pin [port_register_pins core_clk] {
   connect_pin [[$iterm getNet] getName] $buffer/A
   connect_pin $pin_net $buffer/Y
   set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  # The leaf is named before the register leaves it: named after, it was
+  # the buffer's own net, and trial T10c left a register taken back onto
+  # that deleted net without a clock.
+  set leaf_name [[$iterm getNet] getName]
   move_loads [list $iterm] $pin_net
   lappend items [dict create buffer [$block findInst $buffer] pin $pin_name \
-    target $mean taps $tree_nets correction 12.0 leaf [[$iterm getNet] getName] off $off]
+    target $mean taps $tree_nets correction 12.0 leaf $leaf_name off $off]
   puts [format "cts: %s is %.1f ps from the mean, given %s" [get_full_name $pin] $off $buffer]
 }
 # Each buffer starts on its register's own leaf, so that a register whose
@@ -779,6 +850,23 @@ if {[llength $items]} {
     delete_net $buffer_net
     puts [format "cts: %s back on its leaf, since its own tap gave %.1f ps" [dict get $item pin] $off]
   }
+}
+
+# Every register clock pin must still be clocked
+set unclocked {}
+foreach pin [concat [register_clock_pins core_clk] [register_clock_pins egress_clk]] {
+  if {![dict exists [clock_edges $pin] slow max]} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL" && [$clock_pin getNet] eq "NULL"} {
+    lappend unclocked [$inst getName]/CLK
+  }
+}
+if {[llength $unclocked]} {
+  error "cts: [llength $unclocked] register clock pins without a clock: [lrange $unclocked 0 9]"
 }
 
 # Save the tree before repair, for diagnosis

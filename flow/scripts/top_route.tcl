@@ -4,6 +4,7 @@
 # 5_1_grt.odb) or detail (from 5_1_grt.odb to 5_route.odb).
 
 source $::env(IDWT_ROOT)/flow/scripts/top_libraries.tcl
+source $::env(IDWT_ROOT)/flow/scripts/top_clock_figures.tcl
 
 set step $::env(IDWT_ROUTE_STEP)
 set stage_dir $build/ijiraq_idwt
@@ -21,12 +22,17 @@ set block [ord::get_db_block]
 # which the SDC picks when it is read, so the wires are estimated first.
 # Read before any estimate, the SDC picked a register that arrives at
 # 810.8 ps with wires, late at SS, against a mean of 621.6 ps (trial T6g).
+# The global step reads the SDC first without the pick, and again with it
+# once the clock branches are balanced on the global route's parasitics.
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
-set ::clock_tree_built 1
+if {$step ne "global"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(IDWT_ROOT)/flow/sdc/ijiraq_idwt.sdc
+set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Route globally, stopping on overflow
@@ -51,6 +57,24 @@ if {$step eq "global"} {
   route_or_stop -congestion_iterations 50 -verbose \
     -congestion_report_file $reports/5_1_grt_congestion.rpt
   estimate_parasitics -global_routing
+  report_column_figures "global route"
+
+  # Balance the clock branches on the routed estimate
+  # IDWT_ROUTE_BALANCE=0 leaves the tree as the tree stage built it.
+  if {![info exists ::env(IDWT_ROUTE_BALANCE)] || $::env(IDWT_ROUTE_BALANCE)} {
+    source $::env(IDWT_ROOT)/flow/scripts/top_clock_balance.tcl
+    set insertion [dict create slow 0.0 fast 0.0]
+    if {$::env(IDWT_ENGINE_CLOCK) ne "ideal"} {
+      dict set insertion slow [view_insertion $engine_views/idwt_engine_SS.lib]
+      dict set insertion fast [view_insertion $engine_views/idwt_engine_FF.lib]
+    }
+    balance_clock_branches $insertion
+    report_column_figures "balanced"
+  }
+
+  # The port budgets' reference register is picked on the routed estimate
+  set ::clock_tree_built 1
+  read_sdc $::env(IDWT_ROOT)/flow/sdc/ijiraq_idwt.sdc
   report_slack route "after global routing"
 
   # Slew, load and fanout were repaired at placement and after the tree.
