@@ -334,3 +334,70 @@ The copies did what they were for: no path from grant_write_port or into the pai
 The shared delay cut the tree builder's delay buffers from 123 to 64, but the branch balance after it then delayed the engines' branch, and the top's registers came out at a mean of 754.6 ps at SS (std 30.3) against 722.9 ps for the engines' registers, where T8c has 684.9 against 663.0 (std 21 ps at FF). It was not adopted.
 
 In both global routes the failing endpoints are now the input ports into the ingress registers (290 of T8g's 306: beat_data, beat_valid, beat_last, beat_user, accepted and the ready registers of all four ports). Each path holds one HB3 or HB4 hold buffer (104 to 162 ps at SS) that the global route's hold rounds added, and its capture clock arrives 120 to 140 ps before the clock of the port budget's reference register at SS (for s0_axis_tdata[5] in T8g: reference 720.0 ps, u_ingress0/beat_data[5] 583.9 ps, with the derates). The reference is the register that the sign-off SDC helper picks as nearest the mean clock arrival at every corner. At T8c's tree the helper's mean at SS was 642.8 ps, and the top's registers averaged 687.8 ps at SS and 372.6 ps at FF; the engine views place the engines' registers at their latest register's arrival (max_clock_tree_path 360.9 ps at SS and 252.8 ps at FF in the E9r views, whose FF latency report spans 148.6 to 265.4 ps). How the helper's mean and its pick move from the tree's estimate to the global route's was not traced. What is measured is that the ingress port registers, which the tree stage keeps within 47 ps of the helper's mean at SS, end up well before the reference at SS after global route, while hold at FF still asks for delay on the same paths. This is the next thing to fix at the top, together with the tree's column balance at FF; neither is fixed yet.
+
+Trees and global routes on the finished engine's views (T10, T11)
+------------------------------------------------------------------
+
+From here on the top is built on the views of the signed-off engine E10f (max_clock_tree_path 346.4 ps at SS and 235.0 ps at FF), on T8's placement. The tree stage and the global route now print the midway clock arrival of each column's registers (the register counts with the column root nearest it in x, and those east of the engines with the egress strip) and the port registers' worst distance from the mean at both corners.
+
+T10c ran the tree stage with each west column balanced as a branch of its own, against a target taken afresh in each pass. It stopped in its clock figures: the port-register step had taken a register back "onto its leaf", but the leaf's name was read after the register had left it, so the register (engine_reset[3].u_reset/local_rst_n) was left on a deleted net with no clock. The same step had done this to five registers in T8c (u_ingress3/beat_valid, both u_ingress3 ready registers and two u_presence registers), whose paths were therefore untimed in T8c and T8g. The leaf is now named before the move, every move is checked, and the stage stops if any register clock pin is left without a clock (commit 1cd5587). T10c also showed the moving target ratchet: each pass overshot one branch by a buffer and raised the target, and four passes moved every branch 20 to 40 ps later. The target is now the latest branch of the first pass, and a branch gets a buffer only once it is more than 0.6 of a buffer early.
+
+T10b (the same scripts, then T10b's global route with the scripts of T10c's start) gave these column figures, midway arrival at SS / FF in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - registers moved (before the column balance)
+     - before repair
+     - global route (T10b's 5_1_grt)
+   * - column 0 (ingress strip)
+     - 597.9 / 368.0
+     - 604.4 / 372.7
+     - 612.4 / 363.9
+   * - column 1
+     - 602.3 / 368.9
+     - 622.2 / 381.7
+     - 643.5 / 382.6
+   * - column 2
+     - 600.3 / 375.1
+     - 629.1 / 389.0
+     - 650.5 / 389.9
+   * - column 3
+     - 602.7 / 375.6
+     - 655.8 / 410.4
+     - 690.6 / 422.9
+   * - column 4 (trunk strip)
+     - 598.9 / 368.4
+     - 616.8 / 378.3
+     - 654.5 / 393.9
+   * - east (egress strip)
+     - 591.2 / 393.7
+     - 607.5 / 403.7
+     - 730.2 / 497.0
+
+The tree builder leaves the columns within 5 ps of each other, and the column balance found nothing to do among them. Between the balance and repair, column 3 moved 53 ps later and the others 6 to 29 ps: the memories' clock buffers, each placed beside its memory, had been tapped from tree nets up to 100 um away, among them column 3's root net (two banks of pair 2) and the upper nets of columns 1 and 2, so the taps hung long wires on those nets. A probe on T10b's saved tree (4_cts_tree.odb) showed that reading the SDC again does not move any arrival. The memory buffers now stand beside the driver of the net they are tapped from, so that the long wire is the buffer's own (commit 1cd5587).
+
+At global route two more things move. The columns in the pair channels come later than the ingress column (column 0 is 41 ps before the mean at SS in T10b), and the egress strip 123 ps later than in the tree stage: its clock crosses the engine column on one 330 um wire, which the global route put on M4 in the plain channel between the middle engines. The global route stage now measures the branches on its parasitics and puts BUFx12f chains at the roots of the early ones before the port budgets' reference register is picked (flow/scripts/top_clock_balance.tcl). T10g2 tried that on T10b's tree with the egress strip setting the target, like the others: it moved every west register 70 to 120 ps later (column 0 to 728.2 ps at SS), and after repair setup was -91.8 ps at SS, no better than T10b's -90.6 ps without it, with 1,452 hold buffers against 1,293. The egress strip no longer sets the target; its registers talk only to the engines and through the bounded crossing of the egress FIFO.
+
+In both T10b and T10g2 the failing endpoints are still the input ports into the ingress registers, and each such path holds one HB4 hold buffer of 140 to 168 ps at SS, placed after the tree when the ingress registers were later at FF than the reference. At the global route's clocks hold at FF needs about 30 ps there. Setup repair cannot remove them (the HB cells are barred outside hold repair, and buffer removal is off), so the global route stage now swaps each HB cell on a path that misses setup for the smallest of BUFx2 and HB1 to HB4 that keeps hold on its output at least 5 ps (flow/scripts/hold_trim.tcl).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS at SS (ps)
+     - Hold WNS at FF (ps)
+     - Hold buffers
+   * - T10b tree (33 min, 3.0 GB)
+     - -16.4
+     - -20.1
+     - 4,090
+   * - T10b global route (14 min, 5.8 GB)
+     - -90.6
+     - -1.8
+     - 1,293
+   * - T10g2 global route with the branch balance to the egress strip (18 min, 5.8 GB)
+     - -91.8
+     - -7.3
+     - 1,452

@@ -90,3 +90,7 @@ E10f,2026-12-22,747fbd8,idwt_engine,"finish (fill, GDS, extraction) and views",2
 FT1,2026-12-21,"72164e8 with an uncommitted probe script, on a copy of T7b",ijiraq_idwt,placement probe: repair chains rebuilt as bisection trees,9.0,0.0,,,,,,"234 nets with repair buffers three or more deep; 3,786 repair buffers removed, 2,211 BUFx4f/BUFx6f tree buffers built, repair_design and repair_timing after; +39.2 ps before; not taken into the flow",11,
 S-E10,2026-12-22,747fbd8 on the finished E10f,idwt_engine,sign-off (signoff run -j 14 --record),2.2,0.0,5.9,,0,16562.8,110557,"SIGNOFF FAIL with 27 checks passed; the only failed item is slack's pending item: nothing failed under the row idwt_engine:slack, which was then removed (a9a557b)",50,
 S-E10b,2026-12-22,06f6f1c on the finished E10f (same GDS as S-E10),idwt_engine,sign-off (signoff run -j 10 --record),2.2,0.0,5.9,,0,16562.8,110557,"SIGNOFF PASS, 28 checks passed (frozen, antenna, rebuilt, levels, faults and record not applicable); setup +2.243 ps at SS (u_control/read_band[0] to lane 1 coefficient_r[5]), hold +5.9 ps at FF; port registers within 16.6 ps of the mean; clock slew 47.6 ps at TT; IR drop 0.42% VSS, 0.39% VDD; 0 drc markers; rtl, equiv, gatesim, mutants and coverage pass",54.5,
+T10c,2026-12-22,"1cd5587 before its fixes (uncommitted scripts), T8 placement, E10f views",ijiraq_idwt,clock tree (trial),,,,,,,,stopped in its clock figures: the port-register take-back left engine_reset[3].u_reset/local_rst_n without a clock (leaf named after the move); the moving balance target moved every branch 20 to 40 ps later,37.4,3.0
+T10b,2026-12-22,"1cd5587 without the memory-tap change (uncommitted), T8 placement, E10f views",ijiraq_idwt,clock tree and repair (trial),-16.4,-51.8,-20.1,,,,116078,"4,090 hold buffers; columns within 5 ps before the column balance, then column 3 53 ps late from memory taps on its root net",32.8,3.0
+T10bg,2026-12-22,"the scripts of T10b (global route without the branch balance), on T10b",ijiraq_idwt,global route with repair on the read-back estimate (trial),-90.6,-9763.4,-1.8,0,,,117433,"ingress column 41 ps before the mean at SS, egress strip 123 ps later than at the tree; failing endpoints are ingress input ports through HB4 hold buffers",14.2,5.8
+T10g2,2026-12-22,1cd5587 on T10b,ijiraq_idwt,global route with the branch balance to the egress strip (trial),-91.8,-9826.0,-7.3,0,,,,balance moved west registers 70 to 120 ps later; no better than T10bg; the egress strip no longer sets the target,18.3,5.8

@@ -141,7 +141,15 @@ proc balance_chain {iterms count} {
 }
 
 # Balance the branches against the latest one
-# The target is the latest branch at SS in the first pass and stays fixed,
+# The egress strip does not set the target: its clock crosses the engine
+# column on one 330 um wire, which the global route put on M4 in the
+# channel between the middle engines, and it came 123 ps later there than
+# in the tree stage's estimate (trial T10b); balancing the west columns and
+# the engines up to it moved every register 70 to 120 ps later (T10g2).
+# The strip's registers talk only to the engines and through the egress
+# FIFO's bounded crossing, so it is left late and the rest is balanced
+# among itself; the strip still gets buffers if it is early.
+# The target is the latest other branch at SS in the first pass and stays fixed,
 # and a branch gets a buffer only once it is more than 0.6 of a buffer's
 # delay early, as in the tree stage. A buffer is first taken as 20 ps (what
 # the tree stage's chains measured in trial T10c); later passes use what
@@ -155,7 +163,7 @@ proc balance_clock_branches {insertion} {
   for {set pass 1} {$pass <= 3} {incr pass} {
     set times [branch_arrivals $branches $insertion]
     if {$target eq ""} {
-      set target [tcl::mathfunc::max {*}[lmap {branch time} $times {lindex $time 0}]]
+      set target [tcl::mathfunc::max {*}[lmap {branch time} [dict remove $times east] {lindex $time 0}]]
     }
     puts "balance: pass $pass, target [format %.1f $target] ps at SS; SS late / FF early: [join [lmap {branch time} $times {format {%s %.1f / %.1f} $branch {*}$time}] {, }] ps"
     set counts [dict create]

@@ -114,6 +114,9 @@ if {$step eq "global"} {
       }
     }
     set_dont_use {HB*xp67_ASAP7_75t_*}
+    source $::env(IDWT_ROOT)/flow/scripts/hold_trim.tcl
+    trim_hold_buffers 5.0
+    report_slack route "with hold buffers trimmed"
     set hold_buffers [expr {[llength [$block getInsts]] - $cells_setup}]
     puts "route: [expr {$cells_setup - $cells_before}] cells from setup repair, $hold_buffers hold buffers"
     detailed_placement
