@@ -401,3 +401,31 @@ In both T10b and T10g2 the failing endpoints are still the input ports into the 
      - -91.8
      - -7.3
      - 1,452
+
+T11c ran the tree stage with the memory buffers beside their tap drivers (commit 1cd5587). The columns stayed within 10 ps of each other through repair (598.4 to 608.2 ps at SS, 368.4 to 378.4 ps at FF, midway), where T10b had spread them over 51 ps; all registers' late arrival at SS has a standard deviation of 15.3 ps against 29.0 ps, the port registers lie within 35.3 ps of the mean at SS and 15.0 ps at FF, and the memories lead their launching registers by 10.1 to 44.3 ps at FF (mean 26.5). After repair: setup -12.6 ps, hold -28.2 ps at SS and -25.4 ps at FF on the placement estimate, with 3,866 hold buffers (4,090 in T10b).
+
+T11g, its global route with the scripts of commit 4877ed1, found the columns 609 to 640 ps at SS (midway) and the egress strip at 723.8 ps, balanced the west columns and the engines with 10 BUFx12f in two passes to within 10 ps of each other (656.6 to 665.8 ps at SS, 404.9 to 415.7 ps at FF) and the port registers to within 31.4 ps of the mean at SS and 30.7 ps at FF, and left the egress strip late. Repair took setup from -123.1 to -132.4 ps and hold at FF from -83.1 to -1.8 ps (1,323 hold buffers); the hold trim then took setup to -77.2 ps (TNS -621.4 ps, against -9,763.4 ps in T10bg). The trim ran there inside the read-back estimate, where the timing right after the swaps read -1,148.9 ps; the stage's own estimate afterwards is consistent. T11g2 repeated the global route from T11c with the trim moved after the final estimate (the current script): the same figures, -77.2 ps setup, TNS -621.4 ps, hold -1.8 ps at FF.
+
+The remaining misses at global route (T11g2): the ingress ports into their ready, beat_valid and accepted registers (-77.2 ps), still through an HB4 shared by several loads; two scan outputs (-20.8 ps); cfg_levels into the engines (-15.8 ps); a scheduler job register and u_presence clear registers (about -14 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS at SS (ps)
+     - Hold WNS at FF (ps)
+     - Hold buffers
+   * - T11c tree (28 min, 3.0 GB)
+     - -12.6
+     - -25.4
+     - 3,866
+   * - T11g global route (15 min, 5.8 GB)
+     - -77.2
+     - -1.8
+     - 1,323
+   * - T11g2 the same with the trim after the final estimate (18 min, 5.5 GB)
+     - -77.2
+     - -1.8
+     - 1,323
+
+T11g's database went to detailed routing (T11r, 8 threads) at 05:54 UTC, beside T11g2.

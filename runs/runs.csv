@@ -94,3 +94,6 @@ T10c,2026-12-22,"1cd5587 before its fixes (uncommitted scripts), T8 placement, E
 T10b,2026-12-22,"1cd5587 without the memory-tap change (uncommitted), T8 placement, E10f views",ijiraq_idwt,clock tree and repair (trial),-16.4,-51.8,-20.1,,,,116078,"4,090 hold buffers; columns within 5 ps before the column balance, then column 3 53 ps late from memory taps on its root net",32.8,3.0
 T10bg,2026-12-22,"the scripts of T10b (global route without the branch balance), on T10b",ijiraq_idwt,global route with repair on the read-back estimate (trial),-90.6,-9763.4,-1.8,0,,,117433,"ingress column 41 ps before the mean at SS, egress strip 123 ps later than at the tree; failing endpoints are ingress input ports through HB4 hold buffers",14.2,5.8
 T10g2,2026-12-22,1cd5587 on T10b,ijiraq_idwt,global route with the branch balance to the egress strip (trial),-91.8,-9826.0,-7.3,0,,,,balance moved west registers 70 to 120 ps later; no better than T10bg; the egress strip no longer sets the target,18.3,5.8
+T11c,2026-12-22,"1cd5587, T8 placement, E10f views",ijiraq_idwt,"clock tree and repair (trial folder, taken into the build)",-12.6,-124.2,-25.4,,,,115851,"3,866 hold buffers; columns within 10 ps at SS and FF through repair; port registers within 35.3 ps (SS) and 15.0 ps (FF) of the mean; memory leads 10.1 to 44.3 ps at FF",28.5,3.0
+T11g,2026-12-22,4877ed1 on T11c,ijiraq_idwt,"global route, branch balance, repair and hold trim (taken into the build)",-77.2,-621.4,-1.8,0,,,,"10 BUFx12f balance the west columns and engines within 10 ps; port registers within 31.4 ps of the mean; egress strip left late (723.8 ps midway at SS); 1,323 hold buffers; 278 HB cells trimmed",15.1,5.8
+T11g2,2026-12-22,"the trim after the final estimate (commit after 4877ed1), on T11c",ijiraq_idwt,"global route, branch balance, repair and hold trim (trial)",-77.2,-621.4,-1.8,0,,,,same figures as T11g; 277 HB cells trimmed,18.1,5.5

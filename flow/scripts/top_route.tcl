@@ -114,16 +114,26 @@ if {$step eq "global"} {
       }
     }
     set_dont_use {HB*xp67_ASAP7_75t_*}
-    source $::env(IDWT_ROOT)/flow/scripts/hold_trim.tcl
-    trim_hold_buffers 5.0
-    report_slack route "with hold buffers trimmed"
     set hold_buffers [expr {[llength [$block getInsts]] - $cells_setup}]
     puts "route: [expr {$cells_setup - $cells_before}] cells from setup repair, $hold_buffers hold buffers"
     detailed_placement
     route_or_stop -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt
     estimate_parasitics -global_routing
-    check_placement -verbose
     report_slack route "after repair"
+
+    # Trim hold buffers on failing setup paths
+    # This runs on the global route's own estimate: within the read-back
+    # estimate above, swapping a cell left its nets' parasitics inconsistent
+    # (setup read -1148.9 ps at SS right after the swaps in trial T11g, and
+    # every cell went to the smallest size).
+    source $::env(IDWT_ROOT)/flow/scripts/hold_trim.tcl
+    global_route -start_incremental
+    trim_hold_buffers 5.0
+    detailed_placement
+    route_or_stop -end_incremental -congestion_report_file $reports/5_1_grt_congestion_trimmed.rpt
+    estimate_parasitics -global_routing
+    check_placement -verbose
+    report_slack route "with hold buffers trimmed"
   }
 
   # ASAP7's technology LEF has no antenna rules and the kit has no diode,
