@@ -48,7 +48,7 @@ $(TOP_BUILD)/5_route.spef: $(TOP_BUILD)/5_route.odb $(TOP_SCRIPTS)/extract.tcl
 top-eco: $(TOP_BUILD)/5_3_eco.odb
 
 $(TOP_BUILD)/5_3_eco.odb: private override FLOW_THREADS = $(TOP_ROUTE_THREADS)
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_route.spef $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/eco_route.tcl $(TOP_SCRIPTS)/eco_wires.tcl
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_route.spef $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/hold_trim.tcl $(TOP_SCRIPTS)/eco_route.tcl $(TOP_SCRIPTS)/eco_wires.tcl
 	$(call openroad_stage,ijiraq_idwt,eco.tcl,5_3_eco,$(TOP_STAGE_ENV))
 
 # Top fill, checks, GDS with the engine merged, DEF, netlist and parasitics

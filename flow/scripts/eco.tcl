@@ -345,6 +345,16 @@ if {$step eq "repair"} {
   repair_timing -hold -hold_margin 6 -max_buffer_percent 5
   set_dont_use {HB*xp67_ASAP7_75t_*}
 
+  # At the top, HB cells on paths that still miss setup are swapped for the
+  # smallest cell that keeps 6 ps of hold on their output, as in the global
+  # route stage (flow/scripts/hold_trim.tcl). The engine's rounds are left
+  # as they were built.
+  if {$::env(IDWT_LEVEL) eq "ijiraq_idwt"} {
+    source $::env(IDWT_ROOT)/flow/scripts/hold_trim.tcl
+    trim_hold_buffers 6.0
+    eco_slack "hold buffers trimmed"
+  }
+
   # Legalize the new and resized cells only
   # Every cell that repair left in place is locked, so that legalization
   # moves no routed cell for the sake of a new one.

@@ -35,12 +35,29 @@ proc failing_hold_cells {limit} {
 }
 
 # Smallest hold slack at any corner on an instance's output, in ps
+# The property is in the session's time unit, which the slow Liberty read
+# first makes ps.
 proc output_hold_slack {name} {
-  set pin [get_pins $name/Y]
-  return [expr {[get_property $pin slack_min] * 1e12}]
+  return [get_property [get_pins $name/Y] slack_min]
 }
 
+# Each pass takes the HB cells on the paths that fail then, so that a path
+# which fails only once others are mended is trimmed in a later pass: in
+# trial T11g2 one pass left an HB4 on the worst path, whose output kept
+# 6.1 ps of hold as a BUFx2. Passes stop when one swaps nothing.
 proc trim_hold_buffers {margin} {
+  set total 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set swapped [trim_hold_pass $margin $pass]
+    incr total $swapped
+    if {!$swapped} {
+      break
+    }
+  }
+  return $total
+}
+
+proc trim_hold_pass {margin pass} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set order [hold_cell_delay_order]
@@ -70,6 +87,6 @@ proc trim_hold_buffers {margin} {
       incr kept
     }
   }
-  puts "hold_trim: [dict size $cells] HB cells on failing setup paths, $swapped made smaller, $kept kept"
+  puts "hold_trim: pass $pass, [dict size $cells] HB cells on failing setup paths, $swapped made smaller, $kept kept"
   return $swapped
 }
