@@ -15,6 +15,7 @@ The engine partition idwt_engine is signed off: its sign-off run S-E10b on the f
 * The rebuild E9 from commit 9d7b440, the first full run of the committed build chain (runs/idwt_engine_rebuild.rst). It differs from E8 only in the clock tree stage, which is the later version of trial T14n. It routed with no marker (E9r), but setup on the routed block is -14.2 ps in func mode and -28.9 ps in flow mode, and its first ECO round's repair did not move flow-mode setup, so the build was stopped there, without a sign-off run. Because E8's tree met setup where E9's does not, the flow now builds the tree stage of commit 623f592 again, so that `make` builds E8's tree and routing followed by the current ECO rounds. The top was placed on E9's placement abstract with the new release_half copies (T7b, commit a77e2b5).
 * The rebuild E10 from commit 1f8efeb, the chain with E8's tree stage again, started at the tree on E9's placement (runs/idwt_engine_rebuild.rst). It repeats E8's figures at the tree and global route, routed with no marker (E10r) and passed its first ECO round (E10e, +2.0 ps setup in the round's own timing). Its second round's setup repair stopped on segmentation faults inside OpenROAD until the rounds after the first were made to route the block globally in the repair session and leave rebuffering out (commit 38440da, runs/idwt_engine_rebuild.rst). The round then routed its 154 changed nets with no marker but failed the block's routed check on ten u_queue nets whose wires the repair session had dropped (run E10e2r); such nets are now routed again too (747fbd8). From the second round on, E10 finished with +2.2 ps setup and +1.5 ps hold at FF on the flow's extraction, 0 markers and 52.3% utilization (E10e2b, E10e3, E10f), and its views were written. Its sign-off run S-E10 (`signoff run --record`, build of commit 747fbd8, runs/signoff.csv) ended SIGNOFF FAIL with 27 checks passed, among them lvs, drc, routing, rtl, equiv, gatesim, clocks, electrical, ir, power, goals and slack's 36 timing items. The one failed item is slack's pending item: nothing fails under the pending row idwt_engine:slack, so that row is removed (a9a557b). The configuration was run again on the same build (S-E10b, 54 minutes at 10 jobs) and ended SIGNOFF PASS with 28 checks passed: setup +2.2 ps at SS, hold +5.9 ps at FF, port registers within 16.6 ps of the mean clock arrival, clock slew 47.6 ps at TT, IR drop 0.42%, no drc marker (runs/idwt_engine_rebuild.rst).
 * Top trials of the tree and global route on views written from E9's routed block (T7c to T9g, runs/ijiraq_idwt_route.rst), on T7b's placement and on T8's with copies of the write data select (commit baa1273).
+* The top's tree and global route on the signed-off engine's views (T10 and T11, runs/ijiraq_idwt_route.rst, commits 1cd5587 to 3fc5812): the tree keeps its columns within 10 ps of each other through repair once the memories' clock buffers stand beside their tap drivers (T11c), and the global route balances the columns and engines again on its own parasitics and trims hold buffers on failing setup paths (T11g: setup -77.2 ps, TNS -621 ps, hold -1.8 ps at FF). T11g's database is in detailed routing (T11r).
 
 Each figure names its run, and runs/runs.csv gives the commit, run time and peak memory of each run. Timing is at SS (0.63 V, 100 C) with 5% derates and 28 ps setup uncertainty, and hold at FF with 8 ps. Figures before extraction rest on estimated parasitics, and every figure rests on the memories' typical views.
 
@@ -29,8 +30,8 @@ Each figure names its run, and runs/runs.csv gives the commit, run time and peak
 | Engine hold | slack of at least 0 at FF | first pass -4.0 ps in sign-off; E8 -0.14 ps in sign-off after its second ECO round (S-E8h) and +5.9 ps on the flow's extraction after the third (E8e3); E9 routed +1.1 ps on the flow's extraction; E10 +1.5 ps at FF finished on the flow's extraction, +5.9 ps at FF in sign-off (S-E10b) | sign-off on E6, S-E8h, E8e3, E9r, E10f, S-E10b | met |
 | Engine hold buffers | (utilization target) | 11,798 in the first pass, 6,515 in E8 finished, 5,338 in E9 through global route (3,982 at the tree), 6,316 in E10 through global route as in E8 | E6, E8f, E9g, E10g | improved |
 | Engine routing markers | none | 0 after 8 passes in the first pass, 0 after 7 in E8 (58 min in the router) in E9 (115 min, on a host with CPU steal) and in E10 (105 min for the stage) | E6, E8r, E9r, E10r | met |
-| Top setup, 943 ps | slack of at least 0 | -200.7 ps in sign-off on the first pass; -185.6 ps at global route on E8 (T6bg); +39.2 ps at placement with the release_half copies (T7b; +14.5 ps without them in T7, on another path); on E9r's views -63.2 ps at global route (T7g), and -143.5 ps with the write-select copies (T8g), where the input ports into the ingress registers lead | sign-off run three on T4f, T6bg, T7b, T7g, T8g | open |
-| Top hold | slack of at least 0 at FF | -90.7 ps in sign-off on the first pass; -2.8 ps and -4.8 ps at global route on E9r's views | sign-off run three on T4f, T7g, T8g | open |
+| Top setup, 943 ps | slack of at least 0 | -200.7 ps in sign-off on the first pass; -185.6 ps at global route on E8 (T6bg); +39.2 ps at placement with the release_half copies (T7b; +14.5 ps without them in T7, on another path); on E9r's views -63.2 ps at global route (T7g), and -143.5 ps with the write-select copies (T8g), where the input ports into the ingress registers lead; on E10f's views -90.6 ps (T10bg) and -77.2 ps, TNS -621 ps with the branch balance and hold trim (T11g) | sign-off run three on T4f, T6bg, T7b, T7g, T8g, T10bg, T11g | open |
+| Top hold | slack of at least 0 at FF | -90.7 ps in sign-off on the first pass; -2.8 ps and -4.8 ps at global route on E9r's views; -1.8 ps at global route on E10f's (T11g) | sign-off run three on T4f, T7g, T8g, T11g | open |
 | Top routing markers | none | 5,133 after a capped route, most in the crossing channel (runs/ijiraq_idwt_markers.png) | T4r | open |
 | Engine utilization | 48% of the free area, within 4 points | 48.8% at placement (E7, E9), 52.3% finished in E8 and E10; 54.3% finished in the first pass | E7, E9, E8f, E10f, E6 | open (0.3 points over in E10f; make design-check not rerun) |
 | Plain channels between engines | at most 12 um | 4.32 um | T4, floorplan check | met |
@@ -77,7 +78,7 @@ Done in the second pass:
 
 Open, each with its reason in signoff/pending:
 
-- The top is not built past global route on the second pass, and only on trial views. On views written from E9's routed block its global route misses setup by 63.2 ps (T7g), 54 of 66 failing endpoints through a chain of six BUFx2 on the write data select, and with that select copied per slice by 143.5 ps (T8g), where 290 of 306 failing endpoints are input ports into the ingress registers: each path carries a hold buffer of 104 to 162 ps and its capture clock is 120 to 140 ps before the port budget's reference register at SS. Two tree faults lie behind the hold buffers: the tree builder's per-column delay chains (15 to 21 BUFx12f each) agree at SS and part at FF, up to 128 ps on one pair of registers in one unit (T7g), and the port registers end far from the reference register after global route. A delay shared by the columns (T9, not adopted) made the spread worse. The next top runs need the engine's final views and a tree fixed for both.
+- The top is not yet routed on the second pass. Its global route on the signed-off engine's views (T11g) misses setup by 77.2 ps (TNS -621 ps) and hold at FF by 1.8 ps. The misses left are the ingress ports into their ready, beat_valid and accepted registers through hold buffers that hold at FF still needs (one HB4 drives several loads), two scan outputs, cfg_levels into the engines, and a few scheduler and u_presence registers (about -14 ps). On the route's estimate the repaired hold trim takes the same database to -70.3 ps (TNS -403 ps). The earlier misses came from three tree faults now fixed: a port register left without a clock by the tree stage's take-back (five of them in T8c, whose paths were untimed), memory clock taps that hung long wires on column roots (column 3 53 ps late in T10b), and a ratcheting balance target (runs/ijiraq_idwt_route.rst). The detailed route T11r started from T11g at 05:54 UTC.
 - The top's routing markers in the crossing channel, slew repair after routing, IR drop with the M6 and M7 straps, and flat timing wait for the top's second pass.
 - `make signoff` from a clean checkout does not fit in six hours on this machine. The engine chain alone reached its ECO rounds 4 hours 8 minutes after synthesis began in E9, and E10 took 1 hour 44 minutes from its second ECO round to the end of its sign-off run. The target now places the top beside the engine's back end and signs the engine off beside the top's tree and global route, which hides about 1 hour 45 minutes on E9's times, but it has not been run end to end.
 - The ECO revision's layout stage has run only on a copy of the first-pass top (runs/eco_layout.rst).
