@@ -94,6 +94,8 @@ Known weaknesses:
 - The engine placement's second congestion estimate (global_route with rip-up) writes its report under a garbled file name in the build folder, as the top's did before it was given a file name. The database is not affected.
 - The engine views carry the block's clock insertion as its latest register's arrival (max_clock_tree_path: 360.9 ps at SS and 252.8 ps at FF in the views written from E9's routed block, whose FF latency report spans 148.6 to 265.4 ps), and the top's tree balances its registers against that figure at both corners. Whether the typical arrival would serve the top better was not tried.
 - Placement's repair strings wide nets along chains of BUFx2 in series, each driving the next beside its own loads (nine on release_half in T7, six on grant_write_port in T7g). Both nets now have copies in the RTL. A probe that replaced such chains at placement by bisection trees of BUFx4f (234 nets, run FT1) lost 30 ps of placement slack (+39.2 to +9.0 ps), because the chains serve the most critical loads first, and was not taken into the flow.
+- The egress strip's core clock crosses the engine column on one 330 um wire, which the global route puts on M4 in the channel between the middle engines. After global route it arrives 60 to 120 ps later than the west columns at SS (T10bg, T11g), 123 ps later than the tree stage estimated, and the balance leaves it late, since its registers talk only to the engines and across the egress FIFO's bounded crossing. Buffers along the wire would need cells in the engine channels, which the floorplan keeps free.
+- Balanced at SS, the engines' registers sit about 75 ps later than the west columns' at FF (T11g), because the views' insertion scales less between corners (346.4 to 235.0 ps) than the top's buffer chains do; hold on the top's paths into the engines then rests on the engines' own input delays (68.5 ps of hold slack at the engine inputs at the tree, T11c).
 - A top trial on the engine's placement abstract (`TOP_ENGINE_VIEWS` set to it) balances the top's tree to about 4.4 ns and then stops in the tree stage's clock figures (run T7bc). Trials of the top's tree need the routed engine's views.
 
 ## Test
