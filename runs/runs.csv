@@ -97,3 +97,5 @@ T10g2,2026-12-22,1cd5587 on T10b,ijiraq_idwt,global route with the branch balanc
 T11c,2026-12-22,"1cd5587, T8 placement, E10f views",ijiraq_idwt,"clock tree and repair (trial folder, taken into the build)",-12.6,-124.2,-25.4,,,,115851,"3,866 hold buffers; columns within 10 ps at SS and FF through repair; port registers within 35.3 ps (SS) and 15.0 ps (FF) of the mean; memory leads 10.1 to 44.3 ps at FF",28.5,3.0
 T11g,2026-12-22,4877ed1 on T11c,ijiraq_idwt,"global route, branch balance, repair and hold trim (taken into the build)",-77.2,-621.4,-1.8,0,,,,"10 BUFx12f balance the west columns and engines within 10 ps; port registers within 31.4 ps of the mean; egress strip left late (723.8 ps midway at SS); 1,323 hold buffers; 278 HB cells trimmed",15.1,5.8
 T11g2,2026-12-22,"the trim after the final estimate (commit after 4877ed1), on T11c",ijiraq_idwt,"global route, branch balance, repair and hold trim (trial)",-77.2,-621.4,-1.8,0,,,,same figures as T11g; 277 HB cells trimmed,18.1,5.5
+TRIM3,2026-12-22,3fc5812 hold_trim.tcl on T11g2,ijiraq_idwt,"probe: hold trim with the slack in ps, two passes",-75.6,-528,-1.8,0,,,,"37 of 46 HB cells smaller, 9 kept; -70.3 ps before the changed cells were legalized and routed again",6,
+SPLIT,2026-12-22,"an uncommitted step after 3fc5812, on T11g2",ijiraq_idwt,probe: failing loads of kept HB cells moved ahead of the cell,-75.6,-528,-1.8,0,,,,0 of 4 loads kept 5 ps of hold on the cell input; not taken into the flow,6,
