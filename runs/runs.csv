@@ -99,3 +99,4 @@ T11g,2026-12-22,4877ed1 on T11c,ijiraq_idwt,"global route, branch balance, repai
 T11g2,2026-12-22,"the trim after the final estimate (commit after 4877ed1), on T11c",ijiraq_idwt,"global route, branch balance, repair and hold trim (trial)",-77.2,-621.4,-1.8,0,,,,same figures as T11g; 277 HB cells trimmed,18.1,5.5
 TRIM3,2026-12-22,3fc5812 hold_trim.tcl on T11g2,ijiraq_idwt,"probe: hold trim with the slack in ps, two passes",-75.6,-528,-1.8,0,,,,"37 of 46 HB cells smaller, 9 kept; -70.3 ps before the changed cells were legalized and routed again",6,
 SPLIT,2026-12-22,"an uncommitted step after 3fc5812, on T11g2",ijiraq_idwt,probe: failing loads of kept HB cells moved ahead of the cell,-75.6,-528,-1.8,0,,,,0 of 4 loads kept 5 ps of hold on the cell input; not taken into the flow,6,
+TRUNK,2026-12-22,3fc5812 on T11g2,ijiraq_idwt,"probe: clock arrivals along the trunk, chains and column roots",,,,,,,,trunk 224.6 ps at SS to the trunk strip; column roots 318 to 506 ps; column trees 200 to 340 ps below their roots; engines not the latest branch before the balance,5,
