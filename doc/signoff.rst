@@ -105,6 +105,35 @@ The second round exists because the first leaves faults that only its own extrac
 
 The list names nets of one build. A net that the block does not hold is skipped with a message, so after a rebuild whose net names differ the list should be written again from that build's sign-off run.
 
+Top build chain
+---------------
+
+The top is placed on the engine's placement abstract and from its clock tree on is built against the routed engine's views (build/flow/idwt_engine/views). Its stages after placement:
+
+.. list-table:: Top stages after placement
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - What it does
+   * - 4_cts
+     - top_cts.tcl
+     - Builds the trunk along the crossing channel, one tree per west column and one for the egress strip, and hangs the engines on two pair buffers. Balances each west column, the egress strip's registers that talk to the engines and the engines (pin arrival plus the views' insertion) against the latest of them at SS, with BUFx12f chains at the early roots. Hangs each memory on its own buffer, tapped from the tree net that gives it a 25 ps lead at FF and standing beside that net's driver. Gives a port register more than 30 ps from the mean a tap of its own, and stops if any register clock pin is left without a clock. Repairs setup, then hold.
+   * - 5_1_grt
+     - top_route.tcl, top_clock_balance.tcl, hold_trim.tcl
+     - Routes globally, then measures the same branches on the route's parasitics and balances the west columns and the engines again (the egress strip, whose clock crosses the engine column on one wire, does not set the target). Reads the SDC again, so that the port budgets' reference register is picked on those parasitics. Repairs setup and hold on the routed estimate, then swaps each HB cell on a path that misses setup for the smallest cell that keeps 5 ps of hold on its output, and routes the changed nets.
+   * - 5_2_route
+     - top_route.tcl
+     - Detailed routing on 8 threads.
+   * - 5_2_extract, 5_3_eco
+     - extract.tcl, eco.tcl
+     - One timing ECO round, as the engine's first, with the hold trim after its hold repair.
+   * - 6_final
+     - top_finish.tcl
+     - Fill, checks, the GDS with the engine merged, DEF, netlist and parasitics.
+
+The reasons for the balance steps and the trim, with the runs that showed them, are in runs/ijiraq_idwt_route.rst (T10 and T11).
+
 Power and IR drop
 -----------------
 
