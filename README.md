@@ -33,7 +33,7 @@ Each figure names its run, and runs/runs.csv gives the commit, run time and peak
 | Top setup, 943 ps | slack of at least 0 | -200.7 ps in sign-off on the first pass; -185.6 ps at global route on E8 (T6bg); +39.2 ps at placement with the release_half copies (T7b; +14.5 ps without them in T7, on another path); on E9r's views -63.2 ps at global route (T7g), and -143.5 ps with the write-select copies (T8g), where the input ports into the ingress registers lead; on E10f's views -90.6 ps (T10bg) and -77.2 ps, TNS -621 ps with the branch balance and hold trim (T11g) | sign-off run three on T4f, T6bg, T7b, T7g, T8g, T10bg, T11g | open |
 | Top hold | slack of at least 0 at FF | -90.7 ps in sign-off on the first pass; -2.8 ps and -4.8 ps at global route on E9r's views; -1.8 ps at global route on E10f's (T11g) | sign-off run three on T4f, T7g, T8g, T11g | open |
 | Top routing markers | none | 5,133 after a capped route, most in the crossing channel (runs/ijiraq_idwt_markers.png) | T4r | open |
-| Engine utilization | 48% of the free area, within 4 points | 48.8% at placement (E7, E9), 52.3% finished in E8 and E10; 54.3% finished in the first pass | E7, E9, E8f, E10f, E6 | open (0.3 points over in E10f; make design-check not rerun) |
+| Engine utilization | 48% of the free area, within 4 points | 48.8% at placement (E7, E9), 52.3% finished in E8 and E10; 54.3% finished in the first pass | E7, E9, E8f, E10f, E6, DC-E10f | open (0.3 points over in E10f) |
 | Plain channels between engines | at most 12 um | 4.32 um | T4, floorplan check | met |
 | SLVT | at most 35% of cells | 24.7% in the engine at placement, 23.8% at the top at placement | E7, TP1 | met so far |
 | Outline | 4:3 landscape; engine at most 37,722 um2, top at most 330,871 um2 | engine 317.52 x 118.80 um (37,722 um2), top 663.12 x 498.96 um (1.329, 330,871 um2) | E7, TP1 | met |
