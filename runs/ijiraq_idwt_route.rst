@@ -435,3 +435,5 @@ Two probes on T11g2's database (5_1_grt.odb, its own global-route estimate) look
 What is left at the ingress ports is a budget conflict rather than a tree fault. An ingress register at the mean clock arrival loses about 70 ps at SS to the derates, since its capture edge is early and the reference register's launch edge late and a reference pin gets no reconvergence credit; the 613 ps outside budget and 28 ps of uncertainty then leave about 210 ps for the input driver, the port buffer, the logic and any hold cell. At FF the same derates (about 42 ps on 418 ps), the 8 ps of hold uncertainty and the minimum input delay of 0 ask for 30 ps or more of path delay, which the paths with little logic to some of their loads must get from a hold cell; where that cell also serves the long branch into the ready, beat_valid or accepted register, setup fails. Less clock insertion would shrink both derate terms: the engines' clock pins arrive 365 ps after the port at SS through the trunk's column buffers, and the top's registers must follow them by the views' 346 ps.
 
 Where the top's clock insertion goes, read on T11g2's database with its global-route estimate (probe TRUNK, late arrival at SS / early at FF, ps): the trunk's five BUFx16f from the port reach the trunk strip at 224.6 / 130.1 (about 45 ps a stage, each stage also driving a column root and the tree builder's delay chains), the engine pair buffers at 298.8 / 180.2, and the engines' pins at about 326 / 192 behind one balance buffer; the tree builder's delay chains ahead of the near columns' roots (delaybuf, 8 to 17 BUFx12f each at about 17 ps) bring every column root to 318 to 506 ps, and the column trees below the roots take about 200 to 340 ps more, to registers at 656 to 666 ps midway. The engines do not set the level: before the tree stage's balance the engines' registers (630 ps late) were already earlier than the columns' (640 to 646 ps). Less insertion therefore needs a faster trunk to the far columns and shallower column trees, not only a faster feed to the engines.
+
+The detailed route T11r (T11g's database, top_route.tcl's detail step on 8 threads, scripts of commit 3fc5812) started at 05:54 UTC. Its first pass took 97 minutes and left 35,344 markers (T4r's first pass: 33,765 in 51 minutes), at a peak of 34.6 GB; its second pass had 11,036 markers at 80% after 109 minutes (T4r's second pass ended at 5,133). The router slows most in the crossing channel (the second pass took 23 minutes from 60% to 70%). The run was still going when the session's records were written; its end, the ECO round and the finish are not recorded here.

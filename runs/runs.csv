@@ -101,3 +101,4 @@ TRIM3,2026-12-22,3fc5812 hold_trim.tcl on T11g2,ijiraq_idwt,"probe: hold trim wi
 SPLIT,2026-12-22,"an uncommitted step after 3fc5812, on T11g2",ijiraq_idwt,probe: failing loads of kept HB cells moved ahead of the cell,-75.6,-528,-1.8,0,,,,0 of 4 loads kept 5 ps of hold on the cell input; not taken into the flow,6,
 TRUNK,2026-12-22,3fc5812 on T11g2,ijiraq_idwt,"probe: clock arrivals along the trunk, chains and column roots",,,,,,,,trunk 224.6 ps at SS to the trunk strip; column roots 318 to 506 ps; column trees 200 to 340 ps below their roots; engines not the latest branch before the balance,5,
 DC-E10f,2026-12-22,c2efcaf on E10f,idwt_engine,design targets on the finished engine (CHECK_STAGE=final CHECK_LEVELS=idwt_engine scripts/check_floorplan.tcl),,,,,,,110557,"26 checks, 1 failed: utilization 52.3% against 48% +/- 4; pins, memories, halos, layers, four scan chains of 5,032 to 5,033 flops holding all 20,130 scan flops pass",1,
+T11r,2026-12-22,3fc5812 scripts on T11g,ijiraq_idwt,detailed route (8 threads; in progress at the time of writing),,,,,"35,344 after pass 0; 11,036 at 80% of pass 1",,,pass 0 97 min; pass 1 at 80% after 109 min; not finished when recorded,206+,36.1

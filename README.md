@@ -80,7 +80,7 @@ Done in the second pass:
 
 Open, each with its reason in signoff/pending:
 
-- The top is not yet routed on the second pass. Its global route on the signed-off engine's views (T11g) misses setup by 77.2 ps (TNS -621 ps) and hold at FF by 1.8 ps. The misses left are the ingress ports into their ready, beat_valid and accepted registers through hold buffers that hold at FF still needs (one HB4 drives several loads), two scan outputs, cfg_levels into the engines, and a few scheduler and u_presence registers (about -14 ps). The repaired hold trim takes the same database to -75.6 ps (TNS -528 ps) once its changes are routed (probe TRIM3). At the ingress ports this is a budget conflict: under the 5% derates, with no reconvergence credit against the reference register, an ingress register at the mean keeps about 210 ps at SS for the port driver, the logic and any hold cell, while hold at FF asks 30 ps or more of path delay on the same nets. Less clock insertion would shrink both terms (the engines' clock pins arrive 365 ps after the port at SS, and the top's registers follow them by the views' 346 ps); a register at each ingress input ahead of the ready logic would remove the conflict but changes the RTL. The earlier misses came from three tree faults now fixed: a port register left without a clock by the tree stage's take-back (five of them in T8c, whose paths were untimed), memory clock taps that hung long wires on column roots (column 3 53 ps late in T10b), and a ratcheting balance target (runs/ijiraq_idwt_route.rst). The detailed route T11r started from T11g at 05:54 UTC.
+- The top is not yet routed on the second pass. Its global route on the signed-off engine's views (T11g) misses setup by 77.2 ps (TNS -621 ps) and hold at FF by 1.8 ps. The misses left are the ingress ports into their ready, beat_valid and accepted registers through hold buffers that hold at FF still needs (one HB4 drives several loads), two scan outputs, cfg_levels into the engines, and a few scheduler and u_presence registers (about -14 ps). The repaired hold trim takes the same database to -75.6 ps (TNS -528 ps) once its changes are routed (probe TRIM3). At the ingress ports this is a budget conflict: under the 5% derates, with no reconvergence credit against the reference register, an ingress register at the mean keeps about 210 ps at SS for the port driver, the logic and any hold cell, while hold at FF asks 30 ps or more of path delay on the same nets. Less clock insertion would shrink both terms (the engines' clock pins arrive 365 ps after the port at SS, and the top's registers follow them by the views' 346 ps); a register at each ingress input ahead of the ready logic would remove the conflict but changes the RTL. The earlier misses came from three tree faults now fixed: a port register left without a clock by the tree stage's take-back (five of them in T8c, whose paths were untimed), memory clock taps that hung long wires on column roots (column 3 53 ps late in T10b), and a ratcheting balance target (runs/ijiraq_idwt_route.rst). The detailed route T11r started from T11g at 05:54 UTC: its first pass left 35,344 markers after 97 minutes at 34.6 GB (8 threads), and its second had 11,036 at 80% after 109 minutes; it was still running when this was written, and its later passes, the ECO round and the finish did not fit in the session.
 - The top's routing markers in the crossing channel, slew repair after routing, IR drop with the M6 and M7 straps, and flat timing wait for the top's second pass.
 - `make signoff` from a clean checkout does not fit in six hours on this machine. The engine chain alone reached its ECO rounds 4 hours 8 minutes after synthesis began in E9, and E10 took 1 hour 44 minutes from its second ECO round to the end of its sign-off run. The target now places the top beside the engine's back end and signs the engine off beside the top's tree and global route, which hides about 1 hour 45 minutes on E9's times, but it has not been run end to end.
 - The ECO revision's layout stage has run only on a copy of the first-pass top (runs/eco_layout.rst).
