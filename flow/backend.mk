@@ -8,7 +8,7 @@ BACKEND_SCRIPTS := $(IDWT_ROOT)/flow/scripts
 ENGINE_SDC := $(IDWT_ROOT)/flow/sdc/idwt_engine.sdc
 ENGINE_FINAL_VIEWS := $(ENGINE_BUILD)/views
 
-.PHONY: engine-cts engine-grt engine-route engine-eco engine-final engine-views
+.PHONY: engine-cts engine-grt engine-route engine-eco engine-final engine-views engine-trial-views
 
 # Engine clock tree and repair against it
 engine-cts: $(ENGINE_BUILD)/4_cts.odb
@@ -81,3 +81,11 @@ $(ENGINE_FINAL_VIEWS)/idwt_engine_SS.lib: $(ENGINE_BUILD)/final.gds $(BACKEND_SC
 	$(call openroad_stage,idwt_engine,views.tcl,7_views_FF,IDWT_CORNER=FF)
 	$(call openroad_stage,idwt_engine,views.tcl,7_views_TT,IDWT_CORNER=TT)
 	$(call openroad_stage,idwt_engine,views.tcl,7_views_SS,IDWT_CORNER=SS)
+
+# Engine trial views from its global route, for top trials only
+# (flow/scripts/trial_views.tcl); the top's build chain never reads them.
+ENGINE_TRIAL_STAGE ?= 5_1_grt
+
+engine-trial-views: $(ENGINE_BUILD)/$(ENGINE_TRIAL_STAGE).odb $(BACKEND_SCRIPTS)/trial_views.tcl
+	$(call openroad_stage,idwt_engine,trial_views.tcl,7_trial_views_FF,IDWT_CORNER=FF IDWT_VIEW_STAGE=$(ENGINE_TRIAL_STAGE))
+	$(call openroad_stage,idwt_engine,trial_views.tcl,7_trial_views_SS,IDWT_CORNER=SS IDWT_VIEW_STAGE=$(ENGINE_TRIAL_STAGE))

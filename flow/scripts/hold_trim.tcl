@@ -6,13 +6,51 @@
 # setup by up to 91.8 ps, each through one HB4 of 140 to 168 ps at SS that
 # hold at FF no longer needed in full. Setup repair cannot take them out,
 # since the HB cells are barred outside hold repair and buffer removal is
-# off. This step swaps each HB cell on a path that misses setup at SS for
-# the smallest of HB1 to HB4 and BUFx2 that keeps hold at every corner at
-# least the margin on the cell's output, smallest first; a cell that no
-# smaller one serves is left as it is.
+# off. This step gives each HB cell on a path that misses setup at SS the
+# cell of BUFx2 and HB1 to HB4, in any threshold voltage, that leaves its
+# output the most setup slack while keeping hold at every corner at least
+# the margin there. Where the cell keeps its own, its loads that miss setup
+# move to a cell of their own where one keeps their hold.
 
-proc hold_cell_delay_order {} {
-  return {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# The cells a hold cell may become: BUFx2 and HB1 to HB4 in each threshold
+# voltage. The threshold matters more than the size: on the ingress port
+# paths of trial S1 an HB4 of regular threshold kept 31.4 ps of hold at FF
+# and missed setup at SS by 17.0 ps, while the super-low-threshold HB4 kept
+# 18.7 ps and met setup by 16.7 ps, since its delay falls less from SS to
+# FF.
+proc hold_cell_candidates {} {
+  set cells {}
+  foreach cell {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+    foreach vt {L R SL} {
+      lappend cells ${cell}_ASAP7_75t_$vt
+    }
+  }
+  return $cells
+}
+
+# Put the candidate on an instance that leaves its output the most setup
+# slack while its hold slack keeps the margin; the instance keeps its cell
+# if none does. Returns the cell chosen, or "" when it kept its own.
+proc choose_hold_cell {inst margin} {
+  set db [ord::get_db]
+  set name [$inst getName]
+  set own [[$inst getMaster] getName]
+  set best ""
+  set best_setup -1e9
+  foreach cell [hold_cell_candidates] {
+    $inst swapMaster [$db findMaster $cell]
+    set pin [get_pins $name/Y]
+    if {[get_property $pin slack_min] >= $margin && [get_property $pin slack_max] > $best_setup} {
+      set best $cell
+      set best_setup [get_property $pin slack_max]
+    }
+  }
+  if {$best eq "" || $best eq $own} {
+    $inst swapMaster [$db findMaster $own]
+    return ""
+  }
+  $inst swapMaster [$db findMaster $best]
+  return $best
 }
 
 # Instances of HB cells on the worst path to each endpoint that misses setup
@@ -60,33 +98,103 @@ proc trim_hold_buffers {margin} {
 proc trim_hold_pass {margin pass} {
   set block [ord::get_db_block]
   set db [ord::get_db]
-  set order [hold_cell_delay_order]
   set cells [failing_hold_cells 5000]
   set swapped 0
+  set split 0
   set kept 0
   dict for {name master} $cells {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       error "hold_trim: $name not in the database"
     }
-    set index [lsearch $order $master]
-    if {$index < 0} {
-      # Another flavour of HB cell: try the list from the start
-      set index [llength $order]
-    }
-    set done 0
-    for {set i 0} {$i < $index && !$done} {incr i} {
-      $inst swapMaster [$db findMaster [lindex $order $i]]
-      if {[output_hold_slack $name] >= $margin} {
-        set done 1
-        incr swapped
-      }
-    }
-    if {!$done} {
-      $inst swapMaster [$db findMaster $master]
+    if {[choose_hold_cell $inst $margin] ne ""} {
+      incr swapped
+    } elseif {[split_hold_buffer $inst $margin]} {
+      incr split
+    } else {
       incr kept
     }
   }
-  puts "hold_trim: pass $pass, [dict size $cells] HB cells on failing setup paths, $swapped made smaller, $kept kept"
-  return $swapped
+  puts "hold_trim: pass $pass, [dict size $cells] HB cells on failing setup paths, $swapped changed, $split split, $kept kept"
+  return [expr {$swapped + $split}]
+}
+
+# Split the loads that miss setup off a kept HB cell
+# An HB cell on an input port's net serves every load of the port: in trial
+# T11g2 one HB4 fed both the beat register, whose path has no logic and
+# needs the cell's whole delay for hold at FF, and the ready, beat_valid and
+# accepted registers behind one or two gates, which miss setup through it.
+# Moving those loads ahead of the cell broke their hold (probe SPLIT), so
+# they get a cell of their own beside the kept one, driven from its input
+# net, of the candidate that leaves them the most setup slack with their
+# hold at the margin. The kept cell must keep its own output's hold slack,
+# or the split is undone.
+set ::hold_split_count 0
+proc split_hold_buffer {inst margin} {
+  global hold_split_count
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set name [$inst getName]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {$input eq "NULL" || $output eq "NULL"} {
+    return 0
+  }
+  set failing {}
+  set loads 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[get_property [get_pins $pin] slack_max] < 0.0} {
+      lappend failing $iterm
+    }
+  }
+  if {![llength $failing] || [llength $failing] == $loads || [llength [$output getBTerms]]} {
+    return 0
+  }
+  set kept_before [output_hold_slack $name]
+  # A name that no earlier stage's split took
+  set split_name ""
+  while {$split_name eq "" || [$block findInst $split_name] ne "NULL" || [$block findNet ${split_name}_net] ne "NULL"} {
+    incr hold_split_count
+    set split_name hold_split_$hold_split_count
+  }
+  set split [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_SL] $split_name]
+  lassign [$inst getLocation] x y
+  $split setLocation $x $y
+  $split setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${split_name}_net]
+  [$split findITerm A] connect $input
+  [$split findITerm Y] connect $net
+  foreach iterm $failing {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  # The new cell takes the candidate that leaves its loads the most setup
+  # slack with hold kept; the kept cell must keep its own output's hold.
+  set best ""
+  set best_setup -1e9
+  foreach cell [hold_cell_candidates] {
+    $split swapMaster [$db findMaster $cell]
+    set pin [get_pins $split_name/Y]
+    if {[get_property $pin slack_min] >= $margin && [output_hold_slack $name] >= min($kept_before, $margin) \
+        && [get_property $pin slack_max] > $best_setup} {
+      set best $cell
+      set best_setup [get_property $pin slack_max]
+    }
+  }
+  if {$best ne ""} {
+    $split swapMaster [$db findMaster $best]
+    return 1
+  }
+  foreach iterm $failing {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  odb::dbInst_destroy $split
+  odb::dbNet_destroy $net
+  return 0
 }
