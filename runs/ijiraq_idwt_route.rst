@@ -437,3 +437,42 @@ What is left at the ingress ports is a budget conflict rather than a tree fault.
 Where the top's clock insertion goes, read on T11g2's database with its global-route estimate (probe TRUNK, late arrival at SS / early at FF, ps): the trunk's five BUFx16f from the port reach the trunk strip at 224.6 / 130.1 (about 45 ps a stage, each stage also driving a column root and the tree builder's delay chains), the engine pair buffers at 298.8 / 180.2, and the engines' pins at about 326 / 192 behind one balance buffer; the tree builder's delay chains ahead of the near columns' roots (delaybuf, 8 to 17 BUFx12f each at about 17 ps) bring every column root to 318 to 506 ps, and the column trees below the roots take about 200 to 340 ps more, to registers at 656 to 666 ps midway. The engines do not set the level: before the tree stage's balance the engines' registers (630 ps late) were already earlier than the columns' (640 to 646 ps). Less insertion therefore needs a faster trunk to the far columns and shallower column trees, not only a faster feed to the engines.
 
 The detailed route T11r (T11g's database, top_route.tcl's detail step on 8 threads, scripts of commit 3fc5812) started at 05:54 UTC. Its first pass took 97 minutes and left 35,344 markers (T4r's first pass: 33,765 in 51 minutes), at a peak of 34.6 GB; its second pass had 11,036 markers at 80% after 109 minutes (T4r's second pass ended at 5,133). The router slows most in the crossing channel (the second pass took 23 minutes from 60% to 70%). The run was still going when the session's records were written; its end, the ECO round and the finish are not recorded here.
+
+Third pass: rebuild and hold-cell choice (S1 to S5)
+---------------------------------------------------
+
+The ninth session started on a replaced machine with an empty build folder, so the engine was rebuilt from synthesis (E11, commit 6a0f9b1, make engine-views from a snapshot of the checkout) with the top's synthesis and placement beside it (T12). Synthesis, placement, the tree and global route of E11 give exactly E10's figures (and E7's at placement), and T12 exactly T8's: the stages repeat at their fixed thread counts. The engine routed with no marker in 90 minutes (E11r) and went on to its ECO rounds.
+
+While the engine was in its back end, the top's tree and global route were tried on engine views written from E11's tree stage with placement parasitics (make engine-trial-views, flow/scripts/trial_views.tcl; max_clock_tree_path 312.6 ps at SS, against 346.4 ps in the routed E10f views), in trial folders. These figures are estimates on trial views and do not stand for the top's build.
+
+S1 (tree and global route) ended at -72.2 ps setup and -0.9 ps hold at FF, with the hold trim of the time. A probe on its database listed the HB cells left on failing paths and swapped each through BUFx2 and HB1 to HB4 in all three threshold voltages. The threshold mattered more than the size. One HB4 into ``u_ingress3/accepted`` kept, at its output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Hold slack at FF (ps)
+     - Setup slack at SS (ps)
+   * - HB4xp67 R (as repaired)
+     - 31.4
+     - -17.0
+   * - HB4xp67 L
+     - 23.4
+     - 5.0
+   * - HB4xp67 SL
+     - 18.7
+     - 16.7
+   * - HB3xp67 SL
+     - 10.6
+     - 29.5
+   * - HB2xp67 R
+     - 9.8
+     - 21.6
+
+The super-low-threshold cells lose less delay from SS to FF, so for the same hold at FF they cost less setup at SS. The trim now tries all fifteen cells and keeps, for each HB cell on a failing setup path, the one that leaves its output the most setup slack with hold at the margin (commit aaa410d). On S1's tree (S2) it changed 255 of 264 cells; setup TNS went from -1,087 to -391 ps, every ingress tdata path passes, and the worst ingress path (beat_valid of ingress 2) went from -55.7 to -28.4 ps.
+
+What remains at that path is an HB3 that serves beat_valid's gate and both ready registers, whose hold keeps any cell that serves them from being small. A step that moved a kept cell's failing loads to a new cell of their own was tried (S2, S3) and dropped: the new nets have no parasitics until they are routed, so the step chose on wrong readings (in a probe on S3 a trim with one split read setup TNS -339 ps in the session, and -464 ps once routed, against -421 ps before). The same probe showed that a swap also leaves its nets' parasitics a little off the route's: a swap and its reversal moved one output by 1.4 ps of hold and 5 ps of setup. The global-route stage therefore runs the trim again on a renewed estimate, up to three rounds, until a round changes nothing. On S1's tree (S4) the second round changed two more cells (TNS -369.7 ps) and the third none.
+
+On these trial views the worst top path is scan_out[2] from engine 0 (-72.2 ps), whose view arc from the tree-stage block is 497.6 ps into 23.9 fF; on the routed E10f views the same output missed by 20.8 ps (T11g2). Then come u_presence registers behind a placement-buffer tree from u_scheduler's lookup_group register (-31.8 ps), the ingress beat_valid and accepted registers (-28 to -5 ps), a pair 2 column enable (-21 ps) and scheduler job registers (-17 ps).
+
+The eco.tcl round at the top runs the same trim on the routed extraction that it reads from SPEF. Whether a swap keeps those parasitics consistent was not checked, because the top's ECO round has not run.

@@ -102,3 +102,12 @@ SPLIT,2026-12-22,"an uncommitted step after 3fc5812, on T11g2",ijiraq_idwt,probe
 TRUNK,2026-12-22,3fc5812 on T11g2,ijiraq_idwt,"probe: clock arrivals along the trunk, chains and column roots",,,,,,,,trunk 224.6 ps at SS to the trunk strip; column roots 318 to 506 ps; column trees 200 to 340 ps below their roots; engines not the latest branch before the balance,5,
 DC-E10f,2026-12-22,c2efcaf on E10f,idwt_engine,design targets on the finished engine (CHECK_STAGE=final CHECK_LEVELS=idwt_engine scripts/check_floorplan.tcl),,,,,,,110557,"26 checks, 1 failed: utilization 52.3% against 48% +/- 4; pins, memories, halos, layers, four scan chains of 5,032 to 5,033 flops holding all 20,130 scan flops pass",1,
 T11r,2026-12-22,3fc5812 scripts on T11g,ijiraq_idwt,detailed route (8 threads; in progress at the time of writing),,,,,"35,344 after pass 0; 11,036 at 80% of pass 1",,,pass 0 97 min; pass 1 at 80% after 109 min; not finished when recorded,206+,36.1
+E11,2026-12-22,6a0f9b1 (rebuilt from an empty build folder on a replaced machine),idwt_engine,placement,-2.2,-21.1,23.3,,,15427.5,102359,"make engine-abstract from synthesis; every figure equals E7's and E9's, so synthesis and placement repeat exactly",37.9,2.2
+E11c,2026-12-22,6a0f9b1,idwt_engine,clock tree and repair,-51.6,-1650.1,5.8,,,,113279,"equal to E10c: register arrivals 338.9 to 380.7 ps at SS (std 5.3), 179.9 to 205.3 ps at FF, 4,810 hold buffers",43.2,2.3
+E11g,2026-12-22,6a0f9b1,idwt_engine,"global route with repair, scan flop sizing",-26.8,-474.3,-0.1,0,,,115016,"equal to E10g: 1,506 hold buffers",24.3,3.7
+T12,2026-12-22,6a0f9b1,ijiraq_idwt,placement (rebuilt from an empty build folder),17.4,0.0,-9.4,,,,87069,"beside the engine's tree; every figure equals T8's, so the top's synthesis and placement repeat exactly",42.5,4.5
+S1,2026-12-22,aaa410d's parent with the split step (trial folder),ijiraq_idwt,"trial: tree and global route on T12, engine trial views from E11c's tree stage",-72.2,-1087.3,-0.9,0,,,,"views from the engine's tree stage with placement parasitics (max_clock_tree_path 312.6 ps at SS, against 346.4 in E10f's routed views); tree -8.3 ps setup, -19.7 ps hold at FF, 3,608 hold buffers; global route: 1,166 hold buffers, trim 188 of 264 cells smaller, no split; worst scan_out[2] -69.9, ingress2 beat_valid -55.7 ps; a probe found the kept HB cells of regular threshold and the super-low-threshold ones better for setup at equal hold",16.7,5.8
+S2,2026-12-22,aaa410d (trial folder),ijiraq_idwt,"trial: global route on S1's tree, hold cell chosen over size and threshold",-72.2,-391.1,-0.9,0,,,,"trim changed 255 of 264 HB cells; all ingress tdata paths pass; worst ingress path beat_valid -28.4 ps (from -55.7), its HB3 also serving both ready registers; worst path scan_out[2] from engine 0 (-72.2 ps, the tree-stage views' scan_out arc)",21.0,5.8
+S3,2026-12-22,aaa410d with the split trying the worst failing load alone (trial folder),ijiraq_idwt,"trial: global route on S1's tree",-72.2,-391.1,-0.9,0,,,,"no split taken in the stage; a probe on its database found a split's readings wrong (new nets carry no parasitics until routed): a second trim with a split read setup TNS -339 ps in the session and -464 ps once routed, against -421 ps before; a swap and its reversal also moved one output's hold by 1.4 ps and setup by 5 ps; the split step was dropped",20.5,5.8
+E11r,2026-12-22,6a0f9b1,idwt_engine,detailed route,,,,,0 markers,,,"8 threads; 90 min for the stage (E10r 105), 36.7 GB peak",90.1,36.7
+S4,2026-12-22,commit after aaa410d (trial folder),ijiraq_idwt,"trial: global route on S1's tree, trim in up to three rounds on a renewed estimate",-72.2,-369.7,-0.9,0,,,,"round 1 as S2 (255 of 264 changed, TNS -391.1 ps), round 2 changed 2 more (TNS -369.7 ps), round 3 none; ingress worst beat_valid (ingress 2) -28 ps; worst path scan_out[2] from engine 0 on the tree-stage views",17.0,5.8

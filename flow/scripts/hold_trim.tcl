@@ -9,8 +9,16 @@
 # off. This step gives each HB cell on a path that misses setup at SS the
 # cell of BUFx2 and HB1 to HB4, in any threshold voltage, that leaves its
 # output the most setup slack while keeping hold at every corner at least
-# the margin there. Where the cell keeps its own, its loads that miss setup
-# move to a cell of their own where one keeps their hold.
+# the margin there.
+#
+# A swap inside the session leaves the cell's nets with slightly different
+# parasitics from the global route's (a swap and its reversal moved one
+# output's hold by 1.4 ps and setup by 5 ps in a probe on trial S3), so
+# the stage runs the trim again after its estimate is renewed. A step that
+# moved a kept cell's failing loads to a new cell of their own was tried
+# and dropped: the new nets carry no parasitics until routed, so the step
+# chose on readings that were wrong (setup TNS read -339 ps in the session
+# and -464 ps once the change was routed, against -421 ps before it).
 
 # The cells a hold cell may become: BUFx2 and HB1 to HB4 in each threshold
 # voltage. The threshold matters more than the size: on the ingress port
@@ -100,7 +108,6 @@ proc trim_hold_pass {margin pass} {
   set db [ord::get_db]
   set cells [failing_hold_cells 5000]
   set swapped 0
-  set split 0
   set kept 0
   dict for {name master} $cells {
     set inst [$block findInst $name]
@@ -109,92 +116,10 @@ proc trim_hold_pass {margin pass} {
     }
     if {[choose_hold_cell $inst $margin] ne ""} {
       incr swapped
-    } elseif {[split_hold_buffer $inst $margin]} {
-      incr split
     } else {
       incr kept
     }
   }
-  puts "hold_trim: pass $pass, [dict size $cells] HB cells on failing setup paths, $swapped changed, $split split, $kept kept"
-  return [expr {$swapped + $split}]
-}
-
-# Split the loads that miss setup off a kept HB cell
-# An HB cell on an input port's net serves every load of the port: in trial
-# T11g2 one HB4 fed both the beat register, whose path has no logic and
-# needs the cell's whole delay for hold at FF, and the ready, beat_valid and
-# accepted registers behind one or two gates, which miss setup through it.
-# Moving those loads ahead of the cell broke their hold (probe SPLIT), so
-# they get a cell of their own beside the kept one, driven from its input
-# net, of the candidate that leaves them the most setup slack with their
-# hold at the margin. The kept cell must keep its own output's hold slack,
-# or the split is undone.
-set ::hold_split_count 0
-proc split_hold_buffer {inst margin} {
-  global hold_split_count
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-  set name [$inst getName]
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  if {$input eq "NULL" || $output eq "NULL"} {
-    return 0
-  }
-  set failing {}
-  set loads 0
-  foreach iterm [$output getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    incr loads
-    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    if {[get_property [get_pins $pin] slack_max] < 0.0} {
-      lappend failing $iterm
-    }
-  }
-  if {![llength $failing] || [llength $failing] == $loads || [llength [$output getBTerms]]} {
-    return 0
-  }
-  set kept_before [output_hold_slack $name]
-  # A name that no earlier stage's split took
-  set split_name ""
-  while {$split_name eq "" || [$block findInst $split_name] ne "NULL" || [$block findNet ${split_name}_net] ne "NULL"} {
-    incr hold_split_count
-    set split_name hold_split_$hold_split_count
-  }
-  set split [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_SL] $split_name]
-  lassign [$inst getLocation] x y
-  $split setLocation $x $y
-  $split setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${split_name}_net]
-  [$split findITerm A] connect $input
-  [$split findITerm Y] connect $net
-  foreach iterm $failing {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  # The new cell takes the candidate that leaves its loads the most setup
-  # slack with hold kept; the kept cell must keep its own output's hold.
-  set best ""
-  set best_setup -1e9
-  foreach cell [hold_cell_candidates] {
-    $split swapMaster [$db findMaster $cell]
-    set pin [get_pins $split_name/Y]
-    if {[get_property $pin slack_min] >= $margin && [output_hold_slack $name] >= min($kept_before, $margin) \
-        && [get_property $pin slack_max] > $best_setup} {
-      set best $cell
-      set best_setup [get_property $pin slack_max]
-    }
-  }
-  if {$best ne ""} {
-    $split swapMaster [$db findMaster $best]
-    return 1
-  }
-  foreach iterm $failing {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  odb::dbInst_destroy $split
-  odb::dbNet_destroy $net
-  return 0
+  puts "hold_trim: pass $pass, [dict size $cells] HB cells on failing setup paths, $swapped changed, $kept kept"
+  return $swapped
 }

@@ -126,14 +126,23 @@ if {$step eq "global"} {
     # estimate above, swapping a cell left its nets' parasitics inconsistent
     # (setup read -1148.9 ps at SS right after the swaps in trial T11g, and
     # every cell went to the smallest size).
+    # A swap leaves its nets' parasitics a little off the route's, so the
+    # trim runs again on a renewed estimate, up to three rounds, until a
+    # round changes nothing (on trial S3 a second round changed two cells
+    # that the first had read as needing their size).
     source $::env(IDWT_ROOT)/flow/scripts/hold_trim.tcl
-    global_route -start_incremental
-    trim_hold_buffers 5.0
-    detailed_placement
-    route_or_stop -end_incremental -congestion_report_file $reports/5_1_grt_congestion_trimmed.rpt
-    estimate_parasitics -global_routing
+    for {set round 1} {$round <= 3} {incr round} {
+      global_route -start_incremental
+      set changed [trim_hold_buffers 5.0]
+      detailed_placement
+      route_or_stop -end_incremental -congestion_report_file $reports/5_1_grt_congestion_trimmed.rpt
+      estimate_parasitics -global_routing
+      report_slack route "with hold buffers trimmed, round $round"
+      if {!$changed} {
+        break
+      }
+    }
     check_placement -verbose
-    report_slack route "with hold buffers trimmed"
   }
 
   # ASAP7's technology LEF has no antenna rules and the kit has no diode,
