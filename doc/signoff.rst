@@ -121,7 +121,7 @@ The top is placed on the engine's placement abstract and from its clock tree on 
      - Builds the trunk along the crossing channel, one tree per west column and one for the egress strip, and hangs the engines on two pair buffers. Balances each west column, the egress strip's registers that talk to the engines and the engines (pin arrival plus the views' insertion) against the latest of them at SS, with BUFx12f chains at the early roots. Hangs each memory on its own buffer, tapped from the tree net that gives it a 25 ps lead at FF and standing beside that net's driver. Gives a port register more than 30 ps from the mean a tap of its own, and stops if any register clock pin is left without a clock. Repairs setup, then hold.
    * - 5_1_grt
      - top_route.tcl, top_clock_balance.tcl, hold_trim.tcl
-     - Routes globally, then measures the same branches on the route's parasitics and balances the west columns and the engines again (the egress strip, whose clock crosses the engine column on one wire, does not set the target). Reads the SDC again, so that the port budgets' reference register is picked on those parasitics. Repairs setup and hold on the routed estimate, then swaps each HB cell on a path that misses setup for the smallest cell that keeps 5 ps of hold on its output, and routes the changed nets.
+     - Routes globally, then measures the same branches on the route's parasitics and balances the west columns and the engines again (the egress strip, whose clock crosses the engine column on one wire, does not set the target). Reads the SDC again, so that the port budgets' reference register is picked on those parasitics. Repairs setup and hold on the routed estimate, then gives each HB cell on a path that misses setup the cell of BUFx2 and HB1 to HB4, in any threshold voltage, that leaves the most setup slack at its output with 5 ps of hold there, and routes the changed nets; the trim runs again on the renewed estimate, up to three rounds, until a round changes nothing.
    * - 5_2_route
      - top_route.tcl
      - Detailed routing on 8 threads.
@@ -132,7 +132,7 @@ The top is placed on the engine's placement abstract and from its clock tree on 
      - top_finish.tcl
      - Fill, checks, the GDS with the engine merged, DEF, netlist and parasitics.
 
-The reasons for the balance steps and the trim, with the runs that showed them, are in runs/ijiraq_idwt_route.rst (T10 and T11).
+The reasons for the balance steps and the trim, with the runs that showed them, are in runs/ijiraq_idwt_route.rst (T10, T11 and the trials S1 to S4).
 
 Power and IR drop
 -----------------

@@ -16,6 +16,7 @@ The engine partition idwt_engine is signed off: its sign-off run S-E10b on the f
 * The rebuild E10 from commit 1f8efeb, the chain with E8's tree stage again, started at the tree on E9's placement (runs/idwt_engine_rebuild.rst). It repeats E8's figures at the tree and global route, routed with no marker (E10r) and passed its first ECO round (E10e, +2.0 ps setup in the round's own timing). Its second round's setup repair stopped on segmentation faults inside OpenROAD until the rounds after the first were made to route the block globally in the repair session and leave rebuffering out (commit 38440da, runs/idwt_engine_rebuild.rst). The round then routed its 154 changed nets with no marker but failed the block's routed check on ten u_queue nets whose wires the repair session had dropped (run E10e2r); such nets are now routed again too (747fbd8). From the second round on, E10 finished with +2.2 ps setup and +1.5 ps hold at FF on the flow's extraction, 0 markers and 52.3% utilization (E10e2b, E10e3, E10f), and its views were written. Its sign-off run S-E10 (`signoff run --record`, build of commit 747fbd8, runs/signoff.csv) ended SIGNOFF FAIL with 27 checks passed, among them lvs, drc, routing, rtl, equiv, gatesim, clocks, electrical, ir, power, goals and slack's 36 timing items. The one failed item is slack's pending item: nothing fails under the pending row idwt_engine:slack, so that row is removed (a9a557b). The configuration was run again on the same build (S-E10b, 54 minutes at 10 jobs) and ended SIGNOFF PASS with 28 checks passed: setup +2.2 ps at SS, hold +5.9 ps at FF, port registers within 16.6 ps of the mean clock arrival, clock slew 47.6 ps at TT, IR drop 0.42%, no drc marker (runs/idwt_engine_rebuild.rst).
 * Top trials of the tree and global route on views written from E9's routed block (T7c to T9g, runs/ijiraq_idwt_route.rst), on T7b's placement and on T8's with copies of the write data select (commit baa1273).
 * The top's tree and global route on the signed-off engine's views (T10 and T11, runs/ijiraq_idwt_route.rst, commits 1cd5587 to 3fc5812): the tree keeps its columns within 10 ps of each other through repair once the memories' clock buffers stand beside their tap drivers (T11c), and the global route balances the columns and engines again on its own parasitics and trims hold buffers on failing setup paths (T11g: setup -77.2 ps, TNS -621 ps, hold -1.8 ps at FF). T11g's database is in detailed routing (T11r).
+* The rebuild from an empty build folder on a replaced machine (ninth session, commit 6a0f9b1, runs/ijiraq_idwt_route.rst, third pass): the engine E11 repeats E10 exactly through synthesis, placement, tree and global route, and routed with no marker in 90 minutes (E11r); the top's placement T12 repeats T8 exactly. Top trials S1 to S5 ran the tree and global route on engine views written from E11's unrouted stages (make engine-trial-views) and changed the hold trim to choose each hold cell's threshold voltage as well as its size (commits aaa410d and 066e94d).
 
 Each figure names its run, and runs/runs.csv gives the commit, run time and peak memory of each run. Timing is at SS (0.63 V, 100 C) with 5% derates and 28 ps setup uncertainty, and hold at FF with 8 ps. Figures before extraction rest on estimated parasitics, and every figure rests on the memories' typical views.
 
@@ -30,7 +31,7 @@ Each figure names its run, and runs/runs.csv gives the commit, run time and peak
 | Engine hold | slack of at least 0 at FF | first pass -4.0 ps in sign-off; E8 -0.14 ps in sign-off after its second ECO round (S-E8h) and +5.9 ps on the flow's extraction after the third (E8e3); E9 routed +1.1 ps on the flow's extraction; E10 +1.5 ps at FF finished on the flow's extraction, +5.9 ps at FF in sign-off (S-E10b) | sign-off on E6, S-E8h, E8e3, E9r, E10f, S-E10b | met |
 | Engine hold buffers | (utilization target) | 11,798 in the first pass, 6,515 in E8 finished, 5,338 in E9 through global route (3,982 at the tree), 6,316 in E10 through global route as in E8 | E6, E8f, E9g, E10g | improved |
 | Engine routing markers | none | 0 after 8 passes in the first pass, 0 after 7 in E8 (58 min in the router) in E9 (115 min, on a host with CPU steal) and in E10 (105 min for the stage) | E6, E8r, E9r, E10r | met |
-| Top setup, 943 ps | slack of at least 0 | -200.7 ps in sign-off on the first pass; -185.6 ps at global route on E8 (T6bg); +39.2 ps at placement with the release_half copies (T7b; +14.5 ps without them in T7, on another path); on E9r's views -63.2 ps at global route (T7g), and -143.5 ps with the write-select copies (T8g), where the input ports into the ingress registers lead; on E10f's views -90.6 ps (T10bg) and -77.2 ps, TNS -621 ps with the branch balance and hold trim (T11g) | sign-off run three on T4f, T6bg, T7b, T7g, T8g, T10bg, T11g | open |
+| Top setup, 943 ps | slack of at least 0 | -200.7 ps in sign-off on the first pass; -185.6 ps at global route on E8 (T6bg); +39.2 ps at placement with the release_half copies (T7b; +14.5 ps without them in T7, on another path); on E9r's views -63.2 ps at global route (T7g), and -143.5 ps with the write-select copies (T8g), where the input ports into the ingress registers lead; on E10f's views -90.6 ps (T10bg) and -77.2 ps, TNS -621 ps with the branch balance and hold trim (T11g); on trial views from E11's tree stage, with the hold cell chosen over size and threshold voltage, -72.2 ps, TNS -370 ps, the ingress ports at -28 ps (S4) | sign-off run three on T4f, T6bg, T7b, T7g, T8g, T10bg, T11g, S4 | open |
 | Top hold | slack of at least 0 at FF | -90.7 ps in sign-off on the first pass; -2.8 ps and -4.8 ps at global route on E9r's views; -1.8 ps at global route on E10f's (T11g) | sign-off run three on T4f, T7g, T8g, T11g | open |
 | Top routing markers | none | 5,133 after a capped route, most in the crossing channel (runs/ijiraq_idwt_markers.png) | T4r | open |
 | Engine utilization | 48% of the free area, within 4 points | 48.8% at placement (E7, E9), 52.3% finished in E8 and E10; 54.3% finished in the first pass | E7, E9, E8f, E10f, E6, DC-E10f | open (0.3 points over in E10f) |
@@ -76,13 +77,14 @@ Done in the second pass:
 - The top's global route reads its SDC after the wire estimate, as sign-off reads it after the parasitics.
 - The engine is signed off (S-E10b: SIGNOFF PASS, 28 checks).
 - The top's tree stage keeps every register clocked (a checked move, and a stop on any unclocked register pin), balances its columns one by one against a fixed target, and stands each memory's clock buffer beside its tap driver; its global route balances the columns and engines again on the route's parasitics before the port budgets' reference register is picked, and trims hold cells on failing setup paths (T11c, T11g).
+- The top's hold trim gives each hold cell on a failing setup path the size and threshold voltage (BUFx2 or HB1 to HB4, L, R or SL) that leaves the most setup slack with hold kept, in up to three rounds on a renewed estimate. The super-low-threshold cells lose less delay from SS to FF: on the same tree the ingress ports' worst path went from -55.7 to -28.4 ps and setup TNS at global route from -1,087 to -370 ps (S1, S2, S4).
 - The reference model's 459 LSB on a 1024 x 32 six-level frame came from its step table, now fixed in the model and doc/interface.rst (tests/cases/one_sample).
 
 Open, each with its reason in signoff/pending:
 
-- The top is not yet routed on the second pass. Its global route on the signed-off engine's views (T11g) misses setup by 77.2 ps (TNS -621 ps) and hold at FF by 1.8 ps. The misses left are the ingress ports into their ready, beat_valid and accepted registers through hold buffers that hold at FF still needs (one HB4 drives several loads), two scan outputs, cfg_levels into the engines, and a few scheduler and u_presence registers (about -14 ps). The repaired hold trim takes the same database to -75.6 ps (TNS -528 ps) once its changes are routed (probe TRIM3). At the ingress ports this is a budget conflict: under the 5% derates, with no reconvergence credit against the reference register, an ingress register at the mean keeps about 210 ps at SS for the port driver, the logic and any hold cell, while hold at FF asks 30 ps or more of path delay on the same nets. Less clock insertion would shrink both terms (the engines' clock pins arrive 365 ps after the port at SS, and the top's registers follow them by the views' 346 ps); a register at each ingress input ahead of the ready logic would remove the conflict but changes the RTL. The earlier misses came from three tree faults now fixed: a port register left without a clock by the tree stage's take-back (five of them in T8c, whose paths were untimed), memory clock taps that hung long wires on column roots (column 3 53 ps late in T10b), and a ratcheting balance target (runs/ijiraq_idwt_route.rst). The detailed route T11r started from T11g at 05:54 UTC: its first pass left 35,344 markers after 97 minutes at 34.6 GB (8 threads), and its second had 11,036 at 80% after 109 minutes; it was still running when this was written, and its later passes, the ECO round and the finish did not fit in the session.
+- The top is not yet routed on the second pass. Its global route on the signed-off engine's views (T11g) misses setup by 77.2 ps (TNS -621 ps) and hold at FF by 1.8 ps. The misses left are the ingress ports into their ready, beat_valid and accepted registers through hold buffers that hold at FF still needs (one HB4 drives several loads), two scan outputs, cfg_levels into the engines, and a few scheduler and u_presence registers (about -14 ps). The repaired hold trim takes the same database to -75.6 ps (TNS -528 ps) once its changes are routed (probe TRIM3). At the ingress ports this is a budget conflict: under the 5% derates, with no reconvergence credit against the reference register, an ingress register at the mean keeps about 210 ps at SS for the port driver, the logic and any hold cell, while hold at FF asks 30 ps or more of path delay on the same nets. Less clock insertion would shrink both terms (the engines' clock pins arrive 365 ps after the port at SS, and the top's registers follow them by the views' 346 ps); a register at each ingress input ahead of the ready logic would remove the conflict but changes the RTL. The earlier misses came from three tree faults now fixed: a port register left without a clock by the tree stage's take-back (five of them in T8c, whose paths were untimed), memory clock taps that hung long wires on column roots (column 3 53 ps late in T10b), and a ratcheting balance target (runs/ijiraq_idwt_route.rst). The detailed route T11r started from T11g: its first pass left 35,344 markers after 97 minutes at 34.6 GB (8 threads), and its second had 11,036 at 80% after 109 minutes. Its database was lost with its machine before it ended, so the next session began from an empty build folder and rebuilt the chain (E11, T12). The top's tree and global route on trial views (S4) leave the ingress ports at -28 ps, with hold cells of every threshold voltage tried; the worst path on those views is an engine scan output.
 - The top's routing markers in the crossing channel, slew repair after routing, IR drop with the M6 and M7 straps, and flat timing wait for the top's second pass.
-- `make signoff` from a clean checkout does not fit in six hours on this machine. The engine chain alone reached its ECO rounds 4 hours 8 minutes after synthesis began in E9, and E10 took 1 hour 44 minutes from its second ECO round to the end of its sign-off run. The target now places the top beside the engine's back end and signs the engine off beside the top's tree and global route, which hides about 1 hour 45 minutes on E9's times, but it has not been run end to end.
+- `make signoff` from a clean checkout does not fit in six hours on this machine. The engine chain alone reached its ECO rounds 4 hours 8 minutes after synthesis began in E9, and 3 hours 20 minutes in E11 (synthesis and placement 42 min, tree 43, global route 24, detailed route 90), and E10 took 1 hour 44 minutes from its second ECO round to the end of its sign-off run. The target now places the top beside the engine's back end and signs the engine off beside the top's tree and global route, which hides about 1 hour 45 minutes on E9's times, but it has not been run end to end.
 - The ECO revision's layout stage has run only on a copy of the first-pass top (runs/eco_layout.rst).
 
 Known weaknesses:
@@ -98,6 +100,7 @@ Known weaknesses:
 - Placement's repair strings wide nets along chains of BUFx2 in series, each driving the next beside its own loads (nine on release_half in T7, six on grant_write_port in T7g). Both nets now have copies in the RTL. A probe that replaced such chains at placement by bisection trees of BUFx4f (234 nets, run FT1) lost 30 ps of placement slack (+39.2 to +9.0 ps), because the chains serve the most critical loads first, and was not taken into the flow.
 - The egress strip's core clock crosses the engine column on one 330 um wire, which the global route puts on M4 in the channel between the middle engines. After global route it arrives 60 to 120 ps later than the west columns at SS (T10bg, T11g), 123 ps later than the tree stage estimated, and the balance leaves it late, since its registers talk only to the engines and across the egress FIFO's bounded crossing. Buffers along the wire would need cells in the engine channels, which the floorplan keeps free.
 - Balanced at SS, the engines' registers sit about 75 ps later than the west columns' at FF (T11g), because the views' insertion scales less between corners (346.4 to 235.0 ps) than the top's buffer chains do; hold on the top's paths into the engines then rests on the engines' own input delays (68.5 ps of hold slack at the engine inputs at the tree, T11c).
+- The top's ECO round runs the hold trim on the routed extraction read from SPEF. A swap there might leave its nets' parasitics off, as swaps on the global route's estimate do by a few ps (S3); this was not checked, because the top's ECO round has not yet run.
 - A top trial on the engine's placement abstract (`TOP_ENGINE_VIEWS` set to it) balances the top's tree to about 4.4 ns and then stops in the tree stage's clock figures (run T7bc). Trials of the top's tree need the routed engine's views.
 
 ## Test
