@@ -476,3 +476,5 @@ What remains at that path is an HB3 that serves beat_valid's gate and both ready
 On these trial views the worst top path is scan_out[2] from engine 0 (-72.2 ps), whose view arc from the tree-stage block is 497.6 ps into 23.9 fF; on the routed E10f views the same output missed by 20.8 ps (T11g2). Then come u_presence registers behind a placement-buffer tree from u_scheduler's lookup_group register (-31.8 ps), the ingress beat_valid and accepted registers (-28 to -5 ps), a pair 2 column enable (-21 ps) and scheduler job registers (-17 ps).
 
 The eco.tcl round at the top runs the same trim on the routed extraction that it reads from SPEF. Whether a swap keeps those parasitics consistent was not checked, because the top's ECO round has not run.
+
+Cell density in the crossing channel (probe DENS on S4's global-route database): in 20 um tiles outside the macros, the cells' own area reaches 65% of the tile in the crossing channel (x 40 to 260 um, y 220 to 280 um; 7,300 to 8,800 cell pins a tile, supply pins included), where the router's markers gathered in T4r and where T11r's second pass slowed most, while 84 of the 167 free tiles hold under 10% and 116 under 20%. Placement's density target is 0.55, and the tree's and repair's buffers are added on top of it there. Spreading the crossing channel at placement is the next candidate for the router's markers and run time; it was not tried, since only a detailed route can judge it and none fitted beside the engine's rebuild.

@@ -111,3 +111,4 @@ S2,2026-12-22,aaa410d (trial folder),ijiraq_idwt,"trial: global route on S1's tr
 S3,2026-12-22,aaa410d with the split trying the worst failing load alone (trial folder),ijiraq_idwt,"trial: global route on S1's tree",-72.2,-391.1,-0.9,0,,,,"no split taken in the stage; a probe on its database found a split's readings wrong (new nets carry no parasitics until routed): a second trim with a split read setup TNS -339 ps in the session and -464 ps once routed, against -421 ps before; a swap and its reversal also moved one output's hold by 1.4 ps and setup by 5 ps; the split step was dropped",20.5,5.8
 E11r,2026-12-22,6a0f9b1,idwt_engine,detailed route,,,,,0 markers,,,"8 threads; 90 min for the stage (E10r 105), 36.7 GB peak",90.1,36.7
 S4,2026-12-22,commit after aaa410d (trial folder),ijiraq_idwt,"trial: global route on S1's tree, trim in up to three rounds on a renewed estimate",-72.2,-369.7,-0.9,0,,,,"round 1 as S2 (255 of 264 changed, TNS -391.1 ps), round 2 changed 2 more (TNS -369.7 ps), round 3 none; ingress worst beat_valid (ingress 2) -28 ps; worst path scan_out[2] from engine 0 on the tree-stage views",17.0,5.8
+DENS,2026-12-22,066e94d (probe on S4),ijiraq_idwt,"probe: cell density in 20 um tiles on S4's global-route database",,,,,,,,"crossing channel tiles at 47 to 65% of their area in cells against the placement target of 55%; 84 of 167 free tiles under 10%",1,0.9
