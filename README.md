@@ -31,7 +31,7 @@ Each figure names its run, and runs/runs.csv gives the commit, run time and peak
 | Engine hold | slack of at least 0 at FF | first pass -4.0 ps in sign-off; E8 -0.14 ps in sign-off after its second ECO round (S-E8h) and +5.9 ps on the flow's extraction after the third (E8e3); E9 routed +1.1 ps on the flow's extraction; E10 +1.5 ps at FF finished on the flow's extraction, +5.9 ps at FF in sign-off (S-E10b) | sign-off on E6, S-E8h, E8e3, E9r, E10f, S-E10b | met |
 | Engine hold buffers | (utilization target) | 11,798 in the first pass, 6,515 in E8 finished, 5,338 in E9 through global route (3,982 at the tree), 6,316 in E10 through global route as in E8 | E6, E8f, E9g, E10g | improved |
 | Engine routing markers | none | 0 after 8 passes in the first pass, 0 after 7 in E8 (58 min in the router) in E9 (115 min, on a host with CPU steal) and in E10 (105 min for the stage) | E6, E8r, E9r, E10r | met |
-| Top setup, 943 ps | slack of at least 0 | -200.7 ps in sign-off on the first pass; -185.6 ps at global route on E8 (T6bg); +39.2 ps at placement with the release_half copies (T7b; +14.5 ps without them in T7, on another path); on E9r's views -63.2 ps at global route (T7g), and -143.5 ps with the write-select copies (T8g), where the input ports into the ingress registers lead; on E10f's views -90.6 ps (T10bg) and -77.2 ps, TNS -621 ps with the branch balance and hold trim (T11g); on trial views from E11's tree stage, with the hold cell chosen over size and threshold voltage, -72.2 ps, TNS -370 ps, the ingress ports at -28 ps (S4) | sign-off run three on T4f, T6bg, T7b, T7g, T8g, T10bg, T11g, S4 | open |
+| Top setup, 943 ps | slack of at least 0 | -200.7 ps in sign-off on the first pass; -185.6 ps at global route on E8 (T6bg); +39.2 ps at placement with the release_half copies (T7b; +14.5 ps without them in T7, on another path); on E9r's views -63.2 ps at global route (T7g), and -143.5 ps with the write-select copies (T8g), where the input ports into the ingress registers lead; on E10f's views -90.6 ps (T10bg) and -77.2 ps, TNS -621 ps with the branch balance and hold trim (T11g); on trial views from E11's tree stage, with the hold cell chosen over size and threshold voltage, -72.2 ps, TNS -370 ps, the ingress ports at -28 ps (S4); on trial views from E11's global route -38.9 ps, TNS -1,217 ps, the ingress ports at -36 ps (S5) | sign-off run three on T4f, T6bg, T7b, T7g, T8g, T10bg, T11g, S4, S5 | open |
 | Top hold | slack of at least 0 at FF | -90.7 ps in sign-off on the first pass; -2.8 ps and -4.8 ps at global route on E9r's views; -1.8 ps at global route on E10f's (T11g) | sign-off run three on T4f, T7g, T8g, T11g | open |
 | Top routing markers | none | 5,133 after a capped route, most in the crossing channel (runs/ijiraq_idwt_markers.png) | T4r | open |
 | Engine utilization | 48% of the free area, within 4 points | 48.8% at placement (E7, E9), 52.3% finished in E8 and E10; 54.3% finished in the first pass | E7, E9, E8f, E10f, E6, DC-E10f | open (0.3 points over in E10f) |
@@ -82,7 +82,7 @@ Done in the second pass:
 
 Open, each with its reason in signoff/pending:
 
-- The top is not yet routed on the second pass. Its global route on the signed-off engine's views (T11g) misses setup by 77.2 ps (TNS -621 ps) and hold at FF by 1.8 ps. The misses left are the ingress ports into their ready, beat_valid and accepted registers through hold buffers that hold at FF still needs (one HB4 drives several loads), two scan outputs, cfg_levels into the engines, and a few scheduler and u_presence registers (about -14 ps). The repaired hold trim takes the same database to -75.6 ps (TNS -528 ps) once its changes are routed (probe TRIM3). At the ingress ports this is a budget conflict: under the 5% derates, with no reconvergence credit against the reference register, an ingress register at the mean keeps about 210 ps at SS for the port driver, the logic and any hold cell, while hold at FF asks 30 ps or more of path delay on the same nets. Less clock insertion would shrink both terms (the engines' clock pins arrive 365 ps after the port at SS, and the top's registers follow them by the views' 346 ps); a register at each ingress input ahead of the ready logic would remove the conflict but changes the RTL. The earlier misses came from three tree faults now fixed: a port register left without a clock by the tree stage's take-back (five of them in T8c, whose paths were untimed), memory clock taps that hung long wires on column roots (column 3 53 ps late in T10b), and a ratcheting balance target (runs/ijiraq_idwt_route.rst). The detailed route T11r started from T11g: its first pass left 35,344 markers after 97 minutes at 34.6 GB (8 threads), and its second had 11,036 at 80% after 109 minutes. Its database was lost with its machine before it ended, so the next session began from an empty build folder and rebuilt the chain (E11, T12). The top's tree and global route on trial views (S4) leave the ingress ports at -28 ps, with hold cells of every threshold voltage tried; the worst path on those views is an engine scan output.
+- The top is not yet routed on the second pass. Its global route on the signed-off engine's views (T11g) misses setup by 77.2 ps (TNS -621 ps) and hold at FF by 1.8 ps. The misses left are the ingress ports into their ready, beat_valid and accepted registers through hold buffers that hold at FF still needs (one HB4 drives several loads), two scan outputs, cfg_levels into the engines, and a few scheduler and u_presence registers (about -14 ps). The repaired hold trim takes the same database to -75.6 ps (TNS -528 ps) once its changes are routed (probe TRIM3). At the ingress ports this is a budget conflict: under the 5% derates, with no reconvergence credit against the reference register, an ingress register at the mean keeps about 210 ps at SS for the port driver, the logic and any hold cell, while hold at FF asks 30 ps or more of path delay on the same nets. Less clock insertion would shrink both terms (the engines' clock pins arrive 365 ps after the port at SS, and the top's registers follow them by the views' 346 ps); a register at each ingress input ahead of the ready logic would remove the conflict but changes the RTL. The earlier misses came from three tree faults now fixed: a port register left without a clock by the tree stage's take-back (five of them in T8c, whose paths were untimed), memory clock taps that hung long wires on column roots (column 3 53 ps late in T10b), and a ratcheting balance target (runs/ijiraq_idwt_route.rst). The detailed route T11r started from T11g: its first pass left 35,344 markers after 97 minutes at 34.6 GB (8 threads), and its second had 11,036 at 80% after 109 minutes. Its database was lost with its machine before it ended, so the next session began from an empty build folder and rebuilt the chain (E11, T12). The top's tree and global route on trial views leave the ingress ports at -28 ps (S4, views from the engine's tree stage) and -36 ps (S5, views from its global route, whose insertion is nearer the routed block's), with hold cells of every threshold voltage tried, so the trim does not settle the conflict.
 - The top's routing markers in the crossing channel, slew repair after routing, IR drop with the M6 and M7 straps, and flat timing wait for the top's second pass.
 - `make signoff` from a clean checkout does not fit in six hours on this machine. The engine chain alone reached its ECO rounds 4 hours 8 minutes after synthesis began in E9, and 3 hours 20 minutes in E11 (synthesis and placement 42 min, tree 43, global route 24, detailed route 90), and E10 took 1 hour 44 minutes from its second ECO round to the end of its sign-off run. The target now places the top beside the engine's back end and signs the engine off beside the top's tree and global route, which hides about 1 hour 45 minutes on E9's times, but it has not been run end to end.
 - The ECO revision's layout stage has run only on a copy of the first-pass top (runs/eco_layout.rst).
