@@ -480,3 +480,5 @@ The eco.tcl round at the top runs the same trim on the routed extraction that it
 Cell density in the crossing channel (probe DENS on S4's global-route database): in 20 um tiles outside the macros, the cells' own area reaches 65% of the tile in the crossing channel (x 40 to 260 um, y 220 to 280 um; 7,300 to 8,800 cell pins a tile, supply pins included), where the router's markers gathered in T4r and where T11r's second pass slowed most, while 84 of the 167 free tiles hold under 10% and 116 under 20%. Placement's density target is 0.55, and the tree's and repair's buffers are added on top of it there. Spreading the crossing channel at placement is the next candidate for the router's markers and run time; it was not tried, since only a detailed route can judge it and none fitted beside the engine's rebuild.
 
 S5 ran the tree and global route again on views written from E11's global route (max_clock_tree_path 369.5 ps at SS and 254.0 ps at FF, nearer the routed E10f views' 346.4 and 235.0 ps than the tree stage's), with the current scripts. Global route ended at -38.9 ps setup (TNS -1,217 ps) and -7.0 ps hold at FF, the hold miss into a pair 2 bank's data pins. With the engines' insertion 57 ps higher than in S1 to S4 the whole top sits later, so the ingress ports lose more to the derates: beat_valid misses by 24 to 36 ps and ingress 3's beat_data registers by 18 to 22 ps, with 57 HB cells left on failing paths that no size or threshold serves. Next on the list are scan_out[2] and [3] (-38.9 and -24.3 ps), u_presence clear registers (-25 ps) and cfg_levels into engines 0 and 1 (-20.6 ps). The trim does not settle the ingress conflict on these views; less clock insertion at the ingress registers, or a register at each ingress input, remains the fix at its cause.
+
+E11 then finished its three ECO rounds, the finish and the views with E10f's figures in every summary line (+2.2 ps setup at SS, +1.5 ps hold at FF on the flow's extraction, 0 markers, 110,557 cells, views at 346.4 ps and 235.0 ps), 5 hours 11 minutes after its synthesis began. No sign-off run was made on E11f, and the top's tree was not started on its views before the session's landing.

@@ -115,3 +115,5 @@ DENS,2026-12-22,066e94d (probe on S4),ijiraq_idwt,"probe: cell density in 20 um 
 E11e,2026-12-22,6a0f9b1,idwt_engine,"timing ECO, first round (changed nets routed alone)",2.0,0.0,-0.2,,0 markers,,,"equal to E10e: the routed block's extraction reads -7.5 ps setup (TNS -40.7) and -8.1 ps hold as E10r did, 493 nets routed again with no marker; so the detailed route at 8 threads repeats too",43.8,9.6
 S5,2026-12-22,066e94d (trial folder),ijiraq_idwt,"trial: tree and global route on T12, engine trial views from E11's global route",-38.9,-1217.3,-7.0,0,,,,"views with max_clock_tree_path 369.5 ps at SS and 254.0 ps at FF (E10f's routed views: 346.4 and 235.0); tree -16.8 ps setup, -29.2 ps hold at FF, 4,000 hold buffers; global route 1,265 hold buffers, trim 3 rounds, 57 HB cells kept on failing paths; 21 failing endpoints listed: scan_out[2] -38.9, ingress beat_valid -35.6 to -24.2, ingress 3 beat_data -21.7 to -17.8, u_presence clear registers -25, cfg_levels into engines 0 and 1 -20.6; hold -7.0 ps at FF into a pair 2 bank",38.0,5.8
 E11e2,2026-12-22,6a0f9b1,idwt_engine,"timing ECO, second round",2.2,0.0,1.5,,0 markers,,,"equal to E10e2b: 164 nets routed again with no marker",23.1,8.9
+E11e3,2026-12-22,6a0f9b1,idwt_engine,"timing ECO, third round",2.2,0.0,1.5,,0 markers,,,"equal to E10e3: 109 nets routed again with no marker",24.1,9.0
+E11f,2026-12-22,6a0f9b1,idwt_engine,"finish (fill, GDS, extraction) and views",2.2,0.0,1.5,,0 markers,16562.8,110557,"equal to E10f in every summary figure: 6,547 hold buffers, 175 clock tree cells, utilization 52.3%, register insertion 346.1 ps at SS; views max_clock_tree_path 346.4 ps at SS and 235.0 ps at FF; the whole engine chain from synthesis to views took 5 h 11 min (13:40 to 18:51 UTC) beside the top's placement and trials; no sign-off run on E11f",10.3,4.6

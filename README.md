@@ -16,7 +16,7 @@ The engine partition idwt_engine is signed off: its sign-off run S-E10b on the f
 * The rebuild E10 from commit 1f8efeb, the chain with E8's tree stage again, started at the tree on E9's placement (runs/idwt_engine_rebuild.rst). It repeats E8's figures at the tree and global route, routed with no marker (E10r) and passed its first ECO round (E10e, +2.0 ps setup in the round's own timing). Its second round's setup repair stopped on segmentation faults inside OpenROAD until the rounds after the first were made to route the block globally in the repair session and leave rebuffering out (commit 38440da, runs/idwt_engine_rebuild.rst). The round then routed its 154 changed nets with no marker but failed the block's routed check on ten u_queue nets whose wires the repair session had dropped (run E10e2r); such nets are now routed again too (747fbd8). From the second round on, E10 finished with +2.2 ps setup and +1.5 ps hold at FF on the flow's extraction, 0 markers and 52.3% utilization (E10e2b, E10e3, E10f), and its views were written. Its sign-off run S-E10 (`signoff run --record`, build of commit 747fbd8, runs/signoff.csv) ended SIGNOFF FAIL with 27 checks passed, among them lvs, drc, routing, rtl, equiv, gatesim, clocks, electrical, ir, power, goals and slack's 36 timing items. The one failed item is slack's pending item: nothing fails under the pending row idwt_engine:slack, so that row is removed (a9a557b). The configuration was run again on the same build (S-E10b, 54 minutes at 10 jobs) and ended SIGNOFF PASS with 28 checks passed: setup +2.2 ps at SS, hold +5.9 ps at FF, port registers within 16.6 ps of the mean clock arrival, clock slew 47.6 ps at TT, IR drop 0.42%, no drc marker (runs/idwt_engine_rebuild.rst).
 * Top trials of the tree and global route on views written from E9's routed block (T7c to T9g, runs/ijiraq_idwt_route.rst), on T7b's placement and on T8's with copies of the write data select (commit baa1273).
 * The top's tree and global route on the signed-off engine's views (T10 and T11, runs/ijiraq_idwt_route.rst, commits 1cd5587 to 3fc5812): the tree keeps its columns within 10 ps of each other through repair once the memories' clock buffers stand beside their tap drivers (T11c), and the global route balances the columns and engines again on its own parasitics and trims hold buffers on failing setup paths (T11g: setup -77.2 ps, TNS -621 ps, hold -1.8 ps at FF). T11g's database is in detailed routing (T11r).
-* The rebuild from an empty build folder on a replaced machine (ninth session, commit 6a0f9b1, runs/ijiraq_idwt_route.rst, third pass): the engine E11 repeats E10 exactly through synthesis, placement, tree and global route, and routed with no marker in 90 minutes (E11r); the top's placement T12 repeats T8 exactly. Top trials S1 to S5 ran the tree and global route on engine views written from E11's unrouted stages (make engine-trial-views) and changed the hold trim to choose each hold cell's threshold voltage as well as its size (commits aaa410d and 066e94d).
+* The rebuild from an empty build folder on a replaced machine (ninth session, commit 6a0f9b1, runs/ijiraq_idwt_route.rst, third pass): the engine E11 repeats E10 exactly through synthesis, placement, tree and global route, routed with no marker in 90 minutes (E11r), and its ECO rounds, finish and views give E10f's figures again (E11e to E11f: +2.2 ps setup, +1.5 ps hold at FF, 110,557 cells, 52.3% utilization, views at 346.4 ps insertion at SS); the whole engine chain took 5 h 11 min. E11f has had no sign-off run of its own. The top's placement T12 repeats T8 exactly. Top trials S1 to S5 ran the tree and global route on engine views written from E11's unrouted stages (make engine-trial-views) and changed the hold trim to choose each hold cell's threshold voltage as well as its size (commits aaa410d and 066e94d).
 
 Each figure names its run, and runs/runs.csv gives the commit, run time and peak memory of each run. Timing is at SS (0.63 V, 100 C) with 5% derates and 28 ps setup uncertainty, and hold at FF with 8 ps. Figures before extraction rest on estimated parasitics, and every figure rests on the memories' typical views.
 
@@ -84,7 +84,7 @@ Open, each with its reason in signoff/pending:
 
 - The top is not yet routed on the second pass. Its global route on the signed-off engine's views (T11g) misses setup by 77.2 ps (TNS -621 ps) and hold at FF by 1.8 ps. The misses left are the ingress ports into their ready, beat_valid and accepted registers through hold buffers that hold at FF still needs (one HB4 drives several loads), two scan outputs, cfg_levels into the engines, and a few scheduler and u_presence registers (about -14 ps). The repaired hold trim takes the same database to -75.6 ps (TNS -528 ps) once its changes are routed (probe TRIM3). At the ingress ports this is a budget conflict: under the 5% derates, with no reconvergence credit against the reference register, an ingress register at the mean keeps about 210 ps at SS for the port driver, the logic and any hold cell, while hold at FF asks 30 ps or more of path delay on the same nets. Less clock insertion would shrink both terms (the engines' clock pins arrive 365 ps after the port at SS, and the top's registers follow them by the views' 346 ps); a register at each ingress input ahead of the ready logic would remove the conflict but changes the RTL. The earlier misses came from three tree faults now fixed: a port register left without a clock by the tree stage's take-back (five of them in T8c, whose paths were untimed), memory clock taps that hung long wires on column roots (column 3 53 ps late in T10b), and a ratcheting balance target (runs/ijiraq_idwt_route.rst). The detailed route T11r started from T11g: its first pass left 35,344 markers after 97 minutes at 34.6 GB (8 threads), and its second had 11,036 at 80% after 109 minutes. Its database was lost with its machine before it ended, so the next session began from an empty build folder and rebuilt the chain (E11, T12). The top's tree and global route on trial views leave the ingress ports at -28 ps (S4, views from the engine's tree stage) and -36 ps (S5, views from its global route, whose insertion is nearer the routed block's), with hold cells of every threshold voltage tried, so the trim does not settle the conflict.
 - The top's routing markers in the crossing channel, slew repair after routing, IR drop with the M6 and M7 straps, and flat timing wait for the top's second pass.
-- `make signoff` from a clean checkout does not fit in six hours on this machine. The engine chain alone reached its ECO rounds 4 hours 8 minutes after synthesis began in E9, and 3 hours 20 minutes in E11 (synthesis and placement 42 min, tree 43, global route 24, detailed route 90), and E10 took 1 hour 44 minutes from its second ECO round to the end of its sign-off run. The target now places the top beside the engine's back end and signs the engine off beside the top's tree and global route, which hides about 1 hour 45 minutes on E9's times, but it has not been run end to end.
+- `make signoff` from a clean checkout does not fit in six hours on this machine. The engine chain alone reached its ECO rounds 4 hours 8 minutes after synthesis began in E9, and 3 hours 20 minutes in E11 (synthesis and placement 42 min, tree 43, global route 24, detailed route 90), which reached its views 5 hours 11 minutes after synthesis began, and E10 took 1 hour 44 minutes from its second ECO round to the end of its sign-off run. The target now places the top beside the engine's back end and signs the engine off beside the top's tree and global route, which hides about 1 hour 45 minutes on E9's times, but it has not been run end to end.
 - The ECO revision's layout stage has run only on a copy of the first-pass top (runs/eco_layout.rst).
 
 Known weaknesses:
