@@ -482,3 +482,14 @@ Cell density in the crossing channel (probe DENS on S4's global-route database):
 S5 ran the tree and global route again on views written from E11's global route (max_clock_tree_path 369.5 ps at SS and 254.0 ps at FF, nearer the routed E10f views' 346.4 and 235.0 ps than the tree stage's), with the current scripts. Global route ended at -38.9 ps setup (TNS -1,217 ps) and -7.0 ps hold at FF, the hold miss into a pair 2 bank's data pins. With the engines' insertion 57 ps higher than in S1 to S4 the whole top sits later, so the ingress ports lose more to the derates: beat_valid misses by 24 to 36 ps and ingress 3's beat_data registers by 18 to 22 ps, with 57 HB cells left on failing paths that no size or threshold serves. Next on the list are scan_out[2] and [3] (-38.9 and -24.3 ps), u_presence clear registers (-25 ps) and cfg_levels into engines 0 and 1 (-20.6 ps). The trim does not settle the ingress conflict on these views; less clock insertion at the ingress registers, or a register at each ingress input, remains the fix at its cause.
 
 E11 then finished its three ECO rounds, the finish and the views with E10f's figures in every summary line (+2.2 ps setup at SS, +1.5 ps hold at FF on the flow's extraction, 0 markers, 110,557 cells, views at 346.4 ps and 235.0 ps), 5 hours 11 minutes after its synthesis began. No sign-off run was made on E11f, and the top's tree was not started on its views before the session's landing.
+
+Fourth pass: the top on the final engine views (T13)
+----------------------------------------------------
+
+The tenth session found the build folder intact, so E11f's final views (346.4 ps insertion at SS, 235.0 ps at FF, each corner written in a session of its own) were used as they stood. E11f first passed its own sign-off run (S-E11, 55 minutes at 10 jobs, SIGNOFF PASS with every figure equal to S-E10b's).
+
+The top's tree on T12 with these views (T13c, commit e8a2d2c, 30 minutes) gives every figure of T11c again, since E10f's and E11f's views are the same: -12.6 ps setup and 3,866 hold buffers after repair. Global route (T13g, 18 minutes) runs the branch balance, repair and the hold trim in rounds. Before the trim, setup is -132.4 ps (TNS -8,019 ps) with 1,323 hold buffers; the trim changes 273 of 277 HB cells on failing setup paths in its first pass and ends at -27.8 ps (TNS -309 ps) with hold at -1.8 ps at FF, no overflow and 117,210 cells. T11g, with the trim of commit 4877ed1 on the same tree, ended at -77.2 ps (TNS -621 ps). The 20 worst endpoints are the ingress beat_valid registers (-27.8, -23.3 and -12.3 ps), u_ingress2's ctx_row (-26.9 ps), scan_out[0] and scan_out[3] (-20.8 and -13.9 ps), cfg_levels into engines 0, 1 and 3 (-15.8 to -12.8 ps), two scheduler sel_jobs registers (-14.7 and -11.8 ps), u_presence clear_now registers (-14.2 to -7.8 ps) and four ingress beat_data registers (about -10 ps).
+
+Ingress port paths, read on S5's database (probe on 5_1_grt.odb with a fresh global-route estimate; it reads u_ingress2 beat_valid at -11.5 ps where the stage's report, on its read-back estimate, reads -35.6 ps): the port budget's reference register is u_progress/ring[1].stream[0].done[9] on west column 2, and the ingress register hangs on column 0. The two clock paths share only the first trunk buffer, and each passes about 18 BUFx12f delay buffers ahead of its column, so each clock path is about 700 ps long at SS. OpenSTA gives an input path no reconvergence credit against its reference pin (the reports show 0.0), so the 5% derates act on both full paths: the setup check sees the reference 48 ps late and the capture register 49 ps early at SS, and the hold check the reverse at FF. Without its hold cell the beat_valid path would meet setup by about 60 ps and miss hold at FF by about 19 ps; its HB3xp67 SL adds 72 ps at SS and 35 ps at FF, which is more than hold needs. The conflict is therefore one of a narrow window, not of an impossible budget: a hold cell of about 20 ps at FF, or the ingress registers clocked about 20 ps earlier than the mean, would meet both on this path. Both figures rest on estimated parasitics; the ECO round on the routed extraction decides.
+
+T13g's database went into detailed routing (T13r) at 20:24 UTC with the chain script that then extracts the routed top, runs the ECO round and finishes it.

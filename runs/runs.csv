@@ -117,3 +117,6 @@ S5,2026-12-22,066e94d (trial folder),ijiraq_idwt,"trial: tree and global route o
 E11e2,2026-12-22,6a0f9b1,idwt_engine,"timing ECO, second round",2.2,0.0,1.5,,0 markers,,,"equal to E10e2b: 164 nets routed again with no marker",23.1,8.9
 E11e3,2026-12-22,6a0f9b1,idwt_engine,"timing ECO, third round",2.2,0.0,1.5,,0 markers,,,"equal to E10e3: 109 nets routed again with no marker",24.1,9.0
 E11f,2026-12-22,6a0f9b1,idwt_engine,"finish (fill, GDS, extraction) and views",2.2,0.0,1.5,,0 markers,16562.8,110557,"equal to E10f in every summary figure: 6,547 hold buffers, 175 clock tree cells, utilization 52.3%, register insertion 346.1 ps at SS; views max_clock_tree_path 346.4 ps at SS and 235.0 ps at FF; the whole engine chain from synthesis to views took 5 h 11 min (13:40 to 18:51 UTC) beside the top's placement and trials; no sign-off run on E11f",10.3,4.6
+S-E11,2026-12-22,e8a2d2c on the finished E11f,idwt_engine,sign-off (signoff run -j 10 --record),2.2,0.0,5.9,,0,16562.8,110557,"SIGNOFF PASS, 28 checks passed (frozen, antenna, rebuilt, levels, faults and record not applicable); every figure equals S-E10b's: setup +2.243 ps at SS, hold +5.9 ps at FF, port registers within 16.6 ps of the mean, clock slew 47.6 ps at TT, IR drop 0.42%, 0 drc markers",55.1,13.0
+T13c,2026-12-22,e8a2d2c on T12 with E11f's views,ijiraq_idwt,clock tree and repair,-12.6,-124.2,-25.4,,,,115851,"every figure equals T11c's (E10f's views equal E11f's): 3,866 hold buffers; before repair -42.0 ps setup and -102.3 ps hold at SS",30.4,3.0
+T13g,2026-12-22,e8a2d2c on T13c,ijiraq_idwt,"global route, branch balance, repair and hold trim in three rounds",-27.8,-308.8,-1.8,0,,,117210,"after repair and before the trim -132.4 ps (TNS -8,019 ps); the trim changed 278 of 296 HB cells on failing setup paths over its rounds; 1,323 hold buffers; port registers within 31.4 ps of the mean at SS; worst endpoints: u_ingress2 beat_valid -27.8, ctx_row -26.9, u_ingress1 beat_valid -23.3, scan_out[0] -20.8, cfg_levels into engine 0 -15.8, a scheduler sel_jobs register -14.7, u_presence clear_now -14.2; hold -1.8 ps at FF; no overflow",18.1,5.8

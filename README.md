@@ -8,7 +8,7 @@ The picture is the routed top ijiraq_idwt from run T4r (663.12 x 498.96 um): the
 
 ## Targets and results
 
-The engine partition idwt_engine is signed off: its sign-off run S-E10b on the finished E10 (build of commit 747fbd8, run from commit 06f6f1c) ends SIGNOFF PASS. The top ijiraq_idwt is not signed off. The figures below come from these builds and trials:
+The engine partition idwt_engine is signed off: its sign-off run S-E10b on the finished E10 (build of commit 747fbd8, run from commit 06f6f1c) ends SIGNOFF PASS, and so does S-E11 on the rebuilt E11f (commit e8a2d2c), which has the same GDS figures. The top ijiraq_idwt is not signed off. The figures below come from these builds and trials:
 
 * The first full pass, routed and finished at both levels, with a complete sign-off report at each (SIGNOFF FAIL): engine E6 (commits 4b68210 to 6453541) and top T4r/T4f (6ecf801, b31bd40). Its routed figures are marked "first pass".
 * The second pass's engine E8 (commits 623f592 to d52500b): the register hook, 25-bit lanes, a fixed outline and a rebuilt clock tree, routed with no marker and repaired in three ECO rounds. Its sign-off runs failed on fewer items each round: S-E8f passed 22 checks, slack and rtl among them, and S-E8g 24; S-E8h, stopped after three checks, passed lvs and electrical and missed hold by 0.14 ps on one scan path, which the third round repaired on the flow's extraction (E8e3) without a sign-off run. Its databases were lost with their machine, and the top was taken only to global route on it (T6bg, -185.6 ps).
@@ -16,7 +16,8 @@ The engine partition idwt_engine is signed off: its sign-off run S-E10b on the f
 * The rebuild E10 from commit 1f8efeb, the chain with E8's tree stage again, started at the tree on E9's placement (runs/idwt_engine_rebuild.rst). It repeats E8's figures at the tree and global route, routed with no marker (E10r) and passed its first ECO round (E10e, +2.0 ps setup in the round's own timing). Its second round's setup repair stopped on segmentation faults inside OpenROAD until the rounds after the first were made to route the block globally in the repair session and leave rebuffering out (commit 38440da, runs/idwt_engine_rebuild.rst). The round then routed its 154 changed nets with no marker but failed the block's routed check on ten u_queue nets whose wires the repair session had dropped (run E10e2r); such nets are now routed again too (747fbd8). From the second round on, E10 finished with +2.2 ps setup and +1.5 ps hold at FF on the flow's extraction, 0 markers and 52.3% utilization (E10e2b, E10e3, E10f), and its views were written. Its sign-off run S-E10 (`signoff run --record`, build of commit 747fbd8, runs/signoff.csv) ended SIGNOFF FAIL with 27 checks passed, among them lvs, drc, routing, rtl, equiv, gatesim, clocks, electrical, ir, power, goals and slack's 36 timing items. The one failed item is slack's pending item: nothing fails under the pending row idwt_engine:slack, so that row is removed (a9a557b). The configuration was run again on the same build (S-E10b, 54 minutes at 10 jobs) and ended SIGNOFF PASS with 28 checks passed: setup +2.2 ps at SS, hold +5.9 ps at FF, port registers within 16.6 ps of the mean clock arrival, clock slew 47.6 ps at TT, IR drop 0.42%, no drc marker (runs/idwt_engine_rebuild.rst).
 * Top trials of the tree and global route on views written from E9's routed block (T7c to T9g, runs/ijiraq_idwt_route.rst), on T7b's placement and on T8's with copies of the write data select (commit baa1273).
 * The top's tree and global route on the signed-off engine's views (T10 and T11, runs/ijiraq_idwt_route.rst, commits 1cd5587 to 3fc5812): the tree keeps its columns within 10 ps of each other through repair once the memories' clock buffers stand beside their tap drivers (T11c), and the global route balances the columns and engines again on its own parasitics and trims hold buffers on failing setup paths (T11g: setup -77.2 ps, TNS -621 ps, hold -1.8 ps at FF). T11g's database is in detailed routing (T11r).
-* The rebuild from an empty build folder on a replaced machine (ninth session, commit 6a0f9b1, runs/ijiraq_idwt_route.rst, third pass): the engine E11 repeats E10 exactly through synthesis, placement, tree and global route, routed with no marker in 90 minutes (E11r), and its ECO rounds, finish and views give E10f's figures again (E11e to E11f: +2.2 ps setup, +1.5 ps hold at FF, 110,557 cells, 52.3% utilization, views at 346.4 ps insertion at SS); the whole engine chain took 5 h 11 min. E11f has had no sign-off run of its own. The top's placement T12 repeats T8 exactly. Top trials S1 to S5 ran the tree and global route on engine views written from E11's unrouted stages (make engine-trial-views) and changed the hold trim to choose each hold cell's threshold voltage as well as its size (commits aaa410d and 066e94d).
+* The rebuild from an empty build folder on a replaced machine (ninth session, commit 6a0f9b1, runs/ijiraq_idwt_route.rst, third pass): the engine E11 repeats E10 exactly through synthesis, placement, tree and global route, routed with no marker in 90 minutes (E11r), and its ECO rounds, finish and views give E10f's figures again (E11e to E11f: +2.2 ps setup, +1.5 ps hold at FF, 110,557 cells, 52.3% utilization, views at 346.4 ps insertion at SS); the whole engine chain took 5 h 11 min. Its own sign-off run S-E11 (tenth session, commit e8a2d2c, 55 minutes at 10 jobs) ends SIGNOFF PASS with every figure equal to S-E10b's. The top's placement T12 repeats T8 exactly. Top trials S1 to S5 ran the tree and global route on engine views written from E11's unrouted stages (make engine-trial-views) and changed the hold trim to choose each hold cell's threshold voltage as well as its size (commits aaa410d and 066e94d).
+* The top on E11f's final views (tenth session, commit e8a2d2c, runs/ijiraq_idwt_route.rst, fourth pass): the tree T13c repeats T11c exactly, and the global route with the hold trim in rounds ends at -27.8 ps setup (TNS -309 ps) and -1.8 ps hold at FF with no overflow (T13g), against -77.2 ps in T11g. T13g's database is in detailed routing (T13r).
 
 Each figure names its run, and runs/runs.csv gives the commit, run time and peak memory of each run. Timing is at SS (0.63 V, 100 C) with 5% derates and 28 ps setup uncertainty, and hold at FF with 8 ps. Figures before extraction rest on estimated parasitics, and every figure rests on the memories' typical views.
 
@@ -31,8 +32,8 @@ Each figure names its run, and runs/runs.csv gives the commit, run time and peak
 | Engine hold | slack of at least 0 at FF | first pass -4.0 ps in sign-off; E8 -0.14 ps in sign-off after its second ECO round (S-E8h) and +5.9 ps on the flow's extraction after the third (E8e3); E9 routed +1.1 ps on the flow's extraction; E10 +1.5 ps at FF finished on the flow's extraction, +5.9 ps at FF in sign-off (S-E10b) | sign-off on E6, S-E8h, E8e3, E9r, E10f, S-E10b | met |
 | Engine hold buffers | (utilization target) | 11,798 in the first pass, 6,515 in E8 finished, 5,338 in E9 through global route (3,982 at the tree), 6,316 in E10 through global route as in E8 | E6, E8f, E9g, E10g | improved |
 | Engine routing markers | none | 0 after 8 passes in the first pass, 0 after 7 in E8 (58 min in the router) in E9 (115 min, on a host with CPU steal) and in E10 (105 min for the stage) | E6, E8r, E9r, E10r | met |
-| Top setup, 943 ps | slack of at least 0 | -200.7 ps in sign-off on the first pass; -185.6 ps at global route on E8 (T6bg); +39.2 ps at placement with the release_half copies (T7b; +14.5 ps without them in T7, on another path); on E9r's views -63.2 ps at global route (T7g), and -143.5 ps with the write-select copies (T8g), where the input ports into the ingress registers lead; on E10f's views -90.6 ps (T10bg) and -77.2 ps, TNS -621 ps with the branch balance and hold trim (T11g); on trial views from E11's tree stage, with the hold cell chosen over size and threshold voltage, -72.2 ps, TNS -370 ps, the ingress ports at -28 ps (S4); on trial views from E11's global route -38.9 ps, TNS -1,217 ps, the ingress ports at -36 ps (S5) | sign-off run three on T4f, T6bg, T7b, T7g, T8g, T10bg, T11g, S4, S5 | open |
-| Top hold | slack of at least 0 at FF | -90.7 ps in sign-off on the first pass; -2.8 ps and -4.8 ps at global route on E9r's views; -1.8 ps at global route on E10f's (T11g); -0.9 ps (S4) and -7.0 ps into a pair 2 bank (S5) at global route on trial views | sign-off run three on T4f, T7g, T8g, T11g, S4, S5 | open |
+| Top setup, 943 ps | slack of at least 0 | -200.7 ps in sign-off on the first pass; -185.6 ps at global route on E8 (T6bg); +39.2 ps at placement with the release_half copies (T7b; +14.5 ps without them in T7, on another path); on E9r's views -63.2 ps at global route (T7g), and -143.5 ps with the write-select copies (T8g), where the input ports into the ingress registers lead; on E10f's views -90.6 ps (T10bg) and -77.2 ps, TNS -621 ps with the branch balance and hold trim (T11g); on trial views from E11's tree stage, with the hold cell chosen over size and threshold voltage, -72.2 ps, TNS -370 ps, the ingress ports at -28 ps (S4); on trial views from E11's global route -38.9 ps, TNS -1,217 ps, the ingress ports at -36 ps (S5); on E11f's final views -27.8 ps, TNS -309 ps, the ingress ports at -27.8 ps (T13g) | sign-off run three on T4f, T6bg, T7b, T7g, T8g, T10bg, T11g, S4, S5, T13g | open |
+| Top hold | slack of at least 0 at FF | -90.7 ps in sign-off on the first pass; -2.8 ps and -4.8 ps at global route on E9r's views; -1.8 ps at global route on E10f's (T11g); -0.9 ps (S4) and -7.0 ps into a pair 2 bank (S5) at global route on trial views; -1.8 ps at global route on E11f's (T13g) | sign-off run three on T4f, T7g, T8g, T11g, S4, S5, T13g | open |
 | Top routing markers | none | 5,133 after a capped route, most in the crossing channel (runs/ijiraq_idwt_markers.png); 35,344 after the first pass of T11r and 11,036 at 80% of its second, before its database was lost; the crossing channel holds 47 to 65% cells in 20 um tiles (DENS) | T4r, T11r, DENS | open |
 | Engine utilization | 48% of the free area, within 4 points | 48.8% at placement (E7, E9), 52.3% finished in E8 and E10; 54.3% finished in the first pass | E7, E9, E8f, E10f, E6, DC-E10f | open (0.3 points over in E10f) |
 | Plain channels between engines | at most 12 um | 4.32 um | T4, floorplan check | met |
@@ -43,7 +44,7 @@ Each figure names its run, and runs/runs.csv gives the commit, run time and peak
 | Static IR drop | at most 3% per rail, 2.0% at the top and 1.0% in the engine | engine 0.42% VSS, 0.39% VDD (41.6 mW, S-E10b); top VSS 2.69%, VDD 2.12% at the step table's SRAM (first-pass grid without M6 and M7 straps) | S-E10b, sign-off run three on T4f | engine met, top open |
 | Cells | about 122,000 (an estimate; planned sizes corrected to 95,000 per engine and 80,000 at the top) | engine 101,331 synthesized, 114,404 at global route; top 81,757 synthesized with the release_half and write-select copies, 87,069 placed | E9, E9g, T8 | see the Size section of the specification |
 | Scan | full scan, chains per clock domain | 4 engine chains, 20 top chains; shift simulation passes on both first-pass netlists | E6, T4r | met |
-| Sign-off, both modes at every corner | SIGNOFF PASS at both levels | engine: SIGNOFF PASS, 28 checks passed (S-E10b on E10f); top: SIGNOFF FAIL with 17 checks passed on the first pass (T4f), no second-pass run | S-E10b, sign-off run three on T4f, runs/signoff.csv | engine met, top open |
+| Sign-off, both modes at every corner | SIGNOFF PASS at both levels | engine: SIGNOFF PASS, 28 checks passed (S-E10b on E10f, S-E11 on E11f); top: SIGNOFF FAIL with 17 checks passed on the first pass (T4f), no second-pass run | S-E10b, sign-off run three on T4f, runs/signoff.csv | engine met, top open |
 | Flat timing across both levels | slack of at least 0 | setup -312.0 ps at SS, hold -90.7 ps at FF on the first pass | flat timing on E6 and T4f | open |
 | Early sign-off (constraints, taps) | passes | PARTIAL, every judged item passed at both levels | CI on 751ed56, top rerun on 1d3a29b | met |
 
@@ -75,7 +76,7 @@ Done in the second pass:
 - The engine's timing ECO routes only its changed nets, in three rounds, each on the round before's extraction (doc/signoff.rst, Engine build chain). On E8 the rounds cleared the sign-off faults of S-E8f and S-E8g: a slew pair, a port without its own buffer, clock leaves over the slew limit and one M3 spacing marker.
 - The top's tree no longer puts repair buffers on clock nets, balances to the routed engine's views, measures memory leads at the pin and takes port registers to their own taps where that helps (T6bc: port registers within 36.2 ps of the mean, memories 4.7 to 29.1 ps ahead of their launchers).
 - The top's global route reads its SDC after the wire estimate, as sign-off reads it after the parasitics.
-- The engine is signed off (S-E10b: SIGNOFF PASS, 28 checks).
+- The engine is signed off (S-E10b and S-E11 on its rebuild: SIGNOFF PASS, 28 checks).
 - The top's tree stage keeps every register clocked (a checked move, and a stop on any unclocked register pin), balances its columns one by one against a fixed target, and stands each memory's clock buffer beside its tap driver; its global route balances the columns and engines again on the route's parasitics before the port budgets' reference register is picked, and trims hold cells on failing setup paths (T11c, T11g).
 - The top's hold trim gives each hold cell on a failing setup path the size and threshold voltage (BUFx2 or HB1 to HB4, L, R or SL) that leaves the most setup slack with hold kept, in up to three rounds on a renewed estimate. The super-low-threshold cells lose less delay from SS to FF: on the same tree the ingress ports' worst path went from -55.7 to -28.4 ps and setup TNS at global route from -1,087 to -370 ps (S1, S2, S4).
 - The reference model's 459 LSB on a 1024 x 32 six-level frame came from its step table, now fixed in the model and doc/interface.rst (tests/cases/one_sample).
