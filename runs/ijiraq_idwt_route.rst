@@ -493,3 +493,35 @@ The top's tree on T12 with these views (T13c, commit e8a2d2c, 30 minutes) gives 
 Ingress port paths, read on S5's database (probe on 5_1_grt.odb with a fresh global-route estimate; it reads u_ingress2 beat_valid at -11.5 ps where the stage's report, on its read-back estimate, reads -35.6 ps): the port budget's reference register is u_progress/ring[1].stream[0].done[9] on west column 2, and the ingress register hangs on column 0. The two clock paths share only the first trunk buffer, and each passes about 18 BUFx12f delay buffers ahead of its column, so each clock path is about 700 ps long at SS. OpenSTA gives an input path no reconvergence credit against its reference pin (the reports show 0.0), so the 5% derates act on both full paths: the setup check sees the reference 48 ps late and the capture register 49 ps early at SS, and the hold check the reverse at FF. Without its hold cell the beat_valid path would meet setup by about 60 ps and miss hold at FF by about 19 ps; its HB3xp67 SL adds 72 ps at SS and 35 ps at FF, which is more than hold needs. The conflict is therefore one of a narrow window, not of an impossible budget: a hold cell of about 20 ps at FF, or the ingress registers clocked about 20 ps earlier than the mean, would meet both on this path. Both figures rest on estimated parasitics; the ECO round on the routed extraction decides.
 
 T13g's database went into detailed routing (T13r) at 20:24 UTC with the chain script that then extracts the routed top, runs the ECO round and finishes it.
+
+Trial P1: placement at a density of 0.45
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cell density probe on T13's own databases reads 52% in the densest 20 um tile of the crossing channel at placement (T12) and 66% after the tree and global route (T13g): the tree's delay chains, the hold buffers and repair add about 14 points there. Trial P1 placed the top again at a global placement density of 0.45 instead of 0.55, so that the channel keeps room for them, and took it through the tree and global route on E11f's views in a trial folder beside T13r's detailed route (4 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T12 / T13 (density 0.55)
+     - P1 (density 0.45)
+   * - Densest tile at placement
+     - 52%
+     - 46%
+   * - Placement setup (ideal clocks)
+     - +17.4 ps
+     - +66.6 ps
+   * - Hold buffers after the tree
+     - 3,866
+     - 2,595
+   * - Global route setup WNS / TNS
+     - -27.8 / -309 ps
+     - -33.3 / -99 ps
+   * - Global route hold at FF
+     - -1.8 ps
+     - -34.9 ps (TNS -5,805 ps)
+   * - Wirelength at global route
+     - 2.50 m
+     - 2.21 m
+
+The spread placement shortens the wires and the setup total, but hold repair stops with RSZ-0064 ("Unable to repair all hold checks within margin") on the ingress port registers (u_ingress1 accepted, u_ingress0 beat_data), which stay 31 to 35 ps short of hold at FF and 56 ps at SS: their paths from the ports are now only an input buffer and one gate, and repair finds no hold cell that keeps setup. This is the ingress port window of the fourth pass seen from the other side, so P1 is not adopted, and the density stays at 0.55. The density change would also have to be judged by a detailed route, which did not fit beside T13r.

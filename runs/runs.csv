@@ -120,3 +120,6 @@ E11f,2026-12-22,6a0f9b1,idwt_engine,"finish (fill, GDS, extraction) and views",2
 S-E11,2026-12-22,e8a2d2c on the finished E11f,idwt_engine,sign-off (signoff run -j 10 --record),2.2,0.0,5.9,,0,16562.8,110557,"SIGNOFF PASS, 28 checks passed (frozen, antenna, rebuilt, levels, faults and record not applicable); every figure equals S-E10b's: setup +2.243 ps at SS, hold +5.9 ps at FF, port registers within 16.6 ps of the mean, clock slew 47.6 ps at TT, IR drop 0.42%, 0 drc markers",55.1,13.0
 T13c,2026-12-22,e8a2d2c on T12 with E11f's views,ijiraq_idwt,clock tree and repair,-12.6,-124.2,-25.4,,,,115851,"every figure equals T11c's (E10f's views equal E11f's): 3,866 hold buffers; before repair -42.0 ps setup and -102.3 ps hold at SS",30.4,3.0
 T13g,2026-12-22,e8a2d2c on T13c,ijiraq_idwt,"global route, branch balance, repair and hold trim in three rounds",-27.8,-308.8,-1.8,0,,,117210,"after repair and before the trim -132.4 ps (TNS -8,019 ps); the trim changed 278 of 296 HB cells on failing setup paths over its rounds; 1,323 hold buffers; port registers within 31.4 ps of the mean at SS; worst endpoints: u_ingress2 beat_valid -27.8, ctx_row -26.9, u_ingress1 beat_valid -23.3, scan_out[0] -20.8, cfg_levels into engine 0 -15.8, a scheduler sel_jobs register -14.7, u_presence clear_now -14.2; hold -1.8 ps at FF; no overflow",18.1,5.8
+P1,2026-12-22,"5375c99 with the top's placement density 0.45 (trial folder, not committed)",ijiraq_idwt,"trial: placement at density 0.45, then tree and global route on E11f's views",66.6,0.0,29.3,,,,86306,"placement: 44.4 min, 4.5 GB, 763 fewer cells than T12, densest 20 um tile 46% against T12's 52% (probe DENS on both)",44.4,4.5
+P1c,2026-12-22,trial folder on P1,ijiraq_idwt,trial: clock tree and repair,-4.1,-32.0,-32.5,,,,113701,"2,595 hold buffers (T13c 3,866); hold at SS -45.0 ps; hold repair stopped with RSZ-0064 on u_ingress1 accepted",28.6,2.9
+P1g,2026-12-22,trial folder on P1c,ijiraq_idwt,"trial: global route, balance, repair and trim",-33.3,-99.2,-34.9,0,,,115003,"setup TNS -99 ps against T13g's -309 ps and wirelength 2.21 against 2.50 m, but hold repair stopped with RSZ-0064 and left the ingress port registers (accepted, beat_data) 31 to 35 ps short of hold at FF and 55.6 ps at SS, TNS -5,805 ps at FF: with the shorter port paths of this placement no hold cell fits without a setup miss; not adopted",18.3,5.8
