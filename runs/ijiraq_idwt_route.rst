@@ -494,6 +494,14 @@ Ingress port paths, read on S5's database (probe on 5_1_grt.odb with a fresh glo
 
 T13g's database went into detailed routing (T13r) at 20:24 UTC with the chain script that then extracts the routed top, runs the ECO round and finishes it.
 
+The detailed route T13r (8 threads) left 35,072 markers after its first pass (75 minutes; T11r left 35,344 after 97), 4,715 after the second (105 minutes; T11r still had 11,036 at 80% of its second pass) and 2,943 after the third (46 minutes), at a peak of 36.4 GB. It was still running in its fourth pass when this record was written, so its end, the marker map, the extraction, the ECO round and the finish are not recorded here.
+
+Two candidates for the next top pass come out of T13g and P1, neither tried:
+
+* The ingress port window. If the ECO round on the routed extraction leaves the ingress ports short, the fix at the cause is a register at each ingress pin with no logic ahead of it, so that the pin's path is its input buffer and a hold cell only. The pins now reach the beat register through its load multiplexer, beat_valid through two gates (accept and the drain term) and the two ready registers through their transfer multiplexer, which together cost about 100 ps at SS; the ready choice must then be made a cycle earlier from the registered pins, which takes a deeper beat buffer and changes what the ports see, so the interface and its tests change with it.
+* The scan outputs in func mode. scan_out[0] and scan_out[3] miss by 20.8 and 13.9 ps at T13g against the test ports' 40% budget; the chains of the northern engines leave at the south edge over the engines, where no buffer can stand. The interface specifies that scan_out carries no information in functional mode, so a func-mode false path on those outputs, with a structural check that each scan_out port is reached only from its chain's last flop, would be the written reason; the shift mode keeps checking them. It changes the top's constraints and so every top stage from the tree on.
+
+
 Trial P1: placement at a density of 0.45
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
