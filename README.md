@@ -83,7 +83,7 @@ Done in the second pass:
 
 Open, each with its reason in signoff/pending:
 
-- The top is not yet routed on the second pass. Its global route on the signed-off engine's views (T11g) misses setup by 77.2 ps (TNS -621 ps) and hold at FF by 1.8 ps. The misses left are the ingress ports into their ready, beat_valid and accepted registers through hold buffers that hold at FF still needs (one HB4 drives several loads), two scan outputs, cfg_levels into the engines, and a few scheduler and u_presence registers (about -14 ps). The repaired hold trim takes the same database to -75.6 ps (TNS -528 ps) once its changes are routed (probe TRIM3). At the ingress ports this is a budget conflict: under the 5% derates, with no reconvergence credit against the reference register, an ingress register at the mean keeps about 210 ps at SS for the port driver, the logic and any hold cell, while hold at FF asks 30 ps or more of path delay on the same nets. Less clock insertion would shrink both terms (the engines' clock pins arrive 365 ps after the port at SS, and the top's registers follow them by the views' 346 ps); a register at each ingress input ahead of the ready logic would remove the conflict but changes the RTL. The earlier misses came from three tree faults now fixed: a port register left without a clock by the tree stage's take-back (five of them in T8c, whose paths were untimed), memory clock taps that hung long wires on column roots (column 3 53 ps late in T10b), and a ratcheting balance target (runs/ijiraq_idwt_route.rst). The detailed route T11r started from T11g: its first pass left 35,344 markers after 97 minutes at 34.6 GB (8 threads), and its second had 11,036 at 80% after 109 minutes. Its database was lost with its machine before it ended, so the next session began from an empty build folder and rebuilt the chain (E11, T12). The top's tree and global route on trial views leave the ingress ports at -28 ps (S4, views from the engine's tree stage) and -36 ps (S5, views from its global route, whose insertion is nearer the routed block's), with hold cells of every threshold voltage tried, so the trim does not settle the conflict.
+- The top is in detailed routing on the final engine views (T13r, started from T13g at 20:24 UTC on 22 December): 35,072 markers after the first pass, 4,715 after the second and 2,943 after the third, still running when this README was written; its extraction, ECO round, finish and sign-off have not run. T13g misses setup by 27.8 ps (TNS -309 ps) and hold at FF by 1.8 ps at global route. The misses left are the ingress ports (beat_valid, ctx_row, beat_data, up to -27.8 ps), scan_out[0] and scan_out[3] (-20.8 and -13.9 ps), cfg_levels into the engines (-15.8 ps), two scheduler registers and u_presence clear registers (about -14 ps). At the ingress ports this is a narrow window between setup at SS and hold at FF: the port budget's reference register and the ingress registers each have about 700 ps of clock path at SS, OpenSTA gives an input path no reconvergence credit against its reference pin, so the 5% derates take about 48 ps off each side, and a hold cell that fits both checks must give about 20 ps at FF and no more than about 60 ps at SS (runs/ijiraq_idwt_route.rst, fourth pass). The ECO round on the routed extraction decides whether the trim finds such cells; a register at each ingress pin is the fix at the cause if it does not (an RTL change). A placement at a density of 0.45 (trial P1) shortened the wires by 12% but left the ingress registers without hold cells (-34.9 ps at FF), and was not adopted. The earlier history (T7 to T12, S1 to S5) is in runs/ijiraq_idwt_route.rst.
 - The top's routing markers in the crossing channel, slew repair after routing, IR drop with the M6 and M7 straps, and flat timing wait for the top's second pass.
 - `make signoff` from a clean checkout does not fit in six hours on this machine. The engine chain alone reached its ECO rounds 4 hours 8 minutes after synthesis began in E9, and 3 hours 20 minutes in E11 (synthesis and placement 42 min, tree 43, global route 24, detailed route 90), which reached its views 5 hours 11 minutes after synthesis began, and E10 took 1 hour 44 minutes from its second ECO round to the end of its sign-off run. The target now places the top beside the engine's back end and signs the engine off beside the top's tree and global route, which hides about 1 hour 45 minutes on E9's times, but it has not been run end to end.
 - The ECO revision's layout stage has run only on a copy of the first-pass top (runs/eco_layout.rst).
