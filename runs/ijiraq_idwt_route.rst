@@ -494,7 +494,7 @@ Ingress port paths, read on S5's database (probe on 5_1_grt.odb with a fresh glo
 
 T13g's database went into detailed routing (T13r) at 20:24 UTC with the chain script that then extracts the routed top, runs the ECO round and finishes it.
 
-The detailed route T13r (8 threads) left 35,072 markers after its first pass (75 minutes; T11r left 35,344 after 97), 4,715 after the second (105 minutes; T11r still had 11,036 at 80% of its second pass) and 2,943 after the third (46 minutes), at a peak of 36.4 GB. It was still running in its fourth pass when this record was written, so its end, the marker map, the extraction, the ECO round and the finish are not recorded here.
+The detailed route T13r (8 threads) left 35,072 markers after its first pass (75 minutes; T11r left 35,344 after 97), 4,715 after the second (105 minutes; T11r still had 11,036 at 80% of its second pass) 2,943 after the third (46 minutes), 101 after the fourth and 15 after the fifth, and then held 12 through its stubborn-tile passes (seven to ten, seconds each), at a peak of 36.4 GB. It was still running those passes at 00:55 UTC when this record was written, so its end, the marker map, the extraction, the ECO round and the finish are not recorded here.
 
 Two candidates for the next top pass come out of T13g and P1, neither tried:
 
