@@ -494,7 +494,15 @@ Ingress port paths, read on S5's database (probe on 5_1_grt.odb with a fresh glo
 
 T13g's database went into detailed routing (T13r) at 20:24 UTC with the chain script that then extracts the routed top, runs the ECO round and finishes it.
 
-The detailed route T13r (8 threads) left 35,072 markers after its first pass (75 minutes; T11r left 35,344 after 97), 4,715 after the second (105 minutes; T11r still had 11,036 at 80% of its second pass) 2,943 after the third (46 minutes), 101 after the fourth and 15 after the fifth, and then held 12 through its stubborn-tile passes (seven to ten, seconds each), at a peak of 36.4 GB. It was still running those passes at 00:55 UTC when this record was written, so its end, the marker map, the extraction, the ECO round and the finish are not recorded here.
+The detailed route T13r (8 threads) left 35,072 markers after its first pass (75 minutes; T11r left 35,344 after 97), 4,715 after the second (105 minutes; T11r still had 11,036 at 80% of its second pass) 2,943 after the third (46 minutes), 101 after the fourth and 15 after the fifth, and then held 12 through its stubborn-tile passes (seven to ten, seconds each), at a peak of 36.4 GB. It ended after its 64th pass, at 01:49 UTC (326 minutes, 37.3 GB), with the same 12 markers and no antenna violation. All 12 are M4 spacing at one pin, rd_out[0], of the upper bank of each vertically abutting pair of staging banks, for example::
+
+   violation type: Metal Spacing
+           srcs: inst:u_pair1/column\[3\].u_bank/u_ram net:u_pair1/bank_out\[2\]\[0\]
+           bbox = (154.2060, 132.0000) - (154.2300, 132.0480) on Layer M4
+
+The floorplan (flow/scripts/top_floorplan.tcl) stacks rows 0 and 1 north of the crossing channel and rows 2 and 3 south of it at exactly one bank height apart, so the banks abut. The memory's rd_out[0] pin lies 0.048 um above its lower edge on M4 (fakeram7_256x256.lef), so its pin access is within M4 spacing of the bank below at every abutment: 3 pairs, 2 columns and 2 abutments give the 12 markers. No router setting can clear them; the fix is a gap between the abutting rows, which changes the floorplan and every top stage after it. The markers elsewhere, in the crossing channel where T4r and T11r had gathered theirs, were all cleared by the fifth pass.
+
+The chain script's next step, the extraction, failed at once because the script named the target by a relative path that the Makefile does not define (its TOP_BUILD is absolute); the flow was not at fault. The extraction, the ECO round and the finish were started by hand at 01:53 UTC and were still running when this record was written.
 
 Two candidates for the next top pass come out of T13g and P1, neither tried:
 
