@@ -124,3 +124,4 @@ P1,2026-12-22,"5375c99 with the top's placement density 0.45 (trial folder, not 
 P1c,2026-12-22,trial folder on P1,ijiraq_idwt,trial: clock tree and repair,-4.1,-32.0,-32.5,,,,113701,"2,595 hold buffers (T13c 3,866); hold at SS -45.0 ps; hold repair stopped with RSZ-0064 on u_ingress1 accepted",28.6,2.9
 P1g,2026-12-22,trial folder on P1c,ijiraq_idwt,"trial: global route, balance, repair and trim",-33.3,-99.2,-34.9,0,,,115003,"setup TNS -99 ps against T13g's -309 ps and wirelength 2.21 against 2.50 m, but hold repair stopped with RSZ-0064 and left the ingress port registers (accepted, beat_data) 31 to 35 ps short of hold at FF and 55.6 ps at SS, TNS -5,805 ps at FF: with the shorter port paths of this placement no hold cell fits without a setup miss; not adopted",18.3,5.8
 T13r,2026-12-22,e8a2d2c scripts on T13g,ijiraq_idwt,detailed route (8 threads),,,,,12,,,"35,072 markers after pass 0 (75 min; T11r 35,344 in 97), 4,715 after pass 1 (105 min), 2,943 after pass 2 (46 min), 101 after pass 3, 15 after pass 4, then 12 through the stubborn-tile passes to the 64th; the 12 are M4 spacing at rd_out[0] of the upper bank of each vertically abutting bank pair (3 pairs x 2 columns x 2 abutments): the pin lies 48 nm above the bank's lower edge, where the bank below abuts; 0 antenna violations; the chain's next step failed on a wrong target path in the chain script (not the flow), and the ECO was started by hand at 01:53 UTC",325.9,37.3
+T13e,2026-12-23,e8a2d2c scripts on T13r,ijiraq_idwt,"timing ECO round (stopped in its first routing pass)",-81.6,-1134.0,-23.1,,,,,"the routed extraction reads -81.6 ps setup (TNS -1,134 ps) at SS, against -27.8 ps at global route, and hold -5.8 ps at SS and -23.1 ps at FF; the repair session put a far buffer on clock_cross_net29416, the tree's crossing to the egress strip, and its estimate then read -136.7 ps setup and -180.1 ps hold at FF; 3,084 cells changed, 5,872 nets to route in 3 passes; stopped by hand in the first pass because the round had broken the rule of no repair buffer on a clock net; eco.tcl now leaves clock nets out of that step (untested)",33,4.5

@@ -317,6 +317,13 @@ if {$step eq "repair"} {
   }
   set far_buffers 0
   foreach name [dict keys $far_nets] {
+    # Clock nets are left to the tree, which balanced them: in run T13e a
+    # far buffer went onto the top's crossing to the egress strip
+    # (clock_cross).
+    if {[[sta::sta_to_db_net [get_nets $name]] getSigType] eq "CLOCK"} {
+      puts "eco: clock net $name left without a far buffer"
+      continue
+    }
     set late {}
     set sum_x 0
     set sum_y 0
