@@ -502,7 +502,7 @@ The detailed route T13r (8 threads) left 35,072 markers after its first pass (75
 
 The floorplan (flow/scripts/top_floorplan.tcl) stacks rows 0 and 1 north of the crossing channel and rows 2 and 3 south of it at exactly one bank height apart, so the banks abut. The memory's rd_out[0] pin lies 0.048 um above its lower edge on M4 (fakeram7_256x256.lef), so its pin access is within M4 spacing of the bank below at every abutment: 3 pairs, 2 columns and 2 abutments give the 12 markers. No router setting can clear them; the fix is a gap between the abutting rows, which changes the floorplan and every top stage after it. The markers elsewhere, in the crossing channel where T4r and T11r had gathered theirs, were all cleared by the fifth pass.
 
-The chain script's next step, the extraction, failed at once because the script named the target by a relative path that the Makefile does not define (its TOP_BUILD is absolute); the flow was not at fault. The extraction, the ECO round and the finish were started by hand at 01:53 UTC and were still running when this record was written.
+The chain script's next step, the extraction, failed at once because the script named the target by a relative path that the Makefile does not define (its TOP_BUILD is absolute); the flow was not at fault. The extraction (2 minutes) and the ECO round (T13e) were started by hand at 01:53 UTC. On the routed extraction the top reads -81.6 ps setup at SS (TNS -1,134 ps), 54 ps worse than at global route, and -5.8 ps hold at SS and -23.1 ps at FF. The repair session's far-load step then put a BUFx4 on clock_cross_net29416, the tree's crossing to the egress strip, and the round's own estimate read -136.7 ps setup and -180.1 ps hold at FF, with 3,084 cells changed and 5,872 nets to route. A repair buffer on a clock net is what the top's tree stage rules out, so the round was stopped in its first routing pass, and eco.tcl now skips nets whose type is CLOCK in that step. Whether the buffer alone made the hold figure was not separated. The engine's ECO rounds put far buffers on three lane signal nets only, so the change leaves their content as built. No 5_3_eco.odb was written.
 
 Two candidates for the next top pass come out of T13g and P1, neither tried:
 

@@ -83,7 +83,7 @@ Done in the second pass:
 
 Open, each with its reason in signoff/pending:
 
-- The top is routed on the final engine views (T13r, from T13g, 326 minutes at 8 threads, 37.3 GB): 35,072 markers after the first pass, 4,715 after the second, 2,943 after the third, 101 after the fourth, and 12 left at the end. The crossing channel's markers are all gone; the 12 are M4 spacing at rd_out[0] of the upper bank wherever two staging banks abut vertically, since that pin lies 0.048 um above the bank's lower edge. They need a gap between the abutting bank rows in the floorplan. Its ECO round was started at 01:53 UTC on 23 December; its finish and sign-off have not run. T13g misses setup by 27.8 ps (TNS -309 ps) and hold at FF by 1.8 ps at global route. The misses left are the ingress ports (beat_valid, ctx_row, beat_data, up to -27.8 ps), scan_out[0] and scan_out[3] (-20.8 and -13.9 ps), cfg_levels into the engines (-15.8 ps), two scheduler registers and u_presence clear registers (about -14 ps). At the ingress ports this is a narrow window between setup at SS and hold at FF: the port budget's reference register and the ingress registers each have about 700 ps of clock path at SS, OpenSTA gives an input path no reconvergence credit against its reference pin, so the 5% derates take about 48 ps off each side, and a hold cell that fits both checks must give about 20 ps at FF and no more than about 60 ps at SS (runs/ijiraq_idwt_route.rst, fourth pass). The ECO round on the routed extraction decides whether the trim finds such cells; a register at each ingress pin is the fix at the cause if it does not (an RTL change). A placement at a density of 0.45 (trial P1) shortened the wires by 12% but left the ingress registers without hold cells (-34.9 ps at FF), and was not adopted. The earlier history (T7 to T12, S1 to S5) is in runs/ijiraq_idwt_route.rst.
+- The top is routed on the final engine views (T13r, from T13g, 326 minutes at 8 threads, 37.3 GB): 35,072 markers after the first pass, 4,715 after the second, 2,943 after the third, 101 after the fourth, and 12 left at the end. The crossing channel's markers are all gone; the 12 are M4 spacing at rd_out[0] of the upper bank wherever two staging banks abut vertically, since that pin lies 0.048 um above the bank's lower edge. They need a gap between the abutting bank rows in the floorplan. On the routed extraction setup reads -81.6 ps (TNS -1,134 ps), 54 ps worse than at global route, and hold -23.1 ps at FF. Its ECO round (T13e) put a far-load buffer on the tree's crossing to the egress strip, a clock net, and was stopped; eco.tcl now leaves clock nets out of that step, which has not yet run. The finish and sign-off have not run. T13g misses setup by 27.8 ps (TNS -309 ps) and hold at FF by 1.8 ps at global route. The misses left are the ingress ports (beat_valid, ctx_row, beat_data, up to -27.8 ps), scan_out[0] and scan_out[3] (-20.8 and -13.9 ps), cfg_levels into the engines (-15.8 ps), two scheduler registers and u_presence clear registers (about -14 ps). At the ingress ports this is a narrow window between setup at SS and hold at FF: the port budget's reference register and the ingress registers each have about 700 ps of clock path at SS, OpenSTA gives an input path no reconvergence credit against its reference pin, so the 5% derates take about 48 ps off each side, and a hold cell that fits both checks must give about 20 ps at FF and no more than about 60 ps at SS (runs/ijiraq_idwt_route.rst, fourth pass). The ECO round on the routed extraction decides whether the trim finds such cells; a register at each ingress pin is the fix at the cause if it does not (an RTL change). A placement at a density of 0.45 (trial P1) shortened the wires by 12% but left the ingress registers without hold cells (-34.9 ps at FF), and was not adopted. The earlier history (T7 to T12, S1 to S5) is in runs/ijiraq_idwt_route.rst.
 - The top's routing markers in the crossing channel, slew repair after routing, IR drop with the M6 and M7 straps, and flat timing wait for the top's second pass.
 - `make signoff` from a clean checkout does not fit in six hours on this machine. The engine chain alone reached its ECO rounds 4 hours 8 minutes after synthesis began in E9, and 3 hours 20 minutes in E11 (synthesis and placement 42 min, tree 43, global route 24, detailed route 90), which reached its views 5 hours 11 minutes after synthesis began, and E10 took 1 hour 44 minutes from its second ECO round to the end of its sign-off run. The target now places the top beside the engine's back end and signs the engine off beside the top's tree and global route, which hides about 1 hour 45 minutes on E9's times, but it has not been run end to end.
 - The ECO revision's layout stage has run only on a copy of the first-pass top (runs/eco_layout.rst).
