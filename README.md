@@ -32,9 +32,9 @@ Each figure names its run, and runs/runs.csv gives the commit, run time and peak
 | Engine hold | slack of at least 0 at FF | first pass -4.0 ps in sign-off; E8 -0.14 ps in sign-off after its second ECO round (S-E8h) and +5.9 ps on the flow's extraction after the third (E8e3); E9 routed +1.1 ps on the flow's extraction; E10 +1.5 ps at FF finished on the flow's extraction, +5.9 ps at FF in sign-off (S-E10b) | sign-off on E6, S-E8h, E8e3, E9r, E10f, S-E10b | met |
 | Engine hold buffers | (utilization target) | 11,798 in the first pass, 6,515 in E8 finished, 5,338 in E9 through global route (3,982 at the tree), 6,316 in E10 through global route as in E8 | E6, E8f, E9g, E10g | improved |
 | Engine routing markers | none | 0 after 8 passes in the first pass, 0 after 7 in E8 (58 min in the router) in E9 (115 min, on a host with CPU steal) and in E10 (105 min for the stage) | E6, E8r, E9r, E10r | met |
-| Top setup, 943 ps | slack of at least 0 | -200.7 ps in sign-off on the first pass; -185.6 ps at global route on E8 (T6bg); +39.2 ps at placement with the release_half copies (T7b; +14.5 ps without them in T7, on another path); on E9r's views -63.2 ps at global route (T7g), and -143.5 ps with the write-select copies (T8g), where the input ports into the ingress registers lead; on E10f's views -90.6 ps (T10bg) and -77.2 ps, TNS -621 ps with the branch balance and hold trim (T11g); on trial views from E11's tree stage, with the hold cell chosen over size and threshold voltage, -72.2 ps, TNS -370 ps, the ingress ports at -28 ps (S4); on trial views from E11's global route -38.9 ps, TNS -1,217 ps, the ingress ports at -36 ps (S5); on E11f's final views -27.8 ps, TNS -309 ps, the ingress ports at -27.8 ps (T13g) | sign-off run three on T4f, T6bg, T7b, T7g, T8g, T10bg, T11g, S4, S5, T13g | open |
-| Top hold | slack of at least 0 at FF | -90.7 ps in sign-off on the first pass; -2.8 ps and -4.8 ps at global route on E9r's views; -1.8 ps at global route on E10f's (T11g); -0.9 ps (S4) and -7.0 ps into a pair 2 bank (S5) at global route on trial views; -1.8 ps at global route on E11f's (T13g) | sign-off run three on T4f, T7g, T8g, T11g, S4, S5, T13g | open |
-| Top routing markers | none | 5,133 after a capped route, most in the crossing channel (runs/ijiraq_idwt_markers.png); 35,344 after the first pass of T11r and 11,036 at 80% of its second, before its database was lost; the crossing channel holds 47 to 65% cells in 20 um tiles (DENS) | T4r, T11r, DENS | open |
+| Top setup, 943 ps | slack of at least 0 | -200.7 ps in sign-off on the first pass; -185.6 ps at global route on E8 (T6bg); +39.2 ps at placement with the release_half copies (T7b; +14.5 ps without them in T7, on another path); on E9r's views -63.2 ps at global route (T7g), and -143.5 ps with the write-select copies (T8g), where the input ports into the ingress registers lead; on E10f's views -90.6 ps (T10bg) and -77.2 ps, TNS -621 ps with the branch balance and hold trim (T11g); on trial views from E11's tree stage, with the hold cell chosen over size and threshold voltage, -72.2 ps, TNS -370 ps, the ingress ports at -28 ps (S4); on trial views from E11's global route -38.9 ps, TNS -1,217 ps, the ingress ports at -36 ps (S5); on E11f's final views -27.8 ps, TNS -309 ps, the ingress ports at -27.8 ps (T13g); routed -81.6 ps, TNS -1,134 ps on the flow's extraction (T13e, before its repair; the round was stopped) | sign-off run three on T4f, T6bg, T7b, T7g, T8g, T10bg, T11g, S4, S5, T13g, T13e | open |
+| Top hold | slack of at least 0 at FF | -90.7 ps in sign-off on the first pass; -2.8 ps and -4.8 ps at global route on E9r's views; -1.8 ps at global route on E10f's (T11g); -0.9 ps (S4) and -7.0 ps into a pair 2 bank (S5) at global route on trial views; -1.8 ps at global route on E11f's (T13g); routed -23.1 ps on the flow's extraction (T13e, before its repair) | sign-off run three on T4f, T7g, T8g, T11g, S4, S5, T13g, T13e | open |
+| Top routing markers | none | 5,133 after a capped route, most in the crossing channel (runs/ijiraq_idwt_markers.png); 35,344 after the first pass of T11r and 11,036 at 80% of its second, before its database was lost; the crossing channel holds 47 to 65% cells in 20 um tiles (DENS); 12 after T13r's 64 passes, none in the crossing channel, all M4 spacing at rd_out[0] where two staging banks abut vertically (a floorplan gap is needed) | T4r, T11r, DENS, T13r | open |
 | Engine utilization | 48% of the free area, within 4 points | 48.8% at placement (E7, E9), 52.3% finished in E8 and E10; 54.3% finished in the first pass | E7, E9, E8f, E10f, E6, DC-E10f | open (0.3 points over in E10f) |
 | Plain channels between engines | at most 12 um | 4.32 um | T4, floorplan check | met |
 | SLVT | at most 35% of cells | 24.7% in the engine at placement, 23.8% at the top at placement | E7, TP1 | met so far |
@@ -83,7 +83,7 @@ Done in the second pass:
 
 Open, each with its reason in signoff/pending:
 
-- The top is routed on the final engine views (T13r, from T13g, 326 minutes at 8 threads, 37.3 GB): 35,072 markers after the first pass, 4,715 after the second, 2,943 after the third, 101 after the fourth, and 12 left at the end. The crossing channel's markers are all gone; the 12 are M4 spacing at rd_out[0] of the upper bank wherever two staging banks abut vertically, since that pin lies 0.048 um above the bank's lower edge. They need a gap between the abutting bank rows in the floorplan. On the routed extraction setup reads -81.6 ps (TNS -1,134 ps), 54 ps worse than at global route, and hold -23.1 ps at FF. Its ECO round (T13e) put a far-load buffer on the tree's crossing to the egress strip, a clock net, and was stopped; eco.tcl now leaves clock nets out of that step, which has not yet run. The finish and sign-off have not run. T13g misses setup by 27.8 ps (TNS -309 ps) and hold at FF by 1.8 ps at global route. The misses left are the ingress ports (beat_valid, ctx_row, beat_data, up to -27.8 ps), scan_out[0] and scan_out[3] (-20.8 and -13.9 ps), cfg_levels into the engines (-15.8 ps), two scheduler registers and u_presence clear registers (about -14 ps). At the ingress ports this is a narrow window between setup at SS and hold at FF: the port budget's reference register and the ingress registers each have about 700 ps of clock path at SS, OpenSTA gives an input path no reconvergence credit against its reference pin, so the 5% derates take about 48 ps off each side, and a hold cell that fits both checks must give about 20 ps at FF and no more than about 60 ps at SS (runs/ijiraq_idwt_route.rst, fourth pass). The ECO round on the routed extraction decides whether the trim finds such cells; a register at each ingress pin is the fix at the cause if it does not (an RTL change). A placement at a density of 0.45 (trial P1) shortened the wires by 12% but left the ingress registers without hold cells (-34.9 ps at FF), and was not adopted. The earlier history (T7 to T12, S1 to S5) is in runs/ijiraq_idwt_route.rst.
+- The top is routed on the final engine views (T13r, from T13g, 326 minutes at 8 threads, 37.3 GB): 35,072 markers after the first pass, 4,715 after the second, 2,943 after the third, 101 after the fourth, and 12 left at the end. The crossing channel's markers are all gone; the 12 are M4 spacing at rd_out[0] of the upper bank wherever two staging banks abut vertically, since that pin lies 0.048 um above the bank's lower edge. They need a gap between the abutting bank rows in the floorplan. On the routed extraction, as read at the start of its ECO round T13e, setup is -81.6 ps (TNS -1,134 ps), 54 ps worse than at global route, and hold -23.1 ps at FF. That round put a far-load buffer on the tree's crossing to the egress strip, a clock net, and was stopped; eco.tcl now leaves clock nets out of that step, which has not yet run. The finish and sign-off have not run. T13g misses setup by 27.8 ps (TNS -309 ps) and hold at FF by 1.8 ps at global route. The misses left are the ingress ports (beat_valid, ctx_row, beat_data, up to -27.8 ps), scan_out[0] and scan_out[3] (-20.8 and -13.9 ps), cfg_levels into the engines (-15.8 ps), two scheduler registers and u_presence clear registers (about -14 ps). At the ingress ports this is a narrow window between setup at SS and hold at FF: the port budget's reference register and the ingress registers each have about 700 ps of clock path at SS, OpenSTA gives an input path no reconvergence credit against its reference pin, so the 5% derates take about 48 ps off each side, and a hold cell that fits both checks must give about 20 ps at FF and no more than about 60 ps at SS (runs/ijiraq_idwt_route.rst, fourth pass). The ECO round on the routed extraction decides whether the trim finds such cells; a register at each ingress pin is the fix at the cause if it does not (an RTL change). A placement at a density of 0.45 (trial P1) shortened the wires by 12% but left the ingress registers without hold cells (-34.9 ps at FF), and was not adopted. The earlier history (T7 to T12, S1 to S5) is in runs/ijiraq_idwt_route.rst.
 - The top's routing markers in the crossing channel, slew repair after routing, IR drop with the M6 and M7 straps, and flat timing wait for the top's second pass.
 - `make signoff` from a clean checkout does not fit in six hours on this machine. The engine chain alone reached its ECO rounds 4 hours 8 minutes after synthesis began in E9, and 3 hours 20 minutes in E11 (synthesis and placement 42 min, tree 43, global route 24, detailed route 90), which reached its views 5 hours 11 minutes after synthesis began, and E10 took 1 hour 44 minutes from its second ECO round to the end of its sign-off run. The target now places the top beside the engine's back end and signs the engine off beside the top's tree and global route, which hides about 1 hour 45 minutes on E9's times, but it has not been run end to end.
 - The ECO revision's layout stage has run only on a copy of the first-pass top (runs/eco_layout.rst).
