@@ -650,7 +650,7 @@ The die is a 4:3 landscape rectangle of 663.12 x 498.96 um. Data flows from west
 
 The height is set by the engine column. Four engines of 118.80 um and three plain channels of 4.32 um make 488.16 um, which leaves about 3 um at the north and south edges inside the 2.16 um margins. The plain channels may widen to 12 um at most. Four rows of banks (84 um each) and the 30 um crossing channel make 366 um, so the bank field has room to spare in height. The width follows from the strips, and the height is three quarters of it, rounded up to the grid. The engine's width and height were first found together, because the engine's height is a quarter of the stack that fits the die and its width gives 48% utilization. The outlines were then fixed at RTL freeze, the engine at 317.52 x 118.80 um (37,722 um2) and the top at 663.12 x 498.96 um (330,871 um2), and a later netlist is fitted into them. The floorplan stage reports the utilization that the synthesized logic gives in the fixed engine, and utilization is recovered inside the outline rather than by growing the block.
 
-Each column pair is two columns of four banks facing a 24 um channel. The left column is mirrored (MY) and the right column is R0, so the M4 pins of both columns face the channel. A pair is 33.25 + 24 + 33.25 = 90.5 um wide, and the three pairs with two gaps of 4.25 um fill the 280 um of the field. The crossing channel runs east to west between the second and third bank rows. Stage 1 of the read mux, the grant decoders and the write repeater registers sit in each pair channel where it meets the crossing channel. The read root sits at the middle of the crossing channel and holds stage 2, the scheduler, the arbiter, presence tracking and the step table. The spare cells for the ECO are placed at the bank grant, which is the centroid of the arbiter's candidate and grant registers after global placement, because the write-age change lands beside those registers. In placement T5 that point was at (138.2, 253.4) um.
+Each column pair is two columns of four banks facing a 24 um channel. The left column is mirrored (MY) and the right column is R0, so the M4 pins of both columns face the channel. A pair is 33.25 + 24 + 33.25 = 90.5 um wide, and the three pairs with two gaps of 4.25 um fill the 280 um of the field. The crossing channel runs east to west between the second and third bank rows. The first and second rows, and the third and fourth, stand 2.16 um apart under a placement blockage, because a bank's rd_out[0] pin lies 0.048 um above its lower edge on M4 and two abutting banks leave that pin within M4 spacing of the lower bank (12 routing markers in run T13r); the gaps open outwards, so the crossing channel keeps its place. Stage 1 of the read mux, the grant decoders and the write repeater registers sit in each pair channel where it meets the crossing channel. The read root sits at the middle of the crossing channel and holds stage 2, the scheduler, the arbiter, presence tracking and the step table. The spare cells for the ECO are placed at the bank grant, which is the centroid of the arbiter's candidate and grant registers after global placement, because the write-age change lands beside those registers. In placement T5 that point was at (138.2, 253.4) um.
 
 .. list-table:: Longest wire of each read path stage
    :header-rows: 1

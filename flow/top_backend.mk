@@ -45,11 +45,19 @@ $(TOP_BUILD)/5_route.spef: $(TOP_BUILD)/5_route.odb $(TOP_SCRIPTS)/extract.tcl
 	$(call openroad_stage,ijiraq_idwt,extract.tcl,5_2_extract,$(TOP_STAGE_ENV))
 
 # Top timing ECO on the extracted routed top
+# Each routing pass of the round stops after 12 router iterations. In the
+# round's first try on T13r, the first pass's markers fell from 5,527 to 26
+# in five iterations and then stayed between 13 and 21 shorts on M2 and M3
+# for 34 more, at one to two minutes each. The router cannot move held
+# wiring, so such markers are left to eco.tcl's second try of the pass,
+# which routes the held nets at the markers with it.
+TOP_ECO_DRT_END_ITER = 12
+
 top-eco: $(TOP_BUILD)/5_3_eco.odb
 
 $(TOP_BUILD)/5_3_eco.odb: private override FLOW_THREADS = $(TOP_ROUTE_THREADS)
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_route.spef $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/hold_trim.tcl $(TOP_SCRIPTS)/eco_route.tcl $(TOP_SCRIPTS)/eco_wires.tcl
-	$(call openroad_stage,ijiraq_idwt,eco.tcl,5_3_eco,$(TOP_STAGE_ENV))
+	$(call openroad_stage,ijiraq_idwt,eco.tcl,5_3_eco,$(TOP_STAGE_ENV) IDWT_DRT_END_ITER=$(TOP_ECO_DRT_END_ITER))
 
 # Top fill, checks, GDS with the engine merged, DEF, netlist and parasitics
 top-final: $(TOP_BUILD)/final.gds

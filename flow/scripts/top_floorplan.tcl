@@ -33,7 +33,15 @@ set root_modules {u_scheduler u_presence u_progress u_read_root u_config u_arbit
 set root_area [module_area $root_modules]
 set root_width [expr {$field_width - 3 * ($pin_channel - 2 * $halo)}]
 set crossing [expr {max($crossing, ceil(($root_area / 0.4 / $root_width + 2 * $halo) / $grid) * $grid)}]
-set field_height [expr {4 * $bank_height + $crossing}]
+# Bank row gap
+# A bank's rd_out[0] pin lies 0.048 um above its lower edge, so a bank that
+# stands directly on another leaves that pin too close to the lower bank's
+# M4 obstruction: the detailed router ended T13r with an M4 spacing marker
+# at every such pin. Rows 0 and 1, and rows 2 and 3, therefore stand one
+# grid step apart. The gap is a placement blockage: its rows would be cut
+# to a sliver by the 2 um halos anyway.
+set bank_gap $grid
+set field_height [expr {4 * $bank_height + $crossing + 2 * $bank_gap}]
 puts [format "floorplan: read root %.0f um2, crossing channel %.2f um" $root_area $crossing]
 
 # Size the die
@@ -67,11 +75,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # right column. Rows 0 and 1 stand north of the crossing channel, rows 2
 # and 3 south of it, where stage 1 of the read mux meets the pair channel.
 set field_x [expr {$margin + $ingress_strip}]
+# The gaps open outwards: rows 1 and 2, the crossing channel and the step
+# table stand where they stood without gaps, and rows 0 and 3 move out.
 set field_y [expr {$margin + ($core_height - $field_height) / 2}]
 set row_y [list \
-  [expr {$field_y + 3 * $bank_height + $crossing}] \
-  [expr {$field_y + 2 * $bank_height + $crossing}] \
-  [expr {$field_y + $bank_height}] \
+  [expr {$field_y + 3 * $bank_height + $crossing + 2 * $bank_gap}] \
+  [expr {$field_y + 2 * $bank_height + $crossing + $bank_gap}] \
+  [expr {$field_y + $bank_height + $bank_gap}] \
   $field_y]
 foreach name $banks {
   lassign [regexp -all -inline {[0-9]+} $name] pair bank
@@ -89,7 +99,7 @@ foreach name $banks {
 set step_master [[$block findInst $step_table] getMaster]
 set step_height [expr {[$step_master getHeight] / double($dbu)}]
 set step_x [expr {$field_x + $pair_width + $pair_gap + $bank_width + $pin_channel + $halo}]
-set step_y [expr {$field_y + 2 * $bank_height + ($crossing - $step_height) / 2}]
+set step_y [expr {$field_y + 2 * $bank_height + $bank_gap + ($crossing - $step_height) / 2}]
 place_macro -macro_name $step_table -location [list $step_x $step_y] -orientation R0
 
 # Engines
@@ -118,6 +128,17 @@ foreach channel $channels {
   odb::dbBlockage_create $block \
     [micron [expr {$engine_x - $halo}]] [micron $bottom] \
     [micron [expr {$engine_x + $engine_width + $halo}]] [micron $top]
+}
+# The bank row gaps, over each bank column
+foreach gap_y [list [expr {[lindex $row_y 1] + $bank_height}] [expr {[lindex $row_y 3] + $bank_height}]] {
+  for {set pair 0} {$pair < 3} {incr pair} {
+    foreach column {0 1} {
+      set x [expr {$field_x + $pair * ($pair_width + $pair_gap) + $column * ($bank_width + $pin_channel)}]
+      odb::dbBlockage_create $block \
+        [micron [expr {$x - $halo}]] [micron $gap_y] \
+        [micron [expr {$x + $bank_width + $halo}]] [micron [expr {$gap_y + $bank_gap}]]
+    }
+  }
 }
 
 # Pins
