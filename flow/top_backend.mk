@@ -20,7 +20,7 @@ TOP_STAGE_ENV := IDWT_ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) IDWT_ENGINE_CLOCK=$(TOP_E
 # Top clock tree and repair against it
 top-cts: $(TOP_BUILD)/4_cts.odb
 
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/top_clock_figures.tcl $(TOP_SCRIPTS)/top_libraries.tcl $(TOP_SDC) $(TOP_ENGINE_LIBS)
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/hold_branch.tcl $(TOP_SCRIPTS)/hold_trim.tcl $(TOP_SCRIPTS)/top_clock_figures.tcl $(TOP_SCRIPTS)/top_libraries.tcl $(TOP_SDC) $(TOP_ENGINE_LIBS)
 	$(call openroad_stage,ijiraq_idwt,top_cts.tcl,4_cts,$(TOP_STAGE_ENV))
 
 # Top global route and repair on its parasitics

@@ -125,3 +125,10 @@ P1c,2026-12-22,trial folder on P1,ijiraq_idwt,trial: clock tree and repair,-4.1,
 P1g,2026-12-22,trial folder on P1c,ijiraq_idwt,"trial: global route, balance, repair and trim",-33.3,-99.2,-34.9,0,,,115003,"setup TNS -99 ps against T13g's -309 ps and wirelength 2.21 against 2.50 m, but hold repair stopped with RSZ-0064 and left the ingress port registers (accepted, beat_data) 31 to 35 ps short of hold at FF and 55.6 ps at SS, TNS -5,805 ps at FF: with the shorter port paths of this placement no hold cell fits without a setup miss; not adopted",18.3,5.8
 T13r,2026-12-22,e8a2d2c scripts on T13g,ijiraq_idwt,detailed route (8 threads),,,,,12,,,"35,072 markers after pass 0 (75 min; T11r 35,344 in 97), 4,715 after pass 1 (105 min), 2,943 after pass 2 (46 min), 101 after pass 3, 15 after pass 4, then 12 through the stubborn-tile passes to the 64th; the 12 are M4 spacing at rd_out[0] of the upper bank of each vertically abutting bank pair (3 pairs x 2 columns x 2 abutments): the pin lies 48 nm above the bank's lower edge, where the bank below abuts; 0 antenna violations; the chain's next step failed on a wrong target path in the chain script (not the flow), and the ECO was started by hand at 01:53 UTC",325.9,37.3
 T13e,2026-12-23,e8a2d2c scripts on T13r,ijiraq_idwt,"timing ECO round (stopped in its first routing pass)",-81.6,-1134.0,-23.1,,,,,"the routed extraction reads -81.6 ps setup (TNS -1,134 ps) at SS, against -27.8 ps at global route, and hold -5.8 ps at SS and -23.1 ps at FF; the repair session put a far buffer on clock_cross_net29416, the tree's crossing to the egress strip, and its estimate then read -136.7 ps setup and -180.1 ps hold at FF; 3,084 cells changed, 5,872 nets to route in 3 passes; stopped by hand in the first pass because the round had broken the rule of no repair buffer on a clock net; eco.tcl now leaves clock nets out of that step (untested)",33,4.5
+RG,2026-12-23,ba7a8b7 scripts on T13r and T13g,ijiraq_idwt,probe: routed extraction against global route,-81.6,,,,,,,"failing setup endpoints at SS: 63 routed (5_route.spef) against 28 at global route (fresh estimate on 5_1_grt.odb); ingress beat_valid -20.6 routed against -27.8 ps, scan_out[0] and [3] meet once routed; the loss is u_presence clear_now (-12.2 to -81.6 ps; an AO32x2 on 44.2 fF with a 370 ps edge), u_merge fifo_data (new, -52.2 ps; pix_valid's select through five BUFx2 placement buffers in series) and the engines' cfg inputs (cfg_levels -15.8 to -49.0 ps; a broadcast through four placement buffers)",5,3.1
+T13e1,2026-12-23,dabb06a scripts on T13r,ijiraq_idwt,"timing ECO round, first try (stopped in its first routing pass)",0.3,0.0,-17.2,,,,,"clock leaves split (28), design repair 1,392 slew violations with 1,711 buffers, setup repair, hold repair (RSZ-0064 at -17.2 ps), hold trim: the round's estimate on changed nets read +0.3 ps setup at SS and -17.2 ps hold at FF (u_presence main_block), legalization moved one cell 158.6 um; 2,607 cells changed, 4,950 nets in 3 routing passes; no far buffer on the clock crossing; pass 1 (2,476 nets) fell from 5,527 markers to 26 in five router iterations and then held 13 to 21 M2/M3 shorts for 34 more at 1 to 2 minutes each, so it was stopped at 05:15 and the stage now caps each pass at 12 iterations, leaving markers against held wiring to the pass's second try",120,27.5
+G1,2026-12-23,e8ef101 floorplan (bank row gaps) in a trial folder,ijiraq_idwt,trial: floorplan and placement,0.3,0.0,-5.4,,,,90156,"the floorplan with 2.16 um gaps between bank rows 0/1 and 2/3 (rows 1 and 2 and the crossing channel unchanged) placed to 2.53 m of legalized HPWL against T12's 2.09 m: global placement's last 30 iterations grew HPWL by 36% (T12 14%), design repair found 1,995 slew violations (T12 559) and added 4,004 buffers (911), setup before repair -191.7 ps (-9.4), and the congestion estimate needed all 30 rip-up passes (91 min; T12 6) for 3.08 m (2.47 m); not adopted, the tree was stopped",123,4.9
+F1,2026-12-23,e8ef101 with bank rows 0 and 2 flipped vertically (no gap) in a trial folder,ijiraq_idwt,trial: floorplan and placement (stopped in its congestion estimate),-29.3,-68.7,-6.5,,,,88306,"the other way to keep rd_out[0] off the bank below: rows 0 and 2 turned R180/MX so that the pin faces away; global placement's last 30 iterations grew HPWL by 32% to 2.32 m and legalized HPWL is 2.38 m (T12 2.09 m), setup -29.3 ps at placement; stopped, not adopted",57,4.5
+G2,2026-12-23,e8ef101 floorplan (bank row gaps) with placement density 0.45 in a trial folder,ijiraq_idwt,trial: floorplan and placement,91.5,0.0,14.0,0,,,86204,"global placement held its HPWL at 1.77 m through its last iterations (T12 grew 14%, G1 36%), legalized HPWL 1.82 m (T12 2.09 m), 1,451 slew violations in repair, congestion estimate 2.24 m with no overflow after 4 rip-up passes (T12 2.47 m); P1 on the old floorplan at the same density placed to 1.80 m",43,4.5
+G2c,2026-12-23,trial folder on G2,ijiraq_idwt,trial: clock tree and repair,-1.1,-9.5,-30.3,,,,113483,"hold repair stopped with RSZ-0064 at -36.9 ps (SS) and -30.3 ps (FF), TNS -4,082 and -4,155 ps, on u_ingress3 accepted and the other port registers, as in P1c; worst path s3_axis_tvalid through its input buffer and one AND3 into accepted, 37 ps at FF against 67 ps of hold need (16 ps of nominal skew against the reference register, 38 ps of derates, 8 ps uncertainty, 5 ps hold time)",38.5,3.0
+G2g,2026-12-23,trial folder on G2c,ijiraq_idwt,"trial: global route, balance, repair and trim",-19.5,-19.5,-25.6,0,,,114654,"one setup endpoint fails (TNS -19.5 ps against T13g's -309 ps); hold -38.9 ps at SS and -25.6 ps at FF (TNS -143 and -158 ps), all on ingress port registers (accepted, beat_valid, ready, beat_data) and a few u_merge fifo_data bits; 1,159 hold buffers; wirelength 2.25 m (T13g 2.50 m), no overflow",22.4,5.8

@@ -894,6 +894,11 @@ set cells_setup [llength [$block getInsts]]
 puts "cts: [stamp] repairing hold"
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+# Endpoints that hold repair left short get a delay cell on one branch of
+# their path (flow/scripts/hold_branch.tcl)
+source $::env(IDWT_ROOT)/flow/scripts/hold_branch.tcl
+lassign [repair_hold_branches 5.0] branch_cells branch_left
+puts "cts: [stamp] $branch_cells branch hold cells, $branch_left endpoints left under the margin"
 set_dont_use {HB*xp67_ASAP7_75t_*}
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_setup}]
 puts "cts: [expr {$cells_setup - $cells_before}] cells from setup repair, $hold_buffers hold buffers"
