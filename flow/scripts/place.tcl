@@ -24,7 +24,12 @@ if {$level eq "idwt_engine"} {
   set repair_effort {-repair_tns 100 -max_passes 20}
 } else {
   set top_layer M7
-  set density 0.55
+  # At 0.55 the last iterations of global placement, which push the
+  # crossing channel's overflow out, grew the wirelength by 14% on the
+  # abutting bank rows (T12) and by 36% once the rows had gaps (G1: 2.53 m
+  # of legalized HPWL against 2.09 m). At 0.45 they held it (G2: 1.82 m, and
+  # 2.25 m at global route against T13g's 2.50 m, with no overflow).
+  set density 0.45
   # The reset synchronizer drives about 13,000 registers across the die, so
   # a fanout limit lets repair_design build its tree. Thousands of reset
   # paths share that tree, so setup repair stops after the worst fifth of
