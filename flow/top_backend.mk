@@ -26,7 +26,7 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_SCRIPTS)/top_cts.tcl $(TO
 # Top global route and repair on its parasitics
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(TOP_SCRIPTS)/top_route.tcl $(TOP_SCRIPTS)/top_clock_balance.tcl $(TOP_SCRIPTS)/hold_trim.tcl $(TOP_SCRIPTS)/top_clock_figures.tcl $(TOP_SCRIPTS)/top_libraries.tcl $(TOP_SDC)
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(TOP_SCRIPTS)/top_route.tcl $(TOP_SCRIPTS)/top_clock_balance.tcl $(TOP_SCRIPTS)/hold_trim.tcl $(TOP_SCRIPTS)/hold_branch.tcl $(TOP_SCRIPTS)/top_clock_figures.tcl $(TOP_SCRIPTS)/top_libraries.tcl $(TOP_SDC)
 	$(call openroad_stage,ijiraq_idwt,top_route.tcl,5_1_grt,$(TOP_STAGE_ENV) IDWT_ROUTE_STEP=global)
 
 # Top detailed route

@@ -132,3 +132,5 @@ F1,2026-12-23,e8ef101 with bank rows 0 and 2 flipped vertically (no gap) in a tr
 G2,2026-12-23,e8ef101 floorplan (bank row gaps) with placement density 0.45 in a trial folder,ijiraq_idwt,trial: floorplan and placement,91.5,0.0,14.0,0,,,86204,"global placement held its HPWL at 1.77 m through its last iterations (T12 grew 14%, G1 36%), legalized HPWL 1.82 m (T12 2.09 m), 1,451 slew violations in repair, congestion estimate 2.24 m with no overflow after 4 rip-up passes (T12 2.47 m); P1 on the old floorplan at the same density placed to 1.80 m",43,4.5
 G2c,2026-12-23,trial folder on G2,ijiraq_idwt,trial: clock tree and repair,-1.1,-9.5,-30.3,,,,113483,"hold repair stopped with RSZ-0064 at -36.9 ps (SS) and -30.3 ps (FF), TNS -4,082 and -4,155 ps, on u_ingress3 accepted and the other port registers, as in P1c; worst path s3_axis_tvalid through its input buffer and one AND3 into accepted, 37 ps at FF against 67 ps of hold need (16 ps of nominal skew against the reference register, 38 ps of derates, 8 ps uncertainty, 5 ps hold time)",38.5,3.0
 G2g,2026-12-23,trial folder on G2c,ijiraq_idwt,"trial: global route, balance, repair and trim",-19.5,-19.5,-25.6,0,,,114654,"one setup endpoint fails (TNS -19.5 ps against T13g's -309 ps); hold -38.9 ps at SS and -25.6 ps at FF (TNS -143 and -158 ps), all on ingress port registers (accepted, beat_valid, ready, beat_data) and a few u_merge fifo_data bits; 1,159 hold buffers; wirelength 2.25 m (T13g 2.50 m), no overflow",22.4,5.8
+G2b,2026-12-23,ab24a3a scripts on G2's placement in a trial folder,ijiraq_idwt,trial: clock tree with branch hold cells,-11.7,-131.8,-11.8,,,,113700,"hold_branch added 192+16+9 = 217 cells in three rounds after hold repair; hold at FF -30.3 to -11.8 ps (TNS -4,155 to -36.0 ps) and at SS -36.9 to -6.7 ps against G2c; eight ingress ready registers stay under the margin; setup -11.7 ps (TNS -131.8 ps, G2c -1.1/-9.5) on ingress3 beat_data and accepted, the branch cells' own paths, after legalization",38.5,3.0
+G2bg,2026-12-23,ab24a3a scripts on G2b in a trial folder,ijiraq_idwt,"trial: global route, balance, repair and trim",-19.6,-80.0,-19.1,0,,,114547,"the route's new clock arrivals open hold again (after global routing -68.1 ps at FF, TNS -4,060 ps) and hold repair stops with RSZ-0064 at -18.7 ps; ends with hold -16.6 ps at SS and -19.1 ps at FF, TNS -1,200 and -1,518 ps, on ingress2/3 beat_data (G2g without branch cells at the tree: TNS -158 ps at FF); setup -19.6 ps, TNS -80 ps; the global-route stage had no branch step, which is now added (G2b2)",22.9,5.8

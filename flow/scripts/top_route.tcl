@@ -113,6 +113,12 @@ if {$step eq "global"} {
         break
       }
     }
+    # Endpoints that hold repair left short get a delay cell on one branch
+    # of their path, as in the tree stage; their new nets are estimated from
+    # placement within this session (flow/scripts/hold_branch.tcl)
+    source $::env(IDWT_ROOT)/flow/scripts/hold_branch.tcl
+    lassign [repair_hold_branches 5.0] branch_cells branch_left
+    puts "route: $branch_cells branch hold cells, $branch_left endpoints left under the margin"
     set_dont_use {HB*xp67_ASAP7_75t_*}
     set hold_buffers [expr {[llength [$block getInsts]] - $cells_setup}]
     puts "route: [expr {$cells_setup - $cells_before}] cells from setup repair, $hold_buffers hold buffers"
