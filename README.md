@@ -84,7 +84,7 @@ Done in the second pass:
 
 Open, each with its reason in signoff/pending:
 
-- The top's fourth pass is routed on the final engine views (T13r, from T13g, 326 minutes at 8 threads, 37.3 GB) and left 12 markers: M4 spacing at rd_out[0] of the upper bank wherever two staging banks abut vertically, since that pin lies 0.048 um above the bank's lower edge. The crossing channel's markers are all gone. On the routed extraction setup is -81.6 ps (TNS -1,134 ps) and hold -23.1 ps at FF. A probe (RG) shows that the ingress ports did not lose against global route (beat_valid -20.6 ps routed against -27.8 ps) and scan_out meets once routed; the loss is in nets that placement repair buffered on its estimate and whose routed wire is longer: u_presence's clear logic (an AO32x2 on 44.2 fF, -81.6 ps), u_merge's fifo_data select behind five BUFx2 in series (-52.2 ps) and the configuration broadcast into the engines (-49.0 ps). Its ECO round, with clock nets now left out of the far-load step, repairs 1,392 slew violations and estimates +0.3 ps setup and -17.2 ps hold at FF on its changed nets (T13e1), but routing its 4,950 changed nets takes about 75 minutes a pass at 8 threads and 28 GB, and the first pass left 13 and then 5 shorts against held wiring before its third try routed it clean; the round's second pass was still running at the time of writing (T13e2). Each ECO pass now stops after 12 router iterations. The finish and the top's sign-off have not run on this pass.
+- The top's fourth pass is routed on the final engine views (T13r, from T13g, 326 minutes at 8 threads, 37.3 GB) and left 12 markers: M4 spacing at rd_out[0] of the upper bank wherever two staging banks abut vertically, since that pin lies 0.048 um above the bank's lower edge. The crossing channel's markers are all gone. On the routed extraction setup is -81.6 ps (TNS -1,134 ps) and hold -23.1 ps at FF. A probe (RG) shows that the ingress ports did not lose against global route (beat_valid -20.6 ps routed against -27.8 ps) and scan_out meets once routed; the loss is in nets that placement repair buffered on its estimate and whose routed wire is longer: u_presence's clear logic (an AO32x2 on 44.2 fF, -81.6 ps), u_merge's fifo_data select behind five BUFx2 in series (-52.2 ps) and the configuration broadcast into the engines (-49.0 ps). Its ECO round, with clock nets now left out of the far-load step, repairs 1,392 slew violations and estimates +0.3 ps setup and -17.2 ps hold at FF on its changed nets (T13e1), but routing its 4,950 changed nets takes about 75 minutes a pass at 8 threads and 28 GB, and the first pass left 13 and then 5 shorts against held wiring before its third try routed it clean; the round's second pass left 21 markers on its first try and was on its second at the session's end, so the round wrote no database (T13e2). Each ECO pass now stops after 12 router iterations. The finish and the top's sign-off have not run on this pass.
 - The fifth pass is prepared but not routed (runs/ijiraq_idwt_route.rst, fifth pass). The floorplan leaves 2.16 um between the abutting bank rows (commit e8ef101), which removes the cause of T13r's 12 markers. At the old placement density of 0.55 that floorplan placed badly (G1: HPWL +21%, 3.08 m at the congestion estimate), as did the other remedy, flipping the upper bank rows (F1). At a density of 0.45 it placed to 1.82 m of HPWL and 2.25 m at global route with no overflow (G2), and global route has one failing setup endpoint (-19.5 ps; T13g -309 ps TNS), but hold repair stops short on the ingress port registers (-25.6 ps at FF), because their input buffers' nets feed both short paths and setup-critical ones. The tree stage now puts a delay cell on one branch of such a path, at the pin with the most setup slack (flow/scripts/hold_branch.tcl): in trial G2b it added 217 cells and took hold at FF from -30.3 ps (TNS -4,155 ps) to -11.8 ps (TNS -36 ps) at the tree, with setup -11.7 ps (TNS -132 ps) on the branch cells' own beat_data and accepted paths after legalization. At the tree the eight ingress ready registers still miss hold by 1 to 12 ps, and global route without a branch step of its own opened hold again (G2bg, -19.1 ps at FF). With the step in the global-route stage too (G2b2), global route ends at -19.6 ps setup (TNS -80 ps, on one scan input and three arbiter registers) and -4.0 ps hold at FF (TNS -29 ps, on four u_merge bits), with no ingress port register among the failing endpoints: the best global route of the top so far, not yet routed in detail. A register at each ingress pin (an RTL change) stays the fix at the cause if the routed window closes again. The committed flow now places the top at a density of 0.45 on the floorplan with gaps, as G2 did.
 - The top's routing markers in the crossing channel, slew repair after routing, IR drop with the M6 and M7 straps, and flat timing wait for the top's second pass.
 - `make signoff` from a clean checkout does not fit in six hours on this machine. The engine chain alone reached its ECO rounds 4 hours 8 minutes after synthesis began in E9, and 3 hours 20 minutes in E11 (synthesis and placement 42 min, tree 43, global route 24, detailed route 90), which reached its views 5 hours 11 minutes after synthesis began, and E10 took 1 hour 44 minutes from its second ECO round to the end of its sign-off run. The target now places the top beside the engine's back end and signs the engine off beside the top's tree and global route, which hides about 1 hour 45 minutes on E9's times, but it has not been run end to end.
@@ -93,6 +93,9 @@ Open, each with its reason in signoff/pending:
 Known weaknesses:
 
 - The ECO stage's marker report covers only the router passes over its changed nets, so markers that the routed block already had, and that no changed net touches, drop out of the stage's own report and check; sign-off's routing and drc checks still see them. T13r's 12 bank-abutment markers are such a case.
+- The branch hold cells are chosen with the cell standing at its pin; after legalization they cost their own paths up to 11.7 ps of setup at the tree (G2b). A setup margin at the pin was not tried.
+- Why the bank row gaps alone made the placement at density 0.55 grow its wirelength by 36% in global placement's last iterations (G1) was not found; the placement at 0.55 is very sensitive to its start.
+- In the top's ECO round the legalization moved one cell by 158.6 um (T13e1), and the retries of a routing pass reroute held nets at the markers, among them clock leaves of the ingress columns (T13e2). Neither effect was traced or measured.
 - Isolated full-amplitude band impulses saturate some stored fields.
 - The egress-reset drop rule is per engine, so an engine already in the next window loses that window's stripe.
 - The out_of_order run delays level-1 stripes only while coarse levels are also delayed for part of the run.
