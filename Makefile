@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 4
 .PHONY: all cases model bench function early-engine early-top floorplan-check ci signoff-engine signoff-top clean
 .PHONY: signoff project-checks design-check flat-timing scan-check bump-sources engine-congestion top-markers unit-sizes
 .PHONY: xcheck xcheck-netlist scan-inputs
-.PHONY: eco-rtl eco-arbiter eco-bench eco-function eco-synth eco-layout handoff handoff-eco
+.PHONY: eco-rtl eco-arbiter eco-bench eco-function eco-synth eco-layout eco-macros handoff handoff-eco
 
 all: ci
 
@@ -243,6 +243,14 @@ $(ECO_FINAL): $(ECO_TOP_BUILD)/5_3_eco.odb $(TOP_SCRIPTS)/top_finish.tcl $(ENGIN
 	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(TOP_SCRIPTS)/top_finish.tcl \
 	  > logs/6_final.log 2>&1 || (tail -30 logs/6_final.log; false)
 	tail -3 $(ECO_TOP_BUILD)/logs/6_final.log
+
+# Hold the engines and SRAMs of the ECO's layout where the base has them
+ECO_MACRO_START ?= $(TOP_BUILD)/final.odb
+ECO_MACRO_FINAL ?= $(ECO_TOP_BUILD)/final.odb
+
+eco-macros:
+	MACRO_START=$(ECO_MACRO_START) MACRO_FINAL=$(ECO_MACRO_FINAL) \
+	  openroad -no_init -no_splash -exit scripts/check_macro_places.tcl
 
 # Hand-off views
 # Each revision is packed into a folder of its own under build/handoff. The

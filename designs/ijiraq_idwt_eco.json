@@ -46,7 +46,7 @@
       "+test=k4_discard1 +case=tests/cases/k4_discard1 +seed=3 +ready_pct=90",
       "+test=k4_discard2 +case=tests/cases/k4_discard2 +seed=4 +gap_pct=15",
       "+test=config_change +case=tests/cases/config_change +seed=5 +gap_pct=10 +ready_pct=85",
-      "+test=backpressure +case=tests/cases/k4_edge +seed=6 +stall=long",
+      "+test=backpressure +case=tests/cases/worst_level6 +seed=6 +stall=long",
       "+test=out_of_order +case=tests/cases/out_of_order +seed=7 +gap_pct=25 +ready_pct=85",
       "+test=core_reset +case=tests/cases/small_frame +seed=8 +ready_pct=90",
       "+test=egress_reset +case=tests/cases/egress_windows +seed=9",

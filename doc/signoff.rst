@@ -228,7 +228,7 @@ Scan shift and reset X check
 ECO revision
 ------------
 
-The write-age ECO (specification, ECO revision) has its own configuration, signoff/ijiraq_idwt_eco.toml, named ijiraq_idwt-eco. It includes the top's locked limits, reads the patched RTL through designs/ijiraq_idwt_eco.json, and adds a ``[frozen]`` table and a goal of at most 150 top-level cells added or moved (``cells_added + cells_moved``). ``[frozen]`` keeps the ports, pins, pin order, outline and clock tree of the base's final database, which its ``start`` names, and must be pointed at the signed-off base database once there is one. No entry holds the engines and memories in place on their own, because placement would also forbid the moved cells that the goal allows. Its equiv check compares the netlist of the ECO's layout with the ECO's synthesized netlist.
+The write-age ECO (specification, ECO revision) has its own configuration, signoff/ijiraq_idwt_eco.toml, named ijiraq_idwt-eco. It includes the top's locked limits, reads the patched RTL through designs/ijiraq_idwt_eco.json, and adds a ``[frozen]`` table and a goal of at most 150 top-level cells added or moved (``cells_added + cells_moved``). ``[frozen]`` keeps the ports, pins, pin order, outline and clock tree of the base's final database, which its ``start`` names, and must be pointed at the signed-off base database once there is one. placement is not kept, because the goal allows moved standard cells. The engines and SRAMs are held by the project's check ``make eco-macros`` (scripts/check_macro_places.tcl) instead, which compares the master, location, orientation and placement status of every engine and SRAM instance with the start database and fails on any difference. The configuration's fault moved_macro moves one macro in a copy of the ECO's layout (tests/faults/move_macro.tcl), and the check must then fail. Its equiv check compares the netlist of the ECO's layout with the ECO's synthesized netlist.
 
 The ECO's netlist and layout are built under build/eco/flow by ``make eco-synth`` and ``make eco-layout`` (specification, ECO revision, Layout). ``make signoff`` does not include the ECO, and no make target runs its full sign-off. You run ``signoff run signoff/ijiraq_idwt_eco.toml`` with ``--out build/signoff/ijiraq_idwt_eco``, where ``make handoff-eco`` reads the verdict. The layout stage has run only on a copy of the first-pass top (runs EL1 and EL2, runs/eco_layout.rst). The ECO configuration has been run on EL1 alone, where frozen passed and equiv failed on registers outside the patch, because that base was synthesized before the register hook.
 
@@ -256,6 +256,9 @@ The ECO's netlist and layout are built under build/eco/flow by ``make eco-synth`
    * - ``eco-layout``
      - flow/scripts/eco_write_age.tcl on the base's final database and parasitics, then top_finish.tcl
      - build/eco/flow/ijiraq_idwt/5_3_eco.odb and final.gds
+   * - ``eco-macros``
+     - scripts/check_macro_places.tcl on the base's and the ECO's final databases
+     - the log only
 
 Failure examples
 ----------------
@@ -289,3 +292,6 @@ Each check was run once on a bad input to see it fail.
    * - Bump points
      - A database that does not exist
      - BUMPS FAIL
+   * - Frozen macros
+     - The quick placement of the engine (build/ci_flow) against a copy in which tests/faults/move_macro.tcl moved one state memory 10 um east
+     - ``macro check: FAIL, 1 of 6 macros differ``, after ``g_lane\[0\].u_lane/u_rows_mem/u_ram moved``. The same database against itself passes with 6 macros unchanged. The check has not yet run on an ECO layout, because there is no signed-off base

@@ -21,12 +21,21 @@ gds = "$eco_flow/ijiraq_idwt/final.gds"
 # Frozen design
 # The two age flops are the spare flops, which already sit on an ungated
 # core_clk leaf and in a chain, so the tree keeps its cells and sinks.
-# placement is left out because the goal below allows moved cells, so
-# no entry holds the engines and memories in place on their own. start names
-# the base's final database, which is not signed off yet.
+# placement is left out because the goal below allows moved standard cells.
+# make eco-macros holds the four engines and the 49 SRAMs in place instead,
+# and the fault below shows that it catches a moved one. start names the
+# base's final database, which is not signed off yet.
 [frozen]
 start = "$flow/ijiraq_idwt/final.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+
+# Move one macro of the ECO's layout, which make eco-macros must report
+[[fault]]
+name = "moved_macro"
+build = "env FAULT_ODB=build/eco/flow/ijiraq_idwt/final.odb openroad -no_init -no_splash -exit tests/faults/move_macro.tcl"
+command = "make eco-macros"
+says = "moved"
+needs = ["build/flow/ijiraq_idwt/final.odb", "build/eco/flow/ijiraq_idwt/final.odb"]
 
 # The specification allows at most 150 top-level cells added or moved
 [[goal]]
