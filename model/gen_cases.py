@@ -24,7 +24,8 @@ EXPECT_END = "f" * 25
 
 class Frame:
     def __init__(self, number, levels, discard, width, height, first_window, level1_jobs=None, windows=None, seed=1,
-                 configuration_port=None, stripe_ports=None, held=None, paused=None, level1_port=None, image=None):
+                 configuration_port=None, stripe_ports=None, held=None, paused=None, level1_port=None, image=None,
+                 deal_by_engine=False, paused_window=None):
         self.number = number
         self.geometry = model.Geometry(levels, discard, width, height, first_window)
         self.level1_jobs = level1_jobs
@@ -40,6 +41,8 @@ class Frame:
         self.paused = paused
         self.level1_port = level1_port
         self.image = image
+        self.deal_by_engine = deal_by_engine
+        self.paused_window = paused_window
 
 
 CASES = {
@@ -87,6 +90,19 @@ CASES = {
     # line 5 on, inside the first six level-1 jobs of window 0. The testbench
     # runs it under long egress stalls (backpressure).
     "worst_level6": [Frame(1, 6, 0, 512, 317, 0, level1_jobs=6, windows=[0], image="worst_level6")],
+    # One window, sent only after an egress reset with nothing in flight
+    "egress_idle": [Frame(1, 2, 0, 512, 8, 1, seed=18)],
+    # Engine 0 ends its stripe of window 0 ahead of the others. Every port
+    # pauses before its first stripe of window 1, so that the bench can
+    # apply an egress reset while window 0 is in flight and window 1 has not
+    # reached the ingress.
+    "egress_ahead": [Frame(1, 2, 0, 1024, 10, 0, seed=19, paused_window=1)],
+    # A 31-line four-level window, then a 2-line six-level one, as two
+    # one-window frames. Each stripe goes to the port of the lowest engine
+    # that reads it. The edge engines have fewer columns, so they can end the
+    # short window before the inner engines end the long one.
+    "tlast_skew": [Frame(1, 4, 0, 256, 31, 0, seed=21, deal_by_engine=True),
+                   Frame(2, 6, 0, 256, 2, 0, seed=22, deal_by_engine=True)],
 }
 
 _analysis_cache = {}
@@ -127,10 +143,11 @@ def frame_jobs(frame):
 
 
 def stripes_in_use_order(frame):
-    """Stripe keys (window, component, level, band, block row, stripe, block column) in first-use order."""
+    """Stripe keys (window, component, level, band, block row, stripe, block column) in first-use order,
+    and the lowest engine that reads each key."""
     geometry = frame.geometry
     jobs = frame_jobs(frame)
-    seen = set()
+    reader = {}
     order = []
     for window in frame.windows:
         for job in jobs:
@@ -139,10 +156,10 @@ def stripes_in_use_order(frame):
             for engine in range(4):
                 for _, component, band, x in model.job_quads(geometry, window, engine, job):
                     key = (window, component, k, band, q // 8, q % 8, x // 8)
-                    if key not in seen:
-                        seen.add(key)
+                    if key not in reader:
+                        reader[key] = engine
                         order.append(key)
-    return order
+    return order, reader
 
 
 def beat(tdata, tuser=0, tlast=0, pause=0):
@@ -237,7 +254,9 @@ def write_lines(path, lines, end):
         handle.write(end + "\n")
 
 
-def deal(name, frame, order, rng):
+def deal(name, frame, order, reader, rng):
+    if frame.deal_by_engine:
+        return [reader[key] for key in order]
     if name == "out_of_order" and frame.level1_port is not None:
         others = [port for port in range(PORTS) if port != frame.level1_port]
         return [frame.level1_port if key[2] - frame.geometry.discard == 1 else rng.choice(others) for key in order]
@@ -275,7 +294,7 @@ def build_case(name, directory, engine_directory=None):
         bands, steps, quantizer = frame_data(frame)
 
         # deal the configuration and stripe packets
-        order = stripes_in_use_order(frame)
+        order, reader = stripes_in_use_order(frame)
         log("  frame %d: %d stripes, %d jobs per window, windows %s"
             % (frame.number, len(order), len(frame_jobs(frame)), frame.windows))
         configuration = configuration_packet(frame, steps)
@@ -290,8 +309,13 @@ def build_case(name, directory, engine_directory=None):
         for stop in paused:
             if not any(key[1:] == stop for key in order):
                 raise ValueError("frame %d has no stripe %s to pause at" % (frame.number, stop))
-        for key, port in zip(order, deal(name, frame, order, rng)):
-            ports[port].extend(stripe_packet(frame, bands, key, pause=key[1:] in paused))
+        window_paused = set()
+        for key, port in zip(order, deal(name, frame, order, reader, rng)):
+            pause = key[1:] in paused
+            if frame.paused_window is not None and key[0] >= frame.paused_window and port not in window_paused:
+                window_paused.add(port)
+                pause = True
+            ports[port].extend(stripe_packet(frame, bands, key, pause=pause))
 
         # run the engines
         per_engine, stripes = frame_outputs(frame, bands, steps)

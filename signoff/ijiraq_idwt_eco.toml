@@ -71,6 +71,19 @@ lef = "$engine_views/idwt_engine.lef"
 gds = "$flow/idwt_engine/final.gds"
 lib = { slow = "$engine_views/idwt_engine_SS.lib", typical = "$engine_views/idwt_engine_TT.lib", fast = "$engine_views/idwt_engine_FF.lib" }
 
+# Egress merge runs
+# The bench holds twelve runs at most, so these three runs of the same
+# bench stand here: an egress reset with nothing in flight, one while engine
+# 0 has ended its stripe of window 0, and an engine two stripes ahead.
+[[extra_bench]]
+top = "ijiraq_idwt_tb"
+files = ["tb/ijiraq_idwt_tb.sv"]
+plusargs = [
+  "+test=egress_idle +case=tests/cases/egress_idle +reset_cycles=16",
+  "+test=egress_ahead +case=tests/cases/egress_ahead +reset_cycles=8 +reset_left=4",
+  "+test=tlast_skew +case=tests/cases/tlast_skew +seed=10 +stall=rare +ready_pct=40 +stall_max=600 +skew_stall=3000 +skew_left=128 +skew_goal=2",
+]
+
 # Scan
 # Placement swaps every register for a scan flop and stitches the top's
 # four chains and the engines' sixteen between scan_in and scan_out, which

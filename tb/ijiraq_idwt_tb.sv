@@ -17,6 +17,12 @@ module ijiraq_idwt_tb;
   localparam int WORKLOAD_GOAL = 802;
   localparam int CORE_RESET_EDGES = 4;
   localparam int EGRESS_RESETS = 3;
+  localparam int SETTLE_QUIET = 3000;
+  localparam int IDLE_RESET_WAIT = 200;
+  localparam int IDLE_SEND_WAIT = 300;
+  localparam int STALL_PER_MILLE = 1;
+  localparam int SKEW_LIMIT = 3;
+  localparam int PACKET_BEATS = 33;
 
   // Clocks, resets and test pins
   logic core_clk;
@@ -104,6 +110,14 @@ module ijiraq_idwt_tb;
   int release_beats;
   int release_quiet;
   int release_min_beats;
+  int reset_cycles;
+  int reset_left;
+  int stall_min;
+  int stall_max;
+  int skew_goal;
+  int skew_stall;
+  int skew_left;
+  int skew_slot;
   bit workload;
   real core_period_ns;
   real core_high_ns;
@@ -144,6 +158,10 @@ module ijiraq_idwt_tb;
   bit stripe_cut [0:MAX_STRIPES-1];
   int window_closed [0:MAX_WINDOWS-1];
   bit window_cut [0:MAX_WINDOWS-1];
+  int window_beats [0:MAX_WINDOWS-1];
+  int window_finished [0:MAX_WINDOWS-1];
+  int window_lost [0:MAX_WINDOWS-1];
+  int window_unsettled [0:MAX_WINDOWS-1];
   int key_head [0:63];
   int key_cut [0:63];
   int stripes_finished;
@@ -153,12 +171,27 @@ module ijiraq_idwt_tb;
   int epoch_beats;
   bit reset_trigger;
 
+  // Egress reset model
+  // An unsettled stripe had no beat transferred when an egress reset fell,
+  // and the next beat of its engine tells whether it was lost whole.
+  bit stripe_unsettled [0:MAX_STRIPES-1];
+  int stripes_unsettled;
+  int engine_unsettled [0:3];
+  bit window_started [0:MAX_WINDOWS-1];
+  int configurations_taken;
+  int configuration_number;
+  bit egress_reset_cut;
+  int egress_resets_ended;
+  int skew_largest;
+
   // Ingress driver state
   int sent_index [0:3];
   int gap_left [0:3];
   bit [3:0] accepted;
   bit all_sent;
   bit hold_active;
+  bit ingress_wait;
+  bit pause_until_reset;
   bit pause_active [0:3];
   int pause_served [0:3];
   longint pause_beats [0:3];
@@ -168,6 +201,7 @@ module ijiraq_idwt_tb;
   // Egress monitor state
   logic [31:0] egress_random;
   int phase_left;
+  int stall_left;
   bit held_valid;
   logic [71:0] held_data;
   logic [23:0] held_user;
@@ -346,7 +380,28 @@ module ijiraq_idwt_tb;
     if (!$value$plusargs("release_min_beats=%d", release_min_beats)) begin
       release_min_beats = 0;
     end
-    stall_mode = (stall_name == "long") ? 2 : ((stall_name == "random") ? 1 : 0);
+    if (!$value$plusargs("reset_cycles=%d", reset_cycles)) begin
+      reset_cycles = 12;
+    end
+    if (!$value$plusargs("reset_left=%d", reset_left)) begin
+      reset_left = 4;
+    end
+    if (!$value$plusargs("stall_min=%d", stall_min)) begin
+      stall_min = 200;
+    end
+    if (!$value$plusargs("stall_max=%d", stall_max)) begin
+      stall_max = 3000;
+    end
+    if (!$value$plusargs("skew_goal=%d", skew_goal)) begin
+      skew_goal = 0;
+    end
+    if (!$value$plusargs("skew_stall=%d", skew_stall)) begin
+      skew_stall = 0;
+    end
+    if (!$value$plusargs("skew_left=%d", skew_left)) begin
+      skew_left = 128;
+    end
+    stall_mode = (stall_name == "rare") ? 3 : ((stall_name == "long") ? 2 : ((stall_name == "random") ? 1 : 0));
     workload = (test_name == "workload");
 
     if (core_period_ns < 0.1 || core_period_ns > 100.0) begin
@@ -355,6 +410,18 @@ module ijiraq_idwt_tb;
     end
     if (hold_port > 3 || release_port > 3 || (hold_port >= 0 && release_port < 0 && release_quiet <= 0)) begin
       abort_run("+hold_port needs a port 0 to 3 and either +release_port with +release_beats or +release_quiet");
+      return;
+    end
+    if (reset_cycles < 8) begin
+      abort_run($sformatf("+reset_cycles=%0d is shorter than the eight egress_clk cycles that a reset must last", reset_cycles));
+      return;
+    end
+    if (skew_stall > 0 && stall_mode != 3) begin
+      abort_run("+skew_stall needs +stall=rare");
+      return;
+    end
+    if (stall_min < 1 || stall_max < stall_min) begin
+      abort_run($sformatf("+stall_min=%0d and +stall_max=%0d do not give a range of stall lengths", stall_min, stall_max));
       return;
     end
 
@@ -372,6 +439,14 @@ module ijiraq_idwt_tb;
     end
     note($sformatf("test %s, case %s, seed %0d, core_clk %0.3f ns, egress_clk %0.3f ns, ingress gaps %0d%%, egress stall %s (ready %0d%%)",
              test_name, case_dir, seed, core_period_ns, 2.0 * EGRESS_HALF_NS, gap_pct, stall_name, ready_pct));
+    if (stall_mode == 3) begin
+      note($sformatf("backpressure: m_axis_tready low for %0d to %0d egress_clk cycles with a chance of %0d in 1000 per cycle",
+               stall_min, stall_max, STALL_PER_MILLE));
+    end
+    if (skew_stall > 0) begin
+      note($sformatf("backpressure: m_axis_tready low for %0d egress_clk cycles once per window when an engine has ended its stripe and the others have at most %0d beats left",
+               skew_stall, skew_left));
+    end
     if (hold_port >= 0 && release_port >= 0) begin
       note($sformatf("hold: port %0d sends nothing until port %0d has transferred %0d beats", hold_port, release_port,
                release_beats));
@@ -596,10 +671,16 @@ module ijiraq_idwt_tb;
       stripe_pointer[stripe] = 0;
       stripe_done[stripe] = 1'b0;
       stripe_cut[stripe] = 1'b0;
+      stripe_unsettled[stripe] = 1'b0;
     end
     for (int slot = 0; slot < window_total; slot++) begin
       window_closed[slot] = 0;
       window_cut[slot] = 1'b0;
+      window_beats[slot] = 0;
+      window_finished[slot] = 0;
+      window_lost[slot] = 0;
+      window_unsettled[slot] = 0;
+      window_started[slot] = 1'b0;
     end
     for (int key = 0; key < 64; key++) begin
       key_head[key] = key_first[key];
@@ -607,11 +688,27 @@ module ijiraq_idwt_tb;
     end
     for (int engine = 0; engine < 4; engine++) begin
       engine_beats[engine] = 0;
+      engine_unsettled[engine] = 0;
     end
     stripes_finished = 0;
     stripes_cut = 0;
+    stripes_unsettled = 0;
+    configurations_taken = 0;
+    configuration_number = -1;
     epoch_beats = 0;
   endtask
+
+  // Find the oldest window not yet complete at the port
+  // An unsettled stripe counts as lost here, so that a skew is never
+  // charged to a stripe that the port will not show.
+  function automatic int oldest_open_window();
+    for (int slot = 0; slot < window_total; slot++) begin
+      if (window_finished[slot] + window_lost[slot] + window_unsettled[slot] < window_stripes[slot]) begin
+        return slot;
+      end
+    end
+    return window_total;
+  endfunction
 
   function automatic int find_in_stripe(input int stripe, input int line, input int column);
     logic [99:0] beat;
@@ -632,6 +729,8 @@ module ijiraq_idwt_tb;
     int offset;
     int index;
     int slot;
+    int open_slot;
+    int ahead;
     logic [99:0] expected;
     logic expect_last;
     line = user[23:12];
@@ -648,6 +747,11 @@ module ijiraq_idwt_tb;
     end
     egress_activity = 1'b1;
     last_beat_cycle = core_cycle;
+
+    // Settle the stripes that an egress reset may have lost
+    if (engine_unsettled[key % 4] > 0) begin
+      settle_engine(key % 4, line, column, data);
+    end
 
     // Find the stripe and the beat's place in it
     stripe = key_head[key];
@@ -695,6 +799,15 @@ module ijiraq_idwt_tb;
     index = stripe_first[stripe] + offset;
     expected = expect_beats[index];
     slot = stripe_slot[stripe];
+    window_beats[slot] = window_beats[slot] + 1;
+
+    // Check that the beat's window is at most two after the oldest open one
+    open_slot = oldest_open_window();
+    if (slot - open_slot >= SKEW_LIMIT) begin
+      report_error($sformatf("beat at line %0d column %0d of %s came while window %0d of frame %0d was not complete, %0d windows earlier",
+                             line, column, stripe_text(stripe), window_number[open_slot], window_frame[open_slot],
+                             slot - open_slot));
+    end
 
     // Compare the pixels
     if (data !== expected[71:0]) begin
@@ -728,14 +841,35 @@ module ijiraq_idwt_tb;
     if (stripe_pointer[stripe] == stripe_length[stripe]) begin
       stripe_done[stripe] = 1'b1;
       stripes_finished = stripes_finished + 1;
+      window_finished[slot] = window_finished[slot] + 1;
       key_head[key] = stripe_next[stripe];
       if (expect_last) begin
         note($sformatf("window %0d of frame %0d complete with TLAST at core cycle %0d, %0d beats checked", stripe_window[stripe],
                  stripe_frame[stripe], core_cycle, beats_received));
       end
+
+      // Count the stripes that the engine has ended from the oldest open window on
+      open_slot = oldest_open_window();
+      ahead = (slot >= open_slot) ? slot - open_slot + 1 : 0;
+      if (ahead > skew_largest) begin
+        skew_largest = ahead;
+        note($sformatf("skew: engine %0d has ended %0d stripes from window %0d of frame %0d on, the oldest open window, at core cycle %0d",
+                 stripe_engine[stripe], ahead, window_number[open_slot], window_frame[open_slot], core_cycle));
+      end
     end
-    if (epoch == 0 && !reset_trigger && engine_beats[0] >= reset_after && engine_beats[1] >= reset_after &&
-        engine_beats[2] >= reset_after && engine_beats[3] >= reset_after) begin
+    if (epoch == 0 && !reset_trigger && test_name != "egress_ahead" && engine_beats[0] >= reset_after &&
+        engine_beats[1] >= reset_after && engine_beats[2] >= reset_after && engine_beats[3] >= reset_after) begin
+      reset_trigger = 1'b1;
+    end
+
+    // Stall while an engine waits ahead
+    if (skew_stall > 0) begin
+      check_skew_stall();
+    end
+
+    // Trigger the egress reset a few beats before engine 0 ends window 0
+    if (test_name == "egress_ahead" && !reset_trigger && stripe_engine[stripe] == 0 && slot == 0 &&
+        stripe_length[stripe] - stripe_pointer[stripe] == reset_left) begin
       reset_trigger = 1'b1;
     end
 
@@ -759,6 +893,43 @@ module ijiraq_idwt_tb;
           note($sformatf("workload: interval ends at core cycle %0d", core_cycle));
         end
       end
+    end
+  endtask
+
+  // Stall the egress once per window while an engine waits ahead
+  // The stall starts when an engine has ended its stripe of the oldest open
+  // window and the others have at most +skew_left beats of it left. On
+  // tests/cases/tlast_skew it gives a skew of two when it starts with 100 to
+  // 170 beats left. That is late enough for the engines behind to have issued
+  // their last reads, because the last level-1 job of a 31-line window reads
+  // nothing, and early enough for the engines ahead to end the next window first.
+  task automatic check_skew_stall();
+    int open_slot;
+    int ended;
+    int most_left;
+    open_slot = oldest_open_window();
+    if (open_slot >= window_total || open_slot == skew_slot) begin
+      return;
+    end
+    ended = 0;
+    most_left = 0;
+    for (int stripe = 0; stripe < stripe_total; stripe++) begin
+      if (stripe_slot[stripe] == open_slot) begin
+        if (stripe_done[stripe]) begin
+          ended = ended + 1;
+        end
+        else if (stripe_length[stripe] - stripe_pointer[stripe] > most_left) begin
+          most_left = stripe_length[stripe] - stripe_pointer[stripe];
+        end
+      end
+    end
+    if (ended > 0 && most_left <= skew_left) begin
+      skew_slot = open_slot;
+      if (stall_left < skew_stall) begin
+        stall_left = skew_stall;
+      end
+      note($sformatf("backpressure: m_axis_tready low for %0d egress_clk cycles from core cycle %0d, with %0d stripes of window %0d of frame %0d ended and at most %0d beats left in the others",
+               stall_left, core_cycle, ended, window_number[open_slot], window_frame[open_slot], most_left));
     end
   endtask
 
@@ -791,7 +962,10 @@ module ijiraq_idwt_tb;
   // then stayed quiet, which means every engine waits for the paused stripe
   // or has finished
   task automatic check_pause(input int port);
-    if (beats_received <= pause_beats[port] || core_cycle - last_beat_cycle < PAUSE_QUIET) begin
+    if (pause_until_reset && egress_resets_ended == 0) begin
+      return;
+    end
+    if (!pause_until_reset && (beats_received <= pause_beats[port] || core_cycle - last_beat_cycle < PAUSE_QUIET)) begin
       return;
     end
     pause_active[port] = 1'b0;
@@ -800,28 +974,146 @@ module ijiraq_idwt_tb;
              core_cycle - last_beat_cycle, epoch_beats));
   endtask
 
-  // Cut the stripe that each engine has in flight
-  task automatic cut_in_flight();
+  // Lose the rest of a stripe
+  task automatic lose_stripe(input int stripe);
     int key;
+    key = stripe_window[stripe] * 4 + stripe_engine[stripe];
+    if (stripe_unsettled[stripe]) begin
+      stripe_unsettled[stripe] = 1'b0;
+      stripes_unsettled = stripes_unsettled - 1;
+      engine_unsettled[stripe_engine[stripe]] = engine_unsettled[stripe_engine[stripe]] - 1;
+      window_unsettled[stripe_slot[stripe]] = window_unsettled[stripe_slot[stripe]] - 1;
+    end
+    stripe_cut[stripe] = 1'b1;
+    stripes_cut = stripes_cut + 1;
+    window_lost[stripe_slot[stripe]] = window_lost[stripe_slot[stripe]] + 1;
+    window_cut[stripe_slot[stripe]] = 1'b1;
+    key_cut[key] = stripe;
+    if (key_head[key] == stripe) begin
+      key_head[key] = stripe_next[stripe];
+    end
+  endtask
+
+  // Expect a stripe whole
+  task automatic keep_stripe(input int stripe);
+    stripe_unsettled[stripe] = 1'b0;
+    stripes_unsettled = stripes_unsettled - 1;
+    engine_unsettled[stripe_engine[stripe]] = engine_unsettled[stripe_engine[stripe]] - 1;
+    window_unsettled[stripe_slot[stripe]] = window_unsettled[stripe_slot[stripe]] - 1;
+  endtask
+
+  // Cut what an egress reset takes, at the first egress_clk edge after the fall
+  task automatic cut_in_flight();
+    int unsettled;
+    egress_reset_cut = 1'b1;
     for (int engine = 0; engine < 4; engine++) begin
+      unsettled = 0;
       for (int stripe = 0; stripe < stripe_total; stripe++) begin
-        if (stripe_engine[stripe] == engine && !stripe_done[stripe] && !stripe_cut[stripe]) begin
-          key = stripe_window[stripe] * 4 + engine;
-          stripe_cut[stripe] = 1'b1;
-          stripes_cut = stripes_cut + 1;
-          window_cut[stripe_slot[stripe]] = 1'b1;
-          key_cut[key] = stripe;
-          key_head[key] = stripe_next[stripe];
-          note($sformatf("egress reset: %s cut after %0d of %0d beats", stripe_text(stripe), stripe_pointer[stripe],
-                   stripe_length[stripe]));
-          break;
+        if (stripe_engine[stripe] == engine && !stripe_done[stripe] && !stripe_cut[stripe] && !stripe_unsettled[stripe]) begin
+          if (stripe_pointer[stripe] > 0) begin
+            lose_stripe(stripe);
+            note($sformatf("egress reset: %s cut after %0d of %0d beats", stripe_text(stripe), stripe_pointer[stripe],
+                     stripe_length[stripe]));
+          end
+          else begin
+            stripe_unsettled[stripe] = 1'b1;
+            stripes_unsettled = stripes_unsettled + 1;
+            engine_unsettled[engine] = engine_unsettled[engine] + 1;
+            window_unsettled[stripe_slot[stripe]] = window_unsettled[stripe_slot[stripe]] + 1;
+            unsettled = unsettled + 1;
+          end
         end
+      end
+      if (unsettled > 0) begin
+        note($sformatf("egress reset: engine %0d has %0d stripes with no beat transferred, each either lost or sent whole", engine,
+                 unsettled));
+      end
+    end
+
+    // Take TLAST from every window that had begun at the port and not ended
+    for (int slot = 0; slot < window_total; slot++) begin
+      if (window_beats[slot] > 0 && window_finished[slot] < window_stripes[slot] && !window_cut[slot]) begin
+        window_cut[slot] = 1'b1;
+        note($sformatf("egress reset: window %0d of frame %0d loses its TLAST", window_number[slot], window_frame[slot]));
+      end
+    end
+  endtask
+
+  // Keep the stripes of windows that had not reached the ingress
+  // An engine loses only stripes that the merge began before the reset
+  // ended, so once one of its stripes must come, every later one comes too.
+  task automatic settle_fresh_windows();
+    bit keep;
+    for (int engine = 0; engine < 4; engine++) begin
+      keep = 1'b0;
+      for (int stripe = 0; stripe < stripe_total && engine_unsettled[engine] > 0; stripe++) begin
+        if (stripe_engine[stripe] == engine && stripe_unsettled[stripe]) begin
+          if (!window_started[stripe_slot[stripe]] && !keep) begin
+            keep = 1'b1;
+            note($sformatf("egress reset: %s and the later stripes of engine %0d must come whole, because no packet of that window had reached the ingress",
+                     stripe_text(stripe), engine));
+          end
+          if (keep) begin
+            keep_stripe(stripe);
+          end
+        end
+      end
+    end
+  endtask
+
+  // Settle an engine's unsettled stripes from its next beat
+  // A stripe that comes whole starts with its first beat, which is matched
+  // with its pixels too, because frames of one geometry repeat positions.
+  task automatic settle_engine(input int engine, input int line, input int column, input logic [71:0] data);
+    logic [99:0] first;
+    for (int stripe = 0; stripe < stripe_total && engine_unsettled[engine] > 0; stripe++) begin
+      if (stripe_engine[stripe] == engine && stripe_unsettled[stripe]) begin
+        first = expect_beats[stripe_first[stripe]];
+        if (first[95:84] == line && first[83:72] == column && first[71:0] == data) begin
+          note($sformatf("egress reset: %s comes whole", stripe_text(stripe)));
+          for (int later = stripe; later < stripe_total; later++) begin
+            if (stripe_engine[later] == engine && stripe_unsettled[later]) begin
+              keep_stripe(later);
+            end
+          end
+        end
+        else begin
+          lose_stripe(stripe);
+          note($sformatf("egress reset: %s was lost whole", stripe_text(stripe)));
+        end
+      end
+    end
+  endtask
+
+  // Lose the stripes that stayed unsettled while the egress was quiet
+  task automatic lose_unsettled();
+    for (int stripe = 0; stripe < stripe_total; stripe++) begin
+      if (stripe_unsettled[stripe]) begin
+        lose_stripe(stripe);
+        note($sformatf("egress reset: %s was lost whole, since the egress stayed idle for %0d core_clk cycles",
+                 stripe_text(stripe), idle_cycles));
+      end
+    end
+  endtask
+
+  // Note the windows whose stripe packets reach the ingress
+  // A stripe of a frame not yet configured belongs to the next frame or a
+  // later one, so it marks its window in all of them.
+  task automatic note_stripe_header(input logic [63:0] header);
+    int frame;
+    bit current;
+    current = configurations_taken > 0 && header[3:0] == configuration_number;
+    frame = current ? configurations_taken - 1 : configurations_taken;
+    for (int slot = 0; slot < window_total; slot++) begin
+      if (window_number[slot] == header[31:28] && (window_frame[slot] == frame || (!current && window_frame[slot] > frame))) begin
+        window_started[slot] = 1'b1;
       end
     end
   endtask
 
   // Ingress handshakes and core-side checks
   always @(posedge core_clk) begin
+    logic [67:0] header;
     core_cycle = core_cycle + 1;
 
     // Check TREADY from the second edge of a core reset to the second edge after it
@@ -844,6 +1136,14 @@ module ijiraq_idwt_tb;
         accepted[port] = 1'b1;
         sent_total = sent_total + 1;
         core_activity = 1'b1;
+        header = port_beat(port, sent_index[port]);
+        if (sent_index[port] % PACKET_BEATS == 0 && header[65]) begin
+          configurations_taken = configurations_taken + 1;
+          configuration_number = header[3:0];
+        end
+        else if (sent_index[port] % PACKET_BEATS == 0) begin
+          note_stripe_header(header[63:0]);
+        end
       end
     end
 
@@ -902,7 +1202,7 @@ module ijiraq_idwt_tb;
           end
         end
       end
-      if (hold_active && port == hold_port) begin
+      if (ingress_wait || (hold_active && port == hold_port)) begin
         drive_valid[port] = 1'b0;
       end
       else if (gap_left[port] > 0) begin
@@ -942,14 +1242,24 @@ module ijiraq_idwt_tb;
     egress_reset_fell = 1'b1;
   end
 
+  always @(posedge egress_rst_n) begin
+    if (egress_reset_cut) begin
+      egress_reset_cut = 1'b0;
+      egress_resets_ended = egress_resets_ended + 1;
+      settle_fresh_windows();
+    end
+  end
+
   always @(posedge egress_clk) begin
     bit egress_in_reset;
     bit egress_reset_seen;
+    bit egress_reset_edge;
     egress_cycle = egress_cycle + 1;
 
     // The egress reset holds TVALID low until the second egress edge after it rises
     egress_in_reset = !egress_reset_q1 || !egress_reset_q2;
     egress_reset_seen = egress_reset_fell || !egress_rst_n;
+    egress_reset_edge = egress_reset_fell;
     egress_reset_fell = 1'b0;
     if (egress_in_reset) begin
       if (m_axis_tvalid !== 1'b0) begin
@@ -990,6 +1300,12 @@ module ijiraq_idwt_tb;
         check_beat(m_axis_tdata, m_axis_tuser, m_axis_tlast);
       end
     end
+
+    // Cut after this edge, because a beat offered at the fall may still be taken on it
+    if (egress_reset_edge && egress_started) begin
+      cut_in_flight();
+    end
+
     held_valid = (m_axis_tvalid === 1'b1) && !m_axis_tready && !egress_in_reset;
     held_data = m_axis_tdata;
     held_user = m_axis_tuser;
@@ -1004,6 +1320,26 @@ module ijiraq_idwt_tb;
     if (stall_mode == 1) begin
       egress_random = next_random(egress_random);
       ready_pattern = (egress_random % 100) < ready_pct;
+    end
+    else if (stall_mode == 3) begin
+      if (stall_left > 0) begin
+        stall_left = stall_left - 1;
+        ready_pattern = 1'b0;
+      end
+      else begin
+        egress_random = next_random(egress_random);
+        if (egress_random % 1000 < STALL_PER_MILLE) begin
+          egress_random = next_random(egress_random);
+          stall_left = stall_min - 1 + egress_random % (stall_max - stall_min + 1);
+          ready_pattern = 1'b0;
+          note($sformatf("backpressure: m_axis_tready low for %0d egress_clk cycles from core cycle %0d", stall_left + 1,
+                   core_cycle));
+        end
+        else begin
+          egress_random = next_random(egress_random);
+          ready_pattern = (egress_random % 100) < ready_pct;
+        end
+      end
     end
     else if (stall_mode == 2 && beats_received > 0) begin
       if (phase_left == 0) begin
@@ -1109,11 +1445,10 @@ module ijiraq_idwt_tb;
                core_cycle, epoch_beats, expect_count));
       egress_hold = 1'b1;
       egress_rst_n = 1'b0;
-      cut_in_flight();
       for (int engine = 0; engine < 4; engine++) begin
         resumed_beats[engine] = engine_beats[engine] + reset_after;
       end
-      repeat (12) @(posedge egress_clk);
+      repeat (reset_cycles) @(posedge egress_clk);
 
       // Release with m_axis_tready high in the first cycle
       @(negedge egress_clk);
@@ -1124,6 +1459,62 @@ module ijiraq_idwt_tb;
       repeat (8) @(posedge egress_clk);
       @(negedge egress_clk);
       egress_force = 1'b0;
+    end
+  endtask
+
+  // Egress reset with nothing in flight
+  // No port sends before the reset, and the frame follows it.
+  task automatic egress_idle_sequence();
+    repeat (IDLE_RESET_WAIT) @(posedge core_clk);
+    @(posedge egress_clk);
+    #(0.5);
+    note($sformatf("egress reset: egress_rst_n low at core cycle %0d with no frame sent and m_axis_tready high", core_cycle));
+    egress_rst_n = 1'b0;
+    repeat (reset_cycles) @(posedge egress_clk);
+    @(negedge egress_clk);
+    egress_rst_n = 1'b1;
+    note($sformatf("egress reset: egress_rst_n high at core cycle %0d", core_cycle));
+    repeat (IDLE_SEND_WAIT) @(posedge core_clk);
+    ingress_wait = 1'b0;
+    note($sformatf("ingress: ports start sending at core cycle %0d", core_cycle));
+  endtask
+
+  // Egress reset while engine 0 is ahead
+  // Engine 0 has a few beats of window 0 left at the port, engines 1 to 3
+  // are still sending window 0, and every port holds its first stripe of
+  // window 1 until the reset has ended, so window 1 must come whole.
+  task automatic egress_ahead_sequence();
+    int ahead_stripe;
+    wait (reset_trigger || (all_sent && stripes_finished == stripe_total));
+    if (!reset_trigger) begin
+      report_error($sformatf("the case ended before engine 0 had %0d beats of window 0 left, so no egress reset was applied",
+                             reset_left));
+      return;
+    end
+
+    // Report what the port shows
+    ahead_stripe = key_first[0];
+    note($sformatf("egress reset: triggered at core cycle %0d with engine 0 at %0d of %0d beats of window 0, engines 1 to 3 at %0d, %0d and %0d of %0d, %0d and %0d",
+             core_cycle, stripe_pointer[ahead_stripe], stripe_length[ahead_stripe], stripe_pointer[key_first[1]],
+             stripe_pointer[key_first[2]], stripe_pointer[key_first[3]], stripe_length[key_first[1]],
+             stripe_length[key_first[2]], stripe_length[key_first[3]]));
+    for (int engine = 1; engine < 4; engine++) begin
+      if (stripe_done[key_first[engine]]) begin
+        report_error($sformatf("engine %0d had ended window 0 at the port before engine 0 came within %0d beats of its end",
+                               engine, reset_left));
+      end
+    end
+
+    // Fall between egress_clk edges with m_axis_tready left high
+    #(0.5);
+    egress_rst_n = 1'b0;
+    note($sformatf("egress reset: egress_rst_n low at core cycle %0d for %0d egress_clk cycles", core_cycle, reset_cycles));
+    repeat (reset_cycles) @(posedge egress_clk);
+    @(negedge egress_clk);
+    egress_rst_n = 1'b1;
+    note($sformatf("egress reset: egress_rst_n high at core cycle %0d", core_cycle));
+    if (window_total < 2 || window_started[1]) begin
+      report_error("a stripe packet of window 1 reached the ingress before egress_rst_n rose, so window 1 is not bound to come whole");
     end
   endtask
 
@@ -1139,6 +1530,11 @@ module ijiraq_idwt_tb;
     end
     if (hold_active) begin
       report_error($sformatf("port %0d was never released", hold_port));
+    end
+    note($sformatf("skew: an engine ended at most %0d stripes from the oldest open window on", skew_largest));
+    if (skew_largest < skew_goal) begin
+      report_error($sformatf("an engine ended at most %0d stripes from the oldest open window on, short of the %0d that the test needs",
+                             skew_largest, skew_goal));
     end
     reported = 0;
     for (int stripe = 0; stripe < stripe_total; stripe++) begin
@@ -1192,11 +1588,15 @@ module ijiraq_idwt_tb;
     accepted = 4'b0000;
     all_sent = 1'b0;
     hold_active = 1'b0;
+    ingress_wait = 1'b0;
+    pause_until_reset = 1'b0;
     sent_total = 0;
     egress_hold = 1'b1;
     egress_force = 1'b0;
     ready_pattern = 1'b1;
     phase_left = 1000;
+    stall_left = 0;
+    skew_slot = -1;
     held_valid = 1'b0;
     held_data = 72'd0;
     held_user = 24'd0;
@@ -1225,6 +1625,10 @@ module ijiraq_idwt_tb;
     reset_trigger = 1'b0;
     stripes_finished = 0;
     stripes_cut = 0;
+    stripes_unsettled = 0;
+    egress_reset_cut = 1'b0;
+    egress_resets_ended = 0;
+    skew_largest = 0;
     measure_start_cycle = -1;
     measure_start_beats = 0;
     measure_end_cycle = -1;
@@ -1246,6 +1650,8 @@ module ijiraq_idwt_tb;
   task automatic run_test();
     restart_scoreboard();
     hold_active = (hold_port >= 0);
+    ingress_wait = (test_name == "egress_idle");
+    pause_until_reset = (test_name == "egress_ahead");
 
     // Assert both resets with a falling edge, ahead of the first clock edge,
     // so that the synchronizers' asynchronous reset acts from any start state
@@ -1281,8 +1687,25 @@ module ijiraq_idwt_tb;
     else if (test_name == "egress_reset") begin
       egress_reset_sequence();
     end
+    else if (test_name == "egress_idle") begin
+      egress_idle_sequence();
+    end
+    else if (test_name == "egress_ahead") begin
+      egress_ahead_sequence();
+    end
 
-    wait (all_sent && stripes_finished + stripes_cut == stripe_total);
+    // Wait for every stripe, and count an unsettled one as lost once the
+    // egress has been idle with m_axis_tready high for a while
+    forever begin
+      wait (all_sent && stripes_finished + stripes_cut + stripes_unsettled == stripe_total);
+      if (stripes_unsettled == 0) begin
+        break;
+      end
+      wait (stripes_unsettled == 0 || idle_cycles >= SETTLE_QUIET);
+      if (stripes_unsettled > 0) begin
+        lose_unsettled();
+      end
+    end
     note($sformatf("all %0d beats sent and all expected beats checked at core cycle %0d; draining for %0d cycles", port_total,
              core_cycle, DRAIN_CYCLES));
     draining = 1'b1;

@@ -25,10 +25,10 @@ module idwt_egress_merge (
 
   reg [3:0] select;
   reg [1:0] last;
-  reg [3:0] done;
+  reg [3:0] begun;
   reg [3:0] drop;
-  reg cut_current;
-  reg cut_next;
+  reg [7:0] ended;
+  reg [2:0] cut;
 
   assign pix_ready = select;
 
@@ -56,14 +56,39 @@ module idwt_egress_merge (
     end
   end
 
-  // Drop every pair during an egress FIFO reset, and afterwards until the
-  // engine passes the last pair of its window
   wire fifo_in_reset = ~fifo_rst_n & fifo_open;
+
+  // Track the stripe that each engine has begun
+  wire [3:0] stripe_end = take & {4{stripe_last}};
+  wire [3:0] begun_after = (begun | take) & ~stripe_end;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      begun <= 4'd0;
+    end else begin
+      begun <= begun_after;
+    end
+  end
+
+  // Drop the rest of every stripe begun before the FIFO reset ends
+  wire [3:0] draining = drop | (begun & {4{fifo_in_reset}});
   wire dropped = fifo_in_reset | drop[engine];
-  wire ahead = done[engine];
-  wire [3:0] done_after = done | (4'd1 << engine);
-  wire window_complete = taken & stripe_last & ~ahead & (done_after == 4'hf);
-  wire tlast = window_complete & ~cut_current & ~dropped;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      drop <= 4'd0;
+    end else if (fifo_in_reset) begin
+      drop <= begun_after;
+    end else begin
+      drop <= drop & begun_after;
+    end
+  end
+
+  // Find the window of the pair, counted from the current window
+  wire [1:0] offset = ended[engine * 2 +: 2];
+  wire [3:0] behind = {ended[7:6] == 2'd0, ended[5:4] == 2'd0, ended[3:2] == 2'd0, ended[1:0] == 2'd0};
+  wire window_complete = taken & stripe_last & (offset == 2'd0) & ((behind & ~take) == 4'd0);
+  wire tlast = window_complete & ~cut[0] & ~dropped;
 
   always @(posedge clk) begin
     if (!reset_n) begin
@@ -79,36 +104,52 @@ module idwt_egress_merge (
     end
   end
 
-  // Count windows. An engine done with the current window works on the next.
-  always @(posedge clk) begin
-    if (!reset_n) begin
-      done <= 4'd0;
-      cut_current <= 1'b0;
-      cut_next <= 1'b0;
-    end else if (window_complete) begin
-      done <= 4'd0;
-      cut_current <= cut_next;
-      cut_next <= 1'b0;
-    end else if (taken) begin
-      if (stripe_last & ~ahead) begin
-        done <= done_after;
+  // Count the stripes that each engine has ended from the current window on
+  genvar index;
+
+  generate
+    for (index = 0; index < 4; index = index + 1) begin : g_count
+      always @(posedge clk) begin
+        if (!reset_n) begin
+          ended[index * 2 +: 2] <= 2'd0;
+        end else if (stripe_end[index] & ~window_complete) begin
+          ended[index * 2 +: 2] <= ended[index * 2 +: 2] + 2'd1;
+        end else if (window_complete & ~stripe_end[index]) begin
+          ended[index * 2 +: 2] <= ended[index * 2 +: 2] - 2'd1;
+        end
       end
-      if (dropped & ~ahead) begin
-        cut_current <= 1'b1;
+    end
+  endgenerate
+
+  // Mark the windows that lose a pair
+  // A FIFO reset marks every window that has begun, because its pairs in
+  // the FIFO are lost with it.
+  reg [2:0] started;
+  reg [2:0] cut_marked;
+  reg [2:0] count;
+  integer slot;
+  integer other;
+
+  always @(*) begin
+    for (slot = 0; slot < 3; slot = slot + 1) begin
+      started[slot] = 1'b0;
+      for (other = 0; other < 4; other = other + 1) begin
+        count = {1'b0, ended[other * 2 +: 2]} + {2'd0, stripe_end[other]};
+        if (count > slot || (count == slot && begun_after[other])) begin
+          started[slot] = 1'b1;
+        end
       end
-      if (dropped & ahead) begin
-        cut_next <= 1'b1;
-      end
+      cut_marked[slot] = cut[slot] | (fifo_in_reset & started[slot]) | (taken & dropped & (offset == slot));
     end
   end
 
   always @(posedge clk) begin
     if (!reset_n) begin
-      drop <= 4'd0;
-    end else if (fifo_in_reset) begin
-      drop <= 4'hf;
-    end else if (taken & stripe_last) begin
-      drop <= drop & ~(4'd1 << engine);
+      cut <= 3'd0;
+    end else if (window_complete) begin
+      cut <= {1'b0, cut_marked[2:1]};
+    end else begin
+      cut <= cut_marked;
     end
   end
 
@@ -117,14 +158,14 @@ module idwt_egress_merge (
   wire space = fifo_rst_n & (fifo_free > in_flight);
 
   // Pick the next engine round robin, never the one served now
-  wire [3:0] candidate = pix_valid & ~select & ((drop | {4{fifo_in_reset}}) | {4{space}});
+  wire [3:0] candidate = pix_valid & ~select & (draining | {4{space}});
   wire [7:0] candidate_twice = {candidate, candidate};
   wire [7:0] candidate_rotated = candidate_twice >> (last + 2'd1);
-  wire [1:0] offset = candidate_rotated[0] ? 2'd0 :
-                      candidate_rotated[1] ? 2'd1 :
-                      candidate_rotated[2] ? 2'd2 :
-                      2'd3;
-  wire [1:0] next = last + 2'd1 + offset;
+  wire [1:0] step = candidate_rotated[0] ? 2'd0 :
+                    candidate_rotated[1] ? 2'd1 :
+                    candidate_rotated[2] ? 2'd2 :
+                    2'd3;
+  wire [1:0] next = last + 2'd1 + step;
 
   always @(posedge clk) begin
     if (!reset_n) begin
