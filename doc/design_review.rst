@@ -88,7 +88,7 @@ Severity is high where the plan would miss a requirement or deadlock, medium whe
      - A reset of one domain alone reached the other domain's side of the egress FIFO asynchronously. An egress reset could fall at any point of a core_clk cycle into the write pointer, the merge and pix_ready, which have synchronous resets, and a core reset likewise into the read side.
      - medium
      - Each domain's own reset stays asynchronous on assertion. The other domain's reset enters through a two-stage synchronizer of both edges (idwt_reset_cross). A core reset stops the egress side's reads before the write pointer is cleared, and each reset port must stay low for eight egress_clk cycles.
-     - ``make xcheck`` checks that each FIFO side's reset changes only on its own clock edge, over three egress and three core resets at spread phases: 6 errors before, none after. ``egress_reset`` (three egress resets at spread phases over three windows, the output resuming with the next window after the first two) and ``core_reset`` pass
+     - ``make xcheck`` checks that each FIFO side's reset changes only on its own clock edge, over three egress and three core resets at spread phases: 6 errors before, none after. ``egress_reset`` (three egress resets at spread phases over three windows, the output of every engine resuming after the first two) and ``core_reset`` pass
    * - DR16
      - A core reset alone withdrew m_axis_tvalid while a beat was offered with m_axis_tready low, because the egress output register was reset with the FIFO. AXI4-Stream keeps TVALID and the payload until the transfer.
      - medium

@@ -258,7 +258,7 @@ The upstream must keep these rules:
 2. Each port sends its own stripes of a frame in increasing order of the sort key. Which port carries which stripe is free, and the four ports may interleave in any way.
 3. Each frame has exactly one configuration packet, on any port. On that port it follows every stripe of earlier frames and comes before every stripe of its own frame.
 4. A frame's configuration packet is presented only after the last beat of the previous frame's configuration packet has been transferred.
-5. Every stripe carries the frame number of its frame's configuration packet, and successive frames carry different frame numbers.
+5. Every stripe carries the frame number of its frame's configuration packet. Each frame carries the previous frame's number plus one, modulo 16. The first frame after a core reset can carry any number.
 6. After a core reset every port starts with a header beat.
 
 The ingress holds a packet at its header in these cases:
@@ -267,7 +267,7 @@ The ingress holds a packet at its header in these cases:
 * A stripe whose ring row is still in use waits until the row is free (specification, Staging).
 * A configuration packet waits until the current frame's last staging read has issued, and while a lower port's configuration packet is being taken.
 
-A held packet waits with TREADY low. Whether the header beat itself is transferred before the hold starts is not specified. TREADY can also fall within a packet while the port's quad buffers wait for their staging writes. If you verify the ingress, accept a hold of any length within these rules, and do not rely on the beat at which TREADY falls.
+A held packet waits with TREADY low. A held stripe can have its header and its first eight data beats transferred into the port's two quad buffers before TREADY falls. While it waits for its ring row, the port drops the quads (four data beats each) that lie outside the window's range as they arrive, and these do not count among the eight. Whether the header beat of a held configuration packet is transferred before the hold starts is not specified. TREADY can also fall within a packet while the port's quad buffers wait for their staging writes. If you verify the ingress, accept a hold of any length within these rules, and do not rely on the beat at which TREADY falls.
 
 Delivery multiplicities
 -----------------------
@@ -435,7 +435,7 @@ ECO revision
 
 The ECO revision adds the write-age rule of the specification (ECO revision: write-age rule) to the staging arbiter. It changes nothing that the ports carry. The pixels, their order within each stripe, the interleaving rules between stripes, TLAST, the arrival contract and the reset behaviour are those of the base revision, and no staging read is lost or reordered.
 
-Only timing differs. Once a port requests a staging write for a quad, the write is granted within 15 core_clk cycles, so TREADY falls within a packet for shorter times when the engines keep reading one bank. The reads that the rule holds are delayed by one cycle each, which can move egress beats by a few cycles. A testbench must accept the timing of either revision, as the arrival contract already asks for the ingress.
+Only timing differs. Once a port requests a staging write for a quad, the write is granted within 15 core_clk cycles. Within an admitted stripe, TREADY therefore stays low for at most 15 core_clk cycles in a row in the ECO revision. The port requests a quad's write three cycles after the quad's last beat is transferred, TREADY can fall two cycles after the request at the earliest, and it rises two cycles after the grant. In the base revision the time has no bound when the engines keep reading one bank. The reads that the rule holds are delayed by one cycle each, which can move egress beats by a few cycles. A testbench must accept the timing of either revision, as the arrival contract already asks for the ingress.
 
 Resets at the ports
 -------------------
@@ -449,16 +449,16 @@ Each reset port can be asserted alone, at any time and in mid-traffic. The speci
      - Core reset alone (core_rst_n)
      - Egress reset alone (egress_rst_n)
    * - Ingress ports
-     - s{p}_axis_tready is low while the core logic is in reset. Any packet in progress is lost, whatever part of it was transferred.
+     - s{p}_axis_tready is low while the core logic is in reset. It can still be high at the first core_clk edge after core_rst_n falls, and a beat transferred there is lost with its packet. Any packet in progress is lost, whatever part of it was transferred.
      - Not affected.
    * - Egress port
-     - Beats can still be offered during the first five egress_clk cycles after core_rst_n falls. An offered beat then stays, with its payload, until it is transferred, and m_axis_tvalid is low afterwards until the egress side of the FIFO leaves reset. The other beats in the FIFO are lost, and the window in flight ends without TLAST.
-     - m_axis_tvalid is low from the first egress_clk edge after egress_rst_n falls, including a beat that was offered and not yet taken. Beats in the FIFO are lost, and the window in flight ends without TLAST. m_axis_tready is ignored meanwhile.
+     - A new beat can be offered at each of the first five egress_clk edges after core_rst_n falls, and at none from the sixth. An offered beat then stays, with its payload, until it is transferred, and m_axis_tvalid is low afterwards until the egress side of the FIFO leaves reset. The other beats in the FIFO are lost, and the window in flight ends without TLAST.
+     - m_axis_tvalid falls at the first egress_clk edge after egress_rst_n falls, which withdraws a beat that was offered and not yet taken. A beat offered when egress_rst_n falls is still transferred if m_axis_tready is high at the first egress_clk edge after the fall. The beats in the FIFO are lost. m_axis_tready is ignored afterwards until the reset ends.
    * - State afterwards
      - No current frame and no configuration. Staging, engines and merge are empty.
-     - Frame, configuration and staging are kept. The merge drops pairs until each engine has passed the last pair of the window that it was working on.
+     - Frame, configuration and staging are kept. A stripe of which some but not all beats were transferred up to the first egress_clk edge after the fall loses the rest. A stripe of which no beat was transferred is lost whole if the merge had begun it before the reset ended (specification, Resets), and comes whole otherwise. No stripe of a window whose stripe packets are all transferred at the ingress after egress_rst_n rises is lost.
    * - First transfer after the reset ends
      - No transfer takes place on or before the second rising edge of core_clk after core_rst_n rises. A packet presented from the next cycle on must begin with a header. A configuration header is taken and starts a new frame, whatever its frame number. A stripe header is held until then. On the egress port the first beat belongs to the new frame's first window.
-     - m_axis_tvalid stays low until the FIFO reset has been released on the egress side, which takes at most ten egress_clk cycles after both reset ports are high. The first beat offered afterwards belongs to the next window, and TLAST marks that window's last beat as usual. m_axis_tready may be high or low in the first cycle.
+     - m_axis_tvalid stays low until the FIFO reset has been released on the egress side, which takes at most ten egress_clk cycles after both reset ports are high. A window ends without TLAST when a beat of it was transferred up to the first egress_clk edge after the fall and its last beat was not, or when it loses a stripe whole. Every other window gets its TLAST as usual, so the first window whose four stripes all begin after the reset comes whole with TLAST. m_axis_tready may be high or low in the first cycle.
 
 After a core reset the upstream must send the lost frame's stripes again from its first window, behind a new configuration packet. A core reset never withdraws an offered beat. Only the egress reset takes m_axis_tvalid low where a beat was offered and not yet taken, as AXI4-Stream allows for the reset of the port's own domain.

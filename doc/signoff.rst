@@ -225,6 +225,11 @@ Scan shift and reset X check
 
 ``make scan-check`` runs the shift simulation of doc/scan.rst on each level's final netlist, with the chain list that placement wrote. The top's run stands each engine as a shift register of its chain lengths. ``make scan-inputs`` follows every scan_in port of each final netlist through buffers and inverters and fails unless each one ends only at scan multiplexer inputs (SI, or an engine's scan_in pins) whose select traces back to scan_en without an inversion. That is the proof behind the top's false setup path from the scan inputs in func mode. It was seen to fail on two edited copies of the engine netlist, one with a scan input driving a D pin and one with a chain head's SE on core_rst_n (build/scan_inputs). ``make xcheck`` runs the four-state reset check of doc/xcheck.rst on the RTL, and ``make xcheck-netlist`` on the final netlists of both levels.
 
+Testbench runs
+--------------
+
+The top's design.json holds the twelve testbench runs that the command allows. Three more runs of the same testbench stand in ``[[extra_bench]]`` of both top configurations: egress_idle, egress_ahead and tlast_skew, which exercise the egress merge's reset drops and window count (runs/egress_merge.rst). The command runs them in its coverage and mutant builds, and the mutant check needs every run to pass with no mutant on. They are not part of the bench and gatesim checks, so they are never simulated on a netlist. At a release (``--release``) they do not count for coverage and mutants either.
+
 ECO revision
 ------------
 

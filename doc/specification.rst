@@ -414,6 +414,15 @@ The engine captures a word when stg_valid is high and stg_tag[1:0] equals engine
 
 The engine has three lanes, one for each component, which run the same job in lockstep, so that the inverse ICT receives the three components of a pixel together. A lane holds a vertical and a horizontal lifting unit, each with one constant multiplier in a two-stage pipeline that is shared between two independent streams (the L and H columns in the vertical unit, pairs of lines in the horizontal unit), so each unit completes one pair step every four cycles. Each lane has two line memories (fakeram_256x64). The state memory holds the four state values of every column of every level (words of four 16-bit fields: Hi[n], e1[n], o1[n-1], e2[n-1] in bits 15:0 up to 63:48). The LL row memory holds two quad rows of LL(j) for every level j < L (words of four lines of one column, line 0 in bits 15:0).
 
+Egress merge
+------------
+
+The merge takes pixel pairs from the four engines round-robin. It chooses the next engine a cycle ahead, never the engine that it serves in the current cycle, and only while the FIFO has room for the pairs on their way. TLAST is set on the pair that completes a window, which is the last of the four engines' stripe-last pairs (pix_tag[24]) of that window.
+
+Engines reach the merge at different times, so the merge counts, for each engine, the stripes that it has ended from the current window on (0 to 3). A pair of an engine that has ended n stripes belongs to the window n after the current one, and a pair that is lost marks that window, which then ends without TLAST. When an engine that has ended none takes its stripe's last pair while every other engine has ended at least one, the current window is complete, and every count falls by one.
+
+An engine can begin the window three after the current one only when the engine that holds the current window open has issued every read of the two windows in between, because a window's ring rows are free only once every engine has finished the old window at that level (Staging). That engine would then hold both windows' pairs behind its unfinished stripe, at least 64 pairs since a stripe has at least one line of 32 pairs, but it holds at most its output queue (16 pairs) and the pairs of its current job that its lanes have not yet emitted. The merge therefore keeps loss marks for the windows zero, one and two after the current one. The bound rests on a lane holding fewer than 49 pairs of a job after the job's last read, which is not proved. The testbench checks it at the egress port, where the beats come in the merge's order.
+
 Memories
 --------
 
@@ -537,7 +546,7 @@ An engine delivers 64 x 2160 = 138,240 pixels in 544,320 cycles, which is 0.254 
 
 The engines' rate is 27% above the need and 9% below the egress limit, so the egress port keeps up with the engines while m_axis_tready is high. The figure leaves out the pipeline fill at each job change. A fill of one band column (32 cycles) on every job would lower it to 0.985. The staging bus carries at most 35,937 reads per engine in such a window, nine quads per quad column and three more per quad column of level L for LL, which occupies 26% of its cycles.
 
-The testbench's workload run measures the rate on a 4K interior window with six levels, over an interval that spans at least two level-1 block-row boundaries after the first block row. It prints the result as ``FIGURE pixels_per_kcycle N``, the pixels sent per 1,000 core_clk cycles, which must be at least 802.
+The rate must be at least 802 pixels per 1,000 core_clk cycles over a whole 4K interior window with six levels, from its first ingress transfer to the beat that completes the window. Over a few block rows early in a window it depends on the arrival and can fall to about 770, so the figure of the workload's shorter interval (lines 64 to 191) holds for the arrival of its own case only. The testbench's workload run measures that interval and prints the result as ``FIGURE pixels_per_kcycle N``, the pixels sent per 1,000 core_clk cycles.
 
 Size
 ----
@@ -594,7 +603,7 @@ The egress FIFO has a reset on each side. A domain's own reset reaches only its 
    * - core_rst_n falls
      - The egress side stops reading within five egress_clk cycles. A beat already in the output register stays until it is transferred.
    * - egress_rst_n falls
-     - The merge starts dropping pairs within three core_clk cycles after the next egress_clk edge.
+     - The merge sees the FIFO reset within three core_clk cycles after the next egress_clk edge. From then on it drops pairs and takes none from an engine that has begun no stripe.
    * - Both ports high
      - Each side leaves reset within ten cycles of the slower clock after the later port rises.
 
@@ -602,7 +611,7 @@ Each reset port must stay low for at least eight egress_clk cycles (13.5 ns). A 
 
 A core reset alone returns the ingress, the configuration, the staging presence, the scheduler, the engines and the merge to their reset state. The frame in flight is lost, and its current window ends without TLAST. The beats left in the FIFO are lost, except a beat that the egress port was already offering, which stays until it is transferred. m_axis_tvalid is then low until the egress side of the FIFO leaves reset. The next configuration packet starts a new frame, whatever its frame number, and the upstream must send that frame's stripes again from its first window. The merge does not drop pairs after a core reset, because the FIFO reset that follows it belongs to the core reset and not to the egress.
 
-An egress reset alone leaves the core running. While the FIFO reset is asserted on the core side, and afterwards until each engine has passed the last pair of the window that it is working on, the merge takes the engines' pairs and drops them, so the window in flight ends without TLAST. Output resumes with the first pair of the next window. The frame state, the configuration and the staging are not affected.
+An egress reset alone leaves the core running, and the frame state, the configuration and the staging are not affected. The pairs in the FIFO are lost. An engine has begun a stripe when the merge has taken a pair of it and not yet its last pair. While the FIFO reset is asserted on the core side, the merge takes pairs only from the engines that have begun a stripe, and drops them. Afterwards it drops the rest of each stripe that was begun before the FIFO reset ended, up to the stripe's last pair. An engine that had begun no stripe loses nothing, and its next stripe comes whole. A window of which the merge had taken a pair before the FIFO reset ended, but not the pair that completes it, ends without TLAST. Every other window gets its TLAST as usual, so the first window whose four stripes all begin after the reset comes whole with TLAST. A stripe of a window whose stripe packets reach the ingress only after egress_rst_n rises is never lost, because an engine's first pair of a window needs at least one whole stripe packet of 33 beats, which takes longer than the FIFO reset needs to end (ten egress_clk cycles).
 
 Scan
 ----

@@ -24,11 +24,11 @@ Each figure names its run, and runs/runs.csv gives the commit, run time and peak
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, 4K interior window, six levels | at least 802 pixels per 1000 core cycles | 881 on the base RTL and on the ECO's | testbench workload in CI7; ECO revision's bench run eco_function | met |
-| Testbench | every run passes | 16 of 16 items at the top, 15 of 15 in the engine, with the 25-bit lane | CI7 (top); sign-off bench run bench_engine on the RTL of a29215d (runs/engine_lane_width.rst) | met |
-| Coverage | 90% of lines and branches | 98.3% of lines, 97.3% of branches | CI7 | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 17 of 20 | CI7 | met |
-| Error against double-precision 9/7 | bounded in doc/precision.rst | 5.61 LSB max, 0.673 LSB RMS; 5.49 LSB over every short frame height | model/precision.py error and short | bounded |
+| Throughput, 4K interior window, six levels | at least 802 pixels per 1000 core cycles over a whole window, from its first ingress transfer to the beat that completes it | 881 over lines 64 to 191 of the workload case, on the base RTL and on the ECO's; over a few block rows early in a window the rate depends on the arrival and can fall to about 770, so the short interval's figure holds for the workload case's arrival only; no whole-window figure is measured here | testbench workload in F-M1; ECO revision's bench run eco_function | met on the workload interval; whole window not measured |
+| Testbench | every run passes | 16 of 16 items at the top, 15 of 15 in the engine, with the 25-bit lane; the three extra merge runs pass in the coverage and mutant builds, but the command does not run them on netlists | F-M1 (top, RTL of 3a0244f); sign-off bench run bench_engine on the RTL of a29215d (runs/engine_lane_width.rst) | met |
+| Coverage | 90% of lines and branches | 98.4% of lines, 97.4% of branches by the design's own runs | F-M1 | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 17 of 20 | F-M1 | met |
+| Error against double-precision 9/7 | measured on the study's frames in doc/precision.rst, within 7 LSB max and 0.8 LSB RMS | 5.61 LSB max, 0.673 LSB RMS; 5.49 LSB over every short frame height; a tiled frame of saturated rectangles reaches 0.90 LSB RMS | model/precision.py error and short | measured, not a bound for every frame |
 | Engine setup, 943 ps | slack of at least 0 | first pass -21.7 ps in sign-off; E8 passed in sign-off (S-E8f, +0.5 ps on the flow's extraction after the ECO); E9 routed -14.2 ps in func mode and -28.9 ps in flow mode on the flow's extraction, before its ECO rounds; E10 routed -7.5 ps in flow mode, +2.2 ps finished on the flow's extraction, +2.2 ps in sign-off (S-E10b) | sign-off on E6, S-E8f, E9r, E10f, S-E10b | met |
 | Engine hold | slack of at least 0 at FF | first pass -4.0 ps in sign-off; E8 -0.14 ps in sign-off after its second ECO round (S-E8h) and +5.9 ps on the flow's extraction after the third (E8e3); E9 routed +1.1 ps on the flow's extraction; E10 +1.5 ps at FF finished on the flow's extraction, +5.9 ps at FF in sign-off (S-E10b) | sign-off on E6, S-E8h, E8e3, E9r, E10f, S-E10b | met |
 | Engine hold buffers | (utilization target) | 11,798 in the first pass, 6,515 in E8 finished, 5,338 in E9 through global route (3,982 at the tree), 6,316 in E10 through global route as in E8 | E6, E8f, E9g, E10g | improved |
@@ -63,9 +63,9 @@ Where the top's detailed router left its 5,133 markers in run T4r (`make top-mar
 
 ## Status
 
-The RTL was frozen at commit 6ecf801. Since then it changed three times, each time with a report as its reason: the engine's lifting lane is 25 bits wide (a29215d, a failing test, runs/engine_lane_width.rst), each ingress port keeps 16 copies of its release_half register, one per 16-bit slice of the staging word (a77e2b5, the worst path of the top's global route T6bg), and the staging arbiter keeps 16 copies of grant_write_port, one per 16-bit slice of the write data select (baa1273, 54 of the 66 failing endpoints of the top's global-route trial T7g).
+The RTL was frozen at commit 6ecf801. Since then it changed four times, each time with a report as its reason: the engine's lifting lane is 25 bits wide (a29215d, a failing test, runs/engine_lane_width.rst), each ingress port keeps 16 copies of its release_half register, one per 16-bit slice of the staging word (a77e2b5, the worst path of the top's global route T6bg), and the staging arbiter keeps 16 copies of grant_write_port, one per 16-bit slice of the write data select (baa1273, 54 of the 66 failing endpoints of the top's global-route trial T7g). The egress merge drops, after an egress reset, only the rest of the stripes that it had begun, and counts up to three stripes ahead per engine for TLAST (3a0244f, three failing testbench runs, runs/egress_merge.rst). No layout has been built from this RTL yet: the top's passes so far, and the fifth pass's trials, used the merge before 3a0244f.
 
-Closed: the specification (doc/), the bit-true reference model with its error bound, the staging protocol model check, the full-size RTL with all 49 SRAMs, the self-checking testbench with its throughput figure, coverage and mutants, the four-state reset check on the RTL, on the engine's synthesized and finished E7 and E8f netlists and on the top's synthesized TP1 netlist (scripts/reset_xcheck.sh, which runs a netlist from power-up 0 and from 1, doc/xcheck.rst), the review cases of doc/design_review.rst, scan inserted and stitched by the placement flow at both levels, the proof that the scan inputs reach only scan multiplexers (make scan-inputs), constraints for both modes at both levels, a complete first back-end pass at both levels with a sign-off report each, flat timing on the first pass, CI, the ECO revision's specification, model, RTL patch and tests, and the hand-off target with doc/integration.rst.
+Closed: the specification (doc/), the bit-true reference model with its error study, the staging protocol model check, the full-size RTL with all 49 SRAMs, the self-checking testbench with its throughput figure, coverage and mutants, the four-state reset check on the RTL, on the engine's synthesized and finished E7 and E8f netlists and on the top's synthesized TP1 netlist (scripts/reset_xcheck.sh, which runs a netlist from power-up 0 and from 1, doc/xcheck.rst), the review cases of doc/design_review.rst, scan inserted and stitched by the placement flow at both levels, the proof that the scan inputs reach only scan multiplexers (make scan-inputs), constraints for both modes at both levels, a complete first back-end pass at both levels with a sign-off report each, flat timing on the first pass, CI, the ECO revision's specification, model, RTL patch and tests, and the hand-off target with doc/integration.rst.
 
 Done in the second pass:
 
@@ -81,6 +81,8 @@ Done in the second pass:
 - The top's tree stage keeps every register clocked (a checked move, and a stop on any unclocked register pin), balances its columns one by one against a fixed target, and stands each memory's clock buffer beside its tap driver; its global route balances the columns and engines again on the route's parasitics before the port budgets' reference register is picked, and trims hold cells on failing setup paths (T11c, T11g).
 - The top's hold trim gives each hold cell on a failing setup path the size and threshold voltage (BUFx2 or HB1 to HB4, L, R or SL) that leaves the most setup slack with hold kept, in up to three rounds on a renewed estimate. The super-low-threshold cells lose less delay from SS to FF: on the same tree the ingress ports' worst path went from -55.7 to -28.4 ps and setup TNS at global route from -1,087 to -370 ps (S1, S2, S4).
 - The reference model's 459 LSB on a 1024 x 32 six-level frame came from its step table, now fixed in the model and doc/interface.rst (tests/cases/one_sample).
+- The egress merge no longer drops a stripe that it had not begun when an egress reset came, and counts TLAST right when an engine ends two stripes ahead of the current window. Three testbench runs in an extra bench of both top configurations fail on the earlier merge and pass now (runs/egress_merge.rst, F-M1).
+- The ECO revision's stalled run decodes worst_level6, as the base's does, and `make eco-macros` (scripts/check_macro_places.tcl) holds the four engines and 49 SRAMs of the ECO's layout where the base has them. The configuration's fault moved_macro shows it failing on a moved macro at each ECO sign-off run, and it was seen to fail once on a moved state memory of the quick engine placement (doc/signoff.rst, Failure examples).
 
 Open, each with its reason in signoff/pending:
 
@@ -97,7 +99,7 @@ Known weaknesses:
 - Why the bank row gaps alone made the placement at density 0.55 grow its wirelength by 36% in global placement's last iterations (G1) was not found; the placement at 0.55 is very sensitive to its start.
 - In the top's ECO round the legalization moved one cell by 158.6 um (T13e1), and the retries of a routing pass reroute held nets at the markers, among them clock leaves of the ingress columns (T13e2). Neither effect was traced or measured.
 - Isolated full-amplitude band impulses saturate some stored fields.
-- The egress-reset drop rule is per engine, so an engine already in the next window loses that window's stripe.
+- The merge counts up to three stripes ahead for each engine and keeps loss marks for three windows. That engines never get further apart rests on the argument in the specification (Egress merge), which assumes a lane holds fewer than 49 pairs of a job after the job's last read. This is not proved, and only the testbench's skew check at the egress port watches it.
 - The out_of_order run delays level-1 stripes only while coarse levels are also delayed for part of the run.
 - Four mutants survive, one of the 30 drawn and three of the 20 in control logic, and none changes anything the ports can show.
 - The sign-off testbench is at its limit of twelve runs. The one_sample case therefore runs only in the model check and in hand runs of the testbench, and the worst_level6 case takes the stalled run in place of k4_edge.
@@ -116,7 +118,7 @@ CI runs this command from the repository root:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on the top, and beside it a quick placement of the engine (global placement without timing, scan stitching, design-rule repair and legalization, in build/ci_flow), the floorplan and scan check on it, and `signoff run --early` on the placed engine and on the synthesized top. The quick placement holds the constraints, floorplan and chains to their targets; timing at placement comes from the full stage, `make engine-place`. A clean clone of commit fa26e5b, with the write-select copies, passed .ci/run in 19 minutes (run CI7), with an empty HOME, while the engine's ECO routing shared the machine; a clone of a77e2b5 passed in 23 minutes before (CI6). An earlier clone failed it twice, once when the out-of-memory handler stopped the mutants' proofs beside the 36 GB router, and once on sign-off's constraint check, which wants a driver on every engine input (fixed in efd2762). Other targets: `make bench`, `make model` (the Murphi models, outside CI), `make xcheck` (the four-state reset check), `make cases` (regenerates tests/cases/ from the model), `make engine-place`, `make top-place`, the back-end stages (`make engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-final`, `engine-views`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`; the ECO stages read parasitics from an extraction stage of their own, or a sign-off run's that `IDWT_ECO_PARASITICS` names, and `IDWT_ECO_REPAIR=0` passes a routed level on unchanged), `make signoff`, which builds both levels to GDS and runs the sign-off and the project's own checks (doc/signoff.rst), `make handoff` and `make handoff-eco` (the hand-off views of each revision, doc/integration.rst), `make eco-rtl`, `eco-arbiter`, `eco-bench` and `eco-function` (the ECO revision's patched RTL, its arbiter testbench, which must fail on the base RTL with `ECO_ARBITER_RTL=rtl`, and its sign-off function checks), `make unit-sizes` (the size table of the specification) and `make top-markers` (the routing marker map).
+It runs `signoff run --only lock,design,bench,coverage,mutants` on the top, and beside it a quick placement of the engine (global placement without timing, scan stitching, design-rule repair and legalization, in build/ci_flow), the floorplan and scan check on it, and `signoff run --early` on the placed engine and on the synthesized top. The quick placement holds the constraints, floorplan and chains to their targets; timing at placement comes from the full stage, `make engine-place`. A clean clone of commit fa26e5b, with the write-select copies, passed .ci/run in 19 minutes (run CI7), with an empty HOME, while the engine's ECO routing shared the machine; a clone of a77e2b5 passed in 23 minutes before (CI6). An earlier clone failed it twice, once when the out-of-memory handler stopped the mutants' proofs beside the 36 GB router, and once on sign-off's constraint check, which wants a driver on every engine input (fixed in efd2762). Other targets: `make bench`, `make model` (the Murphi models, outside CI), `make xcheck` (the four-state reset check), `make cases` (regenerates tests/cases/ from the model), `make engine-place`, `make top-place`, the back-end stages (`make engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-final`, `engine-views`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`; the ECO stages read parasitics from an extraction stage of their own, or a sign-off run's that `IDWT_ECO_PARASITICS` names, and `IDWT_ECO_REPAIR=0` passes a routed level on unchanged), `make signoff`, which builds both levels to GDS and runs the sign-off and the project's own checks (doc/signoff.rst), `make handoff` and `make handoff-eco` (the hand-off views of each revision, doc/integration.rst), `make eco-rtl`, `eco-arbiter`, `eco-bench` and `eco-function` (the ECO revision's patched RTL, its arbiter testbench, which must fail on the base RTL with `ECO_ARBITER_RTL=rtl`, and its sign-off function checks), `make eco-macros` (the ECO layout's engines and SRAMs against the base's), `make unit-sizes` (the size table of the specification) and `make top-markers` (the routing marker map).
 
 ## Layout of the repository
 
