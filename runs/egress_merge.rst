@@ -32,7 +32,7 @@ Three runs of the top-level testbench were added, one for each case (tests/cases
 
 The "before" column comes from a build of the same bench with the earlier merge file in place of the new one (Verilator, as the sign-off command builds it). The "after" figures are from the same build with the new merge. On a copy of the RTL with eco/write_age.patch applied, the three runs pass too.
 
-With the new merge, ``signoff run signoff/ijiraq_idwt.toml --only lock,design,bench,coverage,mutants`` (run F-M1, 14 minutes at 12 jobs) passes: the twelve design runs pass, coverage is 98.4% of lines and 97.4% of branches by the design's runs alone, and the mutants are caught 29 of 30 and 17 of 20, with the four survivors listed in the README. One mutant fell in the merge (``u_merge.engine[1]`` stuck at 0 in the window offset) and was caught by frame_order. The three extra runs pass in the coverage and mutant builds. The workload figure stays at 881. The synthesized merge grows from 703 to 933 cells and from 116 to 125 flops (doc/unit_sizes.rst, from the quick flow's synthesis on this RTL).
+With the new merge, ``signoff run signoff/ijiraq_idwt.toml --only lock,design,bench,coverage,mutants`` (run F-M1, 14 minutes at 12 jobs) passes: the twelve design runs pass, coverage is 98.4% of lines and 97.4% of branches by the design's runs alone, and the mutants are caught 29 of 30 and 17 of 20, with the four survivors listed in the README. One mutant fell in the merge (``u_merge.engine[1]`` stuck at 0 in the window offset) and was caught by frame_order. The three extra runs pass in the coverage and mutant builds. The workload figure stays at 881. The same checks on the ECO revision's configuration (run F-M2, 14 minutes), whose stalled run now decodes worst_level6 as the base's does, pass with the same figures and survivors. The synthesized merge grows from 703 to 933 cells and from 116 to 125 flops (doc/unit_sizes.rst, from the quick flow's synthesis on this RTL).
 
 What was not checked
 --------------------

@@ -137,3 +137,4 @@ G2bg,2026-12-23,ab24a3a scripts on G2b in a trial folder,ijiraq_idwt,"trial: glo
 G2b2,2026-12-23,9b38803 scripts on G2b in a trial folder,ijiraq_idwt,"trial: global route with branch hold cells, balance, repair and trim",-19.6,-80.0,-4.0,0,,,114665,"the global-route stage's branch step added 104+7+7 = 118 cells after its hold rounds; hold at FF -19.1 to -4.0 ps (TNS -1,518 to -29.2 ps) and at SS -16.6 to +9.7 ps against G2bg; no ingress port register is left among the failing endpoints at either check; setup -19.6 ps (TNS -80 ps) on the scan input of u_trunk_high/stg_data[189], then u_arbiter candidate_group at -7.8 ps; hold misses left on four u_merge fifo_data bits (-3.0 to -4.0 ps); 952 hold buffers, wirelength 2.25 m, no overflow",21.8,5.8
 T13e2,2026-12-23,1f4cbe7 scripts (router cap 12) on T13r,ijiraq_idwt,"timing ECO round, second try (running at landing)",0.3,0.0,-17.2,,,,,"same repair as T13e1 (deterministic: 2,607 cells, 4,950 nets); routing pass 1 (2,476 nets) at 12 router iterations: 13 shorts after 75 min (58 held nets at them, some ingress column clock leaves), 5 after its second try (26 held nets), 0 after its third (59 min, beside trials); pass 2 (2,271 nets) started at 08:48 UTC, its first try left 21 markers after 67 min (32.7 GB, 123 held nets at them), and its second try was running at the session end, so no database was written; figures are the repair estimate on changed nets",212,28.1
 F-M1,2026-12-23,"new egress merge and testbench (uncommitted, on b374274)",ijiraq_idwt,"function checks (signoff --only lock,design,bench,coverage,mutants, 12 jobs)",,,,,,,,bench 16 of 16 (881 pixels per 1000 cycles); coverage 98.4% of lines and 97.4% of branches by the design's runs alone; mutants 29 of 30 and 17 of 20 (same four survivors); the three extra merge runs pass in the coverage and mutant builds; runs/egress_merge.rst,13.8,
+F-M2,2026-12-23,ccbaae9 (ECO revision: write_age.patch on this RTL),ijiraq_idwt-eco,"function checks (signoff --only lock,design,bench,coverage,mutants, 12 jobs)",,,,,,,,bench 16 of 16 with the stalled run on worst_level6 (881 pixels per 1000 cycles); coverage 98.4% of lines and 97.4% of branches; mutants 29 of 30 and 17 of 20 (the same four survivors as F-M1); the three extra merge runs pass in the coverage and mutant builds,14.0,

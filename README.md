@@ -24,7 +24,7 @@ Each figure names its run, and runs/runs.csv gives the commit, run time and peak
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, 4K interior window, six levels | at least 802 pixels per 1000 core cycles over a whole window, from its first ingress transfer to the beat that completes it | 881 over lines 64 to 191 of the workload case, on the base RTL and on the ECO's; over a few block rows early in a window the rate depends on the arrival and can fall to about 770, so the short interval's figure holds for the workload case's arrival only; no whole-window figure is measured here | testbench workload in F-M1; ECO revision's bench run eco_function | met on the workload interval; whole window not measured |
+| Throughput, 4K interior window, six levels | at least 802 pixels per 1000 core cycles over a whole window, from its first ingress transfer to the beat that completes it | 881 over lines 64 to 191 of the workload case, on the base RTL and on the ECO's; over a few block rows early in a window the rate depends on the arrival and can fall to about 770, so the short interval's figure holds for the workload case's arrival only; no whole-window figure is measured here | testbench workload in F-M1 (base) and F-M2 (ECO revision) | met on the workload interval; whole window not measured |
 | Testbench | every run passes | 16 of 16 items at the top, 15 of 15 in the engine, with the 25-bit lane; the three extra merge runs pass in the coverage and mutant builds, but the command does not run them on netlists | F-M1 (top, RTL of 3a0244f); sign-off bench run bench_engine on the RTL of a29215d (runs/engine_lane_width.rst) | met |
 | Coverage | 90% of lines and branches | 98.4% of lines, 97.4% of branches by the design's own runs | F-M1 | met |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 17 of 20 | F-M1 | met |
