@@ -872,12 +872,12 @@ Verification
      - all 12 runs pass with the same pixels as the base. The workload gives 881 pixels per 1,000 core_clk cycles in both revisions
    * - Coverage and mutants on the ECO revision
      - ``make eco-function``
-     - 98.2% of lines and 97.2% of branches, with no line of the arbiter uncovered. 29 of 30 mutants and 17 of 20 in control logic caught. None of the four survivors lies in the arbiter, and none of the drawn mutants lies in the rule's lines
+     - 98.4% of lines and 97.4% of branches (run F-M2, with the merge of commit 3a0244f). 29 of 30 mutants and 17 of 20 in control logic caught. None of the four survivors lies in the arbiter, and none of the drawn mutants lies in the rule's lines
    * - Four-state reset check on the ECO revision
      - ``scripts/reset_xcheck.sh --rtl build/eco/rtl``
      - passes at both levels
 
-The top-level testbench cannot see the rule itself, because the rule changes only timing. A probe build of the ECO revision, which is not kept, counted 51 cycles in which the rule held a present read, in 10 of the 12 runs and twice in the workload, and 7 runs end in a different cycle than on the base. A mutant in the rule's lines would therefore survive the top-level testbench. The arbiter bench catches each of six changes that were tried on the patched arbiter: the age compared with two, the age never counting, the age loaded with one, the age kept from one candidate to the next, the hold applied to every bank, and the hold joined to the presence hold by AND instead of OR.
+The top-level testbench cannot see the rule itself, because the rule changes only timing. A probe build of the ECO revision, which is not kept, counted 51 cycles in which the rule held a present read, in 10 of the 12 runs and twice in the workload, and 7 runs end in a different cycle than on the base. A mutant in the rule's lines would therefore survive the top-level testbench. Another probe build, also not kept, counted the longest run of cycles with TREADY low while a port was in an admitted stripe, over the twelve runs and the three merge runs: 13 cycles in the ECO revision, within its bound of 15, and 32 cycles in the base revision. The arbiter bench catches each of six changes that were tried on the patched arbiter: the age compared with two, the age never counting, the age loaded with one, the age kept from one candidate to the next, the hold applied to every bank, and the hold joined to the presence hold by AND instead of OR.
 
 Layout
 ~~~~~~
