@@ -39,4 +39,4 @@ What was not checked
 
 * The command's bench and gatesim checks run only the twelve runs of design.json, so the three extra runs are not simulated on netlists. At a release they do not count for coverage and mutants either.
 * The bench's paths for a stripe lost whole and for a stripe settled by an idle egress were reached only in trial runs that reset just as the first pairs entered the FIFO. No sign-off run reaches them.
-* The bound of three stripes ahead rests on the argument in the specification (Egress merge) and is not proved. The bench's skew check watches it in every run, and tlast_skew reaches a skew of two. With random stalls alone, about one seed in six reached a skew of two, which is why the run stalls the egress once per window. Thirty trial runs of the bench on two cases that were generated for the trial and not kept tried to drive the skew further: a 31-line four-level frame followed by two one-line three-level frames, twice, and a 64-line six-level frame followed by three one-line one-level frames, all one window wide with each stripe on its lowest engine's port, under the tlast_skew stalls, under 10% ready with stalls of up to 3,000 cycles, and under the long stalls of the backpressure run, six or three seeds each. No engine ended more than two stripes ahead of the oldest open window, and every run passed.
+* The bound of three stripes ahead rests on the argument in the specification (Egress merge) and is not proved. The bench's skew check watches it in every run, and tlast_skew reaches a skew of two. With random stalls alone, about one seed in six reached a skew of two, which is why the run stalls the egress once per window. Twenty-four trial runs of the bench on two cases that were generated for the trial and not kept tried to drive the skew further: a 31-line four-level frame followed by two one-line three-level frames, twice, and a 64-line six-level frame followed by three one-line one-level frames, all one window wide with each stripe on its lowest engine's port, under the tlast_skew stalls, under 10% ready with stalls of up to 3,000 cycles, and under the long stalls of the backpressure run, six or three seeds each. No engine ended more than two stripes ahead of the oldest open window, and every run passed.
