@@ -18,7 +18,8 @@ The engine partition idwt_engine is signed off: its sign-off run S-E10b on the f
 * The top's tree and global route on the signed-off engine's views (T10 and T11, runs/ijiraq_idwt_route.rst, commits 1cd5587 to 3fc5812): the tree keeps its columns within 10 ps of each other through repair once the memories' clock buffers stand beside their tap drivers (T11c), and the global route balances the columns and engines again on its own parasitics and trims hold buffers on failing setup paths (T11g: setup -77.2 ps, TNS -621 ps, hold -1.8 ps at FF). T11g's database is in detailed routing (T11r).
 * The rebuild from an empty build folder on a replaced machine (ninth session, commit 6a0f9b1, runs/ijiraq_idwt_route.rst, third pass): the engine E11 repeats E10 exactly through synthesis, placement, tree and global route, routed with no marker in 90 minutes (E11r), and its ECO rounds, finish and views give E10f's figures again (E11e to E11f: +2.2 ps setup, +1.5 ps hold at FF, 110,557 cells, 52.3% utilization, views at 346.4 ps insertion at SS); the whole engine chain took 5 h 11 min. Its own sign-off run S-E11 (tenth session, commit e8a2d2c, 55 minutes at 10 jobs) ends SIGNOFF PASS with every figure equal to S-E10b's. The top's placement T12 repeats T8 exactly. Top trials S1 to S5 ran the tree and global route on engine views written from E11's unrouted stages (make engine-trial-views) and changed the hold trim to choose each hold cell's threshold voltage as well as its size (commits aaa410d and 066e94d).
 * The top on E11f's final views (tenth session, commit e8a2d2c, runs/ijiraq_idwt_route.rst, fourth pass): the tree T13c repeats T11c exactly, and the global route with the hold trim in rounds ends at -27.8 ps setup (TNS -309 ps) and -1.8 ps hold at FF with no overflow (T13g), against -77.2 ps in T11g. T13g's database was then routed (T13r, 12 markers).
-* The eleventh session (commits e8ef101 and ab24a3a, runs/ijiraq_idwt_route.rst, end of the fourth pass and the fifth pass): a probe of where the routed top loses against global route (RG), the ECO round on T13r (T13e1, T13e2, still routing at the time of writing), and trials of the fifth pass's floorplan with gaps between the bank rows (G1, F1, G2) and of the branch hold cells in the tree and global-route stages (G2b, G2b2).
+* The eleventh session (commits e8ef101 and ab24a3a, runs/ijiraq_idwt_route.rst, end of the fourth pass and the fifth pass): a probe of where the routed top loses against global route (RG), the ECO round on T13r (T13e1, T13e2, which wrote no database), and trials of the fifth pass's floorplan with gaps between the bank rows (G1, F1, G2) and of the branch hold cells in the tree and global-route stages (G2b, G2b2).
+* The twelfth session (commits b374274 to 3a0244f, runs/egress_merge.rst): the egress merge's repair with three testbench runs, and the function checks of both revisions on it (F-M1, F-M2). The machine had been replaced, so no database of the earlier passes survives; no layout figure here comes from this RTL.
 
 Each figure names its run, and runs/runs.csv gives the commit, run time and peak memory of each run. Timing is at SS (0.63 V, 100 C) with 5% derates and 28 ps setup uncertainty, and hold at FF with 8 ps. Figures before extraction rest on estimated parasitics, and every figure rests on the memories' typical views.
 
@@ -87,6 +88,7 @@ Done in the second pass:
 Open, each with its reason in signoff/pending:
 
 - The top's fourth pass is routed on the final engine views (T13r, from T13g, 326 minutes at 8 threads, 37.3 GB) and left 12 markers: M4 spacing at rd_out[0] of the upper bank wherever two staging banks abut vertically, since that pin lies 0.048 um above the bank's lower edge. The crossing channel's markers are all gone. On the routed extraction setup is -81.6 ps (TNS -1,134 ps) and hold -23.1 ps at FF. A probe (RG) shows that the ingress ports did not lose against global route (beat_valid -20.6 ps routed against -27.8 ps) and scan_out meets once routed; the loss is in nets that placement repair buffered on its estimate and whose routed wire is longer: u_presence's clear logic (an AO32x2 on 44.2 fF, -81.6 ps), u_merge's fifo_data select behind five BUFx2 in series (-52.2 ps) and the configuration broadcast into the engines (-49.0 ps). Its ECO round, with clock nets now left out of the far-load step, repairs 1,392 slew violations and estimates +0.3 ps setup and -17.2 ps hold at FF on its changed nets (T13e1), but routing its 4,950 changed nets takes about 75 minutes a pass at 8 threads and 28 GB, and the first pass left 13 and then 5 shorts against held wiring before its third try routed it clean; the round's second pass left 21 markers on its first try and was on its second at the session's end, so the round wrote no database (T13e2). Each ECO pass now stops after 12 router iterations. The finish and the top's sign-off have not run on this pass.
+- No database of the top or the engine exists: T13r, T13e2's partial work and the fifth pass's trial folders were lost with their machine before the twelfth session. A rebuild of the engine (E12) and the top's placement on the merge's new RTL (T14) were started from commit ccbaae9 in that session.
 - The fifth pass is prepared but not routed (runs/ijiraq_idwt_route.rst, fifth pass). The floorplan leaves 2.16 um between the abutting bank rows (commit e8ef101), which removes the cause of T13r's 12 markers. At the old placement density of 0.55 that floorplan placed badly (G1: HPWL +21%, 3.08 m at the congestion estimate), as did the other remedy, flipping the upper bank rows (F1). At a density of 0.45 it placed to 1.82 m of HPWL and 2.25 m at global route with no overflow (G2), and global route has one failing setup endpoint (-19.5 ps; T13g -309 ps TNS), but hold repair stops short on the ingress port registers (-25.6 ps at FF), because their input buffers' nets feed both short paths and setup-critical ones. The tree stage now puts a delay cell on one branch of such a path, at the pin with the most setup slack (flow/scripts/hold_branch.tcl): in trial G2b it added 217 cells and took hold at FF from -30.3 ps (TNS -4,155 ps) to -11.8 ps (TNS -36 ps) at the tree, with setup -11.7 ps (TNS -132 ps) on the branch cells' own beat_data and accepted paths after legalization. At the tree the eight ingress ready registers still miss hold by 1 to 12 ps, and global route without a branch step of its own opened hold again (G2bg, -19.1 ps at FF). With the step in the global-route stage too (G2b2), global route ends at -19.6 ps setup (TNS -80 ps, on one scan input and three arbiter registers) and -4.0 ps hold at FF (TNS -29 ps, on four u_merge bits), with no ingress port register among the failing endpoints: the best global route of the top so far, not yet routed in detail. A register at each ingress pin (an RTL change) stays the fix at the cause if the routed window closes again. The committed flow now places the top at a density of 0.45 on the floorplan with gaps, as G2 did.
 - The top's routing markers in the crossing channel, slew repair after routing, IR drop with the M6 and M7 straps, and flat timing wait for the top's second pass.
 - `make signoff` from a clean checkout does not fit in six hours on this machine. The engine chain alone reached its ECO rounds 4 hours 8 minutes after synthesis began in E9, and 3 hours 20 minutes in E11 (synthesis and placement 42 min, tree 43, global route 24, detailed route 90), which reached its views 5 hours 11 minutes after synthesis began, and E10 took 1 hour 44 minutes from its second ECO round to the end of its sign-off run. The target now places the top beside the engine's back end and signs the engine off beside the top's tree and global route, which hides about 1 hour 45 minutes on E9's times, but it has not been run end to end.
