@@ -103,6 +103,7 @@ Known weaknesses:
 - Isolated full-amplitude band impulses saturate some stored fields.
 - The merge counts up to three stripes ahead for each engine and keeps loss marks for three windows. That engines never get further apart rests on the argument in the specification (Egress merge), which assumes a lane holds fewer than 49 pairs of a job after the job's last read. This is not proved, and only the testbench's skew check at the egress port watches it.
 - The out_of_order run delays level-1 stripes only while coarse levels are also delayed for part of the run.
+- The testbench's egress-reset model decides which windows had reached the ingress by matching stripe headers to frames through the configuration packets taken so far. That is exact for the one-frame cases of the egress-reset runs and only approximate over several frames. Its branches for a stripe lost whole, and for one settled by a quiet egress, are reached only in trial runs, not in a sign-off run (runs/egress_merge.rst).
 - Four mutants survive, one of the 30 drawn and three of the 20 in control logic, and none changes anything the ports can show.
 - The sign-off testbench is at its limit of twelve runs. The one_sample case therefore runs only in the model check and in hand runs of the testbench, and the worst_level6 case takes the stalled run in place of k4_edge.
 - The ECO's write-age rule changes only timing, so the top-level testbench cannot see a mutant in its lines. Its own arbiter bench catches them (eco/write_age_tb.sv).
