@@ -8,6 +8,7 @@ SIGNOFF_CORES ?= 4
 .PHONY: signoff project-checks design-check flat-timing scan-check bump-sources engine-congestion top-markers unit-sizes
 .PHONY: xcheck xcheck-netlist scan-inputs
 .PHONY: eco-rtl eco-arbiter eco-bench eco-function eco-synth eco-layout eco-macros handoff handoff-eco
+.PHONY: window-rate
 
 all: ci
 
@@ -26,6 +27,48 @@ model:
 # Run the testbench through sign-off
 bench:
 	$(SIGNOFF) run signoff/ijiraq_idwt.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
+
+# Rate over a whole 4K window (outside CI)
+# The case of one interior window of a six-level 4K frame is about 20 MB,
+# so it is written under build/ for each port that takes the first stripe.
+# The bench is built as sign-off builds it, and each run must reach the
+# specification's rate.
+WINDOW_BUILD := build/window_rate
+WINDOW_PORTS := 0 1 2 3
+WINDOW_CORES ?= 3
+WINDOW_BENCH := $(WINDOW_BUILD)/obj/bench
+WINDOW_CASES := $(foreach port,$(WINDOW_PORTS),$(WINDOW_BUILD)/port$(port)/k4_window/expect.hex)
+WINDOW_MODELS := sim/fakeram7_256x256.v sim/fakeram7_64x28.v sim/fakeram_256x64.v sim/ICGx1_ASAP7_75t_R.v
+WINDOW_RTL := $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/engine/*.v)) $(sort $(wildcard rtl/top/*.v))
+
+window-rate: $(WINDOW_BENCH) $(WINDOW_CASES)
+	@failed=""; \
+	for port in $(WINDOW_PORTS); do \
+	  log=$(WINDOW_BUILD)/port$$port.log; \
+	  echo "window-rate: first stripe on port $$port, log in $$log"; \
+	  start=$$(date +%s); \
+	  $(WINDOW_BENCH) +verilator+seed+1 +test=window +case=$(WINDOW_BUILD)/port$$port/k4_window \
+	    +max_cycles=2000000 +period_ns=0.943 | tee $$log | grep --line-buffered -E "^(window|progress|ERROR|BENCH)"; \
+	  figure=$$(sed -n "s/^FIGURE window_pixels_per_kcycle //p" $$log); \
+	  echo "window-rate: port $$port: $${figure:-no} pixels per 1000 core_clk cycles in $$(( $$(date +%s) - start )) s"; \
+	  if ! grep -qx "BENCH PASS" $$log || grep -q "BENCH FAIL" $$log; then failed="$$failed $$port"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "window-rate: failed with the first stripe on port$$failed"; exit 1; fi; \
+	echo "window-rate: every starting port reaches the rate"
+
+$(WINDOW_BUILD)/port%/k4_window/expect.hex: $(addprefix model/,gen_cases.py idwt_model.py frames.py reference97.py storage_range.py)
+	python3 model/gen_cases.py --case k4_window --first-port $* --out $(WINDOW_BUILD)/port$*
+
+# The bench build follows sign-off's, with the project's own cell and SRAM models
+$(WINDOW_BENCH): tb/ijiraq_idwt_tb.sv $(WINDOW_MODELS) $(WINDOW_RTL)
+	mkdir -p $(WINDOW_BUILD)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(WINDOW_BUILD)/obj --cc --main --exe \
+	  --prefix Vbench --top-module ijiraq_idwt_tb -o bench --x-initial unique --x-assign unique --output-groups 4 \
+	  --output-split-cfuncs 1000 -Itb -Irtl/common -Irtl/engine -Irtl/top -I. $(WINDOW_MODELS) $(WINDOW_RTL) \
+	  tb/ijiraq_idwt_tb.sv > $(WINDOW_BUILD)/build.log 2>&1 || (tail -20 $(WINDOW_BUILD)/build.log; false)
+	$(MAKE) -s -C $(WINDOW_BUILD)/obj -f Vbench.mk -j $(WINDOW_CORES) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+	  > $(WINDOW_BUILD)/compile.log 2>&1 || (tail -20 $(WINDOW_BUILD)/compile.log; false)
 
 # Check the function: lock, design description, testbench, coverage and mutants
 function:

@@ -546,7 +546,7 @@ An engine delivers 64 x 2160 = 138,240 pixels in 544,320 cycles, which is 0.254 
 
 The engines' rate is 27% above the need and 9% below the egress limit, so the egress port keeps up with the engines while m_axis_tready is high. The figure leaves out the pipeline fill at each job change. A fill of one band column (32 cycles) on every job would lower it to 0.985. The staging bus carries at most 35,937 reads per engine in such a window, nine quads per quad column and three more per quad column of level L for LL, which occupies 26% of its cycles.
 
-The rate must be at least 802 pixels per 1,000 core_clk cycles over a whole 4K interior window with six levels, from its first ingress transfer to the beat that completes the window. Over a few block rows early in a window it depends on the arrival and can fall to about 770, so the figure of the workload's shorter interval (lines 64 to 191) holds for the arrival of its own case only. The testbench's workload run measures that interval and prints the result as ``FIGURE pixels_per_kcycle N``, the pixels sent per 1,000 core_clk cycles.
+The rate must be at least 802 pixels per 1,000 core_clk cycles over a whole 4K interior window with six levels, from its first ingress transfer to the beat that completes the window. Over a few block rows early in a window it depends on the arrival and can fall to about 770, so the figure of the workload's shorter interval (lines 64 to 191) holds for the arrival of its own case only. The testbench's workload run measures that interval and prints the result as ``FIGURE pixels_per_kcycle N``, the pixels sent per 1,000 core_clk cycles. ``make window-rate`` measures the whole window, once for each port that takes the first stripe, and fails below 802. It gives 956 to 972 (runs/throughput_window.rst).
 
 Size
 ----

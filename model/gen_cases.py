@@ -105,6 +105,13 @@ CASES = {
                    Frame(2, 6, 0, 256, 2, 0, seed=22, deal_by_engine=True)],
 }
 
+# Cases written only when --case names them, to a folder outside tests/cases,
+# because they are too large to commit
+REQUESTED_CASES = {
+    # One whole interior window of a 4K six-level frame, for the window rate
+    "k4_window": [Frame(1, 6, 0, 4096, 2160, 7, windows=[7])],
+}
+
 _analysis_cache = {}
 
 
@@ -254,7 +261,7 @@ def write_lines(path, lines, end):
         handle.write(end + "\n")
 
 
-def deal(name, frame, order, reader, rng):
+def deal(name, frame, order, reader, rng, first_port):
     if frame.deal_by_engine:
         return [reader[key] for key in order]
     if name == "out_of_order" and frame.level1_port is not None:
@@ -263,7 +270,7 @@ def deal(name, frame, order, reader, rng):
     if name == "out_of_order":
         return [rng.randrange(PORTS) for _ in range(len(order))]
     if frame.stripe_ports is None:
-        return [i % PORTS for i in range(len(order))]
+        return [(first_port + i) % PORTS for i in range(len(order))]
 
     # Send the held block column to its own port and deal the rest in turn
     ports = []
@@ -278,7 +285,7 @@ def deal(name, frame, order, reader, rng):
     return ports
 
 
-def build_case(name, directory, engine_directory=None):
+def build_case(name, directory, engine_directory=None, first_port=0):
     log("case %s" % name)
     started = time.time()
     ports = [[] for _ in range(PORTS)]
@@ -286,7 +293,7 @@ def build_case(name, directory, engine_directory=None):
     engines = {engine: ([], []) for engine in range(4)}
     comments = []
     rng = random.Random(7)
-    for index, frame in enumerate(CASES[name]):
+    for index, frame in enumerate(CASES[name] if name in CASES else REQUESTED_CASES[name]):
         geometry = frame.geometry
         comments.append("// frame %d levels %d discard %d width %d height %d first_window %d"
                         % (frame.number, geometry.levels, geometry.discard, geometry.width // 256,
@@ -310,7 +317,7 @@ def build_case(name, directory, engine_directory=None):
             if not any(key[1:] == stop for key in order):
                 raise ValueError("frame %d has no stripe %s to pause at" % (frame.number, stop))
         window_paused = set()
-        for key, port in zip(order, deal(name, frame, order, reader, rng)):
+        for key, port in zip(order, deal(name, frame, order, reader, rng, first_port)):
             pause = key[1:] in paused
             if frame.paused_window is not None and key[0] >= frame.paused_window and port not in window_paused:
                 window_paused.add(port)
@@ -348,18 +355,26 @@ def build_case(name, directory, engine_directory=None):
 
 def main():
     parser = argparse.ArgumentParser(description="write the test cases of tests/cases")
-    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
-    parser.add_argument("--case", action="append", choices=sorted(CASES), help="case to write (default all)")
+    parser.add_argument("--out", help="folder of the case folders (default tests/cases)")
+    parser.add_argument("--case", action="append", choices=sorted(CASES) + sorted(REQUESTED_CASES),
+                        help="case to write (default all of tests/cases)")
+    parser.add_argument("--first-port", type=int, choices=range(PORTS), default=0,
+                        help="port that takes the first stripe where stripes are dealt in turn (default 0)")
     parser.add_argument("--engine-vectors", metavar="DIR", help="write the engine vectors of the case to DIR instead")
     args = parser.parse_args()
     names = args.case or list(CASES)
+    requested = [name for name in names if name in REQUESTED_CASES]
+    if requested and args.out is None and not args.engine_vectors:
+        parser.error("%s is kept out of tests/cases, so it needs --out" % ", ".join(requested))
+    if args.out is None:
+        args.out = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
     if args.engine_vectors:
         if len(names) != 1:
             parser.error("--engine-vectors needs exactly one --case")
         build_case(names[0], None, args.engine_vectors)
         return
     for name in names:
-        build_case(name, os.path.normpath(os.path.join(args.out, name)))
+        build_case(name, os.path.normpath(os.path.join(args.out, name)), first_port=args.first_port)
 
 
 if __name__ == "__main__":

@@ -4,8 +4,8 @@
 
 module ijiraq_idwt_tb;
 
-  localparam int PORT_DEPTH = 131072;
-  localparam int EXPECT_DEPTH = 131072;
+  localparam int PORT_DEPTH = 262144;
+  localparam int EXPECT_DEPTH = 524288;
   localparam int MAX_STRIPES = 256;
   localparam int MAX_WINDOWS = 128;
   localparam int ERROR_LIMIT = 8;
@@ -15,6 +15,7 @@ module ijiraq_idwt_tb;
   localparam real EGRESS_HALF_NS = 0.842;
   localparam real EGRESS_PHASE_NS = 0.613;
   localparam int WORKLOAD_GOAL = 802;
+  localparam int WINDOW_GOAL = 802;
   localparam int CORE_RESET_EDGES = 4;
   localparam int EGRESS_RESETS = 3;
   localparam int SETTLE_QUIET = 3000;
@@ -119,6 +120,7 @@ module ijiraq_idwt_tb;
   int skew_left;
   int skew_slot;
   bit workload;
+  bit window_rate;
   real core_period_ns;
   real core_high_ns;
   real core_low_ns;
@@ -231,6 +233,11 @@ module ijiraq_idwt_tb;
   longint measure_end_cycle;
   longint measure_end_beats;
   int line191_seen;
+
+  // Whole-window interval
+  longint window_start_cycle;
+  longint window_end_cycle;
+  longint window_end_beats;
 
   // Verdict
   int error_count;
@@ -403,6 +410,7 @@ module ijiraq_idwt_tb;
     end
     stall_mode = (stall_name == "rare") ? 3 : ((stall_name == "long") ? 2 : ((stall_name == "random") ? 1 : 0));
     workload = (test_name == "workload");
+    window_rate = (test_name == "window");
 
     if (core_period_ns < 0.1 || core_period_ns > 100.0) begin
       abort_run($sformatf("+period_ns=%f is out of range", core_period_ns));
@@ -418,6 +426,10 @@ module ijiraq_idwt_tb;
     end
     if (skew_stall > 0 && stall_mode != 3) begin
       abort_run("+skew_stall needs +stall=rare");
+      return;
+    end
+    if (window_rate && (gap_pct > 0 || stall_mode != 0 || hold_port >= 0)) begin
+      abort_run("+test=window runs the ports at one beat a cycle with m_axis_tready high, so it takes no +gap_pct, +stall, +ready_pct or +hold_port");
       return;
     end
     if (stall_min < 1 || stall_max < stall_min) begin
@@ -662,6 +674,9 @@ module ijiraq_idwt_tb;
     end
     note($sformatf("case loaded: ports %0d %0d %0d %0d beats, %0d expected beats in %0d stripes and %0d windows, %0d of them complete",
              port_count[0], port_count[1], port_count[2], port_count[3], expect_count, stripe_total, window_total, closing));
+    if (window_rate && (window_total != 1 || closing != 1)) begin
+      abort_run("+test=window needs a case of one complete window");
+    end
   endtask
 
   // Scoreboard
@@ -893,6 +908,14 @@ module ijiraq_idwt_tb;
           note($sformatf("workload: interval ends at core cycle %0d", core_cycle));
         end
       end
+    end
+
+    // Close the whole-window interval at the beat that completes the window
+    if (window_rate && epoch == 0 && expect_last && window_end_cycle < 0) begin
+      window_end_cycle = core_cycle;
+      window_end_beats = window_beats[slot];
+      note($sformatf("window: interval ends at core cycle %0d, %0d beats of the window transferred", core_cycle,
+               window_beats[slot]));
     end
   endtask
 
@@ -1137,6 +1160,14 @@ module ijiraq_idwt_tb;
         sent_total = sent_total + 1;
         core_activity = 1'b1;
         header = port_beat(port, sent_index[port]);
+
+        // Open the whole-window interval at the first transfer
+        if (window_rate && window_start_cycle < 0) begin
+          window_start_cycle = core_cycle;
+          note($sformatf("window: interval starts at core cycle %0d with the first ingress transfer, on port %0d", core_cycle,
+                   port));
+        end
+
         if (sent_index[port] % PACKET_BEATS == 0 && header[65]) begin
           configurations_taken = configurations_taken + 1;
           configuration_number = header[3:0];
@@ -1561,6 +1592,22 @@ module ijiraq_idwt_tb;
         end
       end
     end
+    if (window_rate) begin
+      if (window_start_cycle < 0 || window_end_cycle < 0) begin
+        report_error("the window case has no ingress transfer or no beat that completes its window");
+      end
+      else begin
+        cycles = window_end_cycle - window_start_cycle;
+        pixels = 2 * window_end_beats;
+        note($sformatf("window: %0d pixels in %0d core_clk cycles, from the first ingress transfer to the beat that completes the window",
+                 pixels, cycles));
+        $display("FIGURE window_pixels_per_kcycle %0d", (pixels * 1000) / cycles);
+        if ((pixels * 1000) / cycles < WINDOW_GOAL) begin
+          report_error($sformatf("the window gives %0d pixels per 1000 core_clk cycles, short of the %0d that the block must reach",
+                                 (pixels * 1000) / cycles, WINDOW_GOAL));
+        end
+      end
+    end
   endtask
 
   // Run
@@ -1634,6 +1681,9 @@ module ijiraq_idwt_tb;
     measure_end_cycle = -1;
     measure_end_beats = 0;
     line191_seen = 0;
+    window_start_cycle = -1;
+    window_end_cycle = -1;
+    window_end_beats = 0;
     error_count = 0;
     first_error = "";
     finished = 1'b0;

@@ -25,7 +25,7 @@ Each figure names its run, and runs/runs.csv gives the commit, run time and peak
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, 4K interior window, six levels | at least 802 pixels per 1000 core cycles over a whole window, from its first ingress transfer to the beat that completes it | 881 over lines 64 to 191 of the workload case, on the base RTL and on the ECO's; over a few block rows early in a window the rate depends on the arrival and can fall to about 770, so the short interval's figure holds for the workload case's arrival only; no whole-window figure is measured here | testbench workload in F-M1 (base) and F-M2 (ECO revision) | met on the workload interval; whole window not measured |
+| Throughput, 4K interior window, six levels | at least 802 pixels per 1000 core cycles over a whole window, from its first ingress transfer to the beat that completes it | 956 to 972 over a whole window, 956 with the first stripe on port 1 (`make window-rate`); 881 over lines 64 to 191 of the workload case, on the base RTL and on the ECO's, a figure that holds for that case's arrival only | WR1 (whole window, base RTL); testbench workload in F-M1 (base) and F-M2 (ECO revision) | met on the base RTL; the ECO revision measured on the workload interval only |
 | Testbench | every run passes | 16 of 16 items at the top, 15 of 15 in the engine, with the 25-bit lane; the three extra merge runs pass in the coverage and mutant builds, but the command does not run them on netlists | F-M1 (top, RTL of 3a0244f); sign-off bench run bench_engine on the RTL of a29215d (runs/engine_lane_width.rst) | met |
 | Coverage | 90% of lines and branches | 98.4% of lines, 97.4% of branches by the design's own runs | F-M1 | met |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 17 of 20 | F-M1 | met |
@@ -121,7 +121,7 @@ CI runs this command from the repository root:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on the top, and beside it a quick placement of the engine (global placement without timing, scan stitching, design-rule repair and legalization, in build/ci_flow), the floorplan and scan check on it, and `signoff run --early` on the placed engine and on the synthesized top. The quick placement holds the constraints, floorplan and chains to their targets; timing at placement comes from the full stage, `make engine-place`. A clean clone of commit 21a7959, with the new egress merge and its three extra testbench runs, passed .ci/run in 17 minutes (run CI8) with an empty HOME, beside an engine rebuild; a clone of fa26e5b passed in 19 minutes before (CI7); a clone of a77e2b5 passed in 23 minutes before (CI6). An earlier clone failed it twice, once when the out-of-memory handler stopped the mutants' proofs beside the 36 GB router, and once on sign-off's constraint check, which wants a driver on every engine input (fixed in efd2762). Other targets: `make bench`, `make model` (the Murphi models, outside CI), `make xcheck` (the four-state reset check), `make cases` (regenerates tests/cases/ from the model), `make engine-place`, `make top-place`, the back-end stages (`make engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-final`, `engine-views`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`; the ECO stages read parasitics from an extraction stage of their own, or a sign-off run's that `IDWT_ECO_PARASITICS` names, and `IDWT_ECO_REPAIR=0` passes a routed level on unchanged), `make signoff`, which builds both levels to GDS and runs the sign-off and the project's own checks (doc/signoff.rst), `make handoff` and `make handoff-eco` (the hand-off views of each revision, doc/integration.rst), `make eco-rtl`, `eco-arbiter`, `eco-bench` and `eco-function` (the ECO revision's patched RTL, its arbiter testbench, which must fail on the base RTL with `ECO_ARBITER_RTL=rtl`, and its sign-off function checks), `make eco-macros` (the ECO layout's engines and SRAMs against the base's), `make unit-sizes` (the size table of the specification) and `make top-markers` (the routing marker map).
+It runs `signoff run --only lock,design,bench,coverage,mutants` on the top, and beside it a quick placement of the engine (global placement without timing, scan stitching, design-rule repair and legalization, in build/ci_flow), the floorplan and scan check on it, and `signoff run --early` on the placed engine and on the synthesized top. The quick placement holds the constraints, floorplan and chains to their targets; timing at placement comes from the full stage, `make engine-place`. A clean clone of commit 21a7959, with the new egress merge and its three extra testbench runs, passed .ci/run in 17 minutes (run CI8) with an empty HOME, beside an engine rebuild; a clone of fa26e5b passed in 19 minutes before (CI7); a clone of a77e2b5 passed in 23 minutes before (CI6). An earlier clone failed it twice, once when the out-of-memory handler stopped the mutants' proofs beside the 36 GB router, and once on sign-off's constraint check, which wants a driver on every engine input (fixed in efd2762). Other targets: `make bench`, `make model` (the Murphi models, outside CI), `make xcheck` (the four-state reset check), `make cases` (regenerates tests/cases/ from the model), `make engine-place`, `make top-place`, the back-end stages (`make engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-final`, `engine-views`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`; the ECO stages read parasitics from an extraction stage of their own, or a sign-off run's that `IDWT_ECO_PARASITICS` names, and `IDWT_ECO_REPAIR=0` passes a routed level on unchanged), `make signoff`, which builds both levels to GDS and runs the sign-off and the project's own checks (doc/signoff.rst), `make handoff` and `make handoff-eco` (the hand-off views of each revision, doc/integration.rst), `make eco-rtl`, `eco-arbiter`, `eco-bench` and `eco-function` (the ECO revision's patched RTL, its arbiter testbench, which must fail on the base RTL with `ECO_ARBITER_RTL=rtl`, and its sign-off function checks), `make eco-macros` (the ECO layout's engines and SRAMs against the base's), `make window-rate` (the rate over a whole 4K window, outside CI), `make unit-sizes` (the size table of the specification) and `make top-markers` (the routing marker map).
 
 ## Layout of the repository
 
