@@ -5,7 +5,7 @@ The specification's throughput target holds over a whole 4K interior window with
 
 ``make window-rate`` writes one interior window (window 7) of a 4096 x 2160 six-level frame with the bit-true model, for each port that takes the first stripe (the stripes are dealt round robin, and the configuration packet stays on port 0), builds the testbench as the sign-off command builds it, and runs ``+test=window`` on each. The ports send one beat a cycle and m_axis_tready stays high. The case is about 20 MB and is written under build/window_rate, not into tests/cases. The testbench's port and expected-beat arrays were enlarged for it (262,144 and 524,288 entries). The twelve design runs and the three merge runs give the same cycle counts as before.
 
-.. list-table:: Run WR1 (commit of this record, 3 minutes 37 seconds in all)
+.. list-table:: Run WR1 (files of commit 3d6f704, 3 minutes 37 seconds in all)
    :header-rows: 1
 
    * - First stripe on
