@@ -24,4 +24,4 @@ The specification's throughput target holds over a whole 4K interior window with
      - 571,116
      - 968
 
-Each run transfers 552,960 pixels (276,480 beats) and passes the limit of 802. The check was seen to fail with the limit raised to 973 in a copy of the testbench (ports 0 and 1 fail, "the window gives 972 ... short of the 973"), and on a case that is not a whole 4K window (egress_idle gives 547 and fails). Only the base revision's RTL was measured, and only at one beat a cycle on every port.
+Each run transfers 552,960 pixels (276,480 beats) and passes the limit of 802. The check was seen to fail with the limit raised to 973 in a copy of the testbench (ports 0 and 1 fail, "the window gives 972 ... short of the 973"), and on a case that is not a whole 4K window (egress_idle gives 547 and fails). The ECO revision's RTL (run WR2, ``make window-rate WINDOW_BUILD=build/window_rate_eco WINDOW_RTL=...`` with the files of build/eco/rtl) gives the same four figures and the same cycle counts. Both revisions were measured only at one beat a cycle on every port.

@@ -25,7 +25,7 @@ Each figure names its run, and runs/runs.csv gives the commit, run time and peak
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, 4K interior window, six levels | at least 802 pixels per 1000 core cycles over a whole window, from its first ingress transfer to the beat that completes it | 956 to 972 over a whole window, 956 with the first stripe on port 1 (`make window-rate`); 881 over lines 64 to 191 of the workload case, on the base RTL and on the ECO's, a figure that holds for that case's arrival only | WR1 (whole window, base RTL); testbench workload in F-M1 (base) and F-M2 (ECO revision) | met on the base RTL; the ECO revision measured on the workload interval only |
+| Throughput, 4K interior window, six levels | at least 802 pixels per 1000 core cycles over a whole window, from its first ingress transfer to the beat that completes it | 956 to 972 over a whole window in both revisions, 956 with the first stripe on port 1 (`make window-rate`); 881 over lines 64 to 191 of the workload case, on the base RTL and on the ECO's, a figure that holds for that case's arrival only | WR1 (whole window, base RTL), WR2 (ECO revision, the same figures); testbench workload in F-M1 (base) and F-M2 (ECO revision) | met |
 | Testbench | every run passes | 16 of 16 items at the top, 15 of 15 in the engine, with the 25-bit lane; the three extra merge runs pass in the coverage and mutant builds, but the command does not run them on netlists | F-M1 (top, RTL of 3a0244f); sign-off bench run bench_engine on the RTL of a29215d (runs/engine_lane_width.rst) | met |
 | Coverage | 90% of lines and branches | 98.4% of lines, 97.4% of branches by the design's own runs | F-M1 | met |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 17 of 20 | F-M1 | met |
