@@ -417,7 +417,7 @@ The engine has three lanes, one for each component, which run the same job in lo
 Egress merge
 ------------
 
-The merge takes pixel pairs from the four engines round-robin. It chooses the next engine a cycle ahead, never the engine that it serves in the current cycle, and only while the FIFO has room for the pairs on their way. TLAST is set on the pair that completes a window, which is the last of the four engines' stripe-last pairs (pix_tag[24]) of that window.
+The merge takes pixel pairs from the four engines round-robin. It chooses the next engine a cycle ahead, never the engine that it serves in the current cycle, and only while the FIFO has room for the pairs on their way, except for an engine whose pairs it drops after an egress reset (Resets). TLAST is set on the pair that completes a window, which is the last of the four engines' stripe-last pairs (pix_tag[24]) of that window.
 
 Engines reach the merge at different times, so the merge counts, for each engine, the stripes that it has ended from the current window on (0 to 3). A pair of an engine that has ended n stripes belongs to the window n after the current one, and a pair that is lost marks that window, which then ends without TLAST. When an engine that has ended none takes its stripe's last pair while every other engine has ended at least one, the current window is complete, and every count falls by one.
 
