@@ -148,7 +148,7 @@ signoff-top: $(TOP_FINAL)
 	$(SIGNOFF) run signoff/ijiraq_idwt.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ijiraq_idwt
 
 # The project's own checks on the finished levels
-project-checks: flat-timing design-check scan-check scan-inputs xcheck xcheck-netlist
+project-checks: flat-timing design-check scan-check scan-inputs xcheck xcheck-netlist window-rate
 
 # Floorplan, scan and design targets on the final databases
 design-check: $(ENGINE_BUILD)/final.gds $(TOP_FINAL)

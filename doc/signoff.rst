@@ -1,7 +1,7 @@
 Sign-off
 ========
 
-Ijiraq-IDWT is signed off at two levels, the hardened partition idwt_engine and the top ijiraq_idwt, each by the installed ``signoff`` command with its configuration in ``signoff/``. The command does not judge a few of the specification's targets, nor timing across the hierarchy, so the project adds four checks of its own. The design is signed off when one run of ``make signoff`` gives SIGNOFF PASS at both levels and every one of these checks passes.
+Ijiraq-IDWT is signed off at two levels, the hardened partition idwt_engine and the top ijiraq_idwt, each by the installed ``signoff`` command with its configuration in ``signoff/``. The command does not judge a few of the specification's targets, nor timing across the hierarchy, so the project adds checks of its own. The design is signed off when one run of ``make signoff`` gives SIGNOFF PASS at both levels and every one of these checks passes.
 
 Running it
 ----------
@@ -38,6 +38,9 @@ Running it
    * - ``xcheck-netlist``
      - scripts/reset_xcheck.sh on both final netlists, from power-up 0 and 1
      - build/xcheck/netlist_engine, build/xcheck/netlist_top
+   * - ``window-rate``
+     - the testbench's window test on one whole 4K interior window, once for each port that takes the first stripe
+     - build/window_rate
    * - ``project-checks``
      - the last six
      -
