@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 4
 .PHONY: all cases model bench function early-engine early-top floorplan-check ci signoff-engine signoff-top clean
 .PHONY: signoff project-checks design-check flat-timing scan-check bump-sources engine-congestion top-markers unit-sizes
 .PHONY: xcheck xcheck-netlist scan-inputs
-.PHONY: eco-rtl eco-arbiter eco-bench eco-function eco-synth eco-layout eco-macros handoff handoff-eco
+.PHONY: eco-rtl eco-arbiter eco-bench eco-function eco-synth eco-layout eco-macros signoff-eco handoff handoff-eco
 .PHONY: window-rate
 
 all: ci
@@ -134,6 +134,7 @@ signoff:
 	tail -3 $(SIGNOFF_OUT)/idwt_engine.log; \
 	if [ $$grt -eq 0 ] && $(MAKE) $(TOP_FINAL); then \
 	  $(MAKE) signoff-top || failed="$$failed signoff-top"; \
+	  $(MAKE) signoff-eco || failed="$$failed signoff-eco"; \
 	else \
 	  failed="$$failed top-build"; \
 	fi; \
@@ -294,6 +295,11 @@ ECO_MACRO_FINAL ?= $(ECO_TOP_BUILD)/final.odb
 eco-macros:
 	MACRO_START=$(ECO_MACRO_START) MACRO_FINAL=$(ECO_MACRO_FINAL) \
 	  openroad -no_init -no_splash -exit scripts/check_macro_places.tcl
+
+# ECO revision's layout, sign-off and macro check on the base's final database
+signoff-eco: $(ECO_FINAL)
+	$(SIGNOFF) run $(ECO_SIGNOFF) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ijiraq_idwt_eco
+	$(MAKE) eco-macros
 
 # Hand-off views
 # Each revision is packed into a folder of its own under build/handoff. The

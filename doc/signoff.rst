@@ -20,6 +20,9 @@ Running it
    * - ``signoff-top``
      - ``signoff run signoff/ijiraq_idwt.toml``
      - build/signoff/ijiraq_idwt
+   * - ``signoff-eco``
+     - the ECO's synthesis and layout, ``signoff run signoff/ijiraq_idwt_eco.toml`` and ``eco-macros``
+     - build/signoff/ijiraq_idwt_eco
    * - ``flat-timing``
      - scripts/flat_timing.tcl in OpenSTA
      - build/flat_timing
@@ -238,7 +241,7 @@ ECO revision
 
 The write-age ECO (specification, ECO revision) has its own configuration, signoff/ijiraq_idwt_eco.toml, named ijiraq_idwt-eco. It includes the top's locked limits, reads the patched RTL through designs/ijiraq_idwt_eco.json, and adds a ``[frozen]`` table and a goal of at most 150 top-level cells added or moved (``cells_added + cells_moved``). ``[frozen]`` keeps the ports, pins, pin order, outline and clock tree of the base's final database, which its ``start`` names, and must be pointed at the signed-off base database once there is one. placement is not kept, because the goal allows moved standard cells. The engines and SRAMs are held by the project's check ``make eco-macros`` (scripts/check_macro_places.tcl) instead, which compares the master, location, orientation and placement status of every engine and SRAM instance with the start database and fails on any difference. The configuration's fault moved_macro moves one macro in a copy of the ECO's layout (tests/faults/move_macro.tcl), and the check must then fail. Its equiv check compares the netlist of the ECO's layout with the ECO's synthesized netlist.
 
-The ECO's netlist and layout are built under build/eco/flow by ``make eco-synth`` and ``make eco-layout`` (specification, ECO revision, Layout). ``make signoff`` does not include the ECO, and no make target runs its full sign-off. You run ``signoff run signoff/ijiraq_idwt_eco.toml`` with ``--out build/signoff/ijiraq_idwt_eco``, where ``make handoff-eco`` reads the verdict. The layout stage has run only on a copy of the first-pass top (runs EL1 and EL2, runs/eco_layout.rst). The ECO configuration has been run on EL1 alone, where frozen passed and equiv failed on registers outside the patch, because that base was synthesized before the register hook.
+The ECO's netlist and layout are built under build/eco/flow by ``make eco-synth`` and ``make eco-layout`` (specification, ECO revision, Layout). ``make signoff`` ends with ``make signoff-eco``, which builds the ECO's netlist and layout on the base's final database, runs ``signoff run signoff/ijiraq_idwt_eco.toml`` into build/signoff/ijiraq_idwt_eco, where ``make handoff-eco`` reads the verdict, and then runs ``make eco-macros``. The target has never run, because there is no finished base. The layout stage has run only on a copy of the first-pass top (runs EL1 and EL2, runs/eco_layout.rst). The ECO configuration has been run on EL1 alone, where frozen passed and equiv failed on registers outside the patch, because that base was synthesized before the register hook.
 
 .. list-table::
    :header-rows: 1

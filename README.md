@@ -121,7 +121,7 @@ CI runs this command from the repository root:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on the top, and beside it a quick placement of the engine (global placement without timing, scan stitching, design-rule repair and legalization, in build/ci_flow), the floorplan and scan check on it, and `signoff run --early` on the placed engine and on the synthesized top. The quick placement holds the constraints, floorplan and chains to their targets; timing at placement comes from the full stage, `make engine-place`. A clean clone of commit 1ca2edd passed .ci/run in 15 minutes (run CI9) with an empty HOME, beside an engine rebuild, and one of 21a7959, with the new egress merge and its three extra testbench runs, in 17 minutes (CI8); a clone of fa26e5b passed in 19 minutes before (CI7); a clone of a77e2b5 passed in 23 minutes before (CI6). An earlier clone failed it twice, once when the out-of-memory handler stopped the mutants' proofs beside the 36 GB router, and once on sign-off's constraint check, which wants a driver on every engine input (fixed in efd2762). Other targets: `make bench`, `make model` (the Murphi models, outside CI), `make xcheck` (the four-state reset check), `make cases` (regenerates tests/cases/ from the model), `make engine-place`, `make top-place`, the back-end stages (`make engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-final`, `engine-views`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`; the ECO stages read parasitics from an extraction stage of their own, or a sign-off run's that `IDWT_ECO_PARASITICS` names, and `IDWT_ECO_REPAIR=0` passes a routed level on unchanged), `make signoff`, which builds both levels to GDS and runs the sign-off and the project's own checks (doc/signoff.rst), `make handoff` and `make handoff-eco` (the hand-off views of each revision, doc/integration.rst), `make eco-rtl`, `eco-arbiter`, `eco-bench` and `eco-function` (the ECO revision's patched RTL, its arbiter testbench, which must fail on the base RTL with `ECO_ARBITER_RTL=rtl`, and its sign-off function checks), `make eco-macros` (the ECO layout's engines and SRAMs against the base's), `make window-rate` (the rate over a whole 4K window, outside CI), `make unit-sizes` (the size table of the specification) and `make top-markers` (the routing marker map).
+It runs `signoff run --only lock,design,bench,coverage,mutants` on the top, and beside it a quick placement of the engine (global placement without timing, scan stitching, design-rule repair and legalization, in build/ci_flow), the floorplan and scan check on it, and `signoff run --early` on the placed engine and on the synthesized top. The quick placement holds the constraints, floorplan and chains to their targets; timing at placement comes from the full stage, `make engine-place`. A clean clone of commit 1ca2edd passed .ci/run in 15 minutes (run CI9) with an empty HOME, beside an engine rebuild, and one of 21a7959, with the new egress merge and its three extra testbench runs, in 17 minutes (CI8); a clone of fa26e5b passed in 19 minutes before (CI7); a clone of a77e2b5 passed in 23 minutes before (CI6). An earlier clone failed it twice, once when the out-of-memory handler stopped the mutants' proofs beside the 36 GB router, and once on sign-off's constraint check, which wants a driver on every engine input (fixed in efd2762). Other targets: `make bench`, `make model` (the Murphi models, outside CI), `make xcheck` (the four-state reset check), `make cases` (regenerates tests/cases/ from the model), `make engine-place`, `make top-place`, the back-end stages (`make engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-final`, `engine-views`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`; the ECO stages read parasitics from an extraction stage of their own, or a sign-off run's that `IDWT_ECO_PARASITICS` names, and `IDWT_ECO_REPAIR=0` passes a routed level on unchanged), `make signoff`, which builds both levels to GDS, runs the sign-off and the project's own checks, and then builds and signs off the ECO revision (`make signoff-eco`, never run yet; doc/signoff.rst), `make handoff` and `make handoff-eco` (the hand-off views of each revision, doc/integration.rst), `make eco-rtl`, `eco-arbiter`, `eco-bench` and `eco-function` (the ECO revision's patched RTL, its arbiter testbench, which must fail on the base RTL with `ECO_ARBITER_RTL=rtl`, and its sign-off function checks), `make eco-macros` (the ECO layout's engines and SRAMs against the base's), `make window-rate` (the rate over a whole 4K window, outside CI), `make unit-sizes` (the size table of the specification) and `make top-markers` (the routing marker map).
 
 ## Layout of the repository
 
