@@ -19,7 +19,7 @@ The engine partition idwt_engine is signed off: its sign-off run S-E10b on the f
 * The rebuild from an empty build folder on a replaced machine (ninth session, commit 6a0f9b1, runs/ijiraq_idwt_route.rst, third pass): the engine E11 repeats E10 exactly through synthesis, placement, tree and global route, routed with no marker in 90 minutes (E11r), and its ECO rounds, finish and views give E10f's figures again (E11e to E11f: +2.2 ps setup, +1.5 ps hold at FF, 110,557 cells, 52.3% utilization, views at 346.4 ps insertion at SS); the whole engine chain took 5 h 11 min. Its own sign-off run S-E11 (tenth session, commit e8a2d2c, 55 minutes at 10 jobs) ends SIGNOFF PASS with every figure equal to S-E10b's. The top's placement T12 repeats T8 exactly. Top trials S1 to S5 ran the tree and global route on engine views written from E11's unrouted stages (make engine-trial-views) and changed the hold trim to choose each hold cell's threshold voltage as well as its size (commits aaa410d and 066e94d).
 * The top on E11f's final views (tenth session, commit e8a2d2c, runs/ijiraq_idwt_route.rst, fourth pass): the tree T13c repeats T11c exactly, and the global route with the hold trim in rounds ends at -27.8 ps setup (TNS -309 ps) and -1.8 ps hold at FF with no overflow (T13g), against -77.2 ps in T11g. T13g's database was then routed (T13r, 12 markers).
 * The eleventh session (commits e8ef101 and ab24a3a, runs/ijiraq_idwt_route.rst, end of the fourth pass and the fifth pass): a probe of where the routed top loses against global route (RG), the ECO round on T13r (T13e1, T13e2, which wrote no database), and trials of the fifth pass's floorplan with gaps between the bank rows (G1, F1, G2) and of the branch hold cells in the tree and global-route stages (G2b, G2b2).
-* The twelfth session (commits b374274 to 3a0244f, runs/egress_merge.rst): the egress merge's repair with three testbench runs, and the function checks of both revisions on it (F-M1, F-M2). The machine had been replaced, so no database of the earlier passes survives; no layout figure here comes from this RTL.
+* The twelfth session (commits b374274 to 3a0244f, runs/egress_merge.rst): the egress merge's repair with three testbench runs, and the function checks of both revisions on it (F-M1, F-M2). The machine had been replaced, so no database of the earlier passes survives; its layout figures are E12 (equal to E11f) and T14 through global route.
 
 Each figure names its run, and runs/runs.csv gives the commit, run time and peak memory of each run. Timing is at SS (0.63 V, 100 C) with 5% derates and 28 ps setup uncertainty, and hold at FF with 8 ps. Figures before extraction rest on estimated parasitics, and every figure rests on the memories' typical views.
 
@@ -34,8 +34,8 @@ Each figure names its run, and runs/runs.csv gives the commit, run time and peak
 | Engine hold | slack of at least 0 at FF | first pass -4.0 ps in sign-off; E8 -0.14 ps in sign-off after its second ECO round (S-E8h) and +5.9 ps on the flow's extraction after the third (E8e3); E9 routed +1.1 ps on the flow's extraction; E10 +1.5 ps at FF finished on the flow's extraction, +5.9 ps at FF in sign-off (S-E10b) | sign-off on E6, S-E8h, E8e3, E9r, E10f, S-E10b | met |
 | Engine hold buffers | (utilization target) | 11,798 in the first pass, 6,515 in E8 finished, 5,338 in E9 through global route (3,982 at the tree), 6,316 in E10 through global route as in E8 | E6, E8f, E9g, E10g | improved |
 | Engine routing markers | none | 0 after 8 passes in the first pass, 0 after 7 in E8 (58 min in the router) in E9 (115 min, on a host with CPU steal) and in E10 (105 min for the stage) | E6, E8r, E9r, E10r | met |
-| Top setup, 943 ps | slack of at least 0 | -200.7 ps in sign-off on the first pass; -185.6 ps at global route on E8 (T6bg); +39.2 ps at placement with the release_half copies (T7b; +14.5 ps without them in T7, on another path); on E9r's views -63.2 ps at global route (T7g), and -143.5 ps with the write-select copies (T8g), where the input ports into the ingress registers lead; on E10f's views -90.6 ps (T10bg) and -77.2 ps, TNS -621 ps with the branch balance and hold trim (T11g); on trial views from E11's tree stage, with the hold cell chosen over size and threshold voltage, -72.2 ps, TNS -370 ps, the ingress ports at -28 ps (S4); on trial views from E11's global route -38.9 ps, TNS -1,217 ps, the ingress ports at -36 ps (S5); on E11f's final views -27.8 ps, TNS -309 ps, the ingress ports at -27.8 ps (T13g); routed -81.6 ps, TNS -1,134 ps on the flow's extraction (T13e, before its repair; the round was stopped), +0.3 ps in the ECO round's own estimate on its changed nets (T13e1, not yet routed); fifth pass with bank row gaps at density 0.45: -19.5 ps, TNS -19.5 ps at global route (G2g), -11.7 ps, TNS -132 ps at the tree with branch hold cells (G2b), -19.6 ps, TNS -80 ps at global route with them (G2b2) | sign-off run three on T4f, T6bg, T7b, T7g, T8g, T10bg, T11g, S4, S5, T13g, T13e, T13e1, G2g, G2b, G2b2 | open |
-| Top hold | slack of at least 0 at FF | -90.7 ps in sign-off on the first pass; -2.8 ps and -4.8 ps at global route on E9r's views; -1.8 ps at global route on E10f's (T11g); -0.9 ps (S4) and -7.0 ps into a pair 2 bank (S5) at global route on trial views; -1.8 ps at global route on E11f's (T13g); routed -23.1 ps on the flow's extraction (T13e, before its repair), -17.2 ps in the ECO round's estimate (T13e1); fifth pass: -25.6 ps at global route without branch cells (G2g), -11.8 ps (TNS -36 ps) at the tree with them, on the eight ingress ready registers (G2b), -4.0 ps (TNS -29 ps) at global route with them, on four u_merge bits (G2b2) | sign-off run three on T4f, T7g, T8g, T11g, S4, S5, T13g, T13e, T13e1, G2g, G2b, G2b2 | open |
+| Top setup, 943 ps | slack of at least 0 | -200.7 ps in sign-off on the first pass; -185.6 ps at global route on E8 (T6bg); +39.2 ps at placement with the release_half copies (T7b; +14.5 ps without them in T7, on another path); on E9r's views -63.2 ps at global route (T7g), and -143.5 ps with the write-select copies (T8g), where the input ports into the ingress registers lead; on E10f's views -90.6 ps (T10bg) and -77.2 ps, TNS -621 ps with the branch balance and hold trim (T11g); on trial views from E11's tree stage, with the hold cell chosen over size and threshold voltage, -72.2 ps, TNS -370 ps, the ingress ports at -28 ps (S4); on trial views from E11's global route -38.9 ps, TNS -1,217 ps, the ingress ports at -36 ps (S5); on E11f's final views -27.8 ps, TNS -309 ps, the ingress ports at -27.8 ps (T13g); routed -81.6 ps, TNS -1,134 ps on the flow's extraction (T13e, before its repair; the round was stopped), +0.3 ps in the ECO round's own estimate on its changed nets (T13e1, not yet routed); fifth pass with bank row gaps at density 0.45: -19.5 ps, TNS -19.5 ps at global route (G2g), -11.7 ps, TNS -132 ps at the tree with branch hold cells (G2b), -19.6 ps, TNS -80 ps at global route with them (G2b2); on the new merge and E12f's views -79.4 ps, TNS -103.1 ps at global route, the worst a scan stitch across the engine column (T14g) | sign-off run three on T4f, T6bg, T7b, T7g, T8g, T10bg, T11g, S4, S5, T13g, T13e, T13e1, G2g, G2b, G2b2, T14g | open |
+| Top hold | slack of at least 0 at FF | -90.7 ps in sign-off on the first pass; -2.8 ps and -4.8 ps at global route on E9r's views; -1.8 ps at global route on E10f's (T11g); -0.9 ps (S4) and -7.0 ps into a pair 2 bank (S5) at global route on trial views; -1.8 ps at global route on E11f's (T13g); routed -23.1 ps on the flow's extraction (T13e, before its repair), -17.2 ps in the ECO round's estimate (T13e1); fifth pass: -25.6 ps at global route without branch cells (G2g), -11.8 ps (TNS -36 ps) at the tree with them, on the eight ingress ready registers (G2b), -4.0 ps (TNS -29 ps) at global route with them, on four u_merge bits (G2b2); on the new merge -5.1 ps (TNS -15.3 ps) at global route, on u_merge/fifo_data[47] (T14g) | sign-off run three on T4f, T7g, T8g, T11g, S4, S5, T13g, T13e, T13e1, G2g, G2b, G2b2, T14g | open |
 | Top routing markers | none | 5,133 after a capped route, most in the crossing channel (runs/ijiraq_idwt_markers.png); 35,344 after the first pass of T11r and 11,036 at 80% of its second, before its database was lost; the crossing channel holds 47 to 65% cells in 20 um tiles (DENS); 12 after T13r's 64 passes, none in the crossing channel, all M4 spacing at rd_out[0] where two staging banks abut vertically; the floorplan now has a 2.16 um gap there, not yet routed | T4r, T11r, DENS, T13r | open |
 | Engine utilization | 48% of the free area, within 4 points | 48.8% at placement (E7, E9), 52.3% finished in E8 and E10; 54.3% finished in the first pass | E7, E9, E8f, E10f, E6, DC-E10f | open (0.3 points over in E10f) |
 | Plain channels between engines | at most 12 um | 4.32 um | T4, floorplan check | met |
