@@ -64,7 +64,7 @@ Where the top's detailed router left its 5,133 markers in run T4r (`make top-mar
 
 ## Status
 
-The RTL was frozen at commit 6ecf801. Since then it changed four times, each time with a report as its reason: the engine's lifting lane is 25 bits wide (a29215d, a failing test, runs/engine_lane_width.rst), each ingress port keeps 16 copies of its release_half register, one per 16-bit slice of the staging word (a77e2b5, the worst path of the top's global route T6bg), and the staging arbiter keeps 16 copies of grant_write_port, one per 16-bit slice of the write data select (baa1273, 54 of the 66 failing endpoints of the top's global-route trial T7g). The egress merge drops, after an egress reset, only the rest of the stripes that it had begun, and counts up to three stripes ahead per engine for TLAST (3a0244f, three failing testbench runs, runs/egress_merge.rst). No layout has been built from this RTL yet: the top's passes so far, and the fifth pass's trials, used the merge before 3a0244f.
+The RTL was frozen at commit 6ecf801. Since then it changed four times, each time with a report as its reason: the engine's lifting lane is 25 bits wide (a29215d, a failing test, runs/engine_lane_width.rst), each ingress port keeps 16 copies of its release_half register, one per 16-bit slice of the staging word (a77e2b5, the worst path of the top's global route T6bg), and the staging arbiter keeps 16 copies of grant_write_port, one per 16-bit slice of the write data select (baa1273, 54 of the 66 failing endpoints of the top's global-route trial T7g). The egress merge drops, after an egress reset, only the rest of the stripes that it had begun, and counts up to three stripes ahead per engine for TLAST (3a0244f, three failing testbench runs, runs/egress_merge.rst). The top's earlier passes and the fifth pass's trials used the merge before 3a0244f; T14 is the first top built on it.
 
 Closed: the specification (doc/), the bit-true reference model with its error study, the staging protocol model check, the full-size RTL with all 49 SRAMs, the self-checking testbench with its throughput figure, coverage and mutants, the four-state reset check on the RTL, on the engine's synthesized and finished E7 and E8f netlists and on the top's synthesized TP1 netlist (scripts/reset_xcheck.sh, which runs a netlist from power-up 0 and from 1, doc/xcheck.rst), the review cases of doc/design_review.rst, scan inserted and stitched by the placement flow at both levels, the proof that the scan inputs reach only scan multiplexers (make scan-inputs), constraints for both modes at both levels, a complete first back-end pass at both levels with a sign-off report each, flat timing on the first pass, CI, the ECO revision's specification, model, RTL patch and tests, and the hand-off target with doc/integration.rst.
 
