@@ -280,7 +280,7 @@ Command: ``python3 model/precision.py error --processes 2``
      - 2.14
      - 0.308
 
-Against the unrounded double-precision pixels, the study's frames stay within 7 LSB maximum and 0.8 LSB RMS, and ``model/precision.py error`` fails when a frame exceeds either figure. The generated test cases stay inside them (``model/gen_cases.py`` prints the error of each frame of each case, from 0.87 to 4.20 LSB maximum and 0.31 to 0.70 LSB RMS). Both figures are measured on these frames and are not bounds for every legal frame, because the error depends on the content. A 256 x 63 six-level frame of 64 x 64 tiles, each holding one rectangle of a random colour on a background of another, with each component at 0 or 4095 with a probability of 0.3 and uniform otherwise, reaches 0.90 LSB RMS and 4.0 LSB maximum (0.79 LSB RMS with unlimited fields). That figure comes from ``frame_error`` of ``model/precision.py`` with such an image in place of the study's, and the image generator is not part of the study.
+Against the unrounded double-precision pixels, the study's frames stay within 7 LSB maximum and 0.8 LSB RMS, and ``model/precision.py error`` fails when a frame exceeds either figure. The generated test cases stay inside them (``model/gen_cases.py`` prints the error of each frame of each case, from 0.87 to 4.20 LSB maximum and 0.31 to 0.70 LSB RMS). Both figures are measured on these frames and are not bounds for every legal frame, because the error depends on the content. A 256 x 63 six-level frame of 64 x 64 tiles, each holding one rectangle of a random colour on a background of another, with each component at 0 or 4095 with a probability of 0.3 and uniform otherwise, reaches 0.90 LSB RMS and 4.0 LSB maximum (0.79 LSB RMS with unlimited fields, run PR1). That figure comes from ``frame_error`` of ``model/precision.py`` with such an image in place of the study's, and the image generator is not part of the study.
 
 Most of the error comes from the line memories. The same study with one shift per state word (the largest of its four fields) and with unlimited fields gives:
 

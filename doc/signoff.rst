@@ -304,5 +304,5 @@ Each check was run once on a bad input to see it fail.
      - A database that does not exist
      - BUMPS FAIL
    * - Frozen macros
-     - The quick placement of the engine (build/ci_flow) against a copy in which tests/faults/move_macro.tcl moved one state memory 10 um east
+     - Run MC1: the quick placement of the engine (build/ci_flow) against a copy in which tests/faults/move_macro.tcl moved one state memory 10 um east
      - ``macro check: FAIL, 1 of 6 macros differ``, after ``g_lane\[0\].u_lane/u_rows_mem/u_ram moved``. The same database against itself passes with 6 macros unchanged. The check has not yet run on an ECO layout, because there is no signed-off base

@@ -421,7 +421,7 @@ The merge takes pixel pairs from the four engines round-robin. It chooses the ne
 
 Engines reach the merge at different times, so the merge counts, for each engine, the stripes that it has ended from the current window on (0 to 3). A pair of an engine that has ended n stripes belongs to the window n after the current one, and a pair that is lost marks that window, which then ends without TLAST. When an engine that has ended none takes its stripe's last pair while every other engine has ended at least one, the current window is complete, and every count falls by one.
 
-An engine can begin the window three after the current one only when the engine that holds the current window open has issued every read of the two windows in between, because a window's ring rows are free only once every engine has finished the old window at that level (Staging). That engine would then hold both windows' pairs behind its unfinished stripe, at least 64 pairs since a stripe has at least one line of 32 pairs, but it holds at most its output queue (16 pairs) and the pairs of its current job that its lanes have not yet emitted. The merge therefore keeps loss marks for the windows zero, one and two after the current one. The bound rests on a lane holding fewer than 49 pairs of a job after the job's last read, which is not proved. The testbench checks it at the egress port, where the beats come in the merge's order, and in trial runs with one-line windows after long ones no engine ended more than two stripes ahead (runs/egress_merge.rst).
+An engine can begin the window three after the current one only when the engine that holds the current window open has issued every read of the two windows in between, because a window's ring rows are free only once every engine has finished the old window at that level (Staging). That engine would then hold both windows' pairs behind its unfinished stripe, at least 64 pairs since a stripe has at least one line of 32 pairs, but it holds at most its output queue (16 pairs) and the pairs of its current job that its lanes have not yet emitted. The merge therefore keeps loss marks for the windows zero, one and two after the current one. The bound rests on a lane holding fewer than 49 pairs of a job after the job's last read, which is not proved. The testbench checks it at the egress port, where the beats come in the merge's order, and in trial runs with one-line windows after long ones no engine ended more than two stripes ahead (run ST1, runs/egress_merge.rst).
 
 Memories
 --------
@@ -877,7 +877,7 @@ Verification
      - ``scripts/reset_xcheck.sh --rtl build/eco/rtl``
      - passes at both levels
 
-The top-level testbench cannot see the rule itself, because the rule changes only timing. A probe build of the ECO revision, which is not kept, counted 51 cycles in which the rule held a present read, in 10 of the 12 runs and twice in the workload, and 7 runs end in a different cycle than on the base. A mutant in the rule's lines would therefore survive the top-level testbench. Another probe build, also not kept, counted the longest run of cycles with TREADY low while a port was in an admitted stripe, over the twelve runs and the three merge runs: 13 cycles in the ECO revision, within its bound of 15, and 32 cycles in the base revision. The arbiter bench catches each of six changes that were tried on the patched arbiter: the age compared with two, the age never counting, the age loaded with one, the age kept from one candidate to the next, the hold applied to every bank, and the hold joined to the presence hold by AND instead of OR.
+The top-level testbench cannot see the rule itself, because the rule changes only timing. A probe build of the ECO revision, which is not kept, counted 51 cycles in which the rule held a present read, in 10 of the 12 runs and twice in the workload, and 7 runs end in a different cycle than on the base. A mutant in the rule's lines would therefore survive the top-level testbench. Another probe build, also not kept, counted the longest run of cycles with TREADY low while a port was in an admitted stripe, over the twelve runs and the three merge runs: 13 cycles in the ECO revision, within its bound of 15, and 32 cycles in the base revision (run TR1). The arbiter bench catches each of six changes that were tried on the patched arbiter: the age compared with two, the age never counting, the age loaded with one, the age kept from one candidate to the next, the hold applied to every bank, and the hold joined to the presence hold by AND instead of OR.
 
 Layout
 ~~~~~~

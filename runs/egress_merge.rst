@@ -32,11 +32,11 @@ Three runs of the top-level testbench were added, one for each case (tests/cases
 
 The "before" column comes from a build of the same bench with the earlier merge file in place of the new one (Verilator, as the sign-off command builds it). The "after" figures are from the same build with the new merge. On a copy of the RTL with eco/write_age.patch applied, the three runs pass too.
 
-With the new merge, ``signoff run signoff/ijiraq_idwt.toml --only lock,design,bench,coverage,mutants`` (run F-M1, 14 minutes at 12 jobs) passes: the twelve design runs pass, coverage is 98.4% of lines and 97.4% of branches by the design's runs alone, and the mutants are caught 29 of 30 and 17 of 20, with the four survivors listed in the README. One mutant fell in the merge (``u_merge.engine[1]`` stuck at 0 in the window offset) and was caught by frame_order. The three extra runs pass in the coverage and mutant builds. The workload figure stays at 881. The same checks on the ECO revision's configuration (run F-M2, 14 minutes), whose stalled run now decodes worst_level6 as the base's does, pass with the same figures and survivors. The synthesized merge grows from 703 to 933 cells and from 116 to 125 flops (doc/unit_sizes.rst, from the quick flow's synthesis on this RTL).
+With the new merge, ``signoff run signoff/ijiraq_idwt.toml --only lock,design,bench,coverage,mutants`` (run F-M1, 14 minutes at 12 jobs) passes: the twelve design runs pass, coverage is 98.4% of lines and 97.4% of branches by the design's runs alone, and the mutants are caught 29 of 30 and 17 of 20, with the four survivors listed in the README. One mutant fell in the merge (``u_merge.engine[1]`` stuck at 0 in the window offset) and was caught by frame_order. The three extra runs pass in the coverage and mutant builds. The workload figure stays at 881. The same checks on the ECO revision's configuration (run F-M2, 14 minutes), whose stalled run now decodes worst_level6 as the base's does, pass with the same figures and survivors. The synthesized merge grows from 703 to 933 cells and from 116 to 125 flops (run US1, doc/unit_sizes.rst).
 
 What was not checked
 --------------------
 
 * The command's bench and gatesim checks run only the twelve runs of design.json, so the three extra runs are not simulated on netlists. At a release they do not count for coverage and mutants either.
 * The bench's paths for a stripe lost whole and for a stripe settled by an idle egress were reached only in trial runs that reset just as the first pairs entered the FIFO. No sign-off run reaches them.
-* The bound of three stripes ahead rests on the argument in the specification (Egress merge) and is not proved. The bench's skew check watches it in every run, and tlast_skew reaches a skew of two. With random stalls alone, about one seed in six reached a skew of two, which is why the run stalls the egress once per window. Twenty-four trial runs of the bench on two cases that were generated for the trial and not kept tried to drive the skew further: a 31-line four-level frame followed by two one-line three-level frames, twice, and a 64-line six-level frame followed by three one-line one-level frames, all one window wide with each stripe on its lowest engine's port, under the tlast_skew stalls, under 10% ready with stalls of up to 3,000 cycles, and under the long stalls of the backpressure run, six or three seeds each. No engine ended more than two stripes ahead of the oldest open window, and every run passed.
+* The bound of three stripes ahead rests on the argument in the specification (Egress merge) and is not proved. The bench's skew check watches it in every run, and tlast_skew reaches a skew of two. With random stalls alone, about one seed in six reached a skew of two, which is why the run stalls the egress once per window. Twenty-four trial runs (ST1) of the bench on two cases that were generated for the trial and not kept tried to drive the skew further: a 31-line four-level frame followed by two one-line three-level frames, twice, and a 64-line six-level frame followed by three one-line one-level frames, all one window wide with each stripe on its lowest engine's port, under the tlast_skew stalls, under 10% ready with stalls of up to 3,000 cycles, and under the long stalls of the backpressure run, six or three seeds each. No engine ended more than two stripes ahead of the oldest open window, and every run passed.

@@ -29,7 +29,7 @@ Each figure names its run, and runs/runs.csv gives the commit, run time and peak
 | Testbench | every run passes | 16 of 16 items at the top, 15 of 15 in the engine, with the 25-bit lane; the three extra merge runs pass in the coverage and mutant builds, but the command does not run them on netlists | F-M1 (top, RTL of 3a0244f); sign-off bench run bench_engine on the RTL of a29215d (runs/engine_lane_width.rst) | met |
 | Coverage | 90% of lines and branches | 98.4% of lines, 97.4% of branches by the design's own runs | F-M1 | met |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 17 of 20 | F-M1 | met |
-| Error against double-precision 9/7 | measured on the study's frames in doc/precision.rst, within 7 LSB max and 0.8 LSB RMS | 5.61 LSB max, 0.673 LSB RMS; 5.49 LSB over every short frame height; a tiled frame of saturated rectangles reaches 0.90 LSB RMS | model/precision.py error and short | measured, not a bound for every frame |
+| Error against double-precision 9/7 | measured on the study's frames in doc/precision.rst, within 7 LSB max and 0.8 LSB RMS | 5.61 LSB max, 0.673 LSB RMS; 5.49 LSB over every short frame height; a tiled frame of saturated rectangles reaches 0.90 LSB RMS (PR1) | model/precision.py error and short; PR1 | measured, not a bound for every frame |
 | Engine setup, 943 ps | slack of at least 0 | first pass -21.7 ps in sign-off; E8 passed in sign-off (S-E8f, +0.5 ps on the flow's extraction after the ECO); E9 routed -14.2 ps in func mode and -28.9 ps in flow mode on the flow's extraction, before its ECO rounds; E10 routed -7.5 ps in flow mode, +2.2 ps finished on the flow's extraction, +2.2 ps in sign-off (S-E10b) | sign-off on E6, S-E8f, E9r, E10f, S-E10b | met |
 | Engine hold | slack of at least 0 at FF | first pass -4.0 ps in sign-off; E8 -0.14 ps in sign-off after its second ECO round (S-E8h) and +5.9 ps on the flow's extraction after the third (E8e3); E9 routed +1.1 ps on the flow's extraction; E10 +1.5 ps at FF finished on the flow's extraction, +5.9 ps at FF in sign-off (S-E10b) | sign-off on E6, S-E8h, E8e3, E9r, E10f, S-E10b | met |
 | Engine hold buffers | (utilization target) | 11,798 in the first pass, 6,515 in E8 finished, 5,338 in E9 through global route (3,982 at the tree), 6,316 in E10 through global route as in E8 | E6, E8f, E9g, E10g | improved |
@@ -88,7 +88,7 @@ Done in the second pass:
 Open, each with its reason in signoff/pending:
 
 - The top's fourth pass is routed on the final engine views (T13r, from T13g, 326 minutes at 8 threads, 37.3 GB) and left 12 markers: M4 spacing at rd_out[0] of the upper bank wherever two staging banks abut vertically, since that pin lies 0.048 um above the bank's lower edge. The crossing channel's markers are all gone. On the routed extraction setup is -81.6 ps (TNS -1,134 ps) and hold -23.1 ps at FF. A probe (RG) shows that the ingress ports did not lose against global route (beat_valid -20.6 ps routed against -27.8 ps) and scan_out meets once routed; the loss is in nets that placement repair buffered on its estimate and whose routed wire is longer: u_presence's clear logic (an AO32x2 on 44.2 fF, -81.6 ps), u_merge's fifo_data select behind five BUFx2 in series (-52.2 ps) and the configuration broadcast into the engines (-49.0 ps). Its ECO round, with clock nets now left out of the far-load step, repairs 1,392 slew violations and estimates +0.3 ps setup and -17.2 ps hold at FF on its changed nets (T13e1), but routing its 4,950 changed nets takes about 75 minutes a pass at 8 threads and 28 GB, and the first pass left 13 and then 5 shorts against held wiring before its third try routed it clean; the round's second pass left 21 markers on its first try and was on its second at the session's end, so the round wrote no database (T13e2). Each ECO pass now stops after 12 router iterations. The finish and the top's sign-off have not run on this pass.
-- T13r, T13e2's partial work and the fifth pass's trial folders were lost with their machine before the twelfth session. That session rebuilt the engine from commit ccbaae9 (E12f, equal to E11f in every figure, 3 h 6 min from synthesis to views) and took the top on the merge's new RTL through global route (T14): placement HPWL 1.80 m with no overflow, tree -22.8 ps setup and -14.8 ps hold at FF, global route -79.4 ps setup (TNS -103.1 ps) and -5.1 ps hold at FF (TNS -15.3 ps). The worst setup path is a scan stitch, the scan input of u_trunk_low/stg_data[12] from u_fifo/write_pointer[2] in the egress strip, on a 500 ps unbuffered wire across the engine column. Scan stitching that keeps the egress strip's flops off the trunk's chains, or a written func-mode exception for scan inputs with a structural check, would remove it. The hold miss is u_merge/fifo_data[47] from u_engine2. T14 is not routed in detail.
+- T13r, T13e2's partial work and the fifth pass's trial folders were lost with their machine before the twelfth session. That session rebuilt the engine from commit ccbaae9 (E12 to E12f, equal to E11f in every figure, 3 h 6 min from synthesis to views) and took the top on the merge's new RTL through global route: placement HPWL 1.80 m with no overflow (T14), tree -22.8 ps setup and -14.8 ps hold at FF (T14c), global route -79.4 ps setup (TNS -103.1 ps) and -5.1 ps hold at FF (TNS -15.3 ps) (T14g). The worst setup path is a scan stitch, the scan input of u_trunk_low/stg_data[12] from u_fifo/write_pointer[2] in the egress strip, on a 500 ps unbuffered wire across the engine column. Scan stitching that keeps the egress strip's flops off the trunk's chains, or a written func-mode exception for scan inputs with a structural check, would remove it. The hold miss is u_merge/fifo_data[47] from u_engine2. T14 is not routed in detail.
 - The fifth pass is prepared but not routed (runs/ijiraq_idwt_route.rst, fifth pass). The floorplan leaves 2.16 um between the abutting bank rows (commit e8ef101), which removes the cause of T13r's 12 markers. At the old placement density of 0.55 that floorplan placed badly (G1: HPWL +21%, 3.08 m at the congestion estimate), as did the other remedy, flipping the upper bank rows (F1). At a density of 0.45 it placed to 1.82 m of HPWL and 2.25 m at global route with no overflow (G2), and global route has one failing setup endpoint (-19.5 ps; T13g -309 ps TNS), but hold repair stops short on the ingress port registers (-25.6 ps at FF), because their input buffers' nets feed both short paths and setup-critical ones. The tree stage now puts a delay cell on one branch of such a path, at the pin with the most setup slack (flow/scripts/hold_branch.tcl): in trial G2b it added 217 cells and took hold at FF from -30.3 ps (TNS -4,155 ps) to -11.8 ps (TNS -36 ps) at the tree, with setup -11.7 ps (TNS -132 ps) on the branch cells' own beat_data and accepted paths after legalization. At the tree the eight ingress ready registers still miss hold by 1 to 12 ps, and global route without a branch step of its own opened hold again (G2bg, -19.1 ps at FF). With the step in the global-route stage too (G2b2), global route ends at -19.6 ps setup (TNS -80 ps, on one scan input and three arbiter registers) and -4.0 ps hold at FF (TNS -29 ps, on four u_merge bits), with no ingress port register among the failing endpoints: the best global route of the top so far, not yet routed in detail. A register at each ingress pin (an RTL change) stays the fix at the cause if the routed window closes again. The committed flow now places the top at a density of 0.45 on the floorplan with gaps, as G2 did.
 - The top's routing markers in the crossing channel, slew repair after routing, IR drop with the M6 and M7 straps, and flat timing wait for the top's second pass.
 - `make signoff` from a clean checkout does not fit in six hours on this machine. The engine chain alone reached its ECO rounds 4 hours 8 minutes after synthesis began in E9, and 3 hours 20 minutes in E11 (synthesis and placement 42 min, tree 43, global route 24, detailed route 90), which reached its views 5 hours 11 minutes after synthesis began, and E10 took 1 hour 44 minutes from its second ECO round to the end of its sign-off run. The target now places the top beside the engine's back end and signs the engine off beside the top's tree and global route, which hides about 1 hour 45 minutes on E9's times, but it has not been run end to end.
@@ -101,7 +101,7 @@ Known weaknesses:
 - Why the bank row gaps alone made the placement at density 0.55 grow its wirelength by 36% in global placement's last iterations (G1) was not found; the placement at 0.55 is very sensitive to its start.
 - In the top's ECO round the legalization moved one cell by 158.6 um (T13e1), and the retries of a routing pass reroute held nets at the markers, among them clock leaves of the ingress columns (T13e2). Neither effect was traced or measured.
 - Isolated full-amplitude band impulses saturate some stored fields.
-- The merge counts up to three stripes ahead for each engine and keeps loss marks for three windows. That engines never get further apart rests on the argument in the specification (Egress merge), which assumes a lane holds fewer than 49 pairs of a job after the job's last read. This is not proved, and only the testbench's skew check at the egress port watches it.
+- The merge counts up to three stripes ahead for each engine and keeps loss marks for three windows. That engines never get further apart rests on the argument in the specification (Egress merge), which assumes a lane holds fewer than 49 pairs of a job after the job's last read. This is not proved, and only the testbench's skew check at the egress port watches it; 24 trial runs built to drive engines apart reached two (ST1).
 - The out_of_order run delays level-1 stripes only while coarse levels are also delayed for part of the run.
 - The testbench's egress-reset model decides which windows had reached the ingress by matching stripe headers to frames through the configuration packets taken so far. That is exact for the one-frame cases of the egress-reset runs and only approximate over several frames. Its branches for a stripe lost whole, and for one settled by a quiet egress, are reached only in trial runs, not in a sign-off run (runs/egress_merge.rst).
 - Four mutants survive, one of the 30 drawn and three of the 20 in control logic, and none changes anything the ports can show.
