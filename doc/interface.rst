@@ -263,7 +263,7 @@ The upstream must keep these rules:
 
 The ingress holds a packet at its header in these cases:
 
-* A stripe whose frame is not the current frame waits until the current frame's last staging read has issued and its own frame's configuration has been applied. Until the first configuration packet after a reset has been taken, there is no current frame and every stripe waits.
+* A stripe whose frame is not the current frame waits until the current frame's last staging read has issued and the last beat of its own frame's configuration packet has been transferred. Until the first configuration packet after a reset has been transferred to its last beat, there is no current frame and every stripe waits. In this document a configuration is applied when the last beat of its packet has been transferred: its frame then becomes the current frame, and its geometry and step table take effect.
 * A stripe whose ring row is still in use waits until the row is free (specification, Staging).
 * A configuration packet waits until the current frame's last staging read has issued, and while a lower port's configuration packet is being taken.
 
@@ -416,7 +416,7 @@ The table lists every place where two requests can meet on one address or resour
      - Lowest port first, one at a time.
    * - A stripe of the next frame while the current frame is still read
      - Ingress admission
-     - Held at its header until the current frame's last staging read has issued and the next frame's configuration has been applied.
+     - Held at its header until the current frame's last staging read has issued and the next frame's configuration has been applied, that is, its packet's last beat has been transferred.
    * - A stripe whose ring row is still in use
      - Ingress admission
      - Held at its header until every engine has finished the job that read the row's previous quad row, or the old window at that level.

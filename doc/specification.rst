@@ -309,7 +309,7 @@ Words are QC x RQ x Regions, and a level has nine regions (three components by H
 
 Within a region, quad row q of window w lies in ring row q mod RQ(j), and absolute quad column x at column offset x - x0(j, w), where x0(j, w) is the window's first quad column at level j.
 
-Presence is tracked for each region, ring row and block column (the eight quad columns of one code-block). A stripe is admitted at its header when its ring row is free, that is, when every engine has finished the job that read the row's previous quad row. At a window change the ring row is free once every engine has finished the old window at that level. The ingress writes the quads of the stripe that fall in the window's range and drops the rest. Once the last of them is written, the stripe's presence bit is set. A ring row's presence bits are cleared when every engine has finished the job that reads it. An engine counts as finished with a job on the edge on which its last read of the job issues. A read of quad row q passes the presence check only when the bit is set and every engine has finished the ring row's previous quad row (q - RQ(j)), the same condition that admits the stripe. Without the second condition an engine that runs RQ(j) quad rows ahead of another would read the previous quad row's data, which the staging message model showed. A frame change counts as a window change for releasing ring rows, and the scheduler starts a frame's reads only after its configuration is applied. A configuration packet is taken when it is the first after a reset, or when its frame number is the current frame plus one and the current frame's last read has issued.
+Presence is tracked for each region, ring row and block column (the eight quad columns of one code-block). A stripe is admitted at its header when its ring row is free, that is, when every engine has finished the job that read the row's previous quad row. At a window change the ring row is free once every engine has finished the old window at that level. The ingress writes the quads of the stripe that fall in the window's range and drops the rest. Once the last of them is written, the stripe's presence bit is set. A ring row's presence bits are cleared when every engine has finished the job that reads it. An engine counts as finished with a job on the edge on which its last read of the job issues. A read of quad row q passes the presence check only when the bit is set and every engine has finished the ring row's previous quad row (q - RQ(j)), the same condition that admits the stripe. Without the second condition an engine that runs RQ(j) quad rows ahead of another would read the previous quad row's data, which the staging message model showed. A frame change counts as a window change for releasing ring rows, and the scheduler starts a frame's reads only after its configuration is applied. A configuration is applied when the last beat of its packet has been transferred: the configuration unit writes the step table beat by beat, then sets the geometry and, a cycle later, the frame number, and from then on a stripe whose header carries that frame number can be admitted. Before that a stripe of the frame can have its header and at most its first eight data beats transferred into the port's quad buffers. A configuration packet is taken when it is the first after a reset, or when its frame number is the current frame plus one and the current frame's last read has issued.
 
 The scheduler issues at most one read per cycle, round-robin among the engines that have a credit and whose next quad is present. The arbiter grants that read and at most one waiting write to a different bank in the same cycle. A read wins a bank over a write. The read data reaches the engine's input register four cycles after the bank's clock edge, and the step of the word's band is read from the step table in step with it.
 
