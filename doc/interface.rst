@@ -458,7 +458,7 @@ Each reset port can be asserted alone, at any time and in mid-traffic. The speci
      - No current frame and no configuration. Staging, engines and merge are empty.
      - Frame, configuration and staging are kept. A stripe of which some but not all beats were transferred up to the first egress_clk edge after the fall loses the rest. A stripe of which no beat was transferred is lost whole if the merge had begun it before the reset ended (specification, Resets), and comes whole otherwise. No stripe of a window whose stripe packets are all transferred at the ingress after egress_rst_n rises is lost.
    * - First transfer after the reset ends
-     - No transfer takes place on or before the second rising edge of core_clk after core_rst_n rises. A packet presented from the next cycle on must begin with a header. A configuration header is taken and starts a new frame, whatever its frame number. A stripe header is held until then. On the egress port the first beat belongs to the new frame's first window.
+     - No transfer takes place on or before the second rising edge of core_clk after core_rst_n rises. A packet presented from the next cycle on must begin with a header. A configuration packet is taken whatever its frame number. A stripe is held at its header until that packet's last beat has been transferred (Arrival contract). On the egress port the first beat belongs to the new frame's first window.
      - m_axis_tvalid stays low until the FIFO reset has been released on the egress side, which takes at most ten egress_clk cycles after both reset ports are high. A window ends without TLAST when a beat of it was transferred up to the first egress_clk edge after the fall and its last beat was not, or when it loses a stripe whole. Every other window gets its TLAST as usual, so the first window whose four stripes all begin after the reset comes whole with TLAST. m_axis_tready may be high or low in the first cycle.
 
 After a core reset the upstream must send the lost frame's stripes again from its first window, behind a new configuration packet. A core reset never withdraws an offered beat. Only the egress reset takes m_axis_tvalid low where a beat was offered and not yet taken, as AXI4-Stream allows for the reset of the port's own domain.
